@@ -1,0 +1,468 @@
+Muskoka-HXU interface
+=====================
+
+This document gives what is seen at the ports of ``hxu_top`` and of the port partition ``hxu_port``, and the visible effect of every register that a user of the block can observe. It is the reference for the testbench and the reference model. The block contains eight port partitions ``u_port0`` to ``u_port7`` under ``hxu_top``.
+
+Parameters and encodings
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``FIFO_DEPTH``
+     - 6 (4 to 7 accepted)
+     - entries of the ingress FIFO and of the egress FIFO, set in ``hxu_pkg``
+   * - data width
+     - 256
+     - one beat
+   * - tag width
+     - 16
+     - ``{layer[1:0], kind[1:0], row[11:0]}``, layer in bits 15:14, kind in 13:12
+
+Tag kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - where it is used
+   * - 0
+     - halo
+     - every halo beat at a core port, and every halo beat after the first of a row on the buses and cluster links
+   * - 1
+     - configuration
+     - a configuration packet, accepted only at ``west_in``, forwarded on ``east_out``
+   * - 2
+     - row start
+     - the first beat of each halo row on the partition buses and on both cluster links (``west_out``, ``east_out``, ``west_in``, ``east_in``)
+   * - 3
+     - reserved
+     - never valid
+
+Every stream uses valid/ready. A beat is transferred at a rising edge of its clock at which both valid and ready are 1. Valid, once raised, stays high with stable data and tag until the beat is transferred, except through a reset. Every ready output of the block is driven from a flop (ANDed with the reset and gate-enable terms described below), so a source may use it in the same cycle.
+
+Configuration
+-------------
+
+The configuration is held in clk_fab registers at the top. It resets to the default below on ``rst_fab_n`` and is changed only by a configuration packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - packet bits (``west_in_data``)
+     - range
+     - reset value
+   * - hop count
+     - 4:0
+     - 0 to 30, 31 is broadcast
+     - (not stored)
+   * - layer count NL, minus one
+     - 6:5
+     - 1 to 4 layers
+     - 2 layers
+   * - halo depth H, minus one
+     - 8:7
+     - 1 to 4 rows per side
+     - 2 rows
+   * - row length L, minus one
+     - 13:9
+     - 1 to 32 beats
+     - 32 beats
+   * - ring depth R, minus one
+     - 16:14
+     - 1 to 8 rows per side and layer
+     - 2 rows
+   * - west border
+     - 17
+     - 1: this cluster is the west end of the chain
+     - 0
+   * - east border
+     - 18
+     - 1: this cluster is the east end of the chain
+     - 0
+
+Bits 255:19 of a packet are ignored. The tag of a packet has kind 1, and its layer and row fields are ignored.
+
+A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. An invalid packet is rejected: it is not applied, ``west_cfg_reject`` is set to 1, and it is still forwarded by the hop rule below. A valid packet that is applied clears ``west_cfg_reject``. ``west_cfg_reject`` resets to 0.
+
+Packets are sent only between batches. A packet at the head of the west link is held there, with ``west_in_ready`` low, until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop count on arrival
+     - applied here
+     - forwarded on ``east_out``
+   * - 0
+     - yes
+     - no (the packet ends here)
+   * - 31 (broadcast)
+     - yes
+     - yes, unchanged
+   * - 1 to 30
+     - no
+     - yes, with the count decremented by one
+
+A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe. The core side uses them for every beat accepted from the fourth clk_core cycle after the clk_fab edge that applied the packet. A core must not start its next batch earlier.
+
+Ring layout
+-----------
+
+Each ring bank holds 256 words of 256 bits. For layer n (0 to NL-1) and side s (0 west, 1 east) the ring occupies R rows of L words, starting at word ``(2n + s) x R x L``. Words above ``2 x NL x R x L`` are unused.
+
+Top-level ports
+---------------
+
+All data ports are on the south edge, ``core0`` at the west end, ``core7`` at the east end, and the link ports at the two ends. Directions are seen from the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core{i}_in_data``, ``core{i}_in_tag``
+     - in
+     - 256, 16
+     - clk_core{i}
+     - halo beat from core i
+   * - ``core{i}_in_valid``
+     - in
+     - 1
+     - clk_core{i}
+     -
+   * - ``core{i}_in_ready``
+     - out
+     - 1
+     - clk_core{i}
+     -
+   * - ``core{i}_out_data``, ``core{i}_out_tag``
+     - out
+     - 256, 16
+     - clk_core{i}
+     - halo beat to core i
+   * - ``core{i}_out_valid``
+     - out
+     - 1
+     - clk_core{i}
+     -
+   * - ``core{i}_out_ready``
+     - in
+     - 1
+     - clk_core{i}
+     -
+   * - ``core{i}_credit``
+     - out
+     - 4
+     - clk_core{i}
+     - grant count of core i, Gray coded
+   * - ``core{i}_in_error``
+     - out
+     - 1
+     - clk_core{i}
+     - one-cycle pulse for each beat dropped by the tag check
+   * - ``west_in_*``, ``east_in_*``
+     - in, ready out
+     - 256, 16, 1, 1
+     - clk_fab
+     - halo rows from the adjacent cluster (and packets at ``west_in``)
+   * - ``west_out_*``, ``east_out_*``
+     - out, ready in
+     - 256, 16, 1, 1
+     - clk_fab
+     - halo rows of core 0 and core 7 to the adjacent clusters (and forwarded packets at ``east_out``)
+   * - ``west_in_error``, ``east_in_error``
+     - out
+     - 1
+     - clk_fab
+     - one-cycle pulse for each link beat dropped
+   * - ``west_cfg_reject``
+     - out
+     - 1
+     - clk_fab
+     - the last packet applied or rejected here was rejected
+   * - ``clk_fab``, ``clk_core{i}``, ``clk_scan``
+     - in
+     - 1
+     -
+     - clocks, 1.0 GHz, 1.1 GHz, 100 MHz
+   * - ``rst_fab_n``, ``rst_core{i}_n``
+     - in
+     - 1
+     - asynchronous
+     - active-low resets, asserted asynchronously, released through a synchronizer
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static, clk_scan
+     - both 0 in functional mode, both 1 in shift mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18
+     - clk_scan
+     - chains 2i and 2i+1 pass through partition i (core and fab domain), chains 16 and 17 are the top's own
+
+``{i}`` runs from 0 to 7. The link ports carry the suffixes ``data``, ``tag``, ``valid`` and ``ready`` like the core ports.
+
+Core ports in normal operation
+------------------------------
+
+A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat.
+
+The tracker counts complete rows per bank, layer and side. Bank i keeps a next-layer number, which starts at 0. It grants core i the next halo set when both sides of the next layer hold at least H complete unread rows. A side that is a border counts as complete. A grant does the following, in this order:
+
+1. The grant count of core i increments by one (modulo 16), and ``core{i}_credit`` shows it in reflected Gray code, after synchronization, a few clk_core cycles later.
+2. Bank i returns the halo set to core i on ``core{i}_out_*``: the oldest H rows of the west side, then the oldest H rows of the east side, L beats each, in the order in which they were written.
+3. Each row's slot in the ring is freed after its last beat has been read.
+4. The next-layer number advances to (n + 1) modulo NL.
+
+A border side is returned as H rows of L zero beats. The tag of every returned beat is ``{layer n, kind 0, row}`` with row = ``{side, 9'b0, index[1:0]}``, where side is 0 for the west neighbor's rows and 1 for the east neighbor's, and index counts the rows of that side within the set from 0 to H-1.
+
+A core may send the rows of its next layer as soon as its credit has changed. It must accept ``out_*`` beats for every set granted; the block does not reorder or drop them.
+
+Row storage and overrun
+-----------------------
+
+A source's row is written into its ring slot beat by beat. The first beat of a row is written only when the ring of its layer and side has a free slot (fewer than R rows held, counting complete unread rows and rows being read). Until then that source waits, and its partition's ingress FIFO fills. No unread row is ever overwritten.
+
+Bank arbitration
+----------------
+
+Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted. Otherwise the three requesters are served round robin, the one served last having the lowest priority. Zero rows for a border side take no SRAM access. A link beat at the head of its input buffer with no competing link grant is written in its bank at most 4 clk_fab edges after the edge that accepted it at the port, including the edge that opens a closed bank gate.
+
+The order in which two sources' beats reach the two sides of one bank is free; each side keeps its own order. Order between the west and east halves of a halo set is fixed by the grant rule above.
+
+Tag checks and errors
+---------------------
+
+Beats at ``core{i}_in`` are checked in order. A beat is dropped, and ``core{i}_in_error`` pulses for one clk_core cycle, when:
+
+- its kind is not 0;
+- its layer is NL or above;
+- it is not the first beat of a row, and its tag differs from the first beat's tag.
+
+A dropped beat does not advance the beat count of the row. The next accepted beat continues the same row. The first beat of each row defines the row's tag.
+
+At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, or when its tag (layer and row) differs from the row's first beat. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
+
+Resets
+------
+
+``rst_fab_n`` resets the whole fab domain and the core side of every partition. ``rst_core{i}_n`` resets the core side of partition i only. Every reset is asserted asynchronously and released through a two-flop reset synchronizer of the domain it resets.
+
+While any reset that reaches a port's logic is asserted, the port accepts nothing and presents nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low while
+   * - ``core{i}_in_ready``, ``core{i}_out_valid``, ``core{i}_credit`` (all bits), ``core{i}_in_error``
+     - ``rst_core{i}_n`` or ``rst_fab_n`` is asserted, asynchronously from the assertion
+   * - ``west_in_ready``, ``east_in_ready``, ``west_out_valid``, ``east_out_valid``, ``west_in_error``, ``east_in_error``
+     - ``rst_fab_n`` is asserted, asynchronously from the assertion
+
+Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the configuration return to their reset values. After the release each core port stays unready until its partition has finished its flush, which takes about ten clk_core cycles, and the credit shows 0.
+
+Core reset of partition i alone (``rst_core{i}_n``):
+
+- Every beat in partition i's ingress FIFO and in its output registers is discarded, so neither neighbor bank receives any of them.
+- Banks i-1 and i+1 rewind the side that partition i feeds to the last whole row: a partial row from core i is discarded and never counted. Complete rows from core i stay counted.
+- Every beat in partition i's egress FIFO is discarded, and beats of a halo set that bank i sends while partition i is in reset or flushing are discarded too. The grant count of core i is kept. After the release ``core{i}_credit`` shows the current grant count, and the core must take it as its base.
+- Nothing else in the cluster changes.
+
+In both cases ``core{i}_in_ready`` rises only after the flush is complete, and the first beat accepted after it is written as the first beat of a new row. An access in the first cycle after ``in_ready`` rises is accepted normally.
+
+A fab reset alone also discards a partial row that an adjacent cluster was sending over a link: the link input waits for the next kind 2 beat. A core reset of partition 0 or 7 discards the beats of its partial row that have not left on the link. The adjacent cluster discards its partial row when the next kind 2 beat arrives.
+
+Clock gating, as seen at the ports
+----------------------------------
+
+Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
+
+Partition ports
+---------------
+
+``hxu_port`` has the core-side ports of one core without the ``core{i}_`` prefix (``in_data`` to ``in_error``, ``credit``), and these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     - the core clock and reset of this partition
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - the gated fab clock from the partition's regional gate
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - asynchronous
+     - the fab reset
+   * - ``to_west_data``, ``to_west_tag``, ``to_west_valid``
+     - out
+     - 256, 16, 1
+     - clk_fab
+     - ingress read side toward bank i-1, from registers
+   * - ``to_west_ready``
+     - in
+     - 1
+     - clk_fab
+     - write grant of bank i-1 (or ``west_out_ready``)
+   * - ``to_east_*``
+     - as above
+     -
+     - clk_fab
+     - ingress read side toward bank i+1
+   * - ``from_bank_data``, ``from_bank_tag``
+     - in
+     - 256, 16
+     - clk_fab
+     - halo beat from bank i, captured one cycle after the SRAM read
+   * - ``from_bank_valid``, ``from_bank_fill``
+     - in
+     - 1, 1
+     - clk_fab
+     - a beat is written into the egress FIFO; with fill, its data is written as zero
+   * - ``from_bank_freed``
+     - out
+     - 4
+     - clk_fab
+     - count, modulo 16, of egress entries freed (read by the core or discarded), from a register
+   * - ``grant_gray``
+     - in
+     - 4
+     - clk_fab
+     - grant count of this core, Gray coded, from a register
+   * - ``wake``
+     - out
+     - 1
+     - clk_core
+     - from a register: the core side holds ingress beats that the fab side has not yet freed
+   * - ``fab_busy``
+     - out
+     - 1
+     - clk_fab
+     - from a register: the fab side has work (ingress entries, valid output registers, egress entries not freed, a flush)
+   * - ``core_reset``
+     - out
+     - 1
+     - clk_fab
+     - from a register: the core side is in reset or flushing, synchronized to clk_fab
+   * - ``cfg_layers``, ``cfg_row_length``
+     - in
+     - 2, 5
+     - clk_fab, static
+     - NL-1 and L-1
+   * - ``cfg_west_border``, ``cfg_east_border``
+     - in
+     - 1, 1
+     - clk_fab, static
+     - the read side toward that neighbor retires each beat on arrival and never raises its valid
+   * - ``cfg_load``
+     - in
+     - 1
+     - clk_fab
+     - toggles once when a new configuration is applied, so that the core side reloads ``cfg_layers`` and ``cfg_row_length``
+   * - ``clk_scan``, ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - shift clock and test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - clk_scan
+     - chain 0 core domain, chain 1 fab domain
+
+The top ties ``cfg_west_border`` to 0 for partitions 1 to 7 and ``cfg_east_border`` to 0 for partitions 0 to 6. ``to_west_*`` of partition 0 is ``west_out_*`` and ``to_east_*`` of partition 7 is ``east_out_*`` (multiplexed with a forwarded packet).
+
+Registers seen through the ports
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - reset
+     - seen as
+   * - ingress FIFO, FIFO_DEPTH entries of data and tag
+     - clk_core write, clk_fab read
+     - empty
+     - ``in_ready`` and the order of rows in the banks
+   * - egress FIFO, FIFO_DEPTH entries
+     - clk_fab write, clk_core read
+     - empty
+     - ``out_*``
+   * - row beat count and row tag (per core port and per link input)
+     - port clock
+     - no row started
+     - ``in_error`` and the row boundaries
+   * - ring write pointer per bank, layer and side, read pointer per bank, layer and side
+     - clk_fab
+     - ring start
+     - order of returned rows
+   * - complete row count per bank, layer and side
+     - clk_fab
+     - 0
+     - grant timing
+   * - next layer per bank
+     - clk_fab
+     - 0
+     - layer of the next set
+   * - grant count per core
+     - clk_fab
+     - 0
+     - ``credit``
+   * - configuration
+     - clk_fab
+     - see above
+     - everything above
+   * - gate enable flops (8 partition, 8 bank, 8 core root)
+     - ungated clock of their gate
+     - open
+     - latency only
+
+Cases where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - west write, east write and read want one bank in one cycle
+     - one access; link first (at most two cycles in three), else round robin; the others wait with valid held
+   * - two rows of one side and layer compete for the last free slot
+     - cannot happen: one source writes one row at a time
+   * - a first beat arrives for a ring with R rows held
+     - the beat waits until a row of that ring has been read
+   * - a grant is due while the previous set is still being read
+     - the grant waits until the previous set's last beat has been read
+   * - a configuration packet arrives while traffic is pending
+     - the packet waits, ``west_in_ready`` low, until the cluster is idle
+   * - a core reset while bank i sends core i's set
+     - the set's remaining beats are read from the ring and discarded at the partition
+   * - a core reset in the middle of a row
+     - the partial row is discarded at both neighbor banks and never counted
+   * - ``rst_fab_n`` while a link row arrives
+     - the link discards beats until the next kind 2 beat
+   * - credit and data of one set
+     - the credit change may reach the core before or after the first ``out`` beat of the set; the order is free
