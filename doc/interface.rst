@@ -88,9 +88,11 @@ The configuration is held in clk_fab registers at the top. It resets to the defa
 
 Bits 255:19 of a packet are ignored. The tag of a packet has kind 1, and its layer and row fields are ignored.
 
-A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. An invalid packet is rejected: it is not applied, ``west_cfg_reject`` is set to 1, and it is still forwarded by the hop rule below. A valid packet that is applied clears ``west_cfg_reject``. ``west_cfg_reject`` resets to 0.
+A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. Validity is checked only in a cluster that would apply the packet (hop count 0 or 31). An invalid packet is rejected there: it is not applied, ``west_cfg_reject`` is set to 1, and it is still forwarded by the hop rule below. A valid packet that is applied clears ``west_cfg_reject``. A packet that is only forwarded leaves ``west_cfg_reject`` unchanged. ``west_cfg_reject`` resets to 0.
 
-Packets are sent only between batches. A packet at the head of the west link is held there, with ``west_in_ready`` low, until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
+Applying a valid packet returns every ring pointer to its ring start and every next-layer number to 0. Grant counts are kept.
+
+Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The packet is then held there, with ``west_in_ready`` low, until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
 .. list-table::
    :header-rows: 1
@@ -108,12 +110,12 @@ Packets are sent only between batches. A packet at the head of the west link is 
      - no
      - yes, with the count decremented by one
 
-A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe. The core side uses them for every beat accepted from the fourth clk_core cycle after the clk_fab edge that applied the packet. A core must not start its next batch earlier.
+A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. A broadcast carries the same border bits to every cluster, so the chain's end clusters are given their border bits by addressed packets after a broadcast, and the integrator ties ``east_out_ready`` of the chain's east end and ``west_out_ready`` of its west end to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe. The core side uses them for every beat accepted from the fourth clk_core cycle after the clk_fab edge that applied the packet. A core must not start its next batch earlier.
 
 Ring layout
 -----------
 
-Each ring bank holds 256 words of 256 bits. For layer n (0 to NL-1) and side s (0 west, 1 east) the ring occupies R rows of L words, starting at word ``(2n + s) x R x L``. Words above ``2 x NL x R x L`` are unused.
+Each ring bank holds 256 words of 256 bits. For layer n (0 to NL-1) and side s (0 west, 1 east) the ring occupies R rows of L words, starting at word ``(2n + s) x R x L``. Words from ``2 x NL x R x L`` upward are unused.
 
 Top-level ports
 ---------------
@@ -235,7 +237,7 @@ A source's row is written into its ring slot beat by beat. The first beat of a r
 Bank arbitration
 ----------------
 
-Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted. Otherwise the three requesters are served round robin, the one served last having the lowest priority. Zero rows for a border side take no SRAM access. A link beat at the head of its input buffer with no competing link grant is written in its bank at most 4 clk_fab edges after the edge that accepted it at the port, including the edge that opens a closed bank gate.
+Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. The link input buffer holds two beats. A link beat at the head of its input buffer whose ring has a free slot is written in its bank at most 4 clk_fab edges after the edge that accepted it at the port, including the edge that opens a closed bank gate and the one edge that the two-in-three limit can add.
 
 The order in which two sources' beats reach the two sides of one bank is free; each side keeps its own order. Order between the west and east halves of a halo set is fixed by the grant rule above.
 
@@ -250,7 +252,7 @@ Beats at ``core{i}_in`` are checked in order. A beat is dropped, and ``core{i}_i
 
 A dropped beat does not advance the beat count of the row. The next accepted beat continues the same row. The first beat of each row defines the row's tag.
 
-At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, or when its tag (layer and row) differs from the row's first beat. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
+At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, when its tag (layer and row) differs from the row's first beat, or when it is a halo beat (kind 0 or 2) at a link whose end is configured as a border. A kind 2 beat whose layer is NL or above is dropped and reported, and a partial row continues. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
 
 Resets
 ------
@@ -275,7 +277,7 @@ Core reset of partition i alone (``rst_core{i}_n``):
 
 - Every beat in partition i's ingress FIFO and in its output registers is discarded, so neither neighbor bank receives any of them.
 - Banks i-1 and i+1 rewind the side that partition i feeds to the last whole row: a partial row from core i is discarded and never counted. Complete rows from core i stay counted.
-- Every beat in partition i's egress FIFO is discarded, and beats of a halo set that bank i sends while partition i is in reset or flushing are discarded too. The grant count of core i is kept. After the release ``core{i}_credit`` shows the current grant count, and the core must take it as its base.
+- Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset. After the release ``core{i}_credit`` shows the current grant count, and the core must take it as its base.
 - Nothing else in the cluster changes.
 
 In both cases ``core{i}_in_ready`` rises only after the flush is complete, and the first beat accepted after it is written as the first beat of a new row. An access in the first cycle after ``in_ready`` rises is accepted normally.
@@ -459,7 +461,7 @@ Cases where requests meet
    * - a configuration packet arrives while traffic is pending
      - the packet waits, ``west_in_ready`` low, until the cluster is idle
    * - a core reset while bank i sends core i's set
-     - the set's remaining beats are read from the ring and discarded at the partition
+     - the whole set is read from the ring and discarded
    * - a core reset in the middle of a row
      - the partial row is discarded at both neighbor banks and never counted
    * - ``rst_fab_n`` while a link row arrives
