@@ -1,0 +1,496 @@
+Muskoka-HXU specification
+=========================
+
+The Muskoka-HXU halo-exchange unit sits beside the core row of one NPU cluster. The accelerator has 16 clusters of eight cores. Each core owns a horizontal strip of a feature map, streams rows through a chain of up to four fused layers, and after each layer sends its new edge rows to the unit. The unit writes each row into the ring banks of both neighbor cores, counts rows per core and layer, and grants a core the credit for layer n+1 once both neighbors' layer-n rows are in its bank. The core then reads its halo rows back through its port. The two end cores also exchange rows with the adjacent clusters over 256-bit west and east cluster links, and configuration packets arrive in-band on the west link.
+
+The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as eight copies of one hardened port partition under a top level. Ports, encodings, the configuration fields and the visible effect of each register are specified in Muskoka-HXU interface. Figures marked (estimate) rest on a structural count or on the typical-only SRAM model. The first synthesis and placement will replace them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - placed cells
+     - contents
+   * - partition
+     - ``hxu_port``
+     - ``u_port0`` to ``u_port7``
+     - 22,000 each (estimate)
+     - core-side stream registers, tag checks, ingress FIFO with one write side and two read sides, egress FIFO with zero fill, credit synchronizer, core clock mux, core root gate and its ungated group
+   * - top
+     - ``hxu_top``
+     - 1
+     - 17,000 (estimate)
+     - halo router and bank arbiters, eight ring banks, dependency tracker, configuration decoder, west and east link logic, fab clock mux, 16 regional gates, clock trunk
+
+The units of the top are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+     - clock
+   * - halo router and bank arbiters
+     - ring write and read pointers, one three-way arbiter and write mux per bank, read sequencing and tag regeneration
+     - clk_fab, behind the bank gate
+   * - ring banks (8)
+     - two ``fakeram_256x128`` each, written and read at one address as 256 words of 256 bits
+     - clk_fab, behind the bank gate
+   * - dependency tracker
+     - complete row counts, next-layer numbers, grant counters, wake synchronizers, the 16 regional gate enable flops
+     - clk_fab, ungated
+   * - configuration decoder
+     - configuration registers, packet hold until idle, hop rule, ``cfg_load`` toggle, ``west_cfg_reject``
+     - clk_fab, ungated
+   * - west and east link logic
+     - link input registers, row checks and error pulses, the forward mux on ``east_out``
+     - clk_fab, ungated
+   * - fab clock mux
+     - selects clk_fab or clk_scan, placed beside the ``clk_fab`` pin
+     -
+   * - regional gates (16)
+     - one per partition ``clk_fab`` pin and one per bank
+     - trunk
+
+SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit behind the wrappers ``hxu_sram_256x128``, ``hxu_clock_gate``, ``hxu_clock_mux``, ``hxu_sync`` and ``hxu_reset_sync``. The RTL has one module per file.
+
+The dual-clock FIFOs count their pointers modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code taken from the middle of the 4-bit reflected code. A FIFO of depth d uses codes 8-d to 7+d (codes 2 to 13 at depth 6). These two end codes differ only in the top bit, so each step changes one bit, the wrap included, at every depth from 4 to 7.
+
+``FIFO_DEPTH`` is the sizing parameter (6, with 4 to 7 accepted). A structural count gives about 4,500 flops and 3,200 logic cells per partition at depth 6, or about 11,000 placed cells in about 2,300 um2, and each further entry adds about 1,100 cells (estimate). If synthesis confirms this count, the depth is set to 7 and the sizes in this document are corrected. No logic is added to reach a size. RVT is the base flavour for flops, the clock tree and the constraints' driving cell. LVT and SLVT are used where timing needs them.
+
+Data flow
+---------
+
+Core i sends rows of L beats (32 at reset) at up to one beat per clk_core cycle. The beat is registered at the port, checked, and written into the ingress FIFO. On the clk_fab side the FIFO has two read sides, one toward bank i-1 (west) and one toward bank i+1 (east), and an entry is freed when both have read it. Each read side drives a registered 272-bit bus of data and tag to the top. The west read side of partition 0 feeds ``west_out`` and the east read side of partition 7 feeds ``east_out``. A read side whose neighbor is configured as a border retires each beat on arrival and does not drive its bus, so the FIFO cannot fill behind a link without a receiver.
+
+Each bank has three requesters: a write from its west source (partition i-1, or ``west_in`` for bank 0), a write from its east source (partition i+1, or ``east_in`` for bank 7), and a read for its own core. The bank makes one access per clk_fab cycle. A loaded bank therefore spends 32 cycles writing and 32 reading for each 32-beat row, which sets the throughput at 64 bank cycles per row. Read data, with a tag regenerated from the ring state, goes to the egress FIFO of partition i, which returns it on the out stream at up to one beat per clk_core cycle. For a core at the outer border of the cluster the egress path writes zero beats in place of the missing neighbor's rows, without an SRAM access.
+
+Ready signals at the ports come from flops, so each receiving side keeps room for the beats already in flight. The bank read side holds credits for egress FIFO space, because the SRAM answers a cycle after the request.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the first register of each path. Where a path crosses to the other clock, its next edge is the first edge of that clock, which adds up to one cycle of it. Each path assumes open gates and no contention, except where stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - edge
+     - clock
+     - stage
+   * - core port to bank
+     - 1
+     - clk_core
+     - input register takes the beat
+   * -
+     - 2
+     - clk_core
+     - tag check, FIFO entry and write pointer written
+   * -
+     - 3, 4
+     - clk_fab
+     - write pointer through the two-flop Gray synchronizer
+   * -
+     - 5
+     - clk_fab
+     - read mux into the output register of each read side, first beat of a row marked kind 2
+   * -
+     - 6
+     - clk_fab
+     - arbiter grant and write mux (combinational), SRAM captures the write
+   * - link port to bank
+     - 1
+     - clk_fab
+     - link input register takes the beat
+   * -
+     - 2
+     - clk_fab
+     - arbiter grant, SRAM captures the write (bank gate open)
+   * -
+     - 3
+     - clk_fab
+     - SRAM captures the write when the bank gate was closed (edge 2 set the enable flop), or when the link was granted in the two preceding cycles
+   * -
+     - 4
+     - clk_fab
+     - latest edge allowed
+   * - bank to core port
+     - 1
+     - clk_fab
+     - read request registered
+   * -
+     - 2
+     - clk_fab
+     - arbiter grant, SRAM captures the read address
+   * -
+     - 3
+     - clk_fab
+     - read data (218 ps after edge 2) and regenerated tag written into the egress FIFO
+   * -
+     - 4, 5
+     - clk_core
+     - write pointer through the two-flop Gray synchronizer
+   * -
+     - 6
+     - clk_core
+     - output register drives ``out_valid``
+
+The bank arbiter is combinational from registered requests to the SRAM pins. A link beat therefore reaches its bank within 4 clk_fab cycles when no other link grant competes, as the neighbor cluster's tracker assumes. The SRAM model drives X on read data when not enabled, so read data is captured only in the cycle after a read.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Link writes win over the other two requesters, but a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with that region's gate enable flop, which is on an ungated clock. A transfer thus completes only on an edge that the receiver sees, and waking costs one cycle. The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
+
+Rows and tags
+~~~~~~~~~~~~~
+
+Tags are ``{layer[1:0], kind[1:0], row[11:0]}``. A core sends each row with kind 0. The partition marks the first beat of each row as kind 2 when it leaves on a bus, and the link outputs carry the buses unchanged, so every halo row on the partition buses and the cluster links starts with a kind 2 beat. A link receiver that sees a kind 2 beat while a row is partly written discards the partial row, reports an error and starts a new row. After ``rst_fab_n`` it discards halo beats until a kind 2 beat arrives. A reset in one cluster can therefore never leave a partial row in its neighbor that later beats complete. The checks at each port and the error reporting are given in Muskoka-HXU interface, section Tag checks and errors.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet (kind 1) is accepted only on ``west_in``. It carries a hop count and the fields listed in Muskoka-HXU interface, section Configuration. Packets are sent between batches. A packet is held at the head of the west link, with ``west_in_ready`` low, until the tracker reports the cluster idle. It is then applied, forwarded or both in one clk_fab cycle, by this rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop count on arrival
+     - applied
+     - forwarded on ``east_out``
+   * - 0
+     - yes
+     - no
+   * - 31 (broadcast)
+     - yes
+     - yes, unchanged
+   * - 1 to 30
+     - no
+     - yes, decremented by one
+
+A packet is not forwarded when the east border bit of the cluster, after the packet has been applied, is set. The count of a forwarded packet is at least 1 before the decrement, so it cannot wrap into the broadcast value, and a chain of up to 16 clusters can be addressed. A forwarded packet leaves on ``east_out`` between rows.
+
+A packet whose ring split does not fit 256 words is rejected and reported on ``west_cfg_reject``. The core side of each partition loads the new layer count and row length on a synchronized strobe (``cfg_load`` toggles once per applied packet) and does not sample the configuration wires directly.
+
+Ring banks and tracker
+----------------------
+
+Each bank is two ``fakeram_256x128`` macros written and read at one address, 256 words of 256 bits. The configured ring split divides the words among up to four layers and the two sides of each layer, as given in Muskoka-HXU interface, section Ring layout. The router keeps a write pointer and a read pointer per bank, layer and side. A first beat that would overrun unread data waits, and its source's ingress FIFO fills behind it.
+
+The tracker counts complete rows per bank, layer and side. It grants layer n+1 to core i when both sides of layer n in bank i hold the halo depth H in complete unread rows. A border side counts as complete. A grant waits until the previous halo set of that bank has been read. The grant count of each core is a 4-bit Gray counter in a clk_fab register, which the partition synchronizes to clk_core and presents as ``credit[3:0]``.
+
+Egress space is tracked with a freed count. The partition returns ``from_bank_freed``, a 4-bit count modulo 16 of egress entries freed, from a register. The read side of bank i keeps the number of beats it has written, and sends a beat only while fewer than ``FIFO_DEPTH`` are unfreed. A count is used instead of a pulse because a pulse held in a register behind a closed gate would be counted again in each cycle while the gate stays closed.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The credit and ring protocol is the ordering rule of the block, so it is model-checked in Murphi (rumur) before the router and tracker RTL are written. One model covers the messages with three cores, two layers and a ring of two rows. The other follows the bank pipeline cycle by cycle. They check that no grant precedes its rows, that no unread row is overwritten, that rows stay in order, and that nothing deadlocks, resets and configuration included. ``make model`` runs them. The models, what they leave out and the decisions they forced are described in Muskoka-HXU protocol models. They have not been run yet.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size
+     - timing
+     - pins and supplies
+   * - ``fakeram_256x128`` (kit)
+     - 16, two per bank
+     - 16.72 x 84.0 um
+     - typical Liberty only, 218 ps clock to output, 50 ps setup and hold at each corner
+     - 267 signal pins on one long edge on M4 at 0.288 um pitch, M1 to M4 obstructed, supplies as horizontal M4 stripes
+
+The typical-only view is derated by 10% in timing, and every figure that rests on it is an estimate.
+
+The SRAMs stand upright (R0, MY, MX or R180) and are never turned by 90 degrees, because the fins and gates of a FinFET process run one way across the die. The two SRAMs of a bank face each other with their pin edges: the west one is placed MY and the east one R0, and the bank and router logic sits between them. The M4 pins then escape sideways, in the routing direction of M4, into that strip.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - top source
+     - partition pin
+     - notes
+   * - ``clk_fab``
+     - 1.000 ns
+     - port ``clk_fab``, middle of the north edge
+     - ``clk_fab``
+     - main clock, from the cluster clock spine, trunk with 16 regional gates
+   * - ``clk_core0`` to ``clk_core7`` (top), ``clk_core`` (partition)
+     - 0.909 ns
+     - ports beside each core port on the south edge
+     - ``clk_core``
+     - DVFS clock of the core, asynchronous to clk_fab and to each other
+   * - ``clk_scan``
+     - 10 ns
+     - port ``clk_scan``
+     - ``clk_scan``
+     - shift mode only
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, each clock mux selects clk_scan, and each regional and root gate is held open through its test enable. Generated clocks, if any, are named with their clock's name as prefix.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay limit
+     - split (estimate)
+     - skew limit
+   * - clk_fab, block pin to each flop and SRAM clock pin, partitions included
+     - 595 ps
+     - mux 25, trunk 250, regional gate 45, partition or bank leaf tree 200 (520 ps, 75 ps margin)
+     - 100 ps
+   * - clk_core, partition pin to each core flop
+     - 350 ps
+     - mux 25, root gate 45, tree 150 (220 ps, 130 ps margin)
+     - 80 ps
+
+The SRAM clock pins may be tapped up to 50 ps ahead of the bank registers, to meet the SRAM's 50 ps hold with few buffers. That offset is spent inside the 100 ps skew limit, which leaves 50 ps for the leaf trees and the trunk across SS and FF. On clk_core the port registers take the earliest branch of the tree, and their offset counts within the 80 ps.
+
+Trunk
+~~~~~
+
+The fab clock mux sits beside the ``clk_fab`` pin. From there the trunk is a buffered binary tree whose three levels split the strip of partition columns in halves, quarters and eighths. With a column pitch of 94 um the root reaches the centre of each half after 188 um, of each quarter after a further 94 um, and of each column after a further 47 um, so every column tap lies 329 um of horizontal wire from the root (estimate, from the floorplan below). The spine runs along the band between the SRAMs and the north edge, and drops into each column to its two regional gates.
+
+The tapping points between equal buffered nodes are placed by exact zero-skew merging under the Elmore delay (Tsay, "An exact zero-skew clock routing algorithm", IEEE TCAD 12(2), 1993). That merge needs subtrees of zero skew and balances only wire, whose delay does not scale with the corner. It is therefore not used between unequal branches. Each column tap feeds two regional gates, one for the partition's ``clk_fab`` pin and one for the bank, and these two branches are matched by equal buffer stages. The bank's leaf tree is built to the partition's own insertion delay at SS and FF, taken from the partition timing view. The partition's ``clk_fab`` pin is driven that much early, so that its registers line up with the top's. The always-on fab logic (tracker, configuration decoder, link logic, gate enable flops) hangs on ungated branches. Trunk buffers are placed by script before clock tree synthesis, which then builds only the leaf trees below the gates.
+
+Regional gates and enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each regional gate is an ``hxu_clock_gate`` on an ICG cell. Its enable flop belongs to the tracker and is placed beside the gate on an ungated leaf. The enable path runs in one cycle from a late leaf clock (about 520 ps) to the gate's early trunk clock (about 275 ps), so it loses about 245 ps of the period. The flop sits beside the gate to keep the rest short, and the estimated slack is about 600 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - count
+     - open while
+   * - partition gate on ``clk_fab``
+     - 8
+     - the synchronized ``wake`` is high, ``fab_busy`` or ``core_reset`` is high, granted rows of the core are unread, or a grant change is pending
+   * - bank gate
+     - 8
+     - any of the three requesters of the bank has work
+   * - core root gate (in the partition)
+     - 8
+     - ``in_valid`` is high, ``wake`` is high, the egress FIFO holds a beat, a credit or configuration change is being synchronized, or the core side is in reset or flushing
+
+The root gate of each partition is enabled from a small ungated clk_core group that holds the port handshake qualifiers, the credit synchronizer, the egress pointer synchronizer and the ``cfg_load`` synchronizer. The configuration strobe must be in that group because the core side has to use a new configuration from the fourth clk_core cycle after it is applied, while its root gate may be closed.
+
+The partition's ``wake`` is a clk_core register that stays high while the ingress FIFO holds a beat that the fab side has not freed. A level is used because a single-cycle ``in_valid`` could otherwise open the partition gate only until its pulse had passed, and strand the last beat of a row behind the closed gate. The root gate stays open while ``wake`` is high, so the read pointer synchronizer keeps running until the fab side has freed each beat.
+
+Each gate enable flop resets to open. A gated domain thus sees clock edges during its reset and for two cycles after it, and the tracker closes idle gates only after that.
+
+Resets
+------
+
+``rst_fab_n`` resets the fab domain of the whole block and the core side of each partition. ``rst_core0_n`` to ``rst_core7_n`` reset the core side of one partition each. All assert asynchronously and release through ``hxu_reset_sync``. The core side of a partition is reset by either reset, so ``in_ready``, ``out_valid``, ``credit`` and ``in_error`` fall as soon as either asserts, and no port accepts a transfer while the logic behind it is in reset. What each reset does at the ports is given in Muskoka-HXU interface, section Resets.
+
+The fab side of a partition learns of a core reset through a synchronizer (``core_reset``) and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone flushes both of its FIFOs. Banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, and the tracker drops the partial row count, so no row of mixed old and new beats is counted. The grant count of core i is kept.
+
+A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is released.
+
+Storage flops have no reset. Control flops have a synchronous reset from the synchronizer of their domain, so the scan flops need no asynchronous reset.
+
+Floorplan
+---------
+
+The sizes follow from the partition area and the SRAM height. They are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value (estimate)
+   * - partition cell area
+     - 4,500 scan flops at 0.3645 um2 (1,640 um2) and 3,200 logic cells
+     - about 2,300 um2
+   * - partition core area
+     - 2,300 um2 / 0.58
+     - about 4,000 um2
+   * - SRAM area
+     - 16 x 16.72 x 84.0 um
+     - 22,472 um2
+   * - top cell area
+     - structural count
+     - about 2,500 um2
+   * - top core area
+     - (8 x 4,000 + 22,472 + 2,500) um2 / 0.52
+     - about 109,600 um2
+   * - outline height
+     - square root of 109,600 / 6
+     - about 135 um
+   * - outline width
+     - 109,600 / 135
+     - about 810 um
+   * - partition height
+     - 135 - 84.0 (SRAM) - 6.5 (trunk band and margin)
+     - about 44.5 um
+   * - partition width
+     - 4,000 / 44.5
+     - about 90 um
+   * - column pitch
+     - 90 + 4 (channel)
+     - 94 um
+   * - partition row
+     - 8 x 90 + 7 x 4
+     - 748 um
+   * - link region at each end
+     - (810 - 748) / 2
+     - 31 um
+   * - width per column left by the two SRAMs
+     - 94 - 2 x 16.72
+     - 60.6 um
+   * - top utilization
+     - (8 x 4,005 + 22,472 + 2,500) / (810 x 135)
+     - 52.1%
+
+The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs take 33.4 um of the 94 um column pitch, and the remaining 60.6 um holds the gap between them and the space beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+
+The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
+
+The north edge of a partition carries about 850 pins and the south edge about 555. The north pins are kept off the edge below the SRAMs, which leaves about 57 um of the 90 um edge, where they need about 15 pins per um against about 48 tracks per um on M3 and M5 together. The link regions carry about 550 pins each on 31 um of die edge, about 18 pins per um (estimate). Partition pins are on M3 and M5.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit of 2.5% per rail is split into 1.0% in a partition and 1.5% at the top, because a partition cell sees the drop of the top grid down to the partition's supply pins added to its own.
+
+The partition grid has M1 rails and M2 to M6 straps, and its supply pins are its M6 straps. The top grid runs from M1 rails to M7 straps, which are its supply pins, and joins each partition's M6 straps through V6. Over each SRAM, M5 straps join the macro's M4 stripes and stop about 2.3 um short of its pin edge, so that vias from the pins up to M5 stay free. Each SRAM counts 4 mW in the IR analysis.
+
+Scan
+----
+
+Flops are swapped to SDFH cells after the floorplan and stitched by location after the first global placement. A chain does not mix clock domains. Each partition has one chain per domain (core and fab), and the top has two fab-domain chains, one for the west half of the strip and one for the east half, for 18 chains at the top. No chain ends on the first stage of a synchronizer, because the scan-out wire would load the node that has to resolve metastability.
+
+In shift mode each domain is clocked by clk_scan through its own tree, and each regional and root gate is open through its test enable. Functional paths between domains then become same-clock paths. They are cut in the shift constraints only with a stated proof (``scan_en`` selects the scan input). The port budgets in shift mode are 2 ns.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - level
+     - budget (input and output, minimum 0 ps)
+     - counted from
+   * - core ports
+     - top
+     - 400 ps of clk_core{i}
+     - the port's clock edge
+   * - core ports
+     - partition
+     - 400 ps of clk_core
+     - the partition's ``clk_core`` pin
+   * - link ports
+     - top
+     - 500 ps of clk_fab
+     - the mean clock arrival at the port registers
+   * - fab ports
+     - partition
+     - see below
+     - the mean clock arrival at the partition's registers
+
+The core-port registers are inside the partitions, where the mean arrival at the top's registers does not see them, so the top's core-port budgets count from the port's clock edge. The partition's core-port budgets count from its ``clk_core`` pin as well. Its port registers sit on the earliest branch of its core tree, and the hold buffering that this needs is added and counted inside the partition. The fab ports of the partition count from the mean arrival at its registers, which lines up with the top's registers because the partition's ``clk_fab`` pin is driven early by its insertion delay.
+
+The fab ports of the partition take this first split of the clk_fab cycle (estimate, to be checked against the placed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - direction
+     - external delay
+     - outside the partition
+   * - ``to_west_*``, ``to_east_*`` (data, tag, valid)
+     - out
+     - 550 ps
+     - sideways bus, write mux, SRAM setup
+   * - ``to_west_ready``, ``to_east_ready``
+     - in
+     - 600 ps
+     - combinational bank arbiter
+   * - ``from_bank_data``
+     - in
+     - 450 ps
+     - SRAM clock to output (218 ps, derated) and the wire down
+   * - ``from_bank_valid``, ``from_bank_fill``, ``from_bank_tag``, ``grant_gray``, ``cfg_*``
+     - in
+     - 300 ps
+     - top registers
+   * - ``wake``, ``fab_busy``, ``core_reset``, ``from_bank_freed``
+     - out
+     - 500 ps
+     - tracker and its synchronizers
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - measured by
+   * - setup
+     - SS with 5% OCV, uncertainty 30 ps on clk_fab and 27 ps on clk_core
+     - sign-off, both levels, and flat timing
+   * - hold
+     - SS and FF, uncertainty 10 ps
+     - sign-off, both levels, and flat timing
+   * - clk_fab insertion delay and skew
+     - 595 ps and 100 ps, block pin to each flop and SRAM clock pin, partitions included
+     - trunk report from flat timing
+   * - clk_core insertion delay and skew
+     - 350 ps and 80 ps in each partition
+     - sign-off of the partition
+   * - link latency
+     - a link beat lands in its bank within 4 clk_fab cycles without contention
+     - testbench assertion
+   * - bank throughput
+     - at most 66 clk_fab cycles per 32-beat row in and out on the busiest bank (``bank_cycles_per_row``)
+     - testbench workload run
+   * - idle standard-cell power
+     - at most 15% of the sustained-load figure, all ports idle
+     - trunk report from flat timing
+   * - utilization
+     - 58% in partitions, 52% at the top, placed cells and macro footprints over the core
+     - utilization script and sign-off
+   * - channels
+     - at most 12 um between partitions
+     - floorplan check script
+   * - outline
+     - about 6:1, long side south
+     - floorplan check script
+   * - routing layers
+     - M1 to M6 in partitions, M1 to M7 at the top
+     - sign-off
+   * - SLVT
+     - at most 35% of cells
+     - sign-off
+   * - static IR drop
+     - at most 2.5% per rail, split as in Power grid and IR drop, 4 mW per SRAM
+     - sign-off, both levels
+   * - placed cells
+     - 22,000 per partition and 17,000 at the top (estimate)
+     - cell count at each placement
+
+None of these has been measured yet.
