@@ -1,7 +1,7 @@
 package hxu_pkg;
 
   // sizes
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 7;
   localparam int DATA_WIDTH = 256;
   localparam int TAG_WIDTH = 16;
   localparam int ENTRY_WIDTH = DATA_WIDTH + TAG_WIDTH;

@@ -1,0 +1,165 @@
+{
+ "top": "hxu_top",
+ "files": [
+  "rtl/hxu_pkg.sv",
+  "rtl/hxu_clock_gate.sv",
+  "rtl/hxu_clock_mux.sv",
+  "rtl/hxu_sync.sv",
+  "rtl/hxu_reset_sync.sv",
+  "rtl/hxu_core_check.sv",
+  "rtl/hxu_ingress_fifo.sv",
+  "rtl/hxu_egress_fifo.sv",
+  "rtl/hxu_port.sv",
+  "rtl/hxu_sram_256x128.sv",
+  "rtl/hxu_link_in.sv",
+  "rtl/hxu_config.sv",
+  "rtl/hxu_bank.sv",
+  "rtl/hxu_tracker.sv",
+  "rtl/hxu_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_fab",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "clk_core0",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core1",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core2",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core3",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core4",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core5",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core6",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_core7",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "clk_scan",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_fab_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_core0_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core1_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core2_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core3_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core4_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core5_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core6_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_core7_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "hxu_tb",
+  "files": [
+   "tb/hxu_tb_pkg.sv",
+   "tb/hxu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=fab_reset",
+   "+test=core_reset",
+   "+test=link",
+   "+test=config",
+   "+test=border",
+   "+test=tag_errors",
+   "+test=stalls +seed=1",
+   "+test=stalls +seed=2",
+   "+test=gates",
+   "+test=protocol"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/hxu_reference.py",
+ "macros": [
+  "fakeram_256x128",
+  "hxu_port"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "sdc/hxu_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_bank_cycles_per_row",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,40 @@
+# floorplan
+# at FIFO_DEPTH 7 the placed cells and taps take 3,232 um2, and 58% of them needs 5,573 um2 of core, which is
+# 208 rows of a 99.2 um core width (1,837 sites); eight partitions in a row then take 828 um with 4 um channels
+set die_width 100.062
+set die_height 57.24
+set core_margin {0.54 0.54 0.432 0.432}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing
+set signal_layers M2-M6
+set clock_layers M2-M6
+
+# cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+
+# scan
+set scan_masters {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_chains {0 clk_core 1 clk_fab}
+
+# placement
+set place_density 0.70
+set max_fanout 24
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# pins
+set pin_layers {M3 M5}
+set pin_corner_space 1.0
+
+# the top stands two SRAMs over each partition, 20 um apart about its centre, and north pins under them
+# could not escape, so the north edge has three windows: west of, between and east of the SRAMs
+set sram_width 16.72
+set bank_gap 20.0
+set sram_clearance 1.0

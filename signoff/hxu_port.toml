@@ -1,0 +1,67 @@
+include = "signoff/hxu_port.limits.toml"
+design = "designs/hxu_port.json"
+
+[files]
+synth = "build/hxu_port/synth.v"
+def = "build/hxu_port/final.def"
+gds = "build/hxu_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/hxu_port.func.sdc", "sdc/hxu_port.drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/hxu_port.shift.sdc", "sdc/hxu_port.drivers.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan cells and stitched by location after the first placement"
+
+# core side, counted from the clk_core pin because the top has no clk_core register of its own
+[[timing.port]]
+name = ["in_data*", "in_tag*", "in_valid", "in_ready", "out_data*", "out_tag*", "out_valid", "out_ready", "credit*", "in_error", "scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+against = "pin"
+
+# fab side, the top's share of each path taken out
+[[timing.port]]
+name = ["to_west_data*", "to_west_tag*", "to_west_valid", "to_east_data*", "to_east_tag*", "to_east_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["to_west_ready", "to_east_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["from_bank_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["from_bank_valid", "from_bank_fill", "from_bank_tag*", "grant_gray*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["wake", "fab_busy", "core_reset", "from_bank_freed*", "scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
