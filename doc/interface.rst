@@ -92,7 +92,7 @@ A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. Va
 
 Applying a valid packet returns every ring pointer to its ring start and every next-layer number to 0. Grant counts are kept.
 
-Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The packet is then held there, with ``west_in_ready`` low, until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
+Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. A packet is accepted at ``west_in`` like any other beat, into the two-entry link input buffer. Once it is at the head of that buffer it is held there, and ``west_in_ready`` is low from the cycle after it reaches the head until its forwarded copy, if any, has left on ``east_out``. At most one beat behind the packet can have been accepted before ``west_in_ready`` falls, and it waits in the buffer. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ A fab reset alone also discards a partial row that an adjacent cluster was sendi
 Clock gating, as seen at the ports
 ----------------------------------
 
-Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
+Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. For the same reason ``west_out_valid`` and ``east_out_valid`` are ANDed with the enable flop of partition 0 or 7, so a link output beat is offered only on a cycle whose edge the partition sees. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
 
 Partition ports
 ---------------
