@@ -1,0 +1,487 @@
+module hxu_bank
+  import hxu_pkg::*;
+#(
+  parameter bit WEST_LINK = 1'b0,
+  parameter bit EAST_LINK = 1'b0
+) (
+  input  logic                  clock,
+  input  logic                  reset_n,
+  input  logic                  enable,
+
+  input  logic [DATA_WIDTH-1:0] west_data,
+  input  logic                  west_first,
+  input  logic [1:0]            west_layer,
+  input  logic                  west_valid,
+  output logic                  west_ready,
+  input  logic                  west_enable,
+  input  logic                  west_rewind,
+  input  logic                  west_border,
+
+  input  logic [DATA_WIDTH-1:0] east_data,
+  input  logic                  east_first,
+  input  logic [1:0]            east_layer,
+  input  logic                  east_valid,
+  output logic                  east_ready,
+  input  logic                  east_enable,
+  input  logic                  east_rewind,
+  input  logic                  east_border,
+
+  output logic [DATA_WIDTH-1:0] from_bank_data,
+  output logic [TAG_WIDTH-1:0]  from_bank_tag,
+  output logic                  from_bank_valid,
+  output logic                  from_bank_fill,
+  input  logic [3:0]            from_bank_freed,
+  output logic [3:0]            grant_gray,
+  input  logic                  port_enable,
+  input  logic                  port_reset,
+
+  input  logic [1:0]            cfg_layers,
+  input  logic [1:0]            cfg_halo_depth,
+  input  logic [4:0]            cfg_row_length,
+  input  logic [2:0]            cfg_ring_depth,
+  input  logic [7:0]            cfg_ring_base [9],
+  input  logic                  cfg_apply,
+
+  output logic                  gate_request,
+  output logic                  set_active,
+  output logic                  idle
+);
+
+  localparam int WEST = 0;
+  localparam int EAST = 1;
+  localparam int READ = 2;
+
+  logic [1:0]            apply_q;
+  logic                  applying;
+
+  // write sides
+  logic [1:0]            source_valid;
+  logic [1:0]            source_enable;
+  logic [1:0]            source_rewind;
+  logic [1:0]            source_first;
+  logic [1:0]            source_layer [2];
+  logic [1:0]            slot_free;
+  logic [1:0]            write_request;
+  logic [1:0]            current_layer [2];
+  logic [7:0]            current_address [2];
+  logic [7:0]            next_address [2];
+  logic [1:0]            row_done;
+  logic [1:0]            row_active_q;
+  logic [4:0]            row_beat_q [2];
+  logic [1:0]            row_layer_q [2];
+  logic [7:0]            write_address_q [2];
+  logic [1:0]            complete_q;
+  logic [7:0]            complete_start [2];
+  logic [7:0]            complete_end [2];
+
+  // ring tables per layer and side
+  logic [7:0]            write_slot_q [4][2];
+  logic [7:0]            read_slot_q [4][2];
+  logic [3:0]            held_q [4][2];
+  logic [3:0]            held_next [4][2];
+  logic [1:0]            held_up [4];
+  logic [1:0]            held_down [4];
+  logic [1:0]            ring_open_q [4];
+  logic [1:0]            rows_ready_q [4];
+  logic                  freed_q;
+  logic [1:0]            freed_layer_q;
+  logic                  freed_side_q;
+  logic                  rings_empty;
+
+  // read engine
+  logic [1:0]            border;
+  logic [1:0]            side_ready;
+  logic                  grant_due;
+  logic                  start_set;
+  logic                  reading_q;
+  logic                  discard_q;
+  logic                  read_side_q;
+  logic [1:0]            read_index_q;
+  logic [4:0]            read_beat_q;
+  logic [7:0]            read_address_q;
+  logic [1:0]            next_layer_q;
+  logic                  read_border;
+  logic                  deliver;
+  logic                  read_go;
+  logic                  read_request;
+  logic                  fill_beat;
+  logic                  read_beat;
+  logic                  read_row_done;
+  logic                  read_side_done;
+  logic [7:0]            read_next_address;
+  logic [7:0]            read_wrapped_address;
+  logic [7:0]            read_ring_start;
+  logic [7:0]            read_ring_end;
+  logic [3:0]            grant_count_q;
+  logic [3:0]            grant_gray_q;
+  logic [3:0]            sent_q;
+  logic [3:0]            outstanding;
+  logic                  room_q;
+  logic                  room_after_beat_q;
+  logic                  credit_ok;
+  logic                  from_bank_valid_q;
+  logic [1:0]            from_bank_layer_q;
+  logic                  from_bank_side_q;
+  logic [1:0]            from_bank_index_q;
+
+  // arbiter
+  logic [2:0]            request;
+  logic [2:0]            allowed;
+  logic [2:0]            grant;
+  logic [1:0]            last_served_q;
+  logic                  link_request;
+  logic                  link_throttled;
+  logic                  link_granted;
+
+  // sram
+  logic                  sram_enable;
+  logic                  sram_write;
+  logic [7:0]            sram_address;
+  logic [DATA_WIDTH-1:0] sram_write_data;
+
+  // every SRAM access, grant and ring change waits for two cycles after a new
+  // configuration, while the ring tables reload from the new bases. the
+  // configuration registers thus reach the banks in two cycles.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      apply_q <= 2'b00;
+    end else begin
+      apply_q <= {apply_q[0], cfg_apply};
+    end
+  end
+
+  assign applying = |apply_q;
+
+  // write requests
+  assign source_valid = {east_valid, west_valid};
+  assign source_enable = {east_enable, west_enable};
+  assign source_rewind = {east_rewind, west_rewind};
+  assign source_first = {east_first, west_first};
+  assign source_layer[WEST] = west_layer;
+  assign source_layer[EAST] = east_layer;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_free[s] = ring_open_q[source_layer[s]][s] & ~complete_q[s];
+      write_request[s] = source_valid[s] & source_enable[s] & ~source_rewind[s] & (~source_first[s] | slot_free[s]);
+      current_layer[s] = source_first[s] ? source_layer[s] : row_layer_q[s];
+      current_address[s] = source_first[s] ? write_slot_q[source_layer[s]][s] : write_address_q[s];
+      next_address[s] = current_address[s] + 8'd1;
+      row_done[s] = grant[s] & (source_first[s] ? cfg_row_length == 5'd0 : row_beat_q[s] == cfg_row_length);
+    end
+  end
+
+  // egress room
+  // the room flags are registered from the freed count of the cycle before,
+  // which only errs on the safe side and keeps the count out of the arbiter.
+  assign outstanding = sent_q - from_bank_freed;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      room_q <= 1'b0;
+      room_after_beat_q <= 1'b0;
+    end else begin
+      room_q <= outstanding < 4'(FIFO_DEPTH);
+      room_after_beat_q <= outstanding < 4'(FIFO_DEPTH - 1);
+    end
+  end
+
+  assign credit_ok = from_bank_valid_q ? room_after_beat_q : room_q;
+
+  // read requests
+  // a set that meets a reset of its core is read to the end without beats.
+  assign border = {EAST_LINK & east_border, WEST_LINK & west_border};
+  assign read_border = border[read_side_q];
+  assign deliver = ~discard_q & ~port_reset;
+  assign read_go = reading_q & (~deliver | (credit_ok & port_enable));
+  assign read_request = read_go & ~read_border;
+  assign fill_beat = read_go & read_border & enable & ~applying;
+
+  // arbiter
+  // a link goes first but never three cycles running, and its grants leave the
+  // round robin where it was, so the read is not starved behind a busy link.
+  assign request = {read_request, write_request} & {3{enable & ~applying}};
+  assign link_request = (WEST_LINK & request[WEST]) | (EAST_LINK & request[EAST]);
+
+  always_comb begin
+    allowed = request;
+    if (link_throttled) begin
+      allowed[WEST] = request[WEST] & ~WEST_LINK;
+      allowed[EAST] = request[EAST] & ~EAST_LINK;
+    end
+    if (link_request & ~link_throttled) begin
+      grant = {1'b0, EAST_LINK, WEST_LINK};
+    end else begin
+      case (last_served_q)
+        2'd0: grant = allowed[EAST] ? 3'b010 : allowed[READ] ? 3'b100 : {2'b00, allowed[WEST]};
+        2'd1: grant = allowed[READ] ? 3'b100 : allowed[WEST] ? 3'b001 : {1'b0, allowed[EAST], 1'b0};
+        default: grant = allowed[WEST] ? 3'b001 : allowed[EAST] ? 3'b010 : {allowed[READ], 2'b00};
+      endcase
+    end
+  end
+
+  assign link_granted = (WEST_LINK & grant[WEST]) | (EAST_LINK & grant[EAST]);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      last_served_q <= 2'd2;
+    end else if (|grant & ~link_granted) begin
+      last_served_q <= grant[WEST] ? 2'd0 : grant[EAST] ? 2'd1 : 2'd2;
+    end
+  end
+
+  if (WEST_LINK || EAST_LINK) begin : g_link_history
+    logic [1:0] link_history_q;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        link_history_q <= 2'b00;
+      end else begin
+        link_history_q <= {link_history_q[0], link_granted};
+      end
+    end
+
+    assign link_throttled = &link_history_q;
+  end else begin : g_no_link
+    assign link_throttled = 1'b0;
+  end
+
+  assign west_ready = grant[WEST];
+  assign east_ready = grant[EAST];
+
+  // sram
+  assign sram_enable = |grant;
+  assign sram_write = grant[WEST] | grant[EAST];
+  assign sram_address = grant[WEST] ? current_address[WEST] : grant[EAST] ? current_address[EAST] : read_address_q;
+  assign sram_write_data = grant[EAST] ? east_data : west_data;
+
+  hxu_sram_256x128 u_sram_low (
+    .clock       (clock),
+    .enable      (sram_enable),
+    .write_enable(sram_write),
+    .address     (sram_address),
+    .write_data  (sram_write_data[127:0]),
+    .read_data   (from_bank_data[127:0])
+  );
+
+  hxu_sram_256x128 u_sram_high (
+    .clock       (clock),
+    .enable      (sram_enable),
+    .write_enable(sram_write),
+    .address     (sram_address),
+    .write_data  (sram_write_data[255:128]),
+    .read_data   (from_bank_data[255:128])
+  );
+
+  // row writes
+  // a finished row enters the ring tables one cycle later, from registers, which
+  // keeps the ring wrap out of the grant path. its side takes no first beat in
+  // that cycle.
+  always_ff @(posedge clock) begin
+    if (!reset_n || applying) begin
+      row_active_q <= 2'b00;
+      complete_q <= 2'b00;
+      for (int s = 0; s < 2; s++) begin
+        row_beat_q[s] <= 5'd0;
+      end
+    end else begin
+      complete_q <= row_done;
+      for (int s = 0; s < 2; s++) begin
+        if (source_rewind[s]) begin
+          row_active_q[s] <= 1'b0;
+        end else if (grant[s]) begin
+          row_active_q[s] <= ~row_done[s];
+          row_beat_q[s] <= source_first[s] ? 5'd1 : row_beat_q[s] + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < 2; s++) begin
+      if (grant[s]) begin
+        row_layer_q[s] <= current_layer[s];
+        write_address_q[s] <= next_address[s];
+      end
+    end
+  end
+
+  // ring tables
+  // a row read to its end leaves the held count one cycle later for the same
+  // reason, and no grant is taken in that cycle.
+  always_ff @(posedge clock) begin
+    if (!reset_n || applying) begin
+      freed_q <= 1'b0;
+    end else begin
+      freed_q <= read_row_done & ~read_border;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_row_done) begin
+      freed_layer_q <= next_layer_q;
+      freed_side_q <= read_side_q;
+    end
+  end
+
+  always_comb begin
+    rings_empty = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      for (int s = 0; s < 2; s++) begin
+        held_up[n][s] = complete_q[s] & (row_layer_q[s] == 2'(n));
+        held_down[n][s] = freed_q & (freed_layer_q == 2'(n)) & (freed_side_q == 1'(s));
+        held_next[n][s] = held_q[n][s] + 4'(held_up[n][s]) - 4'(held_down[n][s]);
+        rings_empty = rings_empty & (held_q[n][s] == 4'd0);
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      complete_start[s] = cfg_ring_base[{1'b0, row_layer_q[s], 1'(s)}];
+      complete_end[s] = cfg_ring_base[{1'b0, row_layer_q[s], 1'(s)} + 4'd1];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || applying) begin
+      for (int n = 0; n < 4; n++) begin
+        for (int s = 0; s < 2; s++) begin
+          write_slot_q[n][s] <= cfg_ring_base[2 * n + s];
+          read_slot_q[n][s] <= cfg_ring_base[2 * n + s];
+          held_q[n][s] <= 4'd0;
+          ring_open_q[n][s] <= 1'b1;
+          rows_ready_q[n][s] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        for (int s = 0; s < 2; s++) begin
+          held_q[n][s] <= held_next[n][s];
+          ring_open_q[n][s] <= held_next[n][s] <= {1'b0, cfg_ring_depth};
+          rows_ready_q[n][s] <= held_next[n][s] > {2'b00, cfg_halo_depth};
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (complete_q[s]) begin
+          write_slot_q[row_layer_q[s]][s] <= (write_address_q[s] == complete_end[s]) ? complete_start[s] : write_address_q[s];
+        end
+      end
+      if (read_row_done & ~read_border) begin
+        read_slot_q[next_layer_q][read_side_q] <= read_wrapped_address;
+      end
+    end
+  end
+
+  // grant and read sequencing
+  assign side_ready = rows_ready_q[next_layer_q];
+  assign grant_due = ~reading_q & ~freed_q & (border[WEST] | side_ready[WEST]) & (border[EAST] | side_ready[EAST]);
+  assign start_set = grant_due & enable & ~applying;
+
+  assign read_beat = grant[READ] | fill_beat;
+  assign read_row_done = read_beat & (read_beat_q == cfg_row_length);
+  assign read_side_done = read_row_done & (read_index_q == cfg_halo_depth);
+  assign read_next_address = read_address_q + 8'd1;
+  assign read_ring_start = cfg_ring_base[{1'b0, next_layer_q, read_side_q}];
+  assign read_ring_end = cfg_ring_base[{1'b0, next_layer_q, read_side_q} + 4'd1];
+  assign read_wrapped_address = (read_next_address == read_ring_end) ? read_ring_start : read_next_address;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || applying) begin
+      reading_q <= 1'b0;
+      discard_q <= 1'b0;
+      read_side_q <= 1'b0;
+      read_index_q <= 2'd0;
+      read_beat_q <= 5'd0;
+      next_layer_q <= 2'd0;
+    end else if (start_set) begin
+      reading_q <= 1'b1;
+      discard_q <= port_reset;
+      read_side_q <= 1'b0;
+      read_index_q <= 2'd0;
+      read_beat_q <= 5'd0;
+    end else begin
+      if (reading_q & port_reset) begin
+        discard_q <= 1'b1;
+      end
+      if (read_beat) begin
+        read_beat_q <= read_row_done ? 5'd0 : read_beat_q + 5'd1;
+        if (read_row_done) begin
+          read_index_q <= read_side_done ? 2'd0 : read_index_q + 2'd1;
+        end
+        if (read_side_done) begin
+          read_side_q <= 1'b1;
+        end
+        if (read_side_done & read_side_q) begin
+          reading_q <= 1'b0;
+          next_layer_q <= (next_layer_q == cfg_layers) ? 2'd0 : next_layer_q + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start_set) begin
+      read_address_q <= read_slot_q[next_layer_q][WEST];
+    end else if (read_beat) begin
+      read_address_q <= (read_side_done & ~read_side_q) ? read_slot_q[next_layer_q][EAST] : read_wrapped_address;
+    end
+  end
+
+  // grant count and egress credits
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      grant_count_q <= 4'd0;
+      grant_gray_q <= 4'd0;
+      sent_q <= 4'd0;
+    end else begin
+      if (start_set) begin
+        grant_count_q <= grant_count_q + 4'd1;
+        grant_gray_q <= gray_encode(grant_count_q + 4'd1);
+      end
+      if (read_beat & deliver) begin
+        sent_q <= sent_q + 4'd1;
+      end
+    end
+  end
+
+  // beat toward the egress FIFO
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      from_bank_valid_q <= 1'b0;
+    end else begin
+      from_bank_valid_q <= read_beat & deliver;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_beat) begin
+      from_bank_layer_q <= next_layer_q;
+      from_bank_side_q <= read_side_q;
+      from_bank_index_q <= read_index_q;
+    end
+  end
+
+  if (WEST_LINK || EAST_LINK) begin : g_fill
+    logic from_bank_fill_q;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        from_bank_fill_q <= 1'b0;
+      end else begin
+        from_bank_fill_q <= fill_beat & deliver;
+      end
+    end
+
+    assign from_bank_fill = from_bank_fill_q;
+  end else begin : g_no_fill
+    assign from_bank_fill = 1'b0;
+  end
+
+  assign from_bank_valid = from_bank_valid_q;
+  assign from_bank_tag = {from_bank_layer_q, KIND_HALO, from_bank_side_q, 9'b0, from_bank_index_q};
+  assign grant_gray = grant_gray_q;
+
+  // gate and idle terms
+  assign gate_request = |(source_valid & (~source_first | slot_free)) | |(source_rewind & row_active_q) | |complete_q | freed_q | reading_q | grant_due | from_bank_valid_q | applying;
+  assign set_active = reading_q | grant_due;
+  assign idle = rings_empty & ~|row_active_q & ~|complete_q & ~freed_q & ~reading_q & ~from_bank_valid_q;
+
+endmodule

@@ -1,0 +1,192 @@
+module hxu_link_in
+  import hxu_pkg::*;
+#(
+  parameter bit ACCEPT_CONFIG = 1'b0
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  input  logic [DATA_WIDTH-1:0] in_data,
+  input  logic [TAG_WIDTH-1:0]  in_tag,
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  output logic                  in_error,
+
+  input  logic [1:0]            cfg_layers,
+  input  logic [4:0]            cfg_row_length,
+  input  logic                  cfg_border,
+
+  output logic [DATA_WIDTH-1:0] beat_data,
+  output logic                  beat_first,
+  output logic [1:0]            beat_layer,
+  output logic                  beat_valid,
+  input  logic                  beat_ready,
+  output logic                  abort_request,
+  input  logic                  abort_ready,
+  output logic                  beat_abort,
+
+  output logic [DATA_WIDTH-1:0] packet_data,
+  output logic [TAG_WIDTH-1:0]  packet_tag,
+  output logic                  packet_valid,
+  input  logic                  packet_ready,
+  input  logic                  forward_stays,
+  input  logic                  packet_waiting,
+  output logic                  packet_at_head
+);
+
+  logic [DATA_WIDTH-1:0] head_data_q;
+  logic [TAG_WIDTH-1:0]  head_tag_q;
+  logic [DATA_WIDTH-1:0] spare_data_q;
+  logic [TAG_WIDTH-1:0]  spare_tag_q;
+  logic [1:0]            count_q;
+  logic [1:0]            count_d;
+  logic                  ready_q;
+  logic                  push;
+  logic                  pop;
+  logic                  head_valid;
+  logic                  load_head;
+  logic                  head_from_spare;
+  logic                  load_spare;
+  logic                  packet_next;
+
+  logic                  started_q;
+  logic [4:0]            beat_count_q;
+  logic [13:0]           row_tag_q;
+  logic                  match_q;
+  logic [13:0]           head_id;
+  logic [13:0]           spare_id;
+  logic [13:0]           in_id;
+  logic                  take_start;
+  logic                  match_d;
+  logic                  error_q;
+
+  logic [1:0]            head_kind;
+  logic [1:0]            head_layer;
+  logic                  layer_ok;
+  logic                  tag_match;
+  logic                  is_start;
+  logic                  is_halo;
+  logic                  is_packet;
+  logic                  start_ok;
+  logic                  drop;
+  logic                  beat_taken;
+  logic                  last_beat;
+
+  // two-entry input buffer
+  assign push = in_valid & ready_q;
+  assign head_valid = count_q != 2'd0;
+  assign count_d = count_q + {1'b0, push} - {1'b0, pop};
+
+  assign load_head = (push & (count_q == 2'd0)) | (pop & (count_q == 2'd1) & push) | (pop & (count_q == 2'd2));
+  assign head_from_spare = count_q == 2'd2;
+  assign load_spare = push & (count_q == 2'd1) & ~pop;
+
+  // the west link takes nothing more while a packet waits at the head, in the
+  // cycle after it leaves, or while its forwarded copy stays.
+  assign packet_next = ACCEPT_CONFIG && ((push && in_tag[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG) || (count_q == 2'd2 && spare_tag_q[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_q <= 2'd0;
+      ready_q <= 1'b0;
+    end else begin
+      count_q <= count_d;
+      ready_q <= (count_d != 2'd2) & ~packet_next & ~(head_valid & is_packet) & ~(ACCEPT_CONFIG & forward_stays);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_data_q <= head_from_spare ? spare_data_q : in_data;
+      head_tag_q <= head_from_spare ? spare_tag_q : in_tag;
+    end
+    if (load_spare) begin
+      spare_data_q <= in_data;
+      spare_tag_q <= in_tag;
+    end
+  end
+
+  // row checks on the head beat
+  assign head_kind = head_tag_q[TAG_KIND_MSB:TAG_KIND_LSB];
+  assign head_layer = head_tag_q[TAG_LAYER_MSB:TAG_LAYER_LSB];
+  assign layer_ok = head_layer <= cfg_layers;
+  assign tag_match = match_q;
+  assign is_start = head_kind == KIND_ROW_START;
+  assign is_halo = head_kind == KIND_HALO;
+  assign is_packet = ACCEPT_CONFIG && (head_kind == KIND_CONFIG);
+  assign start_ok = is_start & layer_ok & ~cfg_border;
+
+  // a row start behind a partial row first rewinds the bank side and stays at the
+  // head, so the bank never sees a rewind and a write in one cycle. a packet at the
+  // west head rewinds a partial row on either link in the same way.
+  assign abort_request = started_q & ((head_valid & start_ok) | packet_waiting);
+  assign beat_abort = abort_request & abort_ready;
+
+  assign beat_valid = head_valid & ~abort_request & ((~started_q & start_ok) | (started_q & is_halo & tag_match));
+  assign packet_valid = head_valid & is_packet & ~started_q;
+  assign drop = head_valid & ~abort_request & ~beat_valid & ~packet_valid;
+
+  assign beat_taken = beat_valid & beat_ready;
+  assign pop = drop | beat_taken | (packet_valid & packet_ready);
+  assign last_beat = beat_count_q == cfg_row_length;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      started_q <= 1'b0;
+      beat_count_q <= 5'd0;
+    end else if (beat_abort) begin
+      started_q <= 1'b0;
+    end else if (beat_taken) begin
+      if (is_start) begin
+        started_q <= cfg_row_length != 5'd0;
+        beat_count_q <= 5'd1;
+      end else begin
+        started_q <= ~last_beat;
+        beat_count_q <= beat_count_q + 5'd1;
+      end
+    end
+  end
+
+  // row tag and its match with the head
+  // the match is worked out as a beat enters the head, against the row tag that
+  // holds after this edge, which keeps the comparator out of the bank path.
+  assign head_id = {head_layer, head_tag_q[TAG_ROW_MSB:TAG_ROW_LSB]};
+  assign spare_id = {spare_tag_q[TAG_LAYER_MSB:TAG_LAYER_LSB], spare_tag_q[TAG_ROW_MSB:TAG_ROW_LSB]};
+  assign in_id = {in_tag[TAG_LAYER_MSB:TAG_LAYER_LSB], in_tag[TAG_ROW_MSB:TAG_ROW_LSB]};
+  assign take_start = beat_taken & is_start;
+
+  always_comb begin
+    if (!load_head) begin
+      match_d = take_start | match_q;
+    end else if (head_from_spare) begin
+      match_d = take_start ? spare_id == head_id : spare_id == row_tag_q;
+    end else begin
+      match_d = take_start ? in_id == head_id : in_id == row_tag_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_q <= match_d;
+    if (take_start) begin
+      row_tag_q <= head_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_q <= 1'b0;
+    end else begin
+      error_q <= drop | beat_abort;
+    end
+  end
+
+  assign in_ready = ready_q;
+  assign packet_at_head = head_valid & is_packet;
+  assign in_error = error_q;
+  assign beat_data = head_data_q;
+  assign beat_first = is_start;
+  assign beat_layer = head_layer;
+  assign packet_data = head_data_q;
+  assign packet_tag = head_tag_q;
+
+endmodule

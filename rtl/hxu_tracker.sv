@@ -1,0 +1,66 @@
+module hxu_tracker (
+  input  logic       clock,
+  input  logic       reset_n,
+
+  input  logic [7:0] wake,
+  input  logic [7:0] fab_busy,
+  input  logic [7:0] port_valid,
+  input  logic [7:0] core_reset,
+  input  logic [7:0] set_active,
+  input  logic [7:0] from_bank_valid,
+  input  logic [7:0] bank_request,
+  input  logic [7:0] bank_idle,
+  input  logic       packet_valid,
+
+  output logic [7:0] enable_port,
+  output logic [7:0] enable_bank,
+  output logic       cluster_idle
+);
+
+  logic [7:0] wake_sync;
+  logic [1:0] startup_q;
+  logic       startup;
+  logic       apply_due;
+  logic [7:0] enable_port_q;
+  logic [7:0] enable_bank_q;
+
+  // wake synchronizers
+  for (genvar i = 0; i < 8; i++) begin : g_wake
+    hxu_sync u_wake_sync (
+      .clock   (clock),
+      .data_in (wake[i]),
+      .data_out(wake_sync[i])
+    );
+  end
+
+  // gates stay open for two cycles after the reset releases, so that every
+  // gated register sees its synchronous reset and settles before a gate closes.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      startup_q <= 2'd2;
+    end else if (startup_q != 2'd0) begin
+      startup_q <= startup_q - 2'd1;
+    end
+  end
+
+  assign startup = startup_q != 2'd0;
+
+  // cluster idle
+  assign cluster_idle = ~startup & ~|wake_sync & ~|fab_busy & ~|core_reset & &bank_idle;
+  assign apply_due = packet_valid & cluster_idle;
+
+  // gate enables
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      enable_port_q <= 8'hff;
+      enable_bank_q <= 8'hff;
+    end else begin
+      enable_port_q <= {8{startup}} | wake_sync | fab_busy | port_valid | core_reset | set_active | from_bank_valid;
+      enable_bank_q <= {8{startup | apply_due}} | bank_request;
+    end
+  end
+
+  assign enable_port = enable_port_q;
+  assign enable_bank = enable_bank_q;
+
+endmodule
