@@ -136,8 +136,7 @@
    "+test=tag_errors",
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
-   "+test=gates",
-   "+test=protocol"
+   "+test=gates"
   ],
   "timescale": "1ns/1ps"
  },

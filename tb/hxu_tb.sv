@@ -1,0 +1,1289 @@
+`timescale 1ns/1ps
+
+module hxu_tb;
+
+  import hxu_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  real drive_skew = 0.1;
+  logic clk_fab = 1'b0;
+  logic clk_scan = 1'b0;
+  logic [7:0] clk_core = '0;
+  logic rst_fab_n;
+  logic [7:0] rst_core_n;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [17:0] scan_in = '0;
+  wire [17:0] scan_out;
+  wire [7:0] core_live = rst_core_n & {8{rst_fab_n}};
+  bit checks_on = 1'b0;
+  longint fab_cycle_count = 0;
+
+  // core ports
+  logic [255:0] core_in_data [8];
+  logic [15:0] core_in_tag [8];
+  logic [7:0] core_in_valid = '0;
+  wire [7:0] core_in_ready;
+  wire [255:0] core_out_data [8];
+  wire [15:0] core_out_tag [8];
+  wire [7:0] core_out_valid;
+  logic [7:0] core_out_ready = '1;
+  wire [3:0] core_credit [8];
+  wire [7:0] core_in_error;
+
+  // link ports, west then east
+  logic [255:0] link_in_data [2];
+  logic [15:0] link_in_tag [2];
+  logic [1:0] link_in_valid = '0;
+  wire [1:0] link_in_ready;
+  wire [255:0] link_out_data [2];
+  wire [15:0] link_out_tag [2];
+  wire [1:0] link_out_valid;
+  logic [1:0] link_out_ready = '1;
+  wire [1:0] link_in_error;
+  wire west_cfg_reject;
+
+  hxu_top dut (
+    .core0_in_data(core_in_data[0]),
+    .core0_in_tag(core_in_tag[0]),
+    .core0_in_valid(core_in_valid[0]),
+    .core0_in_ready(core_in_ready[0]),
+    .core0_out_data(core_out_data[0]),
+    .core0_out_tag(core_out_tag[0]),
+    .core0_out_valid(core_out_valid[0]),
+    .core0_out_ready(core_out_ready[0]),
+    .core0_credit(core_credit[0]),
+    .core0_in_error(core_in_error[0]),
+    .core1_in_data(core_in_data[1]),
+    .core1_in_tag(core_in_tag[1]),
+    .core1_in_valid(core_in_valid[1]),
+    .core1_in_ready(core_in_ready[1]),
+    .core1_out_data(core_out_data[1]),
+    .core1_out_tag(core_out_tag[1]),
+    .core1_out_valid(core_out_valid[1]),
+    .core1_out_ready(core_out_ready[1]),
+    .core1_credit(core_credit[1]),
+    .core1_in_error(core_in_error[1]),
+    .core2_in_data(core_in_data[2]),
+    .core2_in_tag(core_in_tag[2]),
+    .core2_in_valid(core_in_valid[2]),
+    .core2_in_ready(core_in_ready[2]),
+    .core2_out_data(core_out_data[2]),
+    .core2_out_tag(core_out_tag[2]),
+    .core2_out_valid(core_out_valid[2]),
+    .core2_out_ready(core_out_ready[2]),
+    .core2_credit(core_credit[2]),
+    .core2_in_error(core_in_error[2]),
+    .core3_in_data(core_in_data[3]),
+    .core3_in_tag(core_in_tag[3]),
+    .core3_in_valid(core_in_valid[3]),
+    .core3_in_ready(core_in_ready[3]),
+    .core3_out_data(core_out_data[3]),
+    .core3_out_tag(core_out_tag[3]),
+    .core3_out_valid(core_out_valid[3]),
+    .core3_out_ready(core_out_ready[3]),
+    .core3_credit(core_credit[3]),
+    .core3_in_error(core_in_error[3]),
+    .core4_in_data(core_in_data[4]),
+    .core4_in_tag(core_in_tag[4]),
+    .core4_in_valid(core_in_valid[4]),
+    .core4_in_ready(core_in_ready[4]),
+    .core4_out_data(core_out_data[4]),
+    .core4_out_tag(core_out_tag[4]),
+    .core4_out_valid(core_out_valid[4]),
+    .core4_out_ready(core_out_ready[4]),
+    .core4_credit(core_credit[4]),
+    .core4_in_error(core_in_error[4]),
+    .core5_in_data(core_in_data[5]),
+    .core5_in_tag(core_in_tag[5]),
+    .core5_in_valid(core_in_valid[5]),
+    .core5_in_ready(core_in_ready[5]),
+    .core5_out_data(core_out_data[5]),
+    .core5_out_tag(core_out_tag[5]),
+    .core5_out_valid(core_out_valid[5]),
+    .core5_out_ready(core_out_ready[5]),
+    .core5_credit(core_credit[5]),
+    .core5_in_error(core_in_error[5]),
+    .core6_in_data(core_in_data[6]),
+    .core6_in_tag(core_in_tag[6]),
+    .core6_in_valid(core_in_valid[6]),
+    .core6_in_ready(core_in_ready[6]),
+    .core6_out_data(core_out_data[6]),
+    .core6_out_tag(core_out_tag[6]),
+    .core6_out_valid(core_out_valid[6]),
+    .core6_out_ready(core_out_ready[6]),
+    .core6_credit(core_credit[6]),
+    .core6_in_error(core_in_error[6]),
+    .core7_in_data(core_in_data[7]),
+    .core7_in_tag(core_in_tag[7]),
+    .core7_in_valid(core_in_valid[7]),
+    .core7_in_ready(core_in_ready[7]),
+    .core7_out_data(core_out_data[7]),
+    .core7_out_tag(core_out_tag[7]),
+    .core7_out_valid(core_out_valid[7]),
+    .core7_out_ready(core_out_ready[7]),
+    .core7_credit(core_credit[7]),
+    .core7_in_error(core_in_error[7]),
+    .west_in_data(link_in_data[0]),
+    .west_in_tag(link_in_tag[0]),
+    .west_in_valid(link_in_valid[0]),
+    .west_in_ready(link_in_ready[0]),
+    .west_out_data(link_out_data[0]),
+    .west_out_tag(link_out_tag[0]),
+    .west_out_valid(link_out_valid[0]),
+    .west_out_ready(link_out_ready[0]),
+    .west_in_error(link_in_error[0]),
+    .east_in_data(link_in_data[1]),
+    .east_in_tag(link_in_tag[1]),
+    .east_in_valid(link_in_valid[1]),
+    .east_in_ready(link_in_ready[1]),
+    .east_out_data(link_out_data[1]),
+    .east_out_tag(link_out_tag[1]),
+    .east_out_valid(link_out_valid[1]),
+    .east_out_ready(link_out_ready[1]),
+    .east_in_error(link_in_error[1]),
+    .west_cfg_reject(west_cfg_reject),
+    .clk_fab(clk_fab),
+    .clk_core0(clk_core[0]),
+    .clk_core1(clk_core[1]),
+    .clk_core2(clk_core[2]),
+    .clk_core3(clk_core[3]),
+    .clk_core4(clk_core[4]),
+    .clk_core5(clk_core[5]),
+    .clk_core6(clk_core[6]),
+    .clk_core7(clk_core[7]),
+    .clk_scan(clk_scan),
+    .rst_fab_n(rst_fab_n),
+    .rst_core0_n(rst_core_n[0]),
+    .rst_core1_n(rst_core_n[1]),
+    .rst_core2_n(rst_core_n[2]),
+    .rst_core3_n(rst_core_n[3]),
+    .rst_core4_n(rst_core_n[4]),
+    .rst_core5_n(rst_core_n[5]),
+    .rst_core6_n(rst_core_n[6]),
+    .rst_core7_n(rst_core_n[7]),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  scoreboard sb = new;
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    fab_cycle_count++;
+  end
+
+  // 0.909 ns, each core at its own phase
+  for (genvar c = 0; c < 8; c++) begin : core_clock
+    initial begin
+      #(0.071 + 0.113 * c);
+      forever begin
+        clk_core[c] = 1'b1;
+        #0.454;
+        clk_core[c] = 1'b0;
+        #0.455;
+      end
+    end
+  end
+
+  function automatic void core_quiet_check(int c, string when);
+    if (core_in_ready[c] !== 1'b0 || core_out_valid[c] !== 1'b0 || core_credit[c] !== 4'h0 ||
+        core_in_error[c] !== 1'b0) begin
+      fail($sformatf("core %0d %s: in_ready %b out_valid %b credit %h in_error %b, all must be 0", c, when,
+                     core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]));
+    end
+  endfunction
+
+  function automatic void link_quiet_check(string when);
+    if (link_in_ready !== 2'b00 || link_out_valid !== 2'b00 || link_in_error !== 2'b00) begin
+      fail($sformatf("link ports %s: in_ready %b out_valid %b in_error %b (east, west), all must be 0", when,
+                     link_in_ready, link_out_valid, link_in_error));
+    end
+  endfunction
+
+  for (genvar c = 0; c < 8; c++) begin : core_model
+
+    // sender
+    initial begin
+      beat_t item;
+      bit holding;
+      bit presenting;
+      int wait_cycles;
+      holding = 1'b0;
+      presenting = 1'b0;
+      wait_cycles = 0;
+      core_in_data[c] = '0;
+      core_in_tag[c] = '0;
+      forever begin
+        @(posedge clk_core[c] or negedge core_live[c]);
+        if (core_live[c] !== 1'b1) begin
+          core_in_valid[c] = 1'b0;
+          sb.core_queue[c].delete();
+          holding = 1'b0;
+          presenting = 1'b0;
+          sb.core_sending[c] = 1'b0;
+          wait (core_live[c] === 1'b1);
+        end else begin
+          if (presenting) begin
+            sb.core_valid_cycles[c]++;
+            sb.core_held[c] += core_in_ready[c] !== 1'b1;
+          end
+          if (presenting && core_in_ready[c] === 1'b1) begin
+            if (sb.core_valid_cycles[c] == 1 && item.gap > 0) begin
+              sb.short_valid[c]++;
+            end
+            sb.core_accepted[c]++;
+            sb.core_accept(c, core_in_data[c], core_in_tag[c]);
+            presenting = 1'b0;
+          end
+          #(drive_skew);
+          if (core_live[c] !== 1'b1) begin
+            continue;
+          end
+        end
+        if (!presenting) begin
+          if (!holding && sb.core_queue[c].size() > 0) begin
+            item = sb.core_queue[c].pop_front();
+            holding = 1'b1;
+            wait_cycles = item.gap;
+          end
+          if (holding && wait_cycles > 0) begin
+            wait_cycles--;
+          end else if (holding && (item.credit < 0 || sb.credit_count[c] >= item.credit)) begin
+            core_in_data[c] = item.data;
+            core_in_tag[c] = item.tag;
+            sb.core_valid_cycles[c] = 0;
+            presenting = 1'b1;
+            holding = 1'b0;
+          end
+        end
+        core_in_valid[c] = presenting;
+        sb.core_sending[c] = presenting || holding;
+      end
+    end
+
+    // reader
+    initial begin
+      bit held;
+      logic [255:0] held_data;
+      logic [15:0] held_tag;
+      held = 1'b0;
+      forever begin
+        @(posedge clk_core[c]);
+        if (checks_on && core_live[c] === 1'b1) begin
+          if (held && (core_out_valid[c] !== 1'b1 || core_out_data[c] !== held_data ||
+                       core_out_tag[c] !== held_tag)) begin
+            fail($sformatf("core %0d: out beat withdrawn or changed before it was taken", c));
+          end
+          held = core_out_valid[c] === 1'b1 && core_out_ready[c] !== 1'b1;
+          sb.out_held[c] += held;
+          held_data = core_out_data[c];
+          held_tag = core_out_tag[c];
+          if (core_out_valid[c] === 1'b1 && core_out_ready[c] === 1'b1) begin
+            sb.core_deliver(c, core_out_data[c], core_out_tag[c]);
+          end
+        end else begin
+          held = 1'b0;
+        end
+        #(drive_skew);
+        core_out_ready[c] = sb.ready_next(1 + c, sb.out_hold[c], sb.out_stall_percent[c], sb.out_stall_left[c],
+                                       sb.out_pulse_period[c], sb.out_pulse_count[c]);
+      end
+    end
+
+    // port checks
+    always @(negedge core_live[c]) begin
+      #0.001;
+      if (checks_on) begin
+        core_quiet_check(c, "at reset assertion");
+      end
+    end
+
+    always @(negedge rst_core_n[c]) begin
+      if (checks_on && rst_fab_n === 1'b1) begin
+        sb.core_reset_scoreboard(c);
+      end
+    end
+
+    always @(posedge clk_core[c]) begin
+      if (checks_on) begin
+        if (core_live[c] !== 1'b1) begin
+          core_quiet_check(c, "during reset");
+          sb.credit_resync[c] = 1'b1;
+          sb.resync_cycles[c] = 0;
+        end else begin
+          if ($isunknown({core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]})) begin
+            fail($sformatf("core %0d: unknown value on in_ready %b out_valid %b credit %b in_error %b", c,
+                           core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]));
+          end
+          sb.credit_step(c, core_credit[c], core_in_ready[c]);
+          sb.error_step(c, core_in_error[c]);
+        end
+      end
+    end
+
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : link_model
+
+    // sender
+    initial begin
+      beat_t item;
+      bit holding;
+      bit presenting;
+      int wait_cycles;
+      holding = 1'b0;
+      presenting = 1'b0;
+      wait_cycles = 0;
+      link_in_data[l] = '0;
+      link_in_tag[l] = '0;
+      forever begin
+        @(posedge clk_fab or negedge rst_fab_n);
+        if (rst_fab_n !== 1'b1) begin
+          link_in_valid[l] = 1'b0;
+          sb.link_queue[l].delete();
+          holding = 1'b0;
+          presenting = 1'b0;
+          sb.link_sending[l] = 1'b0;
+          wait (rst_fab_n === 1'b1);
+        end else begin
+          if (presenting && link_in_ready[l] === 1'b1) begin
+            sb.link_accepted[l]++;
+            sb.link_accept_time[l] = $realtime;
+            sb.link_accept(l, link_in_data[l], link_in_tag[l]);
+            presenting = 1'b0;
+          end
+          #(drive_skew * period_ns);
+          if (rst_fab_n !== 1'b1) begin
+            continue;
+          end
+        end
+        if (!presenting) begin
+          if (!holding && sb.link_queue[l].size() > 0) begin
+            item = sb.link_queue[l].pop_front();
+            holding = 1'b1;
+            wait_cycles = item.gap;
+          end
+          if (holding && wait_cycles > 0) begin
+            wait_cycles--;
+          end else if (holding) begin
+            link_in_data[l] = item.data;
+            link_in_tag[l] = item.tag;
+            presenting = 1'b1;
+            holding = 1'b0;
+          end
+        end
+        link_in_valid[l] = presenting;
+        sb.link_sending[l] = presenting || holding;
+      end
+    end
+
+    // reader
+    initial begin
+      bit held;
+      logic [255:0] held_data;
+      logic [15:0] held_tag;
+      int unused_pulse;
+      held = 1'b0;
+      unused_pulse = 0;
+      forever begin
+        @(posedge clk_fab);
+        if (checks_on && rst_fab_n === 1'b1) begin
+          if (sb.link_border(l) && link_out_valid[l] !== 1'b0) begin
+            fail($sformatf("%s_out_valid raised although this end is a border", link_name(l)));
+          end
+          if (held && (link_out_valid[l] !== 1'b1 || link_out_data[l] !== held_data ||
+                       link_out_tag[l] !== held_tag)) begin
+            fail($sformatf("%s_out: beat withdrawn or changed before it was taken", link_name(l)));
+          end
+          held = link_out_valid[l] === 1'b1 && link_out_ready[l] !== 1'b1;
+          held_data = link_out_data[l];
+          held_tag = link_out_tag[l];
+          if (link_out_valid[l] === 1'b1 && link_out_ready[l] === 1'b1) begin
+            sb.link_deliver(l, link_out_data[l], link_out_tag[l]);
+          end
+        end else begin
+          held = 1'b0;
+        end
+        #(drive_skew * period_ns);
+        link_out_ready[l] = sb.ready_next(9 + l, sb.link_hold[l], sb.link_stall_percent[l], sb.link_stall_left[l], 0,
+                                       unused_pulse);
+      end
+    end
+
+  end
+
+  // link and configuration checks
+  always @(negedge rst_fab_n) begin
+    if (checks_on) begin
+      sb.fab_reset_scoreboard();
+      #0.001;
+      link_quiet_check("at reset assertion");
+    end
+  end
+
+  always @(posedge rst_fab_n) begin
+    sb.reject_settle = $realtime + 4.0 * period_ns;
+  end
+
+  always @(posedge clk_fab) begin
+    if (checks_on) begin
+      if (rst_fab_n !== 1'b1) begin
+        link_quiet_check("during reset");
+      end else begin
+        if ($isunknown({link_in_ready, link_out_valid, link_in_error, west_cfg_reject})) begin
+          fail($sformatf("unknown value on a link port: in_ready %b out_valid %b in_error %b cfg_reject %b",
+                         link_in_ready, link_out_valid, link_in_error, west_cfg_reject));
+        end
+        if (sb.packet_pending) begin
+          if (sb.cluster_idle()) begin
+            sb.packet_apply();
+          end else if (sb.packet_hold_check && $realtime > sb.packet_time + 1.5 * period_ns &&
+                       link_in_ready[WEST] !== 1'b0) begin
+            fail("west_in_ready is high while a packet is held behind pending traffic");
+          end
+        end
+        sb.error_step(SOURCE_WEST, link_in_error[WEST]);
+        sb.error_step(SOURCE_EAST, link_in_error[EAST]);
+        if ($realtime >= sb.reject_settle && west_cfg_reject !== sb.reject_expected) begin
+          fail($sformatf("west_cfg_reject is %b, expected %b", west_cfg_reject, sb.reject_expected));
+        end
+      end
+    end
+  end
+
+  // a constant index for each clock, which the simulator needs in an event control
+  task automatic core_edge(int c);
+    case (c)
+      0: @(posedge clk_core[0]);
+      1: @(posedge clk_core[1]);
+      2: @(posedge clk_core[2]);
+      3: @(posedge clk_core[3]);
+      4: @(posedge clk_core[4]);
+      5: @(posedge clk_core[5]);
+      6: @(posedge clk_core[6]);
+      default: @(posedge clk_core[7]);
+    endcase
+  endtask
+
+  // test steps look at the scoreboard just after an edge, once every agent has handled that edge
+  task automatic fab_tick();
+    @(posedge clk_fab);
+    #0.01;
+  endtask
+
+  task automatic core_tick(int c);
+    core_edge(c);
+    #0.01;
+  endtask
+
+  task automatic fab_cycles(int count);
+    repeat (count) fab_tick();
+  endtask
+
+  task automatic drain(string phase);
+    sb.last_progress = $realtime;
+    while (!sb.drained()) begin
+      fab_tick();
+      if ($realtime - sb.last_progress > 5000.0) begin
+        fail($sformatf("%s: nothing moved for 5 us with work outstanding:%s", phase, sb.pending_text()));
+      end
+    end
+    fab_cycles(50);
+    if (!sb.drained()) begin
+      fail($sformatf("%s: work appeared after the drain:%s", phase, sb.pending_text()));
+    end
+    sb.link_expect[WEST].delete();
+    sb.link_expect[EAST].delete();
+    $display("%0.3f ns: %s done, grants %0d %0d %0d %0d %0d %0d %0d %0d", $realtime, phase, sb.credit_count[0],
+             sb.credit_count[1], sb.credit_count[2], sb.credit_count[3], sb.credit_count[4], sb.credit_count[5],
+             sb.credit_count[6], sb.credit_count[7]);
+  endtask
+
+  task automatic wait_grants(int base [8], int count, bit every, int limit = 20000);
+    bit reached;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      fab_tick();
+      reached = every;
+      for (int c = 0; c < 8; c++) begin
+        if (every && sb.credit_count[c] < base[c] + count) begin
+          reached = 1'b0;
+        end
+        if (!every && sb.credit_count[c] >= base[c] + count) begin
+          reached = 1'b1;
+        end
+      end
+      if (reached) begin
+        return;
+      end
+    end
+    fail($sformatf("grant %0d did not arrive within %0d cycles:%s", count, limit, sb.pending_text()));
+  endtask
+
+  // the beat presented before in_ready rises must be taken at the first edge that has in_ready high
+  task automatic check_first_access(int c, int limit);
+    int earlier;
+    int cycles;
+    earlier = sb.core_accepted[c];
+    cycles = 0;
+    forever begin
+      core_edge(c);
+      if (core_in_ready[c] === 1'b1) begin
+        break;
+      end
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("core %0d: in_ready still low %0d cycles after reset", c, cycles));
+      end
+    end
+    if (core_in_valid[c] !== 1'b1) begin
+      fail($sformatf("bench: core %0d had no beat waiting when in_ready rose", c));
+    end
+    #(drive_skew / 2.0);
+    if (sb.core_accepted[c] != earlier + 1) begin
+      fail($sformatf("core %0d: the beat waiting when in_ready rose was not taken", c));
+    end
+    $display("%0.3f ns: core %0d in_ready rose %0d cycles after reset release, first beat taken", $realtime, c,
+             cycles);
+  endtask
+
+  task automatic check_first_link_access(int link, int limit);
+    int earlier;
+    int cycles;
+    earlier = sb.link_accepted[link];
+    cycles = 0;
+    forever begin
+      @(posedge clk_fab);
+      if (link_in_ready[link] === 1'b1) begin
+        break;
+      end
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("%s_in_ready still low %0d cycles after reset", link_name(link), cycles));
+      end
+    end
+    if (link_in_valid[link] !== 1'b1) begin
+      fail($sformatf("bench: %s link had no beat waiting when in_ready rose", link_name(link)));
+    end
+    #(drive_skew * period_ns / 2.0);
+    if (sb.link_accepted[link] != earlier + 1) begin
+      fail($sformatf("%s link: the beat waiting when in_ready rose was not taken", link_name(link)));
+    end
+    $display("%0.3f ns: %s_in_ready rose %0d cycles after reset release, first beat taken", $realtime,
+             link_name(link), cycles);
+  endtask
+
+  // returns once the packet is applied, its forwarded copy has left and west_in takes beats again
+  task automatic send_packet(int hop, config_t next, bit west_rows_behind = 1'b0, int steps = 0);
+    beat_t item;
+    int taken;
+    int applied;
+    taken = sb.packets_taken;
+    applied = sb.config_count;
+    item.data = config_packet(hop, next, sb.random_word(0));
+    item.tag = make_tag(3, KIND_CONFIG, 32'h5a5);
+    item.gap = 0;
+    item.credit = -1;
+    sb.link_queue[WEST].push_back(item);
+    if (west_rows_behind) begin
+      for (int s = 0; s < steps; s++) begin
+        for (int h = 0; h < next.halo; h++) begin
+          sb.push_link_row(WEST, s % next.layers, 0, 0, next.row_length);
+        end
+      end
+    end
+    for (int cycle = 0; sb.packets_taken == taken; cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("packet hop %0d was never taken:%s", hop, sb.pending_text()));
+      end
+    end
+    for (int cycle = 0; sb.config_count == applied || $realtime < sb.packet_time + 3.0 * period_ns ||
+                        sb.link_expect_pending(EAST) > 0 || link_in_ready[WEST] !== 1'b1; cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("packet hop %0d was never applied:%s", hop, sb.pending_text()));
+      end
+    end
+  endtask
+
+  // cores start from the fourth clk_core cycle after the packet is seen applied
+  task automatic packet_then_steps(int hop, config_t next, int steps, bit west_rows_behind = 1'b0);
+    bit applied;
+    int finished;
+    applied = 1'b0;
+    finished = 0;
+    fork
+      begin
+        send_packet(hop, next, west_rows_behind, steps);
+        applied = 1'b1;
+        if (!west_rows_behind) begin
+          sb.push_link_steps(WEST, steps, sb.common_layer());
+        end
+        sb.push_link_steps(EAST, steps, sb.common_layer());
+        finished++;
+      end
+    join_none
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          while (!applied) begin
+            core_tick(core);
+          end
+          repeat (3) begin
+            core_edge(core);
+          end
+          sb.push_core_steps(core, steps, sb.common_layer());
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 9) begin
+      fab_tick();
+    end
+    drain($sformatf("traffic after packet hop %0d", hop));
+  endtask
+
+  // sustained load, then an idle window for power, then a wake burst
+  task automatic test_workload();
+    int steps;
+    int base [8];
+    realtime window_start;
+    realtime window_end;
+    longint start_in [8];
+    longint start_out [8];
+    real cycles;
+    real rows;
+    real per_row;
+    real best;
+    int busiest;
+    realtime idle_start;
+    longint idle_transfers;
+    steps = 16;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.push_steps(steps);
+
+    // steady-state window, from every core's second grant to the first core's grant of the last step
+    wait_grants(base, 2, 1'b1);
+    window_start = $realtime;
+    for (int b = 0; b < 8; b++) begin
+      start_in[b] = sb.bank_in[b];
+      start_out[b] = sb.bank_out[b];
+    end
+    wait_grants(base, steps - 1, 1'b0);
+    window_end = $realtime;
+    cycles = (window_end - window_start) / period_ns;
+    best = 1.0e9;
+    busiest = 0;
+    for (int b = 0; b < 8; b++) begin
+      rows = real'(sb.bank_in[b] - start_in[b] + sb.bank_out[b] - start_out[b]) / (2.0 * sb.cfg.row_length);
+      per_row = rows > 0.0 ? cycles / rows : 1.0e9;
+      $display("bank %0d: %0d beats in, %0d out over %0.0f cycles, %0.2f cycles per row", b,
+               sb.bank_in[b] - start_in[b], sb.bank_out[b] - start_out[b], cycles, per_row);
+      if (per_row < best) begin
+        best = per_row;
+        busiest = b;
+      end
+    end
+    $display("busiest bank %0d", busiest);
+    $display("FIGURE bank_cycles_per_row %0.2f", best);
+    drain("workload");
+
+    // every gate closes within 20 cycles of the last transfer
+    fab_cycles(40);
+    idle_start = $realtime;
+    idle_transfers = sb.transfers;
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      @(posedge clk_fab);
+      if (core_out_valid !== '0 || link_out_valid !== '0 || core_in_valid !== '0 || link_in_valid !== '0) begin
+        fail("a port was active during the idle window");
+      end
+    end
+    if (sb.transfers != idle_transfers) begin
+      fail("a transfer happened during the idle window");
+    end
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    sb.push_steps(2);
+    drain("burst after idle");
+  endtask
+
+  // fab reset in mid-traffic, then every port's first access after in_ready rises
+  task automatic test_fab_reset();
+    int base [8];
+    int finished;
+    int open_rows;
+    int open_sets;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.push_steps(6, 10);
+    wait_grants(base, 2, 1'b0);
+    fab_cycles(23);
+    #(0.37 * period_ns);
+    open_rows = 0;
+    open_sets = 0;
+    for (int p = 0; p < 10; p++) begin
+      open_rows += sb.row_open[p];
+    end
+    for (int c = 0; c < 8; c++) begin
+      open_sets += sb.set_open[c];
+    end
+    $display("%0.3f ns: rst_fab_n asserted with %0d rows and %0d sets part way through", $realtime, open_rows,
+             open_sets);
+    if (open_rows == 0) begin
+      fail("bench: no row was in progress at the fab reset");
+    end
+    rst_fab_n = 1'b0;
+    #15.0;
+    sb.push_steps(3);
+    #0.29;
+    rst_fab_n = 1'b1;
+    finished = 0;
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          check_first_access(core, 60);
+          finished++;
+        end
+      join_none
+    end
+    for (int l = 0; l < 2; l++) begin
+      automatic int link = l;
+      fork
+        begin
+          check_first_link_access(link, 60);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 10) begin
+      fab_tick();
+    end
+    drain("traffic after fab reset");
+  endtask
+
+  // each core reset alone in the middle of a row while the rest of the cluster runs
+  task automatic test_core_reset();
+    int layer;
+    int base [8];
+    int beats;
+    int earlier;
+    sb.push_steps(1);
+    drain("warm-up");
+    for (int k = 0; k < 8; k++) begin
+      layer = sb.common_layer();
+      for (int c = 0; c < 8; c++) begin
+        base[c] = sb.credit_count[c];
+      end
+      beats = 5 + 3 * k;
+
+      // neighbors send one row now and the rest after the reset, so no set of core k is due meanwhile
+      for (int c = 0; c < 8; c++) begin
+        if (c == k) begin
+          sb.push_core_row(k, layer, base[k]);
+          sb.push_core_row(k, layer, -1, 150);
+        end else if (c == k - 1 || c == k + 1) begin
+          sb.push_core_row(c, layer, base[c]);
+        end else begin
+          for (int h = 0; h < sb.cfg.halo; h++) begin
+            sb.push_core_row(c, layer, h == 0 ? base[c] : -1, 0, 20);
+          end
+        end
+      end
+      for (int h = 0; h < (k == 0 ? 1 : sb.cfg.halo); h++) begin
+        sb.push_link_row(WEST, layer);
+      end
+      for (int h = 0; h < (k == 7 ? 1 : sb.cfg.halo); h++) begin
+        sb.push_link_row(EAST, layer);
+      end
+
+      earlier = sb.core_accepted[k];
+      while (sb.core_accepted[k] < earlier + sb.cfg.row_length + beats) begin
+        core_tick(k);
+      end
+      #(0.23 + 0.05 * k);
+      if (!sb.row_open[k]) begin
+        fail($sformatf("bench: core %0d had no open row at its reset", k));
+      end
+      $display("%0.3f ns: rst_core%0d_n asserted after %0d beats of a row", $realtime, k, beats);
+      rst_core_n[k] = 1'b0;
+      #12.0;
+      for (int h = 1; h < sb.cfg.halo; h++) begin
+        sb.push_core_row(k, layer, -1);
+      end
+      #0.31;
+      rst_core_n[k] = 1'b1;
+      check_first_access(k, 60);
+
+      for (int c = k - 1; c <= k + 1; c += 2) begin
+        if (c >= 0 && c < 8) begin
+          for (int h = 1; h < sb.cfg.halo; h++) begin
+            sb.push_core_row(c, layer, -1);
+          end
+        end
+      end
+      if (k == 0) begin
+        for (int h = 1; h < sb.cfg.halo; h++) begin
+          sb.push_link_row(WEST, layer);
+        end
+      end
+      if (k == 7) begin
+        for (int h = 1; h < sb.cfg.halo; h++) begin
+          sb.push_link_row(EAST, layer);
+        end
+      end
+      drain($sformatf("core %0d reset", k));
+    end
+
+    // core 3 reset while its set is returned slowly, so the rest of the set is discarded
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_stall_percent[3] = 95;
+    sb.push_steps(1);
+    for (int cycle = 0; !(sb.set_open[3] && sb.sets_started[3] == base[3] + 1 && sb.set_beat[3] >= 10 &&
+                          sb.core_queue[3].size() == 0 && !sb.core_sending[3]); cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("core 3 set did not start:%s", sb.pending_text()));
+      end
+    end
+    fab_cycles(100);
+    if (!sb.set_open[3]) begin
+      fail("bench: core 3 set ended before its reset");
+    end
+    $display("%0.3f ns: rst_core3_n asserted at beat %0d of its set", $realtime, sb.set_beat[3]);
+    rst_core_n[3] = 1'b0;
+    #12.0;
+    rst_core_n[3] = 1'b1;
+    sb.out_stall_percent[3] = 0;
+    drain("core 3 reset during its set");
+
+    // core 3 held in reset while its next set is granted
+    layer = sb.common_layer();
+    #0.41;
+    rst_core_n[3] = 1'b0;
+    $display("%0.3f ns: rst_core3_n asserted while its neighbors send", $realtime);
+    for (int c = 0; c < 8; c++) begin
+      if (c != 3) begin
+        for (int h = 0; h < sb.cfg.halo; h++) begin
+          sb.push_core_row(c, layer, h == 0 ? sb.credit_count[c] : -1);
+        end
+      end
+    end
+    for (int h = 0; h < sb.cfg.halo; h++) begin
+      sb.push_link_row(WEST, layer);
+      sb.push_link_row(EAST, layer);
+    end
+    while (sb.core_queue[2].size() > 0 || sb.core_sending[2] || sb.core_queue[4].size() > 0 ||
+           sb.core_sending[4]) begin
+      fab_tick();
+    end
+    fab_cycles(400);
+    rst_core_n[3] = 1'b1;
+    for (int h = 0; h < sb.cfg.halo; h++) begin
+      sb.push_core_row(3, layer, -1);
+    end
+    drain("set granted during a core reset");
+  endtask
+
+  // bound on the answer to the last link beat of a set: the beat lands within 4 clk_fab edges of the edge
+  // that took it (closed bank gate included), the tracker takes 2 more to count the row and register the
+  // grant, and the credit reaches the port through the core root gate's wake, a 2-flop synchronizer and the
+  // output register, with up to one clk_core period of phase, so 6 clk_fab and 5 clk_core periods in all
+  task automatic link_latency(int link);
+    int base [8];
+    int target;
+    beat_t last;
+    int earlier;
+    int credit_before;
+    int started_before;
+    realtime taken;
+    realtime answered;
+    real latency;
+    real bound;
+    bit others_done;
+    target = link == WEST ? 0 : 7;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.push_steps(1);
+    last = sb.link_queue[link].pop_back();
+
+    // the other seven sets are returned, then every gate closes
+    others_done = 1'b0;
+    for (int cycle = 0; !others_done; cycle++) begin
+      fab_tick();
+      others_done = sb.agents_idle();
+      for (int c = 0; c < 8; c++) begin
+        if (c != target && (sb.sets_done[c] != base[c] + 1 || sb.credit_count[c] != base[c] + 1)) begin
+          others_done = 1'b0;
+        end
+      end
+      if (cycle > 20000) begin
+        fail($sformatf("link latency setup did not finish:%s", sb.pending_text()));
+      end
+    end
+    fab_cycles(60);
+    if (sb.credit_count[target] != base[target] || sb.sets_started[target] != base[target]) begin
+      fail($sformatf("core %0d was answered before the last link beat", target));
+    end
+
+    earlier = sb.link_accepted[link];
+    credit_before = sb.credit_count[target];
+    started_before = sb.sets_started[target];
+    sb.link_queue[link].push_back(last);
+    while (sb.link_accepted[link] == earlier) begin
+      fab_tick();
+    end
+    taken = sb.link_accept_time[link];
+    for (int cycle = 0; sb.credit_count[target] == credit_before && sb.sets_started[target] == started_before;
+         cycle++) begin
+      fab_tick();
+      if (cycle > 200) begin
+        fail($sformatf("core %0d: no credit and no beat 200 cycles after the last %s link beat", target,
+                       link_name(link)));
+      end
+    end
+    answered = 1.0e12;
+    if (sb.credit_count[target] != credit_before) begin
+      answered = sb.credit_time[target];
+    end
+    if (sb.sets_started[target] != started_before && sb.set_time[target] < answered) begin
+      answered = sb.set_time[target];
+    end
+    latency = answered - taken;
+    bound = 6.0 * period_ns + 5.0 * 0.909;
+    $display("%s link: last beat taken at %0.3f ns, core %0d answered after %0.3f ns (bound %0.3f ns)",
+             link_name(link), taken, target, latency, bound);
+    if (latency > bound) begin
+      fail($sformatf("core %0d answered %0.3f ns after the last %s link beat, bound %0.3f ns", target, latency,
+                     link_name(link), bound));
+    end
+    drain($sformatf("%s link latency", link_name(link)));
+  endtask
+
+  task automatic test_link();
+    link_latency(WEST);
+    link_latency(EAST);
+
+    // bursts into closed gates at every port
+    fab_cycles(60);
+    sb.push_steps(1);
+    drain("burst into closed gates");
+    fab_cycles(90);
+    sb.push_steps(2);
+    drain("second burst into closed gates");
+
+    // the links alone after idle, then the cores
+    fab_cycles(60);
+    sb.push_link_steps(WEST, 1, sb.common_layer());
+    sb.push_link_steps(EAST, 1, sb.common_layer());
+    fab_cycles(120);
+    for (int c = 0; c < 8; c++) begin
+      sb.push_core_steps(c, 1, sb.common_layer());
+    end
+    drain("link rows ahead of the cores");
+  endtask
+
+  task automatic test_config();
+    int base [8];
+    sb.push_steps(2);
+    drain("default traffic");
+
+    // hop 0: applied here, not forwarded
+    packet_then_steps(0, make_config(4, 1, 32, 1), 4);
+
+    // hop 3: forwarded with hop 2, not applied
+    packet_then_steps(3, make_config(1, 3, 8, 4), 4);
+
+    // broadcast: applied and forwarded unchanged
+    packet_then_steps(31, make_config(3, 2, 16, 2), 3);
+
+    // split beyond 256 words, then a ring shallower than the halo: both rejected
+    packet_then_steps(0, make_config(4, 2, 32, 2), 3);
+    if (sb.reject_expected !== 1'b1) begin
+      fail("bench: the oversized split was taken as valid");
+    end
+    packet_then_steps(31, make_config(1, 3, 4, 2), 3);
+
+    // partial rows on both links end when a packet reaches the head of the west link
+    sb.push_link_row(EAST, sb.common_layer());
+    while (sb.link_queue[EAST].size() > 5) begin
+      void'(sb.link_queue[EAST].pop_back());
+    end
+    while (sb.link_queue[EAST].size() > 0 || sb.link_sending[EAST]) begin
+      fab_tick();
+    end
+    sb.push_link_row(WEST, sb.common_layer());
+    while (sb.link_queue[WEST].size() > 7) begin
+      void'(sb.link_queue[WEST].pop_back());
+    end
+    packet_then_steps(0, make_config(2, 2, 16, 2), 2);
+
+    // west rows right behind the packet wait in the link buffer and are written under the new configuration
+    packet_then_steps(0, make_config(2, 1, 32, 2), 2, 1'b1);
+
+    // a packet behind pending traffic is held with west_in_ready low until the cluster is idle
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_stall_percent[5] = 90;
+    sb.push_steps(3);
+    for (int cycle = 0; !(sb.sets_done[0] == base[0] + 3 && sb.link_queue[WEST].size() == 0 &&
+                          !sb.link_sending[WEST]); cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("west traffic did not finish:%s", sb.pending_text()));
+      end
+    end
+    fab_cycles(20);
+    fork
+      begin
+        fab_cycles(200);
+        sb.out_stall_percent[5] = 0;
+      end
+    join_none
+    packet_then_steps(0, default_config(), 2);
+    if (!sb.packet_met_traffic || !sb.packet_hold_check) begin
+      fail("bench: the packet was not held behind traffic");
+    end
+    $display("packet behind traffic held %0.1f ns", sb.config_time - sb.packet_time);
+  endtask
+
+  task automatic test_border();
+    // west end, its link output never ready
+    sb.link_hold[WEST] = 1'b1;
+    packet_then_steps(0, make_config(2, 2, 32, 2, 1, 0), 2);
+
+    // halo beats into the border link are dropped and reported
+    sb.push_link_row(WEST, 0);
+    while (sb.link_queue[WEST].size() > 3) begin
+      void'(sb.link_queue[WEST].pop_back());
+    end
+    drain("halo beats into a border link");
+
+    // east end
+    sb.link_hold[WEST] = 1'b0;
+    sb.link_hold[EAST] = 1'b1;
+    packet_then_steps(0, make_config(2, 2, 32, 2, 0, 1), 2);
+
+    // both ends, broadcast, which the east border keeps from being forwarded
+    sb.link_hold[WEST] = 1'b1;
+    packet_then_steps(31, make_config(2, 1, 16, 2, 1, 1), 2);
+
+    // back to an inner cluster
+    sb.link_hold[WEST] = 1'b0;
+    sb.link_hold[EAST] = 1'b0;
+    packet_then_steps(0, default_config(), 2);
+  endtask
+
+  task automatic test_tag_errors();
+    int layer;
+    int base;
+    beat_t item;
+
+    // halo beats at both links before any start beat
+    for (int l = 0; l < 2; l++) begin
+      item.data = beat_data(SOURCE_WEST + l, 0, 7, 0, 32'hbadf);
+      item.tag = make_tag(0, KIND_HALO, 7);
+      item.gap = 0;
+      item.credit = -1;
+      sb.link_queue[l].push_back(item);
+      sb.link_queue[l].push_back(item);
+    end
+    fab_cycles(30);
+
+    layer = sb.common_layer();
+    for (int c = 0; c < 8; c++) begin
+      base = sb.credit_count[c];
+      for (int s = 0; s < 4; s++) begin
+        for (int h = 0; h < sb.cfg.halo; h++) begin
+          sb.push_core_row_with_errors(c, (layer + s) % sb.cfg.layers, h == 0 ? base + s : -1);
+        end
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int h = 0; h < sb.cfg.halo; h++) begin
+          sb.push_link_row_with_errors(l, (layer + s) % sb.cfg.layers);
+        end
+      end
+    end
+    drain("rows with tag errors");
+    for (int p = 0; p < 10; p++) begin
+      $display("%s: %0d in_error pulses", port_name(p), sb.errors_reported[p]);
+      if (sb.errors_reported[p] == 0) begin
+        fail($sformatf("bench: no tag error was sent at the %s", port_name(p)));
+      end
+    end
+  endtask
+
+  task automatic test_stalls();
+    int slow;
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = sb.random_below(0, 50);
+    end
+    slow = sb.random_below(0, 8);
+    sb.out_stall_percent[slow] = 85;
+    sb.out_stall_percent[(slow + 3) % 8] = 70;
+    sb.link_stall_percent[WEST] = 20 + sb.random_below(0, 40);
+    sb.link_stall_percent[EAST] = 20 + sb.random_below(0, 40);
+    $display("reader stalls %0d %0d %0d %0d %0d %0d %0d %0d percent, links %0d %0d", sb.out_stall_percent[0],
+             sb.out_stall_percent[1], sb.out_stall_percent[2], sb.out_stall_percent[3], sb.out_stall_percent[4],
+             sb.out_stall_percent[5], sb.out_stall_percent[6], sb.out_stall_percent[7], sb.link_stall_percent[WEST],
+             sb.link_stall_percent[EAST]);
+    sb.push_steps(8, 30);
+    drain("random stalls");
+
+    // back-to-back rows into readers that mostly refuse, so rings and FIFOs fill
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = 60 + sb.random_below(0, 30);
+    end
+    sb.push_steps(4);
+    drain("full rings");
+
+    // readers always ready and senders with long gaps, so FIFOs run empty
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = 0;
+    end
+    sb.link_stall_percent[WEST] = 0;
+    sb.link_stall_percent[EAST] = 0;
+    sb.push_steps(2, 60);
+    drain("empty FIFOs");
+    for (int c = 0; c < 8; c++) begin
+      $display("core %0d: in_valid held off for %0d cycles, out_valid waited for %0d cycles", c, sb.core_held[c],
+               sb.out_held[c]);
+    end
+  endtask
+
+  task automatic test_gates();
+    int base [8];
+
+    // every reader holds off until each gate that may close has closed, then reads alone
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+      sb.out_hold[c] = 1'b1;
+    end
+    sb.push_steps(1);
+    wait_grants(base, 1, 1'b1);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+    fab_cycles(200);
+    for (int c = 0; c < 8; c++) begin
+      sb.out_hold[c] = 1'b0;
+      for (int cycle = 0; sb.sets_done[c] != base[c] + 1; cycle++) begin
+        fab_tick();
+        if (cycle > 5000) begin
+          fail($sformatf("core %0d: its set did not drain once it read alone:%s", c, sb.pending_text()));
+        end
+      end
+      fab_cycles(60);
+    end
+    drain("readers after the gates closed");
+
+    // one reader taking a beat every 30 cycles
+    sb.out_pulse_period[5] = 30;
+    sb.push_steps(1);
+    drain("slow reader");
+    sb.out_pulse_period[5] = 0;
+
+    // the last beat of each row alone after pauses around the time the gates close; when in_ready is still
+    // high it is taken in its first cycle, so in_valid is a one-cycle pulse
+    sb.push_steps(2);
+    for (int c = 0; c < 8; c++) begin
+      for (int row = 0; row < 2 * sb.cfg.halo; row++) begin
+        sb.core_queue[c][(row + 1) * sb.cfg.row_length - 1].gap = 4 + 3 * c + 17 * row;
+      end
+      sb.short_valid[c] = 0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int row = 0; row < 2 * sb.cfg.halo; row++) begin
+        sb.link_queue[l][(row + 1) * sb.cfg.row_length - 1].gap = 10 + 17 * row;
+      end
+    end
+    drain("last beats after a pause");
+    for (int c = 0; c < 8; c++) begin
+      $display("core %0d: %0d of %0d last beats taken in their first cycle", c, sb.short_valid[c], 2 * sb.cfg.halo);
+    end
+
+    // first beat of a row after a pause
+    sb.push_steps(1, 0, 70);
+    drain("first beats after a pause");
+  endtask
+
+  // run control
+  initial begin
+    string test;
+    int seed;
+    real timeout_ns;
+    seed = 1;
+    timeout_ns = 400000.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("timeout_ns=%f", timeout_ns));
+    sb.period_ns = period_ns;
+    sb.random_seed(seed);
+    sb.fab_reset_scoreboard();
+    $display("test %s seed %0d clk_fab %0.3f ns", test, seed, period_ns);
+    fork
+      begin
+        #(timeout_ns);
+        fail($sformatf("watchdog: the run did not end within %0.0f ns:%s", timeout_ns, sb.pending_text()));
+      end
+    join_none
+
+    // resets fall before the first clock edge, so that four-state runs and assertions start in reset
+    #0.001;
+    rst_fab_n = 1'b0;
+    rst_core_n = '0;
+    #2.2;
+    checks_on = 1'b1;
+    #18.3;
+    rst_fab_n = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      #0.17;
+      rst_core_n[c] = 1'b1;
+    end
+    fab_cycles(40);
+
+    case (test)
+      "workload": test_workload();
+      "fab_reset": test_fab_reset();
+      "core_reset": test_core_reset();
+      "link": test_link();
+      "config": test_config();
+      "border": test_border();
+      "tag_errors": test_tag_errors();
+      "stalls": test_stalls();
+      "gates": test_gates();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", fab_cycle_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
