@@ -1,0 +1,69 @@
+# testbench in Verilator and Poppy, run from the project root
+
+BENCH_BUILD := build/bench
+BENCH_TOP := hxu_tb
+BENCH_PACKAGES := rtl/hxu_pkg.sv
+BENCH_RTL := $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+BENCH_FILES := tb/hxu_tb_pkg.sv tb/hxu_tb.sv
+BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+BENCH_RUNS := tb/bench_runs.txt
+BENCH_PERIOD := 1.0
+BENCH_SEED := 1
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+
+BENCH_BINARY := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
+BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+  --Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) -j 0
+BENCH_POPPY_FLAGS := --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_BUILD)/poppy
+
+# one log per line of the run list, named like its plusargs; a run passes when it exits cleanly, reports no
+# error and ends on BENCH PASS, not counting the simulator's own closing lines that start with '- '
+define bench_loop
+	mkdir -p $(BENCH_BUILD)/$(1); \
+	status=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_BUILD)/$(1)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q -E '^(ERROR|%Error|BENCH FAIL)' $$log; then \
+	    status=1; \
+	    verdict=$$(grep -m 1 -E '^(ERROR|%Error|BENCH FAIL)' $$log | cut -c 1-160); \
+	  fi; \
+	  printf '%-24s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	done < $(BENCH_RUNS); \
+	exit $$status
+endef
+
+.PHONY: bench bench-build bench-sim bench-one bench-sim-one
+
+$(BENCH_BINARY): $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)/verilator
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 || \
+	  (tail -n 30 $(BENCH_BUILD)/verilator.log; exit 1)
+
+$(BENCH_BUILD)/files.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+bench-build: $(BENCH_BINARY)
+
+bench: $(BENCH_BINARY)
+	@$(call bench_loop,verilator,$(BENCH_BINARY))
+
+bench-sim: $(BENCH_BUILD)/files.f
+	@$(call bench_loop,poppy,$(POPPY) sim -f $(BENCH_BUILD)/files.f $(BENCH_POPPY_FLAGS))
+
+# make bench-one ARGS="+test=stalls +seed=2"
+bench-one: $(BENCH_BINARY)
+	$(BENCH_BINARY) $(ARGS) +period_ns=$(BENCH_PERIOD)
+
+bench-sim-one: $(BENCH_BUILD)/files.f
+	$(POPPY) sim -f $(BENCH_BUILD)/files.f $(BENCH_POPPY_FLAGS) $(ARGS) +period_ns=$(BENCH_PERIOD)
