@@ -67,6 +67,10 @@ module hxu_link_in
   logic                  is_start;
   logic                  is_halo;
   logic                  is_packet;
+  logic                  packet_seen_q;
+  logic                  packet_arrived;
+  logic                  discard_q;
+  logic                  discard_request;
   logic                  start_ok;
   logic                  drop;
   logic                  beat_taken;
@@ -106,6 +110,21 @@ module hxu_link_in
     end
   end
 
+  // a packet discards only the row that is partial when it reaches the head, so
+  // that rows which start while it waits are written and keep the cluster busy.
+  assign packet_arrived = packet_waiting & ~packet_seen_q;
+  assign discard_request = packet_arrived | discard_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      packet_seen_q <= 1'b0;
+      discard_q <= 1'b0;
+    end else begin
+      packet_seen_q <= packet_waiting;
+      discard_q <= started_q & discard_request & ~beat_abort;
+    end
+  end
+
   // row checks on the head beat
   assign head_kind = head_tag_q[TAG_KIND_MSB:TAG_KIND_LSB];
   assign head_layer = head_tag_q[TAG_LAYER_MSB:TAG_LAYER_LSB];
@@ -119,7 +138,7 @@ module hxu_link_in
   // a row start behind a partial row first rewinds the bank side and stays at the
   // head, so the bank never sees a rewind and a write in one cycle. a packet at the
   // west head rewinds a partial row on either link in the same way.
-  assign abort_request = started_q & ((head_valid & start_ok) | packet_waiting);
+  assign abort_request = started_q & ((head_valid & start_ok) | discard_request);
   assign beat_abort = abort_request & abort_ready;
 
   assign beat_valid = head_valid & ~abort_request & ((~started_q & start_ok) | (started_q & is_halo & tag_match));
