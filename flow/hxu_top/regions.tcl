@@ -1,0 +1,65 @@
+# The logic of each bank stays in its gap between the SRAMs, and that of each link in its link region; no
+# other cell is placed there. The forward registers of the configuration decoder join the east link, because east_out leaves within half
+# a cycle of them. The regions are found again by name when a later stage has to fill them anew.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc fence {name box patterns} {
+    set block [ord::get_db_block]
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType EXCLUSIVE
+        lassign [lmap value $box {expr {round($value * $::dbu)}}] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[regexp $pattern [$inst getName]] && ![$inst isFixed]} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region $name: $members cells"
+}
+
+proc box_um {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}
+}
+
+# bank gaps, between each bank's two SRAMs and under the trunk spine
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+set srams {}
+set partitions {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 {lappend srams $inst}
+        hxu_port {lappend partitions $inst}
+    }
+}
+foreach inst $srams {
+    regexp {u_bank(\d+)} [$inst getName] -> bank
+    dict lappend bank_srams $bank [box_um $inst]
+}
+dict for {bank boxes} $bank_srams {
+    lassign [lsort -real -index 0 $boxes] west east
+    set gap [list [expr {[lindex $west 2] + $macro_halo}] [expr {[lindex $west 1] - $bank_channel + $macro_halo}] \
+        [expr {[lindex $east 0] - $macro_halo}] [lindex $west 3]]
+    fence bank$bank $gap [list "^u_bank$bank\[./\]"]
+}
+
+# link regions, at the ends of the partition row and under the trunk spine
+set row_boxes [lsort -real -index 0 [lmap inst $partitions {box_um $inst}]]
+set spine_bottom [expr {[tcl::mathfunc::max {*}[lmap box [dict values $bank_srams] {lindex $box 0 3}]] + $macro_halo}]
+fence link_west [list [lindex $core_box 0] [lindex $core_box 1] [expr {[lindex $row_boxes 0 0] - $macro_halo}] $spine_bottom] \
+    {{^u_link_west[./]}}
+fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] [lindex $core_box 1] [lindex $core_box 2] $spine_bottom] \
+    {{^u_link_east[./]} {^u_config\.forward_}}
+
+# trunk spine, kept empty for the clock trunk
+fence spine [list [lindex $core_box 0] $spine_bottom [lindex $core_box 2] [lindex $core_box 3]] {}

@@ -1,0 +1,54 @@
+# floorplan
+# The core height is the stack of partition, channel, bank, halo and trunk spine. The width gives the target
+# utilization, with the synthesized cells grown by the taps and the repair buffers of placement, which came
+# to 2.1 times the synthesized area at the first placements.
+set target_utilization 52.0
+set cell_growth 2.1
+set core_margin {0.54 0.54 0.432 0.432}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# macro placement, in microns
+set partition_channel 4.0
+set link_width_min 30.0
+set bank_gap 20.0
+set bank_channel 8.0
+set macro_halo 1.0
+
+# The partition origins sit on the common multiple of the M3, M5 and M7 pitches (0.576 um) in x and of the
+# M4 and M6 pitches (0.192 um) in y, so that its pins and straps land on the top's tracks. The SRAM pins need
+# their origin on the M4 pitch.
+set partition_grid {0.576 0.192}
+set sram_grid {0.054 0.048}
+
+# clock trunk strip along the north edge
+set spine_height 2.7
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+
+# scan
+set scan_masters {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_chains {16 clk_fab 17 clk_fab}
+
+# placement
+set place_density 0.60
+set max_fanout 24
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_straps {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+set sram_m5_straps {-width 0.12 -pitch 2.88 -number_of_straps 5}
+set sram_pin_clearance 2.3
+
+# pins
+set pin_layers {M3 M5}
+set pin_corner_space 1.0
