@@ -37,6 +37,10 @@ module hxu_config
   logic                  new_east_border;
 
   logic                  idle_seen_q;
+  logic [1:0]            head_age_q;
+  logic                  fits_q;
+  logic                  apply_here_q;
+  logic                  forward_busy;
   logic [8:0]            ring_words_q;
   logic [10:0]           total_words;
   logic                  fits;
@@ -59,6 +63,9 @@ module hxu_config
   logic [DATA_WIDTH-1:0] forward_data_q;
   logic [TAG_WIDTH-1:0]  forward_tag_q;
   logic                  forward_valid_q;
+  logic [DATA_WIDTH-1:0] relay_data_q;
+  logic [TAG_WIDTH-1:0]  relay_tag_q;
+  logic                  relay_valid_q;
 
   // packet fields
   assign hop = packet_data[4:0];
@@ -69,18 +76,27 @@ module hxu_config
   assign new_west_border = packet_data[17];
   assign new_east_border = packet_data[18];
 
-  // a packet is applied only in its second idle cycle at the head. the bank gates
-  // open on the first, so every bank clock sees the apply, and the ring size has
-  // been registered by then, which keeps the product out of the apply path.
+  // a packet is applied only in its second idle cycle at the head and after two
+  // cycles there. the bank gates open on the first idle cycle, so every bank clock
+  // sees the apply. the ring size and the checks are registered from the held head,
+  // so the apply that crosses the die to every bank leaves flops and one gate.
   always_ff @(posedge clk) begin
     ring_words_q <= 9'({1'b0, new_ring_depth} + 4'd1) * 9'({1'b0, new_row_length} + 6'd1);
+    fits_q <= fits;
+    apply_here_q <= apply_here;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       idle_seen_q <= 1'b0;
+      head_age_q <= 2'd0;
     end else begin
       idle_seen_q <= packet_valid & ~apply & ~pop_q & cluster_idle;
+      if (!packet_valid || pop_q) begin
+        head_age_q <= 2'd0;
+      end else if (head_age_q != 2'd2) begin
+        head_age_q <= head_age_q + 2'd1;
+      end
     end
   end
 
@@ -88,10 +104,11 @@ module hxu_config
   assign total_words = 11'(ring_words_q) * 11'({1'b0, new_layers} + 3'd1);
   assign fits = (total_words <= 11'd128) & (new_ring_depth >= {1'b0, new_halo_depth});
   assign apply_here = (hop == 5'd0) | (hop == 5'd31);
-  assign accept = apply_here & fits;
+  assign accept = apply_here_q & fits_q;
   assign forward_hop = (hop == 5'd31) ? hop : hop - 5'd1;
 
-  assign apply = packet_valid & idle_seen_q & cluster_idle & ~forward_valid_q;
+  assign forward_busy = forward_valid_q | relay_valid_q;
+  assign apply = packet_valid & (head_age_q == 2'd2) & idle_seen_q & cluster_idle & ~forward_busy;
 
   // only the odd multiples of the ring size are stored. the even ones are the
   // same words shifted, so they need no registers of their own.
@@ -128,8 +145,8 @@ module hxu_config
         end
         load_q <= ~load_q;
       end
-      if (apply & apply_here) begin
-        reject_q <= ~fits;
+      if (apply & apply_here_q) begin
+        reject_q <= ~fits_q;
       end
     end
   end
@@ -137,27 +154,39 @@ module hxu_config
   // packet pop and forward
   // the packet leaves the link and is copied for forwarding one cycle after the
   // apply, so neither the wide head mux nor the copy hangs on the idle path. by
-  // then the east border bit already holds its value after the packet.
+  // then the east border bit already holds its value after the packet. the copy
+  // then moves to a relay register placed at the east end, because the west link
+  // head and east_out lie the whole die apart.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pop_q <= 1'b0;
       forward_valid_q <= 1'b0;
+      relay_valid_q <= 1'b0;
     end else begin
       pop_q <= apply;
       if (pop_q) begin
         forward_valid_q <= (hop != 5'd0) & ~east_border_q;
-      end else if (forward_ready) begin
+      end else if (!relay_valid_q) begin
         forward_valid_q <= 1'b0;
+      end
+      if (forward_valid_q && !relay_valid_q) begin
+        relay_valid_q <= 1'b1;
+      end else if (forward_ready) begin
+        relay_valid_q <= 1'b0;
       end
     end
   end
 
-  assign forward_stays = forward_valid_q & ~forward_ready;
+  assign forward_stays = forward_valid_q | (relay_valid_q & ~forward_ready);
 
   always_ff @(posedge clk) begin
     if (pop_q) begin
       forward_data_q <= {packet_data[DATA_WIDTH-1:5], forward_hop};
       forward_tag_q <= packet_tag;
+    end
+    if (forward_valid_q && !relay_valid_q) begin
+      relay_data_q <= forward_data_q;
+      relay_tag_q <= forward_tag_q;
     end
   end
 
@@ -171,9 +200,9 @@ module hxu_config
   assign cfg_apply = apply & accept;
   assign packet_pop = pop_q;
   assign cfg_reject = reject_q;
-  assign forward_data = forward_data_q;
-  assign forward_tag = forward_tag_q;
-  assign forward_valid = forward_valid_q;
+  assign forward_data = relay_data_q;
+  assign forward_tag = relay_tag_q;
+  assign forward_valid = relay_valid_q;
 
   // ring bases
   assign cfg_ring_base[0] = 8'd0;

@@ -21,6 +21,7 @@ module hxu_tracker (
   logic [1:0] startup_q;
   logic       startup;
   logic       apply_due;
+  logic       cluster_idle_q;
   logic [7:0] enable_port_q;
   logic [7:0] enable_bank_q;
 
@@ -46,8 +47,18 @@ module hxu_tracker (
   assign startup = startup_q != 2'd0;
 
   // cluster idle
-  assign cluster_idle = ~startup & ~|wake_sync & ~|fab_busy & ~|core_reset & &bank_idle;
-  assign apply_due = packet_valid & cluster_idle;
+  // the idle term gathers flops from the whole die, so it is registered once
+  // here, and the packet waits a cycle longer for it.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      cluster_idle_q <= 1'b0;
+    end else begin
+      cluster_idle_q <= ~startup & ~|wake_sync & ~|fab_busy & ~|core_reset & &bank_idle;
+    end
+  end
+
+  assign cluster_idle = cluster_idle_q;
+  assign apply_due = packet_valid & cluster_idle_q;
 
   // gate enables
   always_ff @(posedge clock) begin
