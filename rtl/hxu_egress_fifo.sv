@@ -65,9 +65,9 @@ module hxu_egress_fifo
       write_index <= 4'd0;
       write_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      assert ($countones(write_code ^ write_code_next) <= 1)
+      if (write_reset_n) assert ($countones(write_code ^ write_code_next) <= 1)
         else $error("egress write pointer code changes in more than one bit");
-      assert (!write_accept || pointer_distance(read_seen, write_index, DEPTH) < 4'(DEPTH))
+      if (write_reset_n) assert (!write_accept || pointer_distance(read_seen, write_index, DEPTH) < 4'(DEPTH))
         else $error("egress FIFO written while full");
       write_index <= write_index_next;
       write_code <= write_code_next;
@@ -124,7 +124,7 @@ module hxu_egress_fifo
       read_index <= 4'd0;
       read_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      assert ($countones(read_code ^ read_code_next) <= 1)
+      if (read_pointer_reset_n) assert ($countones(read_code ^ read_code_next) <= 1)
         else $error("egress read pointer code changes in more than one bit");
       read_index <= read_index_next;
       read_code <= read_code_next;

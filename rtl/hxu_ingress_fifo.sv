@@ -73,11 +73,11 @@ module hxu_ingress_fifo
       write_index <= 4'd0;
       write_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      assert ($countones(write_code ^ write_code_next) <= 1)
+      if (write_reset_n) assert ($countones(write_code ^ write_code_next) <= 1)
         else $error("ingress write pointer code changes in more than one bit");
-      assert (!write_store || write_level < 4'(DEPTH))
+      if (write_reset_n) assert (!write_store || write_level < 4'(DEPTH))
         else $error("ingress FIFO written while full");
-      assert (!write_valid || write_store)
+      if (write_reset_n) assert (!write_valid || write_store)
         else $error("ingress write pointer steps over an entry that was not stored");
       write_index <= write_index_next;
       write_code <= write_code_next;
@@ -182,7 +182,7 @@ module hxu_ingress_fifo
       freed_index <= 4'd0;
       freed_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      assert ($countones(freed_code ^ freed_code_next) <= 1)
+      if (read_reset_n) assert ($countones(freed_code ^ freed_code_next) <= 1)
         else $error("ingress freed pointer code changes in more than one bit");
       freed_index <= freed_index_next;
       freed_code <= freed_code_next;
