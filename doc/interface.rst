@@ -216,7 +216,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
 Core ports in normal operation
 ------------------------------
 
-A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat.
+A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low; it opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late.
 
 The tracker counts complete rows per bank, layer and side. Bank i keeps a next-layer number, which starts at 0. It grants core i the next halo set when both sides of the next layer hold at least H complete unread rows. A side that is a border counts as complete. A grant does the following, in this order:
 
@@ -271,7 +271,7 @@ While any reset that reaches a port's logic is asserted, the port accepts nothin
    * - ``west_in_ready``, ``east_in_ready``, ``west_out_valid``, ``east_out_valid``, ``west_in_error``, ``east_in_error``
      - ``rst_fab_n`` is asserted, asynchronously from the assertion
 
-Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the configuration return to their reset values. After the release each core port stays unready until its partition has finished its flush, which takes about ten clk_core cycles, and the credit shows 0.
+Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the configuration return to their reset values. After the release each core port stays unready until its partition has finished its flush, which takes at most 20 clk_core cycles (12 to 14 were measured), and the credit shows 0.
 
 Core reset of partition i alone (``rst_core{i}_n``):
 

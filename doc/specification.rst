@@ -19,12 +19,12 @@ Levels and units
    * - partition
      - ``hxu_port``
      - ``u_port0`` to ``u_port7``
-     - 22,000 each (estimate)
+     - 22,000 each planned, 21,308 placed at depth 7
      - core-side stream registers, tag checks, ingress FIFO with one write side and two read sides, egress FIFO with zero fill, credit synchronizer, core clock mux, core root gate and its ungated group
    * - top
      - ``hxu_top``
      - 1
-     - 17,000 (estimate)
+     - 17,000 planned, about 19,200 synthesized and 58,000 placed
      - halo router and bank arbiters, eight ring banks, dependency tracker, configuration decoder, west and east link logic, fab clock mux, 16 regional gates, clock trunk
 
 The units of the top are these:
@@ -61,7 +61,7 @@ SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit behin
 
 The dual-clock FIFOs count their pointers modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code taken from the middle of the 4-bit reflected code. A FIFO of depth d uses codes 8-d to 7+d (codes 2 to 13 at depth 6). These two end codes differ only in the top bit, so each step changes one bit, the wrap included, at every depth from 4 to 7.
 
-``FIFO_DEPTH`` is the sizing parameter (6, with 4 to 7 accepted). A structural count gives about 4,500 flops and 3,200 logic cells per partition at depth 6, or about 11,000 placed cells in about 2,300 um2, and each further entry adds about 1,100 cells (estimate). If synthesis confirms this count, the depth is set to 7 and the sizes in this document are corrected. No logic is added to reach a size. RVT is the base flavour for flops, the clock tree and the constraints' driving cell. LVT and SLVT are used where timing needs them.
+``FIFO_DEPTH`` is the sizing parameter (7, with 4 to 7 accepted). Each entry of depth adds about 2,500 synthesized cells per partition (16,280 at depth 6 and 18,760 at depth 7, with 5,049 flops at depth 7). The depth was set to 7 because it comes nearest the planned 22,000 placed cells per partition. No logic is added to reach a size. RVT is the base flavour for flops, the clock tree and the constraints' driving cell. LVT and SLVT are used where timing needs them.
 
 Data flow
 ---------
@@ -266,7 +266,7 @@ The SRAM clock pins may be tapped up to 50 ps ahead of the bank registers, to me
 Trunk
 ~~~~~
 
-The fab clock mux sits beside the ``clk_fab`` pin. From there the trunk is a buffered binary tree whose three levels split the strip of partition columns in halves, quarters and eighths. With a column pitch of 94 um the root reaches the centre of each half after 188 um, of each quarter after a further 94 um, and of each column after a further 47 um, so every column tap lies 329 um of horizontal wire from the root (estimate, from the floorplan below). The spine runs along the band between the SRAMs and the north edge, and drops into each column to its two regional gates.
+The fab clock mux sits beside the ``clk_fab`` pin. From there the trunk is a buffered binary tree whose three levels split the strip of partition columns in halves, quarters and eighths. With a column pitch of 104.3 um the root reaches the centre of each half after 208.5 um, of each quarter after a further 104.3 um, and of each column after a further 52.1 um, so every column tap lies about 365 um of horizontal wire from the root (from the floorplan below). The spine runs along the band between the SRAMs and the north edge, and drops into each column to its two regional gates.
 
 The tapping points between equal buffered nodes are placed by exact zero-skew merging under the Elmore delay (Tsay, "An exact zero-skew clock routing algorithm", IEEE TCAD 12(2), 1993). That merge needs subtrees of zero skew and balances only wire, whose delay does not scale with the corner. It is therefore not used between unequal branches. Each column tap feeds two regional gates, one for the partition's ``clk_fab`` pin and one for the bank, and these two branches are matched by equal buffer stages. The bank's leaf tree is built to the partition's own insertion delay at SS and FF, taken from the partition timing view. The partition's ``clk_fab`` pin is driven that much early, so that its registers line up with the top's. The always-on fab logic (tracker, configuration decoder, link logic, gate enable flops) hangs on ungated branches. Trunk buffers are placed by script before clock tree synthesis, which then builds only the leaf trees below the gates.
 
@@ -311,62 +311,55 @@ Storage flops have no reset. Control flops have a synchronous reset from the syn
 Floorplan
 ---------
 
-The sizes follow from the partition area and the SRAM height. They are estimates until the first synthesis.
+The sizes follow from the synthesized and placed partition, the SRAM height and the top's placed cells. The figures below come from the first placements at ``FIFO_DEPTH`` 7 (run records Port partition first placement and Top floorplan and first placement).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - derivation
-     - value (estimate)
-   * - partition cell area
-     - 4,500 scan flops at 0.3645 um2 (1,640 um2) and 3,200 logic cells
-     - about 2,300 um2
+     - value
+   * - partition cells after placement
+     - 21,308 cells with 692 taps, after scan swap and repair
+     - 3,235 um2
    * - partition core area
-     - 2,300 um2 / 0.58
-     - about 4,000 um2
+     - 3,235 um2 / 0.58, as 208 rows of a 99.198 um core width (1,837 sites)
+     - 5,571 um2
+   * - partition outline
+     - core and a 0.54 um and 0.432 um margin
+     - 100.062 x 57.240 um
    * - SRAM area
      - 16 x 16.72 x 84.0 um
      - 22,472 um2
    * - top cell area
-     - structural count
-     - about 2,500 um2
+     - 2,642 um2 synthesized, taken as 2.1 times that once placed (taps and repair buffers on the wide buses)
+     - 5,548 um2
    * - top core area
-     - (8 x 4,000 + 22,472 + 2,500) um2 / 0.52
-     - about 109,600 um2
-   * - outline height
-     - square root of 109,600 / 6
-     - about 135 um
-   * - outline width
-     - 109,600 / 135
-     - about 810 um
-   * - partition height
-     - 135 - 84.0 (SRAM) - 6.5 (trunk band and margin)
-     - about 44.5 um
-   * - partition width
-     - 4,000 / 44.5
-     - about 90 um
-   * - column pitch
-     - 90 + 4 (channel)
-     - 94 um
+     - (5,548 + 8 x 5,727.5 + 22,472) um2 / 0.52
+     - 142,001 um2
+   * - top core height
+     - 0.576 + 57.24 (partition) + 8.0 (router strip) + 84.0 (bank) + 1.0 (halo) + 2.7 (trunk spine), rounded up to rows
+     - 153.09 um
+   * - top core width
+     - 142,001 / 153.09
+     - 928.06 um
+   * - top die
+     - core and margins
+     - 928.926 x 154.170 um (6.03:1)
    * - partition row
-     - 8 x 90 + 7 x 4
-     - 748 um
+     - 8 x 100.062 + 7 x 4.194
+     - 829.9 um
    * - link region at each end
-     - (810 - 748) / 2
-     - 31 um
-   * - width per column left by the two SRAMs
-     - 94 - 2 x 16.72
-     - 60.6 um
-   * - top utilization
-     - (8 x 4,005 + 22,472 + 2,500) / (810 x 135)
-     - 52.1%
+     - (928.06 - 829.9) / 2
+     - 49.1 um
 
-The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs take 33.4 um of the 94 um column pitch, and the remaining 60.6 um holds the gap between them and the space beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
+
+The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 
-The north edge of a partition carries about 850 pins and the south edge about 555. The north pins are kept off the edge below the SRAMs, which leaves about 57 um of the 90 um edge, where they need about 15 pins per um against about 48 tracks per um on M3 and M5 together. The link regions carry about 550 pins each on 31 um of die edge, about 18 pins per um (estimate). Partition pins are on M3 and M5.
+The north edge of a partition carries about 850 pins and the south edge about 555. The north pins are kept off the edge below the SRAMs, in three windows west of, between and east of the pair. The link regions carry about 550 pins each on 49 um of die edge, about 11 pins per um. Partition pins are on M3 and M5.
 
 Power grid and IR drop
 ----------------------
