@@ -36,13 +36,18 @@ LEF_FILES = \
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* \
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
 
+# fast and typical corners for clock tree, routing and the timing views
+LIB_FF = $(subst _SS_,_FF_,$(LIB_SLOW))
+LIB_TT = $(subst _SS_,_TT_,$(LIB_SLOW))
+
 PORT_SDC_FUNC = sdc/hxu_port.func.sdc sdc/hxu_port.drivers.sdc
 PORT_SDC_SHIFT = sdc/hxu_port.shift.sdc sdc/hxu_port.drivers.sdc
 PORT_KEEP = hxu_clock_gate hxu_clock_mux
 
 PORT = $(BUILD)/hxu_port
 
-.PHONY: all ci synth-port floorplan-port place-port early-port ci-flow ci-equiv clean-port
+.PHONY: all ci synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
+	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv clean-port
 
 all: place-port
 
@@ -56,6 +61,15 @@ ci: ci-flow ci-equiv early-port
 synth-port: $(PORT)/synth.v
 floorplan-port: $(PORT)/2_pdn.odb
 place-port: $(PORT)/5_place.def
+cts-port: $(PORT)/6_cts.odb
+groute-port: $(PORT)/7_groute.odb
+route-port: $(PORT)/8_route.odb
+final-port: $(PORT)/final.def
+gds-port: $(PORT)/final.gds
+lef-port: $(PORT)/hxu_port.lef
+lib-port: $(PORT)/hxu_port_ss.lib $(PORT)/hxu_port_tt.lib $(PORT)/hxu_port_ff.lib
+handoff-port: gds-port lef-port lib-port
+picture-port: runs/hxu_port_route.png
 
 flow/hxu_port/pin_order.cfg: scripts/pin_order.py
 	python3 scripts/pin_order.py --design hxu_port -o $@
@@ -65,3 +79,47 @@ clean-port:
 
 early-port: $(PORT)/5_place.def
 	signoff run signoff/hxu_port.toml --early $<
+
+# clock tree, routing and finishing of the partition, repaired and timed at the slow and the fast corner
+PORT_CORNERS = LIB_FAST_FILES="$(LIB_FF)"
+
+$(PORT)/6_cts.odb: $(PORT)/5_place.odb flow/cts.tcl $(PORT_LEVEL)
+	$(PORT_CORNERS) $(call pnr_stage,flow/cts.tcl)
+$(PORT)/7_groute.odb: $(PORT)/6_cts.odb flow/global_route.tcl
+	$(PORT_CORNERS) $(call pnr_stage,flow/global_route.tcl)
+$(PORT)/8_route.odb: $(PORT)/7_groute.odb flow/detail_route.tcl
+	$(PORT_CORNERS) $(call pnr_stage,flow/detail_route.tcl)
+$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v &: $(PORT)/8_route.odb flow/finish.tcl
+	$(PORT_CORNERS) $(call pnr_stage,flow/finish.tcl)
+
+# GDS, merged from the routed DEF and the kit's cell layouts by the platform's KLayout script. KLayout reads
+# the LEF files named in the technology file relative to the DEF's folder, so the copy is made for that folder.
+PORT_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LEF_FILES) --reference-dir $(realpath $(PORT))
+
+$(PORT)/final.gds: $(PORT)/final.def $(PORT)/klayout.lyt
+	klayout -zz -rd design_name=hxu_port -rd in_def=$(realpath $(PORT))/final.def \
+		-rd in_files="$(PORT_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(PORT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(PORT)/gds.log 2>&1 \
+		|| { tail -20 $(PORT)/gds.log; false; }
+
+# hand-off views, each in a session of its own with one corner, from constraints without the port drivers
+$(PORT)/hxu_port.lef: $(PORT)/final.odb flow/views.tcl
+	VIEW=lef $(call pnr_stage,flow/views.tcl)
+$(PORT)/hxu_port_ss.lib: $(PORT)/final.odb flow/views.tcl sdc/hxu_port.func.sdc
+	VIEW=ss SDC_FILES=sdc/hxu_port.func.sdc $(call pnr_stage,flow/views.tcl)
+$(PORT)/hxu_port_tt.lib: $(PORT)/final.odb flow/views.tcl sdc/hxu_port.func.sdc
+	VIEW=tt SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_TT)" $(call pnr_stage,flow/views.tcl)
+$(PORT)/hxu_port_ff.lib: $(PORT)/final.odb flow/views.tcl sdc/hxu_port.func.sdc
+	VIEW=ff SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_FF)" $(call pnr_stage,flow/views.tcl)
+
+runs/hxu_port_route.png: $(PORT)/final.def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(PORT)/picture.log 2>&1 \
+		|| { tail -20 $(PORT)/picture.log; false; }
+
+# the whole sign-off run of the partition takes tens of minutes
+signoff-port: $(PORT)/final.def $(PORT)/final.gds
+	signoff run signoff/hxu_port.toml --out $(BUILD)/signoff/hxu_port -j $(THREADS)

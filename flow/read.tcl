@@ -3,9 +3,20 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/$design/settings.tcl
 
+# the slow corner alone, or with LIB_FAST_FILES the slow and the fast corner
 proc read_libraries {} {
+    if {![info exists ::env(LIB_FAST_FILES)]} {
+        foreach lib $::env(LIB_FILES) {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners ss ff
     foreach lib $::env(LIB_FILES) {
-        read_liberty $lib
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(LIB_FAST_FILES) {
+        read_liberty -corner ff $lib
     }
 }
 
@@ -28,28 +39,125 @@ proc read_stage {name} {
 proc report_clock_slack {file} {
     set report [open $file w]
     set groups [lmap clock [all_clocks] {get_full_name $clock}]
-    foreach {side label} {max setup min hold} {
-        foreach group [concat $groups {{path delay} asynchronous}] {
-            if {[catch {find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1} ends]} {
-                set ends {}
-            }
-            set worst {}
-            set total 0.0
-            foreach end $ends {
-                set slack [expr {[$end slack] * 1e12}]
-                lappend worst $slack
-                if {$slack < 0} {
-                    set total [expr {$total + $slack}]
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    foreach scene $scenes {
+        foreach {side label} {max setup min hold} {
+            foreach group [concat $groups {{path delay} asynchronous}] {
+                if {[catch {find_timing_paths -path_delay $side -path_group [list $group] -scenes [list $scene] -group_path_count 100000 -endpoint_path_count 1} ends]} {
+                    set ends {}
                 }
+                set worst {}
+                set total 0.0
+                foreach end $ends {
+                    set slack [expr {[$end slack] * 1e12}]
+                    lappend worst $slack
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                    }
+                }
+                if {![llength $ends]} {
+                    continue
+                }
+                set line [format "%-6s %-12s wns_ps %8.1f tns_ps %10.1f endpoints %d" $label [string map {{ } _} $group] \
+                    [tcl::mathfunc::min {*}$worst] $total [llength $ends]]
+                if {[llength $scenes] > 1} {
+                    set line "$scene $line"
+                }
+                puts $line
+                puts $report $line
             }
-            if {![llength $ends]} {
-                continue
+        }
+    }
+    close $report
+}
+
+# registers that take an input port or drive an output port of the given patterns
+proc port_registers {inputs outputs} {
+    set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only] [get_fanin -to [get_ports $outputs] -startpoints_only]]
+    set registers {}
+    foreach pin $pins {
+        if {![get_property $pin is_port]} {
+            dict set registers [get_full_name [get_property $pin instance]] 1
+        }
+    }
+    return [dict keys $registers]
+}
+
+# clock arrival at register clock pins per corner in ps, as {earliest latest mean skew count}, where the mean
+# and the skew take each pin midway between its early and late arrival
+proc clock_arrivals {clock pins} {
+    set head "([get_full_name $clock] ^) r "
+    set figures {}
+    foreach scene [sta::scenes] {
+        set early_times {}
+        set late_times {}
+        set mid_times {}
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -scene [$scene name] -digits 6 $pin]
+            set at [string first $head $text]
+            if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+                lappend early_times $early
+                lappend late_times $late
+                lappend mid_times [expr {($early + $late) / 2}]
             }
-            set line [format "%-6s %-12s wns_ps %8.1f tns_ps %10.1f endpoints %d" $label [string map {{ } _} $group] \
-                [tcl::mathfunc::min {*}$worst] $total [llength $ends]]
+        }
+        if {[llength $mid_times]} {
+            dict set figures [$scene name] [list [tcl::mathfunc::min {*}$early_times] [tcl::mathfunc::max {*}$late_times] \
+                [expr {[tcl::mathop::+ {*}$mid_times] / [llength $mid_times]}] \
+                [expr {[tcl::mathfunc::max {*}$mid_times] - [tcl::mathfunc::min {*}$mid_times]}] [llength $mid_times]]
+        }
+    }
+    return $figures
+}
+
+# one line per clock group and corner
+proc report_clock_groups {file clock groups} {
+    set report [open $file a]
+    dict for {label pins} $groups {
+        dict for {scene figures} [clock_arrivals $clock $pins] {
+            set line [format "%s %-12s %-9s earliest_ps %6.1f latest_ps %6.1f mean_ps %6.1f skew_ps %5.1f registers %d" \
+                $scene [get_full_name $clock] $label {*}$figures]
             puts $line
             puts $report $line
         }
     }
     close $report
+}
+
+# every port that switches meets a buffer or an inverter alone, an input through all its loads and an output
+# through its driver. Clock inputs keep their own trees.
+proc buffer_bare_ports {buffer} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+                if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+                    set bare 1
+                }
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+        } else {
+            insert_buffer -buffer_cell $buffer -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer -net_name port_buffer
+        }
+        incr count
+    }
+    puts "port buffers: $count ports"
 }

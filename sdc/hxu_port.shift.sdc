@@ -28,19 +28,25 @@ set_timing_derate -late -net_delay 1.05
 set_load 4 [all_outputs]
 
 # ports
+# shift budgets count from the mean clock arrival at the registers of each scan clock, as the fab budgets do
+# in functional mode
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival clk_scan]
+set scan_fab_clock [at_mean_arrival clk_scan_fab]
+
 set core_inputs [get_ports {in_data[*] in_tag[*] in_valid out_ready scan_in[0]}]
 set core_outputs [get_ports {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error scan_out[0]}]
-set_input_delay -clock clk_scan -max 2000 $core_inputs
-set_input_delay -clock clk_scan -min 0 $core_inputs
-set_output_delay -clock clk_scan -max 2000 $core_outputs
-set_output_delay -clock clk_scan -min 0 $core_outputs
+set_input_delay {*}$scan_clock -max 2000 $core_inputs
+set_input_delay {*}$scan_clock -min 0 $core_inputs
+set_output_delay {*}$scan_clock -max 2000 $core_outputs
+set_output_delay {*}$scan_clock -min 0 $core_outputs
 
 set fab_inputs [get_ports {to_west_ready to_east_ready from_bank_data[*] from_bank_tag[*] from_bank_valid from_bank_fill grant_gray[*] cfg_* scan_in[1]}]
 set fab_outputs [get_ports {to_west_data[*] to_west_tag[*] to_west_valid to_east_data[*] to_east_tag[*] to_east_valid from_bank_freed[*] wake fab_busy core_reset scan_out[1]}]
-set_input_delay -clock clk_scan_fab -max 2000 $fab_inputs
-set_input_delay -clock clk_scan_fab -min 0 $fab_inputs
-set_output_delay -clock clk_scan_fab -max 2000 $fab_outputs
-set_output_delay -clock clk_scan_fab -min 0 $fab_outputs
+set_input_delay {*}$scan_fab_clock -max 2000 $fab_inputs
+set_input_delay {*}$scan_fab_clock -min 0 $fab_inputs
+set_output_delay {*}$scan_fab_clock -max 2000 $fab_outputs
+set_output_delay {*}$scan_fab_clock -min 0 $fab_outputs
 
 # resets
 # both resets assert asynchronously and release through reset synchronizers, so they are bounded to one clk_scan period

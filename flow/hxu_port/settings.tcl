@@ -10,7 +10,7 @@ set tap_distance 25
 
 # routing
 set signal_layers M2-M6
-set clock_layers M2-M6
+set clock_layers M4-M6
 
 # cells
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
@@ -38,3 +38,36 @@ set pin_corner_space 1.0
 set sram_width 16.72
 set bank_gap 20.0
 set sram_clearance 1.0
+
+# clock tree
+# clock wires are estimated on M5, where they are routed, because the platform's default is far slower
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_mux_cell OA222x2_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_pad_buffer BUFx4f_ASAP7_75t_R
+set clock_pad_step 20
+set port_offset 40
+set core_port_inputs {in_data[*] in_tag[*] in_valid out_ready}
+set core_port_outputs {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error}
+
+# timing repair
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 20
+set hold_margin 15
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_delay_cell HB4xp67_ASAP7_75t_R
+set hold_rounds 8
+# the core data inputs take their hold delay ahead of the input register's load mux
+set hold_delay_inputs {in_data[*] in_tag[*]}
+
+# global routing
+set route_adjustment 0.25
+set route_setup_margin 10
+
+# detailed routing
+set routed_setup_margin 20
+
+# finishing
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,21 @@
+set ::clock_tree_built 1
+source flow/read.tcl
+read_stage 7_groute
+set_propagated_clock [all_clocks]
+
+detailed_route -output_drc $build/8_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+# repair on extracted wires, each round routed again
+unset_dont_use [get_lib_cells $hold_cells]
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_dont_use $dont_use_cells
+check_wiring
+
+# extraction drops the router's patches, so the database is written first
+write_db $build/8_route.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_clock_slack $build/8_route_timing.rpt
+source scripts/utilization.tcl

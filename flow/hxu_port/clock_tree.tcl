@@ -1,0 +1,105 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# core clock buffer, mux and root gate at the clk_core pin
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {double([$pin_box xMin]) / $dbu}]
+set row_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set gate [$block findInst [get_full_name [get_property [get_pins u_core_root_gate/*/GCLK] instance]]]
+set gated_net [[$gate findITerm GCLK] getNet]
+set mux_net [[$gate findITerm CLK] getNet]
+set mux [[$mux_net getFirstOutput] getInst]
+replace_cell [get_cells [$mux getName]] $clock_mux_cell
+place_inst -name [$mux getName] -location [list [expr {$pin_x - 1.5}] $row_y]
+place_inst -name [$gate getName] -location [list [expr {$pin_x - 3.5}] $row_y]
+insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets -of_objects [get_ports clk_core]] -buffer_name core_clock_input \
+    -net_name core_clock_input -location [list [expr {$pin_x - 0.5}] [expr {$row_y + 0.27}]]
+
+# the scan clock runs from its pin at the north edge to the mux at the south-east corner, so the buffer at
+# its pin is a clock buffer
+foreach iterm [[[$block findBTerm clk_scan] getNet] getITerms] {
+    replace_cell [get_cells [[$iterm getInst] getName]] $clock_root_buffer
+}
+
+# the root gate is copied, and the copy clocks the core-port registers on a tree of their own. The core-port
+# budgets count from the clk_core pin, so these registers are clocked early to keep their hold delay short.
+set port_gate [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_port"]
+foreach iterm [$gate getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK"} {
+        [$port_gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+}
+set port_net [odb::dbNet_create $block core_port_clock]
+[$port_gate findITerm GCLK] connect $port_net
+place_inst -name [$port_gate getName] -location [list [expr {$pin_x - 5.5}] $row_y]
+
+set gated_port_pins {}
+foreach name [port_registers $core_port_inputs $core_port_outputs] {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if {[$clock_pin getNet] eq $gated_net} {
+        $clock_pin disconnect
+        $clock_pin connect $port_net
+        lappend gated_port_pins [get_pins $name/CLK]
+    }
+}
+
+# ungated core registers on a root buffer of their own
+set ungated_pins {}
+foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [$gate getMaster]} {
+        lappend ungated_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+insert_buffer -buffer_cell $clock_root_buffer -load_pins $ungated_pins -buffer_name core_ungated_root \
+    -net_name core_ungated_clock -location [list [expr {$pin_x - 3.5}] [expr {$row_y + 0.27}]]
+global_connect
+detailed_placement
+
+set gated_pins {}
+foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend gated_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+
+# trees
+set tree_nets [list [get_nets -of_objects [get_ports clk_fab]] [get_nets [$gated_net getName]] [get_nets core_port_clock] \
+    [get_nets -of_objects [get_pins core_ungated_root*/Y]]]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -clk_nets $tree_nets
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# branch delays are matched at the slow corner by buffers ahead of each branch root. The ungated registers
+# include the port registers core_enable and credit_register, so they are matched to the port branch.
+proc mean_arrival {pins} {
+    lindex [dict get [clock_arrivals [get_clocks clk_core] $pins] ss] 2
+}
+
+proc branch_root {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+
+proc pad_branch {root pins target name} {
+    set count 0
+    while {$target - [mean_arrival $pins] > $::clock_pad_step / 2} {
+        incr count
+        insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [list $root] -buffer_name ${name}_pad -net_name ${name}_pad
+        estimate_parasitics -placement
+    }
+    puts [format "clock branch %s: %d pad buffers, mean arrival %.1f ps against %.1f ps" $name $count [mean_arrival $pins] $target]
+}
+
+set port_target [expr {[mean_arrival $gated_pins] - $port_offset}]
+pad_branch [branch_root [[$port_gate findITerm GCLK] getNet]] $gated_port_pins $port_target port
+pad_branch [branch_root $mux_net] $ungated_pins $port_target ungated
+detailed_placement
+estimate_parasitics -placement
+
+set clock_groups [dict create clk_core [dict create internal $gated_pins ports $gated_port_pins ungated $ungated_pins]]
