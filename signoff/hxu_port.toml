@@ -65,3 +65,58 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["grant_gray"]
+to = ["u_grant_sync.first_stage"]
+reason = "the grant count is a 4-bit Gray counter in a clk_fab register of the tracker"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_load"]
+to = ["u_cfg_load_sync.first_stage"]
+reason = "cfg_load is a clk_fab register of the configuration decoder that toggles once per applied packet"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_code", "u_ingress.freed_code", "u_egress.write_code", "u_egress.read_code"]
+reason = "FIFO pointers in a cyclic Gray code, one bit changes at each step, the wrap included"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["flush_request", "flush_ack"]
+reason = "flush request and acknowledge are levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.entries"]
+reason = "ingress FIFO words, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.entries"]
+reason = "egress FIFO words, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_layers", "cfg_row_length"]
+reason = "configuration fields, loaded into the core side only on the synchronized cfg_load strobe, and changed only between batches"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n", "rst_core_n"]
+reason = "both resets assert asynchronously and release through hxu_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fab_reset_sync.second_stage"]
+reason = "the synchronized fab reset asserts the core side's reset, which releases through its own hxu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["wake"]
+reason = "wake is a clk_core level register that the tracker synchronizes to clk_fab at the top"

@@ -18,6 +18,7 @@ module hxu_tb;
   wire [17:0] scan_out;
   wire [7:0] core_live = rst_core_n & {8{rst_fab_n}};
   bit checks_on = 1'b0;
+  logic [7:0] wake_check = '0;
   longint fab_cycle_count = 0;
 
   // core ports
@@ -214,27 +215,29 @@ module hxu_tb;
 
   for (genvar c = 0; c < 8; c++) begin : core_model
 
+    // a reset pulse can fall between two steps of an agent, so each agent compares this count with its own
+    int resets_seen = 0;
+
+    always @(negedge core_live[c]) begin
+      resets_seen++;
+    end
+
     // sender
     initial begin
       beat_t item;
       bit holding;
       bit presenting;
       int wait_cycles;
+      int resets_handled;
       holding = 1'b0;
       presenting = 1'b0;
       wait_cycles = 0;
+      resets_handled = 0;
       core_in_data[c] = '0;
       core_in_tag[c] = '0;
       forever begin
         @(posedge clk_core[c] or negedge core_live[c]);
-        if (core_live[c] !== 1'b1) begin
-          core_in_valid[c] = 1'b0;
-          sb.core_queue[c].delete();
-          holding = 1'b0;
-          presenting = 1'b0;
-          sb.core_sending[c] = 1'b0;
-          wait (core_live[c] === 1'b1);
-        end else begin
+        if (core_live[c] === 1'b1 && resets_handled == resets_seen) begin
           if (presenting) begin
             sb.core_valid_cycles[c]++;
             sb.core_held[c] += core_in_ready[c] !== 1'b1;
@@ -248,9 +251,15 @@ module hxu_tb;
             presenting = 1'b0;
           end
           #(drive_skew);
-          if (core_live[c] !== 1'b1) begin
-            continue;
-          end
+        end
+        if (core_live[c] !== 1'b1 || resets_handled != resets_seen) begin
+          core_in_valid[c] = 1'b0;
+          sb.core_queue[c].delete();
+          holding = 1'b0;
+          presenting = 1'b0;
+          sb.core_sending[c] = 1'b0;
+          wait (core_live[c] === 1'b1);
+          resets_handled = resets_seen;
         end
         if (!presenting) begin
           if (!holding && sb.core_queue[c].size() > 0) begin
@@ -278,10 +287,12 @@ module hxu_tb;
       bit held;
       logic [255:0] held_data;
       logic [15:0] held_tag;
+      int resets_handled;
       held = 1'b0;
+      resets_handled = 0;
       forever begin
         @(posedge clk_core[c]);
-        if (checks_on && core_live[c] === 1'b1) begin
+        if (checks_on && core_live[c] === 1'b1 && resets_handled == resets_seen) begin
           if (held && (core_out_valid[c] !== 1'b1 || core_out_data[c] !== held_data ||
                        core_out_tag[c] !== held_tag)) begin
             fail($sformatf("core %0d: out beat withdrawn or changed before it was taken", c));
@@ -291,14 +302,26 @@ module hxu_tb;
           held_data = core_out_data[c];
           held_tag = core_out_tag[c];
           if (core_out_valid[c] === 1'b1 && core_out_ready[c] === 1'b1) begin
+            sb.out_taken[c]++;
             sb.core_deliver(c, core_out_data[c], core_out_tag[c]);
           end
         end else begin
           held = 1'b0;
         end
+        if (core_live[c] === 1'b1) begin
+          resets_handled = resets_seen;
+        end
         #(drive_skew);
         core_out_ready[c] = sb.ready_next(1 + c, sb.out_hold[c], sb.out_stall_percent[c], sb.out_stall_left[c],
                                        sb.out_pulse_period[c], sb.out_pulse_count[c]);
+      end
+    end
+
+    initial begin
+      forever begin
+        wait (wake_check[c] === 1'b1);
+        check_wake_access(c);
+        wake_check[c] = 1'b0;
       end
     end
 
@@ -337,27 +360,28 @@ module hxu_tb;
 
   for (genvar l = 0; l < 2; l++) begin : link_model
 
+    int resets_seen = 0;
+
+    always @(negedge rst_fab_n) begin
+      resets_seen++;
+    end
+
     // sender
     initial begin
       beat_t item;
       bit holding;
       bit presenting;
       int wait_cycles;
+      int resets_handled;
       holding = 1'b0;
       presenting = 1'b0;
       wait_cycles = 0;
+      resets_handled = 0;
       link_in_data[l] = '0;
       link_in_tag[l] = '0;
       forever begin
         @(posedge clk_fab or negedge rst_fab_n);
-        if (rst_fab_n !== 1'b1) begin
-          link_in_valid[l] = 1'b0;
-          sb.link_queue[l].delete();
-          holding = 1'b0;
-          presenting = 1'b0;
-          sb.link_sending[l] = 1'b0;
-          wait (rst_fab_n === 1'b1);
-        end else begin
+        if (rst_fab_n === 1'b1 && resets_handled == resets_seen) begin
           if (presenting && link_in_ready[l] === 1'b1) begin
             sb.link_accepted[l]++;
             sb.link_accept_time[l] = $realtime;
@@ -365,9 +389,15 @@ module hxu_tb;
             presenting = 1'b0;
           end
           #(drive_skew * period_ns);
-          if (rst_fab_n !== 1'b1) begin
-            continue;
-          end
+        end
+        if (rst_fab_n !== 1'b1 || resets_handled != resets_seen) begin
+          link_in_valid[l] = 1'b0;
+          sb.link_queue[l].delete();
+          holding = 1'b0;
+          presenting = 1'b0;
+          sb.link_sending[l] = 1'b0;
+          wait (rst_fab_n === 1'b1);
+          resets_handled = resets_seen;
         end
         if (!presenting) begin
           if (!holding && sb.link_queue[l].size() > 0) begin
@@ -395,11 +425,13 @@ module hxu_tb;
       logic [255:0] held_data;
       logic [15:0] held_tag;
       int unused_pulse;
+      int resets_handled;
       held = 1'b0;
       unused_pulse = 0;
+      resets_handled = 0;
       forever begin
         @(posedge clk_fab);
-        if (checks_on && rst_fab_n === 1'b1) begin
+        if (checks_on && rst_fab_n === 1'b1 && resets_handled == resets_seen) begin
           if (sb.link_border(l) && link_out_valid[l] !== 1'b0) begin
             fail($sformatf("%s_out_valid raised although this end is a border", link_name(l)));
           end
@@ -415,6 +447,9 @@ module hxu_tb;
           end
         end else begin
           held = 1'b0;
+        end
+        if (rst_fab_n === 1'b1) begin
+          resets_handled = resets_seen;
         end
         #(drive_skew * period_ns);
         link_out_ready[l] = sb.ready_next(9 + l, sb.link_hold[l], sb.link_stall_percent[l], sb.link_stall_left[l], 0,
@@ -556,6 +591,43 @@ module hxu_tb;
     end
     $display("%0.3f ns: core %0d in_ready rose %0d cycles after reset release, first beat taken", $realtime, c,
              cycles);
+  endtask
+
+  // a gated port takes its first beat one edge later than an open one, at the second edge after in_valid
+  task automatic check_wake_access(int c);
+    int earlier;
+    int edges;
+    earlier = sb.core_accepted[c];
+    wait (core_in_valid[c] === 1'b1);
+    for (edges = 1; edges < 8; edges++) begin
+      core_edge(c);
+      #(drive_skew / 2.0);
+      if (sb.core_accepted[c] != earlier) begin
+        break;
+      end
+    end
+    if (edges != 2) begin
+      fail($sformatf("core %0d: first beat after idle taken at edge %0d after in_valid rose, expected edge 2", c,
+                     edges));
+    end
+  endtask
+
+  // beats already held in the egress FIFO leave at one per clk_core cycle once the reader is ready
+  task automatic check_out_burst(int c, int count);
+    int taken;
+    taken = sb.out_taken[c];
+    for (int edges = 0; sb.out_taken[c] == taken; edges++) begin
+      core_tick(c);
+      if (edges > 4) begin
+        fail($sformatf("core %0d: no out beat within 4 cycles of out_ready rising", c));
+      end
+    end
+    for (int k = 1; k < count; k++) begin
+      core_tick(c);
+      if (sb.out_taken[c] != taken + 1 + k) begin
+        fail($sformatf("core %0d: stored out beat %0d of %0d was not offered in the next cycle", c, k + 1, count));
+      end
+    end
   endtask
 
   task automatic check_first_link_access(int link, int limit);
@@ -703,7 +775,7 @@ module hxu_tb;
     $display("FIGURE bank_cycles_per_row %0.2f", best);
     drain("workload");
 
-    // every gate closes within 20 cycles of the last transfer
+    // every gate closes within 20 cycles of the last transfer, and a closed root gate holds in_ready low
     fab_cycles(40);
     idle_start = $realtime;
     idle_transfers = sb.transfers;
@@ -712,6 +784,9 @@ module hxu_tb;
       if (core_out_valid !== '0 || link_out_valid !== '0 || core_in_valid !== '0 || link_in_valid !== '0) begin
         fail("a port was active during the idle window");
       end
+      if (core_in_ready !== '0) begin
+        fail($sformatf("core in_ready %b during the idle window, so a root gate stayed open", core_in_ready));
+      end
     end
     if (sb.transfers != idle_transfers) begin
       fail("a transfer happened during the idle window");
@@ -719,7 +794,11 @@ module hxu_tb;
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
 
+    wake_check = '1;
     sb.push_steps(2);
+    while (wake_check !== '0) begin
+      fab_tick();
+    end
     drain("burst after idle");
   endtask
 
@@ -754,12 +833,14 @@ module hxu_tb;
     sb.push_steps(3);
     #0.29;
     rst_fab_n = 1'b1;
+
+    // each partition flushes within 20 clk_core cycles of the release
     finished = 0;
     for (int c = 0; c < 8; c++) begin
       automatic int core = c;
       fork
         begin
-          check_first_access(core, 60);
+          check_first_access(core, 20);
           finished++;
         end
       join_none
@@ -777,6 +858,53 @@ module hxu_tb;
       fab_tick();
     end
     drain("traffic after fab reset");
+
+    // pulses shorter than the synchronizers, so the FIFO pointers are still settling when the reset ends
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      short_fab_reset(0.3 + 0.45 * (pulse % 3), 40 + 7 * pulse, pulse < 3);
+    end
+  endtask
+
+  task automatic short_fab_reset(real width, int after, bit traffic);
+    int base [8];
+    int finished;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    if (traffic) begin
+      sb.push_steps(3, 10);
+      wait_grants(base, 1, 1'b0);
+    end
+    fab_cycles(after);
+    #(0.37 * period_ns);
+    $display("%0.3f ns: rst_fab_n pulsed for %0.2f ns", $realtime, width);
+    rst_fab_n = 1'b0;
+    #(width);
+    rst_fab_n = 1'b1;
+    sb.push_steps(2);
+    finished = 0;
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          check_first_access(core, 20);
+          finished++;
+        end
+      join_none
+    end
+    for (int l = 0; l < 2; l++) begin
+      automatic int link = l;
+      fork
+        begin
+          check_first_link_access(link, 60);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 10) begin
+      fab_tick();
+    end
+    drain($sformatf("traffic after a %0.2f ns fab reset", width));
   endtask
 
   // each core reset alone in the middle of a row while the rest of the cluster runs
@@ -852,37 +980,74 @@ module hxu_tb;
       drain($sformatf("core %0d reset", k));
     end
 
-    // core 3 reset while its set is returned slowly, so the rest of the set is discarded
-    for (int c = 0; c < 8; c++) begin
-      base[c] = sb.credit_count[c];
+    for (int k = 0; k < 8; k += 7) begin
+      reset_during_set(k, 0, 1'b0);
+      reset_across_grant(k);
     end
-    sb.out_stall_percent[3] = 95;
+    reset_during_set(3, 0, 1'b0);
+    reset_across_grant(3);
+
+    // a second reset that meets the release of the first flush
+    for (int bounce = 2; bounce < 10; bounce++) begin
+      reset_during_set(0, bounce, 1'b1);
+    end
+  endtask
+
+  // core k reset while its set is returned, so the rest of the set is discarded; the reader either stalls
+  // mostly or holds, and a bounce asserts the reset again that many cycles after the release
+  task automatic reset_during_set(int k, int bounce, bit hold);
+    int base;
+    base = sb.credit_count[k];
+    if (hold) begin
+      sb.out_hold[k] = 1'b1;
+    end else begin
+      sb.out_stall_percent[k] = 95;
+    end
     sb.push_steps(1);
-    for (int cycle = 0; !(sb.set_open[3] && sb.sets_started[3] == base[3] + 1 && sb.set_beat[3] >= 10 &&
-                          sb.core_queue[3].size() == 0 && !sb.core_sending[3]); cycle++) begin
+    for (int cycle = 0; !(sb.credit_count[k] == base + 1 && sb.core_queue[k].size() == 0 && !sb.core_sending[k] &&
+                          (hold || (sb.set_open[k] && sb.sets_started[k] == base + 1 && sb.set_beat[k] >= 10)));
+         cycle++) begin
       fab_tick();
       if (cycle > 20000) begin
-        fail($sformatf("core 3 set did not start:%s", sb.pending_text()));
+        fail($sformatf("core %0d set did not start:%s", k, sb.pending_text()));
       end
     end
     fab_cycles(100);
-    if (!sb.set_open[3]) begin
-      fail("bench: core 3 set ended before its reset");
+    if (!hold && !sb.set_open[k]) begin
+      fail($sformatf("bench: core %0d set ended before its reset", k));
     end
-    $display("%0.3f ns: rst_core3_n asserted at beat %0d of its set", $realtime, sb.set_beat[3]);
-    rst_core_n[3] = 1'b0;
+    core_edge(k);
+    #0.23;
+    $display("%0.3f ns: rst_core%0d_n asserted at beat %0d of its set", $realtime, k, sb.set_beat[k]);
+    rst_core_n[k] = 1'b0;
     #12.0;
-    rst_core_n[3] = 1'b1;
-    sb.out_stall_percent[3] = 0;
-    drain("core 3 reset during its set");
+    rst_core_n[k] = 1'b1;
+    if (bounce > 0) begin
+      repeat (bounce) begin
+        core_edge(k);
+      end
+      #0.3;
+      $display("%0.3f ns: rst_core%0d_n asserted again %0d cycles after its release", $realtime, k, bounce);
+      rst_core_n[k] = 1'b0;
+      #3.0;
+      rst_core_n[k] = 1'b1;
+    end
+    sb.out_hold[k] = 1'b0;
+    sb.out_stall_percent[k] = 0;
+    drain($sformatf("core %0d reset during its set", k));
+  endtask
 
-    // core 3 held in reset while its next set is granted
+  // core k held in reset while its next set is granted
+  task automatic reset_across_grant(int k);
+    int layer;
+    bit others_busy;
     layer = sb.common_layer();
+    core_edge(k);
     #0.41;
-    rst_core_n[3] = 1'b0;
-    $display("%0.3f ns: rst_core3_n asserted while its neighbors send", $realtime);
+    rst_core_n[k] = 1'b0;
+    $display("%0.3f ns: rst_core%0d_n asserted while its neighbors send", $realtime, k);
     for (int c = 0; c < 8; c++) begin
-      if (c != 3) begin
+      if (c != k) begin
         for (int h = 0; h < sb.cfg.halo; h++) begin
           sb.push_core_row(c, layer, h == 0 ? sb.credit_count[c] : -1);
         end
@@ -892,26 +1057,32 @@ module hxu_tb;
       sb.push_link_row(WEST, layer);
       sb.push_link_row(EAST, layer);
     end
-    while (sb.core_queue[2].size() > 0 || sb.core_sending[2] || sb.core_queue[4].size() > 0 ||
-           sb.core_sending[4]) begin
+    do begin
       fab_tick();
-    end
+      others_busy = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        others_busy |= c != k && (sb.core_queue[c].size() > 0 || sb.core_sending[c]);
+      end
+      for (int l = 0; l < 2; l++) begin
+        others_busy |= sb.link_queue[l].size() > 0 || sb.link_sending[l];
+      end
+    end while (others_busy);
     fab_cycles(400);
-    rst_core_n[3] = 1'b1;
+    rst_core_n[k] = 1'b1;
     for (int h = 0; h < sb.cfg.halo; h++) begin
-      sb.push_core_row(3, layer, -1);
+      sb.push_core_row(k, layer, -1);
     end
-    drain("set granted during a core reset");
+    drain($sformatf("set granted during a core %0d reset", k));
   endtask
 
   // bound on the answer to the last link beat of a set: the beat lands within 4 clk_fab edges of the edge
   // that took it (closed bank gate included), the tracker takes 2 more to count the row and register the
   // grant, and the credit reaches the port through the core root gate's wake, a 2-flop synchronizer and the
   // output register, with up to one clk_core period of phase, so 6 clk_fab and 5 clk_core periods in all
-  task automatic link_latency(int link);
+  task automatic link_latency(int link, int tail = 1);
     int base [8];
     int target;
-    beat_t last;
+    beat_t last [$];
     int earlier;
     int credit_before;
     int started_before;
@@ -925,7 +1096,9 @@ module hxu_tb;
       base[c] = sb.credit_count[c];
     end
     sb.push_steps(1);
-    last = sb.link_queue[link].pop_back();
+    repeat (tail) begin
+      last.push_front(sb.link_queue[link].pop_back());
+    end
 
     // the other seven sets are returned, then every gate closes
     others_done = 1'b0;
@@ -949,8 +1122,10 @@ module hxu_tb;
     earlier = sb.link_accepted[link];
     credit_before = sb.credit_count[target];
     started_before = sb.sets_started[target];
-    sb.link_queue[link].push_back(last);
-    while (sb.link_accepted[link] == earlier) begin
+    foreach (last[b]) begin
+      sb.link_queue[link].push_back(last[b]);
+    end
+    while (sb.link_accepted[link] != earlier + tail) begin
       fab_tick();
     end
     taken = sb.link_accept_time[link];
@@ -1066,6 +1241,120 @@ module hxu_tb;
       fail("bench: the packet was not held behind traffic");
     end
     $display("packet behind traffic held %0.1f ns", sb.config_time - sb.packet_time);
+
+    east_row_behind_packet();
+
+    // one layer and one halo row, so each set ends on the layer that the next set reads
+    packet_then_steps(0, make_config(1, 1, 8, 2), 1);
+    set_end_one_side(10'h108);
+    set_end_one_side(10'h044);
+    set_end_one_side(10'h022);
+    set_end_one_side(10'h011);
+  endtask
+
+  // an east row whose first beat is taken in the cycle after a packet is taken at west_in is written and
+  // returned, because the packet discards only a row that is partial when it reaches the head
+  task automatic east_row_behind_packet();
+    beat_t item;
+    int layer;
+    int taken;
+    int applied;
+    int east_before;
+    layer = sb.common_layer();
+    sb.push_link_steps(WEST, 1, layer);
+    while (sb.link_queue[WEST].size() > 0 || sb.link_sending[WEST]) begin
+      fab_tick();
+    end
+    fab_cycles(10);
+
+    taken = sb.packets_taken;
+    applied = sb.config_count;
+    item.data = config_packet(0, make_config(2, 2, 16, 2), sb.random_word(0));
+    item.tag = make_tag(0, KIND_CONFIG, 32'h0a5);
+    item.gap = 0;
+    item.credit = -1;
+    sb.link_queue[WEST].push_back(item);
+    for (int cycle = 0; sb.packets_taken == taken; cycle++) begin
+      fab_tick();
+      if (cycle > 100) begin
+        fail("bench: the packet behind the west rows was not taken");
+      end
+    end
+    east_before = sb.link_accepted[EAST];
+    sb.push_link_steps(EAST, 1, layer);
+    for (int c = 0; c < 8; c++) begin
+      sb.push_core_steps(c, 1, layer);
+    end
+    while (sb.link_accepted[EAST] == east_before) begin
+      fab_tick();
+    end
+    if (sb.link_accept_time[EAST] != sb.packet_time + period_ns) begin
+      fail($sformatf("bench: east row started %0.3f ns after the packet was taken, not one cycle",
+                     sb.link_accept_time[EAST] - sb.packet_time));
+    end
+    $display("%0.3f ns: east row started one cycle after the packet was taken", sb.link_accept_time[EAST]);
+
+    for (int cycle = 0; sb.config_count == applied || sb.link_expect_pending(EAST) > 0 ||
+                        link_in_ready[WEST] !== 1'b1; cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("packet behind the east row was never applied:%s", sb.pending_text()));
+      end
+    end
+    drain("east row behind a packet");
+    sb.push_steps(2);
+    drain("traffic after the packet behind the east row");
+  endtask
+
+  // readers hold while every core takes a grant, then only the sources in early (cores 0 to 7, west link 8,
+  // east link 9) send their next row, so a bank with an early west source and a late east source ends its set
+  // with one side ready and must not grant again until the east row arrives
+  task automatic set_end_one_side(logic [9:0] early);
+    int base [8];
+    int layer;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+      sb.out_hold[c] = 1'b1;
+    end
+    layer = sb.common_layer();
+    sb.push_steps(1);
+    wait_grants(base, 1, 1'b1);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+
+    for (int c = 0; c < 8; c++) begin
+      if (early[c]) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (early[8 + l]) begin
+        sb.push_link_steps(l, 1, layer);
+      end
+    end
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+    fab_cycles(100);
+
+    for (int c = 0; c < 8; c++) begin
+      sb.out_hold[c] = 1'b0;
+    end
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      fab_tick();
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (!early[c]) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (!early[8 + l]) begin
+        sb.push_link_steps(l, 1, layer);
+      end
+    end
+    drain($sformatf("sets ending with one side early (%b)", early));
   endtask
 
   task automatic test_border();
@@ -1190,6 +1479,7 @@ module hxu_tb;
     fab_cycles(200);
     for (int c = 0; c < 8; c++) begin
       sb.out_hold[c] = 1'b0;
+      check_out_burst(c, 4);
       for (int cycle = 0; sb.sets_done[c] != base[c] + 1; cycle++) begin
         fab_tick();
         if (cycle > 5000) begin
@@ -1228,6 +1518,440 @@ module hxu_tb;
     // first beat of a row after a pause
     sb.push_steps(1, 0, 70);
     drain("first beats after a pause");
+  endtask
+
+  // cases from the counterexamples of the protocol models, in the order of their list, with the core reset
+  // after a complete row last
+  task automatic test_protocol();
+    protocol_first_beat_after_release();
+    protocol_grant_during_reset();
+    protocol_packet_during_traffic();
+    protocol_slot_freed_while_read();
+    protocol_grant_on_last_beat();
+    protocol_read_wrap();
+    protocol_border_ends();
+    protocol_row_length_change();
+    protocol_reader_only();
+    protocol_burst_into_closed_gates();
+    protocol_link_latency();
+    protocol_three_requesters();
+    protocol_reset_after_row();
+  endtask
+
+  task automatic protocol_case(int number, string text);
+    $display("%0.3f ns: protocol case %0d, %s", $realtime, number, text);
+  endtask
+
+  function automatic int core_count(string kind, int c);
+    case (kind)
+      "set": return sb.sets_done[c];
+      "grant": return sb.credit_count[c];
+      default: return sb.core_accepted[c];
+    endcase
+  endfunction
+
+  // waits until core c has reached target sets returned, grants or beats sent
+  task automatic wait_for(string kind, int c, int target, int limit);
+    for (int cycle = 0; core_count(kind, c) < target; cycle++) begin
+      fab_tick();
+      if (cycle > limit) begin
+        fail($sformatf("core %0d: %s %0d did not come within %0d cycles:%s", c, kind, target, limit,
+                       sb.pending_text()));
+      end
+    end
+  endtask
+
+  task automatic reset_core(int c, real width);
+    core_edge(c);
+    #0.23;
+    $display("%0.3f ns: rst_core%0d_n asserted", $realtime, c);
+    rst_core_n[c] = 1'b0;
+    #(width);
+    rst_core_n[c] = 1'b1;
+  endtask
+
+  // one layer, one halo row and a ring of one row, so a first beat waits in a bank whose reader holds, and
+  // rows longer than the ingress FIFO, so that the reset always cuts the row
+  task automatic protocol_first_beat_after_release();
+    int base [8];
+    int earlier;
+    protocol_case(2, "first beat after the release");
+    packet_then_steps(0, make_config(1, 1, 32, 1), 1);
+
+    // the cut row has reached bank 0 only, because bank 2 still holds core 1's last row
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_hold[2] = 1'b1;
+    sb.push_steps(1);
+    wait_for("set", 0, base[0] + 1, 20000);
+    wait_for("grant", 1, base[1] + 1, 20000);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+    earlier = sb.core_accepted[1];
+    sb.push_core_row(1, 0, -1);
+    wait_for("beat", 1, earlier + 4, 2000);
+    fab_cycles(20);
+    reset_core(1, 12.0);
+    sb.push_core_row(1, 0, -1);
+    check_first_access(1, 60);
+    sb.out_hold[2] = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, 0);
+      end
+    end
+    sb.push_link_steps(WEST, 1, 0);
+    sb.push_link_steps(EAST, 1, 0);
+    drain("cut row in bank 0 only");
+
+    // the cut row is in neither bank, and both hold an unread row of core 1
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_hold[0] = 1'b1;
+    sb.out_hold[2] = 1'b1;
+    sb.push_steps(1);
+    wait_for("grant", 1, base[1] + 1, 20000);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+    earlier = sb.core_accepted[1];
+    sb.push_core_row(1, 0, -1);
+    wait_for("beat", 1, earlier + 3, 2000);
+    fab_cycles(20);
+    reset_core(1, 12.0);
+    sb.push_core_row(1, 0, -1);
+    check_first_access(1, 60);
+    sb.out_hold[0] = 1'b0;
+    sb.out_hold[2] = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, 0);
+      end
+    end
+    sb.push_link_steps(WEST, 1, 0);
+    sb.push_link_steps(EAST, 1, 0);
+    drain("cut row in neither bank");
+    packet_then_steps(0, default_config(), 1);
+  endtask
+
+  // core 1 held in reset in mid-row while cores 0 and 2 complete its next set
+  task automatic protocol_grant_during_reset();
+    int base;
+    int layer;
+    int earlier;
+    protocol_case(3, "grant during a core reset");
+    layer = sb.common_layer();
+    base = sb.credit_count[1];
+    earlier = sb.core_accepted[1];
+    sb.push_core_steps(1, 1, layer);
+    wait_for("beat", 1, earlier + sb.cfg.row_length / 2, 2000);
+    core_edge(1);
+    #0.23;
+    rst_core_n[1] = 1'b0;
+    $display("%0.3f ns: rst_core1_n asserted in mid-row", $realtime);
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    while (sb.core_queue[0].size() > 0 || sb.core_sending[0] || sb.core_queue[2].size() > 0 || sb.core_sending[2]) begin
+      fab_tick();
+    end
+    fab_cycles(300);
+    rst_core_n[1] = 1'b1;
+    sb.push_core_steps(1, 1, layer);
+    check_first_access(1, 60);
+    core_tick(1);
+    if (sb.credit_count[1] != base + 1) begin
+      fail($sformatf("core 1: credit shows %0d grants after the reset, expected %0d with the grant made during it",
+                     sb.credit_count[1], base + 1));
+    end
+    drain("grant during a core reset");
+  endtask
+
+  // the packet waits with west_in_ready low behind traffic and changes the row length
+  task automatic protocol_packet_during_traffic();
+    int base [8];
+    protocol_case(4, "packet during traffic");
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_stall_percent[5] = 90;
+    sb.push_steps(3);
+    for (int cycle = 0; !(sb.sets_done[0] == base[0] + 3 && sb.link_queue[WEST].size() == 0 &&
+                          !sb.link_sending[WEST]); cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("west traffic did not finish:%s", sb.pending_text()));
+      end
+    end
+    fab_cycles(20);
+    fork
+      begin
+        fab_cycles(200);
+        sb.out_stall_percent[5] = 0;
+      end
+    join_none
+    packet_then_steps(0, make_config(2, 2, 16, 2), 2);
+    if (!sb.packet_met_traffic || !sb.packet_hold_check) begin
+      fail("bench: the packet was not held behind traffic");
+    end
+    packet_then_steps(0, default_config(), 1);
+  endtask
+
+  // the neighbours of core 3 send the next two passes of a layer while its set is read slowly
+  task automatic protocol_slot_freed_while_read();
+    int base [8];
+    protocol_case(5, "slot freed while a set is read");
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_hold[3] = 1'b1;
+    sb.push_steps(5);
+    wait_for("grant", 3, base[3] + 1, 20000);
+    fab_cycles(1500);
+    sb.out_hold[3] = 1'b0;
+    sb.out_pulse_period[3] = 4;
+    drain("slot freed while a set is read");
+    sb.out_pulse_period[3] = 0;
+  endtask
+
+  // the credit waits for the last beat of the last row of a side
+  task automatic protocol_grant_on_last_beat();
+    int base [8];
+    int last;
+    int earlier_core;
+    int earlier_link;
+    protocol_case(6, "grant on the last beat");
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    earlier_core = sb.core_accepted[2];
+    earlier_link = sb.link_accepted[WEST];
+    sb.push_steps(1);
+    last = sb.cfg.halo * sb.cfg.row_length - 1;
+    sb.core_queue[2][last].gap = 200;
+    sb.link_queue[WEST][last].gap = 200;
+    while (sb.core_accepted[2] < earlier_core + last + 1 || sb.link_accepted[WEST] < earlier_link + last + 1) begin
+      fab_tick();
+      if (sb.core_accepted[2] < earlier_core + last + 1 && sb.credit_count[1] != base[1]) begin
+        fail("core 1: credit changed before the last beat of core 2's row was taken");
+      end
+      if (sb.link_accepted[WEST] < earlier_link + last + 1 && sb.credit_count[0] != base[0]) begin
+        fail("core 0: credit changed before the last beat of the west link's row was taken");
+      end
+    end
+    drain("grant on the last beat");
+  endtask
+
+  task automatic protocol_read_wrap();
+    protocol_case(7, "read pointer wrap");
+    sb.push_steps(2 * sb.cfg.layers * sb.cfg.ring + 2);
+    drain("more sets than ring rows");
+  endtask
+
+  task automatic protocol_border_ends();
+    protocol_case(8, "border ends");
+    sb.link_hold[WEST] = 1'b1;
+    packet_then_steps(0, make_config(2, 2, 32, 2, 1, 0), 2);
+    sb.link_hold[WEST] = 1'b0;
+    sb.link_hold[EAST] = 1'b1;
+    packet_then_steps(0, make_config(2, 2, 32, 2, 0, 1), 2);
+    sb.link_hold[EAST] = 1'b0;
+    packet_then_steps(0, default_config(), 1);
+  endtask
+
+  task automatic protocol_row_length_change();
+    protocol_case(9, "row length change");
+    packet_then_steps(0, make_config(2, 2, 16, 2), 2);
+    packet_then_steps(0, make_config(2, 2, 8, 4), 2);
+    packet_then_steps(0, default_config(), 2);
+  endtask
+
+  // core 0 only reads, and its set is granted after every gate has closed
+  task automatic protocol_reader_only();
+    int base;
+    int layer;
+    protocol_case(10, "reader only");
+    fab_cycles(100);
+    layer = sb.common_layer();
+    base = sb.sets_done[0];
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_core_steps(1, 1, layer);
+    wait_for("set", 0, base + 1, 5000);
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    sb.push_link_steps(EAST, 1, layer);
+    drain("reader only");
+  endtask
+
+  // partition 1 and the west link each send a first beat, pause until the gates have closed, then burst
+  task automatic protocol_burst_into_closed_gates();
+    int layer;
+    protocol_case(11, "burst into closed gates");
+    fab_cycles(100);
+    layer = sb.common_layer();
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_core_steps(1, 1, layer);
+    sb.link_queue[WEST][1].gap = 60;
+    sb.core_queue[1][1].gap = 60;
+    sb.link_queue[WEST][sb.cfg.row_length].gap = 60;
+    sb.core_queue[1][sb.cfg.row_length].gap = 60;
+    fab_cycles(300);
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    sb.push_link_steps(EAST, 1, layer);
+    drain("burst into closed gates");
+  endtask
+
+  task automatic protocol_link_latency();
+    protocol_case(12, "link latency");
+    link_latency(WEST, 1);
+    link_latency(WEST, 3);
+    link_latency(EAST, 3);
+  endtask
+
+  // bank 0 sees the west link, core 1 and the read for core 0 together; the link input buffer empties
+  // only through bank writes, so a link that streams is taken at most two cycles in three
+  task automatic protocol_three_requesters();
+    int base [8];
+    int layer;
+    int taken [$];
+    int start_link;
+    int start_out;
+    int start_core;
+    int window;
+    protocol_case(13, "three requesters at once");
+    layer = sb.common_layer();
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_hold[0] = 1'b1;
+    sb.push_steps(1);
+    wait_grants(base, 1, 1'b1);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+    fab_cycles(20);
+    sb.push_link_steps(WEST, 1, (layer + 1) % sb.cfg.layers);
+    sb.push_core_steps(1, 1, (layer + 1) % sb.cfg.layers);
+    sb.out_hold[0] = 1'b0;
+    while (link_in_valid[WEST] !== 1'b1) begin
+      fab_tick();
+    end
+    start_link = sb.link_accepted[WEST];
+    start_out = sb.out_taken[0];
+    start_core = sb.core_accepted[1];
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      fab_tick();
+      taken.push_back(sb.link_accepted[WEST]);
+    end
+    for (int cycle = 30; cycle < 60; cycle++) begin
+      window = taken[cycle] - taken[cycle - 30];
+      if (window > 22) begin
+        fail($sformatf("west link took %0d beats in 30 cycles, more than two in three and its buffer", window));
+      end
+    end
+    if (sb.out_taken[0] == start_out || sb.core_accepted[1] == start_core) begin
+      fail($sformatf("bank 0: in 60 cycles core 0 took %0d beats and core 1 sent %0d beats beside the link",
+                     sb.out_taken[0] - start_out, sb.core_accepted[1] - start_core));
+    end
+    $display("%0.3f ns: in 60 cycles the west link sent %0d beats, core 1 %0d, core 0 took %0d", $realtime,
+             sb.link_accepted[WEST] - start_link, sb.core_accepted[1] - start_core, sb.out_taken[0] - start_out);
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, (layer + 1) % sb.cfg.layers);
+      end
+    end
+    sb.push_link_steps(EAST, 1, (layer + 1) % sb.cfg.layers);
+    drain("three requesters at once");
+  endtask
+
+  // core 1 is reset while the last beats of a complete row are still in its ingress FIFO, so banks 0 and 2
+  // must still count that row
+  task automatic protocol_reset_after_row();
+    int base [8];
+    int layer;
+    int next;
+    int earlier;
+    protocol_case(1, "reset after a complete row");
+
+    // cores 0 and 2 leave a set unread, which they read later while core 1 streams
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_hold[0] = 1'b1;
+    sb.out_hold[2] = 1'b1;
+    sb.push_steps(1);
+    wait_grants(base, 1, 1'b1);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+
+    // every other source sends the next layer, so core 1's credit changes before it sends its own rows
+    layer = sb.common_layer();
+    next = (layer + 1) % sb.cfg.layers;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    for (int c = 1; c < 8; c++) begin
+      if (c != 2) begin
+        wait_for("grant", c, base[c] + 1, 20000);
+      end
+    end
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+
+    // core 1 streams both layers without a gap, and from its second row on banks 0 and 2 also serve the west
+    // link, core 3 and the reads of cores 0 and 2
+    earlier = sb.core_accepted[1];
+    for (int h = 0; h < 2 * sb.cfg.halo; h++) begin
+      sb.push_core_row(1, h < sb.cfg.halo ? layer : next, -1);
+    end
+    wait_for("beat", 1, earlier + sb.cfg.row_length, 4000);
+    sb.out_hold[0] = 1'b0;
+    sb.out_hold[2] = 1'b0;
+    sb.push_link_steps(WEST, 1, next);
+    sb.push_core_steps(3, 1, next);
+    wait_for("beat", 1, earlier + sb.cfg.halo * sb.cfg.row_length + 3, 4000);
+    reset_core(1, 12.0);
+
+    // core 1 resends the row that the reset cut, and the rest of its layer
+    for (int h = 0; h < sb.cfg.halo; h++) begin
+      sb.push_core_row(1, next, -1);
+    end
+    for (int cycle = 0; sb.credit_count[0] == base[0] || sb.credit_count[2] == base[2]; cycle++) begin
+      fab_tick();
+      if (cycle > 5000) begin
+        fail($sformatf({"cores 0 and 2 have %0d and %0d of 1 grants 5 us after the core 1 reset: banks 0 and 2 ",
+                        "did not count core 1's layer %0d row, whose last beats were in its ingress FIFO:%s"},
+                       sb.credit_count[0] - base[0], sb.credit_count[2] - base[2], layer, sb.pending_text()));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1 && c != 3) begin
+        sb.push_core_steps(c, 1, next);
+      end
+    end
+    sb.push_link_steps(EAST, 1, next);
+    drain("reset after a complete row");
   endtask
 
   // run control
@@ -1278,6 +2002,7 @@ module hxu_tb;
       "tag_errors": test_tag_errors();
       "stalls": test_stalls();
       "gates": test_gates();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

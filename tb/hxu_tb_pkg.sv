@@ -111,7 +111,8 @@ package hxu_tb_pkg;
     return int'(binary);
   endfunction
 
-  // the low word reads in hex as c5, serial, source, layer, row and beat
+  // the low word reads in hex as c5, serial, source, layer, row and beat, and is inverted on every other
+  // beat so that each of its fixed bits is also carried at the other value
   function automatic logic [255:0] beat_data(int source, int layer, int row, int beat, int serial);
     logic [63:0] key;
     logic [255:0] data;
@@ -122,7 +123,7 @@ package hxu_tb_pkg;
     key[25:24] = layer[1:0];
     key[19:8] = row[11:0];
     key[4:0] = beat[4:0];
-    data[63:0] = key;
+    data[63:0] = (beat[0] ^ serial[0]) ? ~key : key;
     data[127:64] = key * 64'h9e37_79b9_7f4a_7c15;
     data[191:128] = ~key ^ 64'h0f1e_2d3c_4b5a_6978;
     data[255:192] = {key[31:0], key[63:32]} + 64'h3243_f6a8_885a_308d;
@@ -130,15 +131,17 @@ package hxu_tb_pkg;
   endfunction
 
   function automatic string data_text(logic [255:0] data);
+    logic [63:0] key;
     if (data === '0) begin
       return "zero";
     end
-    if (data !== beat_data(int'(data[35:32]), int'(data[25:24]), int'(data[19:8]), int'(data[4:0]),
-                           int'(data[55:40]))) begin
+    key = data[63:56] == 8'hc5 ? data[63:0] : ~data[63:0];
+    if (data !== beat_data(int'(key[35:32]), int'(key[25:24]), int'(key[19:8]), int'(key[4:0]),
+                           int'(key[55:40]))) begin
       return $sformatf("unknown pattern %h", data[63:0]);
     end
-    return $sformatf("source %0d layer %0d row %0d beat %0d serial %0d", data[35:32], data[25:24],
-                     data[19:8], data[4:0], data[55:40]);
+    return $sformatf("source %0d layer %0d row %0d beat %0d serial %0d", key[35:32], key[25:24], key[19:8],
+                     key[4:0], key[55:40]);
   endfunction
 
   function automatic string tag_text(logic [15:0] tag);
@@ -223,6 +226,7 @@ package hxu_tb_pkg;
     int short_valid [8];
     int core_held [8];
     int out_held [8];
+    int out_taken [8];
     bit out_hold [8];
     int out_stall_percent [8];
     int out_stall_left [8];
@@ -622,6 +626,8 @@ package hxu_tb_pkg;
       end
       row_open[c] = 1'b0;
       error_due[c].delete();
+      credit_resync[c] = 1'b1;
+      resync_cycles[c] = 0;
       if (set_open[c]) begin
         discard_set(c);
       end
@@ -647,6 +653,8 @@ package hxu_tb_pkg;
         sets_started[c] = 0;
         sets_done[c] = 0;
         credit_count[c] = 0;
+        credit_resync[c] = 1'b1;
+        resync_cycles[c] = 0;
       end
       link_expect[WEST].delete();
       link_expect[EAST].delete();
