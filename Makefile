@@ -46,7 +46,7 @@ PORT_KEEP = hxu_clock_gate hxu_clock_mux
 
 PORT = $(BUILD)/hxu_port
 
-.PHONY: all ci synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
+.PHONY: all ci ci-reference ci-fifo early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
 	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv clean-port
 
 all: place-port
@@ -55,8 +55,25 @@ include tools/flow.mk
 -include flow/top.mk
 -include tools/bench.mk
 -include tools/fifo_test.mk
+-include tools/checks.mk
+-include tools/scan.mk
+-include model/Makefile.model
 
-ci: ci-flow ci-equiv early-port
+# every check of CI, the cheap ones first
+ci: ci-reference ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port place-top check-floorplan early-top
+
+ci-reference:
+	python3 -m pytest -q tests/test_reference.py
+
+ci-fifo:
+	bash tests/fifo/run.sh
+
+# design, bench and mutants of each level, before any layout
+ci-signoff-%:
+	signoff run signoff/hxu_$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$* -j $(THREADS)
+
+early-top: $(TOP_BUILD)/5_place.def
+	signoff run signoff/hxu_top.toml --early $< --out $(BUILD)/signoff/early_top
 
 synth-port: $(PORT)/synth.v
 floorplan-port: $(PORT)/2_pdn.odb
@@ -78,7 +95,7 @@ clean-port:
 	rm -rf $(PORT)
 
 early-port: $(PORT)/5_place.def
-	signoff run signoff/hxu_port.toml --early $<
+	signoff run signoff/hxu_port.toml --early $< --out $(BUILD)/signoff/early_port
 
 # clock tree, routing and finishing of the partition, repaired and timed at the slow and the fast corner
 PORT_CORNERS = LIB_FAST_FILES="$(LIB_FF)"
