@@ -23,11 +23,23 @@ foreach inst [$block getInsts] {
             lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set region [$inst getRegion]
+    set place [expr {[$inst isPlaced] ? [concat [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] : {}}]
     set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_masters $master]] "$name.scan"]
     odb::dbInst_destroy $inst
     $twin rename $name
     foreach {pin net} $nets {
         [$twin findITerm $pin] connect $net
+    }
+    # the twin is a new instance, so it takes the place and the region of the flop it replaces
+    if {[llength $place]} {
+        lassign $place x y orient status
+        $twin setOrient $orient
+        $twin setLocation $x $y
+        $twin setPlacementStatus $status
+    }
+    if {$region ne "NULL"} {
+        $region addInst $twin
     }
     [$twin findITerm SE] connect $scan_enable
     incr swapped

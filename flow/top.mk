@@ -19,12 +19,19 @@ TOP_SDC_SHIFT = sdc/hxu_top.shift.sdc
 # Banks and links stay whole, so that the floorplan can give each of them a region by name.
 TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
 
-.PHONY: views-port synth-top floorplan-top place-top ci-flow-top check-floorplan clean-top
+.PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top \
+	signoff-top ci-flow-top check-floorplan clean-top
 
 views-port: $(TOP_VIEWS)/hxu_port_slow.lib $(TOP_VIEWS)/hxu_port_fast.lib
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/2_pdn.odb
 place-top: $(TOP_BUILD)/5_place.def
+cts-top: $(TOP_BUILD)/6_cts.odb
+groute-top: $(TOP_BUILD)/7_groute.odb
+route-top: $(TOP_BUILD)/8_route.odb
+final-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/final.gds
+picture-top: runs/top_place.png
 ci-flow-top: $(TOP_BUILD)/4_checks.rpt
 	cat $<
 
@@ -59,7 +66,10 @@ $(TOP_BUILD)/synth.v: $(RTL_TOP) $(TOP_SDC_FUNC) $(PORT_LIB_SLOW) tools/synth.tc
 # layout stages
 TOP_ENV = DESIGN=hxu_top BUILD_DIR=$(TOP_BUILD) SDC_FILES="$(TOP_SDC_FUNC)" \
 	LEF_FILES="$(LEF_FILES) $(PORT_LEF)" LIB_FILES="$(LIB_SLOW) $(PORT_LIB_SLOW)"
-TOP_LEVEL = $(wildcard flow/hxu_top/*.tcl) flow/hxu_top/pin_order.cfg $(PORT_LEF)
+TOP_LEVEL = $(addprefix flow/hxu_top/,settings.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl pin_order.cfg) \
+	$(PORT_LEF)
+TOP_CLOCK = $(addprefix flow/hxu_top/,settings.tcl cts.tcl clock_tree.tcl trunk.tcl ports.tcl refill.tcl) \
+	scripts/zero_skew.py
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v flow/floorplan.tcl flow/read.tcl $(TOP_LEVEL)
 	$(TOP_ENV) $(call pnr_stage,flow/floorplan.tcl)
@@ -72,6 +82,45 @@ $(TOP_BUILD)/4_gpl.odb: $(TOP_BUILD)/3_scan.odb flow/global_place.tcl
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_gpl.odb flow/detail_place.tcl
 	$(TOP_ENV) $(call pnr_stage,flow/detail_place.tcl)
 $(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.odb
+
+# clock tree, routing and finishing, repaired and timed at the slow and the fast corner
+# The trunk is balanced against the partition's own fab tree, which its final report gives.
+PORT_LIB_FAST = $(firstword $(wildcard $(PORT)/hxu_port_ff.lib) $(TOP_VIEWS)/hxu_port_fast.lib)
+TOP_CORNERS = LIB_FAST_FILES="$(LIB_FF) $(PORT_LIB_FAST)" PARTITION_TREE=$(PORT)/final_tree.rpt
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/read.tcl $(TOP_CLOCK) $(PORT_LIB_FAST) $(PORT)/final_tree.rpt
+	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/cts.tcl)
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/hxu_top/global_route.tcl flow/hxu_top/ports.tcl flow/hxu_top/refill.tcl
+	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/global_route.tcl)
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl
+	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/detail_route.tcl)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/8_route.odb flow/hxu_top/finish.tcl \
+		flow/hxu_top/trunk.tcl
+	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)
+
+# GDS, the routed DEF merged with the kit's cells and the partition's GDS. The SRAM model has no layout, so its
+# cell stays empty, as in a stock block with fakeram.
+TOP_GDS_CELLS = $(PORT_GDS_CELLS) $(PORT)/final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PORT_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LEF_FILES) $(realpath $(PORT_LEF)) --reference-dir $(realpath $(TOP_BUILD))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT)/final.gds
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=hxu_top -rd in_def=$(realpath $(TOP_BUILD))/final.def \
+		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/gds.log; false; }
+
+runs/top_place.png: $(TOP_BUILD)/final.def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ LEF_FILES="$(LEF_FILES) $(PORT_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		> $(TOP_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/picture.log; false; }
+
+# the whole sign-off run of the top; the partition's own run comes first
+signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	signoff run signoff/hxu_top.toml --out $(BUILD)/signoff/hxu_top -j $(THREADS)
+
 $(TOP_BUILD)/4_checks.rpt: $(TOP_BUILD)/4_gpl.odb flow/checks.tcl
 	$(TOP_ENV) CHECK_STAGE=4_gpl $(call pnr_stage,flow/checks.tcl)
 
@@ -84,4 +133,4 @@ check-floorplan: $(TOP_BUILD)/5_place.def $(PORT)/5_place.def
 		--lef $(LEF_FILES) $(PORT_LEF)
 
 clean-top:
-	rm -rf $(TOP_BUILD)/synth* $(TOP_BUILD)/[0-9]_*
+	rm -rf $(TOP_BUILD)/synth* $(TOP_BUILD)/[0-9]_* $(TOP_BUILD)/final*

@@ -11,6 +11,11 @@ for {set core 0} {$core < 8} {incr core} {
     set_clock_uncertainty -hold 10 [get_clocks clk_core$core]
 }
 
+# Each core clock runs from its pin straight to the partition's clk_core pin, and the partition's timing view
+# counts its own tree into every arc. An ideal clock is taken to arrive at the partition's registers, which
+# moves the edge at the pin back by that tree (206 ps at SS), so the core clocks are propagated from the start.
+set_propagated_clock [get_clocks clk_core*]
+
 # test controls
 # scan_mode selects clk_fab at the fab clock mux and clk_core at every partition's core clock mux
 set_case_analysis 0 [get_ports scan_mode]
@@ -82,14 +87,17 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_fab_n rst_core*_n}
 set_false_path -hold -from [get_ports {rst_fab_n rst_core*_n}]
 
 # scan ports
-# Outside shift the chains carry no data, but each scan port keeps the budget of its chain's clock, so that
-# the path into the first flop and out of the last one stays constrained. Chain 2i is partition i's core chain,
+# A scan input reaches only scan inputs of flops, which scan_en deselects outside shift, and a scan output is
+# read only by the next chain's scan input. Each keeps the budget of its chain's clock all the same, so that
+# the first and the last stage of a chain are timed in this mode too. Chain 2i is partition i's core chain,
 # chain 2i+1 its fab chain, and chains 16 and 17 the top's own.
+# A partition takes 400 ps at its own core-chain pins, and the wire through the channel comes on top, so the
+# top's core-chain pins get 300 ps.
 for {set core 0} {$core < 8} {incr core} {
     set chain [expr {2 * $core}]
-    set_input_delay -clock clk_core$core -max 400 [get_ports "scan_in\[$chain\]"]
+    set_input_delay -clock clk_core$core -max 300 [get_ports "scan_in\[$chain\]"]
     set_input_delay -clock clk_core$core -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock clk_core$core -max 400 [get_ports "scan_out\[$chain\]"]
+    set_output_delay -clock clk_core$core -max 300 [get_ports "scan_out\[$chain\]"]
     set_output_delay -clock clk_core$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
 set fab_chains {1 3 5 7 9 11 13 15 16 17}

@@ -15,6 +15,9 @@ for {set core 0} {$core < 8} {incr core} {
     set_clock_uncertainty -hold 10 [get_clocks clk_scan_core$core]
 }
 
+# no tree of the top's own lies ahead of the partitions' clk_core pins, as in functional mode
+set_propagated_clock [get_clocks clk_scan_core*]
+
 # test controls
 # scan_mode selects clk_scan at every clock mux and holds the regional and root gates open
 set_case_analysis 1 [get_ports scan_mode]

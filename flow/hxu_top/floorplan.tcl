@@ -133,7 +133,10 @@ dict for {column centre} $column_centres {
     set x [expr {round(($centre - 4.0) * $dbu)}]
     foreach name [list u_gate_port$column u_gate_bank$column] {
         lassign [gate_and_enable $name] gate enable
+        # the enable flop keeps this place through the scan swap, so room is left for its wider scan twin
         set x [place_in_row $enable $x $gate_y]
+        set twin [dict get $scan_masters [[$enable getMaster] getName]]
+        set x [expr {$x - [[$enable getMaster] getWidth] + [[[ord::get_db] findMaster $twin] getWidth]}]
         set x [place_in_row $gate $x $gate_y]
         puts "[$gate getName] and [$enable getName] at [ord::dbu_to_microns $gate_y] um in column $column"
     }

@@ -76,6 +76,9 @@ foreach pin $south_pins {
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set x [expr {double([[$iterm getBBox] xCenter]) / $dbu}]
     place_on_edge $pin [[$shape getTechLayer] getName] $x south 0
+    # The wire runs straight up to the partition pin, but the estimate leads it round the partition, so
+    # repairs would buffer it through distant rows.
+    [$port getNet] setDoNotTouch 1
 }
 
 # link ports

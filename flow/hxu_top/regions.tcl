@@ -1,6 +1,6 @@
 # The logic of each bank stays in its gap between the SRAMs, and that of each link in its link region; no
-# other cell is placed there. The forward registers of the configuration decoder join the east link, because east_out leaves within half
-# a cycle of them. The regions are found again by name when a later stage has to fill them anew.
+# other cell is placed there. A forwarded packet is copied from the west link head and then relayed across
+# the die, so the first copy joins the west link and the relay the east link, where east_out leaves.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -57,9 +57,16 @@ dict for {bank boxes} $bank_srams {
 set row_boxes [lsort -real -index 0 [lmap inst $partitions {box_um $inst}]]
 set spine_bottom [expr {[tcl::mathfunc::max {*}[lmap box [dict values $bank_srams] {lindex $box 0 3}]] + $macro_halo}]
 fence link_west [list [lindex $core_box 0] [lindex $core_box 1] [expr {[lindex $row_boxes 0 0] - $macro_halo}] $spine_bottom] \
-    {{^u_link_west[./]}}
+    {{^u_link_west[./]} {^u_config\.forward_}}
 fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] [lindex $core_box 1] [lindex $core_box 2] $spine_bottom] \
-    {{^u_link_east[./]} {^u_config\.forward_}}
+    {{^u_link_east[./]} {^u_config\.relay_}}
 
 # trunk spine, kept empty for the clock trunk
+# The placer keeps other cells out of a region only when it has members, so the fixed cells of the fab
+# clock mux join it.
 fence spine [list [lindex $core_box 0] $spine_bottom [lindex $core_box 2] [lindex $core_box 3]] {}
+foreach inst [$block getInsts] {
+    if {[string match u_fab_clock_mux/* [$inst getName]] && [$inst getRegion] eq "NULL"} {
+        [$block findRegion spine] addInst $inst
+    }
+}

@@ -52,3 +52,34 @@ set sram_pin_clearance 2.3
 # pins
 set pin_layers {M3 M5}
 set pin_corner_space 1.0
+
+# clock tree
+# The trunk is a binary tree of buffers in the spine, one tap per column, built by script before the leaf
+# trees. Clock wires are estimated on M5, where the leaf trees will be routed.
+set clock_wire_layer M5
+set trunk_layer M6
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_root_buffer BUFx24_ASAP7_75t_R
+set trunk_repeat_step 120.0
+set always_on_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_pad_buffer BUFx4f_ASAP7_75t_R
+set clock_pad_step 20
+
+# timing repair
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 15
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_delay_cell HB4xp67_ASAP7_75t_R
+set hold_rounds 8
+set hold_delay_inputs {west_in_data[*] west_in_tag[*] east_in_data[*] east_in_tag[*]}
+
+# global routing
+set route_adjustment 0.25
+set route_setup_margin 0
+
+# finishing
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,21 @@
+set ::clock_tree_built 1
+source flow/read.tcl
+read_stage 8_route
+set_propagated_clock [all_clocks]
+source flow/hxu_top/trunk.tcl
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# extraction drops the router's patches, so the layout is written first
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+drt::check_drc -output_file $build/final_drc.rpt
+check_wiring
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_clock_slack $build/final_timing.rpt
+report_trunk $build/final_trunk.rpt
+source scripts/utilization.tcl

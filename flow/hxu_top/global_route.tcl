@@ -1,0 +1,30 @@
+set ::clock_tree_built 1
+source flow/read.tcl
+source flow/hxu_top/ports.tcl
+source flow/hxu_top/refill.tcl
+read_stage 6_cts
+set_propagated_clock [all_clocks]
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/7_groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_clock_slack $build/7_groute_before.rpt
+
+# repair on the global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+buffer_bare_ports $port_buffer
+refill_regions
+detailed_placement
+check_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_clock_slack $build/7_groute_timing.rpt
+source scripts/utilization.tcl
+
+write_db $build/7_groute.odb
