@@ -1,0 +1,51 @@
+run,commit or state,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+bank_exact,worktree,bank trial,detailed route,,,,0,stopped,2868,853,place_macro -exact off the M4 tracks: 534 SRAM pins without access (DRT-0073)
+bank_gap20,worktree,bank trial,detailed route,,,,0,0,2868,853,upright SRAMs MY and R0 with a 20 um logic gap; grid connected; MY straps reach 1.08 um from the pin edge
+bank_gap12,worktree,bank trial,detailed route,,,,0,0,2868,853,12 um logic gap
+bank_full_m5,worktree,bank trial,detailed route,,,,0,0,2868,853,M5 straps up to the pin edge; first-pass overflow 837 against 279
+bank_clear,worktree,bank trial,detailed route,,,,0,0,2868,853,five strap pairs per SRAM: 2.3 um clear of the pin edge on the MY and the R0 SRAM
+port_synth_first,worktree,hxu_port,synthesis,,,,,,2400.4,16231,4504 registers; 909 ps met by the estimate; SLVT 0.4%; one inverter per flop from the same-polarity rule
+port_place_first,worktree,hxu_port,detailed placement,102.5,0.0,19.5,0,,2869.3,18543,outline 90.072 x 54.27 um from the area after scan swap at 58%; clk_fab wns 102.5 and clk_core wns 158.6 ps at SS with ideal clocks; 60.5% placed; overflow from a global route by hand
+port_ci_unconstrained,worktree,hxu_port,ci checks,,,,,,,,func SDC without the output delay of fab_busy: ci-flow fails on 1 unconstrained endpoint
+port_ci_sdc_nothing,worktree,hxu_port,ci checks,,,,,,,,func SDC naming from_bank_vaild: ci-flow fails on port not found
+port_ci_macro,worktree,hxu_port,ci checks,,,,,,,,fakeram_256x128 across the east core edge: ci-flow fails on macro outside the core
+port_ci_supply,worktree,hxu_port,ci checks,,,,,,,,VDD of one flop disconnected: ci-flow fails on the unconnected supply pin
+port_equiv_bad,worktree,hxu_port,equivalence,,,,,,,,one NAND2 changed to NOR2 in the netlist: ci-equiv fails NOT-EQUIVALENT
+port_equiv,worktree,hxu_port,equivalence,,,,,,,,4_gpl netlist equal to the RTL with scan_en 0 and scan_out removed
+port_threads,worktree,hxu_port,detailed placement,,,,,,,,synth.v 4_gpl.odb and 5_place.def the same bytes at 4 and 8 threads
+port_early_first,worktree,hxu_port,early sign-off,,,,,,,,FAIL exceptions constrained sdc: scan clocks cut by false paths and resets hold-cut in shift
+port_early,worktree,hxu_port,early sign-off,,,,,,,,FAIL sdc only: no [[timing.port]] entry in the partition configuration; PARTIAL with entries added
+top_synth,worktree,top,synthesis,-164.6,-24997,,,,50363,19197,ideal clocks and fan-out wires before repair; area and cells include the 16 SRAMs and 8 partitions (top cells 2642 um2); partition by its timing model
+top_place_flat,worktree,top,detailed placement,-253.5,-112184,32.7,,,5651,56326,2.5 um router strip and no regions; bank registers pulled to the die centre
+top_place_fenced,worktree,top,detailed placement,-349.6,-163891,50.0,GRT-0116: 22% of die over capacity,,6524,68163,bank and link registers and forward registers fenced; regions refilled after the scan swap
+top_place_no_forward,worktree,top,detailed placement,-681.7,-328937,50.1,,,6521,66759,as top_place_fenced with the forward registers free; east_out_data worst
+top_place_strip8,worktree,top,detailed placement,-561.8,-346029,50.0,GRT-0116: 10% of die over capacity,,7279,66530,8 um router strip; registers fenced
+top_place_regions,worktree,top,detailed placement,-368.7,-149312,17.0,0,,5544,57812,intended floorplan: 8 um strip; whole banks and links fenced; regions refilled after the scan swap; 51.97% utilization; floorplan check 35 of 35; on global routes clk_fab -833.4 ps
+top_place_make,worktree,top,detailed placement,-393.0,-237878,50.6,,,6092,59778,make place-top as committed: the scan swap drops the region of each swapped flop; 52.36% utilization; floorplan check fails on two buffers in the trunk spine
+check_floorplan_bad,worktree,both,floorplan check,,,,,,,,one bank 5 SRAM turned to R90 in a copy of the DEF: 2 items fail and exit 1
+top_place_views_make,worktree,top,detailed placement,-422.9,-227269,50.3,,,5791,60364,partition hand-off views; make place-top; clk_core0..7 -235 to -259 ps at every core input; 52.14% utilization; floorplan check 35 of 35
+top_place_views_regions,worktree,top,detailed placement,-441.0,-255655,13.9,,,5645,58039,partition hand-off views; regions refilled after the scan swap; clk_core0..7 -220 to -254 ps; 52.04% utilization; floorplan check 35 of 35
+top_early_first,worktree,top,signoff early,,,,,,,,on top_place_make: fails sdc (scan port budgets) and exceptions (one short reason) and constrained (clk_fab in shift; unbounded shift crossings; core outputs without the partition's Liberty)
+top_early_last,worktree,top,signoff early,,,,,,,,on top_place_views_make: lock placement exceptions constrained pass; sdc fails only on func budgets of scan ports that the limits do not give
+scan_shift,worktree,hxu_port and top,scan shift,,,,,,,,routed hxu_port: chains 0 and 1 of 2539 and 2504 flops shift clean; placed top: 18 chains shift clean with chains 16 and 17 of 1928; a moved SI and an added inverter each fail the trace and the simulation
+top_views_clock_diag,worktree,top,detailed placement,-190.1,,187.1,,,,,core0_in_data[199] with the partition's views: ideal clocks subtract the view's min clock tree path (208.1 ps) at the clk_core pin; propagated +26.0 setup and +187.1 hold; core clocks propagated in the top SDC
+top_synth_relay,worktree,top,synthesis,,,,,,52792,20045,registered configuration checks and cluster idle; relay registers; 3858 flops
+top_relay_place,worktree,top,detailed placement,-420.2,-174846,18.3,,,,,first copy fenced west and relay east; core clocks propagated; worst east_out_ready to u_link_west/ready_q over 1028 um
+top_relay_checks_west,worktree,top,detailed placement,-460.4,-190572,15.8,,,,,configuration check registers and reject_q fenced west; worse and dropped
+top_relay_enable,worktree,top,detailed placement,-406.3,-248096,21.2,0 (global route of the placed design: 21.2% of tracks),,6204,63435,enable flops kept beside their gates through the scan swap; core-chain scan budgets 300 ps; clk_core7 -49.2; floorplan check 34 of 35 (5655 cells in the trunk spine)
+scan_swap_partition_identity,worktree,hxu_port,global placement,,,,,,,,partition 4_gpl DEF from its 2_pdn.odb byte-identical with the old and new scan swap; an exact chain-end test moved both partition chain ends and was withdrawn
+top_trunk_column_buffers,worktree,top,clock tree (no repair),,,,,,,,buffer per column tap and repeaters every 70 um: partition pins 528 ps mean at SS (701 ps with the partition tree)
+top_trunk_wire_taps,worktree,top,clock tree (no repair),,,,,,,,column taps as wire branches and repeaters every 120 um: 502 ps (675 ps)
+top_cts_taps,worktree,top,clock tree,,,,,,,,check_placement failed: two trunk buffers on tap cells in the spine
+top_cts_port_buffers,worktree,top,clock tree,-792.1,-1309738,-140.2,,,,,4412 port buffers in the channels; core outputs -294.1 at SS; insertion 739.3 ps SS
+top_cts_partition_ports,worktree,top,global route,-808.0,-1162736,,GRT-0116: 14% of die over capacity (39.7% of tracks),,,,ports that meet a partition pin unbuffered; 19118 repair and 529 tree buffers outside their regions after legalization
+top_cts_refill,worktree,top,clock tree,-449.2,-291156,9.9,,,6936,71479,new cells in a region box join that region; insertion 736.4 ps SS 473.9 ps FF; skew 76.9 ps SS 72.5 ps FF; FF setup -119.0
+top_groute_refill,worktree,top,global route,-512.8,-459379,4.0,0 (20.7% of tracks; 49 gcell edges over after adjustment),,8151,74990,repaired on global routes at SS and FF; FF setup -175.5; clk_core7 -276.1 at SS
+port_cts_stock,worktree,hxu_port,clock tree,-267.1,-36138.9,-430.3,,,,,stock tree on every clock net: three buffers from clk_core to the mux at the north edge; clk_core 364 to 442 ps at SS; before repair
+port_cts_branches,worktree,hxu_port,clock tree,-98.6,-323.1,-293.5,,,,,mux and root gate at the clk_core pin; trees on listed nets; copied gate for the core-port registers 35 ps early; clk_core 216 to 307 ps at SS; before repair
+port_hold_repair,worktree,hxu_port,clock tree,0.2,0.0,15.0,,,,,hold by repair alone: 3556 buffers (+10.2% area) or 1952 with HB3 and HB4 (+5.3%); delay behind the input mux left 2 ps on in_ready_register to beat_data
+port_route,worktree,hxu_port,finish,20.8,0.0,15.2,0,0,3573.7,24746,timing on the layout tool's extraction; 3 gcell edges over the adjusted capacity with free tracks; clk_core 222 to 321 ps and skew 44 ps at SS; clk_fab 156 to 192 ps
+port_signoff_first,worktree,hxu_port,sign-off,29.8,,-121.1,,0,3485.1,,FAIL: bench without the SRAM model; crossings unlisted; shift budgets counted from the pins; 119 ports without a buffer
+port_only_timing,worktree,hxu_port,sign-off,30.2,,13.4,,,,,slack and sdc pass with shift budgets at the mean arrival and port buffers; clk_core alone met the mux
+top_route_first,worktree,top,detailed route,-458.1,-363469,11.2,0,0,8151,74990,M2 to M7; 0 router violations and check_wiring clean; FF setup -132.6; clk_core7 -258.7 at SS (partition pins buffered by placement repairs through distant rows)
+top_final_first,worktree,top,finish,-458.1,-363462,11.2,0,0,8151,74990,fill and extraction; final_drc.rpt empty; insertion 700.1 ps SS 409.3 ps FF; skew 94.9 ps SS 59.6 ps FF; GDS merged with the partition GDS and an empty fakeram cell
