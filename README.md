@@ -1,0 +1,71 @@
+# Muskoka-HXU
+
+Muskoka-HXU is the halo-exchange unit that sits beside the core row of one NPU cluster. Each of the cluster's eight cores streams the new edge rows of its feature-map strip into the unit after every fused layer. The unit writes each row into the ring banks of both neighbor cores, counts rows per core and layer, and gives a core the credit for its next layer once both neighbors' rows are in its bank, then returns those halo rows to it. The two end cores also trade rows with the adjacent clusters over 256-bit west and east links, which also carry the configuration packets.
+
+The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of one hardened port partition (`hxu_port`, clk_core at 1.1 GHz and clk_fab) under a top (`hxu_top`) that holds 16 SRAMs in eight ring banks, the bank arbiters, the dependency tracker, the configuration decoder, the link logic and the clk_fab trunk with 16 regional clock gates.
+
+![Routed port partition](runs/hxu_port_route.png)
+
+The picture is the routed port partition (100.06 x 57.24 um). The top has had a first pass through its clock trunk and routing, with timing far from closed.
+
+## Targets and results
+
+Figures come from the runs named in the last column, recorded in [runs/](runs/), on the commits before the one that last changed this file. "Estimate" marks a figure that rests on an unrouted layout, on ideal clocks or on the SRAM's typical-only timing view.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS | 26 checks pass, `record` open (see State) | port_signoff_scratch |
+| partition setup, all modes and corners | 0 ps or better | +22.9 ps | port_signoff_scratch |
+| partition hold, SS and FF | 0 ps or better | +14.1 ps | port_signoff_scratch |
+| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 307 ps latest at SS (278 mean), 46 ps | port_route |
+| clk_fab insertion inside the partition | part of the block's 595 ps | 191 ps latest at SS, skew 5 ps | port_route |
+| clk_fab insertion over the whole block | at most 595 ps, skew 100 ps | about 736 ps at SS to the partition pins alone, skew 77 ps (miss) | top_clock_trunk |
+| top clk_fab setup at placement | -50 ps or better | -406 ps (miss) | top_relay_place |
+| partition utilization | 58% | 58.1% at placement, 63.7% routed | port_first_place, port_signoff_scratch |
+| top utilization | 52% | 52.0% at placement | top_place |
+| outline | about 6:1, long side south | 928.9 x 154.2 um, 6.03:1 | top_place |
+| channels between partitions | at most 12 um | 4.19 um | top_place |
+| SLVT share | at most 35% of cells | 2.4% partition routed, 22.8% top placed | scripts/check_targets.py |
+| partition static IR drop | at most 1.0% (the partition's share) | 0.40% at 9.95 mW | port_signoff_scratch |
+| bank cycles per halo row | at most 66 | 65.04 | bench, test=workload |
+| link beat lands in its bank | within 4 clk_fab cycles | within the bench's port-level bound (core answers 7.3 ns after the last link beat) | bench, test=link |
+| placed cells per partition | 22,000 planned | 21,308 at placement, 23,662 routed | port_first_place |
+| idle power ratio | at most 15% | not measured | none |
+| top IR drop, DRC, LVS, equivalence | per the limits | not passed: the top's sign-off run stops on its netlist | top_route |
+
+## State
+
+Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (ten runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition's whole sign-off run passed every check except `record` on the configuration that is now committed (run record port_signoff_scratch). A run with `--record` on the committed files is the next step.
+
+Open, each with its figure in [signoff/pending](signoff/pending):
+
+- The top misses clk_fab by about 400 ps at placement. The worst paths carry the 272-bit buses from a partition register through a bank arbiter to the SRAM pins and the grant back to the partition in one cycle, across a column of about 100 um.
+- The first clk_fab trunk gives about 736 ps of insertion at SS to the partition pins, against 595 ps for the whole block including the partitions' own 191 ps.
+- The top's whole sign-off run stops on a name that the routed netlist uses for both a cell and a net, and its gate-level runs meet the partition RTL's pointer assertions firing from random start states.
+- Flat timing across both levels, the trunk report and the idle power ratio are not produced yet.
+- RTL freeze is not declared.
+
+The design is not signed off.
+
+## Building and testing
+
+The project needs the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), Verilator, OpenROAD and Python 3 with pytest, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`. Build outputs go to `build/`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: every check that CI runs (see below) |
+| `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
+| `make bench`, `make bench-sim` | the ten testbench runs in Verilator and in the simulator |
+| `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
+| `make place-top`, `make route-top`, `make gds-top` | the top through placement, routing and GDS |
+| `signoff run signoff/hxu_port.toml` | the partition's sign-off (then `signoff/hxu_top.toml` for the top) |
+
+`make ci` runs the reference model's tests, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`) and the whole sign-off runs (`make signoff-port`, `make signoff-top`) run outside CI.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the block's specification, with the floorplan, clocking, power and scan plans and the derived sizes
+- [doc/interface.rst](doc/interface.rst): what is seen at every port and register, the reference for the testbench and the reference model
+- [doc/integration.rst](doc/integration.rst): notes for chip integration and the hand-off views
+- [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each
+- [runs/](runs/): the table of runs and a record of each run that decided something
