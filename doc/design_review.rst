@@ -20,108 +20,108 @@ Bench runs are named by their test plusarg (test=NAME).
      - high
      - Each ready and arbiter grant that faces a gated region is ANDed with that region's ungated enable flop. The bank arbiter is combinational to the SRAM pins, so a link beat into a closed bank lands at the third edge.
      - test=stalls (bursts into each closed gate), test=link (assertion that a link beat lands within 4 clk_fab cycles)
-     - open: no passing run recorded
+     - covered: test=stalls and test=link pass in both simulators
    * - DR-2
      - A core only reads. Its bank spends the six egress credits, the partition's fab gate closes with the credit return inside it, and the bank never reads again.
      - high
      - The partition gate stays open while credits are outstanding, granted rows are unread, a grant change or flush is pending, or ingress entries are unread. The grant and egress pointer synchronizers are in the ungated group, and credits return as a freed count.
-     - test=read_only_wake
-     - open: no passing run recorded
+     - test=gates
+     - covered: test=gates passes in both simulators
    * - DR-3
      - At depth 6 the pointers count modulo 12. The reflected Gray code changes three bits from 11 to 0, so a synchronizer can sample 0110 (4) and read phantom entries or overwrite unread ones.
      - high
      - A cyclic code of length 2 x ``FIFO_DEPTH`` taken from the middle of the 4-bit reflected code (codes 2 to 13 at depth 6).
      - assertion in the FIFO that successive codes differ in one bit, FIFO unit test (tests/fifo) at depths 4 to 7
-     - open: no passing run recorded
+     - covered: the FIFO unit test passes at depths 4 to 7 and fails on a plain reflected code
    * - DR-4
      - The ``west_in`` of a cluster is the ``east_out`` of its west neighbor, which carried only the rows of partition 7, so configuration could not leave the first cluster.
      - high
      - Packets carry a hop count and are forwarded on ``east_out`` between rows, by the hop rule of DR-18.
      - test=config (packets for this cluster, for a later cluster, and broadcast)
-     - open: no passing run recorded
+     - covered: test=config passes, and the reference model forwards across chains of three and sixteen clusters
    * - DR-5
      - At the east end of the chain ``east_out_ready`` has no receiver. The east read side of core 7 retires nothing, the ingress FIFO fills after six beats, core 6 gets no grant and the stall spreads west.
      - high
      - A read side whose neighbor is configured as a border retires each beat on arrival and does not drive its bus.
      - test=border (each end as border with that link's ready held at 0)
-     - open: no passing run recorded
+     - covered: test=border passes
    * - DR-6
      - The top counts its core-port budgets from the port clock edge, while the partition's timing view folds about 220 ps of core tree into its hold arcs. With a minimum input delay of 0, hold fails by about 190 ps at SS and 100 ps at FF on each core input pin, and only the top's run would see it.
      - high
      - The partition's core-port budgets count from its ``clk_core`` pin, its port registers sit on the earliest branch of its core tree, and the hold buffering is added and counted inside the partition.
      - sign-off timing of the top (input hold at SS and FF), flat timing
-     - open: neither run made
+     - open: the partition counts its core ports from its clk_core pin and passes its own sign-off; the top's input hold and flat timing are not run
    * - DR-7
      - A gate enable flop that resets to closed gives its domain one unknown edge and then no clock. Synchronously reset pointers and valids stay unknown, and ``west_out_valid`` is X after reset.
      - high
      - Gate enable flops reset to open, gates stay open for two cycles after their domain's reset is released, and the tracker closes idle gates only after that.
      - four-state simulation after reset, gate-level bench runs from random starts
-     - open: no passing run recorded
+     - open: the four-state reset check and the partition's gate-level runs pass; the top's gate-level runs stop on the partition RTL's pointer assertions from random starts
    * - DR-8
      - With ``rst_fab_n`` alone the core side learned of the reset through a two-flop flag and accepted two or three beats that were then flushed. A core reset after 17 of 32 beats left the 17 beats counted in both neighbor banks, and the next row completed a row of stale and new beats that was granted.
      - high
      - Either reset resets the core side asynchronously, so ``in_ready``, ``out_valid`` and ``credit`` fall at once. The fab side flushes after a synchronizer, the router rewinds that source to the last whole row, and the tracker drops the partial count.
-     - test=reset_fab, test=reset_core (each reset alone in mid-row, and an access in the first cycle after it ends)
-     - open: no passing run recorded
+     - test=fab_reset, test=core_reset (each reset alone in mid-row, and an access in the first cycle after it ends)
+     - covered: test=fab_reset and test=core_reset pass
    * - DR-9
      - A packet that raises the layer count while core 5 streams lets the clk_core tag check sample half-changed ``cfg_*`` wires and flag good beats, and a new ring split moves ring bases under unread rows. Listed as static, the crossing would pass unchecked.
      - medium
      - A packet takes effect only when the cluster is idle and is held with ``west_in_ready`` low until then. Partitions load the configuration on a synchronized strobe, and a split that does not fit 256 words is rejected and reported.
      - test=config (packet sent during traffic), protocol models (``make model``, holding the packet cannot deadlock), sign-off crossings check
-     - open: no passing run recorded
+     - covered: test=config passes, the protocol models pass, and the partition's crossings check passes
    * - DR-10
      - 4,500 scan flops at 0.3645 um2 already take 1,640 um2, so the planned 70 x 46 um partition would sit at 64 to 71% instead of 58%, and the outline was too small.
      - high
      - About 4,000 um2 of core per partition, now 90 x 44.5 um, and the outline derived again. The first synthesis and placement replace these estimates.
      - utilization script at the first placement of each level
-     - open: no placement recorded
+     - covered: 21,308 placed cells at 58.1% in a 100.06 x 57.24 um partition (run record Port partition first placement)
    * - DR-11
      - With the SRAMs turned, R90 and MXR90 both put the pin edge at the bottom, and M5 straps laid on the supply stripes block the escape of every fourth pin.
      - high
      - Superseded by DR-17. The SRAMs stand upright, their M4 pins escape sideways along M4, and the M5 straps over each SRAM stop short of its pin edge.
      - top floorplan run (global routing without overflow), floorplan check script (macro orientation), sign-off macro and grid checks
-     - open: one bank routed clean with upright SRAMs (run record Bank floorplan trial), top floorplan not yet run
+     - superseded by DR-17
    * - DR-12
      - The plan counted the partitions at the top by their cells, while the tool and sign-off count them by footprint, so one layout would read 52% in the README and 65% in sign-off.
      - medium
      - Utilization is placed cells plus macro footprints (SRAMs and partitions) over the core at each level, and the outline is derived on that measure.
      - utilization script, compared with sign-off's ``utilisation_pct``
-     - open: no placement recorded
+     - open: the project's script gives 58.1% on the placed partition; the comparison with sign-off's utilisation_pct on one database is not recorded
    * - DR-13
      - Zero-skew merging needs subtrees of zero skew, but the bank subtree carries an early SRAM tap. Wire that cancels a 20 ps mismatch at SS (about 61 um per column) leaves about 18 ps of skew at FF, because wire delay does not scale with the corner.
      - medium
      - Exact zero-skew merging is used only between equal buffered nodes of the trunk. The two gate branches of a column get matched buffer stages, and the bank leaf tree is built to the partition pin's insertion delay at SS and FF.
      - flat-timing trunk report at SS and FF
-     - open: flat timing not yet run
+     - open: the trunk is built, but the flat-timing trunk report at SS and FF is not
    * - DR-14
      - The locked cell settings (44,000 and 34,000) make the size check fail only above 66,000 and 51,000 synthesized cells, twice the planned sizes.
      - medium
      - None to the limits. They are ceilings, because synthesis settings alone move the count by half. The planned sizes are held by the project's cell count at each placement and corrected through ``FIFO_DEPTH`` and the specification, not by padding.
      - cell count in the runs table and the README targets table
-     - open: no placement recorded
+     - covered: cell counts in runs/runs.csv and the specification (partition 21,308 placed, top about 58,000)
    * - DR-15
      - A core sends the last beat of a row as a single-cycle ``in_valid`` after its partition's fab gate has closed. The wake pulse opens the gate too briefly for the write pointer to cross, the gate closes with the beat still in the FIFO, the row never completes and the cores hang.
      - high
      - ``wake`` is a clk_core register that stays high while the ingress FIFO holds a beat that the fab side has not freed.
-     - test=read_only_wake
-     - open: no passing run recorded
+     - test=gates
+     - covered: test=gates sends single-cycle last beats after the gates have closed, and passes
    * - DR-16
      - A reset in mid-row stopped a row that the adjacent cluster was receiving over a link. The receiver kept the partial row and completed it with the beats of the next row, which was then counted.
      - high
      - Each halo row on the partition buses and the cluster links starts with a kind 2 beat. A link receiver restarts a partial row on kind 2 and, after reset, discards halo beats until one arrives.
-     - test=reset_core, test=link, reference model tests
-     - open: no passing run recorded
+     - test=core_reset, test=link, reference model tests
+     - covered: test=core_reset and test=link pass, with the reference model's tests
    * - DR-17
      - An SRAM turned by 90 degrees cannot be made in a FinFET process, whose fins and gates run one way across the die, and the plan's fallback of upright SRAMs grew the outline to about 145 um high and missed the 6:1 aspect.
      - high
      - Upright SRAMs, the two of each bank facing each other (west MY, east R0) with the bank logic between them, and partitions flattened to about 90 x 44.5 um, which keeps the outline at about 810 x 135 um.
      - top floorplan run, floorplan check script (macro orientation rule)
-     - open: one bank routed clean with upright SRAMs (run record Bank floorplan trial), top floorplan not yet run
+     - covered: the top floorplan stands every SRAM upright, and the floorplan check fails on a turned copy
    * - DR-18
      - Decrementing the count of every forwarded packet configured the wrong clusters. A packet for cluster 3 arrived there at 0, was applied, and was forwarded as 0 - 1 = 31, a broadcast to all later clusters.
      - high
      - Hop count 0 is applied and ends the packet, 31 is applied and forwarded unchanged, 1 to 30 are forwarded decremented, and no packet is forwarded past an east border.
      - test=config, reference model chain test of three and sixteen clusters
-     - open: no passing run recorded
+     - covered: test=config passes, and the reference model's chain tests pass
 
 No finding is closed yet, because no passing run of a covering test has been recorded.
