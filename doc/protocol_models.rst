@@ -25,14 +25,12 @@ Message model
      - 2 beats at reset, 1 or 2 after a configuration packet
    * - ingress FIFO
      - 2 beats
-   * - egress credit
-     - 1 row
    * - row identifier
      - 2 values per source and layer
 
-Each core sends its H rows of layer n beat by beat, waits until its credit changes and then sends layer n+1. Its port writes each beat into the ingress FIFO, which has two read sides and frees an entry only when both sides have taken it. The west side of core 0 leaves on ``west_out``, and the east side of core 2 retires each beat on arrival because it faces the border. A bank writes each beat into the ring of the row's layer and side, and the first beat of a row waits while that ring holds R rows. The tracker counts complete rows per bank, layer and side and grants a core its next halo set when both sides of its next layer hold H rows, with a border side counted as complete. A grant increments the core's grant count. The bank then returns the H west rows and the H east rows through the egress credit, frees each slot after its row has been read and advances its next layer modulo NL. The west neighbour cluster sends like a core, and its core 7 gets one grant for every H rows of core 0 that leave on ``west_out``.
+Each core sends its H rows of layer n beat by beat, waits until its credit changes and then sends layer n+1. Its port writes each beat into the ingress FIFO, which has two read sides and frees an entry only when both sides have taken it. The west side of core 0 leaves on ``west_out``, and the east side of core 2 retires each beat on arrival because it faces the border. A bank writes each beat into the ring of the row's layer and side, and the first beat of a row waits while that ring holds R rows. The tracker counts complete rows per bank, layer and side and grants a core its next halo set when both sides of its next layer hold H rows, with a border side counted as complete. A grant increments the grant count of the core. The bank then returns the H west rows and the H east rows, frees each slot after its row has been read and advances its next layer modulo NL. The west neighbour cluster sends like a core, and its core 7 gets one grant for every H rows of core 0 that leave on ``west_out``.
 
-Core 1 can be reset in mid-row, once at a time and any number of times. The reset passes through four steps: the core side stops, the fab side drops the partial row and drains the rest of its ingress FIFO, banks 0 and 2 rewind the partial row, and the core side is released. The grant count is kept, and after the release the core takes the current count as its base. A configuration packet can be sent when every core and the west neighbour have sent the last rows of a batch. It sets L to 1 or 2, is held while the cluster is not idle, and is then applied. Each partition loads the new row length afterwards, and no core starts its next batch before the packet has been applied and its partition has loaded.
+Core 1 can be reset in mid-row, once at a time and any number of times. The reset passes through four steps: the core side stops, the fab side drops the partial row and drains the rest of its ingress FIFO, banks 0 and 2 rewind the partial row, and the core side is released. The grant count is kept, and after the release the core takes the current count as its base. A halo set that bank 1 is reading when the reset asserts, or that it grants during the reset, is read from the ring and discarded whole, so the first row that core 1 takes after the release must start a set. A configuration packet can be sent when every core and the west neighbour have sent the last rows of a batch. It sets L to 1 or 2, is held while the cluster is not idle, and is then applied. Each partition loads the new row length afterwards, and no core starts its next batch before the packet has been applied and its partition has loaded.
 
 Every beat, row or grant that a state does not expect stops the check with an error. The checks are these:
 
@@ -51,8 +49,10 @@ Every beat, row or grant that a state does not expect stops the check with an er
      - every beat of a row read must carry that identifier, and a freed slot is undefined, so a read of a stale slot stops the check
    * - a row is never mixed
      - a first beat while a row of that side is partly written, a beat out of order, a beat of another row and a beat beyond L are errors
-   * - credits
-     - egress credits are conserved, and a grant count more than two ahead of the core is an error
+   * - whole sets after a reset
+     - the first row that core 1 takes after a release must be the first row of a set
+   * - grant count
+     - a grant count more than two ahead of the credits that the core has used is an error
    * - no deadlock
      - rumur's deadlock check
 
@@ -75,7 +75,7 @@ Bank pipeline model
    * - row sequence per source
      - 4 values (two rows per layer)
 
-The model holds these tables and registers: the write word and read word of each ring, the rows held and complete-row count of each ring, the SRAM words, the tracker's next layer, the read engine and its credits, the SRAM output register, the link grant history of the last two cycles, the round-robin state, partition 1's output register, and the enable flops of the bank gate, of partition 0's gate and of partition 1's gate. The arbiter works from the registered requests in the same cycle. The west write wins unless the link was granted in both previous cycles, and otherwise the east write and the read are served in round robin with the last served lowest. A first beat requests only when its ring has a free slot, and the read requests only when it has an egress credit. Every grant is ANDed with the bank's enable and with the enable of the partition that it faces. The SRAM answers a read one cycle later, and partition 0 writes the beat into its egress FIFO at that edge. Freed egress entries return their credits through a register in partition 0. A gate opens at the edge after its region has work and may close at any edge at which it has none.
+The model holds these tables and registers: the write word and read word of each ring, the rows held and complete-row count of each ring, the SRAM words, the next layer of the tracker, the read engine and its credits, the SRAM output register, the link grant history of the last two cycles, the round-robin state, the output register of partition 1, and the enable flops of the bank gate and of the gates of partitions 0 and 1. The arbiter works from the registered requests in the same cycle. The west write wins unless the link was granted in both previous cycles, and otherwise the east write and the read are served in round robin with the last served lowest. A link grant leaves the round-robin order alone, and after reset the order is west write, east write, read. A first beat requests only when its ring has a free slot, and the read requests only when it has an egress credit. Every grant is ANDed with the bank's enable and with the enable of the partition that it faces. The SRAM answers a read one cycle later, and partition 0 writes the beat into its egress FIFO at that edge. Freed egress entries return their credits through a register in partition 0. A gate opens at the edge after its region has work and may close at any edge at which it has none.
 
 The sources may stop after any row, as a core does while it waits for a credit, and they resume only when the pipeline has drained. A state in which beats are stuck without further help from the sources is therefore reported as a deadlock. The checks are these:
 
@@ -95,7 +95,7 @@ The sources may stop after any row, as a core does while it waits for a credit, 
    * - gates
      - a beat lost or duplicated between a source and the bank, or a read beat at a closed partition gate, is an error
    * - link latency
-     - a link beat that enters an empty input buffer and is not held by a full ring is written at most 4 edges after the edge that accepted it
+     - a link beat is written at most 4 edges after the edge that accepted it, unless a beat of the link waited for a free slot in the meantime
    * - tables
      - the rows held in each ring match the slot states, and egress credits are conserved
    * - no deadlock
@@ -104,7 +104,7 @@ The sources may stop after any row, as a core does while it waits for a credit, 
 Results
 -------
 
-The figures were measured with rumur 2025.02.02 on 15 threads. Other jobs ran on the machine at the same time, so the check times are given as the range seen over several runs, the higher figure at a load average of about 20.
+The figures were measured with rumur 2025.02.02 on 15 threads. Other jobs ran on the machine at the same time, at load averages of 20 to 40, so the check times are given as the range seen over the last runs.
 
 .. list-table::
    :header-rows: 1
@@ -116,24 +116,24 @@ The figures were measured with rumur 2025.02.02 on 15 threads. Other jobs ran on
      - check time
      - generation and compilation
    * - message model
-     - 7,518,396
-     - 45,737,524
-     - 72 bytes
-     - 55 s to 116 s
+     - 8,042,592
+     - 49,264,180
+     - 68 bytes
+     - 126 s to 173 s
      - 82 s
    * - bank pipeline model
-     - 2,366,624
-     - 14,572,260
+     - 2,658,720
+     - 16,096,000
      - 33 bytes
-     - 13 s to 32 s
+     - 48 s to 53 s
      - 10 s
 
-Both models report no error. ``make model`` took 210 s to 244 s in all, generation and compilation included, at a load average above 18. A link beat that enters an empty input buffer is written at most 2 edges after its acceptance: the model passes with the limit set to 2 edges and fails with 1.
+Both models report no error. ``make model`` took 316 s in all at a load average of about 35, generation and compilation included. Every link beat whose ring has a free slot is written at most 2 edges after its acceptance, as the model passes with the limit set to 2 edges and fails with 1.
 
 Left out
 --------
 
-The message model leaves out the following. Halo depth 2 is left out. With H = 2 the model did not finish in five minutes (more than 19 million states), and even with L x H at most 2 it took 17.9 million states and 276 s, too close to the limit to keep. The first-beat wait that H = 2 would reach is checked in the pipeline model. Only core 1 is reset, because resets of all three cores exceeded five minutes (more than 37 million states). The resets of the end partitions differ only in a side that has nothing to rewind. ``rst_fab_n`` is left out. A running core takes each returned row as soon as the bank reads it, because a separate take step multiplied the states by eight, and a later take only delays the bank's next read, which the model already allows. The egress FIFO holds rows only while the fab side has not yet seen a core reset. Link rows are written a row at a time. Tag checks, kind 2 beats, dropped beats, hop counts, forwarding on ``east_out``, rejected packets, the clock crossings and the Gray codes are not modeled. Rumur's liveness check did not finish in five minutes on this model, so the model relies on the deadlock check. Every core waits on its neighbours' rows within one layer, so a part that stops soon stops the whole model, and the deadlock check sees it.
+The message model leaves out the following. Halo depth 2 is left out. With H = 2 the model did not finish in five minutes (more than 19 million states), and even with L x H at most 2 it took 17.9 million states and 276 s, too close to the limit to keep. The first-beat wait that H = 2 would reach is checked in the pipeline model. Only core 1 is reset, because resets of all three cores exceeded five minutes (more than 37 million states). The resets of the end partitions differ only in a side that has nothing to rewind. ``rst_fab_n`` is left out. The egress FIFO and its credits are left out. A running core takes each returned row as the bank reads it, which the rule that a core accepts every returned beat allows, and a later take would only delay the next read of the bank, which the model already allows. A separate take step multiplied the states by eight. The egress FIFO, its credits and the one-cycle read latency are checked in the pipeline model. Link rows are written a row at a time, so the discard of a partial link row when a packet reaches the head of the west link is not modeled. Tag checks, kind 2 beats, dropped beats, hop counts, forwarding on ``east_out``, rejected packets, the clock crossings and the Gray codes are not modeled. Rumur's liveness check did not finish in five minutes on this model, so the model relies on the deadlock check. Every core waits on its neighbours' rows within one layer, so a part that stops soon stops the whole model, and the deadlock check sees it.
 
 The pipeline model leaves out the middle banks (two partition writers and round robin only), border fill, resets and configuration. Its sources are free-running and are not held by credits, which is what lets the first-beat wait occur at H = 1. The partitions are reduced to the output register of partition 1 and the egress FIFO and credit return of partition 0. The tracker's gate policy is reduced to closing at any edge at which a region has no work.
 
@@ -147,17 +147,16 @@ The interface specification did not settle the points below. The models assume t
 3. On a core reset, partition i drops only the beats of the partial row. Beats of rows that core i completed before the reset are still written into both neighbour banks.
 4. Partition i raises ``core_reset`` toward the router only after those complete rows have left its ingress FIFO, and it keeps ``core_reset`` high and ``in_ready`` low until banks i-1 and i+1 have both rewound the partial row.
 5. A grant made while core i is in reset is absorbed into the base that the core takes after the release. The core then waits for one more grant before its next layer, which costs time but cannot deadlock.
-6. Rows that bank i reads before partition i's fab side has seen a core reset are written into the egress FIFO, and the read engine stops when its credits run out. The flush discards these rows and returns their credits.
-7. No core of a cluster starts its next batch while a configuration packet is held at that cluster's ``west_in``, whatever the packet's hop count, or before its partition has loaded the new configuration.
-8. Adjacent clusters hold the same layer count, halo depth and row length whenever either of them sends a row.
-9. The grant count of a core is never more than two grants ahead of the credits that the core has used, so the 4-bit count cannot wrap onto a value that the core has not seen.
-10. While every core follows the credit rule, a ring holds at most 2H rows of one side and layer. With R of at least 2H the first beat of a row never waits for a free slot. With R below 2H, as with the reset values H = 2 and R = 2, it can.
-11. The tracker grants from the complete-row counts as they stood before the clock edge, so a row completed at edge e can be granted at edge e+1 at the earliest. A slot freed by the read of its last beat at edge e can take the first beat of a new row at edge e+1. No bypass exists within one cycle.
-12. When the west link is held off by the two-in-three rule, the east write and the read share that cycle in round robin. A grant cancelled by a closed gate wastes the cycle and leaves the round-robin order unchanged.
-13. Every gate enable is computed from the requests registered before the edge. A gate can therefore close at the edge that brings it new work, and it opens again one cycle later.
-14. The read engine takes an egress credit when its read is granted, and the beat is written into the egress FIFO at the next edge. Partition i's gate stays open while a credit is out, while granted rows are unread and while a freed credit has not yet reached the bank.
-15. A partition's gate stays open while its output register toward a bank holds a beat (``fab_busy`` includes it). With this rule, the AND of a write grant with the source partition's enable never changes a grant, and it only guards against a keep-open term that misses the register.
-16. The link input buffer holds two beats, and ``west_in_ready`` is registered as fewer than two beats held after the edge, so a link can stream one beat per clk_fab cycle up to the two-in-three limit. A link beat that enters an empty buffer is written at most two edges after the edge that accepted it, one edge to open a closed bank gate and one to write.
+6. No core of a cluster starts its next batch while a configuration packet is held at that cluster's ``west_in``, whatever the packet's hop count, or before its partition has loaded the new configuration.
+7. Adjacent clusters hold the same layer count, halo depth and row length whenever either of them sends a row.
+8. The grant count of a core is never more than two grants ahead of the credits that the core has used, so the 4-bit count cannot wrap onto a value that the core has not seen.
+9. While every core follows the credit rule, a ring holds at most 2H rows of one side and layer. With R of at least 2H the first beat of a row never waits for a free slot. With R below 2H, as with the reset values H = 2 and R = 2, it can.
+10. The tracker grants from the complete-row counts as they stood before the clock edge, so a row completed at edge e can be granted at edge e+1 at the earliest. A slot freed by the read of its last beat at edge e can take the first beat of a new row at edge e+1. No bypass exists within one cycle.
+11. When the west link is held off by the two-in-three rule, the east write and the read share that cycle in round robin. A grant cancelled by a closed gate wastes the cycle and leaves the round-robin order unchanged.
+12. Every gate enable is computed from the requests registered before the edge. A gate can therefore close at the edge that brings it new work, and it opens again one cycle later.
+13. The read engine takes an egress credit when its read is granted, and the beat is written into the egress FIFO at the next edge. Partition i's gate stays open while a credit is out, while granted rows are unread and while a freed credit has not yet reached the bank.
+14. A partition's gate stays open while its output register toward a bank holds a beat (``fab_busy`` includes it). With this rule, the AND of a write grant with the source partition's enable never changes a grant, and it only guards against a keep-open term that misses the register.
+15. ``west_in_ready`` is registered as fewer than two beats held in the link input buffer after the edge, so a link can stream one beat per clk_fab cycle up to the two-in-three limit. The link grant history counts cycles of the ungated clock, so a bank gate that has closed never meets a full history. Every link beat whose ring has a free slot is then written at most two edges after the edge that accepted it, one edge to open a closed bank gate or to wait out the two-in-three limit and one to write.
 
 Fault in the core reset rule
 ----------------------------
@@ -181,8 +180,8 @@ Each counterexample below became a case that the testbench must reproduce. The f
 
 1. Reset after a complete row (fault above). Let cores 0 and 2 send their layer n rows so that core 1's credit changes before it finishes its own layer n row. Core 1 then streams its layer n row and, without a gap, the first beats of its layer n+1 row, while banks 0 and 2 are kept busy so that the last beats of the layer n row are still in core 1's ingress FIFO. Assert ``rst_core1_n``. Banks 0 and 2 must count core 1's layer n row, no row of mixed beats may be counted, and every core must finish the batch.
 2. First beat after the release. Reset core 1 after the first beat of a row has reached bank 0 but before bank 2 has taken it, and send a new row in the first cycle in which ``in_ready`` is high again. The row returned from bank 0 must be the new row only (copy ``m2``). Repeat with the cut row in neither bank while both hold an unread row of core 1, which must be returned intact (copy ``m3d``).
-3. Grant during a core reset. Reset core 1 in mid-row while cores 0 and 2 complete core 1's next halo set. After the release the credit must show the count including that grant, the set's beats sent during the reset must not appear at ``core1_out``, and the cluster must finish the batch.
-4. Packet during traffic. Send a configuration packet while rows are pending. ``west_in_ready`` must stay low until the cluster is idle, and a core that starts its next batch in the fourth clk_core cycle after the apply must have its rows stored with the new row length. A core that starts its batch while the packet is held stops the cluster (copy ``m4c``), so the testbench's cores must follow decision 7.
+3. Grant during a core reset. Reset core 1 in mid-row once while bank 1 is reading a set for it and once while cores 0 and 2 complete its next set. After the release the credit must show the count including these grants, no beat of either set may appear at ``core1_out``, the next set must arrive whole, and the cluster must finish the batch (copy ``m11``).
+4. Packet during traffic. Send a configuration packet while rows are pending. ``west_in_ready`` must stay low until the cluster is idle, and a core that starts its next batch in the fourth clk_core cycle after the apply must have its rows stored with the new row length. A core that starts its batch while the packet is held stops the cluster (copy ``m4c``), so the testbench's cores must follow decision 6.
 5. Slot freed while a set is read. Keep a core's ``out_ready`` low while its set is being read and let its neighbours send the rows of the next two passes of that layer, with H = 2 and R = 2. Every returned row must equal the row written (copies ``p1``, ``m3d``).
 6. Grant on the last beat. Hold the last beat of the H-th row of a side and check that the credit does not change until that beat has been accepted (copies ``m5``, ``p9``).
 7. Read pointer wrap. Run more than R sets of each layer through one ring and compare every returned row with the row written (copies ``m9``, ``p8``).
@@ -190,7 +189,7 @@ Each counterexample below became a case that the testbench must reproduce. The f
 9. Row length change. Change L with a packet and start the next batch at the earliest cycle allowed. No row may be split or joined at the new length (copies ``m6``, ``m10``).
 10. Reader only. Let core 0 only read, with every gate closed before its set is granted. The set must be returned in full (copy ``p2``).
 11. Burst into closed gates. Let partition 1 and the west link send into a closed bank gate and into a closed partition gate. No beat may be lost or written twice (copies ``p3b``, ``p4``, ``p7``).
-12. Link latency. Send one link beat into an empty input buffer with the bank gate closed, and again while the link has been granted in the two cycles before. The beat must be written within four clk_fab edges of its acceptance (copy ``p6``).
+12. Link latency. Send one link beat into an empty input buffer with the bank gate closed, then a stream of link beats that meets the two-in-three limit. Every beat must be written within four clk_fab edges of its acceptance (copy ``p6``).
 13. Three requesters at once. Present a link write, an east write and a read to one bank in the same cycle, for several cycles. One access must be made per cycle, and the link must be granted no more than two cycles in three (copy ``p5``).
 
 Checks seen failing
@@ -208,88 +207,92 @@ Each property was seen to fail once on a deliberately broken copy of a model, ma
    * - ``m1``, ``m1b``
      - the core reset flushes every ingress beat (the specification as written)
      - deadlock
-     - 713,479 and 557,067
+     - 654,175 and 619,739
    * - ``m2``
      - the core reset is released before the banks have rewound
      - row start while a row of this side is partly written
-     - 1,476
+     - 2,074
    * - ``m3``, ``m3c``
      - the first-beat wait counts only ungranted rows, or is removed
-     - no error (decision 10)
-     - 7,518,396
+     - no error (decision 9)
+     - 8,042,592
    * - ``m3d``
      - the rewind steps the write pointer back over a complete row
      - unread row overwritten
-     - 3,245,392
+     - 2,415,033
    * - ``m4``
      - a core may start its next batch while a packet is held
      - row start while a row of this side is partly written
-     - 2,255,525
+     - 2,163,022
    * - ``m4c``
      - the same, with a packet that keeps the row length
      - deadlock
-     - 1,531,317
+     - 2,634,027
    * - ``m5``
      - the tracker counts a row at its first beat
      - grant precedes its rows
-     - 130
+     - 152
    * - ``m6``
      - a core may start its next batch before its partition has loaded
      - row start while a row of this side is partly written
-     - 490,030
+     - 1,916,364
    * - ``m7``
      - the border read side does not retire beats
      - deadlock
-     - 203,890
+     - 303,810
    * - ``m8``
      - a border side is not counted as complete
      - deadlock
-     - 59,901
+     - 65,402
    * - ``m9``
      - the read slot does not advance
      - grant precedes its rows
-     - 1,440,637
+     - 945,438
    * - ``m10``
      - a packet is applied without waiting for idle
      - beat beyond the row length
-     - 403,375
+     - 480,835
+   * - ``m11``
+     - a set that bank 1 is reading when the reset asserts is not discarded
+     - halo set returned to a partition in reset
+     - 4,589
    * - ``p1``
      - no first-beat wait
      - unread row overwritten
-     - 10,167
+     - 7,397
    * - ``p2``
      - partition 0's gate opens only on a core read
      - deadlock
-     - 2,990
+     - 2,653
    * - ``p3``
-     - the east write grant is not ANDed with partition 1's enable
-     - no error (decision 15)
-     - 2,366,624
+     - the east write grant is not ANDed with the enable of partition 1
+     - no error (decision 14)
+     - 2,658,720
    * - ``p3b``
-     - the same, and partition 1's gate ignores its output register
+     - the same, and the gate of partition 1 ignores its output register
      - beat lost or duplicated on its way to the bank
-     - 695
+     - 352
    * - ``p4``
      - grants are not ANDed with the bank's enable
      - returned beat is not the next beat written on its side
-     - 24,510
+     - 2,603
    * - ``p5``
      - the east write bypasses the arbiter
      - two accesses to the bank in one cycle
-     - 109
+     - 217
    * - ``p6``
      - the bank gate does not open for a link beat
      - link beat lands within four edges
-     - 883
+     - 1,603
    * - ``p7``
-     - partition 1's gate ignores its output register
+     - the gate of partition 1 ignores its output register
      - deadlock
-     - 3,587
+     - 5,335
    * - ``p8``
      - the read word does not advance
      - returned beat is not the next beat written on its side
-     - 17,264
+     - 2,706
    * - ``p9``
      - the tracker counts a row at its first beat
      - grant precedes its rows
-     - 511
+     - 281
