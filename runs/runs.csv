@@ -49,3 +49,7 @@ port_signoff_first,worktree,hxu_port,sign-off,29.8,,-121.1,,0,3485.1,,FAIL: benc
 port_only_timing,worktree,hxu_port,sign-off,30.2,,13.4,,,,,slack and sdc pass with shift budgets at the mean arrival and port buffers; clk_core alone met the mux
 top_route_first,worktree,top,detailed route,-458.1,-363469,11.2,0,0,8151,74990,M2 to M7; 0 router violations and check_wiring clean; FF setup -132.6; clk_core7 -258.7 at SS (partition pins buffered by placement repairs through distant rows)
 top_final_first,worktree,top,finish,-458.1,-363462,11.2,0,0,8151,74990,fill and extraction; final_drc.rpt empty; insertion 700.1 ps SS 409.3 ps FF; skew 94.9 ps SS 59.6 ps FF; GDS merged with the partition GDS and an empty fakeram cell
+top_signoff_partial,worktree,top,signoff,-494.7,,11.0,,,,,one run on top_final_first stopped after 61 minutes in timing; ERROR rtl structure crossings equiv power ir (instance and net bank0_pad0 share a name in final.v); FAIL gatesim; func SS setup -494.7 FF setup -157.3 hold +43.6 and +11.0; shift hold -863.8 SS -308.9 FF; PASS lock size design bench coverage placement mutants grid macros
+top_rebuild_place,worktree,top,detailed placement,-637.8,-687773,23.1,,,5987,61895,spine region holds the fab clock mux cells and stays free (floorplan check 35 of 35); core port nets dont_touch
+top_rebuild_groute,worktree,top,global route,-461.7,-499364,8.2,0 (20.0% of tracks),,,,trunk and pad nets named apart from their buffers
+top_rebuild_final,worktree,top,finish,-398.2,-337836,8.2,0,0,8080,79234,no repair after detailed routing; FF setup -69.3; clk_core7 +20.5; insertion 667.5 ps SS 395.0 ps FF; skew 68.8 ps SS 45.5 ps FF; GDS merged

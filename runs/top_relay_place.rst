@@ -122,4 +122,4 @@ The slack of -50 ps is out of reach at this floorplan, because the worst paths c
 Not run or not checked
 ----------------------
 
-``scripts/check_floorplan.py`` on ``top_relay_enable`` passed 34 items and failed one: 5,655 cells stand in the trunk spine, whose region has no members. The earlier runs kept it empty. The trunk buffers are placed and fixed there before the leaf trees, and the legalizer then moves these cells out (the clock tree stage passes its placement check), but the cause was not found.
+``scripts/check_floorplan.py`` on ``top_relay_enable`` passed 34 items and failed one: 5,655 cells stood in the trunk spine. Its region had no members, and the placer keeps other cells out of a region only when it has some. The fab clock mux cells now join it, and the rebuilt placement passed all 35 items (``top_rebuild_place``, clk_fab WNS -637.8 ps, TNS -687,773 ps, because the cells that stood in the spine now crowd the bank columns).

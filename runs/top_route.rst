@@ -65,12 +65,53 @@ The router left no violation after its iterations, the finish's check found none
 
 The setup misses at SS are the die-crossing paths listed in ``top_relay_place``, together with the core 7 outputs, whose partition pins drive about 22 fF to the pins at the east end of the row.
 
+Rebuild
+-------
+
+The layout was rebuilt from the same synthesis with four changes: the trunk and pad nets are named apart from their buffers, the nets between core ports and partition pins may not be buffered, the spine region holds the fab clock mux cells so that the placer keeps it free, and detailed routing (``flow/hxu_top/detail_route.tcl``) ends without a repair on extracted wires, because the misses that remain cross the die and every round would route the whole top again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - corner
+     - clk_fab WNS (ps)
+     - clk_fab TNS (ps)
+     - hold (ps)
+     - clk_core WNS (ps)
+   * - placement (ideal clk_fab)
+     - SS
+     - -637.8
+     - -687,773
+     - 23.1
+     - 15.4
+   * - clock tree
+     - SS / FF
+     - -491.4 / -159.0
+     - -404,659 / -287
+     - 23.6 / 11.5
+     -
+   * - global route (20.0% of tracks, no overflow)
+     - SS / FF
+     - -461.7 / -123.3
+     - -499,364 / -175
+     - 35.6 / 8.2
+     -
+   * - final, extracted
+     - SS / FF
+     - -398.2 / -69.3
+     - -337,836 / -111
+     - 31.1 / 8.2
+     - 20.5 / 231.4 (core 7)
+
+The final layout has no router violation, an empty ``final_drc.rpt`` and a clean ``check_wiring``, with 79,234 cells and 8,080 um2 of cells and taps (53.56%). Its clk_fab insertion is 667.5 ps at SS and 395.0 ps at FF, against 595 ps, with a skew of 68.8 and 45.5 ps. The core 7 outputs now meet setup, since their nets run straight to the partition pins. ``scripts/check_floorplan.py`` passed all 35 items on the rebuilt placement. The rebuild took 11 minutes from placement to GDS on 8 threads.
+
 Sign-off
 --------
 
-One whole run of ``signoff run signoff/hxu_top.toml --out build/signoff/hxu_top -j 8`` was made on this layout. Its results are in ``top_signoff``.
+One whole run of ``signoff run signoff/hxu_top.toml --out build/signoff/hxu_top -j 8`` was made on the first layout and stopped before its end. Its results are in ``top_signoff``. The rebuilt layout was not signed off.
 
 Not run or not checked
 ----------------------
 
-The design was not repaired on extracted wires. Flat timing across the partitions, the shift mode and IR drop were not run by the flow.
+Neither layout was repaired on extracted wires. Flat timing across the partitions, the shift mode and IR drop were not run by the flow.
