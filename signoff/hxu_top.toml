@@ -28,3 +28,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan cells and stitched by location after the first placement"
+
+# scan ports in functional mode: scan_en holds every chain off its data path, and each chain end keeps the
+# budget of its own clock so that no endpoint is left untimed
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
