@@ -114,7 +114,7 @@ Bench runs are named by their test plusarg (test=NAME).
    * - DR-17
      - An SRAM turned by 90 degrees cannot be made in a FinFET process, whose fins and gates run one way across the die, and the plan's fallback of upright SRAMs grew the outline to about 145 um high and missed the 6:1 aspect.
      - high
-     - Upright SRAMs, the two of each bank facing each other (west MY, east R0) with the bank logic between them, and partitions flattened to about 90 x 44.5 um, which keeps the outline at about 810 x 135 um.
+     - Upright SRAMs, the two of each bank facing each other (west MY, east R0) with the bank logic between them, and partitions flattened (100.06 x 57.24 um once measured), which gives an outline of 928.9 x 154.2 um at 6.03:1.
      - top floorplan run, floorplan check script (macro orientation rule)
      - covered: the top floorplan stands every SRAM upright, and the floorplan check fails on a turned copy
    * - DR-18
@@ -124,7 +124,6 @@ Bench runs are named by their test plusarg (test=NAME).
      - test=config, reference model chain test of three and sixteen clusters
      - covered: test=config passes, and the reference model's chain tests pass
 
-No finding is closed yet, because no passing run of a covering test has been recorded.
    * - DR-19
      - Core 1 completes a layer-0 row whose beats still wait in its ingress FIFO, bank 1 has already granted layer 0 on the neighbours' rows, and core 1 starts its layer-1 row. A reset of core 1 then discards the completed row with the partial one, and after the release core 1 resends only the layer-1 row, so banks 0 and 2 never grant layer 0 and the cluster stops. The core cannot know which completed rows reached the banks.
      - high
@@ -132,3 +131,4 @@ No finding is closed yet, because no passing run of a covering test has been rec
      - message model (counterexample m1b in Protocol models), a testbench case to be written from its steps
      - open: found by the protocol model; the RTL change and its testbench case are not made, and the testbench avoids the case with a pause before each interrupted row
 
+A finding is covered once the run or test named for it has passed and is recorded in runs/ or in the bench results. Open findings stand in the sign-off pending list where a check measures them.
