@@ -4,9 +4,9 @@ Muskoka-HXU is the halo-exchange unit that sits beside the core row of one NPU c
 
 The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of one hardened port partition (`hxu_port`, clk_core at 1.1 GHz and clk_fab) under a top (`hxu_top`) that holds 16 SRAMs in eight ring banks, the bank arbiters, the dependency tracker, the configuration decoder, the link logic and the clk_fab trunk with 16 regional clock gates.
 
-![Routed port partition](runs/hxu_port_route.png)
+![Routed top, first pass](runs/top_place.png)
 
-The picture is the routed port partition (100.06 x 57.24 um). The top has had a first pass through its clock trunk and routing, with timing far from closed.
+The picture is the top after its first pass through the clock trunk and routing (928.9 x 154.2 um): the eight partitions along the south edge and the sixteen upright SRAMs above them, two to a bank. Its timing is far from closed. The routed partition is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
 ## Targets and results
 
@@ -19,8 +19,10 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 | partition hold, SS and FF | 0 ps or better | +14.1 ps | port_signoff_scratch |
 | clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 307 ps latest at SS (278 mean), 46 ps | port_route |
 | clk_fab insertion inside the partition | part of the block's 595 ps | 191 ps latest at SS, skew 5 ps | port_route |
-| clk_fab insertion over the whole block | at most 595 ps, skew 100 ps | about 736 ps at SS to the partition pins alone, skew 77 ps (miss) | top_clock_trunk |
+| clk_fab insertion over the whole block | at most 595 ps, skew 100 ps | 667.5 ps at SS, 395 ps at FF, skew 68.8 ps (insertion missed) | top_route |
 | top clk_fab setup at placement | -50 ps or better | -406 ps (miss) | top_relay_place |
+| top clk_fab setup, routed and extracted | 0 ps or better | -398 ps at SS, -69 ps at FF (miss); hold +31 and +8 ps | top_route |
+| top core ports, routed | 0 ps or better | +20.5 ps worst at SS | top_route |
 | partition utilization | 58% | 58.1% at placement, 63.7% routed | port_first_place, port_signoff_scratch |
 | top utilization | 52% | 52.0% at placement | top_place |
 | outline | about 6:1, long side south | 928.9 x 154.2 um, 6.03:1 | top_place |
@@ -31,7 +33,7 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 | link beat lands in its bank | within 4 clk_fab cycles | within the bench's port-level bound (core answers 7.3 ns after the last link beat) | bench, test=link |
 | placed cells per partition | 22,000 planned | 21,308 at placement, 23,662 routed | port_first_place |
 | idle power ratio | at most 15% | not measured | none |
-| top IR drop, DRC, LVS, equivalence | per the limits | not passed: the top's sign-off run stops on its netlist | top_route |
+| top sign-off (IR drop, DRC, LVS, equivalence and the rest) | SIGNOFF PASS | router DRC 0 on the routed top; the whole run was stopped before a verdict and not repeated on the rebuilt layout | top_signoff |
 
 ## State
 
@@ -39,9 +41,10 @@ Closed: the specification, the interface document, the review table, the Murphi 
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top misses clk_fab by about 400 ps at placement. The worst paths carry the 272-bit buses from a partition register through a bank arbiter to the SRAM pins and the grant back to the partition in one cycle, across a column of about 100 um.
-- The first clk_fab trunk gives about 736 ps of insertion at SS to the partition pins, against 595 ps for the whole block including the partitions' own 191 ps.
-- The top's whole sign-off run stops on a name that the routed netlist uses for both a cell and a net, and its gate-level runs meet the partition RTL's pointer assertions firing from random start states.
+- The routed top misses clk_fab by 398 ps at SS. Five paths still cross the die in one cycle (the west link ready from east_out_ready, the waiting-packet term, the configuration apply, the forward relay and the ring bases to bank 0) and need registers in the RTL.
+- The clk_fab trunk gives 667.5 ps of insertion at SS against 595 ps, because every partition pin sits behind about eight cell stages at 0.63 V.
+- The top's whole sign-off run was stopped before a verdict on the first routed layout and has not been repeated. Its gate-level runs meet the partition RTL's pointer assertions firing from random start states.
+- A core reset can drop a completed row and deadlock the cluster (design review DR-19, found by the protocol model); the RTL still follows the interface document's discard of every beat.
 - Flat timing across both levels, the trunk report and the idle power ratio are not produced yet.
 - RTL freeze is not declared.
 
