@@ -53,3 +53,4 @@ top_signoff_partial,worktree,top,signoff,-494.7,,11.0,,,,,one run on top_final_f
 top_rebuild_place,worktree,top,detailed placement,-637.8,-687773,23.1,,,5987,61895,spine region holds the fab clock mux cells and stays free (floorplan check 35 of 35); core port nets dont_touch
 top_rebuild_groute,worktree,top,global route,-461.7,-499364,8.2,0 (20.0% of tracks),,,,trunk and pad nets named apart from their buffers
 top_rebuild_final,worktree,top,finish,-398.2,-337836,8.2,0,0,8080,79234,no repair after detailed routing; FF setup -69.3; clk_core7 +20.5; insertion 667.5 ps SS 395.0 ps FF; skew 68.8 ps SS 45.5 ps FF; GDS merged
+ci_trial,8ef60c9,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: every stage passed (mutants at both levels, floorplan check 35 of 35, early sign-off PARTIAL at both levels after the top's scan port budgets were added); about 50 minutes on a loaded machine
