@@ -17,10 +17,12 @@ check_wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_clock_slack $build/final_timing.rpt
 file delete $build/final_tree.rpt
-set port_pins [lmap name [port_registers $core_port_inputs $core_port_outputs] {get_pins $name/CLK}]
-set core_pins [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins]
-set internal_pins [lmap pin $core_pins {expr {$pin in $port_pins ? [continue] : $pin}}]
-report_clock_groups $build/final_tree.rpt [get_clocks clk_core] [dict create ports $port_pins internal $internal_pins]
+if {[info exists port_clock]} {
+    set port_pins [lmap name [port_registers $core_port_inputs $core_port_outputs] {get_pins $name/CLK}]
+    set clock_pins [all_registers -clock [get_clocks $port_clock] -edge_triggered -clock_pins]
+    set internal_pins [lmap pin $clock_pins {expr {$pin in $port_pins ? [continue] : $pin}}]
+    report_clock_groups $build/final_tree.rpt [get_clocks $port_clock] [dict create ports $port_pins internal $internal_pins]
+}
 foreach clock [all_clocks] {
     report_clock_groups $build/final_tree.rpt $clock [dict create all [all_registers -clock $clock -edge_triggered -clock_pins]]
 }

@@ -49,6 +49,7 @@ set clock_max_skew 40
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
 set clock_pad_step 20
 set port_offset 40
+set port_clock clk_core
 set core_port_inputs {in_data[*] in_tag[*] in_valid out_ready}
 set core_port_outputs {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error}
 
@@ -56,6 +57,7 @@ set core_port_outputs {in_ready out_data[*] out_tag[*] out_valid credit[*] in_er
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 20
 set hold_margin 15
+# the delay cells serve hold repair alone, and are 6 and 7 sites wide, unlike the xp cells that block pin access
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_delay_cell HB4xp67_ASAP7_75t_R
 set hold_rounds 8
