@@ -14,9 +14,9 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | 26 checks pass, `record` open (see State) | port_signoff_scratch |
-| partition setup, all modes and corners | 0 ps or better | +22.9 ps | port_signoff_scratch |
-| partition hold, SS and FF | 0 ps or better | +14.1 ps | port_signoff_scratch |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures in runs/signoff.csv | port_signoff |
+| partition setup, all modes and corners | 0 ps or better | +22.8 ps | port_signoff |
+| partition hold, SS and FF | 0 ps or better | +15.2 ps | port_signoff |
 | clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 307 ps latest at SS (278 mean), 46 ps | port_route |
 | clk_fab insertion inside the partition | part of the block's 595 ps | 191 ps latest at SS, skew 5 ps | port_route |
 | clk_fab insertion over the whole block | at most 595 ps, skew 100 ps | 667.5 ps at SS, 395 ps at FF, skew 68.8 ps (insertion missed) | top_route |
@@ -28,7 +28,7 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 | outline | about 6:1, long side south | 928.9 x 154.2 um, 6.03:1 | top_place |
 | channels between partitions | at most 12 um | 4.19 um | top_place |
 | SLVT share | at most 35% of cells | 2.4% partition routed, 22.8% top placed | scripts/check_targets.py |
-| partition static IR drop | at most 1.0% (the partition's share) | 0.40% at 9.95 mW | port_signoff_scratch |
+| partition static IR drop | at most 1.0% (the partition's share) | 0.40% at 9.95 mW (passes in port_signoff at 9.97 mW) | port_signoff_scratch |
 | bank cycles per halo row | at most 66 | 65.04 | bench, test=workload |
 | link beat lands in its bank | within 4 clk_fab cycles | within the bench's port-level bound (core answers 7.3 ns after the last link beat) | bench, test=link |
 | placed cells per partition | 22,000 planned | 21,308 at placement, 23,662 routed | port_first_place |
@@ -37,7 +37,7 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 
 ## State
 
-Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (ten runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition's whole sign-off run passed every check except `record` on the configuration that is now committed (run record port_signoff_scratch). A run with `--record` on the committed files is the next step.
+Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (ten runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition is signed off: its whole sign-off run gives SIGNOFF PASS on the committed files, and its figures are recorded in runs/signoff.csv (run record port_signoff). CI passed on a clean clone with an empty HOME (run ci_trial).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -48,7 +48,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Flat timing across both levels, the trunk report and the idle power ratio are not produced yet.
 - RTL freeze is not declared.
 
-The design is not signed off.
+The block as a whole is not signed off: the top level and flat timing are open.
 
 ## Building and testing
 
