@@ -114,11 +114,12 @@ $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v &: $(PORT)/8_route.odb flow/
 PORT_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(PORT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(LEF_FILES) --reference-dir $(realpath $(PORT))
+		--lef-files $(LEF_FILES) --reference-dir $$(realpath $(@D))
 
 $(PORT)/final.gds: $(PORT)/final.def $(PORT)/klayout.lyt
-	klayout -zz -rd design_name=hxu_port -rd in_def=$(realpath $(PORT))/final.def \
+	klayout -zz -rd design_name=hxu_port -rd in_def=$$(realpath $<) \
 		-rd in_files="$(PORT_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(PORT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(PORT)/gds.log 2>&1 \
 		|| { tail -20 $(PORT)/gds.log; false; }

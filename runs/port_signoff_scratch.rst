@@ -1,12 +1,12 @@
 Sign-off of hxu_port with the configuration entries
 ===================================================
 
-The partition's sign-off configuration names neither the SRAM that the bench instantiates nor the clock-domain crossings. A copy under ``build/signoff/scratch/`` included ``signoff/hxu_port.toml`` and added these entries:
+The partition's sign-off configuration named neither the SRAM that the bench instantiates nor the clock-domain crossings. A copy under ``build/signoff/scratch/`` included ``signoff/hxu_port.toml`` and added these entries, which were then taken into the configuration itself:
 
 - ``[[macro]] name = "fakeram_256x128"``, so that the bench builds with the kit's SRAM model.
 - ``[[crossing]]`` entries: synchronisers for ``grant_gray``, ``cfg_load``, the four FIFO Gray pointers (``u_ingress.write_code``, ``u_ingress.freed_code``, ``u_egress.write_code``, ``u_egress.read_code``) and the flush handshake (``flush_request``, ``flush_ack``); qualified crossings for ``u_ingress.entries``, ``u_egress.entries`` and ``cfg_layers`` and ``cfg_row_length``; resets for ``rst_fab_n``, ``rst_core_n`` and ``u_fab_reset_sync.second_stage``; ``wake`` as other, because the tracker at the top synchronizes it.
 
-The whole run on the final layout (the flow of run ``port_route``) took 36 minutes at 8 jobs.
+The whole run on the layout before the scan clock's port buffer was enlarged took 36 minutes at 8 jobs.
 
 .. code-block:: text
 
@@ -36,25 +36,25 @@ The whole run on the final layout (the flow of run ``port_route``) took 36 minut
    * - hold slack, func FF
      - 14.1 ps
    * - clk_core mean arrival, SS / FF
-     - 278 / 159 ps
+     - 279 / 160 ps
    * - clk_fab mean arrival, SS / FF
-     - 172 / 95 ps
+     - 170 / 95 ps
    * - clock skew (sign-off's figure)
-     - 40.5 ps
+     - 43.1 ps
    * - core-port register spread (port skew)
-     - 29.6 ps
+     - 31.2 ps
    * - clock slew at the registers, TT
      - 26 ps
    * - placed cells, cell area, utilization
-     - 23,662 (fill, decap and taps aside), 3,547 um2, 63.7%
+     - 23,994 (fill and decap aside), 3,547 um2, 64.1%
    * - power, static IR drop
-     - 9.95 mW, 0.40% (limit 1.0%)
+     - 9.95 mW, 0.43% (limit 1.0%)
    * - DRC
-     - 0, with 16,000 markers of rules that stock blocks break too, not judged
+     - 0, with 15,943 markers of rules that stock blocks break too, not judged
    * - bank cycles per row (bench)
      - 65.04
 
-Each figure of this table comes from the run before the last rebuild of the views and the picture, on the same ``final.def``. The sign-off's clock latency figure (346 ps) is the shift clock's mean arrival, which reaches the core clock mux from the north-edge ``clk_scan`` pin.
+The clock latency figure of this run read 350.1 ps. It is the shift clock's mean arrival, which reaches the core clock mux from the north-edge ``clk_scan`` pin, 100 um away, through a BUFx2 with a 131 ps slew. That port buffer is now a BUFx24, and the figure fell to 311 ps (run ``port_signoff``).
 
 An earlier run of the same configuration on the layout before the repair on extracted wires failed ``coverage`` once: the ``fab_reset`` test of the bench reported ``credit stepped from 2 to 0, expected 1`` after a 0.3 ns pulse of ``rst_fab_n``, while the bench check of the same run passed every test. The bench changed between the two runs, and coverage passed in this one.
 
