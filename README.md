@@ -37,14 +37,14 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 
 ## State
 
-Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (ten runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition is signed off: its whole sign-off run gives SIGNOFF PASS on the committed files, and its figures are recorded in runs/signoff.csv (run record port_signoff). CI passed on a clean clone with an empty HOME (run ci_trial).
+Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (eleven runs, of which test=protocol fails on the open DR-19 fault; 65.04 bank cycles per row; mutants 27 of 30 at the top and 28 of 30 in the partition with the ten passing runs; coverage 100% of lines at both levels), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition is signed off: its whole sign-off run gives SIGNOFF PASS on the committed files, and its figures are recorded in runs/signoff.csv (run record port_signoff). CI passed on a clean clone with an empty HOME (run ci_trial).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The routed top misses clk_fab by 398 ps at SS. Five paths still cross the die in one cycle (the west link ready from east_out_ready, the waiting-packet term, the configuration apply, the forward relay and the ring bases to bank 0) and need registers in the RTL.
 - The clk_fab trunk gives 667.5 ps of insertion at SS against 595 ps, because every partition pin sits behind about eight cell stages at 0.63 V.
 - The top's whole sign-off run was stopped before a verdict on the first routed layout and has not been repeated. Its gate-level runs meet the partition RTL's pointer assertions firing from random start states.
-- A core reset can drop a completed row and deadlock the cluster (design review DR-19, found by the protocol model); the RTL still follows the interface document's discard of every beat.
+- A core reset can drop a completed row and deadlock the cluster (design review DR-19, found by the protocol model). The bench's test=protocol reproduces it and fails; it stays in as a listed miss, and while it fails the mutants cannot be judged in the sign-off runs.
 - Flat timing across both levels, the trunk report and the idle power ratio are not produced yet.
 - RTL freeze is not declared.
 
