@@ -136,7 +136,8 @@
    "+test=tag_errors",
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
-   "+test=gates"
+   "+test=gates",
+   "+test=protocol"
   ],
   "timescale": "1ns/1ps"
  },

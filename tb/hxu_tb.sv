@@ -1637,12 +1637,48 @@ module hxu_tb;
     packet_then_steps(0, default_config(), 1);
   endtask
 
-  // core 1 held in reset in mid-row while cores 0 and 2 complete its next set
+  // core 1 reset in mid-row while bank 1 reads a set for it, then held in reset in mid-row while cores 0
+  // and 2 complete its next set
   task automatic protocol_grant_during_reset();
     int base;
     int layer;
     int earlier;
     protocol_case(3, "grant during a core reset");
+    layer = sb.common_layer();
+    base = sb.credit_count[1];
+    sb.out_stall_percent[1] = 95;
+    sb.push_steps(1);
+    wait_for("grant", 1, base + 1, 20000);
+    for (int cycle = 0; !(sb.set_open[1] && sb.set_beat[1] >= 4 && sb.agents_idle()); cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("core 1 set did not start:%s", sb.pending_text()));
+      end
+    end
+    earlier = sb.core_accepted[1];
+    sb.push_core_steps(1, 1, (layer + 1) % sb.cfg.layers);
+    wait_for("beat", 1, earlier + sb.cfg.row_length / 2, 2000);
+    if (!sb.set_open[1]) begin
+      fail("bench: core 1 had no set open at its reset");
+    end
+    reset_core(1, 12.0);
+    sb.out_stall_percent[1] = 0;
+    sb.push_core_steps(1, 1, (layer + 1) % sb.cfg.layers);
+    check_first_access(1, 60);
+    core_tick(1);
+    if (sb.credit_count[1] != base + 1) begin
+      fail($sformatf("core 1: credit shows %0d grants after the reset, expected %0d with the set read during it",
+                     sb.credit_count[1], base + 1));
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (c != 1) begin
+        sb.push_core_steps(c, 1, (layer + 1) % sb.cfg.layers);
+      end
+    end
+    sb.push_link_steps(WEST, 1, (layer + 1) % sb.cfg.layers);
+    sb.push_link_steps(EAST, 1, (layer + 1) % sb.cfg.layers);
+    drain("reset while a set is read");
+
     layer = sb.common_layer();
     base = sb.credit_count[1];
     earlier = sb.core_accepted[1];
@@ -1721,16 +1757,13 @@ module hxu_tb;
     sb.out_pulse_period[3] = 0;
   endtask
 
-  // the credit waits for the last beat of the last row of a side
+  // the last beat of the last row of a side comes 200 cycles late, and the credit check of the scoreboard
+  // fails if cores 0 or 1 are granted before it
   task automatic protocol_grant_on_last_beat();
-    int base [8];
     int last;
     int earlier_core;
     int earlier_link;
     protocol_case(6, "grant on the last beat");
-    for (int c = 0; c < 8; c++) begin
-      base[c] = sb.credit_count[c];
-    end
     earlier_core = sb.core_accepted[2];
     earlier_link = sb.link_accepted[WEST];
     sb.push_steps(1);
@@ -1739,12 +1772,6 @@ module hxu_tb;
     sb.link_queue[WEST][last].gap = 200;
     while (sb.core_accepted[2] < earlier_core + last + 1 || sb.link_accepted[WEST] < earlier_link + last + 1) begin
       fab_tick();
-      if (sb.core_accepted[2] < earlier_core + last + 1 && sb.credit_count[1] != base[1]) begin
-        fail("core 1: credit changed before the last beat of core 2's row was taken");
-      end
-      if (sb.link_accepted[WEST] < earlier_link + last + 1 && sb.credit_count[0] != base[0]) begin
-        fail("core 0: credit changed before the last beat of the west link's row was taken");
-      end
     end
     drain("grant on the last beat");
   endtask
@@ -1818,8 +1845,8 @@ module hxu_tb;
   task automatic protocol_link_latency();
     protocol_case(12, "link latency");
     link_latency(WEST, 1);
-    link_latency(WEST, 3);
-    link_latency(EAST, 3);
+    link_latency(WEST, 8);
+    link_latency(EAST, 8);
   endtask
 
   // bank 0 sees the west link, core 1 and the read for core 0 together; the link input buffer empties
@@ -1885,12 +1912,15 @@ module hxu_tb;
     int layer;
     int next;
     int earlier;
+    realtime reset_time;
     protocol_case(1, "reset after a complete row");
 
     // cores 0 and 2 leave a set unread, which they read later while core 1 streams
     for (int c = 0; c < 8; c++) begin
       base[c] = sb.credit_count[c];
     end
+    layer = (sb.common_layer() + 1) % sb.cfg.layers;
+    next = (layer + 1) % sb.cfg.layers;
     sb.out_hold[0] = 1'b1;
     sb.out_hold[2] = 1'b1;
     sb.push_steps(1);
@@ -1900,8 +1930,6 @@ module hxu_tb;
     end
 
     // every other source sends the next layer, so core 1's credit changes before it sends its own rows
-    layer = sb.common_layer();
-    next = (layer + 1) % sb.cfg.layers;
     for (int c = 0; c < 8; c++) begin
       base[c] = sb.credit_count[c];
       if (c != 1) begin
@@ -1932,6 +1960,7 @@ module hxu_tb;
     sb.push_core_steps(3, 1, next);
     wait_for("beat", 1, earlier + sb.cfg.halo * sb.cfg.row_length + 3, 4000);
     reset_core(1, 12.0);
+    reset_time = $realtime;
 
     // core 1 resends the row that the reset cut, and the rest of its layer
     for (int h = 0; h < sb.cfg.halo; h++) begin
@@ -1940,9 +1969,13 @@ module hxu_tb;
     for (int cycle = 0; sb.credit_count[0] == base[0] || sb.credit_count[2] == base[2]; cycle++) begin
       fab_tick();
       if (cycle > 5000) begin
-        fail($sformatf({"cores 0 and 2 have %0d and %0d of 1 grants 5 us after the core 1 reset: banks 0 and 2 ",
-                        "did not count core 1's layer %0d row, whose last beats were in its ingress FIFO:%s"},
-                       sb.credit_count[0] - base[0], sb.credit_count[2] - base[2], layer, sb.pending_text()));
+        for (int c = 0; c < 4; c += 2) begin
+          if (sb.credit_count[c] == base[c]) begin
+            fail($sformatf("core %0d: credit %h 5 us after rst_core1_n at %0.3f ns, expected %h: bank %0d lost %s",
+                           c, gray(base[c]), reset_time - 12.0, gray(base[c] + 1), c,
+                           $sformatf("core 1's layer %0d row, taken whole at core1_in before the reset", layer)));
+          end
+        end
       end
     end
     for (int c = 0; c < 8; c++) begin

@@ -14,7 +14,7 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures in runs/signoff.csv | port_signoff |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with ten bench runs, figures in runs/signoff.csv; bench and mutants OPEN since test=protocol (DR-19) | port_signoff |
 | partition setup, all modes and corners | 0 ps or better | +22.8 ps | port_signoff |
 | partition hold, SS and FF | 0 ps or better | +15.2 ps | port_signoff |
 | clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 307 ps latest at SS (278 mean), 46 ps | port_route |
@@ -37,7 +37,7 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/),
 
 ## State
 
-Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (eleven runs, of which test=protocol fails on the open DR-19 fault; 65.04 bank cycles per row; mutants 27 of 30 at the top and 28 of 30 in the partition with the ten passing runs; coverage 100% of lines at both levels), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition is signed off: its whole sign-off run gives SIGNOFF PASS on the committed files, and its figures are recorded in runs/signoff.csv (run record port_signoff). CI passed on a clean clone with an empty HOME (run ci_trial).
+Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model, the RTL of both levels, the self-checking testbench (eleven runs, of which test=protocol fails on the open DR-19 fault; 65.04 bank cycles per row; mutants 27 of 30 at the top and 28 of 30 in the partition with the ten passing runs; coverage 100% of lines at both levels), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check through all 18 chains, and the partition from synthesis to GDS with its views. The partition's whole sign-off run gave SIGNOFF PASS with the ten bench runs of that time, and its figures are recorded in runs/signoff.csv (run record port_signoff). The bench has since gained test=protocol, which reproduces the open fault DR-19 and fails, so the partition's bench and mutants checks now stand OPEN on that row of signoff/pending, and the partition is not signed off until DR-19 is fixed. CI passed on a clean clone with an empty HOME (run ci_trial) before that run was added; the partition's bench and mutants then gave SIGNOFF PARTIAL with both items open, as CI accepts.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
