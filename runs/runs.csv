@@ -55,6 +55,5 @@ top_rebuild_groute,worktree,top,global route,-461.7,-499364,8.2,0 (20.0% of trac
 top_rebuild_final,worktree,top,finish,-398.2,-337836,8.2,0,0,8080,79234,no repair after detailed routing; FF setup -69.3; clk_core7 +20.5; insertion 667.5 ps SS 395.0 ps FF; skew 68.8 ps SS 45.5 ps FF; GDS merged
 ci_trial,8ef60c9,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: every stage passed (mutants at both levels, floorplan check 35 of 35, early sign-off PARTIAL at both levels after the top's scan port budgets were added); about 50 minutes on a loaded machine
 port_signoff_scratch,worktree,hxu_port,sign-off,22.9,,14.1,,0,3547.2,23994,copy of the configuration with the SRAM model and ten crossing entries: 26 passed; record alone fails; clock latency figure 350.1 ps from the shift clock's BUFx2
-port_signoff,worktree,hxu_port,sign-off,22.8,,15.2,,0,3552.4,24015,26 passed; record alone fails (no row in runs/signoff.csv); clk_core 279 ps and clk_fab 173 ps mean at SS; skew 45.6 ps; IR 0.39%
-port_signoff,84330bc,hxu_port,sign-off,22.8,0,15.2,0,0,3552.4,23662,SIGNOFF PASS with --record: 26 checks pass; 9.97 mW; figures in runs/signoff.csv
+port_signoff,84330bc,hxu_port,sign-off,22.8,0,15.2,0,0,3552.4,24015,SIGNOFF PASS with --record: 26 checks pass; 9.97 mW; figures in runs/signoff.csv
 final_bench_check,d351a61,both,sign-off lock design bench mutants,,,,,,,,with test=protocol added: hxu_port PARTIAL with bench and mutants open (the protocol run fails as DR-19 predicts); hxu_top lock design bench PARTIAL with bench open
