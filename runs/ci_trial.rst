@@ -1,0 +1,21 @@
+CI on a clean clone
+===================
+
+``.ci/run`` was run on a fresh clone of commit 8ef60c9 in another folder, with an empty HOME, CI=true and no ../shared beside it (so the lock check reads N/A there; CI has the lock). Every stage of ``make ci`` passed except the last, in about 50 minutes on a machine loaded by other runs (load average 20 to 40).
+
+.. code-block:: text
+
+   RESET X PASS 220 samples
+   SIGNOFF PARTIAL hxu_port: 3 passed (design, bench, mutants)
+   SIGNOFF PARTIAL hxu_top: 3 passed (design, bench, mutants in 1017 s)
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   SIGNOFF PARTIAL hxu_port: 4 passed (early: placement, exceptions, constrained, sdc)
+   35 passed, 0 failed            (floorplan and scan check of both levels)
+   FAIL  sdc  27 of 29 items passed: no [[timing.port]] gives input_ns for scan_in*, output_ns for scan_out* in func
+   make: *** [Makefile:76: early-top] Error 1
+
+The top's configuration then got functional budgets for its scan ports (commit "Top sign-off configuration: functional budgets of the scan ports"), and ``make early-top`` in the same clone after a pull gave ``PASS sdc 29 of 29`` and SIGNOFF PARTIAL with exit 0.
+
+After the bench gained test=protocol (commit d351a61), the sign-off items of CI were run again by hand: ``--only lock,design,bench,mutants`` at the partition gave bench and mutants OPEN (the protocol run fails as design review DR-19 predicts, and mutants cannot be judged while a run fails with no mutant on), both covered by signoff/pending, and SIGNOFF PARTIAL with exit 0; ``--only lock,design,bench`` at the top gave the same for bench. The top's mutants item with the protocol run was not run; it takes the same path as the partition's.
+
+Not run on the final commit: the whole of ``make ci`` again in one piece.

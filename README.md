@@ -10,7 +10,7 @@ The picture is the top after its first pass through the clock trunk and routing 
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in [runs/](runs/), on the commits before the one that last changed this file. "Estimate" marks a figure that rests on an unrouted layout, on ideal clocks or on the SRAM's typical-only timing view.
+Figures come from the runs named in the last column, recorded in [runs/](runs/). The partition's sign-off figures come from commit 84330bc (run port_signoff), the top's from the layout that the top flow of commit dc53206 builds (runs top_relay_place, top_clock_trunk and top_route), and the bench figures from commit d351a61. "Estimate" marks a figure that rests on an unrouted layout, on ideal clocks or on the SRAM's typical-only timing view.
 
 | target | specification | measured | run |
 |---|---|---|---|
