@@ -127,8 +127,8 @@ Bench runs are named by their test plusarg (test=NAME).
    * - DR-19
      - Core 1 completes a layer-0 row whose beats still wait in its ingress FIFO, bank 1 has already granted layer 0 on the neighbours' rows, and core 1 starts its layer-1 row. A reset of core 1 then discards the completed row with the partial one, and after the release core 1 resends only the layer-1 row, so banks 0 and 2 never grant layer 0 and the cluster stops. The core cannot know which completed rows reached the banks.
      - high
-     - A core reset is to drop only the beats of the partial row. Completed rows drain to both banks, and the partition holds ``core_reset`` high and ``in_ready`` low until they have left and both neighbour banks have rewound. The RTL and the interface document still discard every beat.
-     - message model (counterexample m1b in Protocol models), test=protocol
-     - open: test=protocol fails on the RTL as the model predicts (core0_credit stays 3 where 2 is due); the RTL change is not made
+     - A core reset drops only the beats of the partial row. Completed rows drain to both banks, a partial-row beat held in an output register is withdrawn, and ``core_reset`` rises to the neighbour banks only once the ingress FIFO is empty, so ``in_ready`` stays low until both have rewound.
+     - message model (counterexample m1b in Protocol models), test=protocol, FIFO unit test (trim cases)
+     - closed: test=protocol passes, with the other ten runs
 
 A finding is covered once the run or test named for it has passed and is recorded in runs/ or in the bench results. Open findings stand in the sign-off pending list where a check measures them.

@@ -161,7 +161,7 @@ The interface specification did not settle the points below. The models assume t
 Fault in the core reset rule
 ----------------------------
 
-The section Resets of the Muskoka-HXU interface specification says that a core reset discards every beat in partition i's ingress FIFO and output registers. With that rule the cluster deadlocks. The message model with the flush of every ingress beat (copy ``m1b`` below) stops with a deadlock after these steps:
+The section Resets of the Muskoka-HXU interface specification first said that a core reset discards every beat in partition i's ingress FIFO and output registers. With that rule the cluster deadlocks. The message model with the flush of every ingress beat (copy ``m1b`` below) stops with a deadlock after these steps:
 
 1. Core 1 sends beat 0 of its layer 0 row. Both read sides take it and write it into bank 0 (east side) and bank 2 (west side).
 2. Cores 0 and 2 have already sent their layer 0 rows, so bank 1 grants layer 0 and core 1's credit changes.
@@ -171,7 +171,7 @@ The section Resets of the Muskoka-HXU interface specification says that a core r
 6. Core 1 is released and resends its layer 1 row, which is the only row that it knows to be cut.
 7. Banks 0 and 2 never receive core 1's layer 0 row, so they never grant layer 0. Cores 0 and 2 never send layer 1, bank 1 never grants layer 1, and no core moves again.
 
-The core cannot know which of its completed rows reached the banks, so it cannot repair this by resending. The models therefore assume decisions 3 and 4 above, and with them the message model finds no error. The specification should replace the first item of the core reset list with decision 3 and add decision 4.
+The core cannot know which of its completed rows reached the banks, so it cannot repair this by resending. The models therefore assume decisions 3 and 4 above, and with them the message model finds no error. The interface specification now states both in its core reset list (design review DR-19), and the RTL follows it.
 
 Testbench cases
 ---------------

@@ -302,9 +302,9 @@ Resets
 
 ``rst_fab_n`` resets the fab domain of the whole block and the core side of each partition. ``rst_core0_n`` to ``rst_core7_n`` reset the core side of one partition each. All assert asynchronously and release through ``hxu_reset_sync``. The core side of a partition is reset by either reset, so ``in_ready``, ``out_valid``, ``credit`` and ``in_error`` fall as soon as either asserts, and no port accepts a transfer while the logic behind it is in reset. What each reset does at the ports is given in Muskoka-HXU interface, section Resets.
 
-The fab side of a partition learns of a core reset through a synchronizer (``core_reset``) and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone flushes both of its FIFOs. Banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, and the tracker drops the partial row count, so no row of mixed old and new beats is counted. The grant count of core i is kept.
+The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept.
 
-A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is released.
+A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is released.
 
 Storage flops have no reset. Control flops have a synchronous reset from the synchronizer of their domain, so the scan flops need no asynchronous reset.
 

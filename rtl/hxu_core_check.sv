@@ -9,6 +9,8 @@ module hxu_core_check
   input  logic [TAG_WIDTH-1:0] beat_tag,
   output logic                 write_valid,
   output logic [TAG_WIDTH-1:0] write_tag,
+  output logic                 write_last,
+  output logic [4:0]           write_count,
   output logic                 error
 );
 
@@ -39,6 +41,8 @@ module hxu_core_check
 
   // row state
   assign row_last = row_open ? beat_count == row_length : row_length == 5'd0;
+  assign write_last = row_last;
+  assign write_count = row_open ? beat_count + 5'd1 : 5'd1;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

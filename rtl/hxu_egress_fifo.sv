@@ -65,10 +65,6 @@ module hxu_egress_fifo
       write_index <= 4'd0;
       write_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      if (write_reset_n) assert ($countones(write_code ^ write_code_next) <= 1)
-        else $error("egress write pointer code changes in more than one bit");
-      if (write_reset_n) assert (!write_accept || pointer_distance(read_seen, write_index, DEPTH) < 4'(DEPTH))
-        else $error("egress FIFO written while full");
       write_index <= write_index_next;
       write_code <= write_code_next;
     end
@@ -124,8 +120,6 @@ module hxu_egress_fifo
       read_index <= 4'd0;
       read_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      if (read_pointer_reset_n) assert ($countones(read_code ^ read_code_next) <= 1)
-        else $error("egress read pointer code changes in more than one bit");
       read_index <= read_index_next;
       read_code <= read_code_next;
     end
@@ -155,5 +149,31 @@ module hxu_egress_fifo
   end
 
   assign read_pending = read_available || read_valid;
+
+  // pointer checks
+  // they start once each side has seen its reset, because a random start state
+  // before the reset holds codes that do not match their pointers.
+  // synthesis translate_off
+  logic write_checked = 1'b0;
+  logic read_checked = 1'b0;
+
+  always_ff @(posedge write_clock) begin
+    if (!write_reset_n) begin
+      write_checked <= 1'b1;
+    end
+    assert (!write_checked || !write_reset_n || $countones(write_code ^ write_code_next) <= 1)
+      else $error("egress write pointer code changes in more than one bit");
+    assert (!write_checked || !write_reset_n || !write_accept || pointer_distance(read_seen, write_index, DEPTH) < 4'(DEPTH))
+      else $error("egress FIFO written while full");
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (!read_pointer_reset_n) begin
+      read_checked <= 1'b1;
+    end
+    assert (!read_checked || !read_pointer_reset_n || $countones(read_code ^ read_code_next) <= 1)
+      else $error("egress read pointer code changes in more than one bit");
+  end
+  // synthesis translate_on
 
 endmodule

@@ -14,7 +14,8 @@ module hxu_ingress_fifo
   input  logic                  read_clock,
   input  logic                  read_reset_n,
   input  logic                  read_hold,
-  input  logic                  read_drain,
+  input  logic                  read_trim,
+  input  logic [3:0]            trim_count,
   input  logic                  west_border,
   input  logic                  east_border,
   output logic [DATA_WIDTH-1:0] west_data,
@@ -46,6 +47,9 @@ module hxu_ingress_fifo
   logic [3:0] west_index;
   logic [2:0] west_slot;
   logic       west_available;
+  logic       west_drop;
+  logic       west_retract;
+  logic [3:0] west_loaded_index;
   logic       west_load;
   logic       west_step;
   logic [ENTRY_WIDTH-1:0] west_entry;
@@ -53,6 +57,9 @@ module hxu_ingress_fifo
   logic [3:0] east_index;
   logic [2:0] east_slot;
   logic       east_available;
+  logic       east_drop;
+  logic       east_retract;
+  logic [3:0] east_loaded_index;
   logic       east_load;
   logic       east_step;
   logic [ENTRY_WIDTH-1:0] east_entry;
@@ -73,12 +80,6 @@ module hxu_ingress_fifo
       write_index <= 4'd0;
       write_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      if (write_reset_n) assert ($countones(write_code ^ write_code_next) <= 1)
-        else $error("ingress write pointer code changes in more than one bit");
-      if (write_reset_n) assert (!write_store || write_level < 4'(DEPTH))
-        else $error("ingress FIFO written while full");
-      if (write_reset_n) assert (!write_valid || write_store)
-        else $error("ingress write pointer steps over an entry that was not stored");
       write_index <= write_index_next;
       write_code <= write_code_next;
     end
@@ -111,16 +112,25 @@ module hxu_ingress_fifo
 
   assign write_seen = pointer_decode(write_code_sync, DEPTH);
 
-  // a border side retires each entry as it arrives. During a hold no entry is
-  // loaded, and the pointers step toward the write pointer only when draining.
-  assign west_available = west_index != write_seen;
-  assign west_load = west_available && !read_hold && !west_border && (!west_valid || west_ready);
-  assign west_step = west_available && (read_hold ? read_drain : (west_border || !west_valid || west_ready));
+  // a border side retires each entry as it arrives. During a hold nothing is
+  // loaded and no pointer steps. A trim retires the last trim_count entries
+  // unread, once the write pointer has stopped.
+  assign west_available = west_index != write_seen && !read_hold;
+  assign west_drop = read_trim && pointer_distance(west_index, write_seen, DEPTH) <= trim_count;
+  assign west_load = west_available && !west_border && !west_drop && (!west_valid || west_ready);
+  assign west_step = west_available && (west_border || west_drop || !west_valid || west_ready);
   assign west_slot = pointer_slot(west_index, DEPTH);
 
-  assign east_available = east_index != write_seen;
-  assign east_load = east_available && !read_hold && !east_border && (!east_valid || east_ready);
-  assign east_step = east_available && (read_hold ? read_drain : (east_border || !east_valid || east_ready));
+  assign east_available = east_index != write_seen && !read_hold;
+  assign east_drop = read_trim && pointer_distance(east_index, write_seen, DEPTH) <= trim_count;
+  assign east_load = east_available && !east_border && !east_drop && (!east_valid || east_ready);
+  assign east_step = east_available && (east_border || east_drop || !east_valid || east_ready);
+
+  // a beat of the trimmed tail that waits in an output register is withdrawn,
+  // because the bank that it waits for may take no first beat until its ring
+  // is read.
+  assign west_retract = read_trim && west_valid && pointer_distance(west_loaded_index, write_seen, DEPTH) <= trim_count;
+  assign east_retract = read_trim && east_valid && pointer_distance(east_loaded_index, write_seen, DEPTH) <= trim_count;
   assign east_slot = pointer_slot(east_index, DEPTH);
 
   always_comb begin
@@ -142,7 +152,7 @@ module hxu_ingress_fifo
       end
       if (west_load) begin
         west_valid <= 1'b1;
-      end else if (read_hold || west_ready) begin
+      end else if (west_ready || west_retract) begin
         west_valid <= 1'b0;
       end
     end
@@ -158,7 +168,7 @@ module hxu_ingress_fifo
       end
       if (east_load) begin
         east_valid <= 1'b1;
-      end else if (read_hold || east_ready) begin
+      end else if (east_ready || east_retract) begin
         east_valid <= 1'b0;
       end
     end
@@ -167,9 +177,11 @@ module hxu_ingress_fifo
   always_ff @(posedge read_clock) begin
     if (west_load) begin
       {west_tag, west_data} <= west_entry;
+      west_loaded_index <= west_index;
     end
     if (east_load) begin
       {east_tag, east_data} <= east_entry;
+      east_loaded_index <= east_index;
     end
   end
 
@@ -182,8 +194,6 @@ module hxu_ingress_fifo
       freed_index <= 4'd0;
       freed_code <= pointer_encode(4'd0, DEPTH);
     end else begin
-      if (read_reset_n) assert ($countones(freed_code ^ freed_code_next) <= 1)
-        else $error("ingress freed pointer code changes in more than one bit");
       freed_index <= freed_index_next;
       freed_code <= freed_code_next;
     end
@@ -191,5 +201,33 @@ module hxu_ingress_fifo
 
   assign read_pending = freed_index != write_seen || west_valid || east_valid;
   assign read_drained = west_index == write_seen && east_index == write_seen && freed_index == write_seen && !west_valid && !east_valid;
+
+  // pointer checks
+  // they start once each side has seen its reset, because a random start state
+  // before the reset holds codes that do not match their pointers.
+  // synthesis translate_off
+  logic write_checked = 1'b0;
+  logic read_checked = 1'b0;
+
+  always_ff @(posedge write_clock) begin
+    if (!write_reset_n) begin
+      write_checked <= 1'b1;
+    end
+    assert (!write_checked || !write_reset_n || $countones(write_code ^ write_code_next) <= 1)
+      else $error("ingress write pointer code changes in more than one bit");
+    assert (!write_checked || !write_reset_n || !write_store || write_level < 4'(DEPTH))
+      else $error("ingress FIFO written while full");
+    assert (!write_checked || !write_reset_n || !write_valid || write_store)
+      else $error("ingress write pointer steps over an entry that was not stored");
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (!read_reset_n) begin
+      read_checked <= 1'b1;
+    end
+    assert (!read_checked || !read_reset_n || $countones(freed_code ^ freed_code_next) <= 1)
+      else $error("ingress freed pointer code changes in more than one bit");
+  end
+  // synthesis translate_on
 
 endmodule

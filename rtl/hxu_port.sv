@@ -83,6 +83,9 @@ module hxu_port
   logic                  check_valid;
   logic [TAG_WIDTH-1:0]  check_tag;
   logic                  check_error;
+  logic                  check_last;
+  logic [4:0]            check_count;
+  logic [3:0]            partial_beats;
   logic                  error_register;
   logic                  ingress_write;
   logic [3:0]            ingress_level;
@@ -96,6 +99,7 @@ module hxu_port
   logic                  flush_active;
   logic                  flush_fresh;
   logic                  flush_ack;
+  logic                  rewind_request;
   logic                  fab_hold;
   logic                  ingress_pending;
   logic                  ingress_drained;
@@ -285,6 +289,8 @@ module hxu_port
     .beat_tag   (beat_tag),
     .write_valid(check_valid),
     .write_tag  (check_tag),
+    .write_last (check_last),
+    .write_count(check_count),
     .error      (check_error)
   );
 
@@ -299,6 +305,23 @@ module hxu_port
   assign in_error = error_register & core_reset_n;
   assign ingress_write = check_valid && core_run;
 
+  // beats of the open row in the ingress FIFO, up to its depth and one more.
+  // The fab side reads this only during a core flush, two clk_fab edges or
+  // more after the last write, so it needs no synchronizer.
+  always_ff @(posedge core_gated_clock) begin
+    if (!core_fab_reset_n) begin
+      partial_beats <= 4'd0;
+    end else if (ingress_write) begin
+      if (check_last) begin
+        partial_beats <= 4'd0;
+      end else if (check_count > 5'(FIFO_DEPTH + 1)) begin
+        partial_beats <= 4'(FIFO_DEPTH + 1);
+      end else begin
+        partial_beats <= check_count[3:0];
+      end
+    end
+  end
+
   // ingress FIFO
   hxu_ingress_fifo u_ingress (
     .write_clock  (core_gated_clock),
@@ -310,8 +333,9 @@ module hxu_port
     .write_level  (ingress_level),
     .read_clock   (clk_fab),
     .read_reset_n (fab_reset_n),
-    .read_hold    (fab_hold),
-    .read_drain   (!flush_fresh),
+    .read_hold    (flush_fresh),
+    .read_trim    (flush_request_seen),
+    .trim_count   (partial_beats),
     .west_border  (cfg_west_border),
     .east_border  (cfg_east_border),
     .west_data    (to_west_data),
@@ -358,9 +382,11 @@ module hxu_port
   assign out_valid = out_register_valid & core_enable & core_reset_n;
 
   // fab flush
-  // after its own reset the fab side starts flushing without stepping its read
-  // pointers, because the write pointer synchronizer may still show a value from
-  // before the reset.
+  // after its own reset the fab side flushes without reading the ingress FIFO,
+  // because the write pointer synchronizer may still show a value from before
+  // the reset. A core reset alone drops only the open row's beats and lets the
+  // completed rows drain to both banks, because the core cannot tell which of
+  // its rows were counted.
   hxu_sync u_flush_request_sync (
     .clock   (clk_fab),
     .data_in (flush_request),
@@ -380,12 +406,24 @@ module hxu_port
       flush_active <= 1'b0;
       flush_fresh <= 1'b0;
       flush_ack <= 1'b0;
-    end else if (flush_request_seen && ingress_drained && !egress_pending) begin
+    end else if (flush_request_seen && rewind_request && ingress_drained && !egress_pending) begin
       flush_ack <= 1'b1;
     end
   end
 
-  assign core_reset = flush_active;
+  // the neighbour banks drop the partial row while core_reset is high, so it
+  // rises only after the last beat has left the ingress FIFO.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_reset_n) begin
+      rewind_request <= 1'b1;
+    end else if (!flush_active) begin
+      rewind_request <= 1'b0;
+    end else if (ingress_drained) begin
+      rewind_request <= 1'b1;
+    end
+  end
+
+  assign core_reset = rewind_request;
 
   always_ff @(posedge clk_fab) begin
     if (!fab_reset_n) begin

@@ -103,6 +103,11 @@ reason = "egress FIFO words, read only at entries that the synchronized write po
 
 [[crossing]]
 scheme = "qualified"
+from = ["partial_beats"]
+reason = "count of the open row's beats, read by the fab side only while the synchronized flush request is high, and written only before the request rises, because writes stop with the core side's reset"
+
+[[crossing]]
+scheme = "qualified"
 from = ["cfg_layers", "cfg_row_length"]
 reason = "configuration fields, loaded into the core side only on the synchronized cfg_load strobe, and changed only between batches"
 

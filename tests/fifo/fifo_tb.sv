@@ -27,6 +27,11 @@ module fifo_tb #(
   logic                  east_ready;
   logic                  ingress_pending;
   logic                  ingress_drained;
+  logic [3:0]            held_level;
+  logic                  ingress_trim;
+  logic [3:0]            trim_count;
+  int                    west_before;
+  int                    east_before;
 
   // egress FIFO
   logic                  egress_fresh;
@@ -78,7 +83,8 @@ module fifo_tb #(
     .read_clock   (fab_clock),
     .read_reset_n (fab_reset_n),
     .read_hold    (ingress_hold),
-    .read_drain   (1'b1),
+    .read_trim    (ingress_trim),
+    .trim_count   (trim_count),
     .west_border  (west_border),
     .east_border  (east_border),
     .west_data    (west_data),
@@ -258,6 +264,8 @@ module fifo_tb #(
     ready_rate = 70;
     ingress_write_valid = 1'b0;
     ingress_hold = 1'b0;
+    ingress_trim = 1'b0;
+    trim_count = 4'd3;
     west_border = 1'b0;
     east_border = 1'b0;
     west_ready = 1'b0;
@@ -303,42 +311,58 @@ module fifo_tb #(
     east_border = 1'b0;
     east_expect = ingress_sent;
 
-    // drain with full FIFOs, one entry held in both output registers
+    // hold with full FIFOs, then a core-side flush: the egress FIFO discards
+    // while the ingress FIFO drains to both sides in order
     write_rate = 100;
     ready_rate = 0;
     ingress_limit = ingress_limit + DEPTH + 1;
     egress_limit = egress_limit + DEPTH + 5;
     repeat (40) @(posedge fab_clock);
     if (ingress_level != 4'(DEPTH)) begin
-      $error("ingress level %0d before the drain, expected %0d", ingress_level, DEPTH);
+      $error("ingress level %0d before the hold, expected %0d", ingress_level, DEPTH);
+    end
+    @(negedge fab_clock);
+    ingress_hold = 1'b1;
+    ready_rate = 100;
+    repeat (4) @(posedge fab_clock);
+    held_level = ingress_level;
+    repeat (20) begin
+      @(posedge fab_clock);
+      if (west_valid || east_valid) begin
+        $error("%t ingress valid during a hold", $time);
+      end
+    end
+    if (ingress_level != held_level) begin
+      $error("ingress level moved from %0d to %0d during a hold", held_level, ingress_level);
     end
     @(negedge core_clock);
     egress_read_reset_n = 1'b0;
     egress_read_enable = 1'b0;
     egress_drain = 1'b1;
     @(negedge fab_clock);
-    ingress_hold = 1'b1;
+    ingress_hold = 1'b0;
+    ingress_trim = 1'b1;
     egress_discard = 1'b1;
     repeat (2) @(posedge fab_clock);
     while (!ingress_drained || egress_write_pending || egress_sent != egress_limit) begin
       @(posedge fab_clock);
-      if (west_valid || east_valid) begin
-        $error("%t ingress valid during the drain", $time);
-      end
     end
+    if (west_expect != ingress_sent - 3 || east_expect != ingress_sent - 3) begin
+      $error("trim of 3 entries: west read %0d, east read %0d of %0d written", west_expect, east_expect, ingress_sent);
+    end
+    ingress_trim = 1'b0;
+    west_expect = ingress_sent;
+    east_expect = ingress_sent;
     repeat (10) @(posedge core_clock);
     if (ingress_level != 4'd0 || egress_read_pending) begin
-      $error("drain left ingress level %0d, egress pending %0d", ingress_level, egress_read_pending);
+      $error("flush left ingress level %0d, egress pending %0d", ingress_level, egress_read_pending);
     end
     @(negedge fab_clock);
-    ingress_hold = 1'b0;
     egress_discard = 1'b0;
     @(negedge core_clock);
     egress_read_reset_n = 1'b1;
     egress_read_enable = 1'b1;
     egress_drain = 1'b0;
-    west_expect = ingress_sent;
-    east_expect = ingress_sent;
     egress_seq_queue.delete();
     egress_fill_queue.delete();
 
@@ -349,6 +373,30 @@ module fifo_tb #(
     egress_limit = egress_limit + BEATS / 2;
     wait_ingress_done("after drain");
     wait_egress_done("after drain");
+
+    // a trim of every entry withdraws the beats held in the output registers
+    ready_rate = 0;
+    ingress_limit = ingress_limit + DEPTH + 1;
+    repeat (40) @(posedge fab_clock);
+    if (!west_valid || !east_valid) begin
+      $error("no beat held in the output registers before the full trim");
+    end
+    west_before = west_expect;
+    east_before = east_expect;
+    @(negedge fab_clock);
+    trim_count = 4'(DEPTH + 1);
+    ingress_trim = 1'b1;
+    repeat (2) @(posedge fab_clock);
+    while (!ingress_drained) begin
+      @(posedge fab_clock);
+    end
+    if (west_valid || east_valid || west_expect != west_before || east_expect != east_before) begin
+      $error("full trim delivered west %0d, east %0d beats", west_expect - west_before, east_expect - east_before);
+    end
+    @(negedge fab_clock);
+    ingress_trim = 1'b0;
+    west_expect = ingress_sent;
+    east_expect = ingress_sent;
 
     repeat (20) @(posedge fab_clock);
     $display("FIFO test at depth %0d passed: %0d ingress beats written, %0d egress beats read", DEPTH, ingress_sent, egress_received);
