@@ -57,13 +57,14 @@ include tools/flow.mk
 -include tools/fifo_test.mk
 -include tools/checks.mk
 -include tools/scan.mk
+-include tools/power.mk
 -include model/Makefile.model
 
 # every check of CI, the cheap ones first
 ci: ci-reference ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port place-top check-floorplan early-top
 
 ci-reference:
-	python3 -m pytest -q tests/test_reference.py
+	python3 -m pytest -q tests/test_reference.py tests/test_check_flat.py
 
 ci-fifo:
 	bash tests/fifo/run.sh

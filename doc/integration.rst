@@ -40,7 +40,7 @@ The Makefile produces the hand-off views. This document states that a view exist
      - ``hxu_port``, ``hxu_top``
      - SS, FF
      - extracted parasitics of each level, the partition's read once for each instance in flat timing
-     - planned
+     - produced (``make spef-port``, ``make spef-top``); the kit has one extraction model, so both corners' files hold the same wires
    * - SDC
      - ``hxu_port``, ``hxu_top``
      - ``func``, ``shift``
@@ -55,7 +55,7 @@ The Makefile produces the hand-off views. This document states that a view exist
      - flat ``hxu_top``
      - SS, FF
      - clk_fab arrival at each of the 16 regional gates and the 8 partition ``clk_fab`` pins, insertion delay and skew to each flop and SRAM clock pin, and the idle power ratio (idle over sustained standard-cell power)
-     - planned, flat timing not yet run
+     - produced (``make trunk-report``, as ``trunk.csv`` and ``trunk.txt``); the figures of the earlier layouts miss the insertion target
 
 The SRAMs are the kit's ``fakeram_256x128``, which has no layout. The top GDS holds each SRAM as an empty cell of that name, and a chip that uses real memories must replace it. The SRAM timing is typical-only, derated by 10%, so every timing figure that involves an SRAM is an estimate.
 

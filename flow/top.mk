@@ -134,3 +134,89 @@ check-floorplan: $(TOP_BUILD)/5_place.def $(PORT)/5_place.def
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth* $(TOP_BUILD)/[0-9]_* $(TOP_BUILD)/final*
+
+# hand-off parasitics
+# Each level's routed database and netlist are read from these folders, the flow's own unless a copy of a
+# layout is named on the command line.
+PORT_FINAL ?= $(PORT)
+TOP_FINAL ?= $(TOP_BUILD)
+SPEF_CORNERS = ss ff
+PORT_SPEF = $(foreach corner,$(SPEF_CORNERS),$(PORT)/final_$(corner).spef)
+TOP_SPEF = $(foreach corner,$(SPEF_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
+
+.PHONY: spef-port spef-top
+spef-port: $(PORT_SPEF)
+spef-top: $(TOP_SPEF)
+
+$(PORT_SPEF) &: $(PORT_FINAL)/final.odb flow/spef.tcl
+	@mkdir -p $(PORT)
+	FINAL_DB=$< SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT) \
+		$(PNR) $(PORT)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(PORT)/spef.log; false; }
+$(TOP_SPEF) &: $(TOP_FINAL)/final.odb flow/spef.tcl
+	@mkdir -p $(TOP_BUILD)
+	FINAL_DB=$< SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD) \
+		$(PNR) $(TOP_BUILD)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/spef.log; false; }
+
+# flat timing of both levels, one corner and one mode to a session
+# With several corners in one session the generated clocks' latencies mix, so every corner runs apart.
+FLAT = $(BUILD)/flat
+FLAT_CORNERS = ss ff
+FLAT_MODES = func shift
+PARTITIONS = $(foreach index,0 1 2 3 4 5 6 7,u_port$(index))
+FLAT_LIB_ss = $(LIB_SLOW)
+FLAT_LIB_ff = $(LIB_FF)
+FLAT_SLACK = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(corner)_$(mode)_slack.rpt))
+FLAT_TRUNK = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)_trunk.tsv)
+
+.PHONY: flat-timing trunk-report check-flat
+flat-timing: $(FLAT_SLACK)
+
+define flat_session
+$(FLAT)/$(1)_$(2)_slack.rpt: $(PORT_FINAL)/final.v $(TOP_FINAL)/final.v $(PORT)/final_$(1).spef $(TOP_BUILD)/final_$(1).spef \
+		sdc/hxu_top.$(2).sdc scripts/flat_timing.tcl flow/read.tcl
+	@mkdir -p $(FLAT)
+	DESIGN=hxu_top BUILD_DIR=$(FLAT) CORNER=$(1) MODE=$(2) LIB_FILES="$(FLAT_LIB_$(1))" SDC_FILES=sdc/hxu_top.$(2).sdc \
+		PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
+		PORT_SPEF=$(PORT)/final_$(1).spef TOP_SPEF=$(TOP_BUILD)/final_$(1).spef \
+		$(PNR) $(FLAT)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null || { tail -30 $(FLAT)/$(1)_$(2).log; false; }
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
+
+# the functional sessions also measure the trunk
+$(FLAT_TRUNK): $(FLAT)/%_trunk.tsv: $(FLAT)/%_func_slack.rpt
+
+# standard-cell power of the workload run's sustained and idle windows, from the RTL's register, port and
+# clock gate activity on the flat netlist; the target is judged at the typical corner
+# The slow corner's SPEF serves every corner, since the kit's rules give one extraction.
+POWER_BUILD = $(BUILD)/power
+POWER_CORNER = tt
+POWER_CORNERS = tt ss
+POWER_LIB_tt = $(LIB_TT)
+POWER_LIB_ss = $(LIB_SLOW)
+POWER_ACTIVITY = $(POWER_BUILD)/sustained_activity.tsv $(POWER_BUILD)/idle_activity.tsv
+
+.PHONY: idle-power
+idle-power: $(foreach corner,$(POWER_CORNERS),$(POWER_BUILD)/power_$(corner).tsv)
+
+$(POWER_ACTIVITY) $(POWER_BUILD)/windows.tsv &: $(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log scripts/rtl_activity.py
+	python3 scripts/rtl_activity.py --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log --out $(POWER_BUILD)
+
+define power_session
+$(POWER_BUILD)/power_$(1).tsv $(POWER_BUILD)/power_$(1)_trunk.tsv &: $(POWER_ACTIVITY) $(PORT_FINAL)/final.v $(TOP_FINAL)/final.v \
+		$(PORT)/final_ss.spef $(TOP_BUILD)/final_ss.spef sdc/hxu_top.func.sdc scripts/idle_power.tcl
+	BUILD_DIR=$(POWER_BUILD) CORNER=$(1) LIB_FILES="$(POWER_LIB_$(1))" SDC_FILES=sdc/hxu_top.func.sdc \
+		PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
+		PORT_SPEF=$(PORT)/final_ss.spef TOP_SPEF=$(TOP_BUILD)/final_ss.spef \
+		$(PNR) $(POWER_BUILD)/power_$(1).log scripts/idle_power.tcl > /dev/null || { tail -30 $(POWER_BUILD)/power_$(1).log; false; }
+endef
+$(foreach corner,$(POWER_CORNERS),$(eval $(call power_session,$(corner))))
+
+trunk-report: $(FLAT)/trunk.csv
+$(FLAT)/trunk.csv $(FLAT)/trunk.txt &: $(FLAT_TRUNK) $(POWER_BUILD)/power_$(POWER_CORNER)_trunk.tsv scripts/trunk_report.py
+	python3 scripts/trunk_report.py --out $(FLAT)/trunk.csv --summary $(FLAT)/trunk.txt $(FLAT_TRUNK) \
+		$(POWER_BUILD)/power_$(POWER_CORNER)_trunk.tsv
+	cat $(FLAT)/trunk.txt
+
+# every target of flat timing, the trunk and idle power; fails on a miss or on a missing figure
+check-flat: $(FLAT_SLACK) $(FLAT)/trunk.csv
+	python3 scripts/check_flat.py --flat $(FLAT) --table $(FLAT)/trunk.csv

@@ -57,3 +57,6 @@ ci_trial,8ef60c9,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: eve
 port_signoff_scratch,worktree,hxu_port,sign-off,22.9,,14.1,,0,3547.2,23994,copy of the configuration with the SRAM model and ten crossing entries: 26 passed; record alone fails; clock latency figure 350.1 ps from the shift clock's BUFx2
 port_signoff,84330bc,hxu_port,sign-off,22.8,0,15.2,0,0,3552.4,24015,SIGNOFF PASS with --record: 26 checks pass; 9.97 mW; figures in runs/signoff.csv
 final_bench_check,d351a61,both,sign-off lock design bench mutants,,,,,,,,with test=protocol added: hxu_port PARTIAL with bench and mutants open (the protocol run fails as DR-19 predicts); hxu_top lock design bench PARTIAL with bench open
+flat_timing_func,worktree,both flat,final SPEF,-392.3,-433812.2,6.0,,,,,flat hxu_top with 8 hxu_port at SS and FF in separate sessions; FF setup -31.9; hold +19.9 SS +6.0 FF; clk_core +17.0 SS; clk_fab insertion 689.5 ps SS 394.5 ps FF; skew 82.4 SS 48.7 FF; clk_core 315.1 ps 42.1 ps; earlier layouts
+flat_timing_shift,worktree,both flat,final SPEF,6503.8,0,-559.3,,,,,shift mode flat; hold -559.3 SS -319.1 FF at input ports and on fab to core crossings inside the partitions (clk_scan into the partition pins through 11 repair buffers); earlier layouts
+idle_power,worktree,both flat,final SPEF,,,,,,,,workload run RTL activity on the routed netlist; standard cells 122.7 mW sustained 8.2 mW idle at TT (ratio 6.7%); 100.6 and 10.2 mW at SS (10.1%); SRAMs apart 47.0 and 2.1 mW

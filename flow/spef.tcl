@@ -1,0 +1,12 @@
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+read_db $::env(FINAL_DB)
+source $platform/setRC.tcl
+
+# The kit's rules hold a single process model, so the slow and the fast file carry the same extraction and
+# the corners differ in their cell views alone.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $::env(SPEF_CORNERS) {
+    write_spef $build/final_$corner.spef
+}

@@ -10,7 +10,7 @@ The picture is the top after its first pass through the clock trunk and routing 
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in [runs/](runs/). The partition's sign-off figures come from commit 84330bc (run port_signoff), the top's from the layout that the top flow of commit dc53206 builds (runs top_relay_place, top_clock_trunk and top_route), and the bench figures from commit d351a61. "Estimate" marks a figure that rests on an unrouted layout, on ideal clocks or on the SRAM's typical-only timing view.
+Figures come from the runs named in the last column, recorded in [runs/](runs/). The partition's sign-off figures come from commit 84330bc (run port_signoff), the top's from the layout that the top flow of commit dc53206 builds (runs top_relay_place, top_clock_trunk and top_route), and the bench figures from commit d351a61. Flat timing, the trunk report and the idle power ratio (run flat_timing) were measured on copies of those earlier layouts, by the scripts of the flat-timing branch before they were committed. "Estimate" marks a figure that rests on an unrouted layout, on ideal clocks or on the SRAM's typical-only timing view.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,9 +19,10 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/).
 | partition hold, SS and FF | 0 ps or better | +15.2 ps | port_signoff |
 | clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 307 ps latest at SS (278 mean), 46 ps | port_route |
 | clk_fab insertion inside the partition | part of the block's 595 ps | 191 ps latest at SS, skew 5 ps | port_route |
-| clk_fab insertion over the whole block | at most 595 ps, skew 100 ps | 667.5 ps at SS, 395 ps at FF, skew 68.8 ps (insertion missed) | top_route |
+| clk_fab insertion over the whole block | at most 595 ps, skew 100 ps | 689.5 ps at SS, 394.5 ps at FF, skew 82.4 and 48.7 ps, flat (insertion missed) | flat_timing |
 | top clk_fab setup at placement | -50 ps or better | -406 ps (miss) | top_relay_place |
 | top clk_fab setup, routed and extracted | 0 ps or better | -398 ps at SS, -69 ps at FF (miss); hold +31 and +8 ps | top_route |
+| flat setup and hold, both levels, func and shift | 0 ps or better | func setup -392.3 ps at SS and -31.9 ps at FF on clk_fab (miss), func hold +19.9 and +6.0 ps; shift hold -559.3 ps at SS on input ports (miss) | flat_timing |
 | top core ports, routed | 0 ps or better | +20.5 ps worst at SS | top_route |
 | partition utilization | 58% | 58.1% at placement, 63.7% routed | port_first_place, port_signoff_scratch |
 | top utilization | 52% | 52.0% at placement | top_place |
@@ -32,7 +33,7 @@ Figures come from the runs named in the last column, recorded in [runs/](runs/).
 | bank cycles per halo row | at most 66 | 65.04 | bench, test=workload |
 | link beat lands in its bank | within 4 clk_fab cycles | within the bench's port-level bound (core answers 7.3 ns after the last link beat) | bench, test=link |
 | placed cells per partition | 22,000 planned | 21,308 at placement, 23,662 routed | port_first_place |
-| idle power ratio | at most 15% | not measured | none |
+| idle power ratio | at most 15% | 6.7% at TT (8.2 of 122.7 mW), 10.1% at SS, estimate from RTL activity | flat_timing |
 | top sign-off (IR drop, DRC, LVS, equivalence and the rest) | SIGNOFF PASS | router DRC 0 on the routed top; the whole run was stopped before a verdict and not repeated on the rebuilt layout | top_signoff |
 
 ## State
@@ -45,7 +46,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The clk_fab trunk gives 667.5 ps of insertion at SS against 595 ps, because every partition pin sits behind about eight cell stages at 0.63 V.
 - The top's whole sign-off run was stopped before a verdict on the first routed layout and has not been repeated. Its gate-level runs meet the partition RTL's pointer assertions firing from random start states.
 - A core reset can drop a completed row and deadlock the cluster (design review DR-19, found by the protocol model). The bench's test=protocol reproduces it and fails; it stays in as a listed miss, and while it fails the mutants cannot be judged in the sign-off runs.
-- Flat timing across both levels, the trunk report and the idle power ratio are not produced yet.
+- Flat timing across both levels misses setup on clk_fab at SS and FF and hold in shift mode at the input ports, and the flat clk_fab insertion is 689.5 ps at SS (run record flat_timing, `make check-flat`).
 - RTL freeze is not declared.
 
 The block as a whole is not signed off: the top level and flat timing are open.
@@ -61,6 +62,8 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 | `make bench`, `make bench-sim` | the ten testbench runs in Verilator and in the simulator |
 | `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
 | `make place-top`, `make route-top`, `make gds-top` | the top through placement, routing and GDS |
+| `make spef-port`, `make spef-top` | each level's extracted parasitics, `final_ss.spef` and `final_ff.spef` |
+| `make flat-timing`, `make trunk-report`, `make idle-power`, `make check-flat` | flat timing of both levels per corner and mode, the trunk report, the idle power ratio, and the check of their targets |
 | `signoff run signoff/hxu_port.toml` | the partition's sign-off (then `signoff/hxu_top.toml` for the top) |
 
 `make ci` runs the reference model's tests, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`) and the whole sign-off runs (`make signoff-port`, `make signoff-top`) run outside CI.
