@@ -60,10 +60,14 @@ set fab_inputs [get_ports [concat {west_* east_* rst_fab_n} [lmap chain $fab_cha
     -filter "direction == input"]
 set fab_outputs [get_ports [concat {west_* east_*} [lmap chain $fab_chains {format "scan_out\[%d\]" $chain}]] \
     -filter "direction == output"]
-set_input_delay -clock clk_scan -max 2000 $fab_inputs
-set_input_delay -clock clk_scan -min 0 $fab_inputs
-set_output_delay -clock clk_scan -max 2000 $fab_outputs
-set_output_delay -clock clk_scan -min 0 $fab_outputs
+# these budgets count from the mean arrival of clk_scan at the top's registers, as the link budgets do from
+# clk_fab in functional mode, because the shift clock reaches them through the whole trunk
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival clk_scan]
+set_input_delay {*}$scan_clock -max 2000 $fab_inputs
+set_input_delay {*}$scan_clock -min 0 $fab_inputs
+set_output_delay {*}$scan_clock -max 2000 $fab_outputs
+set_output_delay {*}$scan_clock -min 0 $fab_outputs
 
 # functional paths between the scan clocks
 # Chain 2i holds only core-side flops of partition i and chain 2i+1 only its fab-side flops, and scan_en
