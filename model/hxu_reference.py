@@ -266,6 +266,7 @@ class IngressEntry:
     data: int
     tag: int
     first: bool
+    serial: int
 
 
 class Partition:
@@ -283,11 +284,23 @@ class Partition:
         self.egress = deque()
         self.row_tag = None
         self.row_beats = 0
+        self.accepted = 0
         self.in_reset = False
+        self.flushing = False
+
+    def resetting(self):
+        return self.in_reset or self.flushing
+
+    def open_row_start(self):
+        """Serial number of the first beat of the open row."""
+        return self.accepted - self.row_beats
 
     def flush(self):
-        self.ingress.clear()
-        self.read_count = [0, 0]
+        start = self.open_row_start()
+        while self.ingress and self.ingress[-1].serial >= start:
+            self.ingress.pop()
+        self.read_count = [min(count, len(self.ingress)) for count in self.read_count]
+        self.retire()
         self.egress.clear()
         self.row_tag = None
         self.row_beats = 0
@@ -331,6 +344,7 @@ class Cluster:
         self.link_inputs = [deque(), deque()]
         self.link_rows = [LinkRow(), LinkRow()]
         self.link_outputs = [None, None]
+        self.link_serials = [None, None]
         self.discarding = [False] * CORES
         self.build_banks()
 
@@ -350,7 +364,7 @@ class Cluster:
 
     def in_ready(self, core):
         partition = self.partitions[core]
-        if self.fab_in_reset or partition.in_reset:
+        if self.fab_in_reset or partition.resetting():
             return False
         return len(partition.ingress) < FIFO_DEPTH
 
@@ -374,7 +388,8 @@ class Cluster:
 
         if first:
             partition.row_tag = tag
-        partition.ingress.append(IngressEntry(data, tag, first))
+        partition.ingress.append(IngressEntry(data, tag, first, partition.accepted))
+        partition.accepted += 1
         partition.row_beats += 1
         if partition.row_beats == self.configuration.row_length:
             partition.row_beats = 0
@@ -409,6 +424,7 @@ class Cluster:
     def take_link_output(self, side):
         beat = self.link_output(side)
         self.link_outputs[side] = None
+        self.link_serials[side] = None
         return beat
 
     def packet_held(self):
@@ -423,18 +439,33 @@ class Cluster:
 
     def assert_core_reset(self, core):
         partition = self.partitions[core]
+        start = partition.open_row_start()
         partition.flush()
         partition.in_reset = True
+        partition.flushing = True
         if self.banks[core].reading:
             self.discarding[core] = True
+
+        # withdraw an open-row beat offered on the link
+        for side, end in ((WEST, 0), (EAST, CORES - 1)):
+            serial = self.link_serials[side]
+            if core == end and serial is not None and serial >= start:
+                self.link_outputs[side] = None
+                self.link_serials[side] = None
+
+    def finish_core_flush(self, core):
+        # the neighbour banks rewind only once the ingress FIFO is empty, because
+        # the tail of a completed row may still be in it
+        partition = self.partitions[core]
+        if not partition.flushing or partition.ingress:
+            return False
         if core > 0:
             self.banks[core - 1].discard_partial(EAST)
-        else:
-            self.link_outputs[WEST] = None
         if core < CORES - 1:
             self.banks[core + 1].discard_partial(WEST)
-        elif not self.forward_pending():
-            self.link_outputs[EAST] = None
+        partition.flushing = False
+        self.events.append(("rewind", core))
+        return True
 
     def release_core_reset(self, core):
         self.partitions[core].in_reset = False
@@ -452,7 +483,7 @@ class Cluster:
         if self.fab_in_reset or self.link_outputs[EAST] is not None:
             return False
         for partition in self.partitions:
-            if partition.in_reset or partition.ingress or partition.egress:
+            if partition.resetting() or partition.ingress or partition.egress:
                 return False
         return all(bank.is_empty() for bank in self.banks)
 
@@ -473,6 +504,7 @@ class Cluster:
             self.events.append(("packet", hop_count, configuration.is_valid()))
         if forward_hop is not None and not self.configuration.east_border:
             self.link_outputs[EAST] = Beat(with_hop_count(beat.data, forward_hop), beat.tag)
+            self.link_serials[EAST] = None
         return True
 
     # fab-side transfers
@@ -499,6 +531,7 @@ class Cluster:
             kind = ROW_START if entry.first else HALO
             tag = make_tag(tag_layer(entry.tag), kind, tag_row(entry.tag))
             self.link_outputs[side] = Beat(entry.data, tag)
+            self.link_serials[side] = entry.serial
         elif target != "border":
             bank_index, bank_side = target
             if not self.write_bank(bank_index, bank_side, tag_layer(entry.tag), entry.data, entry.first):
@@ -567,7 +600,7 @@ class Cluster:
         partition.grant_count = (partition.grant_count + 1) % GRANT_MODULUS
         layer = bank.start_set()
         # a set that meets a core reset is dropped whole, so the core never sees part of one
-        self.discarding[bank_index] = partition.in_reset
+        self.discarding[bank_index] = partition.resetting()
         self.events.append(("grant", bank_index, layer, partition.grant_count))
         return True
 
@@ -576,7 +609,7 @@ class Cluster:
         partition = self.partitions[bank_index]
         if not bank.reading:
             return False
-        if partition.in_reset or self.discarding[bank_index]:
+        if partition.resetting() or self.discarding[bank_index]:
             bank.read_beat()
             return True
         if len(partition.egress) >= FIFO_DEPTH:
@@ -598,6 +631,7 @@ class Cluster:
         for core in range(CORES):
             yield lambda core=core: self.deliver(core, WEST)
             yield lambda core=core: self.deliver(core, EAST)
+            yield lambda core=core: self.finish_core_flush(core)
         yield lambda: self.receive_link(WEST)
         yield lambda: self.receive_link(EAST)
         for index in range(CORES):

@@ -575,7 +575,90 @@ def test_halo_beats_at_a_border_link_are_dropped():
 
 # resets
 
-def test_core_reset_mid_row_is_never_counted():
+def rows_counted(events, bank, side, layer=None):
+    return sum(1 for event in events if event[0] == "row" and event[1] == bank
+               and event[3] == side and layer in (None, event[2]))
+
+
+def drain_link(cluster, side, limit=2000):
+    beats = []
+    for _ in range(limit):
+        moved = cluster.step()
+        beat = cluster.take_link_output(side)
+        if beat is not None:
+            beats.append(beat)
+        elif not moved:
+            return beats
+    raise AssertionError("link output did not drain")
+
+
+def send_when_granted(cluster, rows, limit=4 * CORES):
+    """Send each core's row once its credit shows the grants it needs. Return the cores left waiting."""
+    waiting = dict(rows)
+    for _ in range(limit):
+        ready = [core for core, (grants, _, _) in waiting.items()
+                 if from_gray(cluster.credit(core)) >= grants]
+        if not ready:
+            break
+        for core in ready:
+            _, number, layer = waiting.pop(core)
+            send_row(cluster, core, number, layer)
+    return sorted(waiting)
+
+
+def test_core_reset_keeps_a_completed_row_still_in_the_fifo():
+    configuration = Configuration(layers=2, halo_depth=1, row_length=2, ring_depth=2,
+                                  west_border=True, east_border=True)
+    cluster = Cluster(configuration)
+    layer_zero = halo_row(1, 0, 0, 2)
+    layer_one = halo_row(1, 1, 1, 2)
+    send_beats(cluster, 1, layer_zero[:1])
+    cluster.settle()
+    assert cluster.banks[0].partial[EAST].beats == 1
+    assert cluster.banks[2].partial[WEST].beats == 1
+    send_row(cluster, 0, 0)
+    send_row(cluster, 2, 0)
+    assert cluster.credit(1) == gray(1)
+
+    # no fab step until the reset, so the row's last beat is still in the FIFO
+    send_beats(cluster, 1, layer_zero[1:] + layer_one[:1])
+    assert len(cluster.partitions[1].ingress) == 2
+    cluster.assert_core_reset(1)
+    assert [entry.data for entry in cluster.partitions[1].ingress] == [layer_zero[1].data]
+    assert not cluster.in_ready(1)
+
+    cluster.settle()
+    assert not cluster.partitions[1].ingress
+    for bank, side in ((0, EAST), (2, WEST)):
+        assert rows_counted(cluster.events, bank, side, layer=0) == 1
+        assert cluster.banks[bank].partial[side] is None
+    assert cluster.credit(0) == gray(1)
+    cluster.release_core_reset(1)
+    assert cluster.in_ready(1)
+    assert cluster.credit(1) == gray(1)
+
+    send_row(cluster, 1, 1, layer=1)
+    left = send_when_granted(cluster, {core: (0, 0, 0) for core in range(3, CORES)})
+    assert left == []
+    others = [core for core in range(CORES) if core != 1]
+    left = send_when_granted(cluster, {core: (1, 1, 1) for core in others})
+    assert left == [], f"cores {left} never got the layer 0 grant"
+
+    assert [from_gray(cluster.credit(core)) for core in range(CORES)] == [2] * CORES
+    assert check_grants_follow_rows(cluster.events, configuration, {(0, WEST), (7, EAST)}) == 2 * CORES
+    for bank in range(CORES):
+        rows = split_rows(cluster.partitions[bank].received, 2)
+        assert [tag_layer(row[0].tag) for row in rows] == [0, 0, 1, 1]
+        for index, row in enumerate(rows):
+            source = bank - 1 if index % 2 == 0 else bank + 1
+            if source < 0 or source >= CORES:
+                assert all(beat.data == 0 for beat in row)
+            else:
+                assert is_whole_row(row, source) and row_number(row) == index // 2
+    assert cluster.is_idle()
+
+
+def test_core_reset_drains_a_completed_row_that_waits_for_ring_space():
     configuration = Configuration(layers=1, halo_depth=2, row_length=4, ring_depth=2,
                                   west_border=True, east_border=True)
     cluster = Cluster(configuration)
@@ -598,26 +681,82 @@ def test_core_reset_mid_row_is_never_counted():
     assert not cluster.in_ready(3)
     assert cluster.credit(3) == 0
     assert cluster.send_beat(3, 0, make_tag(0, HALO, 0)) == "not_ready"
-    assert cluster.banks[2].partial[EAST] is None
-    assert cluster.banks[2].complete_rows(0, EAST) == 1
-    assert cluster.banks[4].partial[WEST] is None
-    assert not cluster.partitions[3].ingress
-    cluster.release_core_reset(3)
+    assert len(cluster.partitions[3].ingress) == 4
 
-    assert cluster.in_ready(3)
-    send_row(cluster, 3, 5)
+    # bank 4 is full, so row 3 waits and bank 2 keeps the open row's beats until it has left
+    cluster.settle()
+    cluster.release_core_reset(3)
+    cluster.settle()
+    assert not cluster.in_ready(3)
+    assert len(cluster.partitions[3].ingress) == 4
+    assert cluster.banks[2].partial[EAST].beats == 2
+    assert cluster.banks[2].complete_rows(0, EAST) == 1
+
+    send_row(cluster, 7, 0)
+    send_row(cluster, 7, 1)
     send_row(cluster, 5, 0)
     send_row(cluster, 5, 1)
+    assert not cluster.partitions[3].ingress
+    assert cluster.banks[4].complete_rows(0, WEST) == 1
+    assert cluster.banks[2].partial[EAST] is None
+    assert cluster.in_ready(3)
+
+    send_row(cluster, 3, 4)
     send_row(cluster, 1, 2)
     send_row(cluster, 1, 3)
+    send_row(cluster, 5, 2)
+    send_row(cluster, 5, 3)
     bank_two = split_rows(cluster.partitions[2].received, 4)
     bank_four = split_rows(cluster.partitions[4].received, 4)
-    assert [row_number(row) for row in bank_two] == [0, 1, 1, 2, 2, 3, 3, 5]
-    assert [row_number(row) for row in bank_four] == [1, 2, 0, 1]
+    assert [row_number(row) for row in bank_two] == [0, 1, 1, 2, 2, 3, 3, 4]
+    assert [row_number(row) for row in bank_four] == [1, 2, 0, 1, 3, 4, 2, 3]
     assert all(is_whole_row(row, source) for row, source in zip(bank_two, [1, 1, 3, 3] * 2))
-    assert all(is_whole_row(row, source) for row, source in zip(bank_four, [3, 3, 5, 5]))
-    assert cluster.banks[4].complete_rows(0, WEST) == 1
+    assert all(is_whole_row(row, source) for row, source in zip(bank_four, [3, 3, 5, 5] * 2))
+    for bank, side in ((2, EAST), (4, WEST)):
+        assert rows_counted(cluster.events, bank, side) == 4
     assert check_grants_follow_rows(cluster.events, configuration, {(0, WEST), (7, EAST)}) > 0
+
+
+def test_dropped_open_row_is_never_counted_and_resent_row_counts_once():
+    configuration = Configuration(layers=1, halo_depth=1, row_length=4, ring_depth=1,
+                                  west_border=True, east_border=True)
+    cluster = Cluster(configuration)
+    send_row(cluster, 3, 0)
+    send_row(cluster, 1, 0)
+    assert cluster.credit(2) == gray(1)
+    assert cluster.banks[4].complete_rows(0, WEST) == 1
+
+    cut = halo_row(3, 1, 0, 4)
+    send_beats(cluster, 3, cut[:3])
+    cluster.settle()
+    assert cluster.banks[2].partial[EAST].beats == 3
+    assert len(cluster.partitions[3].ingress) == 3
+
+    cluster.assert_core_reset(3)
+    assert not cluster.partitions[3].ingress
+    cluster.release_core_reset(3)
+    assert not cluster.in_ready(3)
+    cluster.settle()
+    assert cluster.in_ready(3)
+    assert cluster.banks[2].partial[EAST] is None
+    assert cluster.banks[2].complete_rows(0, EAST) == 0
+    assert cluster.banks[4].partial[WEST] is None
+
+    resent = [Beat(beat.data ^ 0x80, beat.tag) for beat in cut]
+    send_beats(cluster, 3, resent)
+    cluster.settle()
+    send_row(cluster, 5, 0)
+    send_row(cluster, 1, 1)
+    send_row(cluster, 5, 1)
+    for bank, side in ((2, EAST), (4, WEST)):
+        assert rows_counted(cluster.events, bank, side) == 2
+        rows = split_rows(cluster.partitions[bank].received, 4)
+        assert len(rows) == 4
+        own = rows[1] if side == EAST else rows[0]
+        assert [beat.data for beat in rows[2 + int(side == EAST)]] == [beat.data for beat in resent]
+        assert is_whole_row(own, 3) and row_number(own) == 0
+    assert cluster.partitions[3].errors == 0
+    assert check_grants_follow_rows(cluster.events, configuration, {(0, WEST), (7, EAST)}) == 6
 
 
 def test_first_beat_after_core_reset_starts_a_row():
@@ -627,9 +766,11 @@ def test_first_beat_after_core_reset_starts_a_row():
     assert cluster.banks[2].partial[EAST].beats == 3
     assert cluster.banks[4].partial[WEST].beats == 3
     cluster.assert_core_reset(3)
+    cluster.release_core_reset(3)
+    assert not cluster.in_ready(3)
+    cluster.settle()
     assert cluster.banks[2].partial[EAST] is None
     assert cluster.banks[4].partial[WEST] is None
-    cluster.release_core_reset(3)
     assert cluster.send_beat(3, 77, make_tag(1, HALO, 9)) == "accepted"
     assert cluster.partitions[3].row_beats == 1
     send_beats(cluster, 3, [Beat(78 + index, make_tag(1, HALO, 9)) for index in range(3)])
@@ -730,45 +871,138 @@ def test_end_core_reset_leaves_partial_row_at_neighbor():
     assert east.banks[0].partial[WEST] is None
 
 
-def test_random_core_resets_never_count_partial_rows():
+@pytest.mark.parametrize("core, side", [(0, WEST), (CORES - 1, EAST)])
+def test_end_core_reset_sends_completed_row_on_the_link(core, side):
+    cluster = Cluster(Configuration(row_length=4))
+    bank, bank_side = (1, WEST) if side == WEST else (CORES - 2, EAST)
+    complete = halo_row(core, 5, 0, 4)
+    open_row = halo_row(core, 6, 0, 4)
+    send_beats(cluster, core, complete + open_row[:2])
+    assert len(cluster.partitions[core].ingress) == 6
+    cluster.assert_core_reset(core)
+    assert len(cluster.partitions[core].ingress) == 4
+
+    sent = drain_link(cluster, side)
+    assert [beat.data for beat in sent] == [beat.data for beat in complete]
+    assert [beat.tag for beat in sent] == [make_tag(0, ROW_START, 5)] + [make_tag(0, HALO, 5)] * 3
+    assert cluster.banks[bank].complete_rows(0, bank_side) == 1
+    assert cluster.banks[bank].partial[bank_side] is None
+    cluster.release_core_reset(core)
+    assert cluster.in_ready(core)
+
+    # an open row's first beat offered on the link is withdrawn
+    send_beats(cluster, core, open_row[:2])
+    cluster.step()
+    held = cluster.link_output(side)
+    assert held == Beat(open_row[0].data, make_tag(0, ROW_START, 6))
+    assert cluster.banks[bank].partial[bank_side].beats == 1
+    cluster.assert_core_reset(core)
+    assert cluster.link_output(side) is None
+    assert drain_link(cluster, side) == []
+    assert cluster.banks[bank].partial[bank_side] is None
+    cluster.release_core_reset(core)
+
+    send_beats(cluster, core, open_row)
+    sent = drain_link(cluster, side)
+    assert [beat.data for beat in sent] == [beat.data for beat in open_row]
+    assert tag_kind(sent[0].tag) == ROW_START
+    assert cluster.banks[bank].complete_rows(0, bank_side) == 2
+    assert cluster.link_errors == [0, 0]
+
+
+def test_core_reset_keeps_a_forwarded_packet_on_east_out():
+    cluster = Cluster()
+    assert cluster.send_link(WEST, packet_beat(Configuration(row_length=8), 1))
+    cluster.settle()
+    forwarded = cluster.link_output(EAST)
+    assert tag_kind(forwarded.tag) == CONFIGURATION
+    cluster.assert_core_reset(CORES - 1)
+    assert cluster.link_output(EAST) == forwarded
+    cluster.release_core_reset(CORES - 1)
+    cluster.settle()
+    assert cluster.in_ready(CORES - 1)
+    assert cluster.take_link_output(EAST) == forwarded
+
+
+def audit_rows(events, counted, completed):
+    """Check each row count against the rows its source completed. Return the rewinds seen."""
+    rewinds = 0
+    for event in events:
+        if event[0] == "row":
+            _, bank, _, side = event
+            source = bank - 1 if side == WEST else bank + 1
+            counted[(bank, side)] += 1
+            assert counted[(bank, side)] <= completed[source], event
+        elif event[0] == "rewind":
+            source = event[1]
+            rewinds += 1
+            for bank, side in ((source - 1, EAST), (source + 1, WEST)):
+                if 0 <= bank < CORES:
+                    assert counted[(bank, side)] == completed[source], event
+    return rewinds
+
+
+def test_random_core_resets_keep_completed_rows_and_never_count_open_rows():
     configuration = Configuration(layers=1, halo_depth=1, row_length=6, ring_depth=2,
                                   west_border=True, east_border=True)
+    rows_per_core = 24
     set_beats = 2 * 6
     for seed in (11, 12, 13):
         generator = random.Random(seed)
         cluster = Cluster(configuration)
         queues = [deque() for _ in range(CORES)]
         numbers = [0] * CORES
+        completed = [0] * CORES
+        counted = defaultdict(int)
         reset_marks = [[] for _ in range(CORES)]
-        for _ in range(3000):
+        rewinds = 0
+        drains = 0
+        seen = 0
+        for _ in range(6000):
+            if numbers == [rows_per_core] * CORES and not any(queues):
+                break
             for core in range(CORES):
-                if not queues[core] and numbers[core] < 12:
+                if not queues[core] and numbers[core] < rows_per_core:
                     queues[core].extend(halo_row(core, numbers[core], 0, 6))
                     numbers[core] += 1
                 if queues[core] and generator.random() < 0.7:
                     beat = queues[core][0]
                     if cluster.send_beat(core, beat.data, beat.tag) == "accepted":
                         queues[core].popleft()
+                        completed[core] += not queues[core]
+
             core = generator.randrange(CORES)
             partition = cluster.partitions[core]
-            if not partition.in_reset and generator.random() < 0.01:
+            if not partition.in_reset and generator.random() < 0.04:
                 reset_marks[core].append(len(partition.received))
                 cluster.assert_core_reset(core)
-                queues[core].clear()
-                if core > 0:
-                    assert cluster.banks[core - 1].partial[EAST] is None
-                if core < CORES - 1:
-                    assert cluster.banks[core + 1].partial[WEST] is None
+                drains += bool(partition.ingress)
+                if queues[core]:
+                    queues[core] = deque(halo_row(core, numbers[core] - 1, 0, 6))
             elif partition.in_reset and generator.random() < 0.3:
                 cluster.release_core_reset(core)
-            cluster.step(generator)
+
+            # the fab side skips steps so that completed rows are often still queued at a reset
+            if generator.random() < 0.5:
+                cluster.step(generator)
             check_no_ring_overfilled(cluster)
+            rewinds += audit_rows(cluster.events[seen:], counted, completed)
+            seen = len(cluster.events)
+        else:
+            raise AssertionError(f"cores did not finish their rows (seed {seed})")
 
         for core in range(CORES):
             cluster.release_core_reset(core)
         cluster.settle(generator)
-        assert sum(len(marks) for marks in reset_marks) > 5
-        check_grants_follow_rows(cluster.events, configuration, {(0, WEST), (7, EAST)})
+        rewinds += audit_rows(cluster.events[seen:], counted, completed)
+        assert completed == [rows_per_core] * CORES
+        assert rewinds > 5 and drains > 5, (seed, rewinds, drains)
+        sides = [(bank, side) for bank in range(CORES) for side in (WEST, EAST)
+                 if (bank, side) not in ((0, WEST), (CORES - 1, EAST))]
+        assert all(counted[key] == rows_per_core for key in sides), seed
+        grants = check_grants_follow_rows(cluster.events, configuration, {(0, WEST), (7, EAST)})
+        assert grants == CORES * rows_per_core
+        assert cluster.is_idle()
 
         for bank in range(CORES):
             received = cluster.partitions[bank].received
