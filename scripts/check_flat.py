@@ -11,7 +11,7 @@ from pathlib import Path
 CORNERS = ("ss", "ff")
 MODES = {
     "func": ["clk_fab"] + [f"clk_core{core}" for core in range(8)],
-    "shift": ["clk_scan"] + [f"clk_scan_core{core}" for core in range(8)],
+    "shift": ["clk_scan"] + [f"clk_scan_core{core}_mux" for core in range(8)],
 }
 PARTITIONS = [f"u_port{index}" for index in range(8)]
 CLOCK_PINS = [f"{kind}{column}" for column in range(8) for kind in ("u_gate_port", "u_gate_bank", "u_port")]

@@ -25,6 +25,102 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
+# port budgets of the top's own registers
+# The constraints count the link and fab-side budgets from the mean clock arrival at the top's registers, as
+# sign-off sees them with the partitions as macros. Read flat, that mean would take in every partition register
+# too, so the budgets are set again here against the top register nearest the top's own mean.
+proc top_reference_pin {clock} {
+    set head "($clock ^) r "
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp {^u_port[0-9]+/} $name] || [get_property [get_cells -of_objects $pin] is_macro]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -digits 3 $name]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            lappend times [list [expr {($early + $late) / 2}] $name]
+        }
+    }
+    if {![llength $times]} {
+        error "no top register is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 0}]] / [llength $times]}]
+    set best [lindex [lsort -real -index 0 [lmap entry $times {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0]
+    puts "$clock: mean arrival [format %.1f $mean] ps over [llength $times] top registers, reference [lindex $best 1]"
+    get_pins [lindex $best 1]
+}
+
+if {$mode eq "func"} {
+    set top_clock clk_fab
+    set fab_inputs [get_ports {west_* east_*} -filter "direction == input"]
+    set fab_outputs [get_ports {west_* east_*} -filter "direction == output"]
+    set fab_budget 500
+} else {
+    set top_clock clk_scan
+    set fab_chains {1 3 5 7 9 11 13 15 16 17}
+    set fab_inputs [get_ports [concat {west_* east_* rst_fab_n} [lmap chain $fab_chains {format "scan_in\[%d\]" $chain}]] \
+        -filter "direction == input"]
+    set fab_outputs [get_ports [concat {west_* east_*} [lmap chain $fab_chains {format "scan_out\[%d\]" $chain}]] \
+        -filter "direction == output"]
+    set fab_budget 2000
+}
+set reference [top_reference_pin $top_clock]
+unset_input_delay $fab_inputs
+unset_output_delay $fab_outputs
+set_input_delay -clock $top_clock -reference_pin $reference -max $fab_budget $fab_inputs
+set_input_delay -clock $top_clock -reference_pin $reference -min 0 $fab_inputs
+set_output_delay -clock $top_clock -reference_pin $reference -max $fab_budget $fab_outputs
+set_output_delay -clock $top_clock -reference_pin $reference -min 0 $fab_outputs
+
+# shift clocks of the partitions' core sides
+# The top's shift constraints put each core's scan clock on its clk_core pin, where the partition's timing view
+# clocks that side. In the flat netlist the core side shifts on clk_scan through the partition's own clock mux,
+# so that clock is named again at the mux output, with the same exceptions and its port budgets counted from
+# its mean arrival.
+if {$mode eq "shift"} {
+    foreach instance $partitions {
+        set core [string range $instance [string length u_port] end]
+        set pin [get_pins $instance/u_core_root_gate/u_cell/CLK]
+        for {set stage 0} {$stage < 20} {incr stage} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[string match */u_core_clock_mux/* [get_full_name $driver]]} {
+                break
+            }
+            set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        }
+        if {![string match */u_core_clock_mux/* [get_full_name $driver]]} {
+            error "no core clock mux found ahead of $instance/u_core_root_gate"
+        }
+
+        set clock clk_scan_core${core}_mux
+        create_generated_clock -name $clock -source [get_ports clk_scan] -combinational $driver
+        set_propagated_clock [get_clocks $clock]
+        set_clock_uncertainty -setup 30 [get_clocks $clock]
+        set_clock_uncertainty -hold 10 [get_clocks $clock]
+
+        # fab side and core side of one partition, never captured in shift because scan_en selects every scan input
+        set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks $clock]
+        set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks $clock]
+        set_max_delay 10000 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks clk_scan]
+        set_false_path -hold -from [get_clocks $clock] -to [get_clocks clk_scan]
+
+        set chain [expr {2 * $core}]
+        set inputs [get_ports [list core${core}_in_data[*] core${core}_in_tag[*] core${core}_in_valid \
+            core${core}_out_ready rst_core${core}_n "scan_in\[$chain\]"]]
+        set outputs [get_ports [list core${core}_in_ready core${core}_out_data[*] core${core}_out_tag[*] \
+            core${core}_out_valid core${core}_credit[*] core${core}_in_error "scan_out\[$chain\]"]]
+        unset_input_delay $inputs
+        unset_output_delay $outputs
+        set scan_core_clock [at_mean_arrival $clock]
+        set_input_delay {*}$scan_core_clock -max 2000 $inputs
+        set_input_delay {*}$scan_core_clock -min 0 $inputs
+        set_output_delay {*}$scan_core_clock -max 2000 $outputs
+        set_output_delay {*}$scan_core_clock -min 0 $outputs
+    }
+}
+
 # slack by path group
 report_clock_slack $build/${corner}_${mode}_slack.rpt
 

@@ -83,3 +83,10 @@ for {set core 0} {$core < 8} {incr core} {
     # the hold check of a path that is never captured has no meaning
     set_false_path -hold -from [get_clocks clk_scan_core$core] -to [get_clocks clk_scan]
 }
+
+# resets
+# every reset asserts asynchronously and releases through reset synchronizers, as in functional mode, so all are
+# bounded to one shift period instead of timed
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_fab_n rst_core*_n}]
+# no hold relation exists for an asynchronous assertion
+set_false_path -hold -from [get_ports {rst_fab_n rst_core*_n}]

@@ -46,10 +46,10 @@ def test_unparsed_line_fails(case):
 
 def test_missing_clock_fails(case):
     path = case / "ss_shift_slack.rpt"
-    path.write_text("".join(line for line in path.read_text().splitlines(True) if "clk_scan_core3 " not in line))
+    path.write_text("".join(line for line in path.read_text().splitlines(True) if "clk_scan_core3_mux " not in line))
     code, output = run(case)
     assert code == 1
-    assert "no setup line for clk_scan_core3" in output
+    assert "no setup line for clk_scan_core3_mux" in output
 
 
 def test_negative_setup_fails(case):
