@@ -103,6 +103,18 @@ foreach column [dict keys $columns] {
     }
 }
 
+# fab clock mux
+# The mux cell takes the fastest flavor of its footprint, because every clk_fab register's insertion delay
+# passes it. Synthesis chose it by the mux's own small load.
+set mux_output [$root_net getFirstOutput]
+set mux_cell [$mux_output getInst]
+set mux_master [[$mux_cell getMaster] getName]
+regsub {_ASAP7_75t_(R|L)$} $mux_master _ASAP7_75t_SL fast_master
+if {$fast_master ne $mux_master} {
+    $mux_cell swapMaster [$db findMaster $fast_master]
+}
+puts "fab clock mux [$mux_cell getName]: $mux_master to $fast_master"
+
 # srams leave the bank trees until the register trees are built
 set srams {}
 foreach inst [$block getInsts] {
@@ -233,12 +245,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# partition branches
+# A port gate's only sink is its partition's clk_fab pin, about 90 um south of the spine. One buffer beside the
+# gate drives that wire, where the tree builder would put two levels ahead of the partition's own tree.
+foreach column [dict keys $columns] {
+    set gate [dict get $columns $column port]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set pin_net [odb::dbNet_create $block port${column}_fab_clock]
+    set partition_pin [[$block findInst u_port$column] findITerm clk_fab]
+    $partition_pin disconnect
+    $partition_pin connect $pin_net
+    set driver [new_buffer port${column}_fab_driver $partition_clock_buffer $gated_net $pin_net]
+    place_in_spine $driver [inst_x $gate] 3
+}
+global_connect
+
 # leaf trees
 set leaf_nets {}
 foreach column [dict keys $columns] {
-    foreach side {port bank} {
-        lappend leaf_nets [get_nets [[[[dict get $columns $column $side] findITerm GCLK] getNet] getName]]
-    }
+    lappend leaf_nets [get_nets [[[[dict get $columns $column bank] findITerm GCLK] getNet] getName]]
     lappend leaf_nets [get_nets always_on$column]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -clk_nets $leaf_nets

@@ -66,6 +66,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
+set partition_clock_buffer BUFx24_ASAP7_75t_R
 set clock_pad_step 20
 
 # timing repair
