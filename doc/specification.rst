@@ -42,10 +42,10 @@ The units of the top are these:
      - two ``fakeram_256x128`` each, written and read at one address as 256 words of 256 bits
      - clk_fab, behind the bank gate
    * - dependency tracker
-     - complete row counts, next-layer numbers, grant counters, wake synchronizers, the 16 regional gate enable flops
+     - complete row counts, next-layer numbers, grant counters, wake synchronizers, the 16 regional gate enable flops and a copy of each for the logic that faces its gate
      - clk_fab, ungated
    * - configuration decoder
-     - configuration registers, packet hold until idle, hop rule, ``cfg_load`` toggle, ``west_cfg_reject``
+     - configuration registers and their middle copy, packet hold until idle, hop rule, forward relay, ``cfg_load`` toggle, ``west_cfg_reject``
      - clk_fab, ungated
    * - west and east link logic
      - link input registers, row checks and error pulses, the forward mux on ``east_out``
@@ -146,7 +146,7 @@ The bank arbiter is combinational from registered requests to the SRAM pins. A l
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Link writes win over the other two requesters, but a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with that region's gate enable flop, which is on an ungated clock. A transfer thus completes only on an edge that the receiver sees, and waking costs one cycle. The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
+Link writes win over the other two requesters, but a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees, and waking costs one cycle. The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
 
 Rows and tags
 ~~~~~~~~~~~~~
@@ -177,6 +177,32 @@ A configuration packet (kind 1) is accepted only on ``west_in``. It carries a ho
 A packet is not forwarded when the east border bit of the cluster, after the packet has been applied, is set. The count of a forwarded packet is at least 1 before the decrement, so it cannot wrap into the broadcast value, and a chain of up to 16 clusters can be addressed. A forwarded packet leaves on ``east_out`` between rows.
 
 A packet whose ring split does not fit 256 words is rejected and reported on ``west_cfg_reject``. The core side of each partition loads the new layer count and row length on a synchronized strobe (``cfg_load`` toggles once per applied packet) and does not sample the configuration wires directly.
+
+The configuration registers stand beside the west link, which reads them, and the configuration reaches the rest of the die through register stages, so that no register-to-register path spans more than about half the die (470 um). Every stage takes the values and the apply strobe at one edge, so the apply stays atomic at each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - edge (the apply's own is 1)
+     - feeds
+   * - configuration registers
+     - west link region
+     - 1
+     - west link, partition 0 (west border), banks 0 to 3
+   * - middle copy
+     - middle region, between banks 3 and 4
+     - 2
+     - banks 4 to 7, ``cfg_layers``, ``cfg_row_length`` and ``cfg_load`` of every partition
+   * - bank copy
+     - each bank
+     - 2 (banks 0 to 3), 3 (banks 4 to 7)
+     - the bank's ring tables, and for bank 7 the east link and partition 7 (east border)
+
+A bank reloads its ring tables in the two cycles after it takes the strobe. Banks 0 to 3 are therefore busy applying when the first beat behind the packet reaches the head of the west link, and the east half applies one cycle later, while the cluster is still idle. The tracker opens the bank gates one cycle after the first idle cycle of a waiting packet, which is before the strobe reaches any bank.
+
+A forwarded packet is copied at the west link, passes a middle register and waits in a relay register at the east end, where ``east_out`` leaves. The west link and the apply see the relay through a register in the middle, so ``west_in_ready`` rises two cycles after the forwarded packet leaves. The east link sees a packet at the west head through a middle register, one cycle after the west link. The output gating of each link uses its own copy of the synchronized fab reset, which is cleared by ``rst_fab_n`` and released one cycle after the synchronizer.
 
 Ring banks and tracker
 ----------------------
@@ -355,7 +381,7 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the gates between the link registers and the pins, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um above the partition row in the free column between banks 3 and 4. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 

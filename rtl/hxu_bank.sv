@@ -15,7 +15,6 @@ module hxu_bank
   output logic                  west_ready,
   input  logic                  west_enable,
   input  logic                  west_rewind,
-  input  logic                  west_border,
 
   input  logic [DATA_WIDTH-1:0] east_data,
   input  logic                  east_first,
@@ -24,7 +23,6 @@ module hxu_bank
   output logic                  east_ready,
   input  logic                  east_enable,
   input  logic                  east_rewind,
-  input  logic                  east_border,
 
   output logic [DATA_WIDTH-1:0] from_bank_data,
   output logic [TAG_WIDTH-1:0]  from_bank_tag,
@@ -39,8 +37,13 @@ module hxu_bank
   input  logic [1:0]            cfg_halo_depth,
   input  logic [4:0]            cfg_row_length,
   input  logic [2:0]            cfg_ring_depth,
-  input  logic [7:0]            cfg_ring_base [9],
+  input  logic                  cfg_west_border,
+  input  logic                  cfg_east_border,
+  input  logic [7:0]            cfg_odd_base [4],
   input  logic                  cfg_apply,
+  output logic [1:0]            local_layers,
+  output logic [4:0]            local_row_length,
+  output logic                  local_east_border,
 
   output logic                  gate_request,
   output logic                  set_active,
@@ -51,6 +54,18 @@ module hxu_bank
   localparam int EAST = 1;
   localparam int READ = 2;
 
+  localparam logic [7:0] RESET_RING_BASE [9] = '{8'd0, 8'd64, 8'd128, 8'd192, 8'd0, 8'd64, 8'd128, 8'd192, 8'd0};
+
+  // local configuration
+  logic [1:0]            layers_q;
+  logic [1:0]            halo_depth_q;
+  logic [4:0]            row_length_q;
+  logic [2:0]            ring_depth_q;
+  logic                  west_border_q;
+  logic                  east_border_q;
+  logic [7:0]            odd_base_q [4];
+  logic [7:0]            ring_base [9];
+  logic [7:0]            start_base [9];
   logic [1:0]            apply_q;
   logic                  applying;
 
@@ -139,9 +154,55 @@ module hxu_bank
   logic [7:0]            sram_address;
   logic [DATA_WIDTH-1:0] sram_write_data;
 
+  // local configuration
+  // the bank takes its own copy of the configuration at the edge that takes the
+  // strobe, so the ring logic reads only registers of this bank.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      layers_q <= 2'd1;
+      halo_depth_q <= 2'd1;
+      row_length_q <= 5'd31;
+      ring_depth_q <= 3'd1;
+      west_border_q <= 1'b0;
+      east_border_q <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        odd_base_q[k] <= 8'(64 * (2 * k + 1));
+      end
+    end else if (cfg_apply) begin
+      layers_q <= cfg_layers;
+      halo_depth_q <= cfg_halo_depth;
+      row_length_q <= cfg_row_length;
+      ring_depth_q <= cfg_ring_depth;
+      west_border_q <= cfg_west_border;
+      east_border_q <= cfg_east_border;
+      for (int k = 0; k < 4; k++) begin
+        odd_base_q[k] <= cfg_odd_base[k];
+      end
+    end
+  end
+
+  // ring bases
+  // only the odd multiples of the ring size are held, the even ones are the same
+  // words shifted. the ring tables take the reset bases in reset, because the copy
+  // above changes at the same edge.
+  assign ring_base[0] = 8'd0;
+  assign ring_base[1] = odd_base_q[0];
+  assign ring_base[2] = {odd_base_q[0][6:0], 1'b0};
+  assign ring_base[3] = odd_base_q[1];
+  assign ring_base[4] = {odd_base_q[0][5:0], 2'b00};
+  assign ring_base[5] = odd_base_q[2];
+  assign ring_base[6] = {odd_base_q[1][6:0], 1'b0};
+  assign ring_base[7] = odd_base_q[3];
+  assign ring_base[8] = {odd_base_q[0][4:0], 3'b000};
+
+  always_comb begin
+    for (int j = 0; j < 9; j++) begin
+      start_base[j] = reset_n ? ring_base[j] : RESET_RING_BASE[j];
+    end
+  end
+
   // every SRAM access, grant and ring change waits for two cycles after a new
-  // configuration, while the ring tables reload from the new bases. the
-  // configuration registers thus reach the banks in two cycles.
+  // configuration, while the ring tables reload from the new bases.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       apply_q <= 2'b00;
@@ -167,7 +228,7 @@ module hxu_bank
       current_layer[s] = source_first[s] ? source_layer[s] : row_layer_q[s];
       current_address[s] = source_first[s] ? write_slot_q[source_layer[s]][s] : write_address_q[s];
       next_address[s] = current_address[s] + 8'd1;
-      row_done[s] = grant[s] & (source_first[s] ? cfg_row_length == 5'd0 : row_beat_q[s] == cfg_row_length);
+      row_done[s] = grant[s] & (source_first[s] ? row_length_q == 5'd0 : row_beat_q[s] == row_length_q);
     end
   end
 
@@ -190,7 +251,7 @@ module hxu_bank
 
   // read requests
   // a set that meets a reset of its core is read to the end without beats.
-  assign border = {EAST_LINK & east_border, WEST_LINK & west_border};
+  assign border = {EAST_LINK & east_border_q, WEST_LINK & west_border_q};
   assign read_border = border[read_side_q];
   assign deliver = ~discard_q & ~port_reset;
   assign read_go = reading_q & (~deliver | (credit_ok & port_enable));
@@ -335,8 +396,8 @@ module hxu_bank
       end
     end
     for (int s = 0; s < 2; s++) begin
-      complete_start[s] = cfg_ring_base[{1'b0, row_layer_q[s], 1'(s)}];
-      complete_end[s] = cfg_ring_base[{1'b0, row_layer_q[s], 1'(s)} + 4'd1];
+      complete_start[s] = ring_base[{1'b0, row_layer_q[s], 1'(s)}];
+      complete_end[s] = ring_base[{1'b0, row_layer_q[s], 1'(s)} + 4'd1];
     end
   end
 
@@ -344,8 +405,8 @@ module hxu_bank
     if (!reset_n || applying) begin
       for (int n = 0; n < 4; n++) begin
         for (int s = 0; s < 2; s++) begin
-          write_slot_q[n][s] <= cfg_ring_base[2 * n + s];
-          read_slot_q[n][s] <= cfg_ring_base[2 * n + s];
+          write_slot_q[n][s] <= start_base[2 * n + s];
+          read_slot_q[n][s] <= start_base[2 * n + s];
           held_q[n][s] <= 4'd0;
           ring_open_q[n][s] <= 1'b1;
           rows_ready_q[n][s] <= 1'b0;
@@ -355,8 +416,8 @@ module hxu_bank
       for (int n = 0; n < 4; n++) begin
         for (int s = 0; s < 2; s++) begin
           held_q[n][s] <= held_next[n][s];
-          ring_open_q[n][s] <= held_next[n][s] <= {1'b0, cfg_ring_depth};
-          rows_ready_q[n][s] <= held_next[n][s] > {2'b00, cfg_halo_depth};
+          ring_open_q[n][s] <= held_next[n][s] <= {1'b0, ring_depth_q};
+          rows_ready_q[n][s] <= held_next[n][s] > {2'b00, halo_depth_q};
         end
       end
       for (int s = 0; s < 2; s++) begin
@@ -376,11 +437,11 @@ module hxu_bank
   assign start_set = grant_due & enable & ~applying;
 
   assign read_beat = grant[READ] | fill_beat;
-  assign read_row_done = read_beat & (read_beat_q == cfg_row_length);
-  assign read_side_done = read_row_done & (read_index_q == cfg_halo_depth);
+  assign read_row_done = read_beat & (read_beat_q == row_length_q);
+  assign read_side_done = read_row_done & (read_index_q == halo_depth_q);
   assign read_next_address = read_address_q + 8'd1;
-  assign read_ring_start = cfg_ring_base[{1'b0, next_layer_q, read_side_q}];
-  assign read_ring_end = cfg_ring_base[{1'b0, next_layer_q, read_side_q} + 4'd1];
+  assign read_ring_start = ring_base[{1'b0, next_layer_q, read_side_q}];
+  assign read_ring_end = ring_base[{1'b0, next_layer_q, read_side_q} + 4'd1];
   assign read_wrapped_address = (read_next_address == read_ring_end) ? read_ring_start : read_next_address;
 
   always_ff @(posedge clock) begin
@@ -411,7 +472,7 @@ module hxu_bank
         end
         if (read_side_done & read_side_q) begin
           reading_q <= 1'b0;
-          next_layer_q <= (next_layer_q == cfg_layers) ? 2'd0 : next_layer_q + 2'd1;
+          next_layer_q <= (next_layer_q == layers_q) ? 2'd0 : next_layer_q + 2'd1;
         end
       end
     end
@@ -478,6 +539,9 @@ module hxu_bank
   assign from_bank_valid = from_bank_valid_q;
   assign from_bank_tag = {from_bank_layer_q, KIND_HALO, from_bank_side_q, 9'b0, from_bank_index_q};
   assign grant_gray = grant_gray_q;
+  assign local_layers = layers_q;
+  assign local_row_length = row_length_q;
+  assign local_east_border = east_border_q;
 
   // gate and idle terms
   assign gate_request = |(source_valid & (~source_first | slot_free)) | |(source_rewind & row_active_q) | |complete_q | freed_q | reading_q | grant_due | from_bank_valid_q | applying;

@@ -22,9 +22,20 @@ module hxu_config
   output logic [2:0]            cfg_ring_depth,
   output logic                  cfg_west_border,
   output logic                  cfg_east_border,
-  output logic [7:0]            cfg_ring_base [9],
+  output logic [7:0]            cfg_odd_base [4],
   output logic                  cfg_load,
   output logic                  cfg_apply,
+
+  output logic [1:0]            middle_layers,
+  output logic [1:0]            middle_halo_depth,
+  output logic [4:0]            middle_row_length,
+  output logic [2:0]            middle_ring_depth,
+  output logic                  middle_west_border,
+  output logic                  middle_east_border,
+  output logic [7:0]            middle_odd_base [4],
+  output logic                  middle_load,
+  output logic                  middle_apply,
+
   output logic                  cfg_reject
 );
 
@@ -41,6 +52,10 @@ module hxu_config
   logic                  fits_q;
   logic                  apply_here_q;
   logic                  forward_busy;
+  logic [5:0]            length_plus;
+  logic [3:0]            depth_plus;
+  logic [7:0]            ring_low_q;
+  logic [6:0]            ring_high_q;
   logic [8:0]            ring_words_q;
   logic [10:0]           total_words;
   logic                  fits;
@@ -59,10 +74,26 @@ module hxu_config
   logic                  east_border_q;
   logic [7:0]            odd_base_q [4];
   logic                  load_q;
+  logic                  apply_q;
   logic                  reject_q;
+
+  logic [1:0]            middle_layers_q;
+  logic [1:0]            middle_halo_depth_q;
+  logic [4:0]            middle_row_length_q;
+  logic [2:0]            middle_ring_depth_q;
+  logic                  middle_west_border_q;
+  logic                  middle_east_border_q;
+  logic [7:0]            middle_odd_base_q [4];
+  logic                  middle_load_q;
+  logic                  middle_apply_q;
+
   logic [DATA_WIDTH-1:0] forward_data_q;
   logic [TAG_WIDTH-1:0]  forward_tag_q;
   logic                  forward_valid_q;
+  logic [DATA_WIDTH-1:0] middle_data_q;
+  logic [TAG_WIDTH-1:0]  middle_tag_q;
+  logic                  middle_valid_q;
+  logic                  middle_busy_q;
   logic [DATA_WIDTH-1:0] relay_data_q;
   logic [TAG_WIDTH-1:0]  relay_tag_q;
   logic                  relay_valid_q;
@@ -76,12 +107,18 @@ module hxu_config
   assign new_west_border = packet_data[17];
   assign new_east_border = packet_data[18];
 
-  // a packet is applied only in its second idle cycle at the head and after two
-  // cycles there. the bank gates open on the first idle cycle, so every bank clock
-  // sees the apply. the ring size and the checks are registered from the held head,
-  // so the apply that crosses the die to every bank leaves flops and one gate.
+  // a packet is applied only in its second idle cycle at the head and after three
+  // cycles there. the ring size is worked out from the held head in two register
+  // steps and the checks in a third, so the apply itself stays short. the strobe
+  // then leaves through registers, and the bank gates, opened a cycle after the
+  // first idle cycle, pass its edge.
+  assign length_plus = {1'b0, new_row_length} + 6'd1;
+  assign depth_plus = {1'b0, new_ring_depth} + 4'd1;
+
   always_ff @(posedge clk) begin
-    ring_words_q <= 9'({1'b0, new_ring_depth} + 4'd1) * 9'({1'b0, new_row_length} + 6'd1);
+    ring_low_q <= 8'(length_plus * depth_plus[1:0]);
+    ring_high_q <= 7'(length_plus * depth_plus[3:2]);
+    ring_words_q <= {1'b0, ring_low_q} + {ring_high_q, 2'b00};
     fits_q <= fits;
     apply_here_q <= apply_here;
   end
@@ -94,7 +131,7 @@ module hxu_config
       idle_seen_q <= packet_valid & ~apply & ~pop_q & cluster_idle;
       if (!packet_valid || pop_q) begin
         head_age_q <= 2'd0;
-      end else if (head_age_q != 2'd2) begin
+      end else if (head_age_q != 2'd3) begin
         head_age_q <= head_age_q + 2'd1;
       end
     end
@@ -107,8 +144,8 @@ module hxu_config
   assign accept = apply_here_q & fits_q;
   assign forward_hop = (hop == 5'd31) ? hop : hop - 5'd1;
 
-  assign forward_busy = forward_valid_q | relay_valid_q;
-  assign apply = packet_valid & (head_age_q == 2'd2) & idle_seen_q & cluster_idle & ~forward_busy;
+  assign forward_busy = forward_stays;
+  assign apply = packet_valid & (head_age_q == 2'd3) & idle_seen_q & cluster_idle & ~forward_busy;
 
   // only the odd multiples of the ring size are stored. the even ones are the
   // same words shifted, so they need no registers of their own.
@@ -131,8 +168,10 @@ module hxu_config
         odd_base_q[k] <= 8'(64 * (2 * k + 1));
       end
       load_q <= 1'b0;
+      apply_q <= 1'b0;
       reject_q <= 1'b0;
     end else begin
+      apply_q <= apply & accept;
       if (apply & accept) begin
         layers_q <= new_layers;
         halo_depth_q <= new_halo_depth;
@@ -151,25 +190,59 @@ module hxu_config
     end
   end
 
+  // middle copy
+  // the west registers feed the banks of the west half. this copy takes values and
+  // strobe a cycle later for the east half and the partitions, so that no stage
+  // spans more than half the die and every bank takes both at one edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      middle_layers_q <= 2'd1;
+      middle_halo_depth_q <= 2'd1;
+      middle_row_length_q <= 5'd31;
+      middle_ring_depth_q <= 3'd1;
+      middle_west_border_q <= 1'b0;
+      middle_east_border_q <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        middle_odd_base_q[k] <= 8'(64 * (2 * k + 1));
+      end
+      middle_load_q <= 1'b0;
+      middle_apply_q <= 1'b0;
+    end else begin
+      middle_apply_q <= apply_q;
+      if (apply_q) begin
+        middle_layers_q <= layers_q;
+        middle_halo_depth_q <= halo_depth_q;
+        middle_row_length_q <= row_length_q;
+        middle_ring_depth_q <= ring_depth_q;
+        middle_west_border_q <= west_border_q;
+        middle_east_border_q <= east_border_q;
+        for (int k = 0; k < 4; k++) begin
+          middle_odd_base_q[k] <= odd_base_q[k];
+        end
+        middle_load_q <= load_q;
+      end
+    end
+  end
+
   // packet pop and forward
   // the packet leaves the link and is copied for forwarding one cycle after the
   // apply, so neither the wide head mux nor the copy hangs on the idle path. by
   // then the east border bit already holds its value after the packet. the copy
-  // then moves to a relay register placed at the east end, because the west link
-  // head and east_out lie the whole die apart.
+  // then passes a middle stage to a relay register placed at the east end,
+  // because the west link head and east_out lie the whole die apart.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pop_q <= 1'b0;
       forward_valid_q <= 1'b0;
+      middle_valid_q <= 1'b0;
+      middle_busy_q <= 1'b0;
       relay_valid_q <= 1'b0;
     end else begin
       pop_q <= apply;
-      if (pop_q) begin
-        forward_valid_q <= (hop != 5'd0) & ~east_border_q;
-      end else if (!relay_valid_q) begin
-        forward_valid_q <= 1'b0;
-      end
-      if (forward_valid_q && !relay_valid_q) begin
+      forward_valid_q <= pop_q & (hop != 5'd0) & ~east_border_q;
+      middle_valid_q <= forward_valid_q;
+      middle_busy_q <= middle_valid_q | relay_valid_q;
+      if (middle_valid_q) begin
         relay_valid_q <= 1'b1;
       end else if (forward_ready) begin
         relay_valid_q <= 1'b0;
@@ -177,16 +250,29 @@ module hxu_config
     end
   end
 
-  assign forward_stays = forward_valid_q | (relay_valid_q & ~forward_ready);
+  // the west link and the apply see the relay through a copy in the middle, so
+  // east_out_ready reaches nothing beyond the relay. the copy falls a cycle after
+  // the relay, and west_in_ready two cycles after the forwarded packet leaves.
+  assign forward_stays = forward_valid_q | middle_valid_q | middle_busy_q;
+
+  // only one packet is in flight, since the next one waits for forward_stays to fall
+  always_ff @(posedge clk) begin
+    if (reset_n) assert (!(middle_valid_q && relay_valid_q))
+      else $error("forwarded packet reached a full relay");
+  end
 
   always_ff @(posedge clk) begin
     if (pop_q) begin
       forward_data_q <= {packet_data[DATA_WIDTH-1:5], forward_hop};
       forward_tag_q <= packet_tag;
     end
-    if (forward_valid_q && !relay_valid_q) begin
-      relay_data_q <= forward_data_q;
-      relay_tag_q <= forward_tag_q;
+    if (forward_valid_q) begin
+      middle_data_q <= forward_data_q;
+      middle_tag_q <= forward_tag_q;
+    end
+    if (middle_valid_q) begin
+      relay_data_q <= middle_data_q;
+      relay_tag_q <= middle_tag_q;
     end
   end
 
@@ -197,22 +283,27 @@ module hxu_config
   assign cfg_west_border = west_border_q;
   assign cfg_east_border = east_border_q;
   assign cfg_load = load_q;
-  assign cfg_apply = apply & accept;
+  assign cfg_apply = apply_q;
   assign packet_pop = pop_q;
   assign cfg_reject = reject_q;
   assign forward_data = relay_data_q;
   assign forward_tag = relay_tag_q;
   assign forward_valid = relay_valid_q;
 
-  // ring bases
-  assign cfg_ring_base[0] = 8'd0;
-  assign cfg_ring_base[1] = odd_base_q[0];
-  assign cfg_ring_base[2] = {odd_base_q[0][6:0], 1'b0};
-  assign cfg_ring_base[3] = odd_base_q[1];
-  assign cfg_ring_base[4] = {odd_base_q[0][5:0], 2'b00};
-  assign cfg_ring_base[5] = odd_base_q[2];
-  assign cfg_ring_base[6] = {odd_base_q[1][6:0], 1'b0};
-  assign cfg_ring_base[7] = odd_base_q[3];
-  assign cfg_ring_base[8] = {odd_base_q[0][4:0], 3'b000};
+  assign middle_layers = middle_layers_q;
+  assign middle_halo_depth = middle_halo_depth_q;
+  assign middle_row_length = middle_row_length_q;
+  assign middle_ring_depth = middle_ring_depth_q;
+  assign middle_west_border = middle_west_border_q;
+  assign middle_east_border = middle_east_border_q;
+  assign middle_load = middle_load_q;
+  assign middle_apply = middle_apply_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      cfg_odd_base[k] = odd_base_q[k];
+      middle_odd_base[k] = middle_odd_base_q[k];
+    end
+  end
 
 endmodule

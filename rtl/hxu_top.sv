@@ -138,10 +138,14 @@ module hxu_top
 
   logic                  clk_root;
   logic                  fab_reset_n;
+  logic                  west_reset_n;
+  logic                  east_reset_n;
   logic [7:0]            clk_port;
   logic [7:0]            clk_bank;
   logic [7:0]            enable_port;
   logic [7:0]            enable_bank;
+  logic [7:0]            port_open;
+  logic [7:0]            bank_open;
 
   logic [DATA_WIDTH-1:0] to_west_data [8];
   logic [TAG_WIDTH-1:0]  to_west_tag [8];
@@ -190,7 +194,8 @@ module hxu_top
   logic [TAG_WIDTH-1:0]  packet_tag;
   logic                  packet_valid;
   logic                  packet_pop;
-  logic                  packet_waiting;
+  logic                  packet_at_head;
+  logic                  packet_waiting_q;
   logic [DATA_WIDTH-1:0] forward_data;
   logic [TAG_WIDTH-1:0]  forward_tag;
   logic                  forward_valid;
@@ -202,9 +207,21 @@ module hxu_top
   logic [2:0]            cfg_ring_depth;
   logic                  cfg_west_border;
   logic                  cfg_east_border;
-  logic [7:0]            cfg_ring_base [9];
+  logic [7:0]            cfg_odd_base [4];
   logic                  cfg_load;
   logic                  cfg_apply;
+  logic [1:0]            middle_layers;
+  logic [1:0]            middle_halo_depth;
+  logic [4:0]            middle_row_length;
+  logic [2:0]            middle_ring_depth;
+  logic                  middle_west_border;
+  logic                  middle_east_border;
+  logic [7:0]            middle_odd_base [4];
+  logic                  middle_load;
+  logic                  middle_apply;
+  logic [1:0]            east_layers;
+  logic [4:0]            east_row_length;
+  logic                  east_border;
 
   // fab clock and reset
   hxu_clock_mux u_fab_clock_mux (
@@ -219,6 +236,21 @@ module hxu_top
     .reset_in_n (rst_fab_n),
     .reset_out_n(fab_reset_n)
   );
+
+  // link end resets
+  // each end of the row keeps its own copy of the synchronized reset, cleared with
+  // rst_fab_n, so the link outputs fall at once and no reset wire crosses the die.
+  // the copy releases one cycle after the synchronizer, in the same cycle as the
+  // link's ready register.
+  always_ff @(posedge clk_root or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      west_reset_n <= 1'b0;
+      east_reset_n <= 1'b0;
+    end else begin
+      west_reset_n <= fab_reset_n;
+      east_reset_n <= fab_reset_n;
+    end
+  end
 
   // regional gates
   hxu_clock_gate u_gate_port0 (
@@ -347,6 +379,8 @@ module hxu_top
     .packet_valid   (packet_valid),
     .enable_port    (enable_port),
     .enable_bank    (enable_bank),
+    .port_open      (port_open),
+    .bank_open      (bank_open),
     .cluster_idle   (cluster_idle)
   );
 
@@ -385,11 +419,11 @@ module hxu_top
     .wake           (wake[0]),
     .fab_busy       (fab_busy[0]),
     .core_reset     (core_reset[0]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(cfg_west_border),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -429,11 +463,11 @@ module hxu_top
     .wake           (wake[1]),
     .fab_busy       (fab_busy[1]),
     .core_reset     (core_reset[1]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -473,11 +507,11 @@ module hxu_top
     .wake           (wake[2]),
     .fab_busy       (fab_busy[2]),
     .core_reset     (core_reset[2]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -517,11 +551,11 @@ module hxu_top
     .wake           (wake[3]),
     .fab_busy       (fab_busy[3]),
     .core_reset     (core_reset[3]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -561,11 +595,11 @@ module hxu_top
     .wake           (wake[4]),
     .fab_busy       (fab_busy[4]),
     .core_reset     (core_reset[4]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -605,11 +639,11 @@ module hxu_top
     .wake           (wake[5]),
     .fab_busy       (fab_busy[5]),
     .core_reset     (core_reset[5]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -649,11 +683,11 @@ module hxu_top
     .wake           (wake[6]),
     .fab_busy       (fab_busy[6]),
     .core_reset     (core_reset[6]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (cfg_load),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -693,11 +727,11 @@ module hxu_top
     .wake           (wake[7]),
     .fab_busy       (fab_busy[7]),
     .core_reset     (core_reset[7]),
-    .cfg_layers     (cfg_layers),
-    .cfg_row_length (cfg_row_length),
+    .cfg_layers     (middle_layers),
+    .cfg_row_length (middle_row_length),
     .cfg_west_border(1'b0),
-    .cfg_east_border(cfg_east_border),
-    .cfg_load       (cfg_load),
+    .cfg_east_border(east_border),
+    .cfg_load       (middle_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -711,7 +745,7 @@ module hxu_top
   ) u_bank0 (
     .clock          (clk_bank[0]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[0]),
+    .enable         (bank_open[0]),
     .west_data      (west_beat_data),
     .west_first     (west_beat_first),
     .west_layer     (west_beat_layer),
@@ -719,29 +753,32 @@ module hxu_top
     .west_ready     (bank_west_ready[0]),
     .west_enable    (1'b1),
     .west_rewind    (west_beat_abort),
-    .west_border    (cfg_west_border),
     .east_data      (to_west_data[1]),
     .east_first     (to_west_tag[1][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[1][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[1]),
     .east_ready     (bank_east_ready[0]),
-    .east_enable    (enable_port[1]),
+    .east_enable    (port_open[1]),
     .east_rewind    (core_reset[1]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[0]),
     .from_bank_tag  (from_bank_tag[0]),
     .from_bank_valid(from_bank_valid[0]),
     .from_bank_fill (from_bank_fill[0]),
     .from_bank_freed(from_bank_freed[0]),
     .grant_gray     (grant_gray[0]),
-    .port_enable    (enable_port[0]),
+    .port_enable    (port_open[0]),
     .port_reset     (core_reset[0]),
     .cfg_layers     (cfg_layers),
     .cfg_halo_depth (cfg_halo_depth),
     .cfg_row_length (cfg_row_length),
     .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
+    .cfg_west_border(cfg_west_border),
+    .cfg_east_border(cfg_east_border),
+    .cfg_odd_base   (cfg_odd_base),
     .cfg_apply      (cfg_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[0]),
     .set_active     (bank_set_active[0]),
     .idle           (bank_idle[0])
@@ -750,37 +787,40 @@ module hxu_top
   hxu_bank u_bank1 (
     .clock          (clk_bank[1]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[1]),
+    .enable         (bank_open[1]),
     .west_data      (to_east_data[0]),
     .west_first     (to_east_tag[0][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[0][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[0]),
     .west_ready     (bank_west_ready[1]),
-    .west_enable    (enable_port[0]),
+    .west_enable    (port_open[0]),
     .west_rewind    (core_reset[0]),
-    .west_border    (1'b0),
     .east_data      (to_west_data[2]),
     .east_first     (to_west_tag[2][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[2][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[2]),
     .east_ready     (bank_east_ready[1]),
-    .east_enable    (enable_port[2]),
+    .east_enable    (port_open[2]),
     .east_rewind    (core_reset[2]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[1]),
     .from_bank_tag  (from_bank_tag[1]),
     .from_bank_valid(from_bank_valid[1]),
     .from_bank_fill (from_bank_fill[1]),
     .from_bank_freed(from_bank_freed[1]),
     .grant_gray     (grant_gray[1]),
-    .port_enable    (enable_port[1]),
+    .port_enable    (port_open[1]),
     .port_reset     (core_reset[1]),
     .cfg_layers     (cfg_layers),
     .cfg_halo_depth (cfg_halo_depth),
     .cfg_row_length (cfg_row_length),
     .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
+    .cfg_west_border(cfg_west_border),
+    .cfg_east_border(cfg_east_border),
+    .cfg_odd_base   (cfg_odd_base),
     .cfg_apply      (cfg_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[1]),
     .set_active     (bank_set_active[1]),
     .idle           (bank_idle[1])
@@ -789,37 +829,40 @@ module hxu_top
   hxu_bank u_bank2 (
     .clock          (clk_bank[2]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[2]),
+    .enable         (bank_open[2]),
     .west_data      (to_east_data[1]),
     .west_first     (to_east_tag[1][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[1][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[1]),
     .west_ready     (bank_west_ready[2]),
-    .west_enable    (enable_port[1]),
+    .west_enable    (port_open[1]),
     .west_rewind    (core_reset[1]),
-    .west_border    (1'b0),
     .east_data      (to_west_data[3]),
     .east_first     (to_west_tag[3][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[3][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[3]),
     .east_ready     (bank_east_ready[2]),
-    .east_enable    (enable_port[3]),
+    .east_enable    (port_open[3]),
     .east_rewind    (core_reset[3]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[2]),
     .from_bank_tag  (from_bank_tag[2]),
     .from_bank_valid(from_bank_valid[2]),
     .from_bank_fill (from_bank_fill[2]),
     .from_bank_freed(from_bank_freed[2]),
     .grant_gray     (grant_gray[2]),
-    .port_enable    (enable_port[2]),
+    .port_enable    (port_open[2]),
     .port_reset     (core_reset[2]),
     .cfg_layers     (cfg_layers),
     .cfg_halo_depth (cfg_halo_depth),
     .cfg_row_length (cfg_row_length),
     .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
+    .cfg_west_border(cfg_west_border),
+    .cfg_east_border(cfg_east_border),
+    .cfg_odd_base   (cfg_odd_base),
     .cfg_apply      (cfg_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[2]),
     .set_active     (bank_set_active[2]),
     .idle           (bank_idle[2])
@@ -828,37 +871,40 @@ module hxu_top
   hxu_bank u_bank3 (
     .clock          (clk_bank[3]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[3]),
+    .enable         (bank_open[3]),
     .west_data      (to_east_data[2]),
     .west_first     (to_east_tag[2][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[2][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[2]),
     .west_ready     (bank_west_ready[3]),
-    .west_enable    (enable_port[2]),
+    .west_enable    (port_open[2]),
     .west_rewind    (core_reset[2]),
-    .west_border    (1'b0),
     .east_data      (to_west_data[4]),
     .east_first     (to_west_tag[4][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[4][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[4]),
     .east_ready     (bank_east_ready[3]),
-    .east_enable    (enable_port[4]),
+    .east_enable    (port_open[4]),
     .east_rewind    (core_reset[4]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[3]),
     .from_bank_tag  (from_bank_tag[3]),
     .from_bank_valid(from_bank_valid[3]),
     .from_bank_fill (from_bank_fill[3]),
     .from_bank_freed(from_bank_freed[3]),
     .grant_gray     (grant_gray[3]),
-    .port_enable    (enable_port[3]),
+    .port_enable    (port_open[3]),
     .port_reset     (core_reset[3]),
     .cfg_layers     (cfg_layers),
     .cfg_halo_depth (cfg_halo_depth),
     .cfg_row_length (cfg_row_length),
     .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
+    .cfg_west_border(cfg_west_border),
+    .cfg_east_border(cfg_east_border),
+    .cfg_odd_base   (cfg_odd_base),
     .cfg_apply      (cfg_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[3]),
     .set_active     (bank_set_active[3]),
     .idle           (bank_idle[3])
@@ -867,37 +913,40 @@ module hxu_top
   hxu_bank u_bank4 (
     .clock          (clk_bank[4]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[4]),
+    .enable         (bank_open[4]),
     .west_data      (to_east_data[3]),
     .west_first     (to_east_tag[3][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[3][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[3]),
     .west_ready     (bank_west_ready[4]),
-    .west_enable    (enable_port[3]),
+    .west_enable    (port_open[3]),
     .west_rewind    (core_reset[3]),
-    .west_border    (1'b0),
     .east_data      (to_west_data[5]),
     .east_first     (to_west_tag[5][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[5][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[5]),
     .east_ready     (bank_east_ready[4]),
-    .east_enable    (enable_port[5]),
+    .east_enable    (port_open[5]),
     .east_rewind    (core_reset[5]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[4]),
     .from_bank_tag  (from_bank_tag[4]),
     .from_bank_valid(from_bank_valid[4]),
     .from_bank_fill (from_bank_fill[4]),
     .from_bank_freed(from_bank_freed[4]),
     .grant_gray     (grant_gray[4]),
-    .port_enable    (enable_port[4]),
+    .port_enable    (port_open[4]),
     .port_reset     (core_reset[4]),
-    .cfg_layers     (cfg_layers),
-    .cfg_halo_depth (cfg_halo_depth),
-    .cfg_row_length (cfg_row_length),
-    .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
-    .cfg_apply      (cfg_apply),
+    .cfg_layers     (middle_layers),
+    .cfg_halo_depth (middle_halo_depth),
+    .cfg_row_length (middle_row_length),
+    .cfg_ring_depth (middle_ring_depth),
+    .cfg_west_border(middle_west_border),
+    .cfg_east_border(middle_east_border),
+    .cfg_odd_base   (middle_odd_base),
+    .cfg_apply      (middle_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[4]),
     .set_active     (bank_set_active[4]),
     .idle           (bank_idle[4])
@@ -906,37 +955,40 @@ module hxu_top
   hxu_bank u_bank5 (
     .clock          (clk_bank[5]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[5]),
+    .enable         (bank_open[5]),
     .west_data      (to_east_data[4]),
     .west_first     (to_east_tag[4][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[4][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[4]),
     .west_ready     (bank_west_ready[5]),
-    .west_enable    (enable_port[4]),
+    .west_enable    (port_open[4]),
     .west_rewind    (core_reset[4]),
-    .west_border    (1'b0),
     .east_data      (to_west_data[6]),
     .east_first     (to_west_tag[6][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[6][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[6]),
     .east_ready     (bank_east_ready[5]),
-    .east_enable    (enable_port[6]),
+    .east_enable    (port_open[6]),
     .east_rewind    (core_reset[6]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[5]),
     .from_bank_tag  (from_bank_tag[5]),
     .from_bank_valid(from_bank_valid[5]),
     .from_bank_fill (from_bank_fill[5]),
     .from_bank_freed(from_bank_freed[5]),
     .grant_gray     (grant_gray[5]),
-    .port_enable    (enable_port[5]),
+    .port_enable    (port_open[5]),
     .port_reset     (core_reset[5]),
-    .cfg_layers     (cfg_layers),
-    .cfg_halo_depth (cfg_halo_depth),
-    .cfg_row_length (cfg_row_length),
-    .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
-    .cfg_apply      (cfg_apply),
+    .cfg_layers     (middle_layers),
+    .cfg_halo_depth (middle_halo_depth),
+    .cfg_row_length (middle_row_length),
+    .cfg_ring_depth (middle_ring_depth),
+    .cfg_west_border(middle_west_border),
+    .cfg_east_border(middle_east_border),
+    .cfg_odd_base   (middle_odd_base),
+    .cfg_apply      (middle_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[5]),
     .set_active     (bank_set_active[5]),
     .idle           (bank_idle[5])
@@ -945,37 +997,40 @@ module hxu_top
   hxu_bank u_bank6 (
     .clock          (clk_bank[6]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[6]),
+    .enable         (bank_open[6]),
     .west_data      (to_east_data[5]),
     .west_first     (to_east_tag[5][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[5][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[5]),
     .west_ready     (bank_west_ready[6]),
-    .west_enable    (enable_port[5]),
+    .west_enable    (port_open[5]),
     .west_rewind    (core_reset[5]),
-    .west_border    (1'b0),
     .east_data      (to_west_data[7]),
     .east_first     (to_west_tag[7][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .east_layer     (to_west_tag[7][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .east_valid     (to_west_valid[7]),
     .east_ready     (bank_east_ready[6]),
-    .east_enable    (enable_port[7]),
+    .east_enable    (port_open[7]),
     .east_rewind    (core_reset[7]),
-    .east_border    (1'b0),
     .from_bank_data (from_bank_data[6]),
     .from_bank_tag  (from_bank_tag[6]),
     .from_bank_valid(from_bank_valid[6]),
     .from_bank_fill (from_bank_fill[6]),
     .from_bank_freed(from_bank_freed[6]),
     .grant_gray     (grant_gray[6]),
-    .port_enable    (enable_port[6]),
+    .port_enable    (port_open[6]),
     .port_reset     (core_reset[6]),
-    .cfg_layers     (cfg_layers),
-    .cfg_halo_depth (cfg_halo_depth),
-    .cfg_row_length (cfg_row_length),
-    .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
-    .cfg_apply      (cfg_apply),
+    .cfg_layers     (middle_layers),
+    .cfg_halo_depth (middle_halo_depth),
+    .cfg_row_length (middle_row_length),
+    .cfg_ring_depth (middle_ring_depth),
+    .cfg_west_border(middle_west_border),
+    .cfg_east_border(middle_east_border),
+    .cfg_odd_base   (middle_odd_base),
+    .cfg_apply      (middle_apply),
+    .local_layers   (),
+    .local_row_length(),
+    .local_east_border(),
     .gate_request   (bank_gate_request[6]),
     .set_active     (bank_set_active[6]),
     .idle           (bank_idle[6])
@@ -986,15 +1041,14 @@ module hxu_top
   ) u_bank7 (
     .clock          (clk_bank[7]),
     .reset_n        (fab_reset_n),
-    .enable         (enable_bank[7]),
+    .enable         (bank_open[7]),
     .west_data      (to_east_data[6]),
     .west_first     (to_east_tag[6][TAG_KIND_MSB:TAG_KIND_LSB] == KIND_ROW_START),
     .west_layer     (to_east_tag[6][TAG_LAYER_MSB:TAG_LAYER_LSB]),
     .west_valid     (to_east_valid[6]),
     .west_ready     (bank_west_ready[7]),
-    .west_enable    (enable_port[6]),
+    .west_enable    (port_open[6]),
     .west_rewind    (core_reset[6]),
-    .west_border    (1'b0),
     .east_data      (east_beat_data),
     .east_first     (east_beat_first),
     .east_layer     (east_beat_layer),
@@ -1002,21 +1056,25 @@ module hxu_top
     .east_ready     (bank_east_ready[7]),
     .east_enable    (1'b1),
     .east_rewind    (east_beat_abort),
-    .east_border    (cfg_east_border),
     .from_bank_data (from_bank_data[7]),
     .from_bank_tag  (from_bank_tag[7]),
     .from_bank_valid(from_bank_valid[7]),
     .from_bank_fill (from_bank_fill[7]),
     .from_bank_freed(from_bank_freed[7]),
     .grant_gray     (grant_gray[7]),
-    .port_enable    (enable_port[7]),
+    .port_enable    (port_open[7]),
     .port_reset     (core_reset[7]),
-    .cfg_layers     (cfg_layers),
-    .cfg_halo_depth (cfg_halo_depth),
-    .cfg_row_length (cfg_row_length),
-    .cfg_ring_depth (cfg_ring_depth),
-    .cfg_ring_base  (cfg_ring_base),
-    .cfg_apply      (cfg_apply),
+    .cfg_layers     (middle_layers),
+    .cfg_halo_depth (middle_halo_depth),
+    .cfg_row_length (middle_row_length),
+    .cfg_ring_depth (middle_ring_depth),
+    .cfg_west_border(middle_west_border),
+    .cfg_east_border(middle_east_border),
+    .cfg_odd_base   (middle_odd_base),
+    .cfg_apply      (middle_apply),
+    .local_layers   (east_layers),
+    .local_row_length(east_row_length),
+    .local_east_border(east_border),
     .gate_request   (bank_gate_request[7]),
     .set_active     (bank_set_active[7]),
     .idle           (bank_idle[7])
@@ -1046,16 +1104,28 @@ module hxu_top
     .beat_valid    (west_beat_valid),
     .beat_ready    (bank_west_ready[0]),
     .abort_request (west_abort_request),
-    .abort_ready   (enable_bank[0]),
+    .abort_ready   (bank_open[0]),
     .beat_abort    (west_beat_abort),
     .packet_data   (packet_data),
     .packet_tag    (packet_tag),
     .packet_valid  (packet_valid),
     .packet_ready  (packet_pop),
     .forward_stays (forward_stays),
-    .packet_waiting(packet_waiting),
-    .packet_at_head(packet_waiting)
+    .packet_waiting(packet_at_head),
+    .packet_at_head(packet_at_head)
   );
+
+  // the east link sees a packet at the west head one cycle late, through a register
+  // in the middle of the die, and so discards the row that is partial in the cycle
+  // after. no packet is applied before that row is gone, because a partial row
+  // keeps bank 7 busy, and the apply waits for an idle cluster.
+  always_ff @(posedge clk_root) begin
+    if (!fab_reset_n) begin
+      packet_waiting_q <= 1'b0;
+    end else begin
+      packet_waiting_q <= packet_at_head;
+    end
+  end
 
   hxu_link_in u_link_east (
     .clk           (clk_root),
@@ -1065,23 +1135,23 @@ module hxu_top
     .in_valid      (east_in_valid),
     .in_ready      (east_ready_register),
     .in_error      (east_error_register),
-    .cfg_layers    (cfg_layers),
-    .cfg_row_length(cfg_row_length),
-    .cfg_border    (cfg_east_border),
+    .cfg_layers    (east_layers),
+    .cfg_row_length(east_row_length),
+    .cfg_border    (east_border),
     .beat_data     (east_beat_data),
     .beat_first    (east_beat_first),
     .beat_layer    (east_beat_layer),
     .beat_valid    (east_beat_valid),
     .beat_ready    (bank_east_ready[7]),
     .abort_request (east_abort_request),
-    .abort_ready   (enable_bank[7]),
+    .abort_ready   (bank_open[7]),
     .beat_abort    (east_beat_abort),
     .packet_data   (),
     .packet_tag    (),
     .packet_valid  (),
     .packet_ready  (1'b0),
     .forward_stays (1'b0),
-    .packet_waiting(packet_waiting),
+    .packet_waiting(packet_waiting_q),
     .packet_at_head()
   );
 
@@ -1105,31 +1175,46 @@ module hxu_top
     .cfg_ring_depth (cfg_ring_depth),
     .cfg_west_border(cfg_west_border),
     .cfg_east_border(cfg_east_border),
-    .cfg_ring_base  (cfg_ring_base),
+    .cfg_odd_base   (cfg_odd_base),
     .cfg_load       (cfg_load),
     .cfg_apply      (cfg_apply),
+    .middle_layers     (middle_layers),
+    .middle_halo_depth (middle_halo_depth),
+    .middle_row_length (middle_row_length),
+    .middle_ring_depth (middle_ring_depth),
+    .middle_west_border(middle_west_border),
+    .middle_east_border(middle_east_border),
+    .middle_odd_base   (middle_odd_base),
+    .middle_load       (middle_load),
+    .middle_apply      (middle_apply),
     .cfg_reject     (west_cfg_reject)
   );
 
   // link ports
-  // the synchronized reset asserts with rst_fab_n, so these outputs fall at once.
+  // each end's reset copy asserts with rst_fab_n, so these outputs fall at once.
   // a partition's link valid also waits for its gate, which can open a cycle
   // after the valid rises, so that the partition sees the edge of every transfer.
-  assign west_in_ready = west_ready_register & fab_reset_n;
-  assign west_in_error = west_error_register & fab_reset_n;
-  assign east_in_ready = east_ready_register & fab_reset_n;
-  assign east_in_error = east_error_register & fab_reset_n;
+  assign west_in_ready = west_ready_register & west_reset_n;
+  assign west_in_error = west_error_register & west_reset_n;
+  assign east_in_ready = east_ready_register & east_reset_n;
+  assign east_in_error = east_error_register & east_reset_n;
 
   assign west_out_data = to_west_data[0];
   assign west_out_tag = to_west_tag[0];
-  assign west_out_valid = to_west_valid[0] & enable_port[0] & fab_reset_n;
-  assign to_west_ready[0] = west_out_ready & enable_port[0];
+  assign west_out_valid = to_west_valid[0] & port_open[0] & west_reset_n;
+  assign to_west_ready[0] = west_out_ready & port_open[0] & west_reset_n;
 
   // a forwarded packet goes ahead of partition 7, which waits between rows
   assign east_out_data = forward_valid ? forward_data : to_east_data[7];
   assign east_out_tag = forward_valid ? forward_tag : to_east_tag[7];
-  assign east_out_valid = (forward_valid | (to_east_valid[7] & enable_port[7])) & fab_reset_n;
-  assign to_east_ready[7] = east_out_ready & enable_port[7] & ~forward_valid;
+  assign east_out_valid = (forward_valid | (to_east_valid[7] & port_open[7])) & east_reset_n;
+  assign to_east_ready[7] = east_out_ready & port_open[7] & ~forward_valid & east_reset_n;
+
+  // every bank takes the configuration strobe at an edge that its gate passes
+  always_ff @(posedge clk_root) begin
+    if (fab_reset_n) assert (!(cfg_apply && !(&enable_bank[3:0])) && !(middle_apply && !(&enable_bank[7:4])))
+      else $error("configuration strobe met a closed bank gate");
+  end
 
   // top chains are stitched in the layout
   assign scan_out[17:16] = 2'b00;

@@ -57,3 +57,9 @@ ci_trial,8ef60c9,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: eve
 port_signoff_scratch,worktree,hxu_port,sign-off,22.9,,14.1,,0,3547.2,23994,copy of the configuration with the SRAM model and ten crossing entries: 26 passed; record alone fails; clock latency figure 350.1 ps from the shift clock's BUFx2
 port_signoff,84330bc,hxu_port,sign-off,22.8,0,15.2,0,0,3552.4,24015,SIGNOFF PASS with --record: 26 checks pass; 9.97 mW; figures in runs/signoff.csv
 final_bench_check,d351a61,both,sign-off lock design bench mutants,,,,,,,,with test=protocol added: hxu_port PARTIAL with bench and mutants open (the protocol run fails as DR-19 predicts); hxu_top lock design bench PARTIAL with bench open
+top_pipeline_base,worktree,top,detailed placement,-730.0,-1427853,20.8,,,6291,65506,RTL as committed on the current top flow with 4 threads; clk_core3 -101.6 on the functional scan_in budget; 52.30% utilization
+top_pipeline_rtl,worktree,top,detailed placement,-482.1,-95826,30.7,,,6623,68015,die-crossing paths registered (forward relay middle stage; packet_waiting; configuration and apply in stages; link end resets; enable copies); configuration registers drifted to mid-die; clk_core0 -11.1
+top_pipeline_regions,worktree,top,detailed placement,-86.8,-327,24.6,,,6467,65902,configuration registers fenced with the west link; middle region under the spine; worst are SI links of the fab chains across the die; functional worst -49.2 middle to relay
+top_pipeline_si,worktree,top,detailed placement,-406.3,-21704,25.4,,,6448,66253,SI arcs false in func mode; middle region on the partition row; ring size multiplier of FAx1 cells -406.3 and east_out mux placed outside the link region -214.6; clk_core3 -31.2
+top_pipeline_place,worktree,top,detailed placement,-24.8,-95.0,26.1,,,6459,66316,ring size in two register steps; link regions 80 um high above a 12 um pin strip; 9 endpoints miss from partition 7 pins to east_out; clk_core3 +5.7; 51.90% utilization; floorplan check 35 of 35; ci-flow-top 0 faults; early sign-off PARTIAL with 5 of 5 passed
+top_pipeline_bench,worktree,top,bench,,,,,,,,RTL of top_pipeline_place: 10 runs pass and test=protocol fails on DR-19 as before; gate strobe assertion fires in test=config with the tracker's apply_due_q removed; relay assertion fires in a harness with the apply ignoring middle_busy_q

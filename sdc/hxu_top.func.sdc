@@ -21,6 +21,10 @@ set_propagated_clock [get_clocks clk_core*]
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en is held with scan_mode because no functional path reads the scan input of a flop
 set_case_analysis 0 [get_ports scan_en]
+# The chains are stitched by location, and some links between them run the length of the die. With scan_en
+# held at 0 every scan flop takes D, so nothing at SI reaches a register in this mode, and the library's
+# setup and hold arcs on SI that do not depend on SE check nothing here. The shift constraints time them.
+set_false_path -to [get_pins -hierarchical */SI]
 # clk_scan is held low outside shift, so that the partitions' clock muxes see no second clock
 set_case_analysis 0 [get_ports clk_scan]
 

@@ -1,6 +1,7 @@
 # The logic of each bank stays in its gap between the SRAMs, and that of each link in its link region; no
-# other cell is placed there. A forwarded packet is copied from the west link head and then relayed across
-# the die, so the first copy joins the west link and the relay the east link, where east_out leaves.
+# other cell is placed there. The configuration registers and the first copy of a forwarded packet join the
+# west link, whose head they read, and the relay joins the east link, where east_out leaves. Each end's copy
+# of the fab reset stands with its link.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -53,13 +54,30 @@ dict for {bank boxes} $bank_srams {
     fence bank$bank $gap [list "^u_bank$bank\[./\]"]
 }
 
-# link regions, at the ends of the partition row and under the trunk spine
+# link regions, at the ends of the partition row
+# Each region stands a strip above the south edge. The gates between the link registers and the pins (the
+# forward mux, the reset terms) are not members, so they are placed in that strip beside the pins rather
+# than outside the region far above them. The link columns above the regions stay free.
 set row_boxes [lsort -real -index 0 [lmap inst $partitions {box_um $inst}]]
 set spine_bottom [expr {[tcl::mathfunc::max {*}[lmap box [dict values $bank_srams] {lindex $box 0 3}]] + $macro_halo}]
-fence link_west [list [lindex $core_box 0] [lindex $core_box 1] [expr {[lindex $row_boxes 0 0] - $macro_halo}] $spine_bottom] \
-    {{^u_link_west[./]} {^u_config\.forward_}}
-fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] [lindex $core_box 1] [lindex $core_box 2] $spine_bottom] \
-    {{^u_link_east[./]} {^u_config\.relay_}}
+set link_bottom [expr {[lindex $core_box 1] + $link_pin_strip}]
+set link_top [expr {min($link_bottom + $link_height, $spine_bottom)}]
+fence link_west [list [lindex $core_box 0] $link_bottom [expr {[lindex $row_boxes 0 0] - $macro_halo}] $link_top] \
+    {{^u_link_west[./]} {^u_config\.(?!middle_|relay_)} {^west_reset_n}}
+fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] $link_bottom [lindex $core_box 2] $link_top] \
+    {{^u_link_east[./]} {^u_config\.relay_} {^east_reset_n}}
+
+# middle stages, in the free column between banks 3 and 4
+# Every register stage that carries a packet, the configuration or the apply window across the die stops
+# here, so that no stage spans more than half the die. The region stands on the partition row, level with
+# the link registers at both ends.
+set middle_west [expr {[tcl::mathfunc::max {*}[lmap box [dict get $bank_srams 3] {lindex $box 2}]] + $macro_halo}]
+set middle_east [expr {[tcl::mathfunc::min {*}[lmap box [dict get $bank_srams 4] {lindex $box 0}]] - $macro_halo}]
+set middle_centre [expr {($middle_west + $middle_east) / 2}]
+set middle_bottom [expr {[lindex $row_boxes 0 3] + $macro_halo}]
+fence middle [list [expr {$middle_centre - $middle_width / 2}] $middle_bottom \
+    [expr {$middle_centre + $middle_width / 2}] [expr {$middle_bottom + $middle_height}]] \
+    {{^u_config\.middle_} {^packet_waiting_q} {^u_tracker\.apply_due_q}}
 
 # trunk spine, kept empty for the clock trunk
 # The placer keeps other cells out of a region only when it has members, so the fixed cells of the fab
