@@ -60,3 +60,9 @@ final_bench_check,d351a61,both,sign-off lock design bench mutants,,,,,,,,with te
 flat_timing_func,worktree,both flat,final SPEF,-392.3,-433812.2,6.0,,,,,flat hxu_top with 8 hxu_port at SS and FF in separate sessions; FF setup -31.9; hold +19.9 SS +6.0 FF; clk_core +17.0 SS; clk_fab insertion 689.5 ps SS 394.5 ps FF; skew 82.4 SS 48.7 FF; clk_core 315.1 ps 42.1 ps; earlier layouts
 flat_timing_shift,worktree,both flat,final SPEF,6503.8,0,-559.3,,,,,shift mode flat; hold -559.3 SS -319.1 FF at input ports and on fab to core crossings inside the partitions (clk_scan into the partition pins through 11 repair buffers); earlier layouts
 idle_power,worktree,both flat,final SPEF,,,,,,,,workload run RTL activity on the routed netlist; standard cells 122.7 mW sustained 8.2 mW idle at TT (ratio 6.7%); 100.6 and 10.2 mW at SS (10.1%); SRAMs apart 47.0 and 2.1 mW
+top_pipeline_base,worktree,top,detailed placement,-730.0,-1427853,20.8,,,6291,65506,RTL as committed on the current top flow with 4 threads; clk_core3 -101.6 on the functional scan_in budget; 52.30% utilization
+top_pipeline_rtl,worktree,top,detailed placement,-482.1,-95826,30.7,,,6623,68015,die-crossing paths registered (forward relay middle stage; packet_waiting; configuration and apply in stages; link end resets; enable copies); configuration registers drifted to mid-die; clk_core0 -11.1
+top_pipeline_regions,worktree,top,detailed placement,-86.8,-327,24.6,,,6467,65902,configuration registers fenced with the west link; middle region under the spine; worst are SI links of the fab chains across the die; functional worst -49.2 middle to relay
+top_pipeline_si,worktree,top,detailed placement,-406.3,-21704,25.4,,,6448,66253,SI arcs false in func mode; middle region on the partition row; ring size multiplier of FAx1 cells -406.3 and east_out mux placed outside the link region -214.6; clk_core3 -31.2
+top_pipeline_place,worktree,top,detailed placement,-24.8,-95.0,26.1,,,6459,66316,ring size in two register steps; link regions 80 um high above a 12 um pin strip; 9 endpoints miss from partition 7 pins to east_out; clk_core3 +5.7; 51.90% utilization; floorplan check 35 of 35; ci-flow-top 0 faults; early sign-off PARTIAL with 5 of 5 passed
+top_pipeline_bench,worktree,top,bench,,,,,,,,RTL of top_pipeline_place: 10 runs pass and test=protocol fails on DR-19 as before; gate strobe assertion fires in test=config with the tracker's apply_due_q removed; relay assertion fires in a harness with the apply ignoring middle_busy_q
