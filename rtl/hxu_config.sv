@@ -36,6 +36,10 @@ module hxu_config
   output logic                  middle_load,
   output logic                  middle_apply,
 
+  output logic [1:0]            west_copy_layers,
+  output logic [4:0]            west_copy_row_length,
+  output logic                  west_copy_load,
+
   output logic                  cfg_reject
 );
 
@@ -86,6 +90,9 @@ module hxu_config
   logic [7:0]            middle_odd_base_q [4];
   logic                  middle_load_q;
   logic                  middle_apply_q;
+  logic [1:0]            west_copy_layers_q;
+  logic [4:0]            west_copy_row_length_q;
+  logic                  west_copy_load_q;
 
   logic [DATA_WIDTH-1:0] forward_data_q;
   logic [TAG_WIDTH-1:0]  forward_tag_q;
@@ -224,6 +231,22 @@ module hxu_config
     end
   end
 
+  // partition copy at the west end
+  // partitions 0 and 1 lie as far from the middle copy as the west half's banks
+  // lie from the west registers, so they load the same values at the same edge
+  // from a copy of their own.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      west_copy_layers_q <= 2'd1;
+      west_copy_row_length_q <= 5'd31;
+      west_copy_load_q <= 1'b0;
+    end else if (apply_q) begin
+      west_copy_layers_q <= layers_q;
+      west_copy_row_length_q <= row_length_q;
+      west_copy_load_q <= load_q;
+    end
+  end
+
   // packet pop and forward
   // the packet leaves the link and is copied for forwarding one cycle after the
   // apply, so neither the wide head mux nor the copy hangs on the idle path. by
@@ -298,6 +321,9 @@ module hxu_config
   assign middle_east_border = middle_east_border_q;
   assign middle_load = middle_load_q;
   assign middle_apply = middle_apply_q;
+  assign west_copy_layers = west_copy_layers_q;
+  assign west_copy_row_length = west_copy_row_length_q;
+  assign west_copy_load = west_copy_load_q;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin

@@ -218,6 +218,9 @@ module hxu_top
   logic                  middle_east_border;
   logic [7:0]            middle_odd_base [4];
   logic                  middle_load;
+  logic [1:0]            west_copy_layers;
+  logic [4:0]            west_copy_row_length;
+  logic                  west_copy_load;
   logic                  middle_apply;
   logic [1:0]            east_layers;
   logic [4:0]            east_row_length;
@@ -419,11 +422,11 @@ module hxu_top
     .wake           (wake[0]),
     .fab_busy       (fab_busy[0]),
     .core_reset     (core_reset[0]),
-    .cfg_layers     (middle_layers),
-    .cfg_row_length (middle_row_length),
+    .cfg_layers     (west_copy_layers),
+    .cfg_row_length (west_copy_row_length),
     .cfg_west_border(cfg_west_border),
     .cfg_east_border(1'b0),
-    .cfg_load       (middle_load),
+    .cfg_load       (west_copy_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -463,11 +466,11 @@ module hxu_top
     .wake           (wake[1]),
     .fab_busy       (fab_busy[1]),
     .core_reset     (core_reset[1]),
-    .cfg_layers     (middle_layers),
-    .cfg_row_length (middle_row_length),
+    .cfg_layers     (west_copy_layers),
+    .cfg_row_length (west_copy_row_length),
     .cfg_west_border(1'b0),
     .cfg_east_border(1'b0),
-    .cfg_load       (middle_load),
+    .cfg_load       (west_copy_load),
     .clk_scan       (clk_scan),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
@@ -1187,6 +1190,9 @@ module hxu_top
     .middle_odd_base   (middle_odd_base),
     .middle_load       (middle_load),
     .middle_apply      (middle_apply),
+    .west_copy_layers    (west_copy_layers),
+    .west_copy_row_length(west_copy_row_length),
+    .west_copy_load      (west_copy_load),
     .cfg_reject     (west_cfg_reject)
   );
 

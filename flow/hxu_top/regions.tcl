@@ -63,7 +63,7 @@ set spine_bottom [expr {[tcl::mathfunc::max {*}[lmap box [dict values $bank_sram
 set link_bottom [expr {[lindex $core_box 1] + $link_pin_strip}]
 set link_top [expr {min($link_bottom + $link_height, $spine_bottom)}]
 fence link_west [list [lindex $core_box 0] $link_bottom [expr {[lindex $row_boxes 0 0] - $macro_halo}] $link_top] \
-    {{^u_link_west[./]} {^u_config\.(?!middle_|relay_)} {^west_reset_n}}
+    {{^u_link_west[./]} {^u_config\.(?!middle_|relay_|west_copy_)} {^west_reset_n}}
 fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] $link_bottom [lindex $core_box 2] $link_top] \
     {{^u_link_east[./]} {^u_config\.relay_} {^east_reset_n}}
 
