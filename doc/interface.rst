@@ -92,7 +92,7 @@ A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. Va
 
 Applying a valid packet returns every ring pointer to its ring start and every next-layer number to 0. Grant counts are kept.
 
-Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet one clk_fab cycle later and discards the row that is partial in that later cycle, so an east row whose first beat is written at the edge that ends the first of the two cycles is discarded as well. A packet is accepted at ``west_in`` like any other beat, into the two-entry link input buffer. Once it is at the head of that buffer it is held there, and ``west_in_ready`` is low from the cycle after it reaches the head until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy. At most one beat behind the packet can have been accepted before ``west_in_ready`` falls, and it waits in the buffer. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
+Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet two clk_fab cycles later and discards the row that is partial in that later cycle, so an east row whose first beat is written at either of the two edges in between is discarded as well. A packet is accepted at ``west_in`` like any other beat, into the two-entry link input buffer. Once it is at the head of that buffer it is held there, and ``west_in_ready`` is low from the cycle after it reaches the head until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy. At most one beat behind the packet can have been accepted before ``west_in_ready`` falls, and it waits in the buffer. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
 .. list-table::
    :header-rows: 1

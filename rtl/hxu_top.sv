@@ -196,6 +196,7 @@ module hxu_top
   logic                  packet_pop;
   logic                  packet_at_head;
   logic                  packet_waiting_q;
+  logic                  packet_waiting_east_q;
   logic [DATA_WIDTH-1:0] forward_data;
   logic [TAG_WIDTH-1:0]  forward_tag;
   logic                  forward_valid;
@@ -1118,15 +1119,17 @@ module hxu_top
     .packet_at_head(packet_at_head)
   );
 
-  // the east link sees a packet at the west head one cycle late, through a register
-  // in the middle of the die, and so discards the row that is partial in the cycle
-  // after. no packet is applied before that row is gone, because a partial row
-  // keeps bank 7 busy, and the apply waits for an idle cluster.
+  // the east link sees a packet at the west head two cycles late, through a register
+  // in the middle of the die and one at the east end, and so discards the row that
+  // is partial two cycles after. no packet is applied before that row is gone,
+  // because a partial row keeps bank 7 busy, and the apply waits for an idle cluster.
   always_ff @(posedge clk_root) begin
     if (!fab_reset_n) begin
       packet_waiting_q <= 1'b0;
+      packet_waiting_east_q <= 1'b0;
     end else begin
       packet_waiting_q <= packet_at_head;
+      packet_waiting_east_q <= packet_waiting_q;
     end
   end
 
@@ -1154,7 +1157,7 @@ module hxu_top
     .packet_valid  (),
     .packet_ready  (1'b0),
     .forward_stays (1'b0),
-    .packet_waiting(packet_waiting_q),
+    .packet_waiting(packet_waiting_east_q),
     .packet_at_head()
   );
 

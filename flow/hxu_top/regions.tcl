@@ -65,7 +65,7 @@ set link_top [expr {min($link_bottom + $link_height, $spine_bottom)}]
 fence link_west [list [lindex $core_box 0] $link_bottom [expr {[lindex $row_boxes 0 0] - $macro_halo}] $link_top] \
     {{^u_link_west[./]} {^u_config\.(?!middle_|relay_|west_copy_)} {^west_reset_n}}
 fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] $link_bottom [lindex $core_box 2] $link_top] \
-    {{^u_link_east[./]} {^u_config\.relay_} {^east_reset_n}}
+    {{^u_link_east[./]} {^u_config\.relay_} {^east_reset_n} {^packet_waiting_east_q}}
 
 # middle stages, in the free column between banks 3 and 4
 # Every register stage that carries a packet, the configuration or the apply window across the die stops
