@@ -72,6 +72,22 @@ dict for {chain clock} $scan_chains {
     if {$last < 0} {
         error "chain $chain has no flop that may end it"
     }
+
+    # Where the settings ask for it, the chain ends on the flop nearest its scan_out pin, because a chain end
+    # far from the pin is a path across the die in functional mode too.
+    if {[info exists scan_end_near_pin] && $scan_end_near_pin} {
+        set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        set best_distance -1
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            set inst [lindex $order $index]
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+            if {($best_distance < 0 || $distance < $best_distance) && ![other_domain_input $inst $clock]} {
+                set best_distance $distance
+                set last $index
+            }
+        }
+    }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set net [port_net $block "scan_in\[$chain\]"]

@@ -19,7 +19,7 @@ TOP_SDC_SHIFT = sdc/hxu_top.shift.sdc
 # Banks and links stay whole, so that the floorplan can give each of them a region by name.
 TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
 
-.PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top \
+.PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top \
 	signoff-top ci-flow-top check-floorplan clean-top
 
 views-port: $(TOP_VIEWS)/hxu_port_slow.lib $(TOP_VIEWS)/hxu_port_fast.lib
@@ -29,6 +29,7 @@ place-top: $(TOP_BUILD)/5_place.def
 cts-top: $(TOP_BUILD)/6_cts.odb
 groute-top: $(TOP_BUILD)/7_groute.odb
 route-top: $(TOP_BUILD)/8_route.odb
+eco-top: $(TOP_BUILD)/9_eco.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 picture-top: runs/top_place.png
@@ -94,7 +95,15 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/hxu_top/global_route.tcl 
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/global_route.tcl)
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/detail_route.tcl)
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/8_route.odb flow/hxu_top/finish.tcl \
+
+# ECO on the routed top, timed on the extraction of that layout
+$(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef &: $(TOP_BUILD)/8_route.odb flow/spef.tcl
+	FINAL_DB=$< SPEF_STEM=8_route SPEF_CORNERS="ss ff" BUILD_DIR=$(TOP_BUILD) \
+		$(PNR) $(TOP_BUILD)/8_route_spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/8_route_spef.log; false; }
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef flow/hxu_top/eco.tcl flow/hxu_top/ports.tcl \
+		flow/hxu_top/refill.tcl
+	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/eco.tcl)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/9_eco.odb flow/hxu_top/finish.tcl \
 		flow/hxu_top/trunk.tcl
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)
 

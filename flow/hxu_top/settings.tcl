@@ -43,6 +43,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFF*_ASAP7_75t_L DFF*_ASA
 # scan
 set scan_masters {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
 set scan_chains {16 clk_fab 17 clk_fab}
+set scan_end_near_pin 1
 
 # placement
 set place_density 0.60

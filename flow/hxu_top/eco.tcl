@@ -1,0 +1,106 @@
+set ::clock_tree_built 1
+source flow/read.tcl
+source flow/hxu_top/ports.tcl
+source flow/hxu_top/refill.tcl
+read_stage 8_route
+set_propagated_clock [all_clocks]
+read_spef -corner ss $build/8_route_ss.spef
+read_spef -corner ff $build/8_route_ff.spef
+report_clock_slack $build/9_eco_before.rpt
+
+# net pins and places, to find the wires that the edits make stale
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+global_route -start_incremental
+set shapes_before [net_shapes]
+
+# hold buffers that setup can no longer afford
+# Hold was repaired on estimated wires, against which the link registers' clock came later, measured from the
+# top's mean arrival, than it does once routed. Buffers of that repair now sit on slow-corner setup misses with
+# hold to spare at the fast corner. Each is removed while the hold slack through it, less its own delay at the
+# fast corner, keeps the margin; timing is updated after every removal, so buffers in series are judged in turn.
+set removed 0
+for {set round 1} {$round <= 4} {incr round} {
+    set candidates [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [$end slack]
+        foreach pin [[$end path] pins] {
+            set inst [get_cells -quiet -of_objects $pin]
+            if {![llength $inst] || ![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]} {
+                continue
+            }
+            set name [get_full_name $inst]
+            if {![dict exists $candidates $name] || [dict get $candidates $name] > $slack} {
+                dict set candidates $name $slack
+            }
+        }
+    }
+    set count 0
+    foreach {name slack} [join [lsort -real -index 1 [lmap {name slack} $candidates {list $name $slack}]]] {
+        set input [get_pins -quiet $name/A]
+        set output [get_pins -quiet $name/Y]
+        if {![llength $input] || ![llength $output]} {
+            continue
+        }
+        set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+        if {[get_property $output slack_min] - $delay < $hold_margin} {
+            continue
+        }
+        remove_buffers $name
+        incr count
+    }
+    puts "eco round $round: [dict size $candidates] hold buffers on setup misses, $count removed"
+    incr removed $count
+    if {!$count} {
+        break
+    }
+}
+
+# hold at both corners after the removals
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+refill_regions
+detailed_placement
+check_placement
+
+# new wires for every net whose pins changed or moved
+set stale 0
+set shapes_after [net_shapes]
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stale
+    }
+}
+puts "eco: $removed hold buffers removed, $stale nets routed anew"
+global_route -end_incremental
+
+detailed_route -output_drc $build/9_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_wiring
+
+# extraction drops the router's patches, so the database is written first
+write_db $build/9_eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_clock_slack $build/9_eco_timing.rpt
+source scripts/utilization.tcl
