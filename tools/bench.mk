@@ -44,7 +44,10 @@ endef
 
 .PHONY: bench bench-build bench-sim bench-one bench-sim-one
 
-$(BENCH_BINARY): $(BENCH_SOURCES)
+VERILATOR_PROGRAM := $(shell command -v $(VERILATOR))
+
+$(call stamp,bench/verilator,$(BENCH_SOURCES) $(VERILATOR_PROGRAM),$(VERILATOR) $(BENCH_VERILATOR_FLAGS))
+$(BENCH_BINARY): $(STAMPS)/bench/verilator
 	mkdir -p $(BENCH_BUILD)/verilator
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 || \
 	  (tail -n 30 $(BENCH_BUILD)/verilator.log; exit 1)

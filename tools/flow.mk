@@ -8,6 +8,13 @@ export PLATFORM_DIR LEF_FILES THREADS
 export LIB_FILES = $(LIB_SLOW)
 export SIGNOFF_SDC_DIR = /opt/signoff
 
+# stamps of the tools and of the environment above, THREADS left out because results repeat at a fixed count
+TOOL_PROGRAMS := $(shell command -v $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(EQUIV)))
+$(call stamp,tools,$(TOOL_PROGRAMS),$(SYNTH) $(filter-out -threads $(THREADS),$(PNR)) $(EQUIV))
+FLOW_STAMPS = $(STAMPS)/kit $(STAMPS)/tools
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
+
 # synthesis of the partition
 $(PORT)/synth.v: export TOP = hxu_port
 $(PORT)/synth.v: export OUT_DIR = $(PORT)
@@ -15,7 +22,10 @@ $(PORT)/synth.v: export RTL_FILES = $(RTL_PORT)
 $(PORT)/synth.v: export SDC_FILES = $(PORT_SDC_FUNC)
 $(PORT)/synth.v: export DONT_USE_CELLS := $(DONT_USE_CELLS)
 $(PORT)/synth.v: export KEEP_MODULES = $(PORT_KEEP)
-$(PORT)/synth.v: $(RTL_PORT) $(PORT_SDC_FUNC) tools/synth.tcl Makefile
+$(call stamp,hxu_port/synth,$(RTL_PORT) $(PORT_SDC_FUNC) tools/synth.tcl $(FLOW_STAMPS),$(FLOW_ENV) TOP=hxu_port \
+	OUT_DIR=$(PORT) RTL_FILES="$(RTL_PORT)" SDC_FILES="$(PORT_SDC_FUNC)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	KEEP_MODULES="$(PORT_KEEP)")
+$(PORT)/synth.v: $(STAMPS)/hxu_port/synth
 	@mkdir -p $(@D)
 	rm -rf $(@D)/synth_stages
 	$(SYNTH) --run-record $(@D)/synth_record.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
@@ -27,24 +37,39 @@ $(PORT)/%: export DESIGN = hxu_port
 $(PORT)/%: export BUILD_DIR = $(PORT)
 $(PORT)/%: export SDC_FILES = $(PORT_SDC_FUNC)
 
-PORT_LEVEL = $(wildcard flow/hxu_port/*.tcl) flow/hxu_port/pin_order.cfg
+PORT_LEVEL = $(addprefix flow/hxu_port/,floorplan.tcl pins.tcl pin_order.cfg)
+
+# every stage reads the level's settings and constraints
+PORT_READ = flow/read.tcl flow/hxu_port/settings.tcl $(PORT_SDC_FUNC) $(FLOW_STAMPS)
+PORT_ENV = $(FLOW_ENV) DESIGN=hxu_port BUILD_DIR=$(PORT) SDC_FILES="$(PORT_SDC_FUNC)"
 
 define pnr_stage
 	$(PNR) $(basename $@).log $(1) > /dev/null || { tail -30 $(basename $@).log; false; }
 endef
 
-$(PORT)/1_floorplan.odb: $(PORT)/synth.v flow/floorplan.tcl flow/read.tcl $(PORT_LEVEL)
+$(call stamp,hxu_port/1_floorplan,$(PORT)/synth.v flow/floorplan.tcl $(PORT_LEVEL) $(PORT_READ),$(PORT_ENV))
+$(PORT)/1_floorplan.odb: $(STAMPS)/hxu_port/1_floorplan
 	$(call pnr_stage,flow/floorplan.tcl)
-$(PORT)/2_pdn.odb: $(PORT)/1_floorplan.odb flow/pdn.tcl
+
+$(call stamp,hxu_port/2_pdn,$(PORT)/1_floorplan.odb flow/pdn.tcl flow/hxu_port/pdn.tcl $(PORT_READ),$(PORT_ENV))
+$(PORT)/2_pdn.odb: $(STAMPS)/hxu_port/2_pdn
 	$(call pnr_stage,flow/pdn.tcl)
-$(PORT)/3_scan.odb: $(PORT)/2_pdn.odb flow/scan_swap.tcl
+
+$(call stamp,hxu_port/3_scan,$(PORT)/2_pdn.odb flow/scan_swap.tcl $(PORT_READ),$(PORT_ENV))
+$(PORT)/3_scan.odb: $(STAMPS)/hxu_port/3_scan
 	$(call pnr_stage,flow/scan_swap.tcl)
-$(PORT)/4_gpl.odb: $(PORT)/3_scan.odb flow/global_place.tcl
+
+$(call stamp,hxu_port/4_gpl,$(PORT)/3_scan.odb flow/global_place.tcl $(PORT_READ),$(PORT_ENV))
+$(PORT)/4_gpl.odb: $(STAMPS)/hxu_port/4_gpl
 	$(call pnr_stage,flow/global_place.tcl)
-$(PORT)/5_place.odb $(PORT)/5_place.def &: $(PORT)/4_gpl.odb flow/detail_place.tcl scripts/utilization.tcl
+
+$(call stamp,hxu_port/5_place,$(PORT)/4_gpl.odb flow/detail_place.tcl scripts/utilization.tcl $(PORT_READ),$(PORT_ENV))
+$(PORT)/5_place.odb $(PORT)/5_place.def &: $(STAMPS)/hxu_port/5_place
 	$(call pnr_stage,flow/detail_place.tcl)
+
+$(call stamp,hxu_port/4_checks,$(PORT)/4_gpl.odb flow/checks.tcl $(PORT_READ),$(PORT_ENV) CHECK_STAGE=4_gpl)
 $(PORT)/4_checks.rpt: export CHECK_STAGE = 4_gpl
-$(PORT)/4_checks.rpt: $(PORT)/4_gpl.odb flow/checks.tcl
+$(PORT)/4_checks.rpt: $(STAMPS)/hxu_port/4_checks
 	$(call pnr_stage,flow/checks.tcl)
 
 ci-flow: $(PORT)/4_checks.rpt
@@ -57,11 +82,14 @@ comma = ,
 empty =
 space = $(empty) $(empty)
 
+$(call stamp,hxu_port/4_gpl_func,$(PORT)/4_gpl.odb flow/equiv_netlist.tcl $(PORT_READ),$(PORT_ENV) CHECK_STAGE=4_gpl)
 $(PORT)/4_gpl_func.v: export CHECK_STAGE = 4_gpl
-$(PORT)/4_gpl_func.v: $(PORT)/4_gpl.odb flow/equiv_netlist.tcl
+$(PORT)/4_gpl_func.v: $(STAMPS)/hxu_port/4_gpl_func
 	$(call pnr_stage,flow/equiv_netlist.tcl)
 
-$(PORT)/equiv.rpt: $(PORT)/4_gpl_func.v $(PORT)/synth.v
+$(call stamp,hxu_port/equiv,$(PORT)/4_gpl_func.v $(PORT)/synth.v $(RTL_PORT) $(FLOW_STAMPS),LIB_SLOW="$(LIB_SLOW)" \
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S))
+$(PORT)/equiv.rpt: $(STAMPS)/hxu_port/equiv
 	test -d "$(realpath $(PORT))"
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(PORT)/4_gpl_func.v $(EQUIV_DIR)/in/net.v

@@ -5,12 +5,15 @@ POWER_BINARY := $(POWER_BUILD)/verilator/hxu_power
 POWER_VERILATOR_FLAGS := --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style --top-module hxu_power \
   --Mdir $(POWER_BUILD)/verilator -o hxu_power -j $(THREADS)
 
-$(POWER_BINARY): $(BENCH_SOURCES) $(POWER_HARNESS)
+$(call stamp,power/verilator,$(BENCH_SOURCES) $(POWER_HARNESS) $(VERILATOR_PROGRAM), \
+	$(VERILATOR) $(filter-out -j $(THREADS),$(POWER_VERILATOR_FLAGS)))
+$(POWER_BINARY): $(STAMPS)/power/verilator
 	mkdir -p $(POWER_BUILD)/verilator
 	$(VERILATOR) $(POWER_VERILATOR_FLAGS) $(BENCH_SOURCES) $(POWER_HARNESS) > $(POWER_BUILD)/verilator.log 2>&1 || \
 	  (tail -n 30 $(POWER_BUILD)/verilator.log; exit 1)
 
 # the run must pass, so that its windows are those the testbench checked
-$(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log &: $(POWER_BINARY)
+$(call stamp,power/workload,$(POWER_BINARY),BENCH_PERIOD=$(BENCH_PERIOD))
+$(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log &: $(STAMPS)/power/workload
 	$(POWER_BINARY) +test=workload +period_ns=$(BENCH_PERIOD) +vcd=$(POWER_BUILD)/workload.vcd > $(POWER_BUILD)/workload.log 2>&1
 	grep -v '^- ' $(POWER_BUILD)/workload.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $(POWER_BUILD)/workload.log; false; }
