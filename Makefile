@@ -47,10 +47,11 @@ PORT_KEEP = hxu_clock_gate hxu_clock_mux
 PORT = $(BUILD)/hxu_port
 
 .PHONY: all ci ci-reference ci-fifo early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
-	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv clean-port
+	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv ci-stamps clean-port
 
 all: place-port
 
+include flow/stamps.mk
 include tools/flow.mk
 -include flow/top.mk
 -include tools/bench.mk
@@ -61,13 +62,16 @@ include tools/flow.mk
 -include model/Makefile.model
 
 # every check of CI, the cheap ones first
-ci: ci-reference ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port place-top check-floorplan early-top
+ci: ci-reference ci-stamps ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port place-top check-floorplan early-top
 
 ci-reference:
 	python3 -m pytest -q tests/test_reference.py tests/test_check_flat.py
 
 ci-fifo:
 	bash tests/fifo/run.sh
+
+ci-stamps:
+	bash tests/stamps/run.sh
 
 # design, bench and mutants of each level, before any layout
 ci-signoff-%:
@@ -101,13 +105,23 @@ early-port: $(PORT)/5_place.def
 # clock tree, routing and finishing of the partition, repaired and timed at the slow and the fast corner
 PORT_CORNERS = LIB_FAST_FILES="$(LIB_FF)"
 
-$(PORT)/6_cts.odb: $(PORT)/5_place.odb flow/cts.tcl $(PORT_LEVEL)
+PORT_ROUTE_READ = $(PORT_READ) scripts/utilization.tcl
+
+$(call stamp,hxu_port/6_cts,$(PORT)/5_place.odb flow/cts.tcl flow/hxu_port/clock_tree.tcl $(PORT_ROUTE_READ), \
+	$(PORT_ENV) $(PORT_CORNERS))
+$(PORT)/6_cts.odb: $(STAMPS)/hxu_port/6_cts
 	$(PORT_CORNERS) $(call pnr_stage,flow/cts.tcl)
-$(PORT)/7_groute.odb: $(PORT)/6_cts.odb flow/global_route.tcl
+
+$(call stamp,hxu_port/7_groute,$(PORT)/6_cts.odb flow/global_route.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
+$(PORT)/7_groute.odb: $(STAMPS)/hxu_port/7_groute
 	$(PORT_CORNERS) $(call pnr_stage,flow/global_route.tcl)
-$(PORT)/8_route.odb: $(PORT)/7_groute.odb flow/detail_route.tcl
+
+$(call stamp,hxu_port/8_route,$(PORT)/7_groute.odb flow/detail_route.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
+$(PORT)/8_route.odb: $(STAMPS)/hxu_port/8_route
 	$(PORT_CORNERS) $(call pnr_stage,flow/detail_route.tcl)
-$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v &: $(PORT)/8_route.odb flow/finish.tcl
+
+$(call stamp,hxu_port/final,$(PORT)/8_route.odb flow/finish.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
+$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final_tree.rpt &: $(STAMPS)/hxu_port/final
 	$(PORT_CORNERS) $(call pnr_stage,flow/finish.tcl)
 
 # GDS, merged from the routed DEF and the kit's cell layouts by the platform's KLayout script. KLayout reads
@@ -119,20 +133,33 @@ $(PORT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(LEF_FILES) --reference-dir $$(realpath $(@D))
 
-$(PORT)/final.gds: $(PORT)/final.def $(PORT)/klayout.lyt
-	klayout -zz -rd design_name=hxu_port -rd in_def=$$(realpath $<) \
+$(call stamp,hxu_port/gds,$(PORT)/final.def $(PORT)/klayout.lyt $(FLOW_HOME)/util/def2stream.py $(STAMPS)/kit, \
+	PORT_GDS_CELLS="$(PORT_GDS_CELLS)")
+$(PORT)/final.gds: $(STAMPS)/hxu_port/gds
+	klayout -zz -rd design_name=hxu_port -rd in_def=$$(realpath $(PORT)/final.def) \
 		-rd in_files="$(PORT_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(PORT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(PORT)/gds.log 2>&1 \
 		|| { tail -20 $(PORT)/gds.log; false; }
 
 # hand-off views, each in a session of its own with one corner, from constraints without the port drivers
-$(PORT)/hxu_port.lef: $(PORT)/final.odb flow/views.tcl
+PORT_VIEW_READ = $(PORT)/final.odb flow/views.tcl $(PORT_READ)
+
+$(call stamp,hxu_port/lef,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=lef)
+$(PORT)/hxu_port.lef: $(STAMPS)/hxu_port/lef
 	VIEW=lef $(call pnr_stage,flow/views.tcl)
-$(PORT)/hxu_port_ss.lib: $(PORT)/final.odb flow/views.tcl sdc/hxu_port.func.sdc
+
+$(call stamp,hxu_port/lib_ss,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=ss SDC_FILES=sdc/hxu_port.func.sdc)
+$(PORT)/hxu_port_ss.lib: $(STAMPS)/hxu_port/lib_ss
 	VIEW=ss SDC_FILES=sdc/hxu_port.func.sdc $(call pnr_stage,flow/views.tcl)
-$(PORT)/hxu_port_tt.lib: $(PORT)/final.odb flow/views.tcl sdc/hxu_port.func.sdc
+
+$(call stamp,hxu_port/lib_tt,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=tt SDC_FILES=sdc/hxu_port.func.sdc \
+	LIB_FILES="$(LIB_TT)")
+$(PORT)/hxu_port_tt.lib: $(STAMPS)/hxu_port/lib_tt
 	VIEW=tt SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_TT)" $(call pnr_stage,flow/views.tcl)
-$(PORT)/hxu_port_ff.lib: $(PORT)/final.odb flow/views.tcl sdc/hxu_port.func.sdc
+
+$(call stamp,hxu_port/lib_ff,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=ff SDC_FILES=sdc/hxu_port.func.sdc \
+	LIB_FILES="$(LIB_FF)")
+$(PORT)/hxu_port_ff.lib: $(STAMPS)/hxu_port/lib_ff
 	VIEW=ff SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_FF)" $(call pnr_stage,flow/views.tcl)
 
 runs/hxu_port_route.png: $(PORT)/final.def scripts/layout_picture.tcl
@@ -142,3 +169,8 @@ runs/hxu_port_route.png: $(PORT)/final.def scripts/layout_picture.tcl
 # the whole sign-off run of the partition takes tens of minutes
 signoff-port: $(PORT)/final.def $(PORT)/final.gds
 	signoff run signoff/hxu_port.toml --out $(BUILD)/signoff/hxu_port -j $(THREADS)
+
+# kit files, with the procedures that the constraints source
+KIT_FILES = $(LIB_SLOW) $(LIB_FF) $(LIB_TT) $(LEF_FILES) $(PORT_GDS_CELLS) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+	$(addprefix $(PLATFORM_DIR)/,setRC.tcl rcx_patterns.rules openRoad/make_tracks.tcl)
+$(call stamp,kit,$(KIT_FILES))

@@ -44,12 +44,16 @@ PORT_LEF = $(firstword $(wildcard $(PORT)/hxu_port.lef) $(TOP_VIEWS)/hxu_port.le
 PORT_LIB_SLOW = $(firstword $(wildcard $(PORT)/hxu_port_ss.lib) $(TOP_VIEWS)/hxu_port_slow.lib)
 PORT_VIEW_ENV = VIEW_DIR=$(TOP_VIEWS) PARTITION_DB=$(PORT)/5_place.odb PARTITION_SDC=sdc/hxu_port.func.sdc
 
-$(TOP_VIEWS)/hxu_port.lef $(TOP_VIEWS)/hxu_port_slow.lib &: $(PORT)/5_place.odb flow/hxu_top/views.tcl sdc/hxu_port.func.sdc
+PORT_VIEW_INPUTS = $(PORT)/5_place.odb flow/hxu_top/views.tcl sdc/hxu_port.func.sdc $(FLOW_STAMPS)
+
+$(call stamp,hxu_top/views_slow,$(PORT_VIEW_INPUTS),$(FLOW_ENV) $(PORT_VIEW_ENV) CORNER=slow LIB_FILES="$(LIB_SLOW)")
+$(TOP_VIEWS)/hxu_port.lef $(TOP_VIEWS)/hxu_port_slow.lib &: $(STAMPS)/hxu_top/views_slow
 	@mkdir -p $(TOP_VIEWS)
 	$(PORT_VIEW_ENV) CORNER=slow LIB_FILES="$(LIB_SLOW)" \
 		$(PNR) $(TOP_VIEWS)/slow.log flow/hxu_top/views.tcl > /dev/null || { tail -30 $(TOP_VIEWS)/slow.log; false; }
 
-$(TOP_VIEWS)/hxu_port_fast.lib: $(PORT)/5_place.odb flow/hxu_top/views.tcl sdc/hxu_port.func.sdc
+$(call stamp,hxu_top/views_fast,$(PORT_VIEW_INPUTS),$(FLOW_ENV) $(PORT_VIEW_ENV) CORNER=fast LIB_FILES="$(LIB_FF)")
+$(TOP_VIEWS)/hxu_port_fast.lib: $(STAMPS)/hxu_top/views_fast
 	@mkdir -p $(TOP_VIEWS)
 	$(PORT_VIEW_ENV) CORNER=fast LIB_FILES="$(LIB_FF)" \
 		$(PNR) $(TOP_VIEWS)/fast.log flow/hxu_top/views.tcl > /dev/null || { tail -30 $(TOP_VIEWS)/fast.log; false; }
@@ -58,7 +62,9 @@ $(TOP_VIEWS)/hxu_port_fast.lib: $(PORT)/5_place.odb flow/hxu_top/views.tcl sdc/h
 TOP_SYNTH_ENV = TOP=hxu_top OUT_DIR=$(TOP_BUILD) RTL_FILES="$(RTL_TOP)" SDC_FILES="$(TOP_SDC_FUNC)" \
 	LIB_FILES="$(LIB_SLOW) $(PORT_LIB_SLOW)" DONT_USE_CELLS="$(DONT_USE_CELLS)" KEEP_MODULES="$(TOP_KEEP)"
 
-$(TOP_BUILD)/synth.v: $(RTL_TOP) $(TOP_SDC_FUNC) $(PORT_LIB_SLOW) tools/synth.tcl
+$(call stamp,hxu_top/synth,$(RTL_TOP) $(TOP_SDC_FUNC) $(PORT_LIB_SLOW) tools/synth.tcl $(FLOW_STAMPS), \
+	$(FLOW_ENV) $(TOP_SYNTH_ENV))
+$(TOP_BUILD)/synth.v: $(STAMPS)/hxu_top/synth
 	@mkdir -p $(@D)
 	rm -rf $(@D)/synth_stages
 	$(TOP_SYNTH_ENV) $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
@@ -67,44 +73,73 @@ $(TOP_BUILD)/synth.v: $(RTL_TOP) $(TOP_SDC_FUNC) $(PORT_LIB_SLOW) tools/synth.tc
 # layout stages
 TOP_ENV = DESIGN=hxu_top BUILD_DIR=$(TOP_BUILD) SDC_FILES="$(TOP_SDC_FUNC)" \
 	LEF_FILES="$(LEF_FILES) $(PORT_LEF)" LIB_FILES="$(LIB_SLOW) $(PORT_LIB_SLOW)"
-TOP_LEVEL = $(addprefix flow/hxu_top/,settings.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl pin_order.cfg) \
-	$(PORT_LEF)
+TOP_LEVEL = $(addprefix flow/hxu_top/,floorplan.tcl macros.tcl regions.tcl pins.tcl pin_order.cfg)
 TOP_CLOCK = $(addprefix flow/hxu_top/,settings.tcl cts.tcl clock_tree.tcl trunk.tcl ports.tcl refill.tcl) \
 	scripts/zero_skew.py
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v flow/floorplan.tcl flow/read.tcl $(TOP_LEVEL)
+# every stage reads the level's settings, constraints and the partition's views
+TOP_READ = flow/read.tcl flow/hxu_top/settings.tcl $(TOP_SDC_FUNC) $(PORT_LEF) $(PORT_LIB_SLOW) $(FLOW_STAMPS)
+
+$(call stamp,hxu_top/1_floorplan,$(TOP_BUILD)/synth.v flow/floorplan.tcl $(TOP_LEVEL) $(TOP_READ), \
+	$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/1_floorplan.odb: $(STAMPS)/hxu_top/1_floorplan
 	$(TOP_ENV) $(call pnr_stage,flow/floorplan.tcl)
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/pdn.tcl
+
+$(call stamp,hxu_top/2_pdn,$(TOP_BUILD)/1_floorplan.odb flow/pdn.tcl flow/hxu_top/pdn.tcl $(TOP_READ), \
+	$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/2_pdn.odb: $(STAMPS)/hxu_top/2_pdn
 	$(TOP_ENV) $(call pnr_stage,flow/pdn.tcl)
-$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_pdn.odb flow/scan_swap.tcl
+
+$(call stamp,hxu_top/3_scan,$(TOP_BUILD)/2_pdn.odb flow/scan_swap.tcl $(TOP_READ),$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/3_scan.odb: $(STAMPS)/hxu_top/3_scan
 	$(TOP_ENV) $(call pnr_stage,flow/scan_swap.tcl)
-$(TOP_BUILD)/4_gpl.odb: $(TOP_BUILD)/3_scan.odb flow/global_place.tcl
+
+$(call stamp,hxu_top/4_gpl,$(TOP_BUILD)/3_scan.odb flow/global_place.tcl $(TOP_READ),$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/4_gpl.odb: $(STAMPS)/hxu_top/4_gpl
 	$(TOP_ENV) $(call pnr_stage,flow/global_place.tcl)
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_gpl.odb flow/detail_place.tcl
+
+$(call stamp,hxu_top/5_place,$(TOP_BUILD)/4_gpl.odb flow/detail_place.tcl scripts/utilization.tcl $(TOP_READ), \
+	$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(STAMPS)/hxu_top/5_place
 	$(TOP_ENV) $(call pnr_stage,flow/detail_place.tcl)
-$(TOP_BUILD)/5_place.def: $(TOP_BUILD)/5_place.odb
 
 # clock tree, routing and finishing, repaired and timed at the slow and the fast corner
 # The trunk is balanced against the partition's own fab tree, which its final report gives.
 PORT_LIB_FAST = $(firstword $(wildcard $(PORT)/hxu_port_ff.lib) $(TOP_VIEWS)/hxu_port_fast.lib)
 TOP_CORNERS = LIB_FAST_FILES="$(LIB_FF) $(PORT_LIB_FAST)" PARTITION_TREE=$(PORT)/final_tree.rpt
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/read.tcl $(TOP_CLOCK) $(PORT_LIB_FAST) $(PORT)/final_tree.rpt
+TOP_ROUTE_READ = $(TOP_READ) $(PORT_LIB_FAST) scripts/utilization.tcl
+TOP_ROUTE_ENV = $(FLOW_ENV) $(TOP_ENV) $(TOP_CORNERS)
+
+$(call stamp,hxu_top/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_CLOCK) $(PORT)/final_tree.rpt $(TOP_ROUTE_READ), \
+	$(TOP_ROUTE_ENV))
+$(TOP_BUILD)/6_cts.odb: $(STAMPS)/hxu_top/6_cts
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/cts.tcl)
-$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/hxu_top/global_route.tcl flow/hxu_top/ports.tcl flow/hxu_top/refill.tcl
+
+$(call stamp,hxu_top/7_groute,$(TOP_BUILD)/6_cts.odb $(addprefix flow/hxu_top/,global_route.tcl ports.tcl refill.tcl) \
+	$(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+$(TOP_BUILD)/7_groute.odb: $(STAMPS)/hxu_top/7_groute
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/global_route.tcl)
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl
+
+$(call stamp,hxu_top/8_route,$(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+$(TOP_BUILD)/8_route.odb: $(STAMPS)/hxu_top/8_route
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/detail_route.tcl)
 
 # ECO on the routed top, timed on the extraction of that layout
-$(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef &: $(TOP_BUILD)/8_route.odb flow/spef.tcl
-	FINAL_DB=$< SPEF_STEM=8_route SPEF_CORNERS="ss ff" BUILD_DIR=$(TOP_BUILD) \
+$(call stamp,hxu_top/8_route_spef,$(TOP_BUILD)/8_route.odb flow/spef.tcl $(FLOW_STAMPS),$(FLOW_ENV) \
+	FINAL_DB=$(TOP_BUILD)/8_route.odb SPEF_STEM=8_route SPEF_CORNERS="ss ff" BUILD_DIR=$(TOP_BUILD))
+$(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef &: $(STAMPS)/hxu_top/8_route_spef
+	FINAL_DB=$(TOP_BUILD)/8_route.odb SPEF_STEM=8_route SPEF_CORNERS="ss ff" BUILD_DIR=$(TOP_BUILD) \
 		$(PNR) $(TOP_BUILD)/8_route_spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/8_route_spef.log; false; }
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef flow/hxu_top/eco.tcl flow/hxu_top/ports.tcl \
-		flow/hxu_top/refill.tcl
+
+$(call stamp,hxu_top/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
+	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+$(TOP_BUILD)/9_eco.odb: $(STAMPS)/hxu_top/9_eco
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/eco.tcl)
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/9_eco.odb flow/hxu_top/finish.tcl \
-		flow/hxu_top/trunk.tcl
+
+$(call stamp,hxu_top/final,$(TOP_BUILD)/9_eco.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
+	$(PORT)/final_tree.rpt $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(STAMPS)/hxu_top/final
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)
 
 # GDS, the routed DEF merged with the kit's cells and the partition's GDS. The SRAM model has no layout, so its
@@ -115,7 +150,10 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PORT_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(LEF_FILES) $(realpath $(PORT_LEF)) --reference-dir $(realpath $(TOP_BUILD))
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT)/final.gds
+$(call stamp,hxu_top/gds,$(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT)/final.gds \
+	$(FLOW_HOME)/util/def2stream.py $(STAMPS)/kit, \
+	TOP_GDS_CELLS="$(TOP_GDS_CELLS)" GDS_ALLOW_EMPTY=fakeram_256x128)
+$(TOP_BUILD)/final.gds: $(STAMPS)/hxu_top/gds
 	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=hxu_top -rd in_def=$(realpath $(TOP_BUILD))/final.def \
 		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 \
@@ -130,7 +168,9 @@ runs/top_place.png: $(TOP_BUILD)/final.def scripts/layout_picture.tcl
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 	signoff run signoff/hxu_top.toml --out $(BUILD)/signoff/hxu_top -j $(THREADS)
 
-$(TOP_BUILD)/4_checks.rpt: $(TOP_BUILD)/4_gpl.odb flow/checks.tcl
+$(call stamp,hxu_top/4_checks,$(TOP_BUILD)/4_gpl.odb flow/checks.tcl $(TOP_READ), \
+	$(FLOW_ENV) $(TOP_ENV) CHECK_STAGE=4_gpl)
+$(TOP_BUILD)/4_checks.rpt: $(STAMPS)/hxu_top/4_checks
 	$(TOP_ENV) CHECK_STAGE=4_gpl $(call pnr_stage,flow/checks.tcl)
 
 flow/hxu_top/pin_order.cfg: scripts/pin_order.py
@@ -157,13 +197,19 @@ TOP_SPEF = $(foreach corner,$(SPEF_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 spef-port: $(PORT_SPEF)
 spef-top: $(TOP_SPEF)
 
-$(PORT_SPEF) &: $(PORT_FINAL)/final.odb flow/spef.tcl
+SPEF_INPUTS = flow/spef.tcl $(FLOW_STAMPS)
+
+$(call stamp,hxu_port/spef,$(PORT_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) FINAL_DB=$(PORT_FINAL)/final.odb \
+	SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT))
+$(PORT_SPEF) &: $(STAMPS)/hxu_port/spef
 	@mkdir -p $(PORT)
-	FINAL_DB=$< SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT) \
+	FINAL_DB=$(PORT_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT) \
 		$(PNR) $(PORT)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(PORT)/spef.log; false; }
-$(TOP_SPEF) &: $(TOP_FINAL)/final.odb flow/spef.tcl
+$(call stamp,hxu_top/spef,$(TOP_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) FINAL_DB=$(TOP_FINAL)/final.odb \
+	SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD))
+$(TOP_SPEF) &: $(STAMPS)/hxu_top/spef
 	@mkdir -p $(TOP_BUILD)
-	FINAL_DB=$< SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD) \
+	FINAL_DB=$(TOP_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD) \
 		$(PNR) $(TOP_BUILD)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/spef.log; false; }
 
 # flat timing of both levels, one corner and one mode to a session
@@ -181,8 +227,11 @@ FLAT_TRUNK = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)_trunk.tsv)
 flat-timing: $(FLAT_SLACK)
 
 define flat_session
-$(FLAT)/$(1)_$(2)_slack.rpt: $(PORT_FINAL)/final.v $(TOP_FINAL)/final.v $(PORT)/final_$(1).spef $(TOP_BUILD)/final_$(1).spef \
-		sdc/hxu_top.$(2).sdc scripts/flat_timing.tcl flow/read.tcl
+$$(call stamp,flat/$(1)_$(2),$(PORT_FINAL)/final.v $(TOP_FINAL)/final.v \
+	$(PORT)/final_$(1).spef $(TOP_BUILD)/final_$(1).spef sdc/hxu_top.$(2).sdc \
+	scripts/flat_timing.tcl flow/read.tcl flow/hxu_top/settings.tcl $(FLOW_STAMPS), \
+	$(FLOW_ENV) CORNER=$(1) MODE=$(2) LIB_FILES="$(FLAT_LIB_$(1))" PARTITIONS="$(PARTITIONS)")
+$(FLAT)/$(1)_$(2)_slack.rpt: $(STAMPS)/flat/$(1)_$(2)
 	@mkdir -p $(FLAT)
 	DESIGN=hxu_top BUILD_DIR=$(FLAT) CORNER=$(1) MODE=$(2) LIB_FILES="$(FLAT_LIB_$(1))" SDC_FILES=sdc/hxu_top.$(2).sdc \
 		PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
@@ -207,12 +256,15 @@ POWER_ACTIVITY = $(POWER_BUILD)/sustained_activity.tsv $(POWER_BUILD)/idle_activ
 .PHONY: idle-power
 idle-power: $(foreach corner,$(POWER_CORNERS),$(POWER_BUILD)/power_$(corner).tsv)
 
-$(POWER_ACTIVITY) $(POWER_BUILD)/windows.tsv &: $(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log scripts/rtl_activity.py
+$(call stamp,power/activity,$(addprefix $(POWER_BUILD)/,workload.vcd workload.log) scripts/rtl_activity.py)
+$(POWER_ACTIVITY) $(POWER_BUILD)/windows.tsv &: $(STAMPS)/power/activity
 	python3 scripts/rtl_activity.py --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log --out $(POWER_BUILD)
 
 define power_session
-$(POWER_BUILD)/power_$(1).tsv $(POWER_BUILD)/power_$(1)_trunk.tsv &: $(POWER_ACTIVITY) $(PORT_FINAL)/final.v $(TOP_FINAL)/final.v \
-		$(PORT)/final_ss.spef $(TOP_BUILD)/final_ss.spef sdc/hxu_top.func.sdc scripts/idle_power.tcl
+$$(call stamp,power/$(1),$(POWER_ACTIVITY) $(PORT_FINAL)/final.v $(TOP_FINAL)/final.v $(PORT)/final_ss.spef \
+	$(TOP_BUILD)/final_ss.spef sdc/hxu_top.func.sdc scripts/idle_power.tcl $(FLOW_STAMPS), \
+	$(FLOW_ENV) CORNER=$(1) LIB_FILES="$(POWER_LIB_$(1))" PARTITIONS="$(PARTITIONS)")
+$(POWER_BUILD)/power_$(1).tsv $(POWER_BUILD)/power_$(1)_trunk.tsv &: $(STAMPS)/power/$(1)
 	BUILD_DIR=$(POWER_BUILD) CORNER=$(1) LIB_FILES="$(POWER_LIB_$(1))" SDC_FILES=sdc/hxu_top.func.sdc \
 		PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
 		PORT_SPEF=$(PORT)/final_ss.spef TOP_SPEF=$(TOP_BUILD)/final_ss.spef \

@@ -66,7 +66,9 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 | `make flat-timing`, `make trunk-report`, `make idle-power`, `make check-flat` | flat timing of both levels per corner and mode, the trunk report, the idle power ratio, and the check of their targets |
 | `signoff run signoff/hxu_port.toml` | the partition's sign-off (then `signoff/hxu_top.toml` for the top) |
 
-`make ci` runs the reference model's tests, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`) and the whole sign-off runs (`make signoff-port`, `make signoff-top`) run outside CI.
+`make ci` runs the reference model's tests, the check of the stage stamps, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`) and the whole sign-off runs (`make signoff-port`, `make signoff-top`) run outside CI.
+
+A stage of the flow reruns when the content of what it reads changes, not its date. This holds for synthesis, every layout stage, the views, the GDS, the SPEF, flat timing, the power sessions, the equivalence check and the bench builds. Each has a stamp under `build/stamps/` that holds a hash of its input files and of the variables that its recipe passes (the thread count excepted), and the stage depends on that stamp. A checkout or a `touch` therefore reruns nothing, and a stage that writes the same bytes again does not rerun the next one. Note that the databases of two identical runs can still differ in their bytes. The stamp does not see the text of a recipe, so after an edit to a rule's own options the stage's stamp is removed by hand (for example `build/stamps/hxu_top/6_cts`). Because `make -n` hashes as well, it lists the stages whose inputs have changed, while the later stages are decided once the earlier ones have written their outputs. A build folder made before the stamps is taken over without reruns by `make -t` for its targets, followed by a `touch` of every file under `build/` outside `build/stamps/`. The check of the stamps (`make ci-stamps`, `tests/stamps/run.sh`, about half a minute) asks make what it would rerun on a copy of the sources with empty outputs in a scratch folder.
 
 ## Documents
 
