@@ -75,7 +75,7 @@ ci-stamps:
 
 # design, bench and mutants of each level, before any layout
 ci-signoff-%:
-	signoff run signoff/hxu_$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$* -j $(THREADS)
+	signoff run signoff/hxu_$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_$* -j $(THREADS)
 
 early-top: $(TOP_BUILD)/5_place.def
 	signoff run signoff/hxu_top.toml --early $< --out $(BUILD)/signoff/early_top

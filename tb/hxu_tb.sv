@@ -18,6 +18,7 @@ module hxu_tb;
   wire [17:0] scan_out;
   wire [7:0] core_live = rst_core_n & {8{rst_fab_n}};
   bit checks_on = 1'b0;
+  bit clocks_stopped = 1'b0;
   logic [7:0] wake_check = '0;
   longint fab_cycle_count = 0;
 
@@ -177,7 +178,7 @@ module hxu_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk_fab = ~clk_fab;
+      clk_fab = !clk_fab && !clocks_stopped;
     end
   end
 
@@ -190,7 +191,7 @@ module hxu_tb;
     initial begin
       #(0.071 + 0.113 * c);
       forever begin
-        clk_core[c] = 1'b1;
+        clk_core[c] = !clocks_stopped;
         #0.454;
         clk_core[c] = 1'b0;
         #0.455;
@@ -627,6 +628,31 @@ module hxu_tb;
       if (sb.out_taken[c] != taken + 1 + k) begin
         fail($sformatf("core %0d: stored out beat %0d of %0d was not offered in the next cycle", c, k + 1, count));
       end
+    end
+  endtask
+
+  // a set returned to a core whose root gate has closed: in_ready shows the gate's enable flop while the ingress
+  // FIFO is empty, and the out register behind the gate can load only at an edge after that flop has opened it
+  task automatic check_out_wake(int c, int limit);
+    bit ready_before;
+    core_tick(c);
+    if (core_in_ready[c] !== 1'b0 || core_out_valid[c] !== 1'b0) begin
+      fail($sformatf("bench: core %0d root gate was open before its set was granted", c));
+    end
+    ready_before = 1'b0;
+    for (int cycle = 0; core_out_valid[c] !== 1'b1; cycle++) begin
+      ready_before = core_in_ready[c];
+      core_tick(c);
+      if (core_in_valid[c] !== 1'b0) begin
+        fail($sformatf("bench: core %0d sent while its set was returned into a closed root gate", c));
+      end
+      if (cycle > limit) begin
+        fail($sformatf("core %0d: no out beat within %0d cycles:%s", c, limit, sb.pending_text()));
+      end
+    end
+    if (ready_before !== 1'b1) begin
+      fail($sformatf("core %0d: out_valid rose at an edge before which in_ready was low, so the closed root gate %s",
+                     c, "passed that edge"));
     end
   endtask
 
@@ -1518,6 +1544,116 @@ module hxu_tb;
     // first beat of a row after a pause
     sb.push_steps(1, 0, 70);
     drain("first beats after a pause");
+
+    sets_into_closed_gates();
+    scan_capture();
+  endtask
+
+  // the even cores wait while the odd cores and both links send, so that each even core's set is returned into
+  // its closed root gate, and then the other way round. Bank 7 gets core 6's rows in the second half.
+  task automatic sets_into_closed_gates();
+    int layer;
+    int base [8];
+    int finished;
+    layer = sb.common_layer();
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    for (int half = 0; half < 2; half++) begin
+      fab_cycles(60);
+      finished = 0;
+      for (int c = half; c < 8; c += 2) begin
+        automatic int core = c;
+        fork
+          begin
+            check_out_wake(core, 5000);
+            finished++;
+          end
+        join_none
+      end
+      for (int c = 1 - half; c < 8; c += 2) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+      if (half == 0) begin
+        sb.push_link_steps(WEST, 1, layer);
+        sb.push_link_steps(EAST, 1, layer);
+      end
+      while (finished < 4) begin
+        fab_tick();
+      end
+      for (int c = half; c < 8; c += 2) begin
+        wait_for("set", c, base[c] + 1, 5000);
+      end
+      while (!sb.agents_idle()) begin
+        fab_tick();
+      end
+    end
+    drain("sets into closed root gates");
+  endtask
+
+  // scan_mode alone selects clk_scan at every clock mux, and the gates work as in functional mode. With clk_fab
+  // and every clk_core held low, each core port must open at the first clk_scan edge, take a beat of the
+  // reserved kind at the second and report it on in_error. Shift itself is left out, because in a stitched
+  // netlist scan_en turns the flops into chains.
+  task automatic scan_capture();
+    logic [7:0] ready_seen [10];
+    logic [7:0] error_seen [10];
+    int pulses;
+    clocks_stopped = 1'b1;
+    #(4.0 * period_ns);
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      core_in_data[c] = beat_data(c, 0, 0, 0, 32'hbad5);
+      core_in_tag[c] = make_tag(0, KIND_RESERVED, 0);
+    end
+    core_in_valid = '1;
+    #5.0;
+    ready_seen[0] = core_in_ready;
+    error_seen[0] = core_in_error;
+
+    // 100 MHz, sampled before each rising edge
+    for (int edge_number = 1; edge_number < 10; edge_number++) begin
+      clk_scan = 1'b1;
+      #1.0;
+      if (edge_number == 2) begin
+        core_in_valid = '0;
+      end
+      #4.0;
+      clk_scan = 1'b0;
+      #5.0;
+      ready_seen[edge_number] = core_in_ready;
+      error_seen[edge_number] = core_in_error;
+    end
+    scan_mode = 1'b0;
+    #1.0;
+    clocks_stopped = 1'b0;
+
+    for (int c = 0; c < 8; c++) begin
+      if (ready_seen[0][c] !== 1'b0 || error_seen[0][c] !== 1'b0) begin
+        fail($sformatf("core %0d: in_ready %b in_error %b with clk_scan selected and no clk_scan edge yet", c,
+                       ready_seen[0][c], error_seen[0][c]));
+      end
+      if (ready_seen[1][c] !== 1'b1) begin
+        fail($sformatf("core %0d: in_ready %b after the first clk_scan edge in scan mode, so the core side %s", c,
+                       ready_seen[1][c], "is not clocked by clk_scan"));
+      end
+      pulses = 0;
+      for (int e = 1; e < 10; e++) begin
+        if (error_seen[e][c] === 1'b1) begin
+          pulses++;
+        end else if (error_seen[e][c] !== 1'b0) begin
+          fail($sformatf("core %0d: in_error unknown after clk_scan edge %0d", c, e));
+        end
+      end
+      if (pulses != 1) begin
+        fail($sformatf("core %0d: %0d clk_scan cycles of in_error for one beat dropped in scan mode", c, pulses));
+      end
+    end
+    $display("%0.3f ns: every core port took and dropped a beat on clk_scan edges alone", $realtime);
+    fab_cycles(20);
+    sb.push_steps(1);
+    drain("traffic after scan capture");
   endtask
 
   // cases from the counterexamples of the protocol models, in the order of their list, with the core reset
@@ -1634,7 +1770,51 @@ module hxu_tb;
     sb.push_link_steps(WEST, 1, 0);
     sb.push_link_steps(EAST, 1, 0);
     drain("cut row in neither bank");
+
+    // cut rows of 4 to 7 beats, which the ingress FIFO holds whole
+    cut_row_waiting(0, 4);
+    cut_row_waiting(0, 7);
+    cut_row_waiting(3, 5);
+    cut_row_waiting(6, 6);
     packet_then_steps(0, default_config(), 1);
+  endtask
+
+  // core k sends only the first beats of a row, and they stay in its ingress FIFO because bank k+1 still holds
+  // core k's last row for a reader that holds. The reset drops them, so in_ready rises without that reader.
+  task automatic cut_row_waiting(int k, int beats);
+    int base [8];
+    int earlier;
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    sb.out_hold[k + 1] = 1'b1;
+    sb.push_steps(1);
+    wait_for("grant", k + 1, base[k + 1] + 1, 20000);
+    while (!sb.agents_idle()) begin
+      fab_tick();
+    end
+    earlier = sb.core_accepted[k];
+    sb.push_core_row(k, 0, -1);
+    while (sb.core_queue[k].size() > beats) begin
+      void'(sb.core_queue[k].pop_back());
+    end
+    wait_for("beat", k, earlier + beats, 2000);
+    fab_cycles(20);
+    if (sb.credit_count[k + 1] != base[k + 1] + 1 || sb.sets_done[k + 1] != base[k + 1] || !sb.row_open[k]) begin
+      fail($sformatf("bench: core %0d row not cut while bank %0d holds its last row", k, k + 1));
+    end
+    reset_core(k, 12.0);
+    sb.push_core_row(k, 0, -1);
+    check_first_access(k, 60);
+    sb.out_hold[k + 1] = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      if (c != k) begin
+        sb.push_core_steps(c, 1, 0);
+      end
+    end
+    sb.push_link_steps(WEST, 1, 0);
+    sb.push_link_steps(EAST, 1, 0);
+    drain($sformatf("cut row of %0d beats in core %0d, bank %0d full", beats, k, k + 1));
   endtask
 
   // core 1 reset in mid-row while bank 1 reads a set for it, then held in reset in mid-row while cores 0
