@@ -70,6 +70,9 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 
+# setup misses left after the removals
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+
 # hold at both corners after the removals
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
