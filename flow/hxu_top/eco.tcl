@@ -28,6 +28,47 @@ proc net_shapes {} {
 global_route -start_incremental
 set shapes_before [net_shapes]
 
+# branch balance on the routed wires
+# The clock tree stage matches every branch to the latest one by pad buffers on estimated wires. Read on the
+# extracted wires, a branch whose mean arrival at the slow corner lies more than half a pad step above the
+# mean of all branches gives up pads, the one nearest its root first, so that no bank or column stands apart.
+source flow/hxu_top/trunk.tcl
+set partition_mean [lindex [dict get [partition_tree] ss] 2]
+proc branch_mean {group pins} {
+    set mean [lindex [dict get [clock_arrivals [get_clocks clk_fab] $pins] ss] 2]
+    if {[string match port* $group]} {
+        set mean [expr {$mean + $::partition_mean}]
+    }
+    return $mean
+}
+set groups [trunk_groups]
+set means [dict map {group info} $groups {branch_mean $group [dict get $info pins]}]
+set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+set pads_removed 0
+dict for {group info} $groups {
+    while {[dict get $means $group] - $target > $clock_pad_step / 2} {
+        set root [dict get $info root]
+        set pad [[[$root getNet] getFirstOutput] getInst]
+        if {![string match ${group}_pad* [$pad getName]]} {
+            break
+        }
+        set upstream [[$pad findITerm A] getNet]
+        set padded [[$pad findITerm Y] getNet]
+        set gate [$root getInst]
+        $gate setDoNotTouch 0
+        $root disconnect
+        $root connect $upstream
+        $gate setDoNotTouch 1
+        $pad setDoNotTouch 0
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $padded
+        incr pads_removed
+        dict set means $group [branch_mean $group [dict get $info pins]]
+    }
+}
+puts [format "eco: %d pad buffers removed, branch means now %s against %.1f ps" $pads_removed \
+    [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "] $target]
+
 # hold buffers that setup can no longer afford
 # Hold was repaired on estimated wires, against which the link registers' clock came later, measured from the
 # top's mean arrival, than it does once routed. Buffers of that repair now sit on slow-corner setup misses with
