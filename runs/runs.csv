@@ -66,3 +66,6 @@ top_pipeline_regions,worktree,top,detailed placement,-86.8,-327,24.6,,,6467,6590
 top_pipeline_si,worktree,top,detailed placement,-406.3,-21704,25.4,,,6448,66253,SI arcs false in func mode; middle region on the partition row; ring size multiplier of FAx1 cells -406.3 and east_out mux placed outside the link region -214.6; clk_core3 -31.2
 top_pipeline_place,worktree,top,detailed placement,-24.8,-95.0,26.1,,,6459,66316,ring size in two register steps; link regions 80 um high above a 12 um pin strip; 9 endpoints miss from partition 7 pins to east_out; clk_core3 +5.7; 51.90% utilization; floorplan check 35 of 35; ci-flow-top 0 faults; early sign-off PARTIAL with 5 of 5 passed
 top_pipeline_bench,worktree,top,bench,,,,,,,,RTL of top_pipeline_place: 10 runs pass and test=protocol fails on DR-19 as before; gate strobe assertion fires in test=config with the tracker's apply_due_q removed; relay assertion fires in a harness with the apply ignoring middle_busy_q
+top_route_pipeline,915810a,top,final,-138.8,-17316.7,10.0,,0,,74990,pipelined RTL and faster trunk; placed -29.5 ps; global route -275.7 ps after 3500 hold buffers; flat -147.4 ps on the west link inputs
+top_route_west_copy,a0ea3fe,top,ECO,-211.8,-23016.8,8.9,,0,,,routed -223.8 ps; ECO removed 971 hold buffers; packet_waiting_q across the die -177 ps
+top_route_eco,e7333b2,top,final,-10.6,-126.5,2.1,,0,8326.6,75279,east copy of packet_waiting and chain ends beside their pins (38b4ec0); routed -85.7 ps; ECO removed 5 clock pads and 2013 hold buffers; insertion 541.0 ps and skew 62.6 ps over the top's sinks at SS
