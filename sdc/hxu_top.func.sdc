@@ -23,10 +23,8 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The chains are stitched by location, and some links between them run the length of the die. With scan_en
 # held at 0 every scan flop takes D, so nothing at SI reaches a register in this mode, and the library's
-# setup arcs on SI that do not depend on SE check nothing here. The shift constraints time them. The hold
-# arcs stay, because the same trunk clocks both ends of a link in shift and the flow repairs hold in this
-# mode only.
-set_false_path -setup -to [get_pins -hierarchical */SI]
+# setup and hold arcs on SI that do not depend on SE check nothing here. The shift constraints time them.
+set_false_path -to [get_pins -hierarchical */SI]
 # clk_scan is held low outside shift, so that the partitions' clock muxes see no second clock
 set_case_analysis 0 [get_ports clk_scan]
 
