@@ -128,3 +128,68 @@ Not run or not checked
 ----------------------
 
 Corner-specific extraction was not possible, since the kit has one RC model. Crosstalk was not analysed. The power figures rest on one run with one seed and on RTL activity, and no gate-level simulation of the routed netlist was made to compare. The shift misses above were not sorted into real and false ones. The partition's own sign-off was not repeated against the flat results.
+
+Layouts of commit e7333b2
+-------------------------
+
+The same run on the layouts that the flow builds at commit e7333b2 (the partition of ``port_signoff_dr19`` and the top of ``top_route_eco``). The shift sessions now name each partition's core-side scan clock at its clock mux output (``clk_scan_coreN_mux``), and every session counts the port budgets from the top register nearest the top's own mean arrival, as sign-off does with the partitions as macros.
+
+.. list-table:: Flat timing, worst slack (ps)
+   :header-rows: 1
+
+   * - corner and mode
+     - setup clk_fab or clk_scan
+     - setup core clocks
+     - hold clk_fab or clk_scan
+     - hold core clocks
+   * - SS func
+     - +1.7
+     - +14.9
+     - +38.8
+     - +55.8
+   * - FF func
+     - +200.5
+     - +234.3
+     - +8.7
+     - +20.1
+   * - SS shift
+     - +6,904.2
+     - +6,996.4
+     - -8.0 (TNS -13.7)
+     - +14.2
+   * - FF shift
+     - +7,433.8
+     - +7,504.2
+     - -18.7 (TNS -178.4)
+     - -3.5 (TNS -45.6 per partition)
+
+.. list-table:: Trunk report (ps)
+   :header-rows: 1
+
+   * - quantity
+     - SS
+     - FF
+     - target
+   * - clk_fab insertion, latest late arrival at a flop or SRAM clock pin, partitions included
+     - 569.5
+     - 344.7
+     - 595
+   * - clk_fab skew over the whole block
+     - 71.9
+     - 57.5
+     - 100
+   * - clk_core insertion and skew in each partition
+     - 318.0, 51.0
+     - 182.5, 34.7
+     - 350, 80
+   * - partition ``clk_fab`` pins, early and late
+     - 272.4 to 275.4, 322.8 to 326.1
+     - 157.2 to 159.7, 186.1 to 189.1
+     -
+
+The idle window's standard-cell power is 7.08 mW against 123.26 mW sustained at TT, a ratio of 5.75% (target 15%, estimate from RTL activity). ``make check-flat`` fails on ten misses, all in shift mode at hold:
+
+- Chain links between registers of the top's middle fence (``u_config.middle_odd_base_q`` to ``u_config.middle_data_q``, 18.7 ps at FF), where the functional constraints false-path every scan input and the flow repairs hold in functional mode only. Keeping the hold arcs of that exception took 844 hold buffers into the middle fence and left 44 router violations, so that change was taken back.
+- The core output ports of every partition against the mean arrival of its core-side scan clock (3.5 ps at FF, ``u_egress.read_data`` to ``coreN_out_data``), whose registers stand on the earliest branch of the core tree. The partition's own shift-mode sign-off passes these ports; the flat figure adds the top's clk_scan path ahead of the partition.
+
+``runs/trunk_report.txt`` and ``runs/trunk_report.csv`` are copies of ``build/flat/trunk.txt`` and ``build/flat/trunk.csv`` from this run, written by ``scripts/trunk_report.py`` (``make trunk-report``).
