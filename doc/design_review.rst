@@ -92,7 +92,7 @@ Bench runs are named by their test plusarg (test=NAME).
      - medium
      - Exact zero-skew merging is used only between equal buffered nodes of the trunk. The two gate branches of a column get matched buffer stages, and the bank leaf tree is built to the partition pin's insertion delay at SS and FF.
      - flat-timing trunk report at SS and FF
-     - open: the trunk is built, but the flat-timing trunk report at SS and FF is not
+     - closed: the flat trunk report of the e7333b2 layouts gives 71.9 ps of skew at SS and 57.5 ps at FF over every flop and SRAM clock pin, partitions included, with 569.5 ps of insertion at SS (run record flat_timing)
    * - DR-14
      - The locked cell settings (44,000 and 34,000) make the size check fail only above 66,000 and 51,000 synthesized cells, twice the planned sizes.
      - medium

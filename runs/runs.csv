@@ -69,3 +69,4 @@ top_pipeline_bench,worktree,top,bench,,,,,,,,RTL of top_pipeline_place: 10 runs 
 top_route_pipeline,915810a,top,final,-138.8,-17316.7,10.0,,0,,74990,pipelined RTL and faster trunk; placed -29.5 ps; global route -275.7 ps after 3500 hold buffers; flat -147.4 ps on the west link inputs
 top_route_west_copy,a0ea3fe,top,ECO,-211.8,-23016.8,8.9,,0,,,routed -223.8 ps; ECO removed 971 hold buffers; packet_waiting_q across the die -177 ps
 top_route_eco,e7333b2,top,final,-10.6,-126.5,2.1,,0,8326.6,75279,east copy of packet_waiting and chain ends beside their pins (38b4ec0); routed -85.7 ps; ECO removed 5 clock pads and 2013 hold buffers; insertion 541.0 ps and skew 62.6 ps over the top's sinks at SS
+port_signoff_dr19,84e3884,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF PASS with --record: 26 checks; mutants 30 of 30 and 20 of 20; coverage 100% lines and branches; IR 0.34%; 10.01 mW

@@ -36,3 +36,41 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# crossings of the top
+# Each partition synchronizes what enters its core side itself, and its own sign-off judges those
+# synchronizers, so the top lists its pins with the reason.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.wake"]
+reason = "wake is a clk_core level register of each partition; the tracker takes it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["east_reset_n", "u_fab_reset_sync.first_stage", "u_fab_reset_sync.second_stage", "west_reset_n"]
+reason = "rst_fab_n asserts asynchronously and releases through hxu_reset_sync; each link end's copy of the synchronized reset is cleared by it at once, so the link ports fall with the assertion"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fab_n", "rst_core*_n"]
+to = ["u_port*.rst_fab_n", "u_port*.rst_core_n"]
+reason = "the resets enter each partition, which releases them through its own hxu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bank*.grant_gray_q"]
+to = ["u_port*.grant_gray"]
+reason = "each bank's grant count is a 4-bit Gray counter, which the partition takes through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_config.middle_load_q", "u_config.west_copy_load_q"]
+to = ["u_port*.cfg_load"]
+reason = "the configuration strobe toggles once per applied packet, and the partition takes it through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_config.middle_layers_q", "u_config.middle_row_length_q", "u_config.west_copy_layers_q", "u_config.west_copy_row_length_q"]
+to = ["u_port*.cfg_layers", "u_port*.cfg_row_length"]
+reason = "configuration fields, held from the apply until the next packet, which the partition loads only on its synchronized strobe"
