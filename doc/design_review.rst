@@ -56,7 +56,7 @@ Bench runs are named by their test plusarg (test=NAME).
      - high
      - Gate enable flops reset to open, gates stay open for two cycles after their domain's reset is released, and the tracker closes idle gates only after that.
      - four-state simulation after reset, gate-level bench runs from random starts
-     - open: the four-state reset check and the partition's gate-level runs pass; the top's gate-level runs stop on the partition RTL's pointer assertions from random starts
+     - closed: the four-state reset check passes, and the gate-level runs of both levels pass from three random starts and from all ones (sign-off gatesim, port_signoff_dr19 and top_signoff_final); the FIFO pointer assertions now arm once their side has seen its reset
    * - DR-8
      - With ``rst_fab_n`` alone the core side learned of the reset through a two-flop flag and accepted two or three beats that were then flushed. A core reset after 17 of 32 beats left the 17 beats counted in both neighbor banks, and the next row completed a row of stale and new beats that was granted.
      - high
