@@ -50,7 +50,7 @@ Bench runs are named by their test plusarg (test=NAME).
      - high
      - The partition's core-port budgets count from its ``clk_core`` pin, its port registers sit on the earliest branch of its core tree, and the hold buffering is added and counted inside the partition.
      - sign-off timing of the top (input hold at SS and FF), flat timing
-     - open: the partition counts its core ports from its clk_core pin and passes its own sign-off; the top's input hold and flat timing are not run
+     - closed: the top's functional hold meets at SS and FF in sign-off (top_signoff_final), and flat timing gives +55.8 ps at SS and +20.1 ps at FF on the core clocks (flat_timing)
    * - DR-7
      - A gate enable flop that resets to closed gives its domain one unknown edge and then no clock. Synchronously reset pointers and valids stay unknown, and ``west_out_valid`` is X after reset.
      - high

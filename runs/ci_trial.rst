@@ -19,3 +19,8 @@ The top's configuration then got functional budgets for its scan ports (commit "
 After the bench gained test=protocol (commit d351a61), the sign-off items of CI were run again by hand: ``--only lock,design,bench,mutants`` at the partition gave bench and mutants OPEN (the protocol run fails as design review DR-19 predicts, and mutants cannot be judged while a run fails with no mutant on), both covered by signoff/pending, and SIGNOFF PARTIAL with exit 0; ``--only lock,design,bench`` at the top gave the same for bench. The top's mutants item with the protocol run was not run; it takes the same path as the partition's.
 
 Not run on the final commit: the whole of ``make ci`` again in one piece.
+
+Second trial
+------------
+
+``.ci/run`` on a clean clone of commit 1a19eb5, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE passed in, ended with exit 0 in about 35 minutes while the top's sign-off run shared the machine. It ran the new stamp check and the flat-timing check's tests, coverage in the sign-off step of both levels (PARTIAL, as CI allows, with lock not applicable outside the project's home), the partition flow through placement with its checks, the equivalence proof (EQUIVALENT), the floorplan and scan check (35 of 35) and both early runs (PARTIAL).
