@@ -17,7 +17,7 @@ Top sign-off run on the routed layout of e7333b2
      - every test passes from random starts and from all ones; the pending row ``hxu_top:gatesim`` had no failure left under it, and is removed
    * - crossings
      - fail on one item
-     - 124 crossings had no ``[[crossing]]`` entry (resets, the grant counts, the configuration strobe and fields into the partitions, the wake flags); the configuration now lists them, not yet confirmed by a run
+     - 124 crossings had no ``[[crossing]]`` entry (resets, the grant counts, the configuration strobe and fields into the partitions, the wake flags); with the entries of commit 1a19eb5, ``signoff run --only crossings --out build/signoff/top_crossings`` passes 8 of 8 items on the same layout
    * - slack
      - open, 38 of 42 items
      - setup at SS in functional mode misses on 2 of 11,236 endpoints by 7.8 ps, from ``scan_in[8]`` to partition 4's core chain (a 300 ps functional budget on a scan port); hold in shift mode misses on 3, 11 and 39 of 15,690 endpoints at SS, TT and FF by up to 21.3 ps, on chain links of the top's middle fence and of bank 3; functional hold and every FF setup meet
