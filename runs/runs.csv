@@ -72,4 +72,4 @@ top_route_eco,e7333b2,top,final,-10.6,-126.5,2.1,,0,8326.6,75279,east copy of pa
 port_signoff_dr19,84e3884,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF PASS with --record: 26 checks; mutants 30 of 30 and 20 of 20; coverage 100% lines and branches; IR 0.34%; 10.01 mW
 ci_trial_2,1a19eb5,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: passed in about 35 minutes (stamps check; partition and top lock design bench mutants coverage PARTIAL as CI allows; flow to placement; equivalence EQUIVALENT; floorplan check 35 of 35; early runs PARTIAL)
 top_eco_repair_design,worktree,top,ECO trial,,,,,,,,repair_design after the hold buffer removal and after the hold repair: the incremental global route stopped on congestion near (481 um 56 um) beside the middle fence (GRT-0232); not adopted
-top_signoff_final,fb2d3e6,top,sign-off,-7.8,-10.3,-21.3,,,8326.6,75279,stopped in the DRC deck (304 windows) after 80 minutes; slack open (2 setup endpoints at SS, 39 shift hold endpoints at FF); electrical fail (167 slew pins); crossings unlisted (now listed); gatesim passes every test
+top_signoff_final,fb2d3e6,top,sign-off,-7.8,-10.3,-21.3,,0,8326.6,75279,stopped after 160 minutes with drc and power passed; slack open (2 setup endpoints at SS, 39 shift hold endpoints at FF); electrical fail (167 slew pins); crossings unlisted (now listed); gatesim passes every test

@@ -25,7 +25,7 @@ Each figure names the run that gave it, recorded in [runs/](runs/). The partitio
 | top setup and hold, routed, extracted, after the ECO stage | 0 ps or better | setup -10.6 ps at SS (TNS -126.5 ps), +192.8 ps at FF; hold +36.1 ps at SS, +2.1 ps at FF (miss at SS setup, estimate) | top_route_eco |
 | flat setup and hold, functional mode | 0 ps or better | setup +1.7 ps at SS, +200.5 ps at FF; hold +38.8 ps at SS, +8.7 ps at FF | flat_timing |
 | flat hold, shift mode | 0 ps or better | -18.7 ps at FF and -8.0 ps at SS on chain links in the middle fence; -3.5 ps at FF on the partitions' core output ports (miss) | flat_timing |
-| top sign-off | SIGNOFF PASS | no verdict: the run was stopped in its DRC deck; of the checks that ended, slack is open (7.8 ps of setup on one scan input, 21.3 ps of shift-mode hold at FF), electrical fails (167 slew pins after the ECO), crossings failed for want of entries and pass with them in a run of their own, the other fourteen pass | top_signoff_final |
+| top sign-off | SIGNOFF PASS | no verdict: the run was stopped after 160 minutes; of the checks that ended, slack is open (7.8 ps of setup on one scan input, 21.3 ps of shift-mode hold at FF), electrical fails (167 slew pins after the ECO), crossings failed for want of entries and pass with them in a run of their own, and the other sixteen pass, DRC and power among them | top_signoff_final |
 | idle power ratio | at most 15% | 5.75% at TT (7.08 of 123.26 mW, SRAMs excluded), estimate from RTL activity | flat_timing |
 | partition utilization | 58% | 58.4% at placement, 64.1% routed | port_signoff_dr19 |
 | top utilization | 52% | 51.9% at placement, 53.2% routed | top_route_eco |
@@ -44,7 +44,7 @@ Closed: the specification, the interface document, the review table, the Murphi 
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's whole sign-off run has no verdict. It was stopped in its DRC deck, which works through 304 windows two at a time; power, IR drop, clocks, the constraint checks, routing, LVS and DRC were not reached on this layout (run record top_signoff_final).
+- The top's whole sign-off run has no verdict. It was stopped after 160 minutes, once DRC and power had passed, while it audited the shift mode's constraints; IR drop, clocks, the constraint checks, routing and LVS have no result on this layout (run record top_signoff_final).
 - Shift-mode hold misses at the top by up to 21.3 ps at FF on chain links in the middle fence and bank 3 (sign-off) and 18.7 ps in flat timing, because the functional constraints false-path every scan input and the flow repairs hold in functional mode only. Keeping the hold arcs took 844 hold buffers into the middle fence and left 44 router violations, so the next attempt is a hold repair of the chain links alone in the ECO stage. Flat timing also misses 3.5 ps of shift-mode hold at FF on each partition's core output ports.
 - Functional setup at SS misses by 7.8 ps on two endpoints, from `scan_in[8]` into partition 4's core chain under its 300 ps functional budget. Every other setup and hold endpoint of the functional mode meets at SS and FF, and flat functional timing meets at both corners.
 - Slew and load: 167 pins exceed the 320 ps slew limit at SS on nets that the ECO stage joined by removing hold buffers. A slew repair inside that stage stopped the incremental global route on congestion beside the middle fence.
