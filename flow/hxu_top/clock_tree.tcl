@@ -309,11 +309,7 @@ proc sample {pins} {
 
 proc mean_arrival {group} {
     global groups partition_tree
-    set mean [lindex [dict get [clock_arrivals [get_clocks clk_fab] [sample [dict get $groups $group pins]]] ss] 2]
-    if {[string match port* $group]} {
-        set mean [expr {$mean + [lindex [dict get $partition_tree ss] 2]}]
-    }
-    return $mean
+    branch_mean $group [sample [dict get $groups $group pins]] $partition_tree
 }
 
 set partition_tree [partition_tree]

@@ -33,16 +33,9 @@ set shapes_before [net_shapes]
 # extracted wires, a branch whose mean arrival at the slow corner lies more than half a pad step above the
 # mean of all branches gives up pads, the one nearest its root first, so that no bank or column stands apart.
 source flow/hxu_top/trunk.tcl
-set partition_mean [lindex [dict get [partition_tree] ss] 2]
-proc branch_mean {group pins} {
-    set mean [lindex [dict get [clock_arrivals [get_clocks clk_fab] $pins] ss] 2]
-    if {[string match port* $group]} {
-        set mean [expr {$mean + $::partition_mean}]
-    }
-    return $mean
-}
+set tree [partition_tree]
 set groups [trunk_groups]
-set means [dict map {group info} $groups {branch_mean $group [dict get $info pins]}]
+set means [dict map {group info} $groups {branch_mean $group [dict get $info pins] $tree}]
 set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
 set pads_removed 0
 dict for {group info} $groups {
@@ -63,7 +56,7 @@ dict for {group info} $groups {
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $padded
         incr pads_removed
-        dict set means $group [branch_mean $group [dict get $info pins]]
+        dict set means $group [branch_mean $group [dict get $info pins] $tree]
     }
 }
 puts [format "eco: %d pad buffers removed, branch means now %s against %.1f ps" $pads_removed \
@@ -91,7 +84,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     set count 0
-    foreach {name slack} [join [lsort -real -index 1 [lmap {name slack} $candidates {list $name $slack}]]] {
+    foreach {name slack} [lsort -real -stride 2 -index 1 $candidates] {
         set input [get_pins -quiet $name/A]
         set output [get_pins -quiet $name/Y]
         if {![llength $input] || ![llength $output]} {

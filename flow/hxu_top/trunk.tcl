@@ -46,6 +46,15 @@ proc partition_tree {} {
     return $tree
 }
 
+# mean arrival of a branch's pins at the slow corner; a partition pin counts with the partition's own tree
+proc branch_mean {group pins tree} {
+    set mean [lindex [dict get [clock_arrivals [get_clocks clk_fab] $pins] ss] 2]
+    if {[string match port* $group]} {
+        set mean [expr {$mean + [lindex [dict get $tree ss] 2]}]
+    }
+    return $mean
+}
+
 proc sta_pins {iterms} {
     lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}
 }
