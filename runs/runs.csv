@@ -73,3 +73,8 @@ port_signoff_dr19,84e3884,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF
 ci_trial_2,1a19eb5,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: passed in about 35 minutes (stamps check; partition and top lock design bench mutants coverage PARTIAL as CI allows; flow to placement; equivalence EQUIVALENT; floorplan check 35 of 35; early runs PARTIAL)
 top_eco_repair_design,worktree,top,ECO trial,,,,,,,,repair_design after the hold buffer removal and after the hold repair: the incremental global route stopped on congestion near (481 um 56 um) beside the middle fence (GRT-0232); not adopted
 top_signoff_final,fb2d3e6,top,sign-off,-7.8,-10.3,-21.3,,0,8326.6,75279,stopped after 160 minutes with drc and power passed; slack open (2 setup endpoints at SS, 39 shift hold endpoints at FF); electrical fail (167 slew pins); crossings unlisted (now listed); gatesim passes every test
+port_signoff_stale_row,de8bf36,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF FAIL only on the stale pending row of the mutants; every other check passed; three mutants survived (root gate test enable; core clock mux scan input; one bit of the open row's beat count)
+port_mutants_scan_clock,9bac2d0,hxu_port,sign-off bench mutants coverage,,,,,,,,bench failed one item: the new capture phase applies clk_scan at 10 ns while the design file gave it no period; mutants and coverage passed; design files fixed in 84e3884
+top_route_si_hold,8c66e4c,top,ECO,-10.0,-47.6,7.6,,44,,,functional constraints kept hold on every SI pin; global route -127.0 ps; the ECO added 844 hold buffers in the middle fence and left 44 router violations that two more routing passes did not clear (77 23 94 87 59); taken back in fb2d3e6
+top_crossings,1a19eb5,top,sign-off crossings,,,,,,,,crossings 8 of 8 pass on the e7333b2 layout with the top's crossing entries
+ci_trial_3,ac1e412,both,ci,,,,,,,,make ci on a clean clone failed in ci-signoff-port: the design check found the bench reaching inside the design (dut.u_portN.clk_fab) for the idle-window gate check of 0bf0955; that check is taken out

@@ -86,4 +86,9 @@ The layout has 75,279 cells and 8,326.6 um2 of cells and taps, 53.20% of the cor
 
 The committed stage, run by the flow at eight threads on the same routed database, gave the -10.6 ps above.
 
+Hold on the scan inputs
+-----------------------
+
+Flat timing of this layout found shift-mode hold misses on chain links, which the functional constraints leave unrepaired because they false-path every scan input. A full top run in a separate build folder (``top_route_si_hold``, commit 8c66e4c) kept the hold arcs of that exception. Global routing read -127.0 ps and the routed layout -138.3 ps; the ECO stage then reached -10.0 ps (TNS -47.6 ps) with hold +39.1 and +7.6 ps, but it added 844 hold buffers, most of them in the middle fence beside the partition row, and the router left 44 violations there (corner and cut spacing, end-of-line keep-out on M2 and M4). Two further routing passes on that database gave 77, 23, 94, 87 and 59 violations without settling, so the change was taken back.
+
 Not checked here: the shift mode, which only the sign-off run and flat timing read, and the partitions' internal paths, which only flat timing reads (run record flat_timing).

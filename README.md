@@ -48,7 +48,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Shift-mode hold misses at the top by up to 21.3 ps at FF on chain links in the middle fence and bank 3 (sign-off) and 18.7 ps in flat timing, because the functional constraints false-path every scan input and the flow repairs hold in functional mode only. Keeping the hold arcs took 844 hold buffers into the middle fence and left 44 router violations, so the next attempt is a hold repair of the chain links alone in the ECO stage. Flat timing also misses 3.5 ps of shift-mode hold at FF on each partition's core output ports.
 - Functional setup at SS misses by 7.8 ps on two endpoints, from `scan_in[8]` into partition 4's core chain under its 300 ps functional budget. Every other setup and hold endpoint of the functional mode meets at SS and FF, and flat functional timing meets at both corners.
 - Slew and load: 167 pins exceed the 320 ps slew limit at SS on nets that the ECO stage joined by removing hold buffers. A slew repair inside that stage stopped the incremental global route on congestion beside the middle fence.
-- Three mutants survived the top's mutation run (the check passes its bars). The bench now watches every partition's clk_fab pin in the idle window, which catches the regional gate held open by an inverted test enable. The other two stay alive because the interface allows what they do: with partition 7's flush request reset to 0, the flush after a fab reset ends in 16 to 18 clk_core cycles, within the stated 20; and with the west link's push-time packet detection stuck at 0, one beat may be accepted behind a packet, which the interface permits. Killing them needs the interface tightened first (a flush bound of 15 cycles, and no beat accepted behind a packet), which is a specification decision still to be made.
+- Three mutants survive the top's mutation run (the check passes its bars). A regional gate held open by an inverted test enable shows at no port, since everything that faces a partition is qualified by the enable copy and the interface bounds latencies only from above; a check on the partitions' clk_fab pins caught it but reached inside the design, which the bench may not, so it was taken out. The other two do what the interface allows: with partition 7's flush request reset to 0, the flush after a fab reset ends in 16 to 18 clk_core cycles, within the stated 20; with the west link's push-time packet detection stuck at 0, one beat may be accepted behind a packet, which the interface permits. Killing them needs the interface tightened first (a flush bound of 15 cycles, no beat accepted behind a packet), a specification decision still to be made.
 - A stamp does not see a recipe's own options, so an edit to them needs the stage's stamp removed by hand.
 
 The block as a whole is not signed off: the partition is, the top and the shift mode of flat timing are not.
