@@ -78,3 +78,4 @@ port_mutants_scan_clock,9bac2d0,hxu_port,sign-off bench mutants coverage,,,,,,,,
 top_route_si_hold,8c66e4c,top,ECO,-10.0,-47.6,7.6,,44,,,functional constraints kept hold on every SI pin; global route -127.0 ps; the ECO added 844 hold buffers in the middle fence and left 44 router violations that two more routing passes did not clear (77 23 94 87 59); taken back in fb2d3e6
 top_crossings,1a19eb5,top,sign-off crossings,,,,,,,,crossings 8 of 8 pass on the e7333b2 layout with the top's crossing entries
 ci_trial_3,ac1e412,both,ci,,,,,,,,make ci on a clean clone failed in ci-signoff-port: the design check found the bench reaching inside the design (dut.u_portN.clk_fab) for the idle-window gate check of 0bf0955; that check is taken out
+top_refactor_check,ac1e412,top,final,,,,,,,,clock tree stage to GDS rebuilt after the branch_mean refactor: final.def and final.v identical to e7333b2's

@@ -10,7 +10,7 @@ The picture is the routed top (941.6 x 154.2 um): the eight partitions along the
 
 ## Targets and results
 
-Each figure names the run that gave it, recorded in [runs/](runs/). The partition's figures come from its whole sign-off run on commit 84e3884 (run port_signoff_dr19), the top's and the flat figures from the layout that the flow builds at commit e7333b2, which commit fb2d3e6 builds again (runs top_route_eco, flat_timing and top_signoff_final), and the bench figures from commit 9bac2d0. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+Each figure names the run that gave it, recorded in [runs/](runs/). The partition's figures come from its whole sign-off run on commit 84e3884 (run port_signoff_dr19), the top's and the flat figures from the layout that the flow builds at commit e7333b2, which commits fb2d3e6 and ac1e412 build again (the latter checked byte for byte in its DEF and netlist) (runs top_route_eco, flat_timing and top_signoff_final), and the bench figures from commit 9bac2d0. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
