@@ -24,3 +24,8 @@ Second trial
 ------------
 
 ``.ci/run`` on a clean clone of commit 1a19eb5, with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE passed in, ended with exit 0 in about 35 minutes while the top's sign-off run shared the machine. It ran the new stamp check and the flat-timing check's tests, coverage in the sign-off step of both levels (PARTIAL, as CI allows, with lock not applicable outside the project's home), the partition flow through placement with its checks, the equivalence proof (EQUIVALENT), the floorplan and scan check (35 of 35) and both early runs (PARTIAL).
+
+Third and fourth trials
+-----------------------
+
+At commit ac1e412 the same run failed in the partition's sign-off step: its design check found the bench reaching inside the design (``dut.u_portN.clk_fab``) for a check on the regional gates in the idle window. That check was taken out in a4b525e. At commit 2a89fb8 ``.ci/run`` then ended with exit 0 in about 25 minutes, with the design check passing 14 of 14 items at both levels.

@@ -79,3 +79,4 @@ top_route_si_hold,8c66e4c,top,ECO,-10.0,-47.6,7.6,,44,,,functional constraints k
 top_crossings,1a19eb5,top,sign-off crossings,,,,,,,,crossings 8 of 8 pass on the e7333b2 layout with the top's crossing entries
 ci_trial_3,ac1e412,both,ci,,,,,,,,make ci on a clean clone failed in ci-signoff-port: the design check found the bench reaching inside the design (dut.u_portN.clk_fab) for the idle-window gate check of 0bf0955; that check is taken out
 top_refactor_check,ac1e412,top,final,,,,,,,,clock tree stage to GDS rebuilt after the branch_mean refactor: final.def and final.v identical to e7333b2's
+ci_trial_4,2a89fb8,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in about 25 minutes (design 14 of 14 at both levels; mutants and coverage pass; equivalence EQUIVALENT; floorplan check; early runs PARTIAL)
