@@ -20,7 +20,7 @@ TOP_SDC_SHIFT = sdc/hxu_top.shift.sdc
 TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
 
 .PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top \
-	signoff-top ci-flow-top check-floorplan clean-top
+	signoff-top ci-flow-top check-floorplan check-port-buffers clean-top
 
 views-port: $(TOP_VIEWS)/hxu_port_slow.lib $(TOP_VIEWS)/hxu_port_fast.lib
 synth-top: $(TOP_BUILD)/synth.v
@@ -29,7 +29,7 @@ place-top: $(TOP_BUILD)/5_place.def
 cts-top: $(TOP_BUILD)/6_cts.odb
 groute-top: $(TOP_BUILD)/7_groute.odb
 route-top: $(TOP_BUILD)/8_route.odb
-eco-top: $(TOP_BUILD)/9_eco.odb
+eco-top: $(TOP_BUILD)/9_shift.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 picture-top: runs/top_place.png
@@ -133,11 +133,30 @@ $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef &: $(STAMPS)/hxu_top/8
 		$(PNR) $(TOP_BUILD)/8_route_spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/8_route_spef.log; false; }
 
 $(call stamp,hxu_top/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
-	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl wires.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
 $(TOP_BUILD)/9_eco.odb: $(STAMPS)/hxu_top/9_eco
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/eco.tcl)
 
-$(call stamp,hxu_top/final,$(TOP_BUILD)/9_eco.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
+# shift-mode hold, in two rounds, each on the extraction of the layout before it, under the shift mode's
+# constraints alone
+define shift_eco
+$$(call stamp,hxu_top/$(1)_spef,$$(TOP_BUILD)/$(1).odb flow/spef.tcl $$(FLOW_STAMPS),$$(FLOW_ENV) \
+	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD))
+$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/hxu_top/$(1)_spef
+	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD) \
+		$$(PNR) $$(TOP_BUILD)/$(1)_spef.log flow/spef.tcl > /dev/null || { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
+
+$$(call stamp,hxu_top/$(2),$$(TOP_BUILD)/$(1).odb $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef \
+	$$(TOP_SDC_SHIFT) $$(addprefix flow/hxu_top/,eco_shift.tcl refill.tcl wires.tcl) $$(TOP_ROUTE_READ), \
+	$$(TOP_ROUTE_ENV) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2))
+$$(TOP_BUILD)/$(2).odb: $$(STAMPS)/hxu_top/$(2)
+	$$(TOP_ENV) $$(TOP_CORNERS) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2) \
+		$$(call pnr_stage,flow/hxu_top/eco_shift.tcl)
+endef
+$(eval $(call shift_eco,9_eco,9_shift1))
+$(eval $(call shift_eco,9_shift1,9_shift))
+
+$(call stamp,hxu_top/final,$(TOP_BUILD)/9_shift.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
 	$(PORT)/final_tree.rpt $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(STAMPS)/hxu_top/final
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)
@@ -180,6 +199,10 @@ flow/hxu_top/pin_order.cfg: scripts/pin_order.py
 check-floorplan: $(TOP_BUILD)/5_place.def $(PORT)/5_place.def
 	python3 scripts/check_floorplan.py --top $(TOP_BUILD)/5_place.def --partition $(PORT)/5_place.def \
 		--lef $(LEF_FILES) $(PORT_LEF)
+
+# the ports that meet partition pins, followed into the partition, where the sign-off command does not look
+check-port-buffers: $(TOP_BUILD)/final.def $(PORT)/final.def scripts/check_port_buffers.py
+	python3 scripts/check_port_buffers.py --top $(TOP_BUILD)/final.def --partition $(PORT)/final.def
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth* $(TOP_BUILD)/[0-9]_* $(TOP_BUILD)/final*

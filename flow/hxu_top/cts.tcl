@@ -45,7 +45,7 @@ while {[incr round] <= $hold_rounds} {
 # repaired once more behind them, keeping every hold buffer, and hold after that
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_loads $hold_margin {estimate_parasitics -placement}
 set_dont_use $dont_use_cells
 buffer_bare_ports $port_buffer
 refill_regions

@@ -2,28 +2,12 @@ set ::clock_tree_built 1
 source flow/read.tcl
 source flow/hxu_top/ports.tcl
 source flow/hxu_top/refill.tcl
+source flow/hxu_top/wires.tcl
 read_stage 8_route
 set_propagated_clock [all_clocks]
 read_spef -corner ss $build/8_route_ss.spef
 read_spef -corner ff $build/8_route_ff.spef
 report_clock_slack $build/9_eco_before.rpt
-
-# net pins and places, to find the wires that the edits make stale
-proc net_shapes {} {
-    set shapes [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
-}
 
 global_route -start_incremental
 set shapes_before [net_shapes]
@@ -104,30 +88,28 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 
+# one driver for each scan input's wire to its partition
+strengthen_port_chains $port_chain_buffer
+
 # setup misses left after the removals
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
 # hold at both corners after the removals
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_loads $hold_margin
 set_dont_use $dont_use_cells
+
+# slew and load on the extracted wires: a partition output that drives 90 um of the top's wire to the middle
+# fence read 350 ps against the limit of 320. The router's own repair_design, which also buffers for the
+# coupling of neighbouring wires that no limit here asks for, put 13,615 buffers into 11,939 nets for two
+# violators, so each net that breaks a limit gets one buffer of its own instead.
+repair_limit_violators $slew_buffer $hold_cell_max_wire
 refill_regions
 detailed_placement
 check_placement
 
 # new wires for every net whose pins changed or moved
-set stale 0
-set shapes_after [net_shapes]
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stale
-    }
-}
+set stale [destroy_stale_wires $shapes_before]
 puts "eco: $removed hold buffers removed, $stale nets routed anew"
 global_route -end_incremental
 

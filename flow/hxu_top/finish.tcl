@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/read.tcl
-read_stage 9_eco
+read_stage 9_shift
 set_propagated_clock [all_clocks]
 source flow/hxu_top/trunk.tcl
 

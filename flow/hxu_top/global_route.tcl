@@ -15,7 +15,7 @@ report_clock_slack $build/7_groute_before.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_loads $hold_margin {estimate_parasitics -global_routing}
 set_dont_use $dont_use_cells
 buffer_bare_ports $port_buffer
 refill_regions

@@ -37,3 +37,55 @@ proc buffer_bare_ports {buffer} {
     }
     puts "port buffers: $count ports"
 }
+
+# The scan inputs of the partitions' chains enter through the channels between partitions, where no row lies,
+# and run some 110 um to the partition's pin on its north edge, through a chain of small buffers that the
+# wire-length repair left at the channel's mouth and on the way (117 ps from scan_in[8] to partition 4, 7.8 ps
+# over its functional budget at sign-off). For every input that reaches one partition pin alone through
+# buffers, the first buffer of its chain takes the given strong cell and the rest of the chain goes, so that
+# one driver takes the whole wire to the pin.
+proc strengthen_port_chains {buffer} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set chain {}
+        set reaches 0
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} {
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set reaches 1
+                break
+            }
+            set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+            if {![get_property $cell is_buffer] || [$inst isDoNotTouch]} {
+                break
+            }
+            lappend chain [$inst getName]
+            set net [[$inst findITerm Y] getNet]
+        }
+        if {!$reaches || ![llength $chain]} {
+            continue
+        }
+        replace_cell [get_cells [lindex $chain 0]] [lindex [get_lib_cells */$buffer] 0]
+        set rest [lrange $chain 1 end]
+        if {[llength $rest]} {
+            remove_buffers {*}$rest
+        }
+        puts "port chain [$bterm getName]: [lindex $chain 0] takes $buffer, [llength $rest] buffers removed"
+        incr count
+    }
+    return $count
+}

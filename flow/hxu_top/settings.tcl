@@ -80,16 +80,29 @@ set clock_pad_step 20
 
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_R
+# the one driver of a scan input's wire through a channel to its partition
+set port_chain_buffer BUFx12f_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 15
+# shift mode, repaired after the functional ECO on extracted wires
+set shift_hold_margin 10
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_delay_cell HB4xp67_ASAP7_75t_R
+# a hold cell whose loads lie further away than this (um) moves beside them
+set hold_cell_max_wire 15.0
 set hold_rounds 8
 set hold_delay_inputs {west_in_data[*] west_in_tag[*] east_in_data[*] east_in_tag[*]}
 
 # global routing
 set route_adjustment 0.25
 set route_setup_margin 0
+# setup margin of the ECO stage's repair. Its repair met 0 ps on its own reading, and the same layout read
+# 17 ps worse at sign-off once the changed nets were routed; but a margin of 10 ps had 747 nets routed anew,
+# against 481, and left 42 router violations (shorts on M2, M4 and M6), and one of 20 ps with the hold buffers
+# under it removed too took 2,640 buffers out and read -45.6 ps against -27.5 with none.
+set eco_setup_margin 0
+# the buffer that the ECO stage puts at the driver of a net over its slew or load limit
+set slew_buffer BUFx6f_ASAP7_75t_R
 
 # finishing
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

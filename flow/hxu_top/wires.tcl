@@ -1,0 +1,35 @@
+# Pins and places of every signal net, to find the wires that an ECO's edits make stale.
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# Takes the wires off every net whose pins changed or moved since the given shapes, so that the incremental
+# global route and the detailed router route it anew. Returns the number of nets.
+proc destroy_stale_wires {shapes_before} {
+    set stale 0
+    set shapes_after [net_shapes]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $shapes_before $name] && [dict exists $shapes_after $name]
+            && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stale
+        }
+    }
+    return $stale
+}
