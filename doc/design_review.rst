@@ -50,13 +50,13 @@ Bench runs are named by their test plusarg (test=NAME).
      - high
      - The partition's core-port budgets count from its ``clk_core`` pin, its port registers sit on the earliest branch of its core tree, and the hold buffering is added and counted inside the partition.
      - sign-off timing of the top (input hold at SS and FF), flat timing
-     - closed: the top's functional hold meets at SS and FF in sign-off (top_signoff_final), and flat timing gives +55.8 ps at SS and +20.1 ps at FF on the core clocks (flat_timing)
+     - closed: the top's hold meets at SS, TT and FF in both modes in the top's whole sign-off run (top_signoff_shift_eco; earlier in functional mode in top_signoff_final), and flat timing gives +55.8 ps at SS and +20.1 ps at FF on the core clocks (top_shift_eco, as in flat_timing)
    * - DR-7
      - A gate enable flop that resets to closed gives its domain one unknown edge and then no clock. Synchronously reset pointers and valids stay unknown, and ``west_out_valid`` is X after reset.
      - high
      - Gate enable flops reset to open, gates stay open for two cycles after their domain's reset is released, and the tracker closes idle gates only after that.
      - four-state simulation after reset, gate-level bench runs from random starts
-     - closed: the four-state reset check passes, and the gate-level runs of both levels pass from three random starts and from all ones (sign-off gatesim, port_signoff_dr19 and top_signoff_final); the FIFO pointer assertions now arm once their side has seen its reset
+     - closed: the four-state reset check passes, and the gate-level runs of both levels pass from three random starts and from all ones (sign-off gatesim, port_signoff_rerun, port_signoff_dr19, top_signoff_shift_eco and top_signoff_final); the FIFO pointer assertions now arm once their side has seen its reset
    * - DR-8
      - With ``rst_fab_n`` alone the core side learned of the reset through a two-flop flag and accepted two or three beats that were then flushed. A core reset after 17 of 32 beats left the 17 beats counted in both neighbor banks, and the next row completed a row of stale and new beats that was granted.
      - high
@@ -92,7 +92,7 @@ Bench runs are named by their test plusarg (test=NAME).
      - medium
      - Exact zero-skew merging is used only between equal buffered nodes of the trunk. The two gate branches of a column get matched buffer stages, and the bank leaf tree is built to the partition pin's insertion delay at SS and FF.
      - flat-timing trunk report at SS and FF
-     - closed: the flat trunk report of the e7333b2 layouts gives 71.9 ps of skew at SS and 57.5 ps at FF over every flop and SRAM clock pin, partitions included, with 569.5 ps of insertion at SS (run record flat_timing)
+     - closed: the flat trunk report of the 0a2efc2 layouts gives 69.5 ps of skew at SS and 54.6 ps at FF over every flop and SRAM clock pin, partitions included, with 566.5 ps of insertion at SS (run record top_shift_eco; 71.9, 57.5 and 569.5 ps on the e7333b2 layouts in flat_timing)
    * - DR-14
      - The locked cell settings (44,000 and 34,000) make the size check fail only above 66,000 and 51,000 synthesized cells, twice the planned sizes.
      - medium

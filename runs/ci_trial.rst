@@ -1,14 +1,14 @@
 CI on a clean clone
 ===================
 
-``.ci/run`` was run on a fresh clone of commit 8ef60c9 in another folder, with an empty HOME, CI=true and no ../shared beside it (so the lock check reads N/A there; CI has the lock). Every stage of ``make ci`` passed except the last, in about 50 minutes on a machine loaded by other runs (load average 20 to 40).
+``.ci/run`` was run on a fresh clone of commit 8ef60c9 in another folder, with an empty HOME, CI=true and no locked limits beside it (so the lock check reads N/A there; CI has them). Every stage of ``make ci`` passed except the last, in about 50 minutes on a machine loaded by other runs (load average 20 to 40).
 
 .. code-block:: text
 
    RESET X PASS 220 samples
    SIGNOFF PARTIAL hxu_port: 3 passed (design, bench, mutants)
    SIGNOFF PARTIAL hxu_top: 3 passed (design, bench, mutants in 1017 s)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   Verdict: EQUIVALENT (exit 0)   (equivalence proof, the tool's tag left out)
    SIGNOFF PARTIAL hxu_port: 4 passed (early: placement, exceptions, constrained, sdc)
    35 passed, 0 failed            (floorplan and scan check of both levels)
    FAIL  sdc  27 of 29 items passed: no [[timing.port]] gives input_ns for scan_in*, output_ns for scan_out* in func
@@ -29,3 +29,8 @@ Third and fourth trials
 -----------------------
 
 At commit ac1e412 the same run failed in the partition's sign-off step: its design check found the bench reaching inside the design (``dut.u_portN.clk_fab``) for a check on the regional gates in the idle window. That check was taken out in a4b525e. At commit 2a89fb8 ``.ci/run`` then ended with exit 0 in about 25 minutes, with the design check passing 14 of 14 items at both levels.
+
+Fifth trial
+-----------
+
+At commit 8050244 ``.ci/run`` on a clean clone with an empty HOME failed in the stamp check: its list of expected reruns predates the two shift-mode ECO stages, which an edit to the top's repair script now also reruns. With the list brought up to date (commit ec34373), ``.ci/run`` on a clean clone of that commit with an empty HOME ended with exit 0 in 15 minutes 21 seconds, while the top's whole sign-off run shared the machine: the reference model's, flat check's and port-buffer check's tests (82 passed), the stamp check, the FIFO and four-state checks, the sign-off steps of both levels (PARTIAL, lock not applicable outside the project's home), the partition flow through placement with its checks, the equivalence proof, the floorplan and scan check (35 of 35) and both early runs (PARTIAL).

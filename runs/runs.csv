@@ -80,3 +80,13 @@ top_crossings,1a19eb5,top,sign-off crossings,,,,,,,,crossings 8 of 8 pass on the
 ci_trial_3,ac1e412,both,ci,,,,,,,,make ci on a clean clone failed in ci-signoff-port: the design check found the bench reaching inside the design (dut.u_portN.clk_fab) for the idle-window gate check of 0bf0955; that check is taken out
 top_refactor_check,ac1e412,top,final,,,,,,,,clock tree stage to GDS rebuilt after the branch_mean refactor: final.def and final.v identical to e7333b2's
 ci_trial_4,2a89fb8,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in about 25 minutes (design 14 of 14 at both levels; mutants and coverage pass; equivalence EQUIVALENT; floorplan check; early runs PARTIAL)
+port_signoff_rerun,29b08e6,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF PASS with signoff 1.6d on the partition rebuilt on this machine (unchanged since 84e3884): 27 checks; electrical 13 of 13 with the port rule; 10.008 mW
+top_eco_shift_sizing,worktree,top,final,-97.8,-22242.2,,,,,,shift-mode hold repair free to size cells and to buffer ports: 81 cells resized and 130 delay cells (one on west_in_valid); functional setup from -13.5 on the ECO stage's reading
+top_eco_repair_design,worktree,top,ECO,,,,,,,,router's repair_design after the ECO hold repair: 1491 slew violations on its own reading and 13645 buffers in 11973 nets (1449 and 13615 without a margin) where the timer reported 2 nets; stopped
+top_shift_eco_first,worktree,top,sign-off slack and electrical,-17.3,-92.0,-0.004,,0,8054.7,75244,chain-link shift repair with cells held; hold cells beside their loads; scan input drivers; slew 5 pins (worst 417 ps on a scan-enable branch); port rule 4433 ports; flow -27.5 ps
+top_eco_margin20,worktree,top,final,-45.6,-856.0,-4.5,,0,8790.9,75955,20 ps ECO setup margin with the hold buffers under it removed (2640) and a clk_fab port buffer
+top_eco_clock_port,worktree,top,sign-off slack and electrical,-43.3,-314.7,-1.3,,0,8790.7,75953,clk_fab port buffer and a 10 ps ECO setup margin; flow -49.6 ps and FF hold -4.5 ps; slew 10 pins; port rule 4432 ports
+top_eco_margin10,worktree,top,ECO,,,,,42,,,10 ps ECO setup margin without the clk_fab port buffer: 747 nets routed anew and 42 router violations (shorts); extraction refused the layout
+top_route_shift_eco,0a2efc2,top,final,-27.5,-1768.2,15.4,0,0,8060.3,75314,flow figures; chain links +6.9 ps at FF in shift; 141 and 15 delay cells in the shift rounds; no router violation
+ci_trial_5,ec34373,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 15 minutes 21 seconds; 8050244 had failed in the stamp check (the shift ECO stages were not in its expected reruns)
+top_signoff_shift_eco,0a2efc2,top,sign-off,-16.6,-70.9,6.4,0,0,7624.3,60362,SIGNOFF FAIL in 98 minutes: 26 passed; clocks fail (31 clock pins over 60 ps at TT); record error (no --record yet); slack open (27 link-input endpoints at SS); electrical open (5 slew pins; port rule 4433 ports of which 4432 on partition pins); IR 0.86%; 206.1 mW; mutants 27 of 30

@@ -10,48 +10,51 @@ The picture is the routed top (941.6 x 154.2 um): the eight partitions along the
 
 ## Targets and results
 
-Each figure names the run that gave it, recorded in [runs/](runs/). The partition's figures come from its whole sign-off run on commit 84e3884 (run port_signoff_dr19), the top's and the flat figures from the layout that the flow builds at commit e7333b2, which commits fb2d3e6 and ac1e412 build again (the latter checked byte for byte in its DEF and netlist) (runs top_route_eco, flat_timing and top_signoff_final), and the bench figures from commit 9bac2d0. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+Each figure names the run that gave it, recorded in [runs/](runs/). The partition's figures come from its whole sign-off run on the partition that the flow builds at commit 29b08e6, unchanged since 84e3884 (runs port_signoff_rerun and port_signoff_dr19), the top's and the flat figures from the layout that the flow builds at commit 0a2efc2 (runs top_route_shift_eco, top_signoff_shift_eco and the flat section of top_shift_eco), the placement figures of the top from commit e7333b2 (run top_route_eco), and the bench figures from commit 9bac2d0. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, figures in runs/signoff.csv | port_signoff_dr19 |
-| partition setup and hold, all modes, SS and FF | 0 ps or better | setup +20.1 ps, hold +14.5 ps | port_signoff_dr19 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with signoff 1.6d, figures in runs/signoff.csv | port_signoff_rerun |
+| partition setup and hold, all modes, SS and FF | 0 ps or better | setup +20.1 ps, hold +14.5 ps | port_signoff_rerun |
 | partition mutants and coverage | 85% mutants, 90% lines and branches | 30 of 30 and 20 of 20 caught; 100% of lines and branches | port_signoff_dr19 |
-| partition static IR drop | at most 1.0% (the partition's share) | 0.34% (VSS), 0.29% (VDD) at 10.0 mW | port_signoff_dr19 |
-| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 318.0 ps and 51.0 ps at SS, 182.5 ps and 34.7 ps at FF, flat | flat_timing |
-| clk_fab insertion over the whole block | at most 595 ps | 569.5 ps at SS (latest late arrival), 344.7 ps at FF, flat | flat_timing |
-| clk_fab skew over the whole block | at most 100 ps | 71.9 ps at SS, 57.5 ps at FF, flat | flat_timing |
+| partition static IR drop | at most 1.0% (the partition's share) | 0.34% at 10.0 mW | port_signoff_rerun |
+| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 318.3 ps and 51.0 ps at SS, 182.6 ps and 34.7 ps at FF, flat | top_shift_eco |
+| clk_fab insertion over the whole block | at most 595 ps | 566.5 ps at SS (latest late arrival), 341.2 ps at FF, flat | top_shift_eco |
+| clk_fab skew over the whole block | at most 100 ps | 69.5 ps at SS, 54.6 ps at FF, flat | top_shift_eco |
 | top clk_fab setup at placement | -50 ps or better | -10.5 ps (clk_core +15.1 ps) | top_route_eco |
-| top setup and hold, routed, extracted, after the ECO stage | 0 ps or better | setup -10.6 ps at SS (TNS -126.5 ps), +192.8 ps at FF; hold +36.1 ps at SS, +2.1 ps at FF (miss at SS setup, estimate) | top_route_eco |
-| flat setup and hold, functional mode | 0 ps or better | setup +1.7 ps at SS, +200.5 ps at FF; hold +38.8 ps at SS, +8.7 ps at FF | flat_timing |
-| flat hold, shift mode | 0 ps or better | -18.7 ps at FF and -8.0 ps at SS on chain links in the middle fence; -3.5 ps at FF on the partitions' core output ports (miss) | flat_timing |
-| top sign-off | SIGNOFF PASS | no verdict: the run was stopped after 160 minutes; of the checks that ended, slack is open (7.8 ps of setup on one scan input, 21.3 ps of shift-mode hold at FF), electrical fails (167 slew pins after the ECO), crossings failed for want of entries and pass with them in a run of their own, and the other sixteen pass, DRC and power among them | top_signoff_final |
-| idle power ratio | at most 15% | 5.75% at TT (7.08 of 123.26 mW, SRAMs excluded), estimate from RTL activity | flat_timing |
+| top setup and hold, routed, extracted, after the ECO stages, the flow's reading | 0 ps or better | setup -27.5 ps at SS (TNS -1,768 ps), +169.9 ps at FF; hold +54.3 ps at SS, +15.4 ps at FF; shift-mode chain links +29.4 ps at SS, +6.9 ps at FF (miss at SS setup, estimate) | top_route_shift_eco |
+| flat setup and hold, functional mode | 0 ps or better | setup -10.1 ps at SS (TNS -843.8 ps, link inputs against the top's reference register), +187.9 ps at FF; hold +50.6 ps at SS, +17.1 ps at FF (miss at SS setup) | top_shift_eco |
+| flat hold, shift mode | 0 ps or better | the top's registers +29.4 ps at SS, +10.1 ps at FF; -3.6 ps at FF on the partitions' core output ports (miss) | top_shift_eco |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a whole run of 98 minutes: 26 checks pass, DRC, LVS, IR drop (0.86%), power, crossings, routing and the constraint checks among them; clocks fails (31 clock pins at 63.9 ps of slew at TT, against 60), record has no figures of the top yet, slack is open (16.6 ps of setup at SS on 27 link inputs; hold meets everywhere, +6.4 ps worst) and electrical open (5 slew pins, and the port rule at partition pins, a limit of the command) | top_signoff_shift_eco |
+| idle power ratio | at most 15% | 5.74% at TT (7.07 of 123.24 mW, SRAMs excluded), estimate from RTL activity | top_shift_eco |
 | partition utilization | 58% | 58.4% at placement, 64.1% routed | port_signoff_dr19 |
-| top utilization | 52% | 51.9% at placement, 53.2% routed | top_route_eco |
+| top utilization | 52% | 51.9% at placement, 53.0% routed | top_route_eco, top_route_shift_eco |
 | outline | about 6:1, long side south | 941.598 x 154.170 um, 6.11:1 | top_route_eco |
 | channels between partitions | at most 12 um | 4.19 um | top_route_eco |
-| SLVT share | at most 35% of cells | 2.9% partition routed, 21.1% top routed | scripts/check_targets.py |
+| SLVT share | at most 35% of cells | 2.9% partition routed, 23.0% top routed | scripts/check_targets.py |
 | bank cycles per halo row | at most 66 | 65.04 | bench, test=workload |
 | link beat lands in its bank | within 4 clk_fab cycles | held at the ports: the credit answers the last link beat of a set within the bound that 4 edges to land allow | bench, test=link |
 | placed cells per partition | 22,000 planned | 21,438 at placement, 24,591 routed | port_signoff_dr19 |
+| ports into partitions meet buffers inside | a buffer or pad at each port (stands in for the sign-off port rule at partition pins) | 4,440 connections pass | make check-port-buffers |
 
 ## State
 
 RTL freeze is declared at commit 38b4ec0: the runs since then have asked for no RTL change, and a later RTL change needs a reason from a report, a review or a failing test, named in its commit. At the specified utilization the measured areas give these outlines. The partition's placed cells and taps take 3,255.4 um2 at placement, so 58% asks for a core of 5,613 um2; the layout's core is 5,571 um2 (58.4%) in a die of 100.062 x 57.240 um (5,727.6 um2). At the top the placed cells and taps (6,439.5 um2), the 16 SRAMs (22,471 um2) and the eight partitions (45,820 um2) ask at 52% for a core of 143,714 um2; the layout's core is 144,017 um2 (51.9%) in a die of 941.598 x 154.170 um (145,166 um2, 6.11:1).
 
-Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model (67 tests), the RTL of both levels, the self-checking testbench (eleven runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check, the partition from synthesis to GDS with its views and its whole sign-off run (SIGNOFF PASS), and the top to GDS with its ECO stage. The core reset fault found by the message model (design review DR-19) is fixed: a core reset drops only the open row, and the bench's protocol run passes. CI (`make ci`) passed on a clean clone with an empty HOME at commit 2a89fb8 in about 25 minutes (run ci_trial_4); an earlier trial failed on a bench check that reached inside the design, since taken out (ci_trial_3).
+Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model (67 tests), the RTL of both levels, the self-checking testbench (eleven runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check of both levels, the partition from synthesis to GDS with its views and its whole sign-off run (SIGNOFF PASS with signoff 1.6d, run port_signoff_rerun), and the top to GDS with its functional ECO stage and two rounds of shift-mode hold repair on the chain links. The core reset fault found by the message model (design review DR-19) is fixed: a core reset drops only the open row, and the bench's protocol run passes. The top's whole sign-off run has a verdict: SIGNOFF FAIL, with 26 checks passed, clocks and record failed and slack and electrical open (run top_signoff_shift_eco). Shift-mode hold, which missed by 21.3 ps on 39 endpoints, now meets at every corner, and the slew misses fell from 167 pins to 5. CI (`make ci`) passed on a clean clone with an empty HOME at commit ec34373 in about 15 minutes (run ci_trial_5).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's whole sign-off run has no verdict. It was stopped after 160 minutes, once DRC and power had passed, while it audited the shift mode's constraints; IR drop, clocks, the constraint checks, routing and LVS have no result on this layout (run record top_signoff_final).
-- Shift-mode hold misses at the top by up to 21.3 ps at FF on chain links in the middle fence and bank 3 (sign-off) and 18.7 ps in flat timing, because the functional constraints false-path every scan input and the flow repairs hold in functional mode only. Keeping the hold arcs took 844 hold buffers into the middle fence and left 44 router violations, so the next attempt is a hold repair of the chain links alone in the ECO stage. Flat timing also misses 3.5 ps of shift-mode hold at FF on each partition's core output ports.
-- Functional setup at SS misses by 7.8 ps on two endpoints, from `scan_in[8]` into partition 4's core chain under its 300 ps functional budget. Every other setup and hold endpoint of the functional mode meets at SS and FF, and flat functional timing meets at both corners.
-- Slew and load: 167 pins exceed the 320 ps slew limit at SS on nets that the ECO stage joined by removing hold buffers. A slew repair inside that stage stopped the incremental global route on congestion beside the middle fence.
+- Functional setup at SS misses on 27 of 11,236 endpoints by up to 16.6 ps (TNS -70.9 ps), all on link inputs: `east_out_ready` into partition 7's `to_east_ready` pin, and link data inputs into the link registers. Every hold check of both modes meets at SS, TT and FF, and setup meets at TT and FF. The ECO stage's repair aims at 0 ps on its own reading, which the routed layout then reads 17 ps worse at sign-off; a setup margin of 10 ps left router shorts and one of 20 ps a worse layout (run record top_shift_eco).
+- Clock slew: 31 of 4,578 clock pins exceed the 60 ps clock slew limit at TT, by up to 3.9 ps (`u_bank0/write_slot_q[2][9]`, 23 um from its leaf buffer across bank 0's fence). The clock tree stage has no repair of leaf slew yet.
+- Record: the top's figures are not yet in runs/signoff.csv; the next whole run takes `--record`.
+- Slew: 5 pins over the 320 ps limit at SS. One is a 120 um scan-enable branch behind a `BUFx3`, which the repair leaves alone because `scan_en` is held by case analysis in both modes; the others are two of partition 3's `to_east_data` outputs into the middle fence, whose short nets detour round the fence (13 fF of wire for 6 um).
+- The port rule of the electrical check counts 4,433 ports as bare. 4,432 of them meet only a pin of a hardened partition, which keeps a buffer at every port (its own run passes the rule), but the check does not look inside the partition: that item is listed as a limit of the sign-off command, and `make check-port-buffers` (scripts/check_port_buffers.py, tested on bad inputs in CI) stands in for it and passes 4,440 connections. The last one, `clk_fab`, is a real miss: it meets the fab clock mux without a buffer; one there moved every clock arrival by 9 ps and cost 20 ps of setup at sign-off, so it was taken out again.
+- Flat timing misses functional setup at SS by 10.1 ps on the link inputs against the top's reference register, and shift-mode hold at FF by 3.6 ps on each partition's core output ports; the latter needs a hold margin on those ports in the partition's own flow, which means a new partition and top layout.
 - Three mutants survive the top's mutation run (the check passes its bars). A regional gate held open by an inverted test enable shows at no port, since everything that faces a partition is qualified by the enable copy and the interface bounds latencies only from above; a check on the partitions' clk_fab pins caught it but reached inside the design, which the bench may not, so it was taken out. The other two do what the interface allows: with partition 7's flush request reset to 0, the flush after a fab reset ends in 16 to 18 clk_core cycles, within the stated 20; with the west link's push-time packet detection stuck at 0, one beat may be accepted behind a packet, which the interface permits. Killing them needs the interface tightened first (a flush bound of 15 cycles, no beat accepted behind a packet), a specification decision still to be made.
 - A stamp does not see a recipe's own options, so an edit to them needs the stage's stamp removed by hand.
 
-The block as a whole is not signed off: the partition is, the top and the shift mode of flat timing are not.
+The block as a whole is not signed off: the partition is (SIGNOFF PASS); the top's whole run gives SIGNOFF FAIL, and flat timing misses.
 
 ## Building and testing
 
@@ -63,12 +66,13 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
 | `make bench`, `make bench-sim` | the eleven testbench runs in Verilator and in the simulator |
 | `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
-| `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stage and GDS |
+| `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stages (functional, then two rounds of shift-mode hold on the chain links) and GDS |
 | `make spef-port`, `make spef-top` | each level's extracted parasitics, `final_ss.spef` and `final_ff.spef` |
 | `make flat-timing`, `make trunk-report`, `make idle-power`, `make check-flat` | flat timing of both levels per corner and mode, the trunk report, the idle power ratio, and the check of their targets |
+| `make check-port-buffers` | follows every top port that meets a partition pin into the partition's routed layout, where it must meet buffers or inverters alone (stands in for the sign-off port rule there) |
 | `make signoff-port`, `make signoff-top` | the whole sign-off run of each level (`signoff run signoff/hxu_port.toml`, then `signoff/hxu_top.toml`) |
 
-`make ci` runs the reference model's tests and the flat-timing check's own tests, the stamp check, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`, `make scan-shift-top`), flat timing and the whole sign-off runs run outside CI.
+`make ci` runs the reference model's tests and the flat-timing and port-buffer checks' own tests, the stamp check, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`, `make scan-shift-top`), flat timing and the whole sign-off runs run outside CI.
 
 ## Documents
 
