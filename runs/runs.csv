@@ -81,7 +81,8 @@ ci_trial_3,ac1e412,both,ci,,,,,,,,make ci on a clean clone failed in ci-signoff-
 top_refactor_check,ac1e412,top,final,,,,,,,,clock tree stage to GDS rebuilt after the branch_mean refactor: final.def and final.v identical to e7333b2's
 ci_trial_4,2a89fb8,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in about 25 minutes (design 14 of 14 at both levels; mutants and coverage pass; equivalence EQUIVALENT; floorplan check; early runs PARTIAL)
 port_signoff_rerun,29b08e6,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF PASS with signoff 1.6d on the partition rebuilt on this machine (unchanged since 84e3884): 27 checks; electrical 13 of 13 with the port rule; 10.008 mW
-top_eco_shift_sizing,worktree,top,final,-97.8,-22242.2,,,,,,shift-mode hold repair free to size cells and to buffer ports: 81 cells resized and 130 delay cells (one on west_in_valid); functional setup from -13.5 on the ECO stage's reading
+top_eco_shift_sizing,worktree,top,final,-81.1,-13400.0,,,,,,shift-mode hold repair free to size cells and to buffer ports (81 cells resized and 130 delay cells in its first run); functional setup from -13.5 on the ECO stage's reading
+top_eco_shift_ports,worktree,top,final,-97.8,-22242.2,,,,,,shift-mode hold repair with every cell held but ports included: delay cells on west_in_valid and other link inputs
 top_eco_repair_design,worktree,top,ECO,,,,,,,,router's repair_design after the ECO hold repair: 1491 slew violations on its own reading and 13645 buffers in 11973 nets (1449 and 13615 without a margin) where the timer reported 2 nets; stopped
 top_shift_eco_first,worktree,top,sign-off slack and electrical,-17.3,-92.0,-0.004,,0,8054.7,75244,chain-link shift repair with cells held; hold cells beside their loads; scan input drivers; slew 5 pins (worst 417 ps on a scan-enable branch); port rule 4433 ports; flow -27.5 ps
 top_eco_margin20,worktree,top,final,-45.6,-856.0,-4.5,,0,8790.9,75955,20 ps ECO setup margin with the hold buffers under it removed (2640) and a clk_fab port buffer

@@ -22,8 +22,12 @@ Trials
      - sign-off
    * - ``top_eco_shift_sizing``
      - shift-mode hold repair with the shift constraints alone, cells free to size and ports included
-     - -97.8 (TNS -22,242), against -13.5 before it on the ECO stage's own reading
-     - not run: 81 cells resized and 130 delay cells, one of them on ``west_in_valid``, which fans out to every link head register; the repair sizes cells where shift mode, with ten periods, shows setup slack
+     - -81.1 (TNS -13,400), against -13.5 before it on the ECO stage's own reading
+     - not run: the first such repair resized 81 cells and added 130 delay cells; the repair sizes cells where shift mode, with ten periods, shows setup slack
+   * - ``top_eco_shift_ports``
+     - the same with every cell held, ports still included
+     - -97.8 (TNS -22,242)
+     - not run: delay cells on the input ports, one of them on ``west_in_valid``, which fans out to every link head register (-97.8 ps from ``west_in_valid`` to ``u_link_west/head_tag_q[14]``)
    * - ``top_eco_repair_design``
      - ``repair_design`` with a 10% slew and load margin after the ECO's hold repair
      - stopped
