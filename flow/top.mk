@@ -125,12 +125,17 @@ $(call stamp,hxu_top/8_route,$(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route
 $(TOP_BUILD)/8_route.odb: $(STAMPS)/hxu_top/8_route
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/detail_route.tcl)
 
+# the extraction of a routed stage at the slow and the fast corner, for the ECO stage that reads it
+define stage_spef
+$$(call stamp,hxu_top/$(1)_spef,$$(TOP_BUILD)/$(1).odb flow/spef.tcl $$(FLOW_STAMPS),$$(FLOW_ENV) \
+	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD))
+$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/hxu_top/$(1)_spef
+	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD) \
+		$$(PNR) $$(TOP_BUILD)/$(1)_spef.log flow/spef.tcl > /dev/null || { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
+endef
+
 # ECO on the routed top, timed on the extraction of that layout
-$(call stamp,hxu_top/8_route_spef,$(TOP_BUILD)/8_route.odb flow/spef.tcl $(FLOW_STAMPS),$(FLOW_ENV) \
-	FINAL_DB=$(TOP_BUILD)/8_route.odb SPEF_STEM=8_route SPEF_CORNERS="ss ff" BUILD_DIR=$(TOP_BUILD))
-$(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef &: $(STAMPS)/hxu_top/8_route_spef
-	FINAL_DB=$(TOP_BUILD)/8_route.odb SPEF_STEM=8_route SPEF_CORNERS="ss ff" BUILD_DIR=$(TOP_BUILD) \
-		$(PNR) $(TOP_BUILD)/8_route_spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/8_route_spef.log; false; }
+$(eval $(call stage_spef,8_route))
 
 $(call stamp,hxu_top/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
 	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl wires.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
@@ -140,12 +145,7 @@ $(TOP_BUILD)/9_eco.odb: $(STAMPS)/hxu_top/9_eco
 # shift-mode hold, in two rounds, each on the extraction of the layout before it, under the shift mode's
 # constraints alone
 define shift_eco
-$$(call stamp,hxu_top/$(1)_spef,$$(TOP_BUILD)/$(1).odb flow/spef.tcl $$(FLOW_STAMPS),$$(FLOW_ENV) \
-	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD))
-$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/hxu_top/$(1)_spef
-	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD) \
-		$$(PNR) $$(TOP_BUILD)/$(1)_spef.log flow/spef.tcl > /dev/null || { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
-
+$$(eval $$(call stage_spef,$(1)))
 $$(call stamp,hxu_top/$(2),$$(TOP_BUILD)/$(1).odb $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef \
 	$$(TOP_SDC_SHIFT) $$(addprefix flow/hxu_top/,eco_shift.tcl refill.tcl wires.tcl) $$(TOP_ROUTE_READ), \
 	$$(TOP_ROUTE_ENV) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2))

@@ -14,6 +14,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import Unreadable, statements
+
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -23,51 +25,22 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def section(lines, keyword):
-    """Lines of one DEF section, from its keyword to its END; a missing section is a fault."""
-    start = None
-    for index, line in enumerate(lines):
-        if start is None and line.startswith(keyword + " "):
-            start = index + 1
-        elif start is not None and line.startswith("END " + keyword):
-            return lines[start:index]
-    raise ValueError(f"no {keyword} section")
-
-
 def read_def(path):
     """Components as {name: master}, pins as {name: direction} and nets as {name: [(instance, pin), ...]},
-    with ports as ("PIN", name)."""
-    lines = Path(path).read_text().splitlines()
-    components = {}
-    for line in section(lines, "COMPONENTS"):
-        match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
-        if match:
-            components[plain(match.group(1))] = match.group(2)
+    with ports as ("PIN", name). The sections are split as the floorplan check splits them; a net's
+    connections are the words ahead of its first option."""
+    text = Path(path).read_text()
+    components = {plain(words[1]): words[2] for words in statements(text, "COMPONENTS")}
     pins = {}
-    current = None
-    for line in section(lines, "PINS"):
-        match = re.match(r"^\s*-\s+(\S+)", line)
-        if match:
-            current = plain(match.group(1))
-        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", line)
-        if direction and current is not None:
-            pins[current] = direction.group(1)
+    for words in statements(text, "PINS"):
+        if "DIRECTION" in words:
+            pins[plain(words[1])] = words[words.index("DIRECTION") + 1]
     nets = {}
-    name = None
-    head = ""
-    for line in section(lines, "NETS") + ["- END"]:
-        match = re.match(r"^\s*-\s+(\S+)(.*)$", line)
-        if match:
-            if name is not None:
-                nets[name] = [(plain(a), plain(b)) for a, b in CONNECTION.findall(head.split(" + ")[0])]
-            name = plain(match.group(1))
-            head = match.group(2)
-            open_head = "+" not in head and ";" not in head
-        elif name is not None and open_head:
-            head += " " + line
-            open_head = "+" not in line and ";" not in line
+    for words in statements(text, "NETS"):
+        head = words[2:words.index("+")] if "+" in words else words[2:]
+        nets[plain(words[1])] = [(plain(a), plain(b)) for a, b in CONNECTION.findall(" ".join(head))]
     if not components or not pins or not nets:
-        raise ValueError(f"{path}: components, pins or nets missing")
+        raise Unreadable(f"{path}: components, pins or nets missing")
     return components, pins, nets
 
 
@@ -82,7 +55,7 @@ def check(top_def, partition_def, partition_master):
                 pin_net[pin] = net
     partitions = {name for name, master in components.items() if master == partition_master}
     if not partitions:
-        raise ValueError(f"{top_def}: no instance of {partition_master}")
+        raise Unreadable(f"{top_def}: no instance of {partition_master}")
     faults = []
     checked = 0
     for net, connections in nets.items():
@@ -110,7 +83,7 @@ def check(top_def, partition_def, partition_master):
                 faults.append(f"port {ports[0]} via {instance}/{pin} ({part_pins[pin].lower()}) meets "
                               f"{sorted(set(inner)) or 'nothing'} inside the partition")
     if not checked:
-        raise ValueError("no top port meets a partition pin")
+        raise Unreadable("no top port meets a partition pin")
     return faults, checked
 
 
@@ -122,7 +95,7 @@ def main():
     args = parser.parse_args()
     try:
         faults, checked = check(args.top, args.partition, args.master)
-    except (OSError, ValueError) as error:
+    except (OSError, Unreadable) as error:
         print(f"PORT BUFFER CHECK FAIL: {error}")
         return 1
     for fault in faults[:50]:

@@ -19,38 +19,36 @@ def test_buffered_ports_pass():
     assert "PORT BUFFER CHECK PASS: 3 port-to-partition" in output
 
 
+def run_edited(tmp_path, edited, old, new, cut_at=None):
+    """Runs the check with one of the two case files edited: old replaced by new, or cut before cut_at."""
+    text = (CASES / edited).read_text()
+    text = text[:text.index(cut_at)] if cut_at else text.replace(old, new)
+    assert text != (CASES / edited).read_text()
+    (tmp_path / edited).write_text(text)
+    files = {name: tmp_path / name if name == edited else CASES / name for name in ("top.def", "partition.def")}
+    return run(files["top.def"], files["partition.def"])
+
+
 def test_input_into_logic_fails(tmp_path):
-    text = (CASES / "partition.def").read_text().replace("( PIN in_data[1] ) ( input2 A )",
-                                                          "( PIN in_data[1] ) ( input2 A ) ( _100_ A1 )")
-    bad = tmp_path / "partition.def"
-    bad.write_text(text)
-    code, output = run(CASES / "top.def", bad)
+    code, output = run_edited(tmp_path, "partition.def", "( PIN in_data[1] ) ( input2 A )",
+                              "( PIN in_data[1] ) ( input2 A ) ( _100_ A1 )")
     assert code == 1
     assert "port core0_in_data[1] via u_port0/in_data[1] (input)" in output
 
 
 def test_output_from_logic_fails(tmp_path):
-    text = (CASES / "partition.def").read_text().replace("( output1 Y ) ( _100_ B1 )", "( _100_ Y ) ( output1 A )")
-    bad = tmp_path / "partition.def"
-    bad.write_text(text)
-    code, output = run(CASES / "top.def", bad)
+    code, output = run_edited(tmp_path, "partition.def", "( output1 Y ) ( _100_ B1 )", "( _100_ Y ) ( output1 A )")
     assert code == 1
     assert "port core0_out_data[0] via u_port0/out_data[0] (output)" in output
 
 
 def test_missing_section_fails(tmp_path):
-    text = (CASES / "partition.def").read_text()
-    bad = tmp_path / "partition.def"
-    bad.write_text(text[:text.index("NETS 3")])
-    code, output = run(CASES / "top.def", bad)
+    code, output = run_edited(tmp_path, "partition.def", None, None, cut_at="NETS 3")
     assert code == 1
     assert "no NETS section" in output
 
 
 def test_no_partition_fails(tmp_path):
-    text = (CASES / "top.def").read_text().replace("hxu_port +", "hxu_other +")
-    bad = tmp_path / "top.def"
-    bad.write_text(text)
-    code, output = run(bad, CASES / "partition.def")
+    code, output = run_edited(tmp_path, "top.def", "hxu_port +", "hxu_other +")
     assert code == 1
     assert "no instance of hxu_port" in output

@@ -111,15 +111,5 @@ check_placement
 # new wires for every net whose pins changed or moved
 set stale [destroy_stale_wires $shapes_before]
 puts "eco: $removed hold buffers removed, $stale nets routed anew"
-global_route -end_incremental
-
-detailed_route -output_drc $build/9_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_wiring
-
-# extraction drops the router's patches, so the database is written first
-write_db $build/9_eco.odb
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_clock_slack $build/9_eco_timing.rpt
+route_eco_stage 9_eco 9_eco_timing
 source scripts/utilization.tcl

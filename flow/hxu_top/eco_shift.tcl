@@ -2,8 +2,8 @@
 # The functional constraints false-path every scan input, so the flow repairs no chain link for hold. This
 # stage reads the layout of the ECO stage with the shift mode's constraints alone (SDC_FILES), on the extracted
 # wires of that layout at the slow and the fast corner, and repairs hold there. In shift mode scan_en selects
-# every scan input and the paths between the fab and the core scan clocks are never captured, so the paths
-# that it repairs are the chain links and the scan ports. Functional timing is read again by the finish.
+# every scan input and the paths between the fab and the core scan clocks are never captured; the repair
+# keeps to the chain links (below). Functional timing is read again by the finish.
 # The repair times its new wires by estimate, which read up to 14 ps of hold at FF more than the routed
 # wires gave, so the stage runs twice, the second time on the extraction of the first (ECO_IN to ECO_OUT).
 set eco_in $::env(ECO_IN)
@@ -58,16 +58,6 @@ check_placement
 
 set stale [destroy_stale_wires $shapes_before]
 puts "eco shift $eco_out: $stale nets routed anew"
-global_route -end_incremental
-
-detailed_route -output_drc $build/${eco_out}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_wiring
-
-# extraction drops the router's patches, so the database is written first
-write_db $build/$eco_out.odb
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-# under the exceptions above, so the figures are those of the chain links alone
-report_clock_slack $build/${eco_out}_chain_links.rpt
+# under the exceptions above, the report's figures are those of the chain links alone
+route_eco_stage $eco_out ${eco_out}_chain_links
 source scripts/utilization.tcl

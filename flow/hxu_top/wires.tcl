@@ -33,3 +33,17 @@ proc destroy_stale_wires {shapes_before} {
     }
     return $stale
 }
+
+# Ends an ECO stage: routes the nets whose wires its edits took off, writes the stage's database and
+# reports timing on the database's extraction (report names the report file's stem).
+proc route_eco_stage {stage report} {
+    global build platform signal_layers
+    global_route -end_incremental
+    detailed_route -output_drc $build/${stage}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    check_wiring
+    # extraction drops the router's patches, so the database is written first
+    write_db $build/$stage.odb
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    report_clock_slack $build/$report.rpt
+}
