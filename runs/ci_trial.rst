@@ -34,3 +34,8 @@ Fifth trial
 -----------
 
 At commit 8050244 ``.ci/run`` on a clean clone with an empty HOME failed in the stamp check: its list of expected reruns predates the two shift-mode ECO stages, which an edit to the top's repair script now also reruns. With the list brought up to date (commit ec34373), ``.ci/run`` on a clean clone of that commit with an empty HOME ended with exit 0 in 15 minutes 21 seconds, while the top's whole sign-off run shared the machine: the reference model's, flat check's and port-buffer check's tests (82 passed), the stamp check, the FIFO and four-state checks, the sign-off steps of both levels (PARTIAL, lock not applicable outside the project's home), the partition flow through placement with its checks, the equivalence proof, the floorplan and scan check (35 of 35) and both early runs (PARTIAL).
+
+Sixth trial
+-----------
+
+At commit c34f411, after the review's refactoring, ``.ci/run`` on a clean clone with an empty HOME ended with exit 0 in 14 minutes 10 seconds.

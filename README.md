@@ -41,7 +41,7 @@ Each figure names the run that gave it, recorded in [runs/](runs/). The partitio
 
 RTL freeze is declared at commit 38b4ec0: the runs since then have asked for no RTL change, and a later RTL change needs a reason from a report, a review or a failing test, named in its commit. At the specified utilization the measured areas give these outlines. The partition's placed cells and taps take 3,255.4 um2 at placement, so 58% asks for a core of 5,613 um2; the layout's core is 5,571 um2 (58.4%) in a die of 100.062 x 57.240 um (5,727.6 um2). At the top the placed cells and taps (6,439.5 um2), the 16 SRAMs (22,471 um2) and the eight partitions (45,820 um2) ask at 52% for a core of 143,714 um2; the layout's core is 144,017 um2 (51.9%) in a die of 941.598 x 154.170 um (145,166 um2, 6.11:1).
 
-Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model (67 tests), the RTL of both levels, the self-checking testbench (eleven runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check of both levels, the partition from synthesis to GDS with its views and its whole sign-off run (SIGNOFF PASS with signoff 1.6d, run port_signoff_rerun), and the top to GDS with its functional ECO stage and two rounds of shift-mode hold repair on the chain links. The core reset fault found by the message model (design review DR-19) is fixed: a core reset drops only the open row, and the bench's protocol run passes. The top's whole sign-off run has a verdict: SIGNOFF FAIL, with 26 checks passed, clocks and record failed and slack and electrical open (run top_signoff_shift_eco). Shift-mode hold, which missed by 21.3 ps on 39 endpoints, now meets at every corner, and the slew misses fell from 167 pins to 5. CI (`make ci`) passed on a clean clone with an empty HOME at commit ec34373 in about 15 minutes (run ci_trial_5).
+Closed: the specification, the interface document, the review table, the Murphi protocol models (`make model`, both pass), the Python reference model (67 tests), the RTL of both levels, the self-checking testbench (eleven runs, 65.04 bank cycles per row), the FIFO unit test at depths 4 to 7, the four-state reset check, the scan shift check of both levels, the partition from synthesis to GDS with its views and its whole sign-off run (SIGNOFF PASS with signoff 1.6d, run port_signoff_rerun), and the top to GDS with its functional ECO stage and two rounds of shift-mode hold repair on the chain links. The core reset fault found by the message model (design review DR-19) is fixed: a core reset drops only the open row, and the bench's protocol run passes. The top's whole sign-off run has a verdict: SIGNOFF FAIL, with 26 checks passed, clocks and record failed and slack and electrical open (run top_signoff_shift_eco). Shift-mode hold, which missed by 21.3 ps on 39 endpoints, now meets at every corner, and the slew misses fell from 167 pins to 5. CI (`make ci`) passed on a clean clone with an empty HOME at commit c34f411 in about 14 minutes (run ci_trial_6), and before at ec34373 (ci_trial_5).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
