@@ -92,3 +92,4 @@ top_route_shift_eco,0a2efc2,top,final,-27.5,-1768.2,15.4,0,0,8060.3,75314,flow f
 ci_trial_5,ec34373,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 15 minutes 21 seconds; 8050244 had failed in the stamp check (the shift ECO stages were not in its expected reruns)
 top_signoff_shift_eco,0a2efc2,top,sign-off,-16.6,-70.9,6.4,0,0,7624.3,60362,SIGNOFF FAIL in 98 minutes: 26 passed; clocks fail (31 clock pins over 60 ps at TT); record error (no --record yet); slack open (27 link-input endpoints at SS); electrical open (5 slew pins; port rule 4433 ports of which 4432 on partition pins); IR 0.86%; 206.1 mW; mutants 27 of 30
 ci_trial_6,c34f411,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 14 minutes 10 seconds
+top_pending_check,60588aa,top,sign-off slack electrical clocks record,-16.6,-70.9,6.4,,,,,slack and electrical OPEN under the rewritten pending rows with the whole run's figures; stopped after 50 minutes before clocks and record reported

@@ -48,3 +48,8 @@ Compared with ``top_signoff_final``
 -----------------------------------
 
 Shift-mode hold went from -21.3 ps on 39 endpoints at FF (and misses at SS and TT) to +6.4 ps at every corner; the slew misses from 167 pins to 5; the setup miss at SS from 7.8 ps on 2 endpoints (``scan_in[8]``) to 16.6 ps on 27 link-input endpoints, with ``scan_in[8]`` now meeting. IR drop, clocks, routing, LVS and the constraint checks, which had not reported before, now have results; all pass but clocks. The run took 98 minutes at 14 jobs, DRC 22 of them.
+
+Check of the pending rows
+-------------------------
+
+``signoff run signoff/hxu_top.toml --only slack,electrical,clocks,record --out build/signoff/top_pending_check -j 8`` on the same layout, after ``signoff/pending`` was rewritten, gave slack OPEN (41 of 42) and electrical OPEN (6 of 13), each failing item now under its new row, with the same figures as the whole run. The run was stopped after 50 minutes, while the constraint audits ahead of the clock check were still running, so the clocks and record rows were not seen applied; their keys follow the same NAME:CHECK:ITEM form.
