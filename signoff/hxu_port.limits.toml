@@ -20,6 +20,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
+[[goal]]
+figure = "die_area_um2"
+min = 5610
+max = 5840
+
 [limits]
 ir_drop_pct = 1.0
 

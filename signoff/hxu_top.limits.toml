@@ -51,6 +51,11 @@ load_ff = 4.0
 figure = "bench_bank_cycles_per_row"
 max = 66.0
 
+[[goal]]
+figure = "die_area_um2"
+min = 142300
+max = 148000
+
 [limits]
 ir_drop_pct = 1.5
 
