@@ -92,7 +92,9 @@ A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. Va
 
 Applying a valid packet returns every ring pointer to its ring start and every next-layer number to 0. Grant counts are kept.
 
-Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet two clk_fab cycles later and discards the row that is partial in that later cycle, so an east row whose first beat is written at either of the two edges in between is discarded as well. A packet is accepted at ``west_in`` like any other beat, into the two-entry link input buffer. Once it is at the head of that buffer it is held there, and ``west_in_ready`` is low from the cycle after it reaches the head until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy. At most one beat behind the packet can have been accepted before ``west_in_ready`` falls, and it waits in the buffer. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and the east link output holds no beat. Then, in one clk_fab cycle, the packet is applied and consumed:
+Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet two clk_fab cycles later and discards the row that is partial in that later cycle, so an east row whose first beat is written at either of the two edges in between is discarded as well. A packet is accepted at ``west_in`` like any other beat and enters the link input buffer from the capture register at the next edge (see Cluster links). Once it is at the head of that buffer it is held there. ``west_in_ready`` is low from the cycle after the edge at which the packet enters the buffer until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy.
+
+If the packet is accepted at edge n, the beat behind it is therefore accepted at edge n+1 when ``west_in_valid`` and ``west_in_ready`` are both 1 in that cycle, and then waits in the buffer behind the packet. ``west_in_ready`` in that cycle follows the buffer rule of Cluster links, so it is 1 when the buffer held at most one beat after edge n. No beat is accepted at any later edge until ``west_in_ready`` rises again. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and neither link output buffer holds a beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +231,15 @@ A border side is returned as H rows of L zero beats. The tag of every returned b
 
 A core may send the rows of its next layer as soon as its credit has changed. It must accept ``out_*`` beats for every set granted; the block does not reorder or drop them.
 
+Cluster links
+-------------
+
+Each link input registers ``in_data``, ``in_tag`` and ``in_valid`` in a capture register beside the pins at every clk_fab edge, with no logic between the pins and that register. A beat is accepted at an edge at which ``in_valid`` and ``in_ready`` are both 1. It moves from the capture register into the link input buffer at the next edge. The buffer holds three beats, and the beat at its head is checked as given in Tag checks and errors and then written into bank 0 (``west_in``) or bank 7 (``east_in``).
+
+``in_ready`` and ``in_error`` come from registers and are ANDed only with the link's reset term (see Resets). ``in_ready`` is 1 in the cycle after an edge when, after that edge, the input buffer holds at most one beat and, at ``west_in``, no packet holds the link as described in Configuration. A beat in the capture register is not counted. ``in_ready`` never depends on ``in_valid`` or ``out_ready`` of the same cycle. A beat is accepted only at an edge at which ``in_ready`` is 1, so no beat is accepted after ``in_ready`` falls. The buffer has room for the beat in the capture register and for one more accepted in the last cycle in which ``in_ready`` was 1. The capture register and the buffer add no bubble: while the bank takes a beat from the head at every edge, ``in_ready`` stays 1. The sustained rate of a link input is set by the two-in-three limit of Bank arbitration.
+
+Each link output leaves from a two-entry output buffer beside the pins. ``out_data``, ``out_tag`` and ``out_valid`` come from its registers, and ``out_valid`` is ANDed only with the link's reset term. ``out_ready`` drives nothing but the load enables of that buffer. A beat enters the buffer at an edge and is presented from the cycle after it. While ``out_ready`` stays 1 the output passes one beat per clk_fab cycle, and a beat that waits for ``out_ready`` is never withdrawn or changed. ``west_out`` carries the west read side of partition 0. ``east_out`` carries the east read side of partition 7 and forwarded packets, and a forwarded packet enters the buffer ahead of a beat of partition 7 that waits in the same cycle.
+
 Row storage and overrun
 -----------------------
 
@@ -237,7 +248,7 @@ A source's row is written into its ring slot beat by beat. The first beat of a r
 Bank arbitration
 ----------------
 
-Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. The link input buffer holds two beats. A link beat at the head of its input buffer whose ring has a free slot is written in its bank at most 4 clk_fab edges after the edge that accepted it at the port, including the edge that opens a closed bank gate and the one edge that the two-in-three limit can add.
+Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. A link beat that reaches the head of its input buffer at the edge after the one that accepted it at the port, and whose ring has a free slot, is written in its bank at most 4 clk_fab edges after the accepting edge, including the edge that opens a closed bank gate and the one edge that the two-in-three limit can add.
 
 The order in which two sources' beats reach the two sides of one bank is free; each side keeps its own order. Order between the west and east halves of a halo set is fixed by the grant rule above.
 
@@ -276,19 +287,19 @@ Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the conf
 Core reset of partition i alone (``rst_core{i}_n``):
 
 - Every beat that ``core{i}_in_ready`` accepted before the assertion is written into partition i's ingress FIFO. Rows that core i completed drain from the FIFO to both neighbor banks (or the link) as in normal operation, because the core cannot tell which of its rows were already counted. A drain can wait for ring space in a neighbor bank like any other row.
-- The beats of the partial row that are still in the partition are discarded. A beat of it that waits in an output register is withdrawn, which is the only case in which ``west_out_valid`` or ``east_out_valid`` falls without a transfer.
+- The beats of the partial row that are still in the partition are discarded. A beat of it that waits in an output register of the partition is withdrawn. Beats that have entered a link output buffer are sent, so ``west_out_valid`` and ``east_out_valid`` never fall without a transfer except through ``rst_fab_n``.
 - Once the ingress FIFO is empty, banks i-1 and i+1 rewind the side that partition i feeds to the last whole row: the beats of the partial row that they already hold are discarded and never counted. Complete rows from core i stay counted.
 - Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset and the flush. ``core{i}_credit`` shows the current grant count from the release on, but the flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set. The core must therefore take the credit at the edge where ``core{i}_in_ready`` first rises as its base.
 - Nothing else in the cluster changes.
 
 In both cases ``core{i}_in_ready`` rises only after the flush is complete, and the first beat accepted after it is written as the first beat of a new row. An access in the first cycle after ``in_ready`` rises is accepted normally.
 
-A fab reset alone also discards a partial row that an adjacent cluster was sending over a link: the link input waits for the next kind 2 beat. A core reset of partition 0 or 7 discards the beats of its partial row that have not left on the link, and sends its completed rows. The adjacent cluster discards its partial row when the next kind 2 beat arrives.
+A fab reset alone also discards a partial row that an adjacent cluster was sending over a link: the link input waits for the next kind 2 beat. A core reset of partition 0 or 7 discards the beats of its partial row that have not entered the link output buffer, and sends its completed rows. The adjacent cluster discards its partial row when the next kind 2 beat arrives.
 
 Clock gating, as seen at the ports
 ----------------------------------
 
-Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. For the same reason ``west_out_valid`` and ``east_out_valid`` are ANDed with the enable flop of partition 0 or 7, so a link output beat is offered only on a cycle whose edge the partition sees. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
+Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
 
 Partition ports
 ---------------
@@ -327,7 +338,7 @@ Partition ports
      - in
      - 1
      - clk_fab
-     - write grant of bank i-1 (or ``west_out_ready``)
+     - write grant of bank i-1 (or the ready of the west link output buffer)
    * - ``to_east_*``
      - as above
      -
@@ -394,7 +405,7 @@ Partition ports
      - clk_scan
      - chain 0 core domain, chain 1 fab domain
 
-The top ties ``cfg_west_border`` to 0 for partitions 1 to 7 and ``cfg_east_border`` to 0 for partitions 0 to 6. ``to_west_*`` of partition 0 is ``west_out_*`` and ``to_east_*`` of partition 7 is ``east_out_*`` (multiplexed with a forwarded packet).
+The top ties ``cfg_west_border`` to 0 for partitions 1 to 7 and ``cfg_east_border`` to 0 for partitions 0 to 6. ``to_west_*`` of partition 0 feeds the ``west_out`` output buffer and ``to_east_*`` of partition 7 feeds the ``east_out`` output buffer (multiplexed with a forwarded packet).
 
 Registers seen through the ports
 --------------------------------
