@@ -15,6 +15,7 @@ module hxu_config
   output logic                  forward_valid,
   output logic                  forward_stays,
   input  logic                  forward_ready,
+  input  logic                  forward_held,
 
   output logic [1:0]            cfg_layers,
   output logic [1:0]            cfg_halo_depth,
@@ -264,7 +265,7 @@ module hxu_config
       pop_q <= apply;
       forward_valid_q <= pop_q & (hop != 5'd0) & ~east_border_q;
       middle_valid_q <= forward_valid_q;
-      middle_busy_q <= middle_valid_q | relay_valid_q;
+      middle_busy_q <= middle_valid_q | relay_valid_q | forward_held;
       if (middle_valid_q) begin
         relay_valid_q <= 1'b1;
       end else if (forward_ready) begin
@@ -273,9 +274,9 @@ module hxu_config
     end
   end
 
-  // the west link and the apply see the relay through a copy in the middle, so
-  // east_out_ready reaches nothing beyond the relay. the copy falls a cycle after
-  // the relay, and west_in_ready two cycles after the forwarded packet leaves.
+  // the west link and the apply see the relay and the east output buffer through
+  // a copy in the middle. the copy falls a cycle after the packet leaves on
+  // east_out, and west_in_ready a cycle later.
   assign forward_stays = forward_valid_q | middle_valid_q | middle_busy_q;
 
   // only one packet is in flight, since the next one waits for forward_stays to fall

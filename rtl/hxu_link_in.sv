@@ -31,13 +31,16 @@ module hxu_link_in
   input  logic                  packet_ready,
   input  logic                  forward_stays,
   input  logic                  packet_waiting,
-  output logic                  packet_at_head
+  output logic                  packet_at_head,
+  output logic                  packet_held
 );
 
   logic [DATA_WIDTH-1:0] head_data_q;
   logic [TAG_WIDTH-1:0]  head_tag_q;
-  logic [DATA_WIDTH-1:0] spare_data_q;
-  logic [TAG_WIDTH-1:0]  spare_tag_q;
+  logic [DATA_WIDTH-1:0] first_data_q;
+  logic [TAG_WIDTH-1:0]  first_tag_q;
+  logic [DATA_WIDTH-1:0] second_data_q;
+  logic [TAG_WIDTH-1:0]  second_tag_q;
   logic [1:0]            count_q;
   logic [1:0]            count_d;
   logic                  ready_q;
@@ -45,8 +48,10 @@ module hxu_link_in
   logic                  pop;
   logic                  head_valid;
   logic                  load_head;
-  logic                  head_from_spare;
-  logic                  load_spare;
+  logic                  head_from_first;
+  logic                  load_first;
+  logic                  first_from_second;
+  logic                  load_second;
   logic                  packet_next;
 
   logic                  started_q;
@@ -54,7 +59,7 @@ module hxu_link_in
   logic [13:0]           row_tag_q;
   logic                  match_q;
   logic [13:0]           head_id;
-  logic [13:0]           spare_id;
+  logic [13:0]           first_id;
   logic [13:0]           in_id;
   logic                  take_start;
   logic                  match_d;
@@ -76,18 +81,23 @@ module hxu_link_in
   logic                  beat_taken;
   logic                  last_beat;
 
-  // two-entry input buffer
-  assign push = in_valid & ready_q;
+  // three-entry input buffer
+  // beats arrive from the capture stage a cycle after the port took them, so the
+  // registered ready falls once two beats are held. the beat in the capture stage
+  // and one more taken in the same cycle then still fit.
+  assign push = in_valid;
   assign head_valid = count_q != 2'd0;
   assign count_d = count_q + {1'b0, push} - {1'b0, pop};
 
-  assign load_head = (push & (count_q == 2'd0)) | (pop & (count_q == 2'd1) & push) | (pop & (count_q == 2'd2));
-  assign head_from_spare = count_q == 2'd2;
-  assign load_spare = push & (count_q == 2'd1) & ~pop;
+  assign load_head = (push & (count_q == 2'd0)) | (pop & (count_q == 2'd1) & push) | (pop & (count_q >= 2'd2));
+  assign head_from_first = count_q >= 2'd2;
+  assign load_first = (push & ~pop & (count_q == 2'd1)) | (pop & push & (count_q == 2'd2)) | (pop & (count_q == 2'd3));
+  assign first_from_second = count_q == 2'd3;
+  assign load_second = (push & ~pop & (count_q == 2'd2)) | (pop & push & (count_q == 2'd3));
 
-  // the west link takes nothing more while a packet waits at the head, in the
-  // cycle after it leaves, or while its forwarded copy stays.
-  assign packet_next = ACCEPT_CONFIG && ((push && in_tag[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG) || (count_q == 2'd2 && spare_tag_q[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG));
+  // the west link takes nothing more once a packet enters the buffer, until the
+  // cycle after it leaves the head and while its forwarded copy stays.
+  assign packet_next = ACCEPT_CONFIG && ((push && in_tag[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG) || (count_q >= 2'd2 && first_tag_q[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG) || (count_q == 2'd3 && second_tag_q[TAG_KIND_MSB:TAG_KIND_LSB] == KIND_CONFIG));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -95,18 +105,27 @@ module hxu_link_in
       ready_q <= 1'b0;
     end else begin
       count_q <= count_d;
-      ready_q <= (count_d != 2'd2) & ~packet_next & ~(head_valid & is_packet) & ~(ACCEPT_CONFIG & forward_stays);
+      ready_q <= (count_d <= 2'd1) & ~packet_next & ~(head_valid & is_packet) & ~(ACCEPT_CONFIG & forward_stays);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (reset_n) assert (!(push && !pop && count_q == 2'd3))
+      else $error("link input buffer overflow");
+  end
+
+  always_ff @(posedge clk) begin
     if (load_head) begin
-      head_data_q <= head_from_spare ? spare_data_q : in_data;
-      head_tag_q <= head_from_spare ? spare_tag_q : in_tag;
+      head_data_q <= head_from_first ? first_data_q : in_data;
+      head_tag_q <= head_from_first ? first_tag_q : in_tag;
     end
-    if (load_spare) begin
-      spare_data_q <= in_data;
-      spare_tag_q <= in_tag;
+    if (load_first) begin
+      first_data_q <= first_from_second ? second_data_q : in_data;
+      first_tag_q <= first_from_second ? second_tag_q : in_tag;
+    end
+    if (load_second) begin
+      second_data_q <= in_data;
+      second_tag_q <= in_tag;
     end
   end
 
@@ -170,15 +189,15 @@ module hxu_link_in
   // the match is worked out as a beat enters the head, against the row tag that
   // holds after this edge, which keeps the comparator out of the bank path.
   assign head_id = {head_layer, head_tag_q[TAG_ROW_MSB:TAG_ROW_LSB]};
-  assign spare_id = {spare_tag_q[TAG_LAYER_MSB:TAG_LAYER_LSB], spare_tag_q[TAG_ROW_MSB:TAG_ROW_LSB]};
+  assign first_id = {first_tag_q[TAG_LAYER_MSB:TAG_LAYER_LSB], first_tag_q[TAG_ROW_MSB:TAG_ROW_LSB]};
   assign in_id = {in_tag[TAG_LAYER_MSB:TAG_LAYER_LSB], in_tag[TAG_ROW_MSB:TAG_ROW_LSB]};
   assign take_start = beat_taken & is_start;
 
   always_comb begin
     if (!load_head) begin
       match_d = take_start | match_q;
-    end else if (head_from_spare) begin
-      match_d = take_start ? spare_id == head_id : spare_id == row_tag_q;
+    end else if (head_from_first) begin
+      match_d = take_start ? first_id == head_id : first_id == row_tag_q;
     end else begin
       match_d = take_start ? in_id == head_id : in_id == row_tag_q;
     end
@@ -201,6 +220,7 @@ module hxu_link_in
 
   assign in_ready = ready_q;
   assign packet_at_head = head_valid & is_packet;
+  assign packet_held = packet_next | packet_at_head;
   assign in_error = error_q;
   assign beat_data = head_data_q;
   assign beat_first = is_start;

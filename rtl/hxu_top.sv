@@ -173,6 +173,23 @@ module hxu_top
   logic [7:0]            bank_idle;
   logic                  cluster_idle;
 
+  logic [DATA_WIDTH-1:0] west_capture_data;
+  logic [TAG_WIDTH-1:0]  west_capture_tag;
+  logic                  west_capture_valid;
+  logic [DATA_WIDTH-1:0] east_capture_data;
+  logic [TAG_WIDTH-1:0]  east_capture_tag;
+  logic                  east_capture_valid;
+  logic                  west_skid_ready;
+  logic                  west_skid_valid;
+  logic                  west_skid_busy;
+  logic [DATA_WIDTH-1:0] east_skid_data;
+  logic [TAG_WIDTH-1:0]  east_skid_tag;
+  logic                  east_skid_in_valid;
+  logic                  east_skid_ready;
+  logic                  east_skid_valid;
+  logic                  east_skid_busy;
+  logic                  forward_held;
+
   logic [DATA_WIDTH-1:0] west_beat_data;
   logic                  west_beat_first;
   logic [1:0]            west_beat_layer;
@@ -195,6 +212,7 @@ module hxu_top
   logic                  packet_valid;
   logic                  packet_pop;
   logic                  packet_at_head;
+  logic                  packet_held;
   logic                  packet_waiting_q;
   logic                  packet_waiting_east_q;
   logic [DATA_WIDTH-1:0] forward_data;
@@ -381,6 +399,7 @@ module hxu_top
     .bank_request   (bank_request),
     .bank_idle      (bank_idle),
     .packet_valid   (packet_valid),
+    .link_busy      (west_skid_busy | east_skid_busy),
     .enable_port    (enable_port),
     .enable_bank    (enable_bank),
     .port_open      (port_open),
@@ -388,7 +407,9 @@ module hxu_top
     .cluster_idle   (cluster_idle)
   );
 
-  assign bank_request = bank_gate_request | {east_abort_request, 6'b0, west_abort_request};
+  // a link beat opens its bank gate from the capture stage, while it moves to the
+  // head, so that the gate costs no edge of the link's 4-edge budget.
+  assign bank_request = bank_gate_request | {east_abort_request, 6'b0, west_abort_request} | {east_capture_valid, 6'b0, west_capture_valid};
 
   // port partitions
   hxu_port u_port0 (
@@ -1088,15 +1109,40 @@ module hxu_top
   assign to_east_ready[6:0] = bank_west_ready[7:1];
   assign to_west_ready[7:1] = bank_east_ready[6:0];
 
+  // link capture stages beside the pins
+  hxu_link_capture u_west_capture (
+    .clk      (clk_root),
+    .reset_n  (fab_reset_n),
+    .in_data  (west_in_data),
+    .in_tag   (west_in_tag),
+    .in_valid (west_in_valid),
+    .in_ready (west_in_ready),
+    .out_data (west_capture_data),
+    .out_tag  (west_capture_tag),
+    .out_valid(west_capture_valid)
+  );
+
+  hxu_link_capture u_east_capture (
+    .clk      (clk_root),
+    .reset_n  (fab_reset_n),
+    .in_data  (east_in_data),
+    .in_tag   (east_in_tag),
+    .in_valid (east_in_valid),
+    .in_ready (east_in_ready),
+    .out_data (east_capture_data),
+    .out_tag  (east_capture_tag),
+    .out_valid(east_capture_valid)
+  );
+
   // cluster links
   hxu_link_in #(
     .ACCEPT_CONFIG(1'b1)
   ) u_link_west (
     .clk           (clk_root),
     .reset_n       (fab_reset_n),
-    .in_data       (west_in_data),
-    .in_tag        (west_in_tag),
-    .in_valid      (west_in_valid),
+    .in_data       (west_capture_data),
+    .in_tag        (west_capture_tag),
+    .in_valid      (west_capture_valid),
     .in_ready      (west_ready_register),
     .in_error      (west_error_register),
     .cfg_layers    (cfg_layers),
@@ -1116,19 +1162,21 @@ module hxu_top
     .packet_ready  (packet_pop),
     .forward_stays (forward_stays),
     .packet_waiting(packet_at_head),
-    .packet_at_head(packet_at_head)
+    .packet_at_head(packet_at_head),
+    .packet_held   (packet_held)
   );
 
-  // the east link sees a packet at the west head two cycles late, through a register
-  // in the middle of the die and one at the east end, and so discards the row that
-  // is partial two cycles after. no packet is applied before that row is gone,
-  // because a partial row keeps bank 7 busy, and the apply waits for an idle cluster.
+  // the east link sees a packet from the cycle after the port took it, two cycles
+  // late, through a register in the middle of the die and one at the east end, and
+  // so discards the row that is partial two cycles after the packet was taken. no
+  // packet is applied before that row is gone, because a partial row keeps bank 7
+  // busy, and the apply waits for an idle cluster.
   always_ff @(posedge clk_root) begin
     if (!fab_reset_n) begin
       packet_waiting_q <= 1'b0;
       packet_waiting_east_q <= 1'b0;
     end else begin
-      packet_waiting_q <= packet_at_head;
+      packet_waiting_q <= packet_held;
       packet_waiting_east_q <= packet_waiting_q;
     end
   end
@@ -1136,9 +1184,9 @@ module hxu_top
   hxu_link_in u_link_east (
     .clk           (clk_root),
     .reset_n       (fab_reset_n),
-    .in_data       (east_in_data),
-    .in_tag        (east_in_tag),
-    .in_valid      (east_in_valid),
+    .in_data       (east_capture_data),
+    .in_tag        (east_capture_tag),
+    .in_valid      (east_capture_valid),
     .in_ready      (east_ready_register),
     .in_error      (east_error_register),
     .cfg_layers    (east_layers),
@@ -1158,7 +1206,8 @@ module hxu_top
     .packet_ready  (1'b0),
     .forward_stays (1'b0),
     .packet_waiting(packet_waiting_east_q),
-    .packet_at_head()
+    .packet_at_head(),
+    .packet_held   ()
   );
 
   // configuration
@@ -1174,7 +1223,8 @@ module hxu_top
     .forward_tag    (forward_tag),
     .forward_valid  (forward_valid),
     .forward_stays  (forward_stays),
-    .forward_ready  (east_out_ready),
+    .forward_ready  (east_skid_ready),
+    .forward_held   (forward_held),
     .cfg_layers     (cfg_layers),
     .cfg_halo_depth (cfg_halo_depth),
     .cfg_row_length (cfg_row_length),
@@ -1199,25 +1249,55 @@ module hxu_top
     .cfg_reject     (west_cfg_reject)
   );
 
-  // link ports
-  // each end's reset copy asserts with rst_fab_n, so these outputs fall at once.
-  // a partition's link valid also waits for its gate, which can open a cycle
+  // link output buffers beside the pins
+  // a partition's link valid and ready wait for its gate, which can open a cycle
   // after the valid rises, so that the partition sees the edge of every transfer.
-  assign west_in_ready = west_ready_register & west_reset_n;
-  assign west_in_error = west_error_register & west_reset_n;
-  assign east_in_ready = east_ready_register & east_reset_n;
-  assign east_in_error = east_error_register & east_reset_n;
+  hxu_link_skid u_west_skid (
+    .clk        (clk_root),
+    .reset_n    (fab_reset_n),
+    .in_data    (to_west_data[0]),
+    .in_tag     (to_west_tag[0]),
+    .in_valid   (to_west_valid[0] & port_open[0]),
+    .in_ready   (west_skid_ready),
+    .out_data   (west_out_data),
+    .out_tag    (west_out_tag),
+    .out_valid  (west_skid_valid),
+    .out_ready  (west_out_ready),
+    .busy       (west_skid_busy),
+    .packet_held()
+  );
 
-  assign west_out_data = to_west_data[0];
-  assign west_out_tag = to_west_tag[0];
-  assign west_out_valid = to_west_valid[0] & port_open[0] & west_reset_n;
-  assign to_west_ready[0] = west_out_ready & port_open[0] & west_reset_n;
+  assign to_west_ready[0] = west_skid_ready & port_open[0] & west_reset_n;
 
   // a forwarded packet goes ahead of partition 7, which waits between rows
-  assign east_out_data = forward_valid ? forward_data : to_east_data[7];
-  assign east_out_tag = forward_valid ? forward_tag : to_east_tag[7];
-  assign east_out_valid = (forward_valid | (to_east_valid[7] & port_open[7])) & east_reset_n;
-  assign to_east_ready[7] = east_out_ready & port_open[7] & ~forward_valid & east_reset_n;
+  assign east_skid_data = forward_valid ? forward_data : to_east_data[7];
+  assign east_skid_tag = forward_valid ? forward_tag : to_east_tag[7];
+  assign east_skid_in_valid = forward_valid | (to_east_valid[7] & port_open[7]);
+  assign to_east_ready[7] = east_skid_ready & port_open[7] & ~forward_valid & east_reset_n;
+
+  hxu_link_skid u_east_skid (
+    .clk        (clk_root),
+    .reset_n    (fab_reset_n),
+    .in_data    (east_skid_data),
+    .in_tag     (east_skid_tag),
+    .in_valid   (east_skid_in_valid),
+    .in_ready   (east_skid_ready),
+    .out_data   (east_out_data),
+    .out_tag    (east_out_tag),
+    .out_valid  (east_skid_valid),
+    .out_ready  (east_out_ready),
+    .busy       (east_skid_busy),
+    .packet_held(forward_held)
+  );
+
+  // link ports
+  // each end's reset copy asserts with rst_fab_n, so these outputs fall at once
+  assign west_in_ready = west_ready_register & west_reset_n;
+  assign west_in_error = west_error_register & west_reset_n;
+  assign west_out_valid = west_skid_valid & west_reset_n;
+  assign east_in_ready = east_ready_register & east_reset_n;
+  assign east_in_error = east_error_register & east_reset_n;
+  assign east_out_valid = east_skid_valid & east_reset_n;
 
   // every bank takes the configuration strobe at an edge that its gate passes
   always_ff @(posedge clk_root) begin

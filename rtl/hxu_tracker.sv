@@ -11,6 +11,7 @@ module hxu_tracker (
   input  logic [7:0] bank_request,
   input  logic [7:0] bank_idle,
   input  logic       packet_valid,
+  input  logic       link_busy,
 
   output logic [7:0] enable_port,
   output logic [7:0] enable_bank,
@@ -59,7 +60,7 @@ module hxu_tracker (
     if (!reset_n) begin
       cluster_idle_q <= 1'b0;
     end else begin
-      cluster_idle_q <= ~startup & ~|wake_sync & ~|fab_busy & ~|core_reset & &bank_idle;
+      cluster_idle_q <= ~startup & ~|wake_sync & ~|fab_busy & ~|core_reset & &bank_idle & ~link_busy;
     end
   end
 
