@@ -48,7 +48,7 @@ The units of the top are these:
      - configuration registers and their middle copy, packet hold until idle, hop rule, forward relay, ``cfg_load`` toggle, ``west_cfg_reject``
      - clk_fab, ungated
    * - west and east link logic
-     - link input registers, row checks and error pulses, the forward mux on ``east_out``
+     - capture registers and three-beat input buffers, row checks and error pulses, two-entry output buffers with the forward mux in front of the east one
      - clk_fab, ungated
    * - fab clock mux
      - selects clk_fab or clk_scan, placed beside the ``clk_fab`` pin
@@ -66,7 +66,7 @@ The dual-clock FIFOs count their pointers modulo 2 x ``FIFO_DEPTH`` in a cyclic 
 Data flow
 ---------
 
-Core i sends rows of L beats (32 at reset) at up to one beat per clk_core cycle. The beat is registered at the port, checked, and written into the ingress FIFO. On the clk_fab side the FIFO has two read sides, one toward bank i-1 (west) and one toward bank i+1 (east), and an entry is freed when both have read it. Each read side drives a registered 272-bit bus of data and tag to the top. The west read side of partition 0 feeds ``west_out`` and the east read side of partition 7 feeds ``east_out``. A read side whose neighbor is configured as a border retires each beat on arrival and does not drive its bus, so the FIFO cannot fill behind a link without a receiver.
+Core i sends rows of L beats (32 at reset) at up to one beat per clk_core cycle. The beat is registered at the port, checked, and written into the ingress FIFO. On the clk_fab side the FIFO has two read sides, one toward bank i-1 (west) and one toward bank i+1 (east), and an entry is freed when both have read it. Each read side drives a registered 272-bit bus of data and tag to the top. The west read side of partition 0 feeds ``west_out`` and the east read side of partition 7 feeds ``east_out``, each through a link output buffer. A read side whose neighbor is configured as a border retires each beat on arrival and does not drive its bus, so the FIFO cannot fill behind a link without a receiver.
 
 Each bank has three requesters: a write from its west source (partition i-1, or ``west_in`` for bank 0), a write from its east source (partition i+1, or ``east_in`` for bank 7), and a read for its own core. The bank makes one access per clk_fab cycle. A loaded bank therefore spends 32 cycles writing and 32 reading for each 32-beat row, which sets the throughput at 64 bank cycles per row. Read data, with a tag regenerated from the ring state, goes to the egress FIFO of partition i, which returns it on the out stream at up to one beat per clk_core cycle. For a core at the outer border of the cluster the egress path writes zero beats in place of the missing neighbor's rows, without an SRAM access.
 
@@ -107,19 +107,27 @@ Edges are counted from the first register of each path. Where a path crosses to 
    * - link port to bank
      - 1
      - clk_fab
-     - link input register takes the beat
+     - capture register takes the beat
    * -
      - 2
      - clk_fab
-     - arbiter grant, SRAM captures the write (bank gate open)
+     - head of the link input buffer takes the beat, and the bank gate enable flop is set from the capture register when the gate was closed
    * -
      - 3
      - clk_fab
-     - SRAM captures the write when the bank gate was closed (edge 2 set the enable flop), or when the link was granted in the two preceding cycles
+     - arbiter grant, SRAM captures the write
    * -
      - 4
      - clk_fab
-     - latest edge allowed
+     - SRAM captures the write when the link was granted in the two preceding cycles, latest edge allowed
+   * - read side to link port
+     - 1
+     - clk_fab
+     - output register of partition 0 or 7 (edge 5 of core port to bank)
+   * -
+     - 2
+     - clk_fab
+     - link output buffer takes the beat and drives ``out_valid``
    * - bank to core port
      - 1
      - clk_fab
@@ -141,12 +149,37 @@ Edges are counted from the first register of each path. Where a path crosses to 
      - clk_core
      - output register drives ``out_valid``
 
-The bank arbiter is combinational from registered requests to the SRAM pins. A link beat therefore reaches its bank within 4 clk_fab cycles when no other link grant competes, as the neighbor cluster's tracker assumes. The SRAM model drives X on read data when not enabled, so read data is captured only in the cycle after a read.
+The bank arbiter is combinational from registered requests to the SRAM pins. A link beat therefore reaches its bank within 4 clk_fab cycles of the edge that accepted it, as the neighbor cluster's tracker assumes, provided it enters an input buffer that is empty or drains at that edge. The SRAM model drives X on read data when not enabled, so read data is captured only in the cycle after a read.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 Link writes win over the other two requesters, but a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees, and waking costs one cycle. The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
+
+Link ports
+~~~~~~~~~~
+
+Every link port is registered beside its pins, so that the 500 ps budget of a link input or output ends at a flop and never reaches the fenced link logic, a partition pin or a bank.
+
+Each link input takes ``in_data``, ``in_tag`` and ``in_valid`` into a capture register with no logic in front of it. The capture register also samples the port's own ``in_ready``, so it holds a beat only when the edge that took it saw ready high. The beat enters the link input buffer at the next edge. ``in_ready`` is registered from the buffer count after each edge, so a beat can be in the capture register and one more can be accepted before a falling ready is seen. The buffer therefore holds three beats (the head and two behind it), and ready is high while it holds at most one beat after the edge. A bank that takes a beat at every edge keeps the count at one, so the capture stage costs no throughput. The capture valid also wakes the gate of bank 0 or 7, in parallel with the move to the head, which keeps the link within the 4 edges of the pipeline table.
+
+Each link output leaves from a two-entry output buffer (skid buffer). Its valid, data and the ready that it gives upstream are flops, and ``out_ready`` reaches only its load enables and that ready flop. The upstream ready is high while the second entry is empty, so an output passes one beat per cycle while ``out_ready`` stays high. Toward partition 0 or 7 the ready is ANDed with the partition's gate enable copy and the link's reset copy, and the partition's valid with its gate enable copy. ``west_out_valid`` and ``east_out_valid`` are ANDed with the link's reset copy. The forwarded packet and partition 7's east read side share the east buffer, the packet taking precedence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - place
+   * - ``u_west_capture``, ``u_east_capture``
+     - ``hxu_link_capture``
+     - beside the link input pins, outside the link fence
+   * - ``u_link_west``, ``u_link_east``
+     - ``hxu_link_in``
+     - link fence
+   * - ``u_west_skid``, ``u_east_skid``
+     - ``hxu_link_skid``
+     - beside the link output pins, outside the link fence
 
 Rows and tags
 ~~~~~~~~~~~~~
@@ -202,7 +235,7 @@ The configuration registers stand beside the west link, which reads them, and th
 
 A bank reloads its ring tables in the two cycles after it takes the strobe. Banks 0 to 3 are therefore busy applying when the first beat behind the packet reaches the head of the west link, and the east half applies one cycle later, while the cluster is still idle. The tracker opens the bank gates one cycle after the first idle cycle of a waiting packet, which is before the strobe reaches any bank.
 
-A forwarded packet is copied at the west link, passes a middle register and waits in a relay register at the east end, where ``east_out`` leaves. The west link and the apply see the relay through a register in the middle, so ``west_in_ready`` rises two cycles after the forwarded packet leaves. The east link sees a packet at the west head through a middle register, one cycle after the west link. The output gating of each link uses its own copy of the synchronized fab reset, which is cleared by ``rst_fab_n`` and released one cycle after the synchronizer.
+A forwarded packet is copied at the west link, passes a middle register and waits in a relay register at the east end, from which it enters the east link output buffer. The west link and the apply see the relay and the packet in that buffer through a register in the middle, so ``west_in_ready`` rises two cycles after the forwarded packet leaves on ``east_out``. The east link sees a packet from the cycle after ``west_in`` accepted it, through a middle register and one at the east end. A packet is applied only while both link output buffers are empty. The output gating of each link uses its own copy of the synchronized fab reset, which is cleared by ``rst_fab_n`` and released one cycle after the synchronizer.
 
 Ring banks and tracker
 ----------------------
@@ -381,7 +414,7 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the gates between the link registers and the pins, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um above the partition row in the free column between banks 3 and 4. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the capture registers, the output buffers and the reset gating of the link outputs, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um above the partition row in the free column between banks 3 and 4. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 
