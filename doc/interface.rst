@@ -425,6 +425,14 @@ Registers seen through the ports
      - clk_fab write, clk_core read
      - empty
      - ``out_*``
+   * - link input capture register and three-beat buffer, per link
+     - clk_fab
+     - empty
+     - ``in_ready`` and the latency of a link beat
+   * - link output buffer, two beats, per link
+     - clk_fab
+     - empty
+     - ``out_*``
    * - row beat count and row tag (per core port and per link input)
      - port clock
      - no row started
