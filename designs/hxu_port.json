@@ -45,7 +45,9 @@
   "top": "hxu_tb",
   "files": [
    "rtl/hxu_sram_256x128.sv",
+   "rtl/hxu_link_capture.sv",
    "rtl/hxu_link_in.sv",
+   "rtl/hxu_link_skid.sv",
    "rtl/hxu_config.sv",
    "rtl/hxu_bank.sv",
    "rtl/hxu_tracker.sv",
