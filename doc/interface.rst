@@ -236,7 +236,7 @@ Cluster links
 
 Each link input registers ``in_data``, ``in_tag`` and ``in_valid`` in a capture register beside the pins at every clk_fab edge, with no logic between the pins and that register. A beat is accepted at an edge at which ``in_valid`` and ``in_ready`` are both 1. It moves from the capture register into the link input buffer at the next edge. The buffer holds three beats, and the beat at its head is checked as given in Tag checks and errors and then written into bank 0 (``west_in``) or bank 7 (``east_in``).
 
-``in_ready`` and ``in_error`` come from registers and are ANDed only with the link's reset term (see Resets). ``in_ready`` is 1 in the cycle after an edge when, after that edge, the input buffer holds at most one beat and, at ``west_in``, no packet holds the link as described in Configuration. A beat in the capture register is not counted. ``in_ready`` never depends on ``in_valid`` or ``out_ready`` of the same cycle. A beat is accepted only at an edge at which ``in_ready`` is 1, so no beat is accepted after ``in_ready`` falls. The buffer has room for the beat in the capture register and for one more accepted in the last cycle in which ``in_ready`` was 1. The capture register and the buffer add no bubble: while the bank takes a beat from the head at every edge, ``in_ready`` stays 1. The sustained rate of a link input is set by the two-in-three limit of Bank arbitration.
+``in_ready`` and ``in_error`` come from registers and are ANDed only with the link's reset term (see Resets). ``in_ready`` is 1 in the cycle after an edge when, after that edge, the input buffer holds at most one beat and, at ``west_in``, no packet holds the link as described in Configuration. A beat in the capture register is not counted. ``in_ready`` never depends on ``in_valid`` or ``out_ready`` of the same cycle. A beat is accepted only at an edge at which ``in_ready`` is 1, so no beat is accepted after ``in_ready`` falls. The buffer has room for the beat in the capture register and for one more accepted in the last cycle in which ``in_ready`` was 1. The capture register and the buffer add no bubble: while the bank takes a beat from the head at every edge, ``in_ready`` stays 1. A link input streams one beat per clk_fab cycle while no other requester of its bank has a request, and two beats in three cycles under the limit of Bank arbitration.
 
 Each link output leaves from a two-entry output buffer beside the pins. ``out_data``, ``out_tag`` and ``out_valid`` come from its registers, and ``out_valid`` is ANDed only with the link's reset term. ``out_ready`` drives nothing but the load enables of that buffer. A beat enters the buffer at an edge and is presented from the cycle after it. While ``out_ready`` stays 1 the output passes one beat per clk_fab cycle, and a beat that waits for ``out_ready`` is never withdrawn or changed. ``west_out`` carries the west read side of partition 0. ``east_out`` carries the east read side of partition 7 and forwarded packets, and a forwarded packet enters the buffer ahead of a beat of partition 7 that waits in the same cycle.
 
@@ -248,7 +248,7 @@ A source's row is written into its ring slot beat by beat. The first beat of a r
 Bank arbitration
 ----------------
 
-Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. A link beat that reaches the head of its input buffer at the edge after the one that accepted it at the port, and whose ring has a free slot, is written in its bank at most 4 clk_fab edges after the accepting edge, including the edge that opens a closed bank gate and the one edge that the two-in-three limit can add.
+Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted while another requester of the bank has a request in that cycle. A link alone on its bank is granted at every edge. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. A link beat that reaches the head of its input buffer at the edge after the one that accepted it at the port, and whose ring has a free slot, is written in its bank at most 4 clk_fab edges after the accepting edge while no other requester of the bank has a request, including the edge that opens a closed bank gate. Under contention the two-in-three limit can add one edge for a stream that keeps to that limit.
 
 The order in which two sources' beats reach the two sides of one bank is free; each side keeps its own order. Order between the west and east halves of a halo set is fixed by the grant rule above.
 

@@ -11,7 +11,9 @@ RTL_TOP = \
 	rtl/hxu_bank.sv \
 	rtl/hxu_tracker.sv \
 	rtl/hxu_config.sv \
+	rtl/hxu_link_capture.sv \
 	rtl/hxu_link_in.sv \
+	rtl/hxu_link_skid.sv \
 	rtl/hxu_top.sv
 
 TOP_SDC_FUNC = sdc/hxu_top.func.sdc

@@ -145,6 +145,7 @@ module hxu_bank
   logic [2:0]            grant;
   logic [1:0]            last_served_q;
   logic                  link_request;
+  logic                  other_request;
   logic                  link_throttled;
   logic                  link_granted;
 
@@ -259,10 +260,12 @@ module hxu_bank
   assign fill_beat = read_go & read_border & enable & ~applying;
 
   // arbiter
-  // a link goes first but never three cycles running, and its grants leave the
-  // round robin where it was, so the read is not starved behind a busy link.
+  // a link goes first but never three cycles running while another requester
+  // waits, and its grants leave the round robin where it was, so the read is not
+  // starved behind a busy link.
   assign request = {read_request, write_request} & {3{enable & ~applying}};
   assign link_request = (WEST_LINK & request[WEST]) | (EAST_LINK & request[EAST]);
+  assign other_request = request[READ] | (~WEST_LINK & request[WEST]) | (~EAST_LINK & request[EAST]);
 
   always_comb begin
     allowed = request;
@@ -302,7 +305,7 @@ module hxu_bank
       end
     end
 
-    assign link_throttled = &link_history_q;
+    assign link_throttled = &link_history_q & other_request;
   end else begin : g_no_link
     assign link_throttled = 1'b0;
   end
