@@ -46,6 +46,9 @@ PORT_KEEP = hxu_clock_gate hxu_clock_mux
 
 PORT = $(BUILD)/hxu_port
 
+# extraction and timing as sign-off reads a layout
+OPENROAD = openroad -threads $(THREADS) -no_init -exit -log
+
 .PHONY: all ci ci-reference ci-fifo early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
 	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv ci-stamps clean-port
 
@@ -142,7 +145,7 @@ $(PORT)/final.gds: $(STAMPS)/hxu_port/gds
 		|| { tail -20 $(PORT)/gds.log; false; }
 
 # hand-off views, each in a session of its own with one corner, from constraints without the port drivers
-PORT_VIEW_READ = $(PORT)/final.odb flow/views.tcl $(PORT_READ)
+PORT_VIEW_READ = $(PORT)/final.odb $(PORT)/final_flat.spef flow/views.tcl $(PORT_READ)
 
 $(call stamp,hxu_port/lef,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=lef)
 $(PORT)/hxu_port.lef: $(STAMPS)/hxu_port/lef

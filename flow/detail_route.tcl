@@ -8,14 +8,13 @@ detailed_route -output_drc $build/8_route_drc.rpt -bottom_routing_layer [lindex 
 
 # repair on extracted wires, each round routed again
 unset_dont_use [get_lib_cells $hold_cells]
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_on_extracted_wires $routed_setup_margin $hold_margin
 set_dont_use $dont_use_cells
-check_wiring
+check_routed_wires
 
 # extraction drops the router's patches, so the database is written first
 write_db $build/8_route.odb
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timer
 report_clock_slack $build/8_route_timing.rpt
 source scripts/utilization.tcl

@@ -13,8 +13,8 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 drt::check_drc -output_file $build/final_drc.rpt
-check_wiring
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+check_routed_wires
+extract_for_timer
 report_clock_slack $build/final_timing.rpt
 file delete $build/final_tree.rpt
 if {[info exists port_clock]} {

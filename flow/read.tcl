@@ -28,6 +28,21 @@ proc read_constraints {} {
     set_dont_use $::dont_use_cells
 }
 
+# The wire settings give each cut layer's resistance in kohm, which the database takes as ohm, so the cut
+# layers get the kit's values again before any extraction.
+proc kit_cut_resistance {} {
+    set file [open $::platform/setRC.tcl]
+    set settings [read $file]
+    close $file
+    set tech [ord::get_db_tech]
+    foreach {line layer resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $settings] {
+        [$tech findLayer $layer] setResistance [expr {$resistance * 1000.0}]
+    }
+}
+
+# the place-and-route tool's own steps
+source tools/router_steps.tcl
+
 proc read_stage {name} {
     read_libraries
     read_db $::build/$name.odb

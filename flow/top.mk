@@ -124,16 +124,17 @@ $(TOP_BUILD)/7_groute.odb: $(STAMPS)/hxu_top/7_groute
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/global_route.tcl)
 
 $(call stamp,hxu_top/8_route,$(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/8_route.odb: $(STAMPS)/hxu_top/8_route
+$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.def &: $(STAMPS)/hxu_top/8_route
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/detail_route.tcl)
 
-# the extraction of a routed stage at the slow and the fast corner, for the ECO stage that reads it
+# the extraction of a routed stage, as sign-off extracts it, for the ECO stage that reads it
 define stage_spef
-$$(call stamp,hxu_top/$(1)_spef,$$(TOP_BUILD)/$(1).odb flow/spef.tcl $$(FLOW_STAMPS),$$(FLOW_ENV) \
-	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD))
+$$(call stamp,hxu_top/$(1)_spef,$$(TOP_BUILD)/$(1).def flow/extract.tcl $$(PORT_LEF) $$(FLOW_STAMPS),$$(FLOW_ENV) \
+	EXTRACT_DEF=$$(TOP_BUILD)/$(1).def EXTRACT_FLAT_SPEF="$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef")
 $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/hxu_top/$(1)_spef
-	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD) \
-		$$(PNR) $$(TOP_BUILD)/$(1)_spef.log flow/spef.tcl > /dev/null || { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
+	LEF_FILES="$$(LEF_FILES) $$(PORT_LEF)" EXTRACT_DEF=$$(TOP_BUILD)/$(1).def EXTRACT_SPEF= \
+		EXTRACT_FLAT_SPEF="$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef" \
+		$$(OPENROAD) $$(TOP_BUILD)/$(1)_spef.log flow/extract.tcl > /dev/null || { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
 endef
 
 # ECO on the routed top, timed on the extraction of that layout
@@ -141,7 +142,7 @@ $(eval $(call stage_spef,8_route))
 
 $(call stamp,hxu_top/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
 	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl wires.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/9_eco.odb: $(STAMPS)/hxu_top/9_eco
+$(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.def &: $(STAMPS)/hxu_top/9_eco
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/eco.tcl)
 
 # shift-mode hold, in two rounds, each on the extraction of the layout before it, under the shift mode's
@@ -151,7 +152,7 @@ $$(eval $$(call stage_spef,$(1)))
 $$(call stamp,hxu_top/$(2),$$(TOP_BUILD)/$(1).odb $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef \
 	$$(TOP_SDC_SHIFT) $$(addprefix flow/hxu_top/,eco_shift.tcl refill.tcl wires.tcl) $$(TOP_ROUTE_READ), \
 	$$(TOP_ROUTE_ENV) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2))
-$$(TOP_BUILD)/$(2).odb: $$(STAMPS)/hxu_top/$(2)
+$$(TOP_BUILD)/$(2).odb $$(TOP_BUILD)/$(2).def &: $$(STAMPS)/hxu_top/$(2)
 	$$(TOP_ENV) $$(TOP_CORNERS) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2) \
 		$$(call pnr_stage,flow/hxu_top/eco_shift.tcl)
 endef
@@ -222,20 +223,49 @@ TOP_SPEF = $(foreach corner,$(SPEF_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 spef-port: $(PORT_SPEF)
 spef-top: $(TOP_SPEF)
 
-SPEF_INPUTS = flow/spef.tcl $(FLOW_STAMPS)
+# Each is one extraction, as sign-off makes it from the routed DEF, copied for each corner, since the kit's
+# rules hold a single process model. The _flat file is for readers of the flat layout.
+SPEF_INPUTS = flow/extract.tcl $(FLOW_STAMPS)
 
-$(call stamp,hxu_port/spef,$(PORT_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) FINAL_DB=$(PORT_FINAL)/final.odb \
-	SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT))
-$(PORT_SPEF) &: $(STAMPS)/hxu_port/spef
+$(call stamp,hxu_port/spef,$(PORT_FINAL)/final.def $(SPEF_INPUTS),$(FLOW_ENV) EXTRACT_DEF=$(PORT_FINAL)/final.def \
+	EXTRACT_SPEF="$(PORT_SPEF)" EXTRACT_FLAT_SPEF=$(PORT)/final_flat.spef)
+$(PORT_SPEF) $(PORT)/final_flat.spef &: $(STAMPS)/hxu_port/spef
 	@mkdir -p $(PORT)
-	FINAL_DB=$(PORT_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT) \
-		$(PNR) $(PORT)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(PORT)/spef.log; false; }
-$(call stamp,hxu_top/spef,$(TOP_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) FINAL_DB=$(TOP_FINAL)/final.odb \
-	SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD))
-$(TOP_SPEF) &: $(STAMPS)/hxu_top/spef
+	EXTRACT_DEF=$(PORT_FINAL)/final.def EXTRACT_SPEF="$(PORT_SPEF)" EXTRACT_FLAT_SPEF=$(PORT)/final_flat.spef \
+		$(OPENROAD) $(PORT)/spef.log flow/extract.tcl > /dev/null || { tail -30 $(PORT)/spef.log; false; }
+$(call stamp,hxu_top/spef,$(TOP_FINAL)/final.def $(PORT_LEF) $(SPEF_INPUTS),$(FLOW_ENV) \
+	EXTRACT_DEF=$(TOP_FINAL)/final.def EXTRACT_SPEF="$(TOP_SPEF)" EXTRACT_FLAT_SPEF=$(TOP_BUILD)/final_flat.spef)
+$(TOP_SPEF) $(TOP_BUILD)/final_flat.spef &: $(STAMPS)/hxu_top/spef
 	@mkdir -p $(TOP_BUILD)
-	FINAL_DB=$(TOP_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD) \
-		$(PNR) $(TOP_BUILD)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/spef.log; false; }
+	LEF_FILES="$(LEF_FILES) $(PORT_LEF)" EXTRACT_DEF=$(TOP_FINAL)/final.def EXTRACT_SPEF="$(TOP_SPEF)" \
+		EXTRACT_FLAT_SPEF=$(TOP_BUILD)/final_flat.spef \
+		$(OPENROAD) $(TOP_BUILD)/spef.log flow/extract.tcl > /dev/null || { tail -30 $(TOP_BUILD)/spef.log; false; }
+
+# timing of each level's final layout, one corner and one mode to a session, read as sign-off reads it
+TIMING_MODES = func shift
+TIMING_LIB_ss = $(LIB_SLOW)
+TIMING_LIB_ff = $(LIB_FF)
+PORT_TIMING = $(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(TIMING_MODES),$(PORT)/final_timing_$(mode)_$(corner).rpt))
+TOP_TIMING = $(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(TIMING_MODES),$(TOP_BUILD)/final_timing_$(mode)_$(corner).rpt))
+
+.PHONY: timing-port timing-top
+timing-port: $(PORT_TIMING)
+timing-top: $(TOP_TIMING)
+
+define final_timing
+$(PORT)/final_timing_$(2)_$(1).rpt: $(PORT_FINAL)/final.def $(PORT)/final_flat.spef sdc/hxu_port.$(2).sdc flow/timing.tcl
+	LIB_FILES="$$(TIMING_LIB_$(1))" TIMING_DEF=$(PORT_FINAL)/final.def TIMING_SPEF=$(PORT)/final_flat.spef \
+		SDC_FILES="sdc/hxu_port.$(2).sdc sdc/hxu_port.drivers.sdc" TIMING_REPORT=$$@ \
+		$$(OPENROAD) $$(basename $$@).log flow/timing.tcl > /dev/null || { tail -30 $$(basename $$@).log; false; }
+$(TOP_BUILD)/final_timing_$(2)_$(1).rpt: $(TOP_FINAL)/final.def $(TOP_BUILD)/final_flat.spef sdc/hxu_top.$(2).sdc \
+		flow/timing.tcl $$(PORT_LEF) $$(PORT_LIB_$(1))
+	LIB_FILES="$$(TIMING_LIB_$(1)) $$(PORT_LIB_$(1))" LEF_FILES="$$(LEF_FILES) $$(PORT_LEF)" \
+		TIMING_DEF=$(TOP_FINAL)/final.def TIMING_SPEF=$(TOP_BUILD)/final_flat.spef SDC_FILES=sdc/hxu_top.$(2).sdc \
+		TIMING_REPORT=$$@ $$(OPENROAD) $$(basename $$@).log flow/timing.tcl > /dev/null || { tail -30 $$(basename $$@).log; false; }
+endef
+$(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(TIMING_MODES),$(eval $(call final_timing,$(corner),$(mode)))))
+PORT_LIB_ss = $(PORT_LIB_SLOW)
+PORT_LIB_ff = $(PORT_LIB_FAST)
 
 # flat timing of both levels, one corner and one mode to a session
 # With several corners in one session the generated clocks' latencies mix, so every corner runs apart.

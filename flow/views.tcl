@@ -12,6 +12,6 @@ if {$view eq "lef"} {
     # one corner in the session, as a model written with several gets the slow clock-to-output at every corner
     read_stage final
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_spef $build/final_flat.spef
     write_timing_model -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib
 }

@@ -7,11 +7,12 @@ set_propagated_clock [all_clocks]
 # cycle, which no repair closes, and every round would route the whole top again.
 detailed_route -output_drc $build/8_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_wiring
+check_routed_wires
 
 # extraction drops the router's patches, so the database is written first
 write_db $build/8_route.odb
+write_def $build/8_route.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timer
 report_clock_slack $build/8_route_timing.rpt
 source scripts/utilization.tcl

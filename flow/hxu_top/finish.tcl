@@ -14,8 +14,8 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 drt::check_drc -output_file $build/final_drc.rpt
-check_wiring
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+check_routed_wires
+extract_for_timer
 report_clock_slack $build/final_timing.rpt
 report_trunk $build/final_trunk.rpt
 source scripts/utilization.tcl

@@ -41,9 +41,10 @@ proc route_eco_stage {stage report} {
     global_route -end_incremental
     detailed_route -output_drc $build/${stage}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    check_wiring
+    check_routed_wires
     # extraction drops the router's patches, so the database is written first
     write_db $build/$stage.odb
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    write_def $build/$stage.def
+    extract_for_timer
     report_clock_slack $build/$report.rpt
 }
