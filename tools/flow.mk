@@ -40,7 +40,7 @@ $(PORT)/%: export SDC_FILES = $(PORT_SDC_FUNC)
 PORT_LEVEL = $(addprefix flow/hxu_port/,floorplan.tcl pins.tcl pin_order.cfg)
 
 # every stage reads the level's settings and constraints
-PORT_READ = flow/read.tcl flow/hxu_port/settings.tcl $(PORT_SDC_FUNC) $(FLOW_STAMPS)
+PORT_READ = flow/read.tcl tools/router_steps.tcl flow/hxu_port/settings.tcl $(PORT_SDC_FUNC) $(FLOW_STAMPS)
 PORT_ENV = $(FLOW_ENV) DESIGN=hxu_port BUILD_DIR=$(PORT) SDC_FILES="$(PORT_SDC_FUNC)"
 
 define pnr_stage
