@@ -80,7 +80,7 @@ TOP_CLOCK = $(addprefix flow/hxu_top/,settings.tcl cts.tcl clock_tree.tcl trunk.
 	scripts/zero_skew.py
 
 # every stage reads the level's settings, constraints and the partition's views
-TOP_READ = flow/read.tcl flow/hxu_top/settings.tcl $(TOP_SDC_FUNC) $(PORT_LEF) $(PORT_LIB_SLOW) $(FLOW_STAMPS)
+TOP_READ = flow/read.tcl tools/router_steps.tcl flow/hxu_top/settings.tcl $(TOP_SDC_FUNC) $(PORT_LEF) $(PORT_LIB_SLOW) $(FLOW_STAMPS)
 
 $(call stamp,hxu_top/1_floorplan,$(TOP_BUILD)/synth.v flow/floorplan.tcl $(TOP_LEVEL) $(TOP_READ), \
 	$(FLOW_ENV) $(TOP_ENV))
