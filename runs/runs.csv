@@ -93,4 +93,4 @@ ci_trial_5,ec34373,both,ci,,,,,,,,make ci on a clean clone with an empty HOME pa
 top_signoff_shift_eco,0a2efc2,top,sign-off,-16.6,-70.9,6.4,0,0,7624.3,60362,SIGNOFF FAIL in 98 minutes: 26 passed; clocks fail (31 clock pins over 60 ps at TT); record error (no --record yet); slack open (27 link-input endpoints at SS); electrical open (5 slew pins; port rule 4433 ports of which 4432 on partition pins); IR 0.86%; 206.1 mW; mutants 27 of 30
 ci_trial_6,c34f411,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 14 minutes 10 seconds
 top_pending_check,60588aa,top,sign-off slack electrical clocks record,-16.6,-70.9,6.4,,,,,slack and electrical OPEN under the rewritten pending rows with the whole run's figures; stopped after 50 minutes before clocks and record reported
-corr_slack,dc8083d,top,sign-off slack,-16.6,-70.9,45.5,,,,,"same layout as top_route_shift_eco; the flow finish read -27.5 ps, the router on its own SPEF -9.7, the router with kit via resistances -22.4, OpenROAD on the DEF with the kit via resistances -16.6 (equal to sign-off on 39 of 40 worst endpoints); run record Timer correlation"
+corr_slack,dc8083d,top,sign-off slack,-16.6,-70.9,,,,,,"same layout as top_route_shift_eco; the flow finish read -27.5 ps, the router on its own SPEF -9.7, the router with kit via resistances -22.4, OpenROAD on the DEF with the kit via resistances -16.6 (equal to sign-off on 39 of 40 worst endpoints); run record Timer correlation"
