@@ -46,7 +46,7 @@ PORT_KEEP = hxu_clock_gate hxu_clock_mux
 
 PORT = $(BUILD)/hxu_port
 
-.PHONY: all ci ci-reference ci-fifo early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
+.PHONY: all ci ci-reference ci-fifo ci-top early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
 	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv ci-stamps clean-port
 
 all: place-port
@@ -62,7 +62,7 @@ include tools/flow.mk
 -include model/Makefile.model
 
 # every check of CI, the cheap ones first
-ci: ci-reference ci-stamps ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port place-top check-floorplan early-top
+ci: ci-reference ci-stamps ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port ci-top
 
 ci-reference:
 	python3 -m pytest -q tests/test_reference.py tests/test_check_flat.py tests/test_check_port_buffers.py \
@@ -80,6 +80,12 @@ ci-signoff-%:
 
 early-top: $(TOP_BUILD)/5_place.def
 	signoff run signoff/hxu_top.toml --early $< --out $(BUILD)/signoff/early_top
+
+# CI places a top of its own on views of the placed partition, so that it needs no routed partition
+CI_TOP_BUILD = $(BUILD)/hxu_top_ci
+
+ci-top: $(PORT)/5_place.def
+	$(MAKE) --no-print-directory TOP_BUILD=$(CI_TOP_BUILD) TOP_PARTITION=placed place-top check-floorplan early-top
 
 synth-port: $(PORT)/synth.v
 floorplan-port: $(PORT)/2_pdn.odb
@@ -111,19 +117,19 @@ PORT_ROUTE_READ = $(PORT_READ) scripts/utilization.tcl
 $(call stamp,hxu_port/6_cts,$(PORT)/5_place.odb flow/cts.tcl flow/hxu_port/clock_tree.tcl $(PORT_ROUTE_READ), \
 	$(PORT_ENV) $(PORT_CORNERS))
 $(PORT)/6_cts.odb: $(STAMPS)/hxu_port/6_cts
-	$(PORT_CORNERS) $(call pnr_stage,flow/cts.tcl)
+	$(PORT_STAGE_ENV) $(PORT_CORNERS) $(call pnr_stage,flow/cts.tcl)
 
 $(call stamp,hxu_port/7_groute,$(PORT)/6_cts.odb flow/global_route.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
 $(PORT)/7_groute.odb: $(STAMPS)/hxu_port/7_groute
-	$(PORT_CORNERS) $(call pnr_stage,flow/global_route.tcl)
+	$(PORT_STAGE_ENV) $(PORT_CORNERS) $(call pnr_stage,flow/global_route.tcl)
 
 $(call stamp,hxu_port/8_route,$(PORT)/7_groute.odb flow/detail_route.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
 $(PORT)/8_route.odb: $(STAMPS)/hxu_port/8_route
-	$(PORT_CORNERS) $(call pnr_stage,flow/detail_route.tcl)
+	$(PORT_STAGE_ENV) $(PORT_CORNERS) $(call pnr_stage,flow/detail_route.tcl)
 
 $(call stamp,hxu_port/final,$(PORT)/8_route.odb flow/finish.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
 $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final_tree.rpt &: $(STAMPS)/hxu_port/final
-	$(PORT_CORNERS) $(call pnr_stage,flow/finish.tcl)
+	$(PORT_STAGE_ENV) $(PORT_CORNERS) $(call pnr_stage,flow/finish.tcl)
 
 # GDS, merged from the routed DEF and the kit's cell layouts by the platform's KLayout script. KLayout reads
 # the LEF files named in the technology file relative to the DEF's folder, so the copy is made for that folder.
@@ -134,34 +140,33 @@ $(PORT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(LEF_FILES) --reference-dir $$(realpath $(@D))
 
+PORT_GDS_OPTIONS = -rd design_name=hxu_port -rd in_files="$(PORT_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	-rd tech_file=$(PORT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py
+
 $(call stamp,hxu_port/gds,$(PORT)/final.def $(PORT)/klayout.lyt $(FLOW_HOME)/util/def2stream.py $(STAMPS)/kit, \
-	PORT_GDS_CELLS="$(PORT_GDS_CELLS)")
+	$(PORT_GDS_OPTIONS))
 $(PORT)/final.gds: $(STAMPS)/hxu_port/gds
-	klayout -zz -rd design_name=hxu_port -rd in_def=$$(realpath $(PORT)/final.def) \
-		-rd in_files="$(PORT_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-		-rd tech_file=$(PORT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(PORT)/gds.log 2>&1 \
+	klayout -zz -rd in_def=$$(realpath $(PORT)/final.def) -rd out_file=$@ $(PORT_GDS_OPTIONS) > $(PORT)/gds.log 2>&1 \
 		|| { tail -20 $(PORT)/gds.log; false; }
 
 # hand-off views, each in a session of its own with one corner, from constraints without the port drivers
 PORT_VIEW_READ = $(PORT)/final.odb flow/views.tcl $(PORT_READ)
 
-$(call stamp,hxu_port/lef,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=lef)
+PORT_VIEW_lef = VIEW=lef
+PORT_VIEW_ss = VIEW=ss SDC_FILES=sdc/hxu_port.func.sdc
+PORT_VIEW_tt = VIEW=tt SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_TT)"
+PORT_VIEW_ff = VIEW=ff SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_FF)"
+
+$(call stamp,hxu_port/lef,$(PORT_VIEW_READ),$(PORT_ENV) $(PORT_VIEW_lef))
 $(PORT)/hxu_port.lef: $(STAMPS)/hxu_port/lef
-	VIEW=lef $(call pnr_stage,flow/views.tcl)
+	$(PORT_STAGE_ENV) $(PORT_VIEW_lef) $(call pnr_stage,flow/views.tcl)
 
-$(call stamp,hxu_port/lib_ss,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=ss SDC_FILES=sdc/hxu_port.func.sdc)
-$(PORT)/hxu_port_ss.lib: $(STAMPS)/hxu_port/lib_ss
-	VIEW=ss SDC_FILES=sdc/hxu_port.func.sdc $(call pnr_stage,flow/views.tcl)
-
-$(call stamp,hxu_port/lib_tt,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=tt SDC_FILES=sdc/hxu_port.func.sdc \
-	LIB_FILES="$(LIB_TT)")
-$(PORT)/hxu_port_tt.lib: $(STAMPS)/hxu_port/lib_tt
-	VIEW=tt SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_TT)" $(call pnr_stage,flow/views.tcl)
-
-$(call stamp,hxu_port/lib_ff,$(PORT_VIEW_READ),$(PORT_ENV) VIEW=ff SDC_FILES=sdc/hxu_port.func.sdc \
-	LIB_FILES="$(LIB_FF)")
-$(PORT)/hxu_port_ff.lib: $(STAMPS)/hxu_port/lib_ff
-	VIEW=ff SDC_FILES=sdc/hxu_port.func.sdc LIB_FILES="$(LIB_FF)" $(call pnr_stage,flow/views.tcl)
+define port_lib
+$$(call stamp,hxu_port/lib_$(1),$$(PORT_VIEW_READ),$$(PORT_ENV) $$(PORT_VIEW_$(1)))
+$$(PORT)/hxu_port_$(1).lib: $$(STAMPS)/hxu_port/lib_$(1)
+	$$(PORT_STAGE_ENV) $$(PORT_VIEW_$(1)) $$(call pnr_stage,flow/views.tcl)
+endef
+$(foreach corner,ss tt ff,$(eval $(call port_lib,$(corner))))
 
 runs/hxu_port_route.png: $(PORT)/final.def scripts/layout_picture.tcl
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(PORT)/picture.log 2>&1 \

@@ -2,7 +2,8 @@
 # A stage depends on its stamp, which holds the hash of the stage's input files and of the variables that its
 # recipe passes. The stamp is remade on every run but written only when that hash changes, so new dates alone
 # rerun nothing. Its recipe line starts with +, so that make -n, -q and -t compare content as well. A stamp
-# does not see the text of a recipe, so the stamp is removed by hand after an edit to a recipe's own options.
+# does not see the text of a recipe, so every recipe takes its variables and options from a list that its
+# stamp's values name too, and an edit to that list reruns the stage.
 STAMPS = $(BUILD)/stamps
 
 .PHONY: FORCE

@@ -1,4 +1,5 @@
 TOP_BUILD = $(BUILD)/hxu_top
+TOP_STAMP = $(notdir $(TOP_BUILD))
 TOP_VIEWS = $(TOP_BUILD)/views
 
 RTL_TOP = \
@@ -22,7 +23,7 @@ TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
 .PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top \
 	signoff-top ci-flow-top check-floorplan check-port-buffers clean-top
 
-views-port: $(TOP_VIEWS)/hxu_port_slow.lib $(TOP_VIEWS)/hxu_port_fast.lib
+views-port: $(TOP_VIEWS)/hxu_port.lef $(TOP_VIEWS)/hxu_port_slow.lib
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/2_pdn.odb
 place-top: $(TOP_BUILD)/5_place.def
@@ -37,34 +38,37 @@ ci-flow-top: $(TOP_BUILD)/4_checks.rpt
 	cat $<
 
 # partition views
-# The top reads the partition as a hard macro: an abstract and one timing model per corner, each written in a
-# session of its own from the placed partition. The partition's hand-off views take their place once they
-# exist. Variables are passed on the command line, so that a partition stage built on the way keeps its own.
-PORT_LEF = $(firstword $(wildcard $(PORT)/hxu_port.lef) $(TOP_VIEWS)/hxu_port.lef)
-PORT_LIB_SLOW = $(firstword $(wildcard $(PORT)/hxu_port_ss.lib) $(TOP_VIEWS)/hxu_port_slow.lib)
-PORT_VIEW_ENV = VIEW_DIR=$(TOP_VIEWS) PARTITION_DB=$(PORT)/5_place.odb PARTITION_SDC=sdc/hxu_port.func.sdc
+# The top is built on the routed partition's hand-off views and final tree report. With TOP_PARTITION=placed,
+# CI's top is placed in a folder of its own on an abstract and a slow timing model written from the placed
+# partition, and goes no further than placement. Variables are passed on the command line, so that a
+# partition stage built on the way keeps its own.
+TOP_PARTITION ?= routed
+ifeq ($(TOP_PARTITION),placed)
+PORT_LEF = $(TOP_VIEWS)/hxu_port.lef
+PORT_LIB_SLOW = $(TOP_VIEWS)/hxu_port_slow.lib
+else
+PORT_LEF = $(PORT)/hxu_port.lef
+PORT_LIB_SLOW = $(PORT)/hxu_port_ss.lib
+PORT_LIB_FAST = $(PORT)/hxu_port_ff.lib
+endif
 
-PORT_VIEW_INPUTS = $(PORT)/5_place.odb flow/hxu_top/views.tcl sdc/hxu_port.func.sdc $(FLOW_STAMPS)
+PLACED_VIEW_ENV = VIEW_DIR=$(TOP_VIEWS) PARTITION_DB=$(PORT)/5_place.odb PARTITION_SDC=sdc/hxu_port.func.sdc \
+	CORNER=slow LIB_FILES="$(LIB_SLOW)"
 
-$(call stamp,hxu_top/views_slow,$(PORT_VIEW_INPUTS),$(FLOW_ENV) $(PORT_VIEW_ENV) CORNER=slow LIB_FILES="$(LIB_SLOW)")
-$(TOP_VIEWS)/hxu_port.lef $(TOP_VIEWS)/hxu_port_slow.lib &: $(STAMPS)/hxu_top/views_slow
+$(call stamp,$(TOP_STAMP)/views_slow,$(PORT)/5_place.odb flow/hxu_top/views.tcl sdc/hxu_port.func.sdc \
+	$(FLOW_STAMPS),$(FLOW_ENV) $(PLACED_VIEW_ENV))
+$(TOP_VIEWS)/hxu_port.lef $(TOP_VIEWS)/hxu_port_slow.lib &: $(STAMPS)/$(TOP_STAMP)/views_slow
 	@mkdir -p $(TOP_VIEWS)
-	$(PORT_VIEW_ENV) CORNER=slow LIB_FILES="$(LIB_SLOW)" \
-		$(PNR) $(TOP_VIEWS)/slow.log flow/hxu_top/views.tcl > /dev/null || { tail -30 $(TOP_VIEWS)/slow.log; false; }
-
-$(call stamp,hxu_top/views_fast,$(PORT_VIEW_INPUTS),$(FLOW_ENV) $(PORT_VIEW_ENV) CORNER=fast LIB_FILES="$(LIB_FF)")
-$(TOP_VIEWS)/hxu_port_fast.lib: $(STAMPS)/hxu_top/views_fast
-	@mkdir -p $(TOP_VIEWS)
-	$(PORT_VIEW_ENV) CORNER=fast LIB_FILES="$(LIB_FF)" \
-		$(PNR) $(TOP_VIEWS)/fast.log flow/hxu_top/views.tcl > /dev/null || { tail -30 $(TOP_VIEWS)/fast.log; false; }
+	$(PLACED_VIEW_ENV) $(PNR) $(TOP_VIEWS)/slow.log flow/hxu_top/views.tcl > /dev/null \
+		|| { tail -30 $(TOP_VIEWS)/slow.log; false; }
 
 # synthesis
 TOP_SYNTH_ENV = TOP=hxu_top OUT_DIR=$(TOP_BUILD) RTL_FILES="$(RTL_TOP)" SDC_FILES="$(TOP_SDC_FUNC)" \
 	LIB_FILES="$(LIB_SLOW) $(PORT_LIB_SLOW)" DONT_USE_CELLS="$(DONT_USE_CELLS)" KEEP_MODULES="$(TOP_KEEP)"
 
-$(call stamp,hxu_top/synth,$(RTL_TOP) $(TOP_SDC_FUNC) $(PORT_LIB_SLOW) tools/synth.tcl $(FLOW_STAMPS), \
+$(call stamp,$(TOP_STAMP)/synth,$(RTL_TOP) $(TOP_SDC_FUNC) $(PORT_LIB_SLOW) tools/synth.tcl $(FLOW_STAMPS), \
 	$(FLOW_ENV) $(TOP_SYNTH_ENV))
-$(TOP_BUILD)/synth.v: $(STAMPS)/hxu_top/synth
+$(TOP_BUILD)/synth.v: $(STAMPS)/$(TOP_STAMP)/synth
 	@mkdir -p $(@D)
 	rm -rf $(@D)/synth_stages
 	$(TOP_SYNTH_ENV) $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
@@ -80,85 +84,85 @@ TOP_CLOCK = $(addprefix flow/hxu_top/,settings.tcl cts.tcl clock_tree.tcl trunk.
 # every stage reads the level's settings, constraints and the partition's views
 TOP_READ = flow/read.tcl flow/hxu_top/settings.tcl $(TOP_SDC_FUNC) $(PORT_LEF) $(PORT_LIB_SLOW) $(FLOW_STAMPS)
 
-$(call stamp,hxu_top/1_floorplan,$(TOP_BUILD)/synth.v flow/floorplan.tcl $(TOP_LEVEL) $(TOP_READ), \
+$(call stamp,$(TOP_STAMP)/1_floorplan,$(TOP_BUILD)/synth.v flow/floorplan.tcl $(TOP_LEVEL) $(TOP_READ), \
 	$(FLOW_ENV) $(TOP_ENV))
-$(TOP_BUILD)/1_floorplan.odb: $(STAMPS)/hxu_top/1_floorplan
+$(TOP_BUILD)/1_floorplan.odb: $(STAMPS)/$(TOP_STAMP)/1_floorplan
 	$(TOP_ENV) $(call pnr_stage,flow/floorplan.tcl)
 
-$(call stamp,hxu_top/2_pdn,$(TOP_BUILD)/1_floorplan.odb flow/pdn.tcl flow/hxu_top/pdn.tcl $(TOP_READ), \
+$(call stamp,$(TOP_STAMP)/2_pdn,$(TOP_BUILD)/1_floorplan.odb flow/pdn.tcl flow/hxu_top/pdn.tcl $(TOP_READ), \
 	$(FLOW_ENV) $(TOP_ENV))
-$(TOP_BUILD)/2_pdn.odb: $(STAMPS)/hxu_top/2_pdn
+$(TOP_BUILD)/2_pdn.odb: $(STAMPS)/$(TOP_STAMP)/2_pdn
 	$(TOP_ENV) $(call pnr_stage,flow/pdn.tcl)
 
-$(call stamp,hxu_top/3_scan,$(TOP_BUILD)/2_pdn.odb flow/scan_swap.tcl $(TOP_READ),$(FLOW_ENV) $(TOP_ENV))
-$(TOP_BUILD)/3_scan.odb: $(STAMPS)/hxu_top/3_scan
+$(call stamp,$(TOP_STAMP)/3_scan,$(TOP_BUILD)/2_pdn.odb flow/scan_swap.tcl $(TOP_READ),$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/3_scan.odb: $(STAMPS)/$(TOP_STAMP)/3_scan
 	$(TOP_ENV) $(call pnr_stage,flow/scan_swap.tcl)
 
-$(call stamp,hxu_top/4_gpl,$(TOP_BUILD)/3_scan.odb flow/global_place.tcl $(TOP_READ),$(FLOW_ENV) $(TOP_ENV))
-$(TOP_BUILD)/4_gpl.odb: $(STAMPS)/hxu_top/4_gpl
+$(call stamp,$(TOP_STAMP)/4_gpl,$(TOP_BUILD)/3_scan.odb flow/global_place.tcl $(TOP_READ),$(FLOW_ENV) $(TOP_ENV))
+$(TOP_BUILD)/4_gpl.odb: $(STAMPS)/$(TOP_STAMP)/4_gpl
 	$(TOP_ENV) $(call pnr_stage,flow/global_place.tcl)
 
-$(call stamp,hxu_top/5_place,$(TOP_BUILD)/4_gpl.odb flow/detail_place.tcl scripts/utilization.tcl $(TOP_READ), \
+$(call stamp,$(TOP_STAMP)/5_place,$(TOP_BUILD)/4_gpl.odb flow/detail_place.tcl scripts/utilization.tcl $(TOP_READ), \
 	$(FLOW_ENV) $(TOP_ENV))
-$(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(STAMPS)/hxu_top/5_place
+$(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(STAMPS)/$(TOP_STAMP)/5_place
 	$(TOP_ENV) $(call pnr_stage,flow/detail_place.tcl)
 
 # clock tree, routing and finishing, repaired and timed at the slow and the fast corner
 # The trunk is balanced against the partition's own fab tree, which its final report gives.
-PORT_LIB_FAST = $(firstword $(wildcard $(PORT)/hxu_port_ff.lib) $(TOP_VIEWS)/hxu_port_fast.lib)
 TOP_CORNERS = LIB_FAST_FILES="$(LIB_FF) $(PORT_LIB_FAST)" PARTITION_TREE=$(PORT)/final_tree.rpt
 
 TOP_ROUTE_READ = $(TOP_READ) $(PORT_LIB_FAST) scripts/utilization.tcl
 TOP_ROUTE_ENV = $(FLOW_ENV) $(TOP_ENV) $(TOP_CORNERS)
 
-$(call stamp,hxu_top/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_CLOCK) $(PORT)/final_tree.rpt $(TOP_ROUTE_READ), \
+$(call stamp,$(TOP_STAMP)/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_CLOCK) $(PORT)/final_tree.rpt $(TOP_ROUTE_READ), \
 	$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/6_cts.odb: $(STAMPS)/hxu_top/6_cts
+$(TOP_BUILD)/6_cts.odb: $(STAMPS)/$(TOP_STAMP)/6_cts
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/cts.tcl)
 
-$(call stamp,hxu_top/7_groute,$(TOP_BUILD)/6_cts.odb $(addprefix flow/hxu_top/,global_route.tcl ports.tcl refill.tcl) \
+$(call stamp,$(TOP_STAMP)/7_groute,$(TOP_BUILD)/6_cts.odb $(addprefix flow/hxu_top/,global_route.tcl ports.tcl refill.tcl) \
 	$(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/7_groute.odb: $(STAMPS)/hxu_top/7_groute
+$(TOP_BUILD)/7_groute.odb: $(STAMPS)/$(TOP_STAMP)/7_groute
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/global_route.tcl)
 
-$(call stamp,hxu_top/8_route,$(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/8_route.odb: $(STAMPS)/hxu_top/8_route
+$(call stamp,$(TOP_STAMP)/8_route,$(TOP_BUILD)/7_groute.odb flow/hxu_top/detail_route.tcl $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+$(TOP_BUILD)/8_route.odb: $(STAMPS)/$(TOP_STAMP)/8_route
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/detail_route.tcl)
 
 # the extraction of a routed stage at the slow and the fast corner, for the ECO stage that reads it
 define stage_spef
-$$(call stamp,hxu_top/$(1)_spef,$$(TOP_BUILD)/$(1).odb flow/spef.tcl $$(FLOW_STAMPS),$$(FLOW_ENV) \
-	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD))
-$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/hxu_top/$(1)_spef
-	FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD) \
-		$$(PNR) $$(TOP_BUILD)/$(1)_spef.log flow/spef.tcl > /dev/null || { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
+SPEF_ENV_$(1) = FINAL_DB=$$(TOP_BUILD)/$(1).odb SPEF_STEM=$(1) SPEF_CORNERS="ss ff" BUILD_DIR=$$(TOP_BUILD)
+$$(call stamp,$(TOP_STAMP)/$(1)_spef,$$(TOP_BUILD)/$(1).odb flow/spef.tcl $$(FLOW_STAMPS),$$(FLOW_ENV) \
+	$$(SPEF_ENV_$(1)))
+$$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/$(TOP_STAMP)/$(1)_spef
+	$$(SPEF_ENV_$(1)) $$(PNR) $$(TOP_BUILD)/$(1)_spef.log flow/spef.tcl > /dev/null \
+		|| { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
 endef
 
 # ECO on the routed top, timed on the extraction of that layout
 $(eval $(call stage_spef,8_route))
 
-$(call stamp,hxu_top/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
+$(call stamp,$(TOP_STAMP)/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
 	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl wires.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/9_eco.odb: $(STAMPS)/hxu_top/9_eco
+$(TOP_BUILD)/9_eco.odb: $(STAMPS)/$(TOP_STAMP)/9_eco
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/eco.tcl)
 
 # shift-mode hold, in two rounds, each on the extraction of the layout before it, under the shift mode's
 # constraints alone
 define shift_eco
 $$(eval $$(call stage_spef,$(1)))
-$$(call stamp,hxu_top/$(2),$$(TOP_BUILD)/$(1).odb $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef \
+SHIFT_ENV_$(2) = SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2)
+$$(call stamp,$(TOP_STAMP)/$(2),$$(TOP_BUILD)/$(1).odb $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef \
 	$$(TOP_SDC_SHIFT) $$(addprefix flow/hxu_top/,eco_shift.tcl refill.tcl wires.tcl) $$(TOP_ROUTE_READ), \
-	$$(TOP_ROUTE_ENV) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2))
-$$(TOP_BUILD)/$(2).odb: $$(STAMPS)/hxu_top/$(2)
-	$$(TOP_ENV) $$(TOP_CORNERS) SDC_FILES="$$(TOP_SDC_SHIFT)" ECO_IN=$(1) ECO_OUT=$(2) \
-		$$(call pnr_stage,flow/hxu_top/eco_shift.tcl)
+	$$(TOP_ROUTE_ENV) $$(SHIFT_ENV_$(2)))
+$$(TOP_BUILD)/$(2).odb: $$(STAMPS)/$(TOP_STAMP)/$(2)
+	$$(TOP_ENV) $$(TOP_CORNERS) $$(SHIFT_ENV_$(2)) $$(call pnr_stage,flow/hxu_top/eco_shift.tcl)
 endef
 $(eval $(call shift_eco,9_eco,9_shift1))
 $(eval $(call shift_eco,9_shift1,9_shift))
 
-$(call stamp,hxu_top/final,$(TOP_BUILD)/9_shift.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
+$(call stamp,$(TOP_STAMP)/final,$(TOP_BUILD)/9_shift.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
 	$(PORT)/final_tree.rpt $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(STAMPS)/hxu_top/final
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(STAMPS)/$(TOP_STAMP)/final
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)
 
 # GDS, the routed DEF merged with the kit's cells and the partition's GDS. The SRAM model has no layout, so its
@@ -169,14 +173,14 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PORT_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(LEF_FILES) $(realpath $(PORT_LEF)) --reference-dir $(realpath $(TOP_BUILD))
 
-$(call stamp,hxu_top/gds,$(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT)/final.gds \
-	$(FLOW_HOME)/util/def2stream.py $(STAMPS)/kit, \
-	TOP_GDS_CELLS="$(TOP_GDS_CELLS)" GDS_ALLOW_EMPTY=fakeram_256x128)
-$(TOP_BUILD)/final.gds: $(STAMPS)/hxu_top/gds
-	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=hxu_top -rd in_def=$(realpath $(TOP_BUILD))/final.def \
-		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-		-rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/gds.log; false; }
+TOP_GDS_OPTIONS = -rd design_name=hxu_top -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	-rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py
+
+$(call stamp,$(TOP_STAMP)/gds,$(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT)/final.gds \
+	$(FLOW_HOME)/util/def2stream.py $(STAMPS)/kit,GDS_ALLOW_EMPTY=fakeram_256x128 $(TOP_GDS_OPTIONS))
+$(TOP_BUILD)/final.gds: $(STAMPS)/$(TOP_STAMP)/gds
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd in_def=$$(realpath $(TOP_BUILD)/final.def) -rd out_file=$@ \
+		$(TOP_GDS_OPTIONS) > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; false; }
 
 runs/top_place.png: $(TOP_BUILD)/final.def scripts/layout_picture.tcl
 	DEF=$< PNG=$@ LEF_FILES="$(LEF_FILES) $(PORT_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
@@ -187,10 +191,12 @@ runs/top_place.png: $(TOP_BUILD)/final.def scripts/layout_picture.tcl
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 	signoff run signoff/hxu_top.toml --out $(BUILD)/signoff/hxu_top -j $(THREADS)
 
-$(call stamp,hxu_top/4_checks,$(TOP_BUILD)/4_gpl.odb flow/checks.tcl $(TOP_READ), \
-	$(FLOW_ENV) $(TOP_ENV) CHECK_STAGE=4_gpl)
-$(TOP_BUILD)/4_checks.rpt: $(STAMPS)/hxu_top/4_checks
-	$(TOP_ENV) CHECK_STAGE=4_gpl $(call pnr_stage,flow/checks.tcl)
+TOP_CHECK_ENV = CHECK_STAGE=4_gpl
+
+$(call stamp,$(TOP_STAMP)/4_checks,$(TOP_BUILD)/4_gpl.odb flow/checks.tcl $(TOP_READ), \
+	$(FLOW_ENV) $(TOP_ENV) $(TOP_CHECK_ENV))
+$(TOP_BUILD)/4_checks.rpt: $(STAMPS)/$(TOP_STAMP)/4_checks
+	$(TOP_ENV) $(TOP_CHECK_ENV) $(call pnr_stage,flow/checks.tcl)
 
 flow/hxu_top/pin_order.cfg: scripts/pin_order.py
 	python3 scripts/pin_order.py --design hxu_top -o $@
@@ -222,18 +228,18 @@ spef-top: $(TOP_SPEF)
 
 SPEF_INPUTS = flow/spef.tcl $(FLOW_STAMPS)
 
-$(call stamp,hxu_port/spef,$(PORT_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) FINAL_DB=$(PORT_FINAL)/final.odb \
-	SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT))
+PORT_SPEF_ENV = FINAL_DB=$(PORT_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT)
+TOP_SPEF_ENV = FINAL_DB=$(TOP_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD)
+
+$(call stamp,hxu_port/spef,$(PORT_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) $(PORT_SPEF_ENV))
 $(PORT_SPEF) &: $(STAMPS)/hxu_port/spef
 	@mkdir -p $(PORT)
-	FINAL_DB=$(PORT_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(PORT) \
-		$(PNR) $(PORT)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(PORT)/spef.log; false; }
-$(call stamp,hxu_top/spef,$(TOP_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) FINAL_DB=$(TOP_FINAL)/final.odb \
-	SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD))
-$(TOP_SPEF) &: $(STAMPS)/hxu_top/spef
+	$(PORT_SPEF_ENV) $(PNR) $(PORT)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(PORT)/spef.log; false; }
+
+$(call stamp,$(TOP_STAMP)/spef,$(TOP_FINAL)/final.odb $(SPEF_INPUTS),$(FLOW_ENV) $(TOP_SPEF_ENV))
+$(TOP_SPEF) &: $(STAMPS)/$(TOP_STAMP)/spef
 	@mkdir -p $(TOP_BUILD)
-	FINAL_DB=$(TOP_FINAL)/final.odb SPEF_CORNERS="$(SPEF_CORNERS)" BUILD_DIR=$(TOP_BUILD) \
-		$(PNR) $(TOP_BUILD)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/spef.log; false; }
+	$(TOP_SPEF_ENV) $(PNR) $(TOP_BUILD)/spef.log flow/spef.tcl > /dev/null || { tail -30 $(TOP_BUILD)/spef.log; false; }
 
 # flat timing of both levels, one corner and one mode to a session
 # With several corners in one session the generated clocks' latencies mix, so every corner runs apart.
@@ -250,16 +256,17 @@ FLAT_TRUNK = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)_trunk.tsv)
 flat-timing: $(FLAT_SLACK)
 
 define flat_session
+FLAT_ENV_$(1)_$(2) = DESIGN=hxu_top BUILD_DIR=$(FLAT) CORNER=$(1) MODE=$(2) LIB_FILES="$(FLAT_LIB_$(1))" \
+	SDC_FILES=sdc/hxu_top.$(2).sdc PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v \
+	PARTITIONS="$(PARTITIONS)" PORT_SPEF=$(PORT)/final_$(1).spef TOP_SPEF=$(TOP_BUILD)/final_$(1).spef
 $$(call stamp,flat/$(1)_$(2),$(PORT_FINAL)/final.v $(TOP_FINAL)/final.v \
 	$(PORT)/final_$(1).spef $(TOP_BUILD)/final_$(1).spef sdc/hxu_top.$(2).sdc \
 	scripts/flat_timing.tcl flow/read.tcl flow/hxu_top/settings.tcl $(FLOW_STAMPS), \
-	$(FLOW_ENV) CORNER=$(1) MODE=$(2) LIB_FILES="$(FLAT_LIB_$(1))" PARTITIONS="$(PARTITIONS)")
+	$$(FLOW_ENV) $$(FLAT_ENV_$(1)_$(2)))
 $(FLAT)/$(1)_$(2)_slack.rpt: $(STAMPS)/flat/$(1)_$(2)
 	@mkdir -p $(FLAT)
-	DESIGN=hxu_top BUILD_DIR=$(FLAT) CORNER=$(1) MODE=$(2) LIB_FILES="$(FLAT_LIB_$(1))" SDC_FILES=sdc/hxu_top.$(2).sdc \
-		PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
-		PORT_SPEF=$(PORT)/final_$(1).spef TOP_SPEF=$(TOP_BUILD)/final_$(1).spef \
-		$(PNR) $(FLAT)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null || { tail -30 $(FLAT)/$(1)_$(2).log; false; }
+	$$(FLAT_ENV_$(1)_$(2)) $(PNR) $(FLAT)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null \
+		|| { tail -30 $(FLAT)/$(1)_$(2).log; false; }
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))
 
@@ -279,19 +286,23 @@ POWER_ACTIVITY = $(POWER_BUILD)/sustained_activity.tsv $(POWER_BUILD)/idle_activ
 .PHONY: idle-power
 idle-power: $(foreach corner,$(POWER_CORNERS),$(POWER_BUILD)/power_$(corner).tsv)
 
-$(call stamp,power/activity,$(addprefix $(POWER_BUILD)/,workload.vcd workload.log) scripts/rtl_activity.py)
+POWER_ACTIVITY_ARGS = --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log --out $(POWER_BUILD)
+
+$(call stamp,power/activity,$(addprefix $(POWER_BUILD)/,workload.vcd workload.log) scripts/rtl_activity.py, \
+	$(POWER_ACTIVITY_ARGS))
 $(POWER_ACTIVITY) $(POWER_BUILD)/windows.tsv &: $(STAMPS)/power/activity
-	python3 scripts/rtl_activity.py --vcd $(POWER_BUILD)/workload.vcd --log $(POWER_BUILD)/workload.log --out $(POWER_BUILD)
+	python3 scripts/rtl_activity.py $(POWER_ACTIVITY_ARGS)
 
 define power_session
+POWER_ENV_$(1) = BUILD_DIR=$(POWER_BUILD) CORNER=$(1) LIB_FILES="$(POWER_LIB_$(1))" SDC_FILES=sdc/hxu_top.func.sdc \
+	PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
+	PORT_SPEF=$(PORT)/final_ss.spef TOP_SPEF=$(TOP_BUILD)/final_ss.spef
 $$(call stamp,power/$(1),$(POWER_ACTIVITY) $(PORT_FINAL)/final.v $(TOP_FINAL)/final.v $(PORT)/final_ss.spef \
 	$(TOP_BUILD)/final_ss.spef sdc/hxu_top.func.sdc scripts/idle_power.tcl $(FLOW_STAMPS), \
-	$(FLOW_ENV) CORNER=$(1) LIB_FILES="$(POWER_LIB_$(1))" PARTITIONS="$(PARTITIONS)")
+	$$(FLOW_ENV) $$(POWER_ENV_$(1)))
 $(POWER_BUILD)/power_$(1).tsv $(POWER_BUILD)/power_$(1)_trunk.tsv &: $(STAMPS)/power/$(1)
-	BUILD_DIR=$(POWER_BUILD) CORNER=$(1) LIB_FILES="$(POWER_LIB_$(1))" SDC_FILES=sdc/hxu_top.func.sdc \
-		PORT_NETLIST=$(PORT_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v PARTITIONS="$(PARTITIONS)" \
-		PORT_SPEF=$(PORT)/final_ss.spef TOP_SPEF=$(TOP_BUILD)/final_ss.spef \
-		$(PNR) $(POWER_BUILD)/power_$(1).log scripts/idle_power.tcl > /dev/null || { tail -30 $(POWER_BUILD)/power_$(1).log; false; }
+	$$(POWER_ENV_$(1)) $(PNR) $(POWER_BUILD)/power_$(1).log scripts/idle_power.tcl > /dev/null \
+		|| { tail -30 $(POWER_BUILD)/power_$(1).log; false; }
 endef
 $(foreach corner,$(POWER_CORNERS),$(eval $(call power_session,$(corner))))
 
