@@ -13,7 +13,9 @@ $(POWER_BINARY): $(STAMPS)/power/verilator
 	  (tail -n 30 $(POWER_BUILD)/verilator.log; exit 1)
 
 # the run must pass, so that its windows are those the testbench checked
-$(call stamp,power/workload,$(POWER_BINARY),BENCH_PERIOD=$(BENCH_PERIOD))
+POWER_WORKLOAD_ARGS = +test=workload +period_ns=$(BENCH_PERIOD)
+
+$(call stamp,power/workload,$(POWER_BINARY),$(POWER_WORKLOAD_ARGS))
 $(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log &: $(STAMPS)/power/workload
-	$(POWER_BINARY) +test=workload +period_ns=$(BENCH_PERIOD) +vcd=$(POWER_BUILD)/workload.vcd > $(POWER_BUILD)/workload.log 2>&1
+	$(POWER_BINARY) $(POWER_WORKLOAD_ARGS) +vcd=$(POWER_BUILD)/workload.vcd > $(POWER_BUILD)/workload.log 2>&1
 	grep -v '^- ' $(POWER_BUILD)/workload.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $(POWER_BUILD)/workload.log; false; }
