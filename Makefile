@@ -46,7 +46,7 @@ PORT_KEEP = hxu_clock_gate hxu_clock_mux
 
 PORT = $(BUILD)/hxu_port
 
-.PHONY: all ci ci-reference ci-fifo ci-top early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
+.PHONY: all ci ci-reference ci-fifo ci-top signoff check-targets early-top synth-port floorplan-port place-port cts-port groute-port route-port final-port gds-port \
 	lef-port lib-port handoff-port picture-port signoff-port early-port ci-flow ci-equiv ci-stamps clean-port
 
 all: place-port
@@ -174,7 +174,30 @@ runs/hxu_port_route.png: $(PORT)/final.def scripts/layout_picture.tcl
 
 # the whole sign-off run of the partition takes tens of minutes
 signoff-port: $(PORT)/final.def $(PORT)/final.gds
-	signoff run signoff/hxu_port.toml --out $(BUILD)/signoff/hxu_port -j $(THREADS)
+	signoff run signoff/hxu_port.toml --out $(BUILD)/signoff/hxu_port -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# both levels from the sources to GDS, then the whole sign-off run of each, partition first, with its figures
+# recorded, and the project's own checks of the layouts. Every check runs after a failure too, and the table
+# at the end gives each verdict.
+SIGNOFF_CHECKS = signoff-port signoff-top check-flat trunk-report idle-power check-targets scan-shift-port \
+	scan-shift-top reset-x
+
+signoff: gds-port lef-port lib-port gds-top
+	@mkdir -p $(BUILD)/signoff; \
+	table=$(BUILD)/signoff/checks.txt; \
+	failed=0; \
+	printf '%-16s %-8s %s\n' check verdict seconds > $$table; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check SIGNOFF_FLAGS=--record; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  printf '%-16s %-8s %d\n' $$check $$verdict $$(( $$(date +%s) - start )) >> $$table; \
+	done; \
+	echo; cat $$table; \
+	exit $$failed
+
+check-targets: $(PORT)/final.def $(TOP_BUILD)/final.def
+	python3 scripts/check_targets.py $(PORT)/final.def
+	python3 scripts/check_targets.py --outline $(TOP_BUILD)/final.def
 
 # kit files, with the procedures that the constraints source
 KIT_FILES = $(LIB_SLOW) $(LIB_FF) $(LIB_TT) $(LEF_FILES) $(PORT_GDS_CELLS) $(SIGNOFF_SDC_DIR)/sdc.tcl \

@@ -189,7 +189,7 @@ runs/top_place.png: $(TOP_BUILD)/final.def scripts/layout_picture.tcl
 
 # the whole sign-off run of the top; the partition's own run comes first
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
-	signoff run signoff/hxu_top.toml --out $(BUILD)/signoff/hxu_top -j $(THREADS)
+	signoff run signoff/hxu_top.toml --out $(BUILD)/signoff/hxu_top -j $(THREADS) $(SIGNOFF_FLAGS)
 
 TOP_CHECK_ENV = CHECK_STAGE=4_gpl
 
