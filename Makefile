@@ -54,6 +54,7 @@ all: place-port
 include flow/stamps.mk
 include tools/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include tools/bench.mk
 -include tools/fifo_test.mk
 -include tools/checks.mk
