@@ -6,56 +6,66 @@ One ``hxu_top`` is placed beside the core row of each cluster, with its long sou
 Hand-off views
 --------------
 
-The Makefile produces the hand-off views. This document states that a view exists only once the Makefile has produced it, and for now each is listed as planned.
+``make handoff`` collects the hand-off views in ``build/handoff/`` from the final routed databases of both levels. Each view is made by the stage named in the table, and the target given with it rebuilds the view together with everything it depends on. Every timing model is written in a session with only its corner loaded, from the functional constraints without the input drivers, because a driving cell would otherwise be counted into every arc. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
+     - files
      - corners or modes
-     - contents
-     - state
-   * - abstract LEF
-     - ``hxu_port``
-     -
-     - outline, pins on M3 and M5, obstructions M1 to M6, supply pins on the M6 straps
-     - planned
-   * - timing model (Liberty)
-     - ``hxu_port``
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - one file per corner, each written with only that corner loaded and without the clock ports' driving cell in the arcs
-     - planned
+     - made by
+     - rebuilt with
    * - GDS
-     - ``hxu_top``
+     - ``hxu_top.gds``
      -
-     - the whole block with the eight partitions merged in
-     - planned
+     - the GDS merge of the routed top with the kit's cells and the partition's GDS
+     - ``make gds-top``
+   * - abstract LEF
+     - ``hxu_top.lef``
+     -
+     - the view stage of the top, from its final database
+     - ``make views-top``
+   * - timing model (Liberty)
+     - ``hxu_top_ss.lib``, ``hxu_top_tt.lib``, ``hxu_top_ff.lib``
+     - SS, TT, FF, ``func``
+     - the view stage of the top, each corner with the partition's model of that corner
+     - ``make views-top``
    * - netlists
-     - ``hxu_port``, ``hxu_top``
+     - ``hxu_top.v``, ``hxu_port.v``
      -
-     - Verilog of the final routed database of each level
-     - planned
+     - the finishing stage of each level
+     - ``make final-top``, ``make final-port``
    * - SPEF
-     - ``hxu_port``, ``hxu_top``
+     - ``hxu_top_ss.spef``, ``hxu_top_ff.spef``, ``hxu_port_ss.spef``, ``hxu_port_ff.spef``
      - SS, FF
-     - extracted parasitics of each level, the partition's read once for each instance in flat timing
-     - produced (``make spef-port``, ``make spef-top``); the kit has one extraction model, so both corners' files hold the same wires
+     - the extraction of each level's final database; the kit has one extraction model, so both corners' files hold the same wires, and the partition's is read once for each instance in flat timing
+     - ``make spef-top``, ``make spef-port``
    * - SDC
-     - ``hxu_port``, ``hxu_top``
+     - ``hxu_top.func.sdc``, ``hxu_top.shift.sdc``, ``hxu_port.func.sdc``, ``hxu_port.shift.sdc``
      - ``func``, ``shift``
-     - the constraints each level was signed off with
-     - planned
-   * - pin-order file
-     - ``hxu_top``, ``hxu_port``
+     - the constraints each level is built and signed off with, one file for each mode, the partition's with its input drivers
+     - ``make handoff``
+   * - abstract LEF
+     - ``hxu_port.lef``
      -
-     - pin order along each edge, written from the rule under Chaining and pins
-     - planned
+     - the view stage of the partition, from its final database
+     - ``make lef-port``
+   * - timing model (Liberty)
+     - ``hxu_port_ss.lib``, ``hxu_port_tt.lib``, ``hxu_port_ff.lib``
+     - SS, TT, FF, ``func``
+     - the view stage of the partition
+     - ``make lib-port``
+   * - pin-order file
+     - ``hxu_top.pin_order``
+     -
+     - the pin-order generator, from the rule under Chaining and pins; ``pin_order.rpt`` beside it is the check that the routed top's pins follow it
+     - ``make handoff``, ``make check-pin-order``
    * - trunk report
-     - flat ``hxu_top``
+     - ``build/flat/trunk.csv``, ``build/flat/trunk.txt``
      - SS, FF
-     - clk_fab arrival at each of the 16 regional gates and the 8 partition ``clk_fab`` pins, insertion delay and skew to each flop and SRAM clock pin, and the idle power ratio (idle over sustained standard-cell power)
-     - produced (``make trunk-report``, as ``trunk.csv`` and ``trunk.txt``); the figures of the earlier layouts miss the insertion target
+     - flat timing of both levels and the idle power analysis: clk_fab arrival at each of the 16 regional gates and the 8 partition ``clk_fab`` pins, insertion delay and skew to each flop and SRAM clock pin, and the idle power ratio (idle over sustained standard-cell power)
+     - ``make trunk-report``
 
 The SRAMs are the kit's ``fakeram_256x128``, which has no layout. The top GDS holds each SRAM as an empty cell of that name, and a chip that uses real memories must replace it. The SRAM timing is typical-only, derated by 10%, so every timing figure that involves an SRAM is an estimate.
 
@@ -185,7 +195,7 @@ Scan
 
 The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 2i and 2i+1 pass through partition i (core and fab domain), and chains 16 and 17 are the top's. In shift mode ``scan_mode`` and ``scan_en`` are both 1, each clock mux selects ``clk_scan`` and each clock gate is held open. The scan ports have a budget of 2 ns in shift mode. In functional mode both controls must be 0.
 
-Not yet delivered
------------------
+State of the views
+------------------
 
-No view has been produced yet, and no level has been synthesized, placed or signed off. Every size, delay and power figure in this document is a planned value or an estimate until the Makefile produces the views and the runs are recorded.
+The partition is signed off. The top's whole sign-off run has not passed yet and flat timing still misses, so the top's views are preliminary, and every figure in this document that involves the top stays an estimate until that run passes.

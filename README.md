@@ -52,13 +52,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The port rule of the electrical check counts 4,433 ports as bare. 4,432 of them meet only a pin of a hardened partition, which keeps a buffer at every port (its own run passes the rule), but the check does not look inside the partition: that item is listed as a limit of the sign-off command, and `make check-port-buffers` (scripts/check_port_buffers.py, tested on bad inputs in CI) stands in for it and passes 4,440 connections. The last one, `clk_fab`, is a real miss: it meets the fab clock mux without a buffer; one there moved every clock arrival by 9 ps and cost 20 ps of setup at sign-off, so it was taken out again.
 - Flat timing misses functional setup at SS by 10.1 ps on the link inputs against the top's reference register, and shift-mode hold at FF by 3.6 ps on each partition's core output ports; the latter needs a hold margin on those ports in the partition's own flow, which means a new partition and top layout.
 - Three mutants survive the top's mutation run (the check passes its bars). A regional gate held open by an inverted test enable shows at no port, since everything that faces a partition is qualified by the enable copy and the interface bounds latencies only from above; a check on the partitions' clk_fab pins caught it but reached inside the design, which the bench may not, so it was taken out. The other two do what the interface allows: with partition 7's flush request reset to 0, the flush after a fab reset ends in 16 to 18 clk_core cycles, within the stated 20; with the west link's push-time packet detection stuck at 0, one beat may be accepted behind a packet, which the interface permits. Killing them needs the interface tightened first (a flush bound of 15 cycles, no beat accepted behind a packet), a specification decision still to be made.
-- A stamp does not see a recipe's own options, so an edit to them needs the stage's stamp removed by hand.
 
 The block as a whole is not signed off: the partition is (SIGNOFF PASS); the top's whole run gives SIGNOFF FAIL, and flat timing misses.
 
 ## Building and testing
 
-The project needs the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout and Python 3 with pytest, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`. Build outputs go to `build/`. A stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp under `build/stamps/` that holds the hash of its input files and settings (`flow/stamps.mk`). After an edit to a recipe's own options, remove that stage's stamp by hand.
+The project needs the `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools described in [tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout and Python 3 with pytest, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`. Build outputs go to `build/`. A stage is redone when the content of its inputs changes, not their dates: each stage depends on a stamp under `build/stamps/` that holds the hash of its input files and settings (`flow/stamps.mk`). A recipe's own options are part of those settings.
 
 | command | what it does |
 |---|---|
@@ -66,13 +65,17 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
 | `make bench`, `make bench-sim` | the eleven testbench runs in Verilator and in the simulator |
 | `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
-| `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stages (functional, then two rounds of shift-mode hold on the chain links) and GDS |
+| `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stages (functional, then two rounds of shift-mode hold on the chain links) and GDS, always on the routed partition's views and final tree report |
+| `make views-top` | the top's abstract and its timing model at SS, TT and FF, each from the final database in a session of its own |
 | `make spef-port`, `make spef-top` | each level's extracted parasitics, `final_ss.spef` and `final_ff.spef` |
 | `make flat-timing`, `make trunk-report`, `make idle-power`, `make check-flat` | flat timing of both levels per corner and mode, the trunk report, the idle power ratio, and the check of their targets |
 | `make check-port-buffers` | follows every top port that meets a partition pin into the partition's routed layout, where it must meet buffers or inverters alone (stands in for the sign-off port rule there) |
+| `make check-targets`, `make check-pin-order` | the SLVT share and outline targets of both routed levels, and the routed top's pins against the pin-order file |
 | `make signoff-port`, `make signoff-top` | the whole sign-off run of each level (`signoff run signoff/hxu_port.toml`, then `signoff/hxu_top.toml`) |
+| `make signoff` | both levels from the sources to GDS with their views, the whole sign-off run of each with `--record` (the partition first), then check-flat, trunk-report, idle-power, check-targets, scan-shift-port, scan-shift-top and reset-x; every check runs even after one fails, a table of verdicts closes the run (also in `build/signoff/checks.txt`), and the exit is non-zero if any check failed. The two sign-off runs take over two hours |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, listed in Muskoka-HXU integration notes, section Hand-off views |
 
-`make ci` runs the reference model's tests and the flat-timing and port-buffer checks' own tests, the stamp check, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. The scan shift check (`make scan-shift-port`, `make scan-shift-top`), flat timing and the whole sign-off runs run outside CI.
+`make ci` runs the reference model's tests and the flat-timing, port-buffer and pin-order checks' own tests, the stamp check, the FIFO unit test at depths 4 to 7, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected), the equivalence proof of that netlist against the RTL, the placement of both levels with the floorplan and scan check, and `signoff run --early` at both levels. CI places a top of its own in `build/hxu_top_ci/` on an abstract and a slow timing model written from the placed partition (`make ci-top`), so that it needs no routed partition. The scan shift check (`make scan-shift-port`, `make scan-shift-top`), flat timing and the whole sign-off runs run outside CI.
 
 ## Documents
 
