@@ -1,7 +1,8 @@
 # scan shift through every chain of the stitched netlists, run from the project root
 
 SCAN_BUILD ?= build/scan
-SCAN_THREADS ?= 4
+# four at most, fewer where THREADS asks for fewer
+SCAN_THREADS ?= $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 SCAN_SEED ?= 1
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
