@@ -183,6 +183,9 @@ signoff-port: $(PORT)/final.def $(PORT)/final.gds
 SIGNOFF_CHECKS = signoff-port signoff-top check-flat trunk-report idle-power check-targets scan-shift-port \
 	scan-shift-top reset-x
 
+# a dry run (make -n) marks each check as such instead of passed
+SIGNOFF_PASS = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry-run,pass)
+
 signoff: gds-port lef-port lib-port gds-top
 	@mkdir -p $(BUILD)/signoff; \
 	table=$(BUILD)/signoff/checks.txt; \
@@ -190,7 +193,7 @@ signoff: gds-port lef-port lib-port gds-top
 	printf '%-16s %-8s %s\n' check verdict seconds > $$table; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check SIGNOFF_FLAGS=--record; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  if $(MAKE) --no-print-directory $$check SIGNOFF_FLAGS=--record; then verdict=$(SIGNOFF_PASS); else verdict=FAIL; failed=1; fi; \
 	  printf '%-16s %-8s %d\n' $$check $$verdict $$(( $$(date +%s) - start )) >> $$table; \
 	done; \
 	echo; cat $$table; \
