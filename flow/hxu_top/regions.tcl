@@ -55,17 +55,20 @@ dict for {bank boxes} $bank_srams {
 }
 
 # link regions, at the ends of the partition row
-# Each region stands a strip above the south edge. The gates between the link registers and the pins (the
-# forward mux, the reset terms) are not members, so they are placed in that strip beside the pins rather
+# Each region stands a strip above the south edge, and holds the link's capture registers and output
+# buffers too, whose flops face the pins directly. Gates left between registers and pins (the reset terms
+# of the ready and error outputs) are not members, so they are placed in that strip beside the pins rather
 # than outside the region far above them. The link columns above the regions stay free.
 set row_boxes [lsort -real -index 0 [lmap inst $partitions {box_um $inst}]]
 set spine_bottom [expr {[tcl::mathfunc::max {*}[lmap box [dict values $bank_srams] {lindex $box 0 3}]] + $macro_halo}]
 set link_bottom [expr {[lindex $core_box 1] + $link_pin_strip}]
 set link_top [expr {min($link_bottom + $link_height, $spine_bottom)}]
 fence link_west [list [lindex $core_box 0] $link_bottom [expr {[lindex $row_boxes 0 0] - $macro_halo}] $link_top] \
-    {{^u_link_west[./]} {^u_config\.(?!middle_|relay_|west_copy_)} {^west_reset_n}}
+    {{^u_link_west[./]} {^u_west_capture[./]} {^u_west_skid[./]} {^u_config\.(?!middle_|relay_|west_copy_)} \
+    {^west_reset_n}}
 fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] $link_bottom [lindex $core_box 2] $link_top] \
-    {{^u_link_east[./]} {^u_config\.relay_} {^east_reset_n} {^packet_waiting_east_q}}
+    {{^u_link_east[./]} {^u_east_capture[./]} {^u_east_skid[./]} {^u_config\.relay_} {^east_reset_n} \
+    {^packet_waiting_east_q}}
 
 # middle stages, in the free column between banks 3 and 4
 # Every register stage that carries a packet, the configuration or the apply window across the die stops
