@@ -199,7 +199,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
      - in
      - 1
      - asynchronous
-     - active-low resets, asserted asynchronously, released through a synchronizer
+     - active-low resets, asserted asynchronously and released through a synchronizer (``rst_fab_n`` reaches the core ports at a clk_core edge, as given in Resets)
    * - ``scan_mode``, ``scan_en``
      - in
      - 1
@@ -257,21 +257,34 @@ At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues wit
 Resets
 ------
 
-``rst_fab_n`` resets the whole fab domain and the core side of every partition. ``rst_core{i}_n`` resets the core side of partition i only. Every reset is asserted asynchronously and released through a two-flop reset synchronizer of the domain it resets.
+``rst_fab_n`` resets the whole fab domain and the core side of every partition. ``rst_core{i}_n`` resets the core side of partition i only. Both are asserted asynchronously at the pins. The fab domain and a core side reset by ``rst_core{i}_n`` enter reset at once. The core side of each partition takes ``rst_fab_n`` through a two-flop synchronizer of its own clk_core, so a fab reset reaches the core ports only on clk_core edges and never cuts a transfer at a core that is not reset. Every reset is released through a two-flop synchronizer of the domain it resets, and the core side leaves a fab reset only after the fab side has.
 
-While any reset that reaches a port's logic is asserted, the port accepts nothing and presents nothing:
+While a reset acts on a port's logic, the port accepts nothing and presents nothing:
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - low while
+     - low
    * - ``core{i}_in_ready``, ``core{i}_out_valid``, ``core{i}_credit`` (all bits), ``core{i}_in_error``
-     - ``rst_core{i}_n`` or ``rst_fab_n`` is asserted, asynchronously from the assertion
+     - asynchronously from the assertion of ``rst_core{i}_n``, and from the second clk_core{i} edge after the assertion of ``rst_fab_n``
    * - ``west_in_ready``, ``east_in_ready``, ``west_out_valid``, ``east_out_valid``, ``west_in_error``, ``east_in_error``
-     - ``rst_fab_n`` is asserted, asynchronously from the assertion
+     - asynchronously from the assertion of ``rst_fab_n``
 
-Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the configuration return to their reset values. After the release each core port stays unready until its partition has finished its flush, which takes at most 20 clk_core cycles (12 to 14 were measured), and the credit shows 0.
+A beat that ``core{i}_in_ready`` accepts at the first or second clk_core edge after ``rst_fab_n`` asserts is discarded with the rest of the cluster's state. A silicon synchronizer that resolves late can add one clk_core edge to the assertion and to each crossing of the release below.
+
+``rst_fab_n`` must be held low for at least 5 cycles of every clk_core{i}, and every clk_core{i} must run during the assertion and the release. The core side's FIFO pointers are reset on a gated clk_core edge that can come as late as the fifth clk_core edge after the assertion (two synchronizer edges, an edge that opens a closed root gate and one edge for a late synchronizer), and they must be reset before the fab side is released. The fab side's own synchronizer holds it in reset for at least one clk_fab cycle after the release, so no minimum in clk_fab cycles applies beyond that. The pointers of both sides are then at their reset value before either side runs. A shorter pulse is outside this interface.
+
+Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the configuration return to their reset values, and every partition flushes once after the release. The flush is a fixed sequence of handshakes:
+
+1. The fab side leaves reset at the second clk_fab edge after the release and acknowledges the flush at the next clk_fab edge.
+2. The core side leaves reset at the second clk_core edge after the fab side, and lowers its flush request at the third clk_core edge after that.
+3. The fab side sees the request fall through its synchronizer and clears the acknowledge at the second clk_fab edge after the first one that samples it.
+4. The core side sees the acknowledge fall through its synchronizer, and ``core{i}_in_ready`` rises at the third clk_core edge after the first one that samples it.
+
+The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release counts as the first), and a beat waiting at the port is taken at the next edge. The credit shows 0 from the release.
+
+A core reset that overlaps a fab reset is taken as the fab reset. The core side stays in reset until the later of the two releases, and ``core{i}_in_ready`` rises after the flush as above, counted from the fab side's release or from the core reset's release if that comes later.
 
 Core reset of partition i alone (``rst_core{i}_n``):
 
