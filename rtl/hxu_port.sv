@@ -55,7 +55,7 @@ module hxu_port
   logic                  core_pending;
 
   logic                  fab_reset_n;
-  logic                  core_reset_source_n;
+  logic                  core_own_reset_n;
   logic                  core_reset_n;
   logic                  core_fab_reset_n;
   logic                  core_run;
@@ -127,21 +127,22 @@ module hxu_port
     .reset_out_n(fab_reset_n)
   );
 
-  // the core side is released only after the fab side, so that its pointer
-  // synchronizers never show a fab pointer from before a fab reset.
-  assign core_reset_source_n = rst_core_n & fab_reset_n;
-
   hxu_reset_sync u_core_reset_sync (
     .clock      (core_clock),
-    .reset_in_n (core_reset_source_n),
-    .reset_out_n(core_reset_n)
+    .reset_in_n (rst_core_n),
+    .reset_out_n(core_own_reset_n)
   );
 
-  hxu_reset_sync u_core_fab_reset_sync (
-    .clock      (core_clock),
-    .reset_in_n (fab_reset_n),
-    .reset_out_n(core_fab_reset_n)
+  // the fab reset reaches the core side through a plain synchronizer, so that it
+  // asserts on a clk_core edge and never cuts a transfer at a running core. Taking
+  // it from fab_reset_n releases the core side only after the fab side.
+  hxu_sync u_core_fab_reset_sync (
+    .clock   (core_clock),
+    .data_in (fab_reset_n),
+    .data_out(core_fab_reset_n)
   );
+
+  assign core_reset_n = core_own_reset_n & core_fab_reset_n;
 
   // root gate enable
   assign core_pending = in_valid || core_hold != 2'd0 || beat_valid || error_register || ingress_level != 4'd0 || egress_read_pending || !flush_idle;
