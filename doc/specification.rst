@@ -326,11 +326,13 @@ Each gate enable flop resets to open. A gated domain thus sees clock edges durin
 Resets
 ------
 
-``rst_fab_n`` resets the fab domain of the whole block and the core side of each partition. ``rst_core0_n`` to ``rst_core7_n`` reset the core side of one partition each. All assert asynchronously and release through ``hxu_reset_sync``. The core side of a partition is reset by either reset, so ``in_ready``, ``out_valid``, ``credit`` and ``in_error`` fall as soon as either asserts, and no port accepts a transfer while the logic behind it is in reset. What each reset does at the ports is given in Muskoka-HXU interface, section Resets.
+``rst_fab_n`` resets the fab domain of the whole block and the core side of each partition. ``rst_core0_n`` to ``rst_core7_n`` reset the core side of one partition each. The fab domain and a core side reset by its own ``rst_core{i}_n`` assert asynchronously and release through ``hxu_reset_sync``. The core side takes the fab reset from the partition's synchronized fab reset through an ``hxu_sync`` on clk_core, so both its assertion and its release fall on clk_core edges, and the release comes at least two clk_core edges after the fab side's. The core side's reset is the AND of the two. Its control flops and the masks on ``in_ready``, ``out_valid``, ``credit`` and ``in_error`` use that one signal, so the ports fall on the edge at which the logic behind them enters reset, and no port accepts a transfer while that logic is in reset. A running core whose own reset is not asserted therefore never sees a port output change between its clock edges. What each reset does at the ports is given in Muskoka-HXU interface, section Resets.
+
+A fab reset reaches the fab side at once and the core side two or three clk_core edges later. The fab pointers are reset at a clk_fab edge after the fab side's reset has asserted, so the core side's pointer synchronizers show them no earlier than its reset synchronizer shows the reset, and the core side never reads a fab pointer that jumped back to zero. A late synchronizer can reverse the two by one edge, and the port's reset mask then hides the register that loaded. The core side's pointers are reset by the fifth clk_core edge after the assertion at the latest, and ``rst_fab_n`` must last that long, so that they are reset before the fab side leaves reset. The fab side flushes after its own reset with its reads held (``flush_fresh``) until the core side has finished the handshake, so a stale core pointer in its synchronizers is never used. A core reset that overlaps a fab reset only keeps the core side in reset longer, because the pointers and the flush state follow the fab reset alone.
 
 The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept.
 
-A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is released.
+A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is asserted and released.
 
 Storage flops have no reset. Control flops have a synchronous reset from the synchronizer of their domain, so the scan flops need no asynchronous reset.
 
