@@ -16,7 +16,10 @@ module hxu_tb;
   logic scan_en = 1'b0;
   logic [17:0] scan_in = '0;
   wire [17:0] scan_out;
-  wire [7:0] core_live = rst_core_n & {8{rst_fab_n}};
+  logic [7:0] core_fab_live = '0;
+  wire [7:0] core_live = rst_core_n & core_fab_live;
+  int core_edge_count [8];
+  int fab_assert_edge [8];
   bit checks_on = 1'b0;
   bit clocks_stopped = 1'b0;
   logic [7:0] wake_check = '0;
@@ -191,6 +194,7 @@ module hxu_tb;
     initial begin
       #(0.071 + 0.113 * c);
       forever begin
+        core_edge_count[c] += !clocks_stopped;
         clk_core[c] = !clocks_stopped;
         #0.454;
         clk_core[c] = 1'b0;
@@ -215,6 +219,52 @@ module hxu_tb;
   endfunction
 
   for (genvar c = 0; c < 8; c++) begin : core_model
+
+    // rst_fab_n reaches the core port at the second clk_core edge after its assertion, and the agents treat the
+    // port as live until just after that edge
+    always @(negedge rst_fab_n) begin
+      fab_assert_edge[c] = core_edge_count[c];
+      while (rst_fab_n === 1'b0 && core_edge_count[c] < fab_assert_edge[c] + 2) begin
+        @(posedge clk_core[c] or posedge rst_fab_n);
+      end
+      #0.001;
+      if (rst_fab_n === 1'b0) begin
+        core_fab_live[c] = 1'b0;
+      end
+    end
+
+    always @(posedge rst_fab_n) begin
+      core_fab_live[c] = 1'b1;
+    end
+
+    // outputs toward the core come from clk_core registers, so they move only at clk_core edges and at the
+    // assertion of rst_core_n
+    int core_reset_events = 0;
+
+    always @(rst_core_n[c]) begin
+      core_reset_events++;
+    end
+
+    always @(posedge clk_core[c]) begin
+      logic [6:0] early;
+      int events;
+      #0.02;
+      early = {core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]};
+      events = core_reset_events;
+      #0.43;
+      if (checks_on && scan_mode === 1'b0 && events == core_reset_events &&
+          {core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]} !== early) begin
+        fail($sformatf("core %0d: port changed in mid-cycle, {in_ready, out_valid, credit, in_error} %b to %b", c,
+                       early, {core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]}));
+      end
+      #0.44;
+      if (checks_on && scan_mode === 1'b0 && events == core_reset_events &&
+          {core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]} !== early) begin
+        fail($sformatf("core %0d: port changed before the clk_core edge, {in_ready, out_valid, credit, %s} %b to %b",
+                       c, "in_error", early, {core_in_ready[c], core_out_valid[c], core_credit[c],
+                       core_in_error[c]}));
+      end
+    end
 
     // a reset pulse can fall between two steps of an agent, so each agent compares this count with its own
     int resets_seen = 0;
@@ -247,8 +297,12 @@ module hxu_tb;
             if (sb.core_valid_cycles[c] == 1 && item.gap > 0) begin
               sb.short_valid[c]++;
             end
-            sb.core_accepted[c]++;
-            sb.core_accept(c, core_in_data[c], core_in_tag[c]);
+            if (rst_fab_n === 1'b1) begin
+              sb.core_accepted[c]++;
+              sb.core_accept(c, core_in_data[c], core_in_tag[c]);
+            end else begin
+              sb.fab_reset_taken[c]++;
+            end
             presenting = 1'b0;
           end
           #(drive_skew);
@@ -302,7 +356,7 @@ module hxu_tb;
           sb.out_held[c] += held;
           held_data = core_out_data[c];
           held_tag = core_out_tag[c];
-          if (core_out_valid[c] === 1'b1 && core_out_ready[c] === 1'b1) begin
+          if (core_out_valid[c] === 1'b1 && core_out_ready[c] === 1'b1 && rst_fab_n === 1'b1) begin
             sb.out_taken[c]++;
             sb.core_deliver(c, core_out_data[c], core_out_tag[c]);
           end
@@ -351,8 +405,10 @@ module hxu_tb;
             fail($sformatf("core %0d: unknown value on in_ready %b out_valid %b credit %b in_error %b", c,
                            core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]));
           end
-          sb.credit_step(c, core_credit[c], core_in_ready[c]);
-          sb.error_step(c, core_in_error[c]);
+          if (rst_fab_n === 1'b1) begin
+            sb.credit_step(c, core_credit[c], core_in_ready[c]);
+            sb.error_step(c, core_in_error[c]);
+          end
         end
       end
     end
@@ -482,6 +538,10 @@ module hxu_tb;
           fail($sformatf("unknown value on a link port: in_ready %b out_valid %b in_error %b cfg_reject %b",
                          link_in_ready, link_out_valid, link_in_error, west_cfg_reject));
         end
+        if (sb.packets_taken > 0 && $realtime > sb.packet_time + 1.5 * period_ns &&
+            $realtime < sb.packet_time + 2.5 * period_ns && link_in_ready[WEST] !== 1'b0) begin
+          fail("west_in_ready is high in the second cycle after a packet was taken");
+        end
         if (sb.packet_pending) begin
           if (sb.cluster_idle()) begin
             sb.packet_apply();
@@ -496,6 +556,35 @@ module hxu_tb;
           fail($sformatf("west_cfg_reject is %b, expected %b", west_cfg_reject, sb.reject_expected));
         end
       end
+    end
+  end
+
+  // link ready, error and valid come from registers, so they hold still from just after one clk_fab edge to
+  // just before the next unless rst_fab_n moves in between
+  int fab_reset_events = 0;
+
+  always @(rst_fab_n) begin
+    fab_reset_events++;
+  end
+
+  always @(posedge clk_fab) begin
+    logic [5:0] early;
+    int events;
+    #(0.02 * period_ns);
+    early = {link_in_ready, link_in_error, link_out_valid};
+    events = fab_reset_events;
+    #(0.5 * period_ns);
+    if (checks_on && scan_mode === 1'b0 && events == fab_reset_events &&
+        {link_in_ready, link_in_error, link_out_valid} !== early) begin
+      fail($sformatf("link ports changed in mid-cycle: in_ready %b to %b, in_error %b to %b, out_valid %b to %b",
+                     early[5:4], link_in_ready, early[3:2], link_in_error, early[1:0], link_out_valid));
+    end
+    #(0.44 * period_ns);
+    if (checks_on && scan_mode === 1'b0 && events == fab_reset_events &&
+        {link_in_ready, link_in_error, link_out_valid} !== early) begin
+      fail($sformatf("link ports changed before the clk_fab edge: in_ready %b to %b, in_error %b to %b, %s %b to %b",
+                     early[5:4], link_in_ready, early[3:2], link_in_error, "out_valid", early[1:0],
+                     link_out_valid));
     end
   end
 
@@ -567,8 +656,9 @@ module hxu_tb;
     fail($sformatf("grant %0d did not arrive within %0d cycles:%s", count, limit, sb.pending_text()));
   endtask
 
-  // the beat presented before in_ready rises must be taken at the first edge that has in_ready high
-  task automatic check_first_access(int c, int limit);
+  // the beat presented before in_ready rises must be taken at the first edge that has in_ready high. After a
+  // fab reset in_ready rises at edge lowest to limit counted from the release, and the credit shows 0 until then.
+  task automatic check_first_access(int c, int limit, int lowest = 0);
     int earlier;
     int cycles;
     earlier = sb.core_accepted[c];
@@ -578,10 +668,18 @@ module hxu_tb;
       if (core_in_ready[c] === 1'b1) begin
         break;
       end
+      if (lowest > 0 && core_credit[c] !== 4'h0) begin
+        fail($sformatf("core %0d: credit %h at edge %0d after the fab reset release, expected 0", c, core_credit[c],
+                       cycles + 1));
+      end
       cycles++;
       if (cycles > limit) begin
         fail($sformatf("core %0d: in_ready still low %0d cycles after reset", c, cycles));
       end
+    end
+    if (cycles < lowest) begin
+      fail($sformatf("core %0d: in_ready rose at edge %0d after the fab reset release, expected %0d to %0d", c,
+                     cycles, lowest, limit));
     end
     if (core_in_valid[c] !== 1'b1) begin
       fail($sformatf("bench: core %0d had no beat waiting when in_ready rose", c));
@@ -705,6 +803,16 @@ module hxu_tb;
       fab_tick();
       if (cycle > 20000) begin
         fail($sformatf("packet hop %0d was never taken:%s", hop, sb.pending_text()));
+      end
+    end
+
+    // into an empty link buffer, the beat right behind the packet is taken at the next edge
+    if (west_rows_behind) begin
+      fab_cycles(2);
+      if (sb.awaiting_behind || sb.behind_time != sb.packet_time + period_ns) begin
+        fail($sformatf("west_in: the beat behind a packet taken at %0.3f ns was %s, expected at the next edge",
+                       sb.packet_time, sb.awaiting_behind ? "not taken" : $sformatf("taken at %0.3f ns",
+                       sb.behind_time)));
       end
     end
     for (int cycle = 0; sb.config_count == applied || $realtime < sb.packet_time + 3.0 * period_ns ||
@@ -860,13 +968,13 @@ module hxu_tb;
     #0.29;
     rst_fab_n = 1'b1;
 
-    // each partition flushes within 20 clk_core cycles of the release
+    // in_ready rises at the 12th to 14th clk_core edge after the release
     finished = 0;
     for (int c = 0; c < 8; c++) begin
       automatic int core = c;
       fork
         begin
-          check_first_access(core, 20);
+          check_first_access(core, 14, 12);
           finished++;
         end
       join_none
@@ -885,9 +993,9 @@ module hxu_tb;
     end
     drain("traffic after fab reset");
 
-    // pulses shorter than the synchronizers, so the FIFO pointers are still settling when the reset ends
+    // the shortest pulses allowed, five clk_core cycles and a little more, at several phases of the clocks
     for (int pulse = 0; pulse < 6; pulse++) begin
-      short_fab_reset(0.3 + 0.45 * (pulse % 3), 40 + 7 * pulse, pulse < 3);
+      short_fab_reset(4.6 + 0.45 * (pulse % 3), 40 + 7 * pulse, pulse < 3);
     end
   endtask
 
@@ -913,7 +1021,7 @@ module hxu_tb;
       automatic int core = c;
       fork
         begin
-          check_first_access(core, 20);
+          check_first_access(core, 14, 12);
           finished++;
         end
       join_none
@@ -1181,9 +1289,82 @@ module hxu_tb;
     drain($sformatf("%s link latency", link_name(link)));
   endtask
 
+  // R rows fill the ring of one link side, then a further row waits at the head of the input buffer. The
+  // buffer and the capture register take exactly three of its beats, none after in_ready falls, and the rows
+  // into the empty ring pass at the two-in-three rate of the bank
+  task automatic link_buffer_full(int link);
+    int layer;
+    int earlier;
+    int filled;
+    int first;
+    int stalled;
+    int ready_low;
+    realtime start;
+    real rate_cycles;
+    if (sb.cfg.layers != 2 || sb.cfg.ring != sb.cfg.halo) begin
+      fail("bench: the full-ring case needs two layers and a ring of one set");
+    end
+    layer = sb.common_layer();
+    earlier = sb.link_accepted[link];
+    filled = sb.cfg.ring * sb.cfg.row_length;
+    for (int r = 0; r <= sb.cfg.ring; r++) begin
+      sb.push_link_row(link, layer);
+    end
+    while (sb.link_accepted[link] == earlier) begin
+      fab_tick();
+    end
+    start = sb.link_accept_time[link];
+    while (sb.link_accepted[link] < earlier + filled) begin
+      fab_tick();
+    end
+    rate_cycles = (sb.link_accept_time[link] - start) / period_ns;
+    $display("%s link: %0d beats into an empty ring in %0.1f cycles", link_name(link), filled, rate_cycles);
+    if (rate_cycles > 1.5 * filled + 4.0) begin
+      fail($sformatf("%s link: %0d beats took %0.1f cycles, more than the two-in-three rate allows",
+                     link_name(link), filled, rate_cycles));
+    end
+
+    stalled = 0;
+    ready_low = 0;
+    first = sb.link_accepted[link];
+    for (int cycle = 0; stalled < 60; cycle++) begin
+      fab_tick();
+      if (link_in_ready[link] !== 1'b1) begin
+        ready_low++;
+      end else if (ready_low > 0) begin
+        fail($sformatf("%s_in_ready rose again while the ring of its side was full", link_name(link)));
+      end
+      stalled = sb.link_accepted[link] == first ? stalled + 1 : 0;
+      first = sb.link_accepted[link];
+      if (cycle > 2000) begin
+        fail($sformatf("%s link never stalled on a full ring", link_name(link)));
+      end
+    end
+    if (sb.link_accepted[link] != earlier + filled + 3 || link_in_ready[link] !== 1'b0) begin
+      fail($sformatf("%s link: %0d beats of the row behind a full ring were taken, in_ready %b, expected 3 and 0",
+                     link_name(link), sb.link_accepted[link] - earlier - filled, link_in_ready[link]));
+    end
+    $display("%s link: 3 beats taken behind a full ring, in_ready low", link_name(link));
+
+    // the ring frees once the layer's sets are read, and the waiting row is the first of the third step
+    for (int c = 0; c < 8; c++) begin
+      sb.push_core_steps(c, 3, layer);
+    end
+    sb.push_link_steps(1 - link, 3, layer);
+    for (int h = 0; h < sb.cfg.halo; h++) begin
+      sb.push_link_row(link, (layer + 1) % sb.cfg.layers);
+    end
+    for (int h = 1; h < sb.cfg.halo; h++) begin
+      sb.push_link_row(link, layer);
+    end
+    drain($sformatf("%s link behind a full ring", link_name(link)));
+  endtask
+
   task automatic test_link();
     link_latency(WEST);
     link_latency(EAST);
+    link_buffer_full(WEST);
+    link_buffer_full(EAST);
 
     // bursts into closed gates at every port
     fab_cycles(60);
@@ -1278,8 +1459,9 @@ module hxu_tb;
     set_end_one_side(10'h011);
   endtask
 
-  // an east row whose first beat is taken in the cycle after a packet is taken at west_in is written and
-  // returned, because the packet discards only a row that is partial when it reaches the head
+  // an east row whose first beat is taken two cycles after a packet is taken at west_in is written and returned.
+  // The packet reaches the west head one edge after it is taken and the east link learns of it two edges
+  // later, while that row's first beat reaches the east buffer only then and is written at the edge after.
   task automatic east_row_behind_packet();
     beat_t item;
     int layer;
@@ -1306,6 +1488,7 @@ module hxu_tb;
         fail("bench: the packet behind the west rows was not taken");
       end
     end
+    fab_tick();
     east_before = sb.link_accepted[EAST];
     sb.push_link_steps(EAST, 1, layer);
     for (int c = 0; c < 8; c++) begin
@@ -1314,11 +1497,11 @@ module hxu_tb;
     while (sb.link_accepted[EAST] == east_before) begin
       fab_tick();
     end
-    if (sb.link_accept_time[EAST] != sb.packet_time + period_ns) begin
-      fail($sformatf("bench: east row started %0.3f ns after the packet was taken, not one cycle",
+    if (sb.link_accept_time[EAST] != sb.packet_time + 2.0 * period_ns) begin
+      fail($sformatf("bench: east row started %0.3f ns after the packet was taken, not two cycles",
                      sb.link_accept_time[EAST] - sb.packet_time));
     end
-    $display("%0.3f ns: east row started one cycle after the packet was taken", sb.link_accept_time[EAST]);
+    $display("%0.3f ns: east row started two cycles after the packet was taken", sb.link_accept_time[EAST]);
 
     for (int cycle = 0; sb.config_count == applied || sb.link_expect_pending(EAST) > 0 ||
                         link_in_ready[WEST] !== 1'b1; cycle++) begin
@@ -1654,6 +1837,181 @@ module hxu_tb;
     fab_cycles(20);
     sb.push_steps(1);
     drain("traffic after scan capture");
+  endtask
+
+  // second review, case 5: both FIFO pointers of a partition rest away from zero with its gates closed when a
+  // five-cycle core reset comes, so a reset that loaded either pointer would show phantom or lost beats
+  task automatic test_reset_timing();
+    packet_then_steps(0, make_config(2, 2, 31, 2), 1);
+    for (int k = 0; k < 8; k++) begin
+      core_reset_at_rest(k);
+    end
+    for (int p = 0; p < 7; p++) begin
+      fab_reset_at_phase(p, 0.005 + 0.15 * p, 5.0 + 0.13 * p);
+    end
+  endtask
+
+  // rst_fab_n asserts in mid-burst at a given delay after an edge of clk_core k, and the other cores see it at
+  // their own phases. Each port keeps working for two edges, is quiet from the second, and after the release
+  // takes its waiting beat at the edge after in_ready rises.
+  task automatic fab_reset_at_phase(int k, real phase, real width);
+    int earlier;
+    int taken [8];
+    int finished;
+    sb.push_steps(2);
+    earlier = sb.core_accepted[k];
+    while (sb.core_accepted[k] < earlier + 10) begin
+      core_tick(k);
+    end
+    for (int c = 0; c < 8; c++) begin
+      taken[c] = sb.fab_reset_taken[c];
+    end
+    for (int tries = 0; ; tries++) begin
+      core_edge(k);
+      #(phase);
+      if (core_in_valid[k] === 1'b1 && core_in_ready[k] === 1'b1) begin
+        break;
+      end
+      if (tries > 200) begin
+        fail($sformatf("bench: core %0d was never in mid-burst for the fab reset", k));
+      end
+    end
+    $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge, for %0.2f ns", $realtime, phase, k,
+             width);
+    rst_fab_n = 1'b0;
+    #(width - 1.0);
+    sb.push_steps(2);
+    #1.0;
+    rst_fab_n = 1'b1;
+    finished = 0;
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          check_first_access(core, 14, 12);
+          finished++;
+        end
+      join_none
+    end
+    for (int l = 0; l < 2; l++) begin
+      automatic int link = l;
+      fork
+        begin
+          check_first_link_access(link, 60);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 10) begin
+      fab_tick();
+    end
+    $display("beats taken in the two edges after the assertion and discarded: %0d %0d %0d %0d %0d %0d %0d %0d",
+             sb.fab_reset_taken[0] - taken[0], sb.fab_reset_taken[1] - taken[1], sb.fab_reset_taken[2] - taken[2],
+             sb.fab_reset_taken[3] - taken[3], sb.fab_reset_taken[4] - taken[4], sb.fab_reset_taken[5] - taken[5],
+             sb.fab_reset_taken[6] - taken[6], sb.fab_reset_taken[7] - taken[7]);
+    drain($sformatf("fab reset %0.3f ns after a clk_core%0d edge", phase, k));
+  endtask
+
+  task automatic core_reset_at_rest(int k);
+    int base [8];
+    int layer;
+    int ingress_count;
+    int egress_count;
+    logic [7:0] other_ready;
+    logic [7:0] other_valid;
+    logic [3:0] other_credit [8];
+    int cycles;
+    int earlier;
+    for (int extra = 0; extra < 3; extra++) begin
+      ingress_count = sb.ingress_written[k] % (2 * hxu_pkg::FIFO_DEPTH);
+      egress_count = sb.egress_written[k] % (2 * hxu_pkg::FIFO_DEPTH);
+      if (ingress_count != 0 && egress_count != 0) begin
+        break;
+      end
+      sb.push_steps(1);
+      drain("a step that moves the pointers off zero");
+    end
+    if (ingress_count == 0 || egress_count == 0) begin
+      fail($sformatf("bench: core %0d FIFO pointers rest at %0d and %0d, not away from zero", k, ingress_count,
+                     egress_count));
+    end
+    layer = sb.common_layer();
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+
+    // every gate closes within 20 clk_fab cycles of idle, and a closed root gate holds in_ready low
+    fab_cycles(60);
+    core_tick(k);
+    if (core_in_ready[k] !== 1'b0 || core_out_valid[k] !== 1'b0) begin
+      fail($sformatf("core %0d: in_ready %b out_valid %b after 110 idle cycles, expected a closed root gate", k,
+                     core_in_ready[k], core_out_valid[k]));
+    end
+    other_ready = core_in_ready;
+    other_valid = core_out_valid;
+    for (int c = 0; c < 8; c++) begin
+      other_credit[c] = core_credit[c];
+    end
+
+    core_edge(k);
+    #0.23;
+    $display("%0.3f ns: rst_core%0d_n asserted for five cycles with pointers at %0d (ingress) and %0d (egress)",
+             $realtime, k, ingress_count, egress_count);
+    rst_core_n[k] = 1'b0;
+    repeat (2) begin
+      core_edge(k);
+    end
+    sb.push_core_row(k, layer, -1);
+    sb.core_queue[k][1].gap = 30;
+    repeat (3) begin
+      core_edge(k);
+    end
+    #0.23;
+    rst_core_n[k] = 1'b1;
+
+    // the beat waiting at the release is the first of a new row, then the row stops for 30 cycles
+    earlier = sb.core_accepted[k];
+    cycles = 0;
+    while (core_in_ready[k] !== 1'b1) begin
+      core_edge(k);
+      cycles++;
+      if (cycles > 60) begin
+        fail($sformatf("core %0d: in_ready still low %0d cycles after a reset at rest", k, cycles));
+      end
+    end
+    if (core_credit[k] !== gray(base[k])) begin
+      fail($sformatf("core %0d: credit %h when in_ready rose after a reset at rest, expected %h", k, core_credit[k],
+                     gray(base[k])));
+    end
+    #(drive_skew / 2.0);
+    if (core_in_valid[k] !== 1'b1 || sb.core_accepted[k] != earlier + 1) begin
+      fail($sformatf("core %0d: the beat waiting when in_ready rose was not taken at that edge", k));
+    end
+    $display("%0.3f ns: core %0d in_ready rose at edge %0d after the release, first beat taken", $realtime, k,
+             cycles);
+    for (int c = 0; c < 8; c++) begin
+      if (c != k && (core_in_ready[c] !== other_ready[c] || core_out_valid[c] !== other_valid[c] ||
+                     core_credit[c] !== other_credit[c])) begin
+        fail($sformatf("core %0d: port changed during the reset of core %0d at rest", c, k));
+      end
+    end
+
+    // the rest of the layer from every source, then one grant each
+    sb.push_core_row(k, layer, -1);
+    for (int c = 0; c < 8; c++) begin
+      if (c != k) begin
+        sb.push_core_steps(c, 1, layer);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    drain($sformatf("core %0d reset at rest", k));
+    for (int c = 0; c < 8; c++) begin
+      if (sb.credit_count[c] != base[c] + 1 || sb.sets_done[c] != base[c] + 1) begin
+        fail($sformatf("core %0d: %0d grants and %0d sets after the reset of core %0d at rest, expected %0d", c,
+                       sb.credit_count[c] - base[c], sb.sets_done[c] - base[c], k, 1));
+      end
+    end
   endtask
 
   // cases from the counterexamples of the protocol models, in the order of their list, with the core reset
@@ -2216,6 +2574,7 @@ module hxu_tb;
       "stalls": test_stalls();
       "gates": test_gates();
       "protocol": test_protocol();
+      "reset_timing": test_reset_timing();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

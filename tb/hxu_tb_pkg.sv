@@ -183,6 +183,8 @@ package hxu_tb_pkg;
     int packets_taken;
     bit packet_met_traffic;
     bit packet_hold_check;
+    bit awaiting_behind;
+    realtime behind_time;
     link_beat_t west_behind [$];
 
     row_t bank_queue [64][$];
@@ -227,6 +229,9 @@ package hxu_tb_pkg;
     int core_held [8];
     int out_held [8];
     int out_taken [8];
+    int ingress_written [8];
+    int fab_reset_taken [8];
+    int egress_written [8];
     bit out_hold [8];
     int out_stall_percent [8];
     int out_stall_left [8];
@@ -386,6 +391,7 @@ package hxu_tb_pkg;
         row_beats[c].length = 0;
         row_beats[c].zero = 1'b0;
       end
+      ingress_written[c]++;
       out_beat.data = data;
       out_beat.tag = row_beats[c].length == 0 ? make_tag(layer, KIND_START, int'(tag[11:0])) : tag;
       out_beat.optional = 1'b0;
@@ -429,6 +435,7 @@ package hxu_tb_pkg;
       packet_tag = tag;
       packet_time = $realtime;
       packets_taken++;
+      awaiting_behind = 1'b1;
       packet_met_traffic = !cluster_idle();
       packet_hold_check = west_clear && packet_met_traffic;
       if (packet_met_traffic) begin
@@ -489,6 +496,10 @@ package hxu_tb_pkg;
       layer = int'(tag[15:14]);
       kind = int'(tag[13:12]);
       bank = link == WEST ? 0 : 7;
+      if (link == WEST && awaiting_behind) begin
+        awaiting_behind = 1'b0;
+        behind_time = $realtime;
+      end
       if (link == WEST && packet_pending) begin
         if (west_behind.size() > 0) begin
           fail("west_in took a second beat behind a held packet");
@@ -579,6 +590,7 @@ package hxu_tb_pkg;
       if (!set_rows[c][row_index].zero) begin
         bank_out[c]++;
       end
+      egress_written[c]++;
       set_beat[c]++;
       if (set_beat[c] == 2 * cfg.halo * cfg.row_length) begin
         set_open[c] = 1'b0;
@@ -653,12 +665,15 @@ package hxu_tb_pkg;
         sets_started[c] = 0;
         sets_done[c] = 0;
         credit_count[c] = 0;
+        ingress_written[c] = 0;
+        egress_written[c] = 0;
         credit_resync[c] = 1'b1;
         resync_cycles[c] = 0;
       end
       link_expect[WEST].delete();
       link_expect[EAST].delete();
       packet_pending = 1'b0;
+      awaiting_behind = 1'b0;
       west_behind.delete();
     endfunction
 
