@@ -137,7 +137,8 @@
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
    "+test=gates",
-   "+test=protocol"
+   "+test=protocol",
+   "+test=reset_timing"
   ],
   "timescale": "1ns/1ps"
  },
