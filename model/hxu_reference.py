@@ -1,10 +1,13 @@
+import math
 from collections import deque
 from dataclasses import dataclass
 
 CORES = 8
 FIFO_DEPTH = 6
 BANK_WORDS = 256
-LINK_INPUT_DEPTH = 2
+# beats that a link input holds behind a head that cannot be written: the three-beat buffer, filled through the
+# capture register by a ready that looks only at the buffer
+LINK_INPUT_DEPTH = 3
 GRANT_MODULUS = 16
 
 HALO = 0
@@ -342,6 +345,7 @@ class Cluster:
             partition.reset_state()
             partition.grant_count = 0
         self.link_inputs = [deque(), deque()]
+        self.packet_window = False
         self.link_rows = [LinkRow(), LinkRow()]
         self.link_outputs = [None, None]
         self.link_serials = [None, None]
@@ -408,14 +412,20 @@ class Cluster:
         if self.fab_in_reset or len(self.link_inputs[side]) >= LINK_INPUT_DEPTH:
             return False
         if side == WEST:
-            if self.packet_held() or self.forward_pending():
+            if self.forward_pending():
                 return False
+            # only the beat at the edge after a packet gets in behind it, before any fab step
+            if any(tag_kind(beat.tag) == CONFIGURATION for beat in self.link_inputs[WEST]):
+                return self.packet_window
         return True
 
     def send_link(self, side, beat):
         if not self.link_in_ready(side):
             return False
-        self.link_inputs[side].append(beat)
+        buffer = self.link_inputs[side]
+        if side == WEST:
+            self.packet_window = tag_kind(beat.tag) == CONFIGURATION and len(buffer) <= 1
+        buffer.append(beat)
         return True
 
     def link_output(self, side):
@@ -643,6 +653,7 @@ class Cluster:
         """Give every fab-side transfer one chance. Return True if anything moved."""
         if self.fab_in_reset:
             return False
+        self.packet_window = False
         actions = self.transfer_list
         if random is not None:
             actions = random.sample(actions, len(actions))
@@ -656,6 +667,28 @@ class Cluster:
             if not self.step(random):
                 return
         raise ModelError("cluster did not settle")
+
+
+# flush after a fab reset, clock level
+
+def edge_after(time_ns, phase_ns, period_ns, count=1):
+    """The count-th edge of a clock strictly after time_ns. An edge at that instant does not see the event."""
+    index = math.floor((time_ns - phase_ns) / period_ns + 1e-9) + 1
+    return phase_ns + (index + count - 1) * period_ns
+
+
+def fab_flush_ready_edge(release_ns, fab_phase_ns=0.0, core_phase_ns=0.0, fab_period_ns=1.0,
+                         core_period_ns=0.909):
+    """The clk_core edge after the release of rst_fab_n, the first counting as 1, at which in_ready rises."""
+    fab_runs = edge_after(release_ns, fab_phase_ns, fab_period_ns, 2)
+    core_runs = edge_after(fab_runs, core_phase_ns, core_period_ns, 2)
+    request_falls = edge_after(core_runs, core_phase_ns, core_period_ns, 3)
+    fab_samples = edge_after(request_falls, fab_phase_ns, fab_period_ns)
+    acknowledge_falls = edge_after(fab_samples, fab_phase_ns, fab_period_ns, 2)
+    core_samples = edge_after(acknowledge_falls, core_phase_ns, core_period_ns)
+    ready_rises = edge_after(core_samples, core_phase_ns, core_period_ns, 3)
+    first = edge_after(release_ns, core_phase_ns, core_period_ns)
+    return round((ready_rises - first) / core_period_ns) + 1
 
 
 # chain of clusters, east_out to west_in
@@ -710,7 +743,8 @@ class BankArbiter:
 
     def choose(self, requests):
         link = self.link_side
-        throttled = all(self.link_history)
+        # the two-in-three limit binds only while another requester waits
+        throttled = all(self.link_history) and bool(set(requests) - {link})
         chosen = None
         if link is not None and link in requests and not throttled:
             chosen = link
@@ -740,7 +774,10 @@ class BankCycleModel:
 
     Requests are registered and the arbiter is combinational to the SRAM, so a
     beat that reaches the head of its queue at edge t is written at edge t + 1
-    at the earliest, or at t + 2 when the bank gate has to open first.
+    at the earliest, or at t + 2 when the bank gate has to open first. A link
+    beat taken at edge t waits in the capture register and enters the link
+    buffer at t + 1, and the link is ready in the cycle after an edge that
+    leaves at most one beat in that buffer.
     """
 
     def __init__(self, configuration=None, link_side=None, west_border=False,
@@ -751,6 +788,8 @@ class BankCycleModel:
         self.link_side = link_side
         self.writers = [deque(), deque()]
         self.link_offer = None
+        self.capture = None
+        self.ready = True
         self.gate_open = gate_open
         self.gate_close_delay = gate_close_delay
         self.idle_cycles = 0
@@ -762,7 +801,7 @@ class BankCycleModel:
         self.read_row_edges = []
 
     def link_ready(self):
-        return len(self.writers[self.link_side]) < LINK_INPUT_DEPTH
+        return self.ready
 
     def offer_link_beat(self, beat):
         """Drive a link beat with valid for the coming edge. Return True if that edge takes it."""
@@ -822,15 +861,22 @@ class BankCycleModel:
             self.read_row_edges.append(self.edge)
 
     def accept_link_beat(self):
-        beat = self.link_offer
-        if beat is None:
+        if self.link_side is None:
             return
         queue = self.writers[self.link_side]
-        beat.accepted_edge = self.edge
-        if not queue:
-            beat.head_edge = self.edge
-        queue.append(beat)
-        self.link_offer = None
+        if self.capture is not None:
+            if not queue:
+                self.capture.head_edge = self.edge
+            queue.append(self.capture)
+            self.capture = None
+        if len(queue) > LINK_INPUT_DEPTH:
+            raise ModelError("link input buffer overfilled")
+        beat = self.link_offer
+        if beat is not None:
+            beat.accepted_edge = self.edge
+            self.capture = beat
+            self.link_offer = None
+        self.ready = len(queue) <= 1
 
 
 def row_stream(configuration, side):

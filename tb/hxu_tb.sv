@@ -408,6 +408,10 @@ module hxu_tb;
           if (rst_fab_n === 1'b1) begin
             sb.credit_step(c, core_credit[c], core_in_ready[c]);
             sb.error_step(c, core_in_error[c]);
+          end else if (core_credit[c] !== 4'h0 && core_credit[c] !== sb.last_credit[c] &&
+                       core_credit[c] !== gray(sb.last_count[c] + 1)) begin
+            fail($sformatf("core %0d: credit %h in the edges before the fab reset reached the port, %s %h", c,
+                           core_credit[c], "expected 0 or the old code", sb.last_credit[c]));
           end
         end
       end
@@ -1291,7 +1295,7 @@ module hxu_tb;
 
   // R rows fill the ring of one link side, then a further row waits at the head of the input buffer. The
   // buffer and the capture register take exactly three of its beats, none after in_ready falls, and the rows
-  // into the empty ring pass at the two-in-three rate of the bank
+  // into the empty ring pass at one beat per cycle, the link being alone on its bank
   task automatic link_buffer_full(int link);
     int layer;
     int earlier;
@@ -1317,11 +1321,12 @@ module hxu_tb;
     while (sb.link_accepted[link] < earlier + filled) begin
       fab_tick();
     end
+    // a closed bank gate costs one write edge, and the registered ready turns it into two cycles without a beat
     rate_cycles = (sb.link_accept_time[link] - start) / period_ns;
     $display("%s link: %0d beats into an empty ring in %0.1f cycles", link_name(link), filled, rate_cycles);
-    if (rate_cycles > 1.5 * filled + 4.0) begin
-      fail($sformatf("%s link: %0d beats took %0.1f cycles, more than the two-in-three rate allows",
-                     link_name(link), filled, rate_cycles));
+    if (rate_cycles > filled + 1.0) begin
+      fail($sformatf("%s link: %0d beats alone on the bank took %0.1f cycles from the first to the last, %s",
+                     link_name(link), filled, rate_cycles, "more than one beat per cycle and a gate opening allow"));
     end
 
     stalled = 0;
@@ -1363,6 +1368,8 @@ module hxu_tb;
   task automatic test_link();
     link_latency(WEST);
     link_latency(EAST);
+    link_latency(WEST, 32);
+    link_latency(EAST, 32);
     link_buffer_full(WEST);
     link_buffer_full(EAST);
 
@@ -1459,9 +1466,9 @@ module hxu_tb;
     set_end_one_side(10'h011);
   endtask
 
-  // an east row whose first beat is taken two cycles after a packet is taken at west_in is written and returned.
-  // The packet reaches the west head one edge after it is taken and the east link learns of it two edges
-  // later, while that row's first beat reaches the east buffer only then and is written at the edge after.
+  // an east row whose first beat is taken one edge after a packet is taken at west_in is written and returned.
+  // The east link drops only rows written at the two edges after the packet was taken, and this first beat
+  // passes the capture register and the input buffer, so it is written at the third edge at the earliest.
   task automatic east_row_behind_packet();
     beat_t item;
     int layer;
@@ -1488,7 +1495,6 @@ module hxu_tb;
         fail("bench: the packet behind the west rows was not taken");
       end
     end
-    fab_tick();
     east_before = sb.link_accepted[EAST];
     sb.push_link_steps(EAST, 1, layer);
     for (int c = 0; c < 8; c++) begin
@@ -1497,11 +1503,11 @@ module hxu_tb;
     while (sb.link_accepted[EAST] == east_before) begin
       fab_tick();
     end
-    if (sb.link_accept_time[EAST] != sb.packet_time + 2.0 * period_ns) begin
-      fail($sformatf("bench: east row started %0.3f ns after the packet was taken, not two cycles",
+    if (sb.link_accept_time[EAST] != sb.packet_time + period_ns) begin
+      fail($sformatf("bench: east row started %0.3f ns after the packet was taken, not one cycle",
                      sb.link_accept_time[EAST] - sb.packet_time));
     end
-    $display("%0.3f ns: east row started two cycles after the packet was taken", sb.link_accept_time[EAST]);
+    $display("%0.3f ns: east row started one cycle after the packet was taken", sb.link_accept_time[EAST]);
 
     for (int cycle = 0; sb.config_count == applied || sb.link_expect_pending(EAST) > 0 ||
                         link_in_ready[WEST] !== 1'b1; cycle++) begin
@@ -1860,7 +1866,7 @@ module hxu_tb;
     int finished;
     sb.push_steps(2);
     earlier = sb.core_accepted[k];
-    while (sb.core_accepted[k] < earlier + 10) begin
+    while (sb.core_accepted[k] < earlier + sb.cfg.halo * sb.cfg.row_length + 10 || sb.credit_count[k] == 0) begin
       core_tick(k);
     end
     for (int c = 0; c < 8; c++) begin

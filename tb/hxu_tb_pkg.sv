@@ -210,6 +210,7 @@ package hxu_tb_pkg;
     bit credit_resync [8];
     int resync_cycles [8];
     logic [3:0] last_credit [8];
+    int last_count [8];
 
     link_beat_t link_expect [2][$];
     realtime error_due [16][$];
@@ -708,6 +709,7 @@ package hxu_tb_pkg;
           end
           credit_resync[c] = 1'b0;
           last_credit[c] = credit;
+          last_count[c] = credit_count[c];
         end
         return;
       end
@@ -721,6 +723,7 @@ package hxu_tb_pkg;
       credit_count[c]++;
       credit_time[c] = $realtime;
       last_credit[c] = credit;
+      last_count[c] = credit_count[c];
       if (credit_count[c] > sets_started[c] + sets_available(c)) begin
         fail($sformatf("core %0d: grant %0d shown before the rows of its set were sent", c, credit_count[c]));
       end

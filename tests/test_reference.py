@@ -31,6 +31,7 @@ from hxu_reference import (  # noqa: E402
     WriteBeat,
     decode_packet,
     encode_packet,
+    fab_flush_ready_edge,
     from_gray,
     full_load_cycles_per_row,
     gray,
@@ -251,6 +252,28 @@ def test_packet_waits_for_core_reset():
     cluster.release_core_reset(4)
     cluster.settle()
     assert cluster.configuration.row_length == 8
+
+
+def test_only_the_next_beat_gets_in_behind_a_packet():
+    cluster = Cluster()
+    cluster.assert_core_reset(4)
+    behind = link_row(1, 0, 8)
+    assert cluster.send_link(WEST, packet_beat(Configuration(row_length=8), 0))
+    assert cluster.send_link(WEST, behind[0])
+    assert not cluster.link_in_ready(WEST)
+    cluster.settle()
+    assert not cluster.link_in_ready(WEST)
+    cluster.release_core_reset(4)
+    cluster.settle()
+    assert cluster.configuration.row_length == 8
+    push_link(cluster, WEST, behind[1:])
+    assert cluster.banks[0].complete_rows(0, WEST) == 1
+
+    # a fab step between the packet and the next beat closes the link
+    cluster.assert_core_reset(4)
+    assert cluster.send_link(WEST, packet_beat(Configuration(), 0))
+    cluster.step()
+    assert not cluster.link_in_ready(WEST)
 
 
 def test_packet_is_held_behind_a_partial_link_row():
@@ -818,6 +841,12 @@ def test_core_reset_discards_set_in_flight_and_keeps_grant_count():
     assert cluster.credit(2) == gray(4) and cluster.credit(4) == gray(4)
 
 
+def test_fab_flush_ends_at_the_twelfth_to_fourteenth_core_edge():
+    edges = {fab_flush_ready_edge(0.0137 * step, core_phase_ns=phase)
+             for step in range(2000) for phase in (0.0, 0.1, 0.3, 0.5, 0.7, 0.85)}
+    assert edges == {12, 13, 14}
+
+
 def test_fab_reset_mid_traffic():
     cluster = Cluster()
     push_link(cluster, WEST, [packet_beat(Configuration(row_length=8), 0)])
@@ -1251,9 +1280,11 @@ def test_arbiter_link_two_cycles_in_three():
         assert choices[0::3] == [link] * 4 and choices[1::3] == [link] * 4
         assert sorted(choices[2::3]) == sorted([other, READ] * 2)
 
+        # alone on its bank the link is granted at every edge
         arbiter = BankArbiter(link_side=link)
         choices = [arbiter.choose({link}) for _ in range(6)]
-        assert choices == [link, link, None] * 2
+        assert choices == [link] * 6
+        assert arbiter.choose({link, READ}) == READ
 
 
 @pytest.mark.parametrize("link_side", [None, WEST, EAST])
@@ -1303,7 +1334,44 @@ def test_link_beat_lands_within_four_edges_into_a_closed_bank():
     assert model.offer_link_beat(WriteBeat(0, 1, True))
     for _ in range(6):
         model.step()
-    assert [edge - beat.accepted_edge for beat, edge in link_landings(model)] == [2]
+    assert [edge - beat.accepted_edge for beat, edge in link_landings(model)] == [3]
+
+
+def test_link_burst_into_a_closed_bank_lands_within_four_edges():
+    configuration = Configuration(layers=1, halo_depth=1, row_length=32, ring_depth=4)
+    for link_side in (WEST, EAST):
+        model = BankCycleModel(configuration, link_side=link_side, gate_open=False)
+        link = row_stream(configuration, link_side)
+        offered = 0
+        accepted_edges = []
+        for _ in range(60):
+            if offered < 32 and model.link_ready():
+                model.offer_link_beat(next(link))
+                offered += 1
+                accepted_edges.append(model.edge + 1)
+            model.step()
+        landings = link_landings(model)
+        assert len(landings) == 32
+        assert max(edge - beat.accepted_edge for beat, edge in landings) <= 4
+        # the gate opening costs two cycles of ready, then one beat per cycle
+        assert accepted_edges[-1] - accepted_edges[0] == 31 + 2
+
+
+def test_link_input_holds_three_beats_behind_a_full_ring():
+    configuration = Configuration(layers=1, halo_depth=1, row_length=4, ring_depth=1)
+    model = BankCycleModel(configuration, link_side=WEST)
+    link = row_stream(configuration, WEST)
+    accepted = 0
+    ready_history = []
+    for _ in range(40):
+        ready_history.append(model.link_ready())
+        if model.link_ready():
+            model.offer_link_beat(next(link))
+            accepted += 1
+        model.step()
+    assert accepted == 4 + 3
+    assert ready_history[-20:] == [False] * 20
+    assert len(model.writers[WEST]) == 3 and model.capture is None
 
 
 def test_link_beat_lands_within_four_edges_under_load():
