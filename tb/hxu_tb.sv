@@ -542,6 +542,19 @@ module hxu_tb;
           fail($sformatf("unknown value on a link port: in_ready %b out_valid %b in_error %b cfg_reject %b",
                          link_in_ready, link_out_valid, link_in_error, west_cfg_reject));
         end
+        // west_in_ready rises at the second edge after the edge that took the forwarded copy
+        if (sb.forward_time > 0 && $realtime > sb.forward_time + 1.5 * period_ns) begin
+          if ($realtime < sb.forward_time + 2.5 * period_ns && link_in_ready[WEST] !== 1'b0) begin
+            fail("west_in_ready rose before the second edge after the forwarded packet left");
+          end
+          if ($realtime > sb.forward_time + 2.5 * period_ns) begin
+            if (link_in_ready[WEST] !== 1'b1) begin
+              fail("west_in_ready did not rise at the second edge after the forwarded packet left");
+            end
+            $display("%0.3f ns: west_in_ready rose at the second edge after the forwarded packet left", $realtime);
+            sb.forward_time = 0;
+          end
+        end
         if (sb.packets_taken > 0 && $realtime > sb.packet_time + 1.5 * period_ns &&
             $realtime < sb.packet_time + 2.5 * period_ns && link_in_ready[WEST] !== 1'b0) begin
           fail("west_in_ready is high in the second cycle after a packet was taken");

@@ -14,6 +14,9 @@ package hxu_tb_pkg;
   localparam int SOURCE_WEST = 8;
   localparam int SOURCE_EAST = 9;
 
+  // an odd stride, so that consecutive rows of one source toggle every bit of the row field
+  localparam int ROW_STRIDE = 677;
+
   typedef struct {
     int layers;
     int halo;
@@ -184,6 +187,7 @@ package hxu_tb_pkg;
     bit packet_met_traffic;
     bit packet_hold_check;
     bit awaiting_behind;
+    realtime forward_time;
     realtime behind_time;
     link_beat_t west_behind [$];
 
@@ -611,6 +615,9 @@ package hxu_tb_pkg;
         fail($sformatf("%s_out: unexpected beat %s tag %s", link_name(link), data_text(data), tag_text(tag)));
       end
       expected = link_expect[link].pop_front();
+      if (link == EAST && tag[13:12] == KIND_CONFIG) begin
+        forward_time = $realtime;
+      end
       if (expected.data !== data || expected.tag !== tag) begin
         fail($sformatf("%s_out: got %s tag %s, expected %s tag %s", link_name(link), data_text(data), tag_text(tag),
                        data_text(expected.data), tag_text(expected.tag)));
@@ -675,6 +682,7 @@ package hxu_tb_pkg;
       link_expect[EAST].delete();
       packet_pending = 1'b0;
       awaiting_behind = 1'b0;
+      forward_time = 0;
       west_behind.delete();
     endfunction
 
@@ -763,7 +771,7 @@ package hxu_tb_pkg;
       beat_t item;
       int row;
       row = row_number[c];
-      row_number[c] = (row_number[c] + 1) % 4096;
+      row_number[c] = (row_number[c] + ROW_STRIDE) % 4096;
       serial++;
       for (int b = 0; b < cfg.row_length; b++) begin
         item.data = beat_data(c, layer, row, b, serial);
@@ -780,7 +788,7 @@ package hxu_tb_pkg;
       int source;
       source = SOURCE_WEST + link;
       row = row_number[source];
-      row_number[source] = (row_number[source] + 1) % 4096;
+      row_number[source] = (row_number[source] + ROW_STRIDE) % 4096;
       serial++;
       if (length == 0) begin
         length = cfg.row_length;
@@ -955,7 +963,7 @@ package hxu_tb_pkg;
       beat_t item;
       int row;
       row = row_number[c];
-      row_number[c] = (row_number[c] + 1) % 4096;
+      row_number[c] = (row_number[c] + ROW_STRIDE) % 4096;
       serial++;
       if (random_chance(0, 30)) begin
         push_bad_core_beat(c, layer, row, 0, 1'b0, credit);
@@ -1019,7 +1027,7 @@ package hxu_tb_pkg;
       end
 
       row = row_number[source];
-      row_number[source] = (row_number[source] + 1) % 4096;
+      row_number[source] = (row_number[source] + ROW_STRIDE) % 4096;
       serial++;
       for (int b = 0; b < cfg.row_length; b++) begin
         item.data = beat_data(source, layer, row, b, serial);
