@@ -14,6 +14,9 @@ package hxu_tb_pkg;
   localparam int SOURCE_WEST = 8;
   localparam int SOURCE_EAST = 9;
 
+  // an odd stride, so that consecutive rows of one source toggle every bit of the row field
+  localparam int ROW_STRIDE = 677;
+
   typedef struct {
     int layers;
     int halo;
@@ -183,6 +186,9 @@ package hxu_tb_pkg;
     int packets_taken;
     bit packet_met_traffic;
     bit packet_hold_check;
+    bit awaiting_behind;
+    realtime forward_time;
+    realtime behind_time;
     link_beat_t west_behind [$];
 
     row_t bank_queue [64][$];
@@ -208,6 +214,7 @@ package hxu_tb_pkg;
     bit credit_resync [8];
     int resync_cycles [8];
     logic [3:0] last_credit [8];
+    int last_count [8];
 
     link_beat_t link_expect [2][$];
     realtime error_due [16][$];
@@ -227,6 +234,9 @@ package hxu_tb_pkg;
     int core_held [8];
     int out_held [8];
     int out_taken [8];
+    int ingress_written [8];
+    int fab_reset_taken [8];
+    int egress_written [8];
     bit out_hold [8];
     int out_stall_percent [8];
     int out_stall_left [8];
@@ -386,6 +396,7 @@ package hxu_tb_pkg;
         row_beats[c].length = 0;
         row_beats[c].zero = 1'b0;
       end
+      ingress_written[c]++;
       out_beat.data = data;
       out_beat.tag = row_beats[c].length == 0 ? make_tag(layer, KIND_START, int'(tag[11:0])) : tag;
       out_beat.optional = 1'b0;
@@ -429,6 +440,7 @@ package hxu_tb_pkg;
       packet_tag = tag;
       packet_time = $realtime;
       packets_taken++;
+      awaiting_behind = 1'b1;
       packet_met_traffic = !cluster_idle();
       packet_hold_check = west_clear && packet_met_traffic;
       if (packet_met_traffic) begin
@@ -489,6 +501,10 @@ package hxu_tb_pkg;
       layer = int'(tag[15:14]);
       kind = int'(tag[13:12]);
       bank = link == WEST ? 0 : 7;
+      if (link == WEST && awaiting_behind) begin
+        awaiting_behind = 1'b0;
+        behind_time = $realtime;
+      end
       if (link == WEST && packet_pending) begin
         if (west_behind.size() > 0) begin
           fail("west_in took a second beat behind a held packet");
@@ -579,6 +595,7 @@ package hxu_tb_pkg;
       if (!set_rows[c][row_index].zero) begin
         bank_out[c]++;
       end
+      egress_written[c]++;
       set_beat[c]++;
       if (set_beat[c] == 2 * cfg.halo * cfg.row_length) begin
         set_open[c] = 1'b0;
@@ -598,6 +615,9 @@ package hxu_tb_pkg;
         fail($sformatf("%s_out: unexpected beat %s tag %s", link_name(link), data_text(data), tag_text(tag)));
       end
       expected = link_expect[link].pop_front();
+      if (link == EAST && tag[13:12] == KIND_CONFIG) begin
+        forward_time = $realtime;
+      end
       if (expected.data !== data || expected.tag !== tag) begin
         fail($sformatf("%s_out: got %s tag %s, expected %s tag %s", link_name(link), data_text(data), tag_text(tag),
                        data_text(expected.data), tag_text(expected.tag)));
@@ -653,12 +673,16 @@ package hxu_tb_pkg;
         sets_started[c] = 0;
         sets_done[c] = 0;
         credit_count[c] = 0;
+        ingress_written[c] = 0;
+        egress_written[c] = 0;
         credit_resync[c] = 1'b1;
         resync_cycles[c] = 0;
       end
       link_expect[WEST].delete();
       link_expect[EAST].delete();
       packet_pending = 1'b0;
+      awaiting_behind = 1'b0;
+      forward_time = 0;
       west_behind.delete();
     endfunction
 
@@ -693,6 +717,7 @@ package hxu_tb_pkg;
           end
           credit_resync[c] = 1'b0;
           last_credit[c] = credit;
+          last_count[c] = credit_count[c];
         end
         return;
       end
@@ -706,6 +731,7 @@ package hxu_tb_pkg;
       credit_count[c]++;
       credit_time[c] = $realtime;
       last_credit[c] = credit;
+      last_count[c] = credit_count[c];
       if (credit_count[c] > sets_started[c] + sets_available(c)) begin
         fail($sformatf("core %0d: grant %0d shown before the rows of its set were sent", c, credit_count[c]));
       end
@@ -745,7 +771,7 @@ package hxu_tb_pkg;
       beat_t item;
       int row;
       row = row_number[c];
-      row_number[c] = (row_number[c] + 1) % 4096;
+      row_number[c] = (row_number[c] + ROW_STRIDE) % 4096;
       serial++;
       for (int b = 0; b < cfg.row_length; b++) begin
         item.data = beat_data(c, layer, row, b, serial);
@@ -762,7 +788,7 @@ package hxu_tb_pkg;
       int source;
       source = SOURCE_WEST + link;
       row = row_number[source];
-      row_number[source] = (row_number[source] + 1) % 4096;
+      row_number[source] = (row_number[source] + ROW_STRIDE) % 4096;
       serial++;
       if (length == 0) begin
         length = cfg.row_length;
@@ -937,7 +963,7 @@ package hxu_tb_pkg;
       beat_t item;
       int row;
       row = row_number[c];
-      row_number[c] = (row_number[c] + 1) % 4096;
+      row_number[c] = (row_number[c] + ROW_STRIDE) % 4096;
       serial++;
       if (random_chance(0, 30)) begin
         push_bad_core_beat(c, layer, row, 0, 1'b0, credit);
@@ -1001,7 +1027,7 @@ package hxu_tb_pkg;
       end
 
       row = row_number[source];
-      row_number[source] = (row_number[source] + 1) % 4096;
+      row_number[source] = (row_number[source] + ROW_STRIDE) % 4096;
       serial++;
       for (int b = 0; b < cfg.row_length; b++) begin
         item.data = beat_data(source, layer, row, b, serial);
