@@ -39,16 +39,20 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / ($target_utilization / 100)}]
 
 # outline
-# The partitions stand on the south edge of the core and the banks above them. The partition row is centred,
+# The partitions stand on the port strip along the south edge of the core, clear of it by their halo, and the
+# banks above them. The partition row is centred,
 # with a link region at each end, and its origins fall on the partition grid.
-set partition_bottom [snap_up $margin_bottom $grid_y]
+set strip_top [expr {$margin_bottom + $strip_rows * $row_height}]
+set partition_bottom [snap_up [expr {$strip_top + $macro_halo}] $grid_y]
+set strip_height [expr {$partition_bottom - [snap_up $margin_bottom $grid_y]}]
 set partition_top [expr {$partition_bottom + $partition_height}]
 set sram_bottom [snap_up [expr {$partition_top + $bank_channel}] $sram_grid_y]
 set sram_top [expr {$sram_bottom + $sram_height}]
 set core_height [snap_up [expr {$sram_top + $macro_halo + $spine_height - $margin_bottom}] $row_height]
 set partition_pitch [snap_up [expr {$partition_width + $partition_channel}] $grid_x]
 set row_width [expr {7 * $partition_pitch + $partition_width}]
-set link_width [expr {max($link_width_min, ($core_area / $core_height - $row_width) / 2)}]
+# The port strip takes no share of the utilization target, so the width is set by the core height without it.
+set link_width [expr {max($link_width_min, ($core_area / ($core_height - $strip_height) - $row_width) / 2)}]
 set row_left [snap_up [expr {$margin_left + $link_width}] $grid_x]
 set die_width [expr {2 * $row_left + $row_width}]
 set die_height [expr {$margin_bottom + $core_height + $margin_top}]
@@ -145,3 +149,4 @@ dict for {column centre} $column_centres {
 source flow/hxu_top/regions.tcl
 
 source flow/hxu_top/pins.tcl
+source flow/hxu_top/strip.tcl

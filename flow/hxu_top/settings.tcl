@@ -16,6 +16,10 @@ set bank_gap 20.0
 set bank_channel 8.0
 set macro_halo 1.0
 
+# port strip below the partition row, one top buffer for each core port and a root buffer for clk_fab
+set strip_rows 4
+set strip_clock_buffer BUFx4f_ASAP7_75t_R
+
 # link regions, above a strip along the south edge for the logic next to the link pins
 set link_pin_strip 12.0
 set link_height 80.0
