@@ -20,7 +20,7 @@ TOP_SDC_SHIFT = sdc/hxu_top.shift.sdc
 TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
 
 .PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top \
-	signoff-top ci-flow-top check-floorplan check-port-buffers clean-top
+	signoff-top ci-flow-top check-floorplan check-port-buffers strip-delays clean-top
 
 views-port: $(TOP_VIEWS)/hxu_port_slow.lib $(TOP_VIEWS)/hxu_port_fast.lib
 synth-top: $(TOP_BUILD)/synth.v
@@ -203,6 +203,12 @@ check-floorplan: $(TOP_BUILD)/5_place.def $(PORT)/5_place.def
 # the ports that meet partition pins, followed into the partition, where the sign-off command does not look
 check-port-buffers: $(TOP_BUILD)/final.def $(PORT)/final.def scripts/check_port_buffers.py
 	python3 scripts/check_port_buffers.py --top $(TOP_BUILD)/final.def --partition $(PORT)/final.def
+
+# delays through the port strip of the placed top, from which the partition's core-port budgets are derived
+strip-delays: $(TOP_BUILD)/strip_delays.txt
+$(TOP_BUILD)/strip_delays.txt: $(TOP_BUILD)/5_place.odb scripts/strip_delays.tcl $(TOP_ROUTE_READ)
+	$(TOP_ENV) $(TOP_CORNERS) STAGE=5_place $(call pnr_stage,scripts/strip_delays.tcl)
+	cat $@
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth* $(TOP_BUILD)/[0-9]_* $(TOP_BUILD)/final*
