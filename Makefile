@@ -102,15 +102,17 @@ clean-port:
 early-port: $(PORT)/5_place.def
 	signoff run signoff/hxu_port.toml --early $< --out $(BUILD)/signoff/early_port
 
-# clock tree, routing and finishing of the partition, repaired and timed at the slow and the fast corner
+# clock tree, routing and finishing of the partition, repaired and timed at the slow and the fast corner; the
+# clock tree stage also repairs hold at the core outputs under the shift constraints
 PORT_CORNERS = LIB_FAST_FILES="$(LIB_FF)"
+PORT_SHIFT = SHIFT_SDC_FILES="$(PORT_SDC_SHIFT)"
 
 PORT_ROUTE_READ = $(PORT_READ) scripts/utilization.tcl
 
-$(call stamp,hxu_port/6_cts,$(PORT)/5_place.odb flow/cts.tcl flow/hxu_port/clock_tree.tcl $(PORT_ROUTE_READ), \
-	$(PORT_ENV) $(PORT_CORNERS))
+$(call stamp,hxu_port/6_cts,$(PORT)/5_place.odb flow/cts.tcl flow/hxu_port/clock_tree.tcl $(PORT_SDC_SHIFT) \
+	$(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS) $(PORT_SHIFT))
 $(PORT)/6_cts.odb: $(STAMPS)/hxu_port/6_cts
-	$(PORT_CORNERS) $(call pnr_stage,flow/cts.tcl)
+	$(PORT_CORNERS) $(PORT_SHIFT) $(call pnr_stage,flow/cts.tcl)
 
 $(call stamp,hxu_port/7_groute,$(PORT)/6_cts.odb flow/global_route.tcl $(PORT_ROUTE_READ),$(PORT_ENV) $(PORT_CORNERS))
 $(PORT)/7_groute.odb: $(STAMPS)/hxu_port/7_groute

@@ -44,6 +44,47 @@ while {[incr round] <= $hold_rounds} {
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+
+# shift-mode hold at the core outputs
+# The shift constraints give the core outputs a hold budget of their own, and no later stage reads them. The
+# shift mode is loaded beside the functional one, with its hold left to those outputs. The first mode named takes
+# the place of the default one and drops its constraints, so the functional ones are read again.
+if {[info exists ::env(SHIFT_SDC_FILES)]} {
+    set_mode func
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    define_scene shift_ss -mode shift -liberty $::env(LIB_FILES)
+    define_scene shift_ff -mode shift -liberty $::env(LIB_FAST_FILES)
+    foreach sdc $::env(SHIFT_SDC_FILES) {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+    set held_outputs [get_ports $core_port_outputs]
+    set other_outputs [lmap port [all_outputs] {expr {$port in $held_outputs ? [continue] : $port}}]
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_registers -data_pins]
+    set_false_path -hold -to $other_outputs
+
+    # A repair free to size cells slowed the clk_scan input and the core tree, which moved the mean arrival with
+    # the outputs. Every cell is held, so that the repair only adds delay cells, and those stay for the later
+    # stages, which time the functional mode alone.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set cells_before [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $shift_hold_margin
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    puts "shift hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] delay cells at the core outputs"
+    report_checks -path_delay min -to $held_outputs -scenes {shift_ss shift_ff} -format end -group_path_count 5
+    set_mode func
+}
 set_dont_use $dont_use_cells
 buffer_bare_ports $port_buffer
 detailed_placement

@@ -63,6 +63,9 @@ set hold_delay_cell HB4xp67_ASAP7_75t_R
 set hold_rounds 8
 # the core data inputs take their hold delay ahead of the input register's load mux
 set hold_delay_inputs {in_data[*] in_tag[*]}
+# shift-mode hold at the core outputs, repaired at the clock tree stage, where the estimate read them 2.5 ps better
+# than the routed partition
+set shift_hold_margin 5
 
 # global routing
 set route_adjustment 0.25
