@@ -11,8 +11,8 @@ for {set core 0} {$core < 8} {incr core} {
     set_clock_uncertainty -hold 10 [get_clocks clk_core$core]
 }
 
-# Each core clock runs from its pin straight to the partition's clk_core pin, and the partition's timing view
-# counts its own tree into every arc. An ideal clock is taken to arrive at the partition's registers, which
+# Each core clock runs from its pin through one clock buffer of the port strip to the partition's clk_core pin,
+# and the partition's timing view counts its own tree into every arc. An ideal clock is taken to arrive at the partition's registers, which
 # moves the edge at the pin back by that tree (206 ps at SS), so the core clocks are propagated from the start.
 set_propagated_clock [get_clocks clk_core*]
 

@@ -15,7 +15,7 @@ for {set core 0} {$core < 8} {incr core} {
     set_clock_uncertainty -hold 10 [get_clocks clk_scan_core$core]
 }
 
-# no tree of the top's own lies ahead of the partitions' clk_core pins, as in functional mode
+# only the port strip's clock buffer lies ahead of the partitions' clk_core pins, as in functional mode
 set_propagated_clock [get_clocks clk_scan_core*]
 
 # test controls
