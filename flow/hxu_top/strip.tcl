@@ -125,11 +125,13 @@ foreach port $strip_ports {
     incr index
 }
 # Under the partition row the strip holds its buffers and taps alone. Logic that the placer put between them
-# routed along the strip, below the partitions, and overflowed it.
+# routed along the strip, below the partitions, and overflowed it. The blockage is soft, because the placement
+# check counts fixed cells under a hard one as misplaced.
 set blockage_left [expr {round(($row_left - $halo_x) * $dbu)}]
 set blockage_right [expr {round(($row_left + $row_width + $halo_x) * $dbu)}]
-odb::dbBlockage_create $block $blockage_left [[[lindex $strip_rows_found 0] getBBox] yMin] $blockage_right \
-    [expr {round($strip_top * $dbu)}]
+set blockage [odb::dbBlockage_create $block $blockage_left [[[lindex $strip_rows_found 0] getBBox] yMin] \
+    $blockage_right [expr {round($strip_top * $dbu)}]]
+$blockage setSoft
 
 puts [format "port strip: %d buffers, %d of them %s, in %d rows from %.3f to %.3f um" $index $clock_count \
     $strip_clock_buffer $strip_rows $margin_bottom $strip_top]
