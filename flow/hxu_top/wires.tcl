@@ -39,19 +39,8 @@ proc destroy_stale_wires {shapes_before} {
 proc route_eco_stage {stage report} {
     global build platform signal_layers
     global_route -end_incremental
-    # After an incremental change the router can stop with violations left, and a further call goes on from its
-    # wires, so it is called again while any are left, three times at most.
-    for {set round 0} {$round < 3} {incr round} {
-        detailed_route -output_drc $build/${stage}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-            -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-        set file [open $build/${stage}_drc.rpt]
-        set left [regexp -all {violation type} [read $file]]
-        close $file
-        if {!$left} {
-            break
-        }
-        puts "$stage: $left router violations left after call [expr {$round + 1}]"
-    }
+    detailed_route -output_drc $build/${stage}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
     check_wiring
     # extraction drops the router's patches, so the database is written first
     write_db $build/$stage.odb
