@@ -358,20 +358,23 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
      - 16 x 16.72 x 84.0 um
      - 22,472 um2
    * - top cell area
-     - 2,642 um2 synthesized, taken as 2.1 times that once placed (taps and repair buffers on the wide buses)
-     - 5,548 um2
+     - 3,097 um2 synthesized, taken as 2.1 times that once placed (taps and repair buffers on the wide buses)
+     - 6,504 um2
    * - top core area
-     - (5,548 + 8 x 5,727.5 + 22,472) um2 / 0.52
-     - 142,001 um2
+     - (6,504 + 8 x 5,727.5 + 22,472) um2 / 0.52
+     - 143,839 um2
+   * - port strip
+     - 4 rows of 0.27 um above the core margin, then the partition halo of 1.0 um, the partition origin rounded up to 0.192 um
+     - 2.688 um (partition origin)
    * - top core height
-     - 0.576 + 57.24 (partition) + 8.0 (router strip) + 84.0 (bank) + 1.0 (halo) + 2.7 (trunk spine), rounded up to rows
-     - 153.09 um
+     - 2.688 (partition origin) + 57.24 (partition) + 8.0 (router strip) + 84.0 (bank) + 1.0 (halo) + 2.7 (trunk spine) - 0.54 (margin), rounded up to the SRAM grid and to rows
+     - 155.25 um
    * - top core width
-     - 142,001 / 153.09
-     - 928.06 um
+     - 143,839 / (155.25 - 2.112), the port strip's 2.112 um left out
+     - 939.28 um
    * - top die
-     - core and margins
-     - 928.926 x 154.170 um (6.03:1)
+     - core and margins, the link regions rounded to the partition grid
+     - 940.446 x 156.330 um (6.02:1), 147,022 um2
    * - partition row
      - 8 x 100.062 + 7 x 4.194
      - 829.9 um
@@ -381,7 +384,9 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the gates between the link registers and the pins, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um above the partition row in the free column between banks 3 and 4. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge, above the port strip, with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the gates between the link registers and the pins, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um above the partition row in the free column between banks 3 and 4. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+
+The port strip holds a buffer of the top for each core port, so that every port that meets a partition pin has a buffer at the top. It is four rows high (0.54 to 1.62 um above the die edge) and runs the length of the core, and the partitions stand on it, clear of it by their 1.0 um halo. Each input runs from its pin through a ``BUFx2`` (the constraints' driving cell) to its partition pin, and each output the other way. Each ``clk_core{i}`` passes a ``BUFx4f`` clock buffer, and ``rst_core{i}_n`` a ``BUFx2``. The floorplan script finds the ports by their nets, as those that join a top port to a pin on a partition's south edge (4,440 ports, 555 per partition). It places the buffers in pin order from west to east, each under its own pin and taking the four rows in turn, clear of the taps, and fixes them. The buffers and both of their nets are kept from repair. A buffer then stands within 0.2 um of its pin, and its two wires run straight up on the layer of the pin. The 555 buffers of a partition take 150 um of the 400 um of strip rows below it. A placement blockage over the strip below the partition row keeps all other cells out, because logic placed between the buffers routed along the strip and overflowed it. Every partition column carries about 555 vertical nets per 100 um through the strip on M3 and M5. Global routing of the top found no congestion in the strip (run record Top port strip). ``clk_fab`` reaches the fab clock mux through a ``BUFx4f`` root buffer, which stands fixed in the top row beside the pin, east of the mux cells.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 
@@ -409,26 +414,72 @@ Port budgets
 
    * - ports
      - level
-     - budget (input and output, minimum 0 ps)
+     - budget (minimum 0 ps unless given)
      - counted from
    * - core ports
      - top
-     - 400 ps of clk_core{i}
+     - 400 ps of clk_core{i}, input and output
      - the port's clock edge
    * - core ports
      - partition
-     - 400 ps of clk_core
+     - 436 ps of clk_core in (minimum -6 ps), 492 ps out
      - the partition's ``clk_core`` pin
    * - link ports
      - top
-     - 500 ps of clk_fab
+     - 500 ps of clk_fab, input and output
      - the mean clock arrival at the port registers
    * - fab ports
      - partition
      - see below
      - the mean clock arrival at the partition's registers
 
-The core-port registers are inside the partitions, where the mean arrival at the top's registers does not see them, so the top's core-port budgets count from the port's clock edge. The partition's core-port budgets count from its ``clk_core`` pin as well. Its port registers sit on the earliest branch of its core tree, and the hold buffering that this needs is added and counted inside the partition. The fab ports of the partition count from the mean arrival at its registers, which lines up with the top's registers because the partition's ``clk_fab`` pin is driven early by its insertion delay.
+The core-port registers are inside the partitions, where the mean arrival at the top's registers does not see them, so the top's core-port budgets count from the port's clock edge. The partition's core-port budgets count from its ``clk_core`` pin, behind the port strip. Its port registers sit on the earliest branch of its core tree, and the hold buffering that this needs is added and counted inside the partition. The fab ports of the partition count from the mean arrival at its registers, which lines up with the top's registers because the partition's ``clk_fab`` pin is driven early by its insertion delay.
+
+Core ports of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port strip delays every core signal by its buffer and wires (t_buf) and the partition's ``clk_core`` pin by the clock buffer (t_clk). An input that arrives 400 ps after the port's clock edge reaches the partition pin 400 + t_buf after that edge, which is 400 + t_buf - t_clk after the partition's clock edge. An output must reach the top pin 909 - 400 ps after the port's clock edge, so it must leave the partition pin 909 - 400 - t_buf - t_clk after the partition's edge. The partition's input budget is therefore 400 + t_buf - t_clk and its output budget 400 + t_buf + t_clk, with t_buf the latest data delay over all core ports at SS. For an input t_clk is the earliest clock buffer delay at SS, which leaves the least time to the capture. For an output it is the latest, because the clock buffer delays the launch. An input can change t_buf (earliest) after the port's edge, while the partition's edge comes t_clk (latest) after it, so the partition's minimum input delay is the least of t_buf - t_clk over SS and FF. An output cannot change before the port's edge plus t_clk and t_buf, so a minimum output delay of 0 ps leaves margin.
+
+The delays were measured by ``make strip-delays`` on the placed top of run ``top_port_strip_place`` (run record Top port strip), with derates and estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay through the strip (earliest / latest)
+     - SS
+     - FF
+   * - inputs, port to partition pin
+     - 24.7 / 41.3 ps
+     - 12.4 / 19.3 ps
+   * - outputs, partition pin to port
+     - 33.3 / 60.8 ps
+     - 16.0 / 26.1 ps
+   * - ``clk_core{i}``, port to partition pin
+     - 24.9 / 30.5 ps
+     - 12.7 / 15.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition core-port budget
+     - derivation
+     - value
+   * - input, maximum
+     - 400 + 60.8 - 24.9
+     - 436 ps
+   * - output, maximum
+     - 400 + 60.8 + 30.5
+     - 492 ps
+   * - input, minimum
+     - 24.7 - 30.5 at SS (12.4 - 15.1 at FF)
+     - -6 ps
+   * - output, minimum
+     - no less than 0
+     - 0 ps
+
+The latest data delay is that of an output, whose buffer takes the slow edge of the partition's own output driver. The inputs alone reach 41.3 ps, so the input budget leaves about 20 ps to the top. On the placed top with the strip's placement blockage the outputs reach 50.0 ps and the clock buffers 25.0 to 30.6 ps, so both budgets hold about 11 ps in hand.
+
+In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 5 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold 4.4 ps worse than the partition alone, where the clock reaches the partition through the top's buffers. The partition repairs that hold at its clock tree stage.
 
 The fab ports of the partition take this first split of the clk_fab cycle (estimate, to be checked against the placed top):
 

@@ -93,3 +93,6 @@ ci_trial_5,ec34373,both,ci,,,,,,,,make ci on a clean clone with an empty HOME pa
 top_signoff_shift_eco,0a2efc2,top,sign-off,-16.6,-70.9,6.4,0,0,7624.3,60362,SIGNOFF FAIL in 98 minutes: 26 passed; clocks fail (31 clock pins over 60 ps at TT); record error (no --record yet); slack open (27 link-input endpoints at SS); electrical open (5 slew pins; port rule 4433 ports of which 4432 on partition pins); IR 0.86%; 206.1 mW; mutants 27 of 30
 ci_trial_6,c34f411,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 14 minutes 10 seconds
 top_pending_check,60588aa,top,sign-off slack electrical clocks record,-16.6,-70.9,6.4,,,,,slack and electrical OPEN under the rewritten pending rows with the whole run's figures; stopped after 50 minutes before clocks and record reported
+top_port_strip_place,7d55788,top,global route,-262.4,-25773.6,17.3,20726,,147022,,port strip without a placement blockage: logic placed between the strip buffers routed along the strip (20726 gcell edges short against 524 on main); strip delays for the partition budgets taken from its placement
+port_strip_budgets,7475371,hxu_port,final,-71.8,-5351.0,13.3,0,0,3624.5,25234,core-port budgets 436 ps in (minimum -6 ps) and 492 ps out; out_data misses by 40.8 ps and in_ready by 71.8 ps at SS; 99 delay cells for the 5 ps shift hold budget at the core outputs
+top_port_strip,ed6c504,top,ECO,-35.6,-103.7,8.9,29,31,147022,79778,ECO router left 31 violations at the middle fence edges and extraction refused the layout; finish and sign-off not run; flat on the routed layout: core-output shift hold +3.1 ps at FF; clk_core setup -32.8 ps; clk_fab insertion 608.7 ps at SS over 595
