@@ -94,3 +94,6 @@ top_signoff_shift_eco,0a2efc2,top,sign-off,-16.6,-70.9,6.4,0,0,7624.3,60362,SIGN
 ci_trial_6,c34f411,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 14 minutes 10 seconds
 top_pending_check,60588aa,top,sign-off slack electrical clocks record,-16.6,-70.9,6.4,,,,,slack and electrical OPEN under the rewritten pending rows with the whole run's figures; stopped after 50 minutes before clocks and record reported
 corr_slack,dc8083d,top,sign-off slack,-16.6,-70.9,,,,,,"same layout as top_route_shift_eco; the flow finish read -27.5 ps, the router on its own SPEF -9.7, the router with kit via resistances -22.4, OpenROAD on the DEF with the kit via resistances -16.6 (equal to sign-off on 39 of 40 worst endpoints); run record Timer correlation"
+top_port_strip_place,7d55788,top,global route,-262.4,-25773.6,17.3,20726,,147022,,port strip without a placement blockage: logic placed between the strip buffers routed along the strip (20726 gcell edges short against 524 on main); strip delays for the partition budgets taken from its placement
+port_strip_budgets,7475371,hxu_port,final,-71.8,-5351.0,13.3,0,0,3624.5,25234,core-port budgets 436 ps in (minimum -6 ps) and 492 ps out; out_data misses by 40.8 ps and in_ready by 71.8 ps at SS; 99 delay cells for the 5 ps shift hold budget at the core outputs
+top_port_strip,ed6c504,top,ECO,-35.6,-103.7,8.9,29,31,147022,79778,ECO router left 31 violations at the middle fence edges and extraction refused the layout; finish and sign-off not run; flat on the routed layout: core-output shift hold +3.1 ps at FF; clk_core setup -32.8 ps; clk_fab insertion 608.7 ps at SS over 595
