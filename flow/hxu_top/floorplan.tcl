@@ -53,9 +53,14 @@ set partition_pitch [snap_up [expr {$partition_width + $partition_channel}] $gri
 set row_width [expr {7 * $partition_pitch + $partition_width}]
 # The port strip takes no share of the utilization target, so the width is set by the core height without it.
 set link_width [expr {max($link_width_min, ($core_area / ($core_height - $strip_height) - $row_width) / 2)}]
+set die_height [expr {$margin_bottom + $core_height + $margin_top}]
+
+# The outline is a goal of its own, so the link regions give way where the estimate asks for a larger die, and
+# the utilization then comes out above its target.
+set link_width_max [expr {(($die_area_max / $die_height) - $row_width) / 2 - $margin_left - $grid_x}]
+set link_width [expr {min($link_width, $link_width_max)}]
 set row_left [snap_up [expr {$margin_left + $link_width}] $grid_x]
 set die_width [expr {2 * $row_left + $row_width}]
-set die_height [expr {$margin_bottom + $core_height + $margin_top}]
 set core_left $margin_left
 set core_bottom $margin_bottom
 set core_right [expr {$die_width - $margin_right}]

@@ -4,6 +4,8 @@
 # to 2.1 times the synthesized area at the first placements.
 set target_utilization 52.0
 set cell_growth 2.1
+# the outline's goal, less one partition grid step for snapping (um2)
+set die_area_max 147800
 set core_margin {0.54 0.54 0.432 0.432}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
