@@ -74,7 +74,7 @@ $(TOP_BUILD)/synth.v: $(STAMPS)/hxu_top/synth
 TOP_ENV = DESIGN=hxu_top BUILD_DIR=$(TOP_BUILD) SDC_FILES="$(TOP_SDC_FUNC)" \
 	LEF_FILES="$(LEF_FILES) $(PORT_LEF)" LIB_FILES="$(LIB_SLOW) $(PORT_LIB_SLOW)"
 TOP_LEVEL = $(addprefix flow/hxu_top/,floorplan.tcl macros.tcl regions.tcl pins.tcl pin_order.cfg)
-TOP_CLOCK = $(addprefix flow/hxu_top/,settings.tcl cts.tcl clock_tree.tcl trunk.tcl ports.tcl refill.tcl) \
+TOP_CLOCK = $(addprefix flow/hxu_top/,settings.tcl cts.tcl scan_enable.tcl clock_tree.tcl trunk.tcl ports.tcl refill.tcl) \
 	scripts/zero_skew.py
 
 # every stage reads the level's settings, constraints and the partition's views

@@ -3,6 +3,8 @@ source flow/hxu_top/ports.tcl
 source flow/hxu_top/refill.tcl
 read_stage 5_place
 
+source flow/$design/scan_enable.tcl
+
 # ports that meet logic get a buffer of their own, which repairs keep
 set_opt_config -keep_port_buffers 1
 buffer_bare_ports $port_buffer

@@ -62,6 +62,14 @@ set sram_pin_clearance 2.3
 set pin_layers {M3 M5}
 set pin_corner_space 1.0
 
+# scan enable tree, ahead of the clock tree
+set scan_enable_leaf_size 16
+set scan_enable_branches 6
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set scan_enable_repeater BUFx12f_ASAP7_75t_R
+set scan_enable_step 100.0
+
 # clock tree
 # The trunk is a binary tree of buffers in the spine, one tap per column, built by script before the leaf
 # trees. Clock wires are estimated on M5, where the leaf trees will be routed.
