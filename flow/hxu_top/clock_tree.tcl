@@ -266,7 +266,93 @@ foreach column [dict keys $columns] {
     lappend leaf_nets [get_nets [[[[dict get $columns $column bank] findITerm GCLK] getNet] getName]]
     lappend leaf_nets [get_nets always_on$column]
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -clk_nets $leaf_nets
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew -clk_nets $leaf_nets
+
+# leaf buffers in their sinks' regions
+# The tree builder puts no cell into an exclusive region, so the legalizer carried the leaf buffers of each bank
+# out of its fence, up to 30 um from their registers. A sink whose region differs from the rest of its leaf
+# moves to the nearest leaf of its own region in the same tree, if one lies within reach, and every leaf
+# buffer then stands at the centre of its sinks, in their region.
+proc region_name {inst} {
+    set region [$inst getRegion]
+    expr {$region eq "NULL" ? "" : [$region getName]}
+}
+
+proc sink_centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc leaf_region {net} {
+    set counts [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict incr counts [region_name [$iterm getInst]]
+        }
+    }
+    lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0
+}
+
+set tree_leaves {}
+set leaf_regions [dict create]
+set leaf_trees [dict create]
+foreach net $leaf_nets {
+    foreach leaf [lindex [branch [$block findNet [get_full_name $net]]] 1] {
+        lappend tree_leaves $leaf
+        dict set leaf_regions $leaf [leaf_region $leaf]
+        dict set leaf_trees $leaf $net
+    }
+}
+set moved 0
+foreach net $tree_leaves {
+    foreach iterm [$net getITerms] {
+        set region [region_name [$iterm getInst]]
+        if {![$iterm isInputSignal] || $region eq [dict get $leaf_regions $net]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set best ""
+        set distance [expr {$clock_leaf_reach * $dbu}]
+        foreach other $tree_leaves {
+            if {[dict get $leaf_regions $other] ne $region || [dict get $leaf_trees $other] ne [dict get $leaf_trees $net]} {
+                continue
+            }
+            lassign [sink_centre [lmap load [$other getITerms] {if {[$load isInputSignal]} {set load} else continue}]] x y
+            set far [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+            if {$far < $distance} {
+                set distance $far
+                set best $other
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+}
+set joined 0
+foreach net $tree_leaves {
+    set sinks [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [sink_centre $sinks] x y
+    set width [[$driver getMaster] getWidth]
+    $driver setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+    set region [$block findRegion [dict get $leaf_regions $net]]
+    if {[dict get $leaf_regions $net] ne "" && [$driver getRegion] eq "NULL"} {
+        $region addInst $driver
+        incr joined
+    }
+}
+detailed_placement
+puts "clock leaves: $moved sinks moved to a leaf of their region, $joined leaf buffers joined a region"
 
 set ::clock_tree_built 1
 read_constraints
@@ -274,7 +360,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # srams on the register trees
-# Each SRAM clock pin joins the leaf net of its bank tree whose driver stands nearest to it.
+# Each SRAM clock pin gets a buffer of its own beside it, in parallel with the leaf buffer of its bank tree
+# that stands nearest. Hung on that leaf's net, its pin and 60 um of wire had slowed the leaf's registers.
 dict for {bank pins} $srams {
     set leaves [lindex [branch [[[dict get $columns $bank bank] findITerm GCLK] getNet]] 1]
     foreach pin $pins {
@@ -289,10 +376,20 @@ dict for {bank pins} $srams {
                 set best $net
             }
         }
-        $pin connect $best
-        puts [format "sram %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] $distance]
+        set leaf_buffer [[$best getFirstOutput] getInst]
+        set name [[$pin getInst] getName]_clock
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [string map {. _ / _} $name]]
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect [odb::dbNet_create $block [string map {. _ / _} $name]_net]
+        $pin connect [[$buffer findITerm Y] getNet]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$block findRegion bank$bank] addInst $buffer
+        puts [format "sram %s beside %s, %.1f um from it" [[$pin getInst] getName] [$leaf_buffer getName] $distance]
     }
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # branch balance
@@ -341,6 +438,22 @@ dict for {group info} $groups {
 estimate_parasitics -placement
 foreach inst $fixed_cells {
     $inst setDoNotTouch 1
+}
+
+# Repairs after this stage would size the leaf trees for setup and area, past the slew that they were built to.
+foreach net $leaf_nets {
+    set queue [list [$block findNet [get_full_name $net]]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
 }
 
 set clock_groups [dict create clk_fab [dict map {group info} $groups {dict get $info pins}]]

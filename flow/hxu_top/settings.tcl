@@ -82,6 +82,8 @@ set always_on_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
+set clock_max_slew 65
+set clock_leaf_reach 20.0
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
 set partition_clock_buffer BUFx24_ASAP7_75t_R
 set clock_pad_step 20
