@@ -69,12 +69,13 @@ fence link_east [list [expr {[lindex $row_boxes end 2] + $macro_halo}] $link_bot
 
 # middle stages, in the free column between banks 3 and 4
 # Every register stage that carries a packet, the configuration or the apply window across the die stops
-# here, so that no stage spans more than half the die. The region stands on the partition row, level with
-# the link registers at both ends.
+# here, so that no stage spans more than half the die. The region stands a strip above the partition row,
+# because the east pins of partition 3 and the west pins of partition 4 lie under it. Standing on the row, it
+# had kept the cells at those pins out, and their wires detoured round it (13 fF for 6 um).
 set middle_west [expr {[tcl::mathfunc::max {*}[lmap box [dict get $bank_srams 3] {lindex $box 2}]] + $macro_halo}]
 set middle_east [expr {[tcl::mathfunc::min {*}[lmap box [dict get $bank_srams 4] {lindex $box 0}]] - $macro_halo}]
 set middle_centre [expr {($middle_west + $middle_east) / 2}]
-set middle_bottom [expr {[lindex $row_boxes 0 3] + $macro_halo}]
+set middle_bottom [expr {[lindex $row_boxes 0 3] + $macro_halo + $middle_pin_strip}]
 fence middle [list [expr {$middle_centre - $middle_width / 2}] $middle_bottom \
     [expr {$middle_centre + $middle_width / 2}] [expr {$middle_bottom + $middle_height}]] \
     {{^u_config\.middle_} {^packet_waiting_q} {^u_tracker\.apply_due_q}}

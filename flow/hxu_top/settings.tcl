@@ -20,9 +20,11 @@ set macro_halo 1.0
 set link_pin_strip 12.0
 set link_height 80.0
 
-# region of the middle stages, above the partition row between banks 3 and 4
+# region of the middle stages, above the partition row between banks 3 and 4 and a strip for the cells at
+# the partition pins below it
 set middle_width 24.0
 set middle_height 40.0
+set middle_pin_strip 8.0
 
 # The partition origins sit on the common multiple of the M3, M5 and M7 pitches (0.576 um) in x and of the
 # M4 and M6 pitches (0.192 um) in y, so that its pins and straps land on the top's tracks. The SRAM pins need
