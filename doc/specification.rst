@@ -289,6 +289,26 @@ Clock budgets
 
 The SRAM clock pins may be tapped up to 50 ps ahead of the bank registers, to meet the SRAM's 50 ps hold with few buffers. That offset is spent inside the 100 ps skew limit, which leaves 50 ps for the leaf trees and the trunk across SS and FF. On clk_core the port registers take the earliest branch of the tree, and their offset counts within the 80 ps.
 
+The slew at a register clock pin is limited to 60 ps at TT. The tree is built and repaired at SS, where a clock pin's slew is higher by a factor that grows with the share of wire in it. On the first routed top the TT slew was 0.68 to 0.83 times the SS slew at the same pins. A TT aim of 54 ps (10% margin) divided by the highest ratio gives the SS aim of the leaf trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - TT aim
+     - 60 ps limit less 10%
+     - 54 ps
+   * - TT over SS slew at a clock pin
+     - highest on the first routed top
+     - 0.83
+   * - SS aim of the leaf trees
+     - 54 ps / 0.83
+     - 65 ps
+
+Every leaf buffer stands in the region of its sinks, and each SRAM clock pin has a buffer of its own beside it.
+
 Trunk
 ~~~~~
 
@@ -381,7 +401,7 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the gates between the link registers and the pins, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um above the partition row in the free column between banks 3 and 4. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
+The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced 12 um above the south edge and 80 um high, so that the gates between the link registers and the pins, which are not in the fence, stand beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um in the free column between banks 3 and 4, 8 um above the partition row. That fence lies over the east pins of partition 3 and the west pins of partition 4, and the strip below it holds the cells at those pins. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 
@@ -398,6 +418,8 @@ Scan
 ----
 
 Flops are swapped to SDFH cells after the floorplan and stitched by location after the first global placement. A chain does not mix clock domains. Each partition has one chain per domain (core and fab), and the top has two fab-domain chains, one for the west half of the strip and one for the east half, for 18 chains at the top. No chain ends on the first stage of a synchronizer, because the scan-out wire would load the node that has to resolve metastability.
+
+``scan_en`` is held by case analysis in both modes, so no timing repair buffers it. At the top it is distributed by a buffer tree that is built by script after placement and ahead of the clock tree: leaves of at most 16 scan enables within one region or column, branches of at most six, and a repeater at least every 100 um.
 
 In shift mode each domain is clocked by clk_scan through its own tree, and each regional and root gate is open through its test enable. Functional paths between domains then become same-clock paths. They are cut in the shift constraints only with a stated proof (``scan_en`` selects the scan input). The port budgets in shift mode are 2 ns.
 
