@@ -26,9 +26,11 @@ set strip_clock_buffer BUFx4f_ASAP7_75t_R
 set link_pin_strip 12.0
 set link_height 80.0
 
-# region of the middle stages, above the partition row between banks 3 and 4
+# region of the middle stages, above the partition row between banks 3 and 4 and a strip for the cells at
+# the partition pins below it
 set middle_width 24.0
 set middle_height 40.0
+set middle_pin_strip 8.0
 
 # The partition origins sit on the common multiple of the M3, M5 and M7 pitches (0.576 um) in x and of the
 # M4 and M6 pitches (0.192 um) in y, so that its pins and straps land on the top's tracks. The SRAM pins need
@@ -68,6 +70,14 @@ set sram_pin_clearance 2.3
 set pin_layers {M3 M5}
 set pin_corner_space 1.0
 
+# scan enable tree, ahead of the clock tree
+set scan_enable_leaf_size 16
+set scan_enable_branches 6
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set scan_enable_repeater BUFx12f_ASAP7_75t_R
+set scan_enable_step 100.0
+
 # clock tree
 # The trunk is a binary tree of buffers in the spine, one tap per column, built by script before the leaf
 # trees. Clock wires are estimated on M5, where the leaf trees will be routed.
@@ -80,6 +90,8 @@ set always_on_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
+set clock_max_slew 65
+set clock_leaf_reach 20.0
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
 set partition_clock_buffer BUFx24_ASAP7_75t_R
 set clock_pad_step 20
