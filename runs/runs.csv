@@ -93,3 +93,4 @@ ci_trial_5,ec34373,both,ci,,,,,,,,make ci on a clean clone with an empty HOME pa
 top_signoff_shift_eco,0a2efc2,top,sign-off,-16.6,-70.9,6.4,0,0,7624.3,60362,SIGNOFF FAIL in 98 minutes: 26 passed; clocks fail (31 clock pins over 60 ps at TT); record error (no --record yet); slack open (27 link-input endpoints at SS); electrical open (5 slew pins; port rule 4433 ports of which 4432 on partition pins); IR 0.86%; 206.1 mW; mutants 27 of 30
 ci_trial_6,c34f411,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 14 minutes 10 seconds
 top_pending_check,60588aa,top,sign-off slack electrical clocks record,-16.6,-70.9,6.4,,,,,slack and electrical OPEN under the rewritten pending rows with the whole run's figures; stopped after 50 minutes before clocks and record reported
+top_clock_slew,worktree,top,sign-off slack electrical clocks,-5.8,-75.0,-10.1,,0,,,leaf buffers in their sinks' regions at a 65 ps SS slew aim and a buffer per SRAM: TT clock-pin slew worst 36.3 ps (was 63.9) with none over 60; scan_en tree by script and middle fence 8 um above the row: no slew over 320 ps at SS (was 5 pins); flat clk_fab insertion 554.9 ps and skew 61.6 ps; one new shift hold miss at FF (-10.1 ps)
