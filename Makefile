@@ -183,19 +183,26 @@ signoff-port: $(PORT)/final.def $(PORT)/final.gds
 	signoff run signoff/hxu_port.toml --out $(BUILD)/signoff/hxu_port -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # both levels from the sources to GDS, then the whole sign-off run of each, partition first, with its figures
-# recorded, and the project's own checks of the layouts. Every check runs after a failure too, and the table
-# at the end gives each verdict.
-SIGNOFF_CHECKS = signoff-port signoff-top check-flat trunk-report idle-power check-targets scan-shift-port \
-	scan-shift-top reset-x
+# recorded, and the project's own checks of the layouts. The partition's run goes alongside the top's layout,
+# which needs only its views. Every check runs after a failure too, and the table at the end gives each verdict.
+SIGNOFF_CHECKS = signoff-top check-flat trunk-report idle-power check-targets scan-shift-port scan-shift-top reset-x
 
 # a dry run (make -n) marks each check as such instead of passed
 SIGNOFF_PASS = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry-run,pass)
 
-signoff: gds-port lef-port lib-port gds-top
+signoff: gds-port lef-port lib-port
 	@mkdir -p $(BUILD)/signoff; \
 	table=$(BUILD)/signoff/checks.txt; \
 	failed=0; \
 	printf '%-16s %-8s %s\n' check verdict seconds > $$table; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-port SIGNOFF_FLAGS=--record > $(BUILD)/signoff/signoff_port.log 2>&1 & \
+	partition=$$!; \
+	if $(MAKE) --no-print-directory gds-top; then layout=ok; else layout=FAIL; failed=1; fi; \
+	if wait $$partition; then verdict=$(SIGNOFF_PASS); else verdict=FAIL; failed=1; fi; \
+	tail -5 $(BUILD)/signoff/signoff_port.log; \
+	printf '%-16s %-8s %d\n' signoff-port $$verdict $$(( $$(date +%s) - start )) >> $$table; \
+	printf '%-16s %-8s %d\n' gds-top $$layout $$(( $$(date +%s) - start )) >> $$table; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check SIGNOFF_FLAGS=--record; then verdict=$(SIGNOFF_PASS); else verdict=FAIL; failed=1; fi; \
