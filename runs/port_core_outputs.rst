@@ -1,7 +1,7 @@
 Core output setup of hxu_port at SS
 ===================================
 
-The partition was rebuilt from synthesis to the routed layout with ``make THREADS=4 handoff-port spef-port timing-port`` and judged on ``final_timing_func_ss.rpt``. The core-port budgets (436 ps in, 492 ps out, from the partition's clk_core pin) were left as they are.
+The partition was rebuilt from synthesis to the routed layout with ``make THREADS=4 handoff-port spef-port timing-port`` and judged on ``final_timing_func_ss.rpt``. The core-port budgets (436 ps in, 492 ps out, from the partition's clk_core pin) were left as they are. Neither attempt was taken into the design: the RTL copy of the reset synchronizer stayed on its trial commit 1dfe5d0, and the layout that sign-off judges keeps the -67.5 ps miss.
 
 Cause
 -----
