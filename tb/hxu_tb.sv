@@ -1645,6 +1645,32 @@ module hxu_tb;
       end
     end
     drain("rows with tag errors");
+
+    // at each link, a beat whose row field differs from its row's in one bit, for every bit in turn. One step
+    // at a time, so that no row waits for ring space and each error is reported soon after its beat.
+    for (int base = 0; base < 12; base += sb.cfg.halo) begin
+      sb.push_steps(1);
+      for (int l = 0; l < 2; l++) begin
+        beat_t rows [$];
+        int flip;
+        rows = sb.link_queue[l];
+        sb.link_queue[l].delete();
+        flip = base;
+        foreach (rows[i]) begin
+          sb.link_queue[l].push_back(rows[i]);
+          if (i > 0 && rows[i - 1].tag[13:12] == KIND_START) begin
+            item = rows[i];
+            item.tag[flip % 12] = !item.tag[flip % 12];
+            item.data = ~item.data;
+            item.gap = 0;
+            sb.link_queue[l].push_back(item);
+            flip++;
+          end
+        end
+      end
+      drain($sformatf("link beats one row bit off, bits %0d to %0d", base, base + sb.cfg.halo - 1));
+    end
+
     for (int p = 0; p < 10; p++) begin
       $display("%s: %0d in_error pulses", port_name(p), sb.errors_reported[p]);
       if (sb.errors_reported[p] == 0) begin
