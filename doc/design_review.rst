@@ -1,7 +1,7 @@
 Muskoka-HXU design review
 =========================
 
-The plan of the block was reviewed before any design work by engineers who had no part in it and worked only from the requirements, the plan and the draft limits. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself) and reported only faults they could show. A second review of the changed plan added DR-15 to DR-18. Each finding was upheld, and the plan was changed as stated. Muskoka-HXU specification and Muskoka-HXU interface give the design as fixed.
+The plan of the block was reviewed before any design work by engineers who had no part in it and worked only from the requirements, the plan and the draft limits. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself) and reported only faults they could show. A second review of the changed plan added DR-15 to DR-18, and the review of the changed plan after the first full pass added the rows of the second table. Each finding was upheld, and the plan was changed as stated. Muskoka-HXU specification and Muskoka-HXU interface give the design as fixed.
 
 Bench runs are named by their test plusarg (test=NAME).
 
@@ -130,5 +130,93 @@ Bench runs are named by their test plusarg (test=NAME).
      - A core reset drops only the beats of the partial row. Completed rows drain to both banks, a partial-row beat held in an output register is withdrawn, and ``core_reset`` rises to the neighbour banks only once the ingress FIFO is empty, so ``in_ready`` stays low until both have rewound.
      - message model (counterexample m1b in Protocol models), test=protocol, FIFO unit test (trim cases)
      - closed: test=protocol passes, with the other ten runs
+
+Review of the first full pass
+-----------------------------
+
+A read of the landed layouts, constraints and sign-off reports after the first full pass changed the plan in three places (RV-1, RV-3, RV-7). The second plan review's cases 5 and 6 had no rows until then, and case 6 is RV-7. The changed plan was reviewed again, as the first plan was, by a reviewer who had no part in it and worked only from the requirements and the changed plan (CR-1 to CR-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - number
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - RV-1
+     - 4,432 top core ports run from a top pin straight to a partition pin with no cell of the top between them, so the top's port rule reports each, and the top's boundary rests on the partition's internals.
+     - high
+     - A row strip along the south edge holds a buffer of the top for every port that meets a partition pin, placed in pin order, and ``clk_fab`` passes a root buffer. The partition's core-port budgets are derived anew from the top's, less the strip.
+     - sign-off electrical check of the top (port rule), flat timing of the core ports
+     - STATUS_RV1
+   * - RV-3
+     - ``east_out_ready`` (500 ps input budget) reaches partition 7's ``to_east_ready`` (600 ps budget) through top logic, and link data pass logic before the link head registers: 27 setup misses at SS and a flat miss.
+     - high
+     - Registered link boundaries: inputs captured in a flop at the port, outputs from flops through a two-entry output buffer whose upstream ready is a flop, and the bank gate woken from the capture stage, so the 4-edge landing bound still holds.
+     - test=link, sign-off slack at SS, flat timing
+     - STATUS_RV3
+   * - DR-20
+     - Second review, case 5. Both FIFO pointers of a partition rest at a non-zero value, every gate is closed and the ports are idle; ``rst_core{i}_n`` is asserted for five clk_core cycles and then one beat is sent.
+     - medium
+     - None needed: the beat is taken once as the first beat of a new row and leaves once on each neighbour bus, and credit keeps its count. The case is a directed test.
+     - test=reset_timing (core reset at rest with both pointers off zero)
+     - covered: test=reset_timing passes
+   * - DR-21
+     - Second review, case 6, and RV-7. ``rst_fab_n`` asserting 450 ps before a clk_core edge dropped ``in_ready``, ``out_valid`` and ``credit`` in mid-cycle at a running core that is not reset.
+     - high
+     - The core side takes the fab reset through a clk_core synchronizer, so its logic and its port outputs enter reset on one clk_core edge (the second after assertion), and it leaves the reset only after the fab side has.
+     - test=fab_reset, test=reset_timing (fab reset asserted at seven clk_core phases in mid-burst)
+     - covered: both pass
+   * - CR-1
+     - The partition's output budget took the strip's clock buffer at its earliest delay, but that buffer delays the launch, so an output meeting its own budget would miss flat setup at SS by about 7 ps.
+     - medium
+     - The output budget takes the latest clock buffer delay: 400 + 61 + 31 = 492 ps.
+     - flat setup at SS on every core output
+     - STATUS_CR1
+   * - CR-2
+     - A hold budget of 0 ps on the partition's core inputs is optimistic, because the strip's clock buffer delays the capture clock, by up to 7.75 ps with example delays.
+     - medium
+     - The input hold budget is the earliest data buffer delay less the latest clock buffer delay, -6 ps.
+     - flat hold at SS and FF on every core input
+     - STATUS_CR2
+   * - CR-3
+     - The fab side enters a fab reset at once and the core side two or three clk_core edges later. In the gap a running core completes transfers that are dropped, and a grant count that jumps from 5 to 0 can be sampled half-way and shown on ``credit`` as a false grant.
+     - high
+     - The partition's fab pointers and its copy of the grant count are reset on a clk_fab edge, and ``credit`` passes one more register stage, so a code sampled during the jump is masked by the same core-side reset. The interface states that beats accepted before the core side closes are discarded. An ``out_valid`` pulse remains possible when a synchronizer resolves late.
+     - test=reset_timing (credit shows only its old or its reset code before the reset reaches the port)
+     - open: the late-resolving case is not covered by a test
+   * - CR-4
+     - The core side could leave a fab reset before the fab side and accept a beat while the fab side was still in reset.
+     - low
+     - The core side's synchronizer takes the fab side's synchronized reset, so it is released only after the fab side.
+     - test=reset_timing (access in the first cycle after the release)
+     - covered: test=reset_timing passes
+   * - CR-5
+     - A ``rst_fab_n`` pulse shorter than the slowest clk_core period can fall between two clk_core edges, so the fab side resets alone and a running core is offered stale beats.
+     - medium
+     - Not fixed. The interface requires ``rst_fab_n`` to last at least 5 cycles of every clk_core at its current rate, which the cluster's reset controller must meet. Catching a short pulse in the core domain adds two clk_core edges to the release.
+     - none yet
+     - open
+   * - CR-6
+     - About 820 new flops per link end beside the pins would not fit the 12 um strip under the link fence.
+     - medium
+     - The capture registers and output buffers join their link's fence, whose 80 um height holds them, and only the reset gating stands in the strip.
+     - global routing and the floorplan check of the integrated layout
+     - STATUS_CR6
+   * - CR-7
+     - The two-in-three link limit applied without contention, so a back-to-back link burst into an idle bank landed its 7th beat 5 edges after capture and its 9th 6 edges after.
+     - medium
+     - The limit applies only while another requester of the bank waits; a link alone on its bank is granted at every edge.
+     - test=link (32-beat bursts into idle banks, every beat within 4 edges)
+     - covered: test=link passes
+   * - CR-8
+     - The strip's port list counted 4,440 nets, not 4,432, and ``rst_fab_n``, ``clk_scan``, ``scan_en`` and ``scan_mode`` also meet partition pins without a buffer of the top.
+     - low
+     - The strip finds its ports by net query (4,440, 555 a partition, ``in_error`` included). Of the other four, ``rst_fab_n`` and ``scan_en`` meet a buffer of the top first. ``scan_mode`` meets the partitions' pins directly but is held constant in both modes, and ``clk_scan`` meets the fab clock mux, which passes clk_fab in the functional mode. The sign-off port rule judges whether either needs a buffer.
+     - sign-off port rule on the integrated top
+     - STATUS_CR8
 
 A finding is covered once the run or test named for it has passed and is recorded in runs/ or in the bench results. Open findings stand in the sign-off pending list where a check measures them.

@@ -24,7 +24,10 @@ set strip_clock_buffer BUFx4f_ASAP7_75t_R
 
 # link regions, above a strip along the south edge for the logic next to the link pins
 set link_pin_strip 12.0
-set link_height 80.0
+# The region reaches the trunk spine, so that the link's wires to its bank cross over the SRAM on M6 along its
+# whole height, because the channel under the SRAM, 8 um high, is also the only way to the partition's pins and
+# overflowed at the first link column once the link registers stood in the region.
+set link_height 140.0
 
 # region of the middle stages, above the partition row between banks 3 and 4 and a strip for the cells at
 # the partition pins below it
