@@ -70,7 +70,7 @@ ci: ci-reference ci-stamps ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flo
 
 ci-reference:
 	python3 -m pytest -q tests/test_reference.py tests/test_check_flat.py tests/test_check_port_buffers.py \
-		tests/test_check_pin_order.py
+		tests/test_check_pin_order.py tests/test_cell_purpose.py
 
 ci-fifo:
 	bash tests/fifo/run.sh
