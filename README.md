@@ -63,11 +63,12 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 |---|---|
 | `make ci` | the test command: every check that CI runs (see below) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make bench`, `make bench-sim` | the eleven testbench runs in Verilator and in the simulator |
+| `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
 | `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
 | `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stages (functional, then two rounds of shift-mode hold on the chain links) and GDS, always on the routed partition's views and final tree report |
 | `make views-top` | the top's abstract and its timing model at SS, TT and FF, each from the final database in a session of its own |
-| `make spef-port`, `make spef-top` | each level's extracted parasitics, `final_ss.spef` and `final_ff.spef` |
+| `make spef-port`, `make spef-top` | each level's extracted parasitics, `final_ss.spef` and `final_ff.spef`, extracted from the routed DEF as sign-off extracts it |
+| `make timing-port`, `make timing-top` | each level's final timing at SS and FF in both modes, one corner and mode to a session, read as sign-off reads it (run record Timer correlation) |
 | `make flat-timing`, `make trunk-report`, `make idle-power`, `make check-flat` | flat timing of both levels per corner and mode, the trunk report, the idle power ratio, and the check of their targets |
 | `make check-port-buffers` | follows every top port that meets a partition pin into the partition's routed layout, where it must meet buffers or inverters alone (stands in for the sign-off port rule there) |
 | `make check-targets`, `make check-pin-order` | the SLVT share and outline targets of both routed levels, and the routed top's pins against the pin-order file |
