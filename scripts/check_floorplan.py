@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # utilization in percent: placed cells with taps, no fill or decap, plus macro footprints, over the core
 UTILIZATION = {"hxu_port": 58.0, "hxu_top": 52.0}
 UTILIZATION_TOLERANCE = 2.0
+ROW_HEIGHT = 0.27
 MAX_CHANNEL = 12.0
 BANK_OFFSET = 15.0
 CLOCK_PIN_OFFSET = 1.5
@@ -232,9 +233,12 @@ def check_top_macros(checker, design, lef, settings, path, core):
     for name in partitions:
         if components[name]["orient"] != "N":
             faults.append(f"{name} is {components[name]['orient']}, not R0")
-        if abs(boxes[name][1] - core[1]) > 1.0:
-            faults.append(f"{name} is not on the south edge")
     grid_x, grid_y = (float(value) for value in setting(settings, "partition_grid", path))
+    # the partitions stand on the port strip, clear of it by their halo
+    strip = int(setting(settings, "strip_rows", path)[0]) * ROW_HEIGHT + float(setting(settings, "macro_halo", path)[0])
+    for name in partitions:
+        if not 0 <= boxes[name][1] - core[1] - strip <= grid_y + 1e-6:
+            faults.append(f"{name} does not stand on the port strip at the south edge")
     for name in partitions:
         x, y = components[name]["x"], components[name]["y"]
         if abs(x / grid_x - round(x / grid_x)) > 1e-6 or abs(y / grid_y - round(y / grid_y)) > 1e-6:
@@ -291,6 +295,10 @@ def check_top_keepouts(checker, design, lef, settings, path, core, partitions, s
         faults.append(f"spine is {core[3] - spine_bottom:.3f} um high")
     # the fab clock mux, found as the cells on clk_fab and their siblings in its wrapper
     clock_cells = {cell for pins in design["nets"].values() if ("PIN", "clk_fab") in pins for cell, _ in pins if cell != "PIN"}
+    # through the root buffer to the mux
+    roots = {cell for cell in clock_cells if design["components"][cell]["master"].startswith("BUF")}
+    clock_cells |= {cell for pins in design["nets"].values() if any(cell in roots for cell, _ in pins)
+                    for cell, _ in pins if cell != "PIN"}
     wrappers = {cell.rsplit("/", 1)[0] + "/" for cell in clock_cells if "/" in cell}
     spine = (core[0], spine_bottom, core[2], core[3])
     for cell, box in cells.items():
