@@ -175,13 +175,13 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - medium
      - The output budget takes the latest clock buffer delay: 400 + 61 + 31 = 492 ps.
      - flat setup at SS on every core output
-     - STATUS_CR1
+     - open: the partition misses that budget by up to 67.5 ps at SS (run release_signoff)
    * - CR-2
      - A hold budget of 0 ps on the partition's core inputs is optimistic, because the strip's clock buffer delays the capture clock, by up to 7.75 ps with example delays.
      - medium
      - The input hold budget is the earliest data buffer delay less the latest clock buffer delay, -6 ps.
      - flat hold at SS and FF on every core input
-     - STATUS_CR2
+     - covered in the partition: hold meets at SS and FF under the -6 ps minimum (+12.9 ps at FF, run release_signoff)
    * - CR-3
      - The fab side enters a fab reset at once and the core side two or three clk_core edges later. In the gap a running core completes transfers that are dropped, and a grant count that jumps from 5 to 0 can be sampled half-way and shown on ``credit`` as a false grant.
      - high
@@ -205,7 +205,7 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - medium
      - The capture registers and output buffers join their link's fence, whose 80 um height holds them, and only the reset gating stands in the strip.
      - global routing and the floorplan check of the integrated layout
-     - STATUS_CR6
+     - open: the top's first detailed routing had no violation once each link region reached the trunk spine, but the ECO stage's repair buffers crowded the channel under the first and last bank (169 router violations, run release_signoff)
    * - CR-7
      - The two-in-three link limit applied without contention, so a back-to-back link burst into an idle bank landed its 7th beat 5 edges after capture and its 9th 6 edges after.
      - medium

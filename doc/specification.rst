@@ -439,6 +439,40 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
+With the registered link stages the top synthesizes to 29,489 cells. The final layout of the whole sign-off run (run release_signoff) holds these placed cells by purpose, beside the plan's 17,000 and the 29,489 synthesized. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - purpose
+     - cells
+     - um2
+   * - logic
+     - 59,450
+     - 7,301.1
+   * - repeaters on the sideways bank buses
+     - 11,474
+     - 995.1
+   * - hold cells
+     - 9,357
+     - 783.1
+   * - clock tree (buffers, gates, fab clock mux)
+     - 492
+     - 121.9
+   * - port buffers (port strip and clk_fab root)
+     - 4,458
+     - 328.5
+   * - scan_en tree buffers
+     - 753
+     - 100.8
+   * - taps
+     - 15,093
+     - 440.1
+   * - total
+     - 101,077
+     - 10,070.6
+
+
 The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge, above the port strip, with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced from 12 um above the south edge up to the trunk spine, so that its wires to the bank cross over the SRAM along its whole height, and the fence holds the link's capture registers and output buffers too, whose flops face the pins. The reset gating of the ready and error outputs is not in the fence and stands beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um in the free column between banks 3 and 4, 8 um above the partition row. That fence lies over the east pins of partition 3 and the west pins of partition 4, and the strip below it holds the cells at those pins. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
 The port strip holds a buffer of the top for each core port, so that every port that meets a partition pin has a buffer at the top. It is four rows high (0.54 to 1.62 um above the die edge) and runs the length of the core, and the partitions stand on it, clear of it by their 1.0 um halo. Each input runs from its pin through a ``BUFx2`` (the constraints' driving cell) to its partition pin, and each output the other way. Each ``clk_core{i}`` passes a ``BUFx4f`` clock buffer, and ``rst_core{i}_n`` a ``BUFx2``. The floorplan script finds the ports by their nets, as those that join a top port to a pin on a partition's south edge (4,440 ports, 555 per partition). It places the buffers in pin order from west to east, each under its own pin and taking the four rows in turn, clear of the taps, and fixes them. The buffers and both of their nets are kept from repair. A buffer then stands within 0.2 um of its pin, and its two wires run straight up on the layer of the pin. The 555 buffers of a partition take 150 um of the 400 um of strip rows below it. A placement blockage over the strip below the partition row keeps all other cells out, because logic placed between the buffers routed along the strip and overflowed it. Every partition column carries about 555 vertical nets per 100 um through the strip on M3 and M5. Global routing of the top found no congestion in the strip (run record Top port strip). ``clk_fab`` reaches the fab clock mux through a ``BUFx4f`` root buffer, which stands fixed in the top row beside the pin, east of the mux cells.
