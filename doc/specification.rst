@@ -439,7 +439,7 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-With the registered link stages the top synthesizes to 29,489 cells. The final layout of the whole sign-off run (run release_signoff) holds these placed cells by purpose, beside the plan's 17,000 and the 29,489 synthesized. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
+With the registered link stages and the synchronized core-side reset the top synthesizes to 29,884 cells (6,766 flops). The final layout of the whole sign-off run (run release_signoff) holds these placed cells by purpose, beside the plan's 17,000 and the 29,884 synthesized. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
 
 .. list-table::
    :header-rows: 1
