@@ -4,6 +4,15 @@ read_stage 9_shift
 set_propagated_clock [all_clocks]
 source flow/hxu_top/trunk.tcl
 
+# A net that shares its name with a cell takes a suffix, because a netlist reader keeps wires and cells in
+# one name space (the clk_fab root buffer drove a net of its own name).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
