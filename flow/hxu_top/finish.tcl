@@ -4,12 +4,16 @@ read_stage 9_shift
 set_propagated_clock [all_clocks]
 source flow/hxu_top/trunk.tcl
 
-# A net that shares its name with a cell takes a suffix, because a netlist reader keeps wires and cells in
-# one name space (the clk_fab root buffer drove a net of its own name).
+# A net that shares its name with a cell, or with a port that it does not reach, is renamed, because a
+# netlist keeps wires, ports and cells in one name space. The port strip leaves the partition side of each
+# core output under the port's name, which a netlist would join to the port across its buffer, and the
+# clk_fab root buffer drove a net of its own name.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
+    set name [$net getName]
+    set bterm [$block findBTerm $name]
+    if {[$block findInst $name] ne "NULL" || ($bterm ne "NULL" && [$bterm getNet] ne $net)} {
+        $net rename "[string map {\[ _ \] _} $name]_inner"
     }
 }
 
