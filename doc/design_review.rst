@@ -157,7 +157,7 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - high
      - Registered link boundaries: inputs captured in a flop at the port, outputs from flops through a two-entry output buffer whose upstream ready is a flop, and the bank gate woken from the capture stage, so the 4-edge landing bound still holds.
      - test=link, sign-off slack at SS, flat timing
-     - STATUS_RV3
+     - open: test=link passes and the link inputs no longer bind, but the west output buffer's inputs from partition 0 miss setup at SS by 35.7 ps, and the ECO stage's buffers crowd the channels under banks 0 and 7, where the routed top has shorts (run release_signoff)
    * - DR-20
      - Second review, case 5. Both FIFO pointers of a partition rest at a non-zero value, every gate is closed and the ports are idle; ``rst_core{i}_n`` is asserted for five clk_core cycles and then one beat is sent.
      - medium
