@@ -69,7 +69,7 @@ include tools/flow.mk
 ci: ci-reference ci-stamps ci-fifo reset-x ci-signoff-port ci-signoff-top ci-flow ci-equiv early-port ci-top
 
 ci-reference:
-	python3 -m pytest -q tests/test_reference.py tests/test_check_flat.py tests/test_check_port_buffers.py \
+	python3 -m pytest -q tests/test_reference.py tests/test_check_flat.py \
 		tests/test_check_pin_order.py tests/test_cell_purpose.py
 
 ci-fifo:

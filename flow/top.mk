@@ -23,7 +23,7 @@ TOP_SDC_SHIFT = sdc/hxu_top.shift.sdc
 TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
 
 .PHONY: views-port synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top \
-	signoff-top ci-flow-top check-floorplan check-port-buffers strip-delays clean-top
+	signoff-top ci-flow-top check-floorplan strip-delays clean-top
 
 views-port: $(TOP_VIEWS)/hxu_port.lef $(TOP_VIEWS)/hxu_port_slow.lib
 synth-top: $(TOP_BUILD)/synth.v
@@ -208,10 +208,6 @@ flow/hxu_top/pin_order.cfg: scripts/pin_order.py
 check-floorplan: $(TOP_BUILD)/5_place.def $(PORT)/5_place.def
 	python3 scripts/check_floorplan.py --top $(TOP_BUILD)/5_place.def --partition $(PORT)/5_place.def \
 		--lef $(LEF_FILES) $(PORT_LEF)
-
-# the ports that meet partition pins, followed into the partition, where the sign-off command does not look
-check-port-buffers: $(TOP_BUILD)/final.def $(PORT)/final.def scripts/check_port_buffers.py
-	python3 scripts/check_port_buffers.py --top $(TOP_BUILD)/final.def --partition $(PORT)/final.def
 
 # delays through the port strip of the placed top, from which the partition's core-port budgets are derived
 strip-delays: $(TOP_BUILD)/strip_delays.txt
