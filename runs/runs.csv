@@ -100,3 +100,4 @@ top_port_strip,ed6c504,top,ECO,-35.6,-103.7,8.9,29,31,147022,79778,ECO router le
 top_clock_slew,worktree,top,sign-off slack electrical clocks,-5.8,-75.0,-10.1,,0,,,leaf buffers in their sinks' regions at a 65 ps SS slew aim and a buffer per SRAM: TT clock-pin slew worst 36.3 ps (was 63.9) with none over 60; scan_en tree by script and middle fence 8 um above the row: no slew over 320 ps at SS (was 5 pins); flat clk_fab insertion 554.9 ps and skew 61.6 ps; one new shift hold miss at FF (-10.1 ps)
 port_core_reset_copy_root,worktree,hxu_port,final,-44.8,-4800.3,11.1,,,,,reset synchronizer copy gating the core outputs and clocked at the ungated root: credit and in_error off the reset tree; out_valid -44.8 and out_data[99] -20.8 remain; clk_core skew 100.0 ps at SS over the 80 ps limit
 port_core_reset_copy,1dfe5d0,hxu_port,final,-69.7,-11694.1,13.8,,,,,reset synchronizer copy on the ungated tree: no gain (credit[2] -69.7); u_egress.read_data[213] D -68.9; sign-off design and bench not run
+ci_trial_10,b5b89f5,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 33 minutes 44 seconds at THREADS=3 beside the release sign-off run; ci_trial_9 before it stopped on a full disk

@@ -41,11 +41,17 @@ Every figure comes from the clean `make signoff` run of release 1.0 (run release
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of the earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7).
 
-Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) CITRIAL.
+Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit b5b89f5 in 34 minutes at 3 threads on a loaded machine (run ci_trial_10); later commits change the top's finish stage, the pending list, records and documents.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the record of the release run:
 
-OPENLIST
+- Core ports under the port strip. The strip and its clock buffer take about 60 to 90 ps of every core port path, and the partition misses the budgets derived from them by 67.5 ps on its outputs (the reset-gated `credit`, `in_error`, `in_ready` and `out_valid`, and `out_data` behind x1 drivers) and by 35.6 ps on its inputs; the top and flat timing show the same paths (-50.6 ps on `scan_out[6]`, about -36 ps on every core output). Closing them needs the partition's core-side clock tree and output gating reworked (run record Core output setup of hxu_port at SS).
+- Link outputs. `west_out_ready` and `east_out_ready` fan out to the 550 load enables of their output buffer, and partition 0's and 7's read buses reach those buffers through the channel under the first and last bank: -35.7 ps at SS on 518 endpoints.
+- Routing at the link columns. The ECO stage's setup repair crowded the channels under banks 0 and 7, where the router left 168 markers; sign-off counts 57 shorts (LVS) and 24 spacing faults (DRC) there.
+- clk_fab insertion is 658.4 ps at SS against 595 ps in flat timing, after the strip's root buffer (24 ps) and the deeper leaf trees; the trunk was not rebalanced.
+- Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
+- Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
+- Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
 
 ## Release 1.0
 
