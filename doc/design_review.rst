@@ -151,7 +151,7 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - high
      - A row strip along the south edge holds a buffer of the top for every port that meets a partition pin, placed in pin order, and ``clk_fab`` passes a root buffer. The partition's core-port budgets are derived anew from the top's, less the strip.
      - sign-off electrical check of the top (port rule), flat timing of the core ports
-     - STATUS_RV1
+     - covered for the port rule: sign-off's electrical check passes on the top (13 of 13, run release_signoff); the core-port timing through the strip is open (CR-1)
    * - RV-3
      - ``east_out_ready`` (500 ps input budget) reaches partition 7's ``to_east_ready`` (600 ps budget) through top logic, and link data pass logic before the link head registers: 27 setup misses at SS and a flat miss.
      - high
@@ -217,6 +217,6 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - low
      - The strip finds its ports by net query (4,440, 555 a partition, ``in_error`` included). Of the other four, ``rst_fab_n`` and ``scan_en`` meet a buffer of the top first. ``scan_mode`` meets the partitions' pins directly but is held constant in both modes, and ``clk_scan`` meets the fab clock mux, which passes clk_fab in the functional mode. The sign-off port rule judges whether either needs a buffer.
      - sign-off port rule on the integrated top
-     - STATUS_CR8
+     - covered: the port rule passes, so none of the four needs a buffer of its own (run release_signoff)
 
 A finding is covered once the run or test named for it has passed and is recorded in runs/ or in the bench results. Open findings stand in the sign-off pending list where a check measures them.

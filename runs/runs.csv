@@ -101,3 +101,4 @@ top_clock_slew,worktree,top,sign-off slack electrical clocks,-5.8,-75.0,-10.1,,0
 port_core_reset_copy_root,worktree,hxu_port,final,-44.8,-4800.3,11.1,,,,,reset synchronizer copy gating the core outputs and clocked at the ungated root: credit and in_error off the reset tree; out_valid -44.8 and out_data[99] -20.8 remain; clk_core skew 100.0 ps at SS over the 80 ps limit
 port_core_reset_copy,1dfe5d0,hxu_port,final,-69.7,-11694.1,13.8,,,,,reset synchronizer copy on the ungated tree: no gain (credit[2] -69.7); u_egress.read_data[213] D -68.9; sign-off design and bench not run
 ci_trial_10,b5b89f5,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 33 minutes 44 seconds at THREADS=3 beside the release sign-off run; ci_trial_9 before it stopped on a full disk
+release_signoff,20a546e+03ce88b,both,sign-off,-50.6,,9.9,0,57 shorts,147742,101077,"make signoff from a clean clone: partition SIGNOFF FAIL (slack: -67.5 ps core outputs, -35.6 ps core inputs); top run stopped at 114 minutes without a verdict: electrical pass (port rule), slack fail, LVS 57 shorts, DRC 24 markers; flat clk_fab insertion 658.4 ps; idle ratio 7.96%; run record Release run"

@@ -20,7 +20,7 @@ Every figure comes from the clean `make signoff` run of release 1.0 (run release
 | partition setup and hold, SS and FF, both modes | 0 ps or better | setup -67.5 ps at SS on the core outputs (279 of 834 ends) and -35.6 ps on core inputs; hold +12.9 ps at FF | release_signoff |
 | partition mutants and coverage | 85% mutants, 90% lines and branches | 100% mutants, 100% lines and branches | release_signoff |
 | partition static IR drop | at most 1.0% (the partition's share) | 0.37% at 10.0 mW | release_signoff |
-| top sign-off | SIGNOFF PASS | TOPSIGNOFF | release_signoff |
+| top sign-off | SIGNOFF PASS | no verdict: the run was stopped after 114 minutes; electrical (port rule included) and 15 other checks pass, slack, LVS (57 shorts) and DRC fail, IR drop, routing, clocks and the audits were not reported | release_signoff |
 | top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -50.6 ps at SS (clk_core3, `scan_out[6]`), -35.7 ps on clk_fab (TNS -5,370 ps), -36 ps on the core outputs; +183.2 ps at FF; hold +9.9 ps worst (shift, FF) | release_signoff (`make timing-top`) |
 | flat setup and hold, both modes | 0 ps or better | setup -50.1 ps at SS on the core ports, -37.8 ps on clk_fab, -50.3 ps on a reset path bound; hold meets | release_signoff (`make check-flat`) |
 | clk_fab insertion over the whole block | at most 595 ps | 658.4 ps at SS (miss), 392.1 ps at FF, flat | release_signoff |
@@ -55,7 +55,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) and in the reco
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASECOMMIT, tagged `v1.0`. It carries the routed databases that `make signoff` builds from a clean checkout, the hand-off views that `make handoff` builds from them (Muskoka-HXU integration notes, section Hand-off views), and this README, whose figures come from that run. The block is not signed off: neither level gives SIGNOFF PASS, so `signoff run --release` was not made, and the items above stay open.
+Release 1.0 is the commit tagged `v1.0`. It carries the routed databases that `make signoff` builds from a clean checkout, the hand-off views that `make handoff` builds from them (Muskoka-HXU integration notes, section Hand-off views), and this README, whose figures come from that run. The block is not signed off: the partition gives SIGNOFF FAIL and the top's run was stopped without a verdict, so `signoff run --release` was not made, and the items above stay open.
 
 ## Building and testing
 
