@@ -6,7 +6,8 @@ import fnmatch
 import re
 import sys
 from collections import defaultdict
-from pathlib import Path
+
+from check_floorplan import Unreadable, read_lef
 
 PURPOSES = [
     ("logic", "logic"),
@@ -28,51 +29,22 @@ CLOCK_NAME = re.compile(r"^(clkbuf_|trunk_)|_pad\d+$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
-class Unreadable(Exception):
-    pass
-
-
 class Master:
-    def __init__(self, name):
+    def __init__(self, name, macro):
         self.name = name
-        self.area = 0.0
-        self.kind = ""
-        self.outputs = set()
-        self.clock_pins = set()
+        width, height = macro.get("size", (0.0, 0.0))
+        self.area = width * height
+        self.kind = macro["class"]
+        self.outputs = {pin for pin, direction in macro["pins"].items() if direction == "OUTPUT"}
+        self.clock_pins = macro["clock_pins"]
 
 
 def plain(name):
     return name.replace("\\", "")
 
 
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        macro = pin = None
-        for line in Path(path).read_text().splitlines():
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = masters.setdefault(words[1], Master(words[1]))
-                pin = None
-            elif macro is None:
-                continue
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == macro.name:
-                    macro = None
-            elif pin is None and words[0] == "CLASS":
-                macro.kind = " ".join(words[1:])
-            elif pin is None and words[0] == "SIZE":
-                macro.area = float(words[1]) * float(words[3])
-            elif pin is not None and words[:2] == ["DIRECTION", "OUTPUT"]:
-                macro.outputs.add(pin)
-            elif pin is not None and words[:2] == ["USE", "CLOCK"]:
-                macro.clock_pins.add(pin)
+def read_masters(paths):
+    masters = {name: Master(name, macro) for name, macro in read_lef(paths).items()}
     if not masters:
         raise Unreadable("no MACRO in the LEF files")
     return masters
@@ -323,7 +295,7 @@ def main():
     clock_ports = args.clock or ["clk_fab", "clk_core*", "clk_scan"]
 
     try:
-        masters = read_lef(args.lef)
+        masters = read_masters(args.lef)
         layout = Layout(*read_def(args.layout), masters)
     except (OSError, UnicodeDecodeError, ValueError, IndexError, Unreadable) as error:
         print(f"CELL PURPOSE FAIL: unreadable input: {error}")

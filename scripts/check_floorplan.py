@@ -50,7 +50,7 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = macros.setdefault(words[1], {"pins": {}, "obstructions": {}, "class": ""})
+                macro = macros.setdefault(words[1], {"pins": {}, "obstructions": {}, "class": "", "clock_pins": set()})
                 layer = pin = None
             elif macro is None:
                 continue
@@ -63,6 +63,8 @@ def read_lef(paths):
                 macro["pins"][pin] = "INPUT"
             elif words[0] == "DIRECTION" and pin:
                 macro["pins"][pin] = words[1]
+            elif words[:2] == ["USE", "CLOCK"] and pin:
+                macro["clock_pins"].add(pin)
             elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "OBS":
