@@ -102,3 +102,6 @@ port_core_reset_copy_root,worktree,hxu_port,final,-44.8,-4800.3,11.1,,,,,reset s
 port_core_reset_copy,1dfe5d0,hxu_port,final,-69.7,-11694.1,13.8,,,,,reset synchronizer copy on the ungated tree: no gain (credit[2] -69.7); u_egress.read_data[213] D -68.9; sign-off design and bench not run
 ci_trial_10,b5b89f5,both,ci,,,,,,,,make ci on a clean clone with an empty HOME passed in 33 minutes 44 seconds at THREADS=3 beside the release sign-off run; ci_trial_9 before it stopped on a full disk
 release_signoff,20a546e+03ce88b,both,sign-off,-50.6,,9.9,0,57 shorts,147742,101077,"make signoff from a clean clone: partition SIGNOFF FAIL (slack: -67.5 ps core outputs, -35.6 ps core inputs); top run stopped at 114 minutes without a verdict: electrical pass (port rule), slack fail, LVS 57 shorts, DRC 24 markers; flat clk_fab insertion 658.4 ps; idle ratio 7.96%; run record Release run"
+top_link_unfenced,e68f4e1+link RTL,top,global route,,,,3191 nets on 2189 tracks,,149430,,registered link stages outside the link fence: die 969.246 um wide over the outline goal; east output buffer placed under partition 7; GRT-0116 (run record Top link region)
+top_link_fenced,728c086,top,global route,,,,2103 nets on 2021 tracks,,149430,,link stages in an 80 um link fence: global routing stopped at the west link column (run record Top link region)
+top_integration_1,8c0c78b,top,detailed route,-207.6,,,0,93,147742,,port strip and die cap: 93 router violations in the channel under bank 0 after 25 iterations; stopped; led to link regions up to the spine (run record Top link region)
