@@ -45,7 +45,7 @@ Closed since the last release of figures: the timer correlation (the flow's fina
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the record of the release run:
 
-- Core ports under the port strip. The strip and its clock buffer take about 60 to 90 ps of every core port path, and the partition misses the budgets derived from them by 67.5 ps on its outputs (the reset-gated `credit`, `in_error`, `in_ready` and `out_valid`, and `out_data` behind x1 drivers) and by 35.6 ps on its inputs; the top and flat timing show the same paths (-50.6 ps on `scan_out[6]`, about -36 ps on every core output). Closing them needs the partition's core-side clock tree and output gating reworked (run record Core output setup of hxu_port at SS).
+- Core ports under the port strip. The strip and its clock buffer take about 60 to 90 ps of every core port path, and the partition misses the budgets derived from them by 67.5 ps on its outputs (the reset-gated `credit`, `in_error`, `in_ready` and `out_valid`, and `out_data` behind x1 drivers) and by 35.6 ps on its inputs; the top and flat timing show the same paths (-50.6 ps on `scan_out[6]`, about -36 ps on every core output). Closing them needs the partition's core-side clock tree and output gating reworked (run record Core output setup of hxu_port at SS); two clock-tree trials at the tree stage gained nothing (run record Core-port clock tree of hxu_port).
 - Link outputs. `west_out_ready` and `east_out_ready` fan out to the 550 load enables of their output buffer, and partition 0's and 7's read buses reach those buffers through the channel under the first and last bank: -35.7 ps at SS on 518 endpoints.
 - Routing at the link columns. The ECO stage's setup repair crowded the channels under banks 0 and 7, where the router left 168 markers; sign-off counts 57 shorts (LVS) and 24 spacing faults (DRC) there.
 - clk_fab insertion is 658.4 ps at SS against 595 ps in flat timing, after the strip's root buffer (24 ps) and the deeper leaf trees; the trunk was not rebalanced.
