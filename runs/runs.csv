@@ -108,3 +108,4 @@ top_integration_1,8c0c78b,top,detailed route,-207.6,,,0,93,147742,,port strip an
 port_rebuild_6347487,6347487,hxu_port,final,-67.5,-6054.6,39.8,,,,,partition rebuilt from synthesis: the release run's figures to the tenth of a ps (credit[3] -67.5; read_data[49] D -35.6; out_data[99] -31.3); run record Core-port clock tree of hxu_port
 port_tree_scripted_both,worktree,hxu_port,clock tree,-125.9,-8732.5,,,,,,both gated core trees built by script with ICGx5 gates: internal mean 313.2 ps and port mean 276.0 ps at SS (tree builder 278.3 and 253.5); not routed
 port_tree_scripted_port,9519347,hxu_port,clock tree,-82.6,-7895.8,32.5,,,,,port tree by script and port offset 60 ps: port mean 255.3 ps against internal 292.7 ps at SS; no gain; not routed
+top_rebuild_6347487,6347487,top,final,-35.7,-5369.9,,,,,,"top rebuilt to GDS, ECO stages included, on the rebuilt partition (make THREADS=8 gds-top spef-top timing-top): clk_fab setup -35.7 ps and TNS -5,369.9 ps at SS as in the release run; sign-off not run"
