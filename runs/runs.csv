@@ -53,7 +53,7 @@ top_signoff_partial,worktree,top,signoff,-494.7,,11.0,,,,,one run on top_final_f
 top_rebuild_place,worktree,top,detailed placement,-637.8,-687773,23.1,,,5987,61895,spine region holds the fab clock mux cells and stays free (floorplan check 35 of 35); core port nets dont_touch
 top_rebuild_groute,worktree,top,global route,-461.7,-499364,8.2,0 (20.0% of tracks),,,,trunk and pad nets named apart from their buffers
 top_rebuild_final,worktree,top,finish,-398.2,-337836,8.2,0,0,8080,79234,no repair after detailed routing; FF setup -69.3; clk_core7 +20.5; insertion 667.5 ps SS 395.0 ps FF; skew 68.8 ps SS 45.5 ps FF; GDS merged
-ci_trial,8ef60c9,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: every stage passed (mutants at both levels, floorplan check 35 of 35, early sign-off PARTIAL at both levels after the top's scan port budgets were added); about 50 minutes on a loaded machine
+ci_trial,8ef60c9,both,ci,,,,,,,,"make ci on a clean clone with an empty HOME: every stage passed (mutants at both levels, floorplan check 35 of 35, early sign-off PARTIAL at both levels after the top's scan port budgets were added); about 50 minutes on a loaded machine"
 port_signoff_scratch,worktree,hxu_port,sign-off,22.9,,14.1,,0,3547.2,23994,copy of the configuration with the SRAM model and ten crossing entries: 26 passed; record alone fails; clock latency figure 350.1 ps from the shift clock's BUFx2
 port_signoff,84330bc,hxu_port,sign-off,22.8,0,15.2,0,0,3552.4,24015,SIGNOFF PASS with --record: 26 checks pass; 9.97 mW; figures in runs/signoff.csv
 final_bench_check,d351a61,both,sign-off lock design bench mutants,,,,,,,,with test=protocol added: hxu_port PARTIAL with bench and mutants open (the protocol run fails as DR-19 predicts); hxu_top lock design bench PARTIAL with bench open
@@ -72,7 +72,7 @@ top_route_eco,e7333b2,top,final,-10.6,-126.5,2.1,,0,8326.6,75279,east copy of pa
 port_signoff_dr19,84e3884,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF PASS with --record: 26 checks; mutants 30 of 30 and 20 of 20; coverage 100% lines and branches; IR 0.34%; 10.01 mW
 ci_trial_2,1a19eb5,both,ci,,,,,,,,make ci on a clean clone with an empty HOME: passed in about 35 minutes (stamps check; partition and top lock design bench mutants coverage PARTIAL as CI allows; flow to placement; equivalence EQUIVALENT; floorplan check 35 of 35; early runs PARTIAL)
 top_eco_repair_design,worktree,top,ECO trial,,,,,,,,repair_design after the hold buffer removal and after the hold repair: the incremental global route stopped on congestion near (481 um 56 um) beside the middle fence (GRT-0232); not adopted
-top_signoff_final,fb2d3e6,top,sign-off,-7.8,-10.3,-21.3,,0,8326.6,75279,stopped after 160 minutes with drc and power passed; slack open (2 setup endpoints at SS, 39 shift hold endpoints at FF); electrical fail (167 slew pins); crossings unlisted (now listed); gatesim passes every test
+top_signoff_final,fb2d3e6,top,sign-off,-7.8,-10.3,-21.3,,0,8326.6,75279,"stopped after 160 minutes with drc and power passed; slack open (2 setup endpoints at SS, 39 shift hold endpoints at FF); electrical fail (167 slew pins); crossings unlisted (now listed); gatesim passes every test"
 port_signoff_stale_row,de8bf36,hxu_port,sign-off,20.1,0,14.5,0,0,3549.6,24591,SIGNOFF FAIL only on the stale pending row of the mutants; every other check passed; three mutants survived (root gate test enable; core clock mux scan input; one bit of the open row's beat count)
 port_mutants_scan_clock,9bac2d0,hxu_port,sign-off bench mutants coverage,,,,,,,,bench failed one item: the new capture phase applies clk_scan at 10 ns while the design file gave it no period; mutants and coverage passed; design files fixed in 84e3884
 top_route_si_hold,8c66e4c,top,ECO,-10.0,-47.6,7.6,,44,,,functional constraints kept hold on every SI pin; global route -127.0 ps; the ECO added 844 hold buffers in the middle fence and left 44 router violations that two more routing passes did not clear (77 23 94 87 59); taken back in fb2d3e6
