@@ -37,7 +37,7 @@ Trials
      - 57.3
      - -82.6
 
-Findings: the scripted internal tree was slower than the tree builder's (the root buffer driving eight middle buffers across the partition took 87 to 100 ps at SS), though its spread was 6 ps against 30. The scripted port tree reaches its registers about 30 ps sooner below the gate than the tree builder's (137 against 166 ps), but the port branch is held to the internal mean less the port offset, so the gain only shows if the internal tree gets earlier too. The two ICGx5 gates made the internal tree 14 ps later than with ICGx2 in the third trial. None of the trials was routed.
+Findings: the scripted internal tree was slower than the tree builder's (the root buffer driving eight middle buffers across the partition took 87 to 100 ps at SS), though its spread was 6 ps against 30. The scripted port tree reaches its registers about 30 ps sooner below the gate than the tree builder's (137 against 166 ps), but the port branch is held to the internal mean less the port offset, so the gain only shows if the internal tree gets earlier too. In the third trial the internal mean read 14 ps later than on the rebuilt layout; whether the ICGx5 gates or the earlier stage of the reading caused it was not separated. None of the trials was routed.
 
 Open points
 -----------
