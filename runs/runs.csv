@@ -109,3 +109,4 @@ port_rebuild_6347487,6347487,hxu_port,final,-67.5,-6054.6,39.8,,,,,partition reb
 port_tree_scripted_both,worktree,hxu_port,clock tree,-125.9,-8732.5,,,,,,both gated core trees built by script with ICGx5 gates: internal mean 313.2 ps and port mean 276.0 ps at SS (tree builder 278.3 and 253.5); not routed
 port_tree_scripted_port,9519347,hxu_port,clock tree,-82.6,-7895.8,32.5,,,,,port tree by script and port offset 60 ps: port mean 255.3 ps against internal 292.7 ps at SS; no gain; not routed
 top_rebuild_6347487,6347487,top,final,-35.7,-5369.9,,,,,,"top rebuilt to GDS, ECO stages included, on the rebuilt partition (make THREADS=8 gds-top spef-top timing-top): clk_fab setup -35.7 ps and TNS -5,369.9 ps at SS as in the release run; sign-off not run"
+ci_trial_11,0aafc83,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 21 minutes at THREADS=8 (later commits change only runs/ records)"

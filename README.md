@@ -41,7 +41,7 @@ Every figure comes from the clean `make signoff` run of release 1.0 (run release
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of the earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7).
 
-Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit b5b89f5 in 34 minutes at 3 threads on a loaded machine (run ci_trial_10); later commits change the top's finish stage, the pending list, records and documents.
+Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit 0aafc83 in 21 minutes at 8 threads (run ci_trial_11); later commits change only records in runs/
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the record of the release run:
 
