@@ -475,7 +475,7 @@ With the registered link stages and the synchronized core-side reset the top syn
 
 The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge, above the port strip, with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced from 12 um above the south edge up to the trunk spine, so that its wires to the bank cross over the SRAM along its whole height, and the fence holds the link's capture registers and output buffers too, whose flops face the pins. The reset gating of the ready and error outputs is not in the fence and stands beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um in the free column between banks 3 and 4, 8 um above the partition row. That fence lies over the east pins of partition 3 and the west pins of partition 4, and the strip below it holds the cells at those pins. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
-The port strip holds a buffer of the top for each core port, so that every port that meets a partition pin has a buffer at the top. It is four rows high (0.54 to 1.62 um above the die edge) and runs the length of the core, and the partitions stand on it, clear of it by their 1.0 um halo. Each input runs from its pin through a ``BUFx2`` (the constraints' driving cell) to its partition pin, and each output the other way. Each ``clk_core{i}`` passes a ``BUFx4f`` clock buffer, and ``rst_core{i}_n`` a ``BUFx2``. The floorplan script finds the ports by their nets, as those that join a top port to a pin on a partition's south edge (4,440 ports, 555 per partition). It places the buffers in pin order from west to east, each under its own pin and taking the four rows in turn, clear of the taps, and fixes them. The buffers and both of their nets are kept from repair. A buffer then stands within 0.2 um of its pin, and its two wires run straight up on the layer of the pin. The 555 buffers of a partition take 150 um of the 400 um of strip rows below it. A placement blockage over the strip below the partition row keeps all other cells out, because logic placed between the buffers routed along the strip and overflowed it. Every partition column carries about 555 vertical nets per 100 um through the strip on M3 and M5. Global routing of the top found no congestion in the strip (run record Top port strip). ``clk_fab`` reaches the fab clock mux through a ``BUFx4f`` root buffer, which stands fixed in the top row beside the pin, east of the mux cells.
+The port strip holds a buffer of the top for each core port, so that every port that meets a partition pin has a buffer at the top. It is four rows high (0.54 to 1.62 um above the die edge) and runs the length of the core, and the partitions stand on it, clear of it by their 1.0 um halo. Each input runs from its pin through a ``BUFx2`` (the constraints' driving cell) to its partition pin, and each output from its partition pin through a ``BUFx6f`` to its port, since the strip's output delay is taken from the partition's output budget. Each ``clk_core{i}`` passes a ``BUFx4f`` clock buffer, and ``rst_core{i}_n`` a ``BUFx2``. The floorplan script finds the ports by their nets, as those that join a top port to a pin on a partition's south edge (4,440 ports, 555 per partition). It places the buffers in pin order from west to east, each under its own pin and taking the four rows in turn, clear of the taps, and fixes them. The buffers and both of their nets are kept from repair. A buffer then stands within 0.2 um of its pin, and its two wires run straight up on the layer of the pin. The 555 buffers of a partition take about 230 um of the 400 um of strip rows below it. A placement blockage over the strip below the partition row keeps all other cells out, because logic placed between the buffers routed along the strip and overflowed it. Every partition column carries about 555 vertical nets per 100 um through the strip on M3 and M5. Global routing of the top found no congestion in the strip (run record Top port strip). ``clk_fab`` reaches the fab clock mux through a ``BUFx4f`` root buffer, which stands fixed in the top row beside the pin, east of the mux cells.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 
@@ -513,7 +513,7 @@ Port budgets
      - the port's clock edge
    * - core ports
      - partition
-     - 436 ps of clk_core in (minimum -6 ps), 492 ps out
+     - 410 ps of clk_core in (minimum -6 ps), 471 ps out
      - the partition's ``clk_core`` pin
    * - link ports
      - top
@@ -529,9 +529,9 @@ The core-port registers are inside the partitions, where the mean arrival at the
 Core ports of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port strip delays every core signal by its buffer and wires (t_buf) and the partition's ``clk_core`` pin by the clock buffer (t_clk). An input that arrives 400 ps after the port's clock edge reaches the partition pin 400 + t_buf after that edge, which is 400 + t_buf - t_clk after the partition's clock edge. An output must reach the top pin 909 - 400 ps after the port's clock edge, so it must leave the partition pin 909 - 400 - t_buf - t_clk after the partition's edge. The partition's input budget is therefore 400 + t_buf - t_clk and its output budget 400 + t_buf + t_clk, with t_buf the latest data delay over all core ports at SS. For an input t_clk is the earliest clock buffer delay at SS, which leaves the least time to the capture. For an output it is the latest, because the clock buffer delays the launch. An input can change t_buf (earliest) after the port's edge, while the partition's edge comes t_clk (latest) after it, so the partition's minimum input delay is the least of t_buf - t_clk over SS and FF. An output cannot change before the port's edge plus t_clk and t_buf, so a minimum output delay of 0 ps leaves margin.
+The port strip delays every core signal by its buffer and wires (t_buf) and the partition's ``clk_core`` pin by the clock buffer (t_clk). An input that arrives 400 ps after the port's clock edge reaches the partition pin 400 + t_buf after that edge, which is 400 + t_buf - t_clk after the partition's clock edge. An output must reach the top pin 909 - 400 ps after the port's clock edge, so it must leave the partition pin 909 - 400 - t_buf - t_clk after the partition's edge. The partition's input budget is therefore 400 + t_buf - t_clk and its output budget 400 + t_buf + t_clk, with t_buf the latest delay over the core ports of that direction at SS. For an input t_clk is the earliest clock buffer delay at SS, which leaves the least time to the capture. For an output it is the latest, because the clock buffer delays the launch. An input can change t_buf (earliest) after the port's edge, while the partition's edge comes t_clk (latest) after it, so the partition's minimum input delay is the least of t_buf - t_clk over SS and FF. An output cannot change before the port's edge plus t_clk and t_buf, so a minimum output delay of 0 ps leaves margin. The core resets pass the strip too, but they are bounded as crossings and take no part in these budgets.
 
-The delays were measured by ``make strip-delays`` on the placed top of run ``top_port_strip_place`` (run record Top port strip), with derates and estimated wires:
+The delays were measured by ``make strip-delays`` on the placed top (``BUFx6f`` at the outputs), with derates and estimated wires:
 
 .. list-table::
    :header-rows: 1
@@ -539,15 +539,18 @@ The delays were measured by ``make strip-delays`` on the placed top of run ``top
    * - delay through the strip (earliest / latest)
      - SS
      - FF
-   * - inputs, port to partition pin
-     - 24.7 / 41.3 ps
-     - 12.4 / 19.3 ps
+   * - core data and handshake inputs, port to partition pin
+     - 24.7 / 33.9 ps
+     - 12.4 / 15.8 ps
    * - outputs, partition pin to port
-     - 33.3 / 60.8 ps
-     - 16.0 / 26.1 ps
+     - 24.8 / 40.1 ps
+     - 11.5 / 19.0 ps
    * - ``clk_core{i}``, port to partition pin
-     - 24.9 / 30.5 ps
-     - 12.7 / 15.1 ps
+     - 24.8 / 30.4 ps
+     - 12.6 / 15.1 ps
+   * - ``rst_core{i}_n``, port to partition pin (latest)
+     - 40.3 ps
+     - 18.8 ps
 
 .. list-table::
    :header-rows: 1
@@ -556,19 +559,19 @@ The delays were measured by ``make strip-delays`` on the placed top of run ``top
      - derivation
      - value
    * - input, maximum
-     - 400 + 60.8 - 24.9
-     - 436 ps
+     - 400 + 33.9 - 24.8, rounded up
+     - 410 ps
    * - output, maximum
-     - 400 + 60.8 + 30.5
-     - 492 ps
+     - 400 + 40.1 + 30.4, rounded up
+     - 471 ps
    * - input, minimum
-     - 24.7 - 30.5 at SS (12.4 - 15.1 at FF)
+     - 24.7 - 30.4 at SS (12.4 - 15.1 at FF), rounded down
      - -6 ps
    * - output, minimum
      - no less than 0
      - 0 ps
 
-The latest data delay is that of an output, whose buffer takes the slow edge of the partition's own output driver. The inputs alone reach 41.3 ps, so the input budget leaves about 20 ps to the top. On the placed top with the strip's placement blockage the outputs reach 50.0 ps and the clock buffers 25.0 to 30.6 ps, so both budgets hold about 11 ps in hand.
+The strip's outputs first had ``BUFx2`` cells and reached 60.8 ps, and the budgets then took that latest output delay for the inputs as well (436 ps in, 492 ps out). A ``BUFx12f`` clock buffer was tried and came out slower (28.3 to 36.0 ps), because the port's ``BUFx2`` driver sees its larger input.
 
 In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 5 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold 4.4 ps worse than the partition alone, where the clock reaches the partition through the top's buffers. The partition repairs that hold at its clock tree stage.
 

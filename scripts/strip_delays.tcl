@@ -63,6 +63,11 @@ foreach inst [$block getInsts] {
         set kind clock
         set from $port
         set to $partition_pin
+    } elseif {[string match rst_core* [get_full_name $port]]} {
+        # the core resets are bounded as crossings, outside the core-port budgets
+        set kind reset
+        set from $port
+        set to $partition_pin
     } elseif {[get_property $port direction] eq "input"} {
         set kind input
         set from $port
@@ -105,5 +110,11 @@ foreach kind {input output clock} {
         puts $line
         puts $summary $line
     }
+}
+foreach scene {ss ff} {
+    lassign [dict get $worst reset,$scene,late] late late_port
+    set line [format "%-6s %s latest_ps %6.1f (%s)" reset $scene $late $late_port]
+    puts $line
+    puts $summary $line
 }
 close $summary

@@ -27,14 +27,14 @@ set_load 4 [all_outputs]
 
 # core port, from the partition's clk_core pin
 # The top keeps 400 ps of each core port from its own clk_core pin, and its port strip delays both the data and
-# this partition's clk_core pin. Each budget is therefore 400 ps plus the strip's latest data delay, less the
-# earliest clock delay for inputs and plus the latest for outputs, whose launch it delays. An input may change
-# 6 ps ahead of the clk_core pin, because the strip's clock buffer can be slower than its fastest data buffer.
+# this partition's clk_core pin. Each budget is therefore 400 ps plus the strip's latest delay in that direction,
+# less the earliest clock delay for inputs and plus the latest for outputs, whose launch it delays. An input may
+# change 6 ps ahead of the clk_core pin, because the strip's clock buffer can be slower than its fastest data buffer.
 set core_inputs [get_ports {in_data[*] in_tag[*] in_valid out_ready}]
 set core_outputs [get_ports {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error}]
-set_input_delay -clock clk_core -max 436 $core_inputs
+set_input_delay -clock clk_core -max 410 $core_inputs
 set_input_delay -clock clk_core -min -6 $core_inputs
-set_output_delay -clock clk_core -max 492 $core_outputs
+set_output_delay -clock clk_core -max 471 $core_outputs
 set_output_delay -clock clk_core -min 0 $core_outputs
 
 # fab ports, from the mean clock arrival at the fab registers

@@ -19,8 +19,11 @@ set bank_channel 8.0
 set macro_halo 1.0
 
 # port strip below the partition row, one top buffer for each core port and a root buffer for clk_fab
+# Outputs take a strong buffer, because the strip's output delay is taken from the partition's core-output
+# budget. A larger clock buffer than BUFx4f was slower behind the port's BUFx2 driver.
 set strip_rows 4
 set strip_clock_buffer BUFx4f_ASAP7_75t_R
+set strip_output_buffer BUFx6f_ASAP7_75t_R
 
 # link regions, above a strip along the south edge for the logic next to the link pins
 set link_pin_strip 12.0

@@ -97,6 +97,8 @@ foreach port $strip_ports {
     if {$name in $clock_ports} {
         set master $strip_clock_buffer
         incr clock_count
+    } elseif {[$port getIoType] eq "OUTPUT"} {
+        set master $strip_output_buffer
     } else {
         set master $port_buffer
     }
