@@ -10,6 +10,44 @@ estimate_parasitics -placement
 
 source flow/$design/clock_tree.tcl
 
+# reset gating at the core outputs
+# The core reset's net feeds the output gates and much of the core side, and its buffer tree lay on the output
+# paths. Every load of a net on those paths that is not on one of them is moved behind a buffer, which stays.
+set on_reset_paths {}
+set reset_nets {}
+foreach port [get_ports $reset_gated_outputs] {
+    foreach path [find_timing_paths -path_delay max -to $port -group_path_count 4 -endpoint_path_count 4] {
+        set pins [lmap point [get_property $path points] {get_property $point pin}]
+        set start [lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name [get_property $path startpoint]]]
+        foreach pin [lrange $pins [expr {$start + 1}] end] {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "input"} {
+                dict set on_reset_paths [get_full_name $pin] 1
+            } else {
+                dict set reset_nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+    }
+}
+set split_count 0
+foreach net [dict keys $reset_nets] {
+    set others {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        if {![dict exists $on_reset_paths [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    if {[llength $others]} {
+        insert_buffer -buffer_cell $reset_split_buffer -load_pins $others -buffer_name reset_split -net_name reset_split
+        incr split_count
+    }
+}
+set_dont_touch [get_cells -quiet reset_split*]
+puts "reset gating: $split_count nets split"
+estimate_parasitics -placement
+
 # timing repair at both corners
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -setup_margin $setup_margin

@@ -10,7 +10,10 @@ estimate_parasitics -global_routing
 report_clock_slack $build/7_groute_before.rpt
 
 # repair on the global routes
+# Hold was repaired at the clock tree stage on estimated wires and clocks, and the routed partition read the
+# core input paths with 50 ps and more of hold to spare at the fast corner behind a setup miss.
 global_route -start_incremental
+remove_hold_on_setup_misses $hold_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin

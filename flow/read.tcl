@@ -176,3 +176,46 @@ proc buffer_bare_ports {buffer} {
     }
     puts "port buffers: $count ports"
 }
+
+# hold buffers on slow-corner setup misses
+# Each hold buffer on a setup miss is removed while the hold slack through it, less its own delay at the fast
+# corner, keeps the margin. Timing is updated after every removal, so buffers in series are judged in turn.
+proc remove_hold_on_setup_misses {margin} {
+    set removed 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set candidates [dict create]
+        foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+            set slack [$end slack]
+            foreach pin [[$end path] pins] {
+                set inst [get_cells -quiet -of_objects $pin]
+                if {![llength $inst] || ![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]} {
+                    continue
+                }
+                set name [get_full_name $inst]
+                if {![dict exists $candidates $name] || [dict get $candidates $name] > $slack} {
+                    dict set candidates $name $slack
+                }
+            }
+        }
+        set count 0
+        foreach {name slack} [lsort -real -stride 2 -index 1 $candidates] {
+            set input [get_pins -quiet $name/A]
+            set output [get_pins -quiet $name/Y]
+            if {![llength $input] || ![llength $output]} {
+                continue
+            }
+            set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+            if {[get_property $output slack_min] - $delay < $margin} {
+                continue
+            }
+            remove_buffers $name
+            incr count
+        }
+        puts "hold removal round $round: [dict size $candidates] hold buffers on setup misses, $count removed"
+        incr removed $count
+        if {!$count} {
+            break
+        }
+    }
+    return $removed
+}

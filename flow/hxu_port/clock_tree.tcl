@@ -21,6 +21,36 @@ foreach iterm [[[$block findBTerm clk_scan] getNet] getITerms] {
     replace_cell [get_cells [[$iterm getInst] getName]] $clock_root_buffer
 }
 
+# core data output registers
+foreach pin [get_fanin -to [get_ports $sized_output_ports] -startpoints_only] {
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set cell [get_property $pin instance]
+    if {[string match SDFH* [get_property [get_property $cell liberty_cell] name]]} {
+        replace_cell $cell $output_register_cell
+    }
+}
+
+# The reset synchronizers whose second stage gates the core outputs stand at the south edge, midway between
+# the outermost of those pins, because their wire to the gates lay on the output paths.
+set gated_x {}
+foreach port [get_ports $reset_gated_outputs] {
+    lappend gated_x [expr {double([[[$block findBTerm [get_full_name $port]] getBBox] xCenter]) / $dbu}]
+}
+set reset_x [expr {([tcl::mathfunc::min {*}$gated_x] + [tcl::mathfunc::max {*}$gated_x]) / 2}]
+foreach sync {u_core_reset_sync u_core_fab_reset_sync} {
+    foreach stage {first_stage second_stage} {
+        foreach cell [get_cells $sync.$stage*] {
+            if {[string match TIE* [get_property [get_property $cell liberty_cell] name]]} {
+                continue
+            }
+            place_inst -name [get_full_name $cell] -location [list $reset_x $row_y]
+            set reset_x [expr {$reset_x + 1.0}]
+        }
+    }
+}
+
 # the root gate is copied, and the copy clocks the core-port registers on a tree of their own. The core-port
 # budgets count from the clk_core pin, so these registers are clocked early to keep their hold delay short.
 set port_gate [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_port"]
@@ -72,8 +102,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# branch delays are matched at the slow corner by buffers ahead of each branch root. The ungated registers
-# include the port registers core_enable and credit_register, so they are matched to the port branch.
+# branch delays are matched at the slow corner by buffers ahead of each branch root
 proc mean_arrival {pins} {
     lindex [dict get [clock_arrivals [get_clocks clk_core] $pins] ss] 2
 }
@@ -98,7 +127,9 @@ proc pad_branch {root pins target name} {
 
 set port_target [expr {[mean_arrival $gated_pins] - $port_offset}]
 pad_branch [branch_root [[$port_gate findITerm GCLK] getNet]] $gated_port_pins $port_target port
-pad_branch [branch_root $mux_net] $ungated_pins $port_target ungated
+# the ungated branch holds the reset synchronizers that gate the core outputs, so it takes the earliest place
+# that the port registers' window about the mean arrival allows
+pad_branch [branch_root $mux_net] $ungated_pins [expr {[mean_arrival $gated_pins] - $ungated_offset}] ungated
 detailed_placement
 estimate_parasitics -placement
 

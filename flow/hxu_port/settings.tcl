@@ -49,6 +49,17 @@ set clock_max_skew 40
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
 set clock_pad_step 20
 set port_offset 40
+# The ungated branch takes two pads at this offset and three at 50 ps or less. With two its earliest registers
+# stood 46.8 ps before the mean arrival, 1.4 ps outside the port registers' window, and with three the
+# reset-gated outputs missed by about 45 ps.
+set ungated_offset 65
+# the registers of the core data outputs take the strongest scan flop, because clock to output is the largest
+# share of their budget after the clock tree, and the larger setup time of that flop is left off the others
+set sized_output_ports {out_data[*] out_tag[*]}
+set output_register_cell SDFHx4_ASAP7_75t_R
+# core outputs gated by the core reset
+set reset_gated_outputs {in_ready out_valid credit[*] in_error}
+set reset_split_buffer BUFx4f_ASAP7_75t_R
 set port_clock clk_core
 set core_port_inputs {in_data[*] in_tag[*] in_valid out_ready}
 set core_port_outputs {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error}

@@ -49,44 +49,8 @@ puts [format "eco: %d pad buffers removed, branch means now %s against %.1f ps" 
 # hold buffers that setup can no longer afford
 # Hold was repaired on estimated wires, against which the link registers' clock came later, measured from the
 # top's mean arrival, than it does once routed. Buffers of that repair now sit on slow-corner setup misses with
-# hold to spare at the fast corner. Each is removed while the hold slack through it, less its own delay at the
-# fast corner, keeps the margin; timing is updated after every removal, so buffers in series are judged in turn.
-set removed 0
-for {set round 1} {$round <= 4} {incr round} {
-    set candidates [dict create]
-    foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-        set slack [$end slack]
-        foreach pin [[$end path] pins] {
-            set inst [get_cells -quiet -of_objects $pin]
-            if {![llength $inst] || ![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]} {
-                continue
-            }
-            set name [get_full_name $inst]
-            if {![dict exists $candidates $name] || [dict get $candidates $name] > $slack} {
-                dict set candidates $name $slack
-            }
-        }
-    }
-    set count 0
-    foreach {name slack} [lsort -real -stride 2 -index 1 $candidates] {
-        set input [get_pins -quiet $name/A]
-        set output [get_pins -quiet $name/Y]
-        if {![llength $input] || ![llength $output]} {
-            continue
-        }
-        set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
-        if {[get_property $output slack_min] - $delay < $hold_margin} {
-            continue
-        }
-        remove_buffers $name
-        incr count
-    }
-    puts "eco round $round: [dict size $candidates] hold buffers on setup misses, $count removed"
-    incr removed $count
-    if {!$count} {
-        break
-    }
-}
+# hold to spare at the fast corner.
+set removed [remove_hold_on_setup_misses $hold_margin]
 
 # one driver for each scan input's wire to its partition
 strengthen_port_chains $port_chain_buffer
