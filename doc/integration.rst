@@ -98,14 +98,14 @@ The core-port registers stand inside the partitions, behind the port strip. The 
      - budget from the partition's ``clk_core`` pin
      - derivation
    * - inputs, maximum
-     - 436 ps
-     - 400 ps, plus the latest data delay through the strip (60.8 ps), less the earliest clock buffer delay (24.9 ps)
+     - 410 ps
+     - 400 ps, plus the latest input delay through the strip (33.9 ps), less the earliest clock buffer delay (24.8 ps)
    * - inputs, minimum
      - -6 ps
-     - earliest input delay less the latest clock buffer delay (24.7 - 30.5 ps at SS)
+     - earliest input delay less the latest clock buffer delay (24.7 - 30.4 ps at SS)
    * - outputs, maximum
-     - 492 ps
-     - 400 ps, plus the latest data delay (60.8 ps) and the latest clock buffer delay (30.5 ps)
+     - 471 ps
+     - 400 ps, plus the latest output delay (40.1 ps) and the latest clock buffer delay (30.4 ps)
    * - outputs, minimum
      - 0 ps
      -
@@ -115,7 +115,7 @@ The fab-side ports of the partition face the top alone and are not seen by the c
 Port strip
 ----------
 
-The top holds a buffer at every port that meets a partition pin, in a strip of four rows (0.54 to 1.62 um above the die edge) along the core below the partition row. There are 4,440 such ports, 555 for each partition (Muskoka-HXU specification, section Floorplan). Every core data, handshake and reset port passes a ``BUFx2``, and every ``clk_core{i}`` a ``BUFx4f``. Each buffer stands fixed under its own pin, and its two wires run straight up on the layer of the pin. A core input pin therefore loads one buffer input and a short wire, and a core output pin is driven by a buffer of the top. The partition keeps a buffer of its own behind each of its pins. ``clk_fab`` meets a ``BUFx4f`` root buffer beside its pin in the same way, ahead of the fab clock mux.
+The top holds a buffer at every port that meets a partition pin, in a strip of four rows (0.54 to 1.62 um above the die edge) along the core below the partition row. There are 4,440 such ports, 555 for each partition (Muskoka-HXU specification, section Floorplan). Every core input and reset port passes a ``BUFx2``, every core output a ``BUFx6f``, and every ``clk_core{i}`` a ``BUFx4f``. Each buffer stands fixed under its own pin, and its two wires run straight up on the layer of the pin. A core input pin therefore loads one buffer input and a short wire, and a core output pin is driven by a buffer of the top. The partition keeps a buffer of its own behind each of its pins. ``clk_fab`` meets a ``BUFx4f`` root buffer beside its pin in the same way, ahead of the fab clock mux.
 
 Cluster links
 -------------
@@ -336,8 +336,8 @@ The block is not signed off. The final figures of this document are taken from t
      - state
      - source
    * - partition setup at SS on the core outputs
-     - misses its 492 ps budget by up to 67.5 ps (``credit``, ``in_error``, ``in_ready`` behind the core reset gating, ``out_data`` behind small drivers)
-     - run record Core output setup of hxu_port at SS
+     - misses its 471 ps budget by about 21 ps on ``credit``, ``in_error``, ``in_ready`` and ``out_valid`` behind the core reset gating, and the ungated branch stands 1.4 ps outside the port registers' window
+     - run record Core ports of hxu_port under per-direction budgets
    * - top setup at SS on the core ports
      - misses on the core ports of every partition through the strip, and the link paths of the new layout are still to be read
      - pending sign-off item of the top, figures to come from its next whole run

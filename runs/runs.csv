@@ -110,3 +110,10 @@ port_tree_scripted_both,worktree,hxu_port,clock tree,-125.9,-8732.5,,,,,,both ga
 port_tree_scripted_port,9519347,hxu_port,clock tree,-82.6,-7895.8,32.5,,,,,port tree by script and port offset 60 ps: port mean 255.3 ps against internal 292.7 ps at SS; no gain; not routed
 top_rebuild_6347487,6347487,top,final,-35.7,-5369.9,,,,,,"top rebuilt to GDS, ECO stages included, on the rebuilt partition (make THREADS=8 gds-top spef-top timing-top): clk_fab setup -35.7 ps and TNS -5,369.9 ps at SS as in the release run; sign-off not run"
 ci_trial_11,0aafc83,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 21 minutes at THREADS=8 (later commits change only runs/ records)"
+strip_output_buffers,95aba4e,top,placement,,,,,,,,"make strip-delays with BUFx6f at the strip outputs: outputs 24.8 to 40.1 ps at SS (were 33.3 to 60.8), data inputs 33.9 ps latest, clk_core 24.8 to 30.4 ps; a BUFx12f clock buffer read 28.3 to 36.0 ps"
+port_budgets_first,worktree,hxu_port,final,-50.2,-1732.2,,,,,,"410/471 ps budgets, SDFHx4 at every core-output register, reset nets split, out_ready delayed at the port (flow reading)"
+port_input_delay_kept,worktree,hxu_port,final,-108.4,-26220.7,,,,,,"port delay cells kept from repair: five HB4 cells of about 110 ps on the out_ready stem at SS"
+port_hold_removal,worktree,hxu_port,final,-62.0,-1141.6,,,,,,"hold buffers on setup misses removed at global route (28)"
+port_reset_placed,worktree,hxu_port,final,-48.9,-522.7,,,,,,"core reset synchronizers at the south edge between the gated output pins"
+port_ungated_two_pads,worktree,hxu_port,final,-26.9,-235.5,,,,,,"ungated branch at two pads: sign-off slack -23.7 ps output, -15.9 ps setup; clocks fail (core_enable 46.8 ps before the mean against 45.5 ps)"
+port_sized_data_outputs,80e0d8a,hxu_port,final,-25.1,-183.2,,,,,,"SDFHx4 only at out_data and out_tag: reset-gated outputs -18.9 to -21.0 ps, inputs -2.4 ps (run record Core ports of hxu_port under per-direction budgets)"
