@@ -12,26 +12,26 @@ The picture is the routed top of the release run (945.1 x 156.3 um): the eight p
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` run of release 1.0 (run release_signoff, record [runs/release_signoff.rst](runs/release_signoff.rst)), made from commit 20a546e with two later fixes of the top's finish stage (03ce88b), unless another run is named. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+Every figure comes from the whole `make signoff` run of commit 0950a58 in a clean clone (run signoff_0950a58, record [runs/signoff_0950a58.rst](runs/signoff_0950a58.rst)), unless another run is named. Release 1.0 (below) was made from the earlier run release_signoff. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack fails (core ports under the strip's budgets) | release_signoff |
-| partition setup and hold, SS and FF, both modes | 0 ps or better | setup -67.5 ps at SS on the core outputs (279 of 834 ends) and -35.6 ps on core inputs; hold +12.9 ps at FF | release_signoff |
-| partition mutants and coverage | 85% mutants, 90% lines and branches | 100% mutants, 100% lines and branches | release_signoff |
-| partition static IR drop | at most 1.0% (the partition's share) | 0.37% at 10.0 mW | release_signoff |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and clocks open (reset-gated core outputs, earliest port register 49.6 ps before the mean against 45.5 ps) | signoff_0950a58 |
+| partition setup and hold, SS and FF, both modes | 0 ps or better | setup -21.0 ps at SS on the reset-gated core outputs (9 of 834 ends) and -2.4 ps on 3 core input paths; hold +2.0 ps | signoff_0950a58 |
+| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_0950a58 |
+| partition static IR drop | at most 1.0% (the partition's share) | passes, 10.14 mW | signoff_0950a58 |
 | top sign-off | SIGNOFF PASS | no verdict: the run was stopped after 114 minutes; electrical (port rule included) and 15 other checks pass, slack, LVS (57 shorts) and DRC fail, IR drop, routing, clocks and the audits were not reported | release_signoff |
 | top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -50.6 ps at SS (clk_core3, `scan_out[6]`), -35.7 ps on clk_fab (TNS -5,370 ps), -36 ps on the core outputs; +183.2 ps at FF; hold +9.9 ps worst (shift, FF) | release_signoff (`make timing-top`) |
-| flat setup and hold, both modes | 0 ps or better | setup -50.1 ps at SS on the core ports, -37.8 ps on clk_fab, -50.3 ps on a reset path bound; hold meets | release_signoff (`make check-flat`) |
-| clk_fab insertion over the whole block | at most 595 ps | 658.4 ps at SS (miss), 392.1 ps at FF, flat | release_signoff |
-| clk_fab skew over the whole block | at most 100 ps | 77.6 ps at SS, 47.2 ps at FF, flat | release_signoff |
-| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 333.4 ps and 31.2 ps at SS, 189.6 ps and 22.8 ps at FF, flat | release_signoff |
-| idle power ratio | at most 15% | 7.96% at TT (9.96 of 125.18 mW, SRAMs excluded), estimate from RTL activity | release_signoff |
+| flat setup and hold, both modes | 0 ps or better | setup -14.1 ps on clk_fab at SS, -1.7 to -24.5 ps on the core ports, -40.7 ps on a reset path bound; shift hold -4.7 ps at FF on every partition's core chain | signoff_0950a58 (`make check-flat`) |
+| clk_fab insertion over the whole block | at most 595 ps | 641.8 ps at SS (miss), flat | signoff_0950a58 |
+| clk_fab skew over the whole block | at most 100 ps | 69.3 ps at SS, flat | signoff_0950a58 |
+| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 345.8 ps and 60.9 ps at SS, 199.0 ps and 41.0 ps at FF, flat | signoff_0950a58 |
+| idle power ratio | at most 15% | 8.04% at TT (10.11 mW idle), SRAMs excluded, estimate from RTL activity | signoff_0950a58 |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
 | outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | release_signoff |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
-| SLVT share | at most 35% of cells | 2.8% partition, 12.5% top, routed | release_signoff (`make check-targets`) |
+| SLVT share | at most 35% of cells | 2.9% partition, 11.9% top, routed | signoff_0950a58 (`make check-targets`) |
 | bank cycles per halo row | at most 66 | 65.16 | release_signoff (bench, test=workload) |
 | link beat lands in its bank | within 4 clk_fab cycles | every beat, single and in 32-beat bursts into idle banks | bench, test=link |
 | scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits | release_signoff (`make scan-shift-top`) |
@@ -41,14 +41,15 @@ Every figure comes from the clean `make signoff` run of release 1.0 (run release
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of the earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7).
 
-Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit 0aafc83 in 21 minutes at 8 threads (run ci_trial_11); later commits change only records in runs/
+Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit 0950a58 in 53 minutes at 3 threads beside the whole sign-off run (run ci_trial_12; 21 minutes at 8 threads alone at 0aafc83, run ci_trial_11); later commits change only documents, records in runs/ and signoff/pending.
 
-Open, each with its figure in [signoff/pending](signoff/pending) and in the record of the release run:
+Open, each with its figure in [signoff/pending](signoff/pending) and in the record of run signoff_0950a58:
 
-- Core ports under the port strip. The strip and its clock buffer take about 60 to 90 ps of every core port path, and the partition misses the budgets derived from them by 67.5 ps on its outputs (the reset-gated `credit`, `in_error`, `in_ready` and `out_valid`, and `out_data` behind x1 drivers) and by 35.6 ps on its inputs; the top and flat timing show the same paths (-50.6 ps on `scan_out[6]`, about -36 ps on every core output). Closing them needs the partition's core-side clock tree and output gating reworked (run record Core output setup of hxu_port at SS); two clock-tree trials at the tree stage gained nothing (run record Core-port clock tree of hxu_port).
-- Link outputs. `west_out_ready` and `east_out_ready` fan out to the 550 load enables of their output buffer, and partition 0's and 7's read buses reach those buffers through the channel under the first and last bank: -35.7 ps at SS on 518 endpoints.
-- Routing at the link columns. The ECO stage's setup repair crowded the channels under banks 0 and 7, where the router left 168 markers; sign-off counts 57 shorts (LVS) and 24 spacing faults (DRC) there.
-- clk_fab insertion is 658.4 ps at SS against 595 ps in flat timing, after the strip's root buffer (24 ps) and the deeper leaf trees; the trunk was not rebalanced.
+- Core ports of the partition. The strip's outputs now take `BUFx6f` cells and the budgets are derived per direction (410 ps in, 471 ps out). The partition misses by 21.0 ps on the reset-gated `credit`, `in_error`, `in_ready` and `out_valid` and by 2.4 ps on three input paths, and the ungated branch that clocks the reset synchronizer early stands 4.1 ps outside the port registers' window (run record Core ports of hxu_port under per-direction budgets). Closing them needs a lower clk_core insertion delay for the whole domain or the output reset gating moved ahead of a register. Flat timing reads the core ports -1.7 to -24.5 ps (partition 7 worst) and a new shift-hold miss of 4.7 ps at FF on every core chain.
+- Link outputs and the top's clk_fab paths: -14.1 ps flat at SS (TNS -793 ps). The top's own final reading is -28.9 ps, worse than after its functional ECO (-14.5 ps), because the two shift-hold ECO rounds that follow moved it, which was not traced.
+- Routing at the link columns. The ECO stage's hold repair put 1,015 buffers in for 4 endpoints within 0.3 ps of its 15 ps margin, and the router left shorts in the channel under bank 0; sign-off counts 11 shorts (LVS), against 57 in the release run.
+- clk_fab insertion is 641.8 ps at SS against 595 ps in flat timing; the trunk was not rebalanced.
+- A reset bound in flat timing: `rst_fab_n` reaches `west_reset_n` through 24 buffers, 40.7 ps over its 909 ps bound.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
 - Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
