@@ -98,3 +98,45 @@ The flow's reading of the top's stages at SS shows where the misses come from:
      - -14.5 ps (clk_core7)
 
 The ECO stage removed 277 hold buffers from setup misses, and its hold repair then found 4 endpoints under the 15 ps margin (worst +14.7 ps) and put 1,015 buffers in to lift them to +16.0 ps. The router left 6 shorts after the ECO stage and 17 after the shift rounds, all in the channel under bank 0 (x about 57 um, y about 60 um). The shift rounds also took the functional TNS from -675 to -4,531 ps on clk_fab, which was not yet traced.
+
+Top sign-off run
+~~~~~~~~~~~~~~~~
+
+The top's whole run (``signoff run signoff/hxu_top.toml -j 8 --record``) reported, in the order of its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, size, design, structure, equiv, bench, coverage, rtl, crossings, gatesim, mutants, grid, power, macros, placement, parasitics, corners
+     - pass
+     -
+   * - drc
+     - pass on its rules; fails only on the stale pending row
+     - the 24 spacing markers of the release run are gone
+   * - lvs
+     - open, 6 of 7
+     - 11 shorts in the channel under bank 0 (57 in the release run)
+   * - electrical
+     - fail, 7 of 13
+     - ``scan_mode`` reaches 11 partition pins with edges of up to 2.3 ns at SS against 320 ps; it is held by case analysis in both modes, so no repair sees it, and it has no buffer tree as ``scan_en`` has. It passed in the release run, and why it fails now was not traced.
+   * - slack
+     - fail, 40 of 43
+     - setup at SS -33.8 ps on 794 endpoints (``west_out_ready`` to ``u_west_skid.main_tag_q[2]``), output setup -20.3 ps on ``scan_out[14]`` and one more; the clk_core minimum period now meets, so its pending row was stale
+
+Report lines::
+
+    FAIL  electrical   7 of 13 items passed, 5712 s
+            fail slew/func/SS: 11 pins over; worst u_port0/scan_mode 2.308 ns (at most 0.3199), u_port1/scan_mode 2.233 ns (at most 0.3199)
+    FAIL  slack        40 of 43 items passed, 5714 s
+            fail pending/min_period/func/SS: nothing fails under the pending row hxu_top:slack:min_period/func/SS: remove the row
+            fail setup/func/SS: -0.033798 ns (at least 0), west_out_ready to u_west_skid.main_tag_q[2]$_DFFE_PP_/D; 794 of 13424 endpoints miss, by 10.49 ns in all
+            fail output_setup/func/SS: -0.02029 ns (at least 0), u_port7/scan_out[0] to scan_out[14]; 2 of 2801 endpoints miss, by 0.02537 ns in all
+    OPEN  lvs          6 of 7 items passed, 2614 s
+            fail shorts: 11 shorts: _02142_ to net2689, _02603_ to net19167 to net29893, _14637_ to _14737_ to net34841, _01243_ to net8183, net10927 to net19388 to net29724 and 6 more
+    FAIL  drc          3 of 4 items passed, 5511 s
+            fail pending/rule/*: nothing fails under the pending row hxu_top:drc:rule/*: remove the row
+
+The pending rows were brought up to these figures after the run: the two stale rows are removed and the ``scan_mode`` slew has a row of its own.

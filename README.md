@@ -20,8 +20,8 @@ Every figure comes from the whole `make signoff` run of commit 0950a58 in a clea
 | partition setup and hold, SS and FF, both modes | 0 ps or better | setup -21.0 ps at SS on the reset-gated core outputs (9 of 834 ends) and -2.4 ps on 3 core input paths; hold +2.0 ps | signoff_0950a58 |
 | partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_0950a58 |
 | partition static IR drop | at most 1.0% (the partition's share) | passes, 10.14 mW | signoff_0950a58 |
-| top sign-off | SIGNOFF PASS | no verdict: the run was stopped after 114 minutes; electrical (port rule included) and 15 other checks pass, slack, LVS (57 shorts) and DRC fail, IR drop, routing, clocks and the audits were not reported | release_signoff |
-| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -50.6 ps at SS (clk_core3, `scan_out[6]`), -35.7 ps on clk_fab (TNS -5,370 ps), -36 ps on the core outputs; +183.2 ps at FF; hold +9.9 ps worst (shift, FF) | release_signoff (`make timing-top`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (see the record for the checks reported): slack, electrical (`scan_mode` slew at 11 partition pins) and two stale pending rows fail, LVS open with 11 shorts; DRC, placement, power, grid, macros, equivalence, bench, gate-level simulation, mutants and coverage pass | signoff_0950a58 |
+| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -33.8 ps at SS on clk_fab (794 ends, `west_out_ready` into the west output buffer), -20.3 ps on `scan_out[14]`; every hold item passes | signoff_0950a58 |
 | flat setup and hold, both modes | 0 ps or better | setup -14.1 ps on clk_fab at SS, -1.7 to -24.5 ps on the core ports, -40.7 ps on a reset path bound; shift hold -4.7 ps at FF on every partition's core chain | signoff_0950a58 (`make check-flat`) |
 | clk_fab insertion over the whole block | at most 595 ps | 641.8 ps at SS (miss), flat | signoff_0950a58 |
 | clk_fab skew over the whole block | at most 100 ps | 69.3 ps at SS, flat | signoff_0950a58 |
@@ -29,12 +29,12 @@ Every figure comes from the whole `make signoff` run of commit 0950a58 in a clea
 | idle power ratio | at most 15% | 8.04% at TT (10.11 mW idle), SRAMs excluded, estimate from RTL activity | signoff_0950a58 |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
-| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | release_signoff |
+| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_0950a58 (`make check-targets`) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
 | SLVT share | at most 35% of cells | 2.9% partition, 11.9% top, routed | signoff_0950a58 (`make check-targets`) |
 | bank cycles per halo row | at most 66 | 65.16 | release_signoff (bench, test=workload) |
 | link beat lands in its bank | within 4 clk_fab cycles | every beat, single and in 32-beat bursts into idle banks | bench, test=link |
-| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits | release_signoff (`make scan-shift-top`) |
+| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits | signoff_0950a58 (`make scan-shift-top`) |
 | placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
 
 ## State
