@@ -140,3 +140,5 @@ Report lines::
             fail pending/rule/*: nothing fails under the pending row hxu_top:drc:rule/*: remove the row
 
 The pending rows were brought up to these figures after the run: the two stale rows are removed and the ``scan_mode`` slew has a row of its own.
+
+The run had not ended when the session closed, after 2 hours 30 minutes: its single-threaded constraint audit of the shift mode at SS had been running for an hour, and routing, ir, clocks, sdc, constrained, exceptions, levels, goals and record had not reported. The routing check's tile reports already held 141 markers (68 end-of-line keep-out, 22 minimum width, 15 spacing, 12 shorts and others), most of them between 50 and 100 um from the south edge. So the top has no verdict from this run, ``make signoff`` did not reach its table, and runs/signoff.csv holds no top figures from it.

@@ -20,7 +20,7 @@ Every figure comes from the whole `make signoff` run of commit 0950a58 in a clea
 | partition setup and hold, SS and FF, both modes | 0 ps or better | setup -21.0 ps at SS on the reset-gated core outputs (9 of 834 ends) and -2.4 ps on 3 core input paths; hold +2.0 ps | signoff_0950a58 |
 | partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_0950a58 |
 | partition static IR drop | at most 1.0% (the partition's share) | passes, 10.14 mW | signoff_0950a58 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (see the record for the checks reported): slack, electrical (`scan_mode` slew at 11 partition pins) and two stale pending rows fail, LVS open with 11 shorts; DRC, placement, power, grid, macros, equivalence, bench, gate-level simulation, mutants and coverage pass | signoff_0950a58 |
+| top sign-off | SIGNOFF PASS | no verdict: the run had not ended after 2.5 hours; slack, electrical (`scan_mode` slew at 11 partition pins) and two stale pending rows fail, LVS open with 11 shorts; DRC, placement, power, grid, macros, equivalence, bench, gate-level simulation, mutants and coverage pass; routing, IR drop, clocks and the constraint audits were not reported | signoff_0950a58 |
 | top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -33.8 ps at SS on clk_fab (794 ends, `west_out_ready` into the west output buffer), -20.3 ps on `scan_out[14]`; every hold item passes | signoff_0950a58 |
 | flat setup and hold, both modes | 0 ps or better | setup -14.1 ps on clk_fab at SS, -1.7 to -24.5 ps on the core ports, -40.7 ps on a reset path bound; shift hold -4.7 ps at FF on every partition's core chain | signoff_0950a58 (`make check-flat`) |
 | clk_fab insertion over the whole block | at most 595 ps | 641.8 ps at SS (miss), flat | signoff_0950a58 |
