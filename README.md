@@ -6,7 +6,7 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 ![Routed top](runs/top_place.png)
 
-The picture is the routed top of the release run (945.1 x 156.3 um): the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
+The picture is the routed top of run signoff_0950a58 at commit 0950a58 (945.1 x 156.3 um): the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of the same run is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
 **The block is not signed off.** Release 1.0 (below) goes out from the routed databases of one clean `make signoff` run, whose misses are listed under State and in [signoff/pending](signoff/pending).
 
