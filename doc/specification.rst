@@ -573,7 +573,7 @@ The delays were measured by ``make strip-delays`` on the placed top (``BUFx6f`` 
 
 The strip's outputs first had ``BUFx2`` cells and reached 60.8 ps, and the budgets then took that latest output delay for the inputs as well (436 ps in, 492 ps out). A ``BUFx12f`` clock buffer was tried and came out slower (28.3 to 36.0 ps), because the port's ``BUFx2`` driver sees its larger input.
 
-Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 65 ps ahead, which at two pad buffers is as early as the port registers' window of 5% of the period about the mean arrival allows (sign-off's clocks check). Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need about 300 ps of hold delay at SS to meet hold at FF, and the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials and what still misses.
+Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 65 ps ahead, at two pad buffers. That puts its earliest registers 49.6 ps before the mean arrival at SS, 4.1 ps outside the port registers' window of 5% of the period that sign-off's clocks check allows, while a third pad costs the gated outputs about 25 ps. Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need hold delay of several hundred ps at SS to meet hold at FF, and the hold repair on estimated wires left more than that on some paths, so the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials and what still misses.
 
 In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 5 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold 4.4 ps worse than the partition alone, where the clock reaches the partition through the top's buffers. The partition repairs that hold at its clock tree stage.
 

@@ -41,13 +41,8 @@ foreach port [get_ports $reset_gated_outputs] {
 set reset_x [expr {([tcl::mathfunc::min {*}$gated_x] + [tcl::mathfunc::max {*}$gated_x]) / 2}]
 foreach sync {u_core_reset_sync u_core_fab_reset_sync} {
     foreach stage {first_stage second_stage} {
-        foreach cell [get_cells $sync.$stage*] {
-            if {[string match TIE* [get_property [get_property $cell liberty_cell] name]]} {
-                continue
-            }
-            place_inst -name [get_full_name $cell] -location [list $reset_x $row_y]
-            set reset_x [expr {$reset_x + 1.0}]
-        }
+        place_inst -name [get_full_name [get_cells -of_objects [get_pins $sync.$stage*/CLK]]] -location [list $reset_x $row_y]
+        set reset_x [expr {$reset_x + 1.0}]
     }
 }
 
