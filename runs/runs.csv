@@ -119,3 +119,4 @@ port_ungated_two_pads,worktree,hxu_port,final,-26.9,-235.5,,,,,,"ungated branch 
 port_sized_data_outputs,80e0d8a,hxu_port,final,-25.1,-183.2,,,,,,"SDFHx4 only at out_data and out_tag: reset-gated outputs -18.9 to -21.0 ps, inputs -2.4 ps (run record Core ports of hxu_port under per-direction budgets)"
 signoff_0950a58,0950a58,both,sign-off,-21.0,,2.0,0,11 shorts,147742,,"make signoff in a clean clone: partition SIGNOFF OPEN (slack -21.0 ps output, -2.4 ps setup; clocks port_skew 49.6 ps against 45.5); flat clk_fab -14.1 ps, core ports -1.7 to -24.5 ps, clk_fab insertion 641.8 ps; top as in the record"
 ci_trial_12,0950a58,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 53 minutes at THREADS=3 beside the whole sign-off run"
+ci_trial_13,0c2f989,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 38 minutes at THREADS=8 beside the top's whole sign-off run"

@@ -41,7 +41,7 @@ Every figure comes from the whole `make signoff` run of commit 0950a58 in a clea
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of the earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7).
 
-Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), shift-mode hold on the partitions' core outputs in flat timing, the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit 0950a58 in 53 minutes at 3 threads beside the whole sign-off run (run ci_trial_12; 21 minutes at 8 threads alone at 0aafc83, run ci_trial_11); later commits change only documents, records in runs/ and signoff/pending.
+Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit 0c2f989 in 38 minutes at 8 threads, beside the top's sign-off run (run ci_trial_13; 21 minutes alone at 0aafc83, run ci_trial_11); later commits change only the README and runs/.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the record of run signoff_0950a58:
 
