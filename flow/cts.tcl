@@ -13,10 +13,13 @@ source flow/$design/clock_tree.tcl
 # reset gating at the core outputs
 # The core reset's net feeds the output gates and much of the core side, and its buffer tree lay on the output
 # paths. Every load of a net on those paths that is not on one of them is moved behind a buffer, which stays.
+# The sixteen worst paths to each output are taken, so that every register gating it counts: with four, the
+# root gate's enable flop was left out once the reset synchronizer got faster, and its buffer came to lie on
+# the in_ready path (-8.4 ps).
 set on_reset_paths {}
 set reset_nets {}
 foreach port [get_ports $reset_gated_outputs] {
-    foreach path [find_timing_paths -path_delay max -to $port -group_path_count 4 -endpoint_path_count 4] {
+    foreach path [find_timing_paths -path_delay max -to $port -group_path_count 16 -endpoint_path_count 16 -unique_paths_to_endpoint] {
         set pins [lmap point [get_property $path points] {get_property $point pin}]
         set start [lsearch -exact [lmap pin $pins {get_full_name $pin}] [get_full_name [get_property $path startpoint]]]
         foreach pin [lrange $pins [expr {$start + 1}] end] {

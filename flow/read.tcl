@@ -219,3 +219,51 @@ proc remove_hold_on_setup_misses {margin} {
     }
     return $removed
 }
+
+# A clock mux of static select, as synthesis maps it: one OA222 whose inputs are the select, its inverse
+# and the two clocks, each clock on two of them. The clock then passes a stack of three, which took 45 to
+# 50 ps at SS; an AO22 of the same function, (not select and clock A) or (select and clock B), took 35 ps.
+# The select is the net whose inverse, by an inverter, is another input. Returns the new instance's name.
+proc clock_mux_to_and_or {mux_name clock_a_net cell} {
+    set block [ord::get_db_block]
+    set mux [$block findInst $mux_name]
+    set nets {}
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set select ""
+    set select_inverse ""
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+            set inverted_input [[[$driver getInst] findITerm A] getNet]
+            if {$inverted_input in $nets} {
+                set select_inverse $net
+                set select $inverted_input
+            }
+        }
+    }
+    set clocks [lsort -unique [lmap net $nets {expr {$net ne $select && $net ne $select_inverse ? [$net getName] : [continue]}}]]
+    if {$select eq "" || [llength $clocks] != 2 || [$clock_a_net getName] ni $clocks} {
+        error "clock mux $mux_name: no select with its inverse and two clocks among its inputs"
+    }
+    set clock_b [$block findNet [lindex [lsearch -all -inline -not -exact $clocks [$clock_a_net getName]] 0]]
+    set output [[$mux findITerm Y] getNet]
+    set location [$mux getLocation]
+    set status [$mux getPlacementStatus]
+    set region [$mux getRegion]
+    set name [$mux getName]
+    odb::dbInst_destroy $mux
+    set new [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    foreach {pin net} [list A1 $select_inverse A2 $clock_a_net B1 $select B2 $clock_b Y $output] {
+        [$new findITerm $pin] connect $net
+    }
+    $new setLocation {*}$location
+    $new setPlacementStatus [expr {$status eq "NONE" ? "PLACED" : $status}]
+    if {$region ne "NULL"} {
+        $region addInst $new
+    }
+    return $name
+}

@@ -9,11 +9,12 @@ set gate [$block findInst [get_full_name [get_property [get_pins u_core_root_gat
 set gated_net [[$gate findITerm GCLK] getNet]
 set mux_net [[$gate findITerm CLK] getNet]
 set mux [[$mux_net getFirstOutput] getInst]
-replace_cell [get_cells [$mux getName]] $clock_mux_cell
+insert_buffer -buffer_cell $clock_input_buffer -net [get_nets -of_objects [get_ports clk_core]] -buffer_name core_clock_input \
+    -net_name core_clock_input -location [list [expr {$pin_x - 0.5}] [expr {$row_y + 0.27}]]
+set mux [$block findInst [clock_mux_to_and_or [$mux getName] \
+    [$block findNet [get_full_name [get_nets -of_objects [get_pins core_clock_input*/Y]]]] $clock_mux_cell]]
 place_inst -name [$mux getName] -location [list [expr {$pin_x - 1.5}] $row_y]
 place_inst -name [$gate getName] -location [list [expr {$pin_x - 3.5}] $row_y]
-insert_buffer -buffer_cell $clock_pad_buffer -net [get_nets -of_objects [get_ports clk_core]] -buffer_name core_clock_input \
-    -net_name core_clock_input -location [list [expr {$pin_x - 0.5}] [expr {$row_y + 0.27}]]
 
 # the scan clock runs from its pin at the north edge to the mux at the south-east corner, so the buffer at
 # its pin is a clock buffer
@@ -39,6 +40,9 @@ foreach port [get_ports $reset_gated_outputs] {
     lappend gated_x [expr {double([[[$block findBTerm [get_full_name $port]] getBBox] xCenter]) / $dbu}]
 }
 set reset_x [expr {([tcl::mathfunc::min {*}$gated_x] + [tcl::mathfunc::max {*}$gated_x]) / 2}]
+# the second stage of the core reset synchronizer launches the reset gating of those outputs, and the kit's
+# only flop with an asynchronous reset took 90 ps from clock to output there in the regular threshold
+replace_cell [get_cells -of_objects [get_pins u_core_reset_sync.second_stage*/CLK]] $reset_sync_output_cell
 foreach sync {u_core_reset_sync u_core_fab_reset_sync} {
     foreach stage {first_stage second_stage} {
         place_inst -name [get_full_name [get_cells -of_objects [get_pins $sync.$stage*/CLK]]] -location [list $reset_x $row_y]
@@ -110,11 +114,14 @@ proc branch_root {net} {
     }
 }
 
-proc pad_branch {root pins target name} {
+proc pad_branch {root pins target name {cell {}}} {
+    if {$cell eq ""} {
+        set cell $::clock_pad_buffer
+    }
     set count 0
     while {$target - [mean_arrival $pins] > $::clock_pad_step / 2} {
         incr count
-        insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [list $root] -buffer_name ${name}_pad -net_name ${name}_pad
+        insert_buffer -buffer_cell $cell -load_pins [list $root] -buffer_name ${name}_pad -net_name ${name}_pad
         estimate_parasitics -placement
     }
     puts [format "clock branch %s: %d pad buffers, mean arrival %.1f ps against %.1f ps" $name $count [mean_arrival $pins] $target]
@@ -124,7 +131,8 @@ set port_target [expr {[mean_arrival $gated_pins] - $port_offset}]
 pad_branch [branch_root [[$port_gate findITerm GCLK] getNet]] $gated_port_pins $port_target port
 # the ungated branch holds the reset synchronizers that gate the core outputs, so it takes the earliest place
 # that the port registers' window about the mean arrival allows
-pad_branch [branch_root $mux_net] $ungated_pins [expr {[mean_arrival $gated_pins] - $ungated_offset}] ungated
+pad_branch [branch_root $mux_net] $ungated_pins [expr {[mean_arrival $gated_pins] - $ungated_offset}] ungated \
+    $ungated_pad_buffer
 detailed_placement
 estimate_parasitics -placement
 

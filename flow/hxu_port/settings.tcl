@@ -44,15 +44,21 @@ set sram_clearance 1.0
 set clock_wire_layer M5
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_mux_cell OA222x2_ASAP7_75t_SL
+# the scan clock mux and the buffer at the clk_core pin come ahead of every clk_core register, and the core
+# outputs' budget leaves the clock tree little time: an AO22 mux in place of synthesis's OA222 and a buffer
+# of the low threshold took 27 ps off every arrival at SS
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_input_buffer BUFx4f_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
 set clock_pad_step 20
 set port_offset 40
-# The ungated branch takes two pads at this offset and three at 50 ps or less. With two its earliest registers
-# stood 46.8 ps before the mean arrival, 1.4 ps outside the port registers' window, and with three the
-# reset-gated outputs missed by about 45 ps.
-set ungated_offset 65
+# The ungated branch holds registers of the core ports, so it stays inside their window of 5% of the period
+# about the mean arrival. Its pads are BUFx2 cells: with two BUFx4f pads at an offset of 65 ps its earliest
+# registers stood 49.6 ps before the mean (run signoff_0950a58), and with two BUFx2 pads at 60 ps the routed
+# layout's extraction put them 39.0 ps before it.
+set ungated_offset 60
+set ungated_pad_buffer BUFx2_ASAP7_75t_R
 # the registers of the core data outputs take the strongest scan flop, because clock to output is the largest
 # share of their budget after the clock tree, and the larger setup time of that flop is left off the others
 set sized_output_ports {out_data[*] out_tag[*]}
@@ -60,6 +66,7 @@ set output_register_cell SDFHx4_ASAP7_75t_R
 # core outputs gated by the core reset
 set reset_gated_outputs {in_ready out_valid credit[*] in_error}
 set reset_split_buffer BUFx4f_ASAP7_75t_R
+set reset_sync_output_cell DFFASRHQNx1_ASAP7_75t_L
 set port_clock clk_core
 set core_port_inputs {in_data[*] in_tag[*] in_valid out_ready}
 set core_port_outputs {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error}
