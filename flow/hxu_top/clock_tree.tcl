@@ -104,16 +104,12 @@ foreach column [dict keys $columns] {
 }
 
 # fab clock mux
-# The mux cell takes the fastest flavor of its footprint, because every clk_fab register's insertion delay
-# passes it. Synthesis chose it by the mux's own small load.
-set mux_output [$root_net getFirstOutput]
-set mux_cell [$mux_output getInst]
-set mux_master [[$mux_cell getMaster] getName]
-regsub {_ASAP7_75t_(R|L)$} $mux_master _ASAP7_75t_SL fast_master
-if {$fast_master ne $mux_master} {
-    $mux_cell swapMaster [$db findMaster $fast_master]
-}
-puts "fab clock mux [$mux_cell getName]: $mux_master to $fast_master"
+# Every clk_fab register's insertion delay passes the mux, so synthesis's OA222 becomes an AO22 of the low
+# threshold, whose clock input is the clk_fab pin's root buffer.
+set mux_name [[[$root_net getFirstOutput] getInst] getName]
+set fab_root_net [[[$block findInst fab_clock_root] findITerm Y] getNet]
+clock_mux_to_and_or $mux_name $fab_root_net $clock_mux_cell
+puts "fab clock mux $mux_name: $clock_mux_cell"
 
 # srams leave the bank trees until the register trees are built
 set srams {}

@@ -50,7 +50,7 @@ puts [format "eco: %d pad buffers removed, branch means now %s against %.1f ps" 
 # Hold was repaired on estimated wires, against which the link registers' clock came later, measured from the
 # top's mean arrival, than it does once routed. Buffers of that repair now sit on slow-corner setup misses with
 # hold to spare at the fast corner.
-set removed [remove_hold_on_setup_misses $hold_margin]
+set removed [remove_hold_on_setup_misses $eco_hold_margin]
 
 # one driver for each scan input's wire to its partition
 strengthen_port_chains $port_chain_buffer
@@ -60,7 +60,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
 # hold at both corners after the removals
 unset_dont_use [get_lib_cells $hold_cells]
-repair_hold_beside_loads $hold_margin
+repair_hold_beside_loads $eco_hold_margin
 set_dont_use $dont_use_cells
 
 # slew and load on the extracted wires: a partition output that drives 90 um of the top's wire to the middle

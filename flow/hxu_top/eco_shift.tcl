@@ -36,22 +36,19 @@ puts "eco shift $eco_out: [llength $other_ends] data pins other than scan inputs
 global_route -start_incremental
 set shapes_before [net_shapes]
 
-# Shift mode gives every functional path ten times its period, so a hold repair free to size cells slows
-# functional paths at will (81 cells resized took functional setup at SS from -13.5 to -81.1 ps). Every cell
-# is held for the repair, which then only adds delay cells, and released after it.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
+# Shift mode gives every functional path ten times its period, so a repair free to size cells or to split a
+# driver's net slows functional paths at will: the timer's hold repair resized 106 cells here even with every
+# cell held, and after the two rounds functional setup at SS read -28.9 ps against -14.5 ps before them (run
+# signoff_0950a58). So every short scan input, of the top's registers and of the partitions, takes delay cells
+# that drive it alone.
+set scan_inputs [lsearch -all -inline -glob [lmap pin [all_registers -data_pins] {get_full_name $pin}] */SI]
+foreach pin [get_pins -quiet u_port*/scan_in*] {
+    lappend scan_inputs [get_full_name $pin]
 }
 unset_dont_use [get_lib_cells $hold_cells]
-repair_hold_beside_loads $shift_hold_margin
+set delay_cells [delay_short_pins [get_pins $scan_inputs] $shift_hold_margin $hold_delay_cell $shift_hold_rounds]
 set_dont_use $dont_use_cells
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
+puts "eco shift $eco_out: $delay_cells delay cells at scan inputs"
 refill_regions
 detailed_placement
 check_placement

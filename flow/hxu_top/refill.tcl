@@ -205,3 +205,36 @@ proc repair_limit_violators {buffer max_wire} {
     puts "limit repair: $count nets"
     return $count
 }
+
+# Hold delay at the given input pins alone: in each round, every pin whose hold slack at any corner lies under
+# the margin (ps) gets one delay cell of its own, which drives that pin and nothing else, so no other load of
+# the driver is delayed and no cell is resized. The cells then move beside their loads. Returns the count.
+proc delay_short_pins {pins margin cell rounds} {
+    set wanted [dict create]
+    foreach pin $pins {
+        dict set wanted [get_full_name $pin] 1
+    }
+    set count 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set short [dict create]
+        foreach scene [sta::scenes] {
+            foreach path [find_timing_paths -path_delay min -scenes [list [$scene name]] -slack_max $margin \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+                set name [get_full_name [get_property $path endpoint]]
+                if {[dict exists $wanted $name]} {
+                    dict set short $name 1
+                }
+            }
+        }
+        if {![dict size $short]} {
+            break
+        }
+        foreach name [dict keys $short] {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name delay_pin -net_name delay_pin
+        }
+        incr count [dict size $short]
+        hold_cells_to_loads [list $cell] $::hold_cell_max_wire
+        puts [format "pin delay round %d: %d pins short, worst hold now %.1f ps" $round [dict size $short] [worst_hold_slack]]
+    }
+    return $count
+}

@@ -1,54 +1,10 @@
-# scan_en is held by case analysis in both modes, so no repair sees its nets. The buffers that placement
-# left on it are replaced by a tree with one branch per region and per column, whose cells the later
-# repairs and legalisation then work around.
+# scan_en and scan_mode are held by case analysis in both modes, so no repair sees their nets. The buffers
+# that placement left on each are replaced by a tree with one branch per region and per column, whose cells
+# the later repairs and legalisation then work around. An inverter on such a net belongs to the logic and is
+# one of its loads.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set scan_root [[$block findBTerm scan_en] getNet]
-
-# sinks behind the buffers of placement
-set scan_sinks {}
-set old_buffers {}
-set queue [list $scan_root]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set cell [expr {[$master isBlock] ? "" : [lindex [get_lib_cells */[$master getName]] 0]}]
-        if {$cell ne "" && [get_property $cell is_inverter]} {
-            error "scan_en passes inverter [$inst getName]"
-        }
-        if {$cell ne "" && [get_property $cell is_buffer]} {
-            lappend old_buffers $inst
-            lappend queue [[$inst findITerm Y] getNet]
-        } else {
-            lappend scan_sinks $iterm
-        }
-    }
-}
-foreach iterm $scan_sinks {
-    $iterm disconnect
-}
-foreach inst $old_buffers {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-    }
-}
-puts "scan enable: [llength $old_buffers] buffers of placement removed, [llength $scan_sinks] sinks"
-
-# groups by region, and by nearest column outside the regions
-set column_x {}
-for {set column 0} {$column < 8} {incr column} {
-    set box [[$block findInst u_port$column] getBBox]
-    lappend column_x [expr {[$box xCenter] / double($dbu)}]
-}
 
 proc iterm_xy {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -56,19 +12,6 @@ proc iterm_xy {iterm} {
         set box [$iterm getBBox]
     }
     list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]
-}
-
-set groups [dict create]
-foreach iterm $scan_sinks {
-    lassign [iterm_xy $iterm] x y
-    set region [[$iterm getInst] getRegion]
-    if {$region ne "NULL"} {
-        set group [$region getName]
-    } else {
-        set distances [lmap column_centre $column_x {expr {abs($x - $column_centre)}}]
-        set group column[lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-    }
-    dict lappend groups $group [list $x $y $iterm]
 }
 
 # clusters by halving the longer side until each holds at most size points
@@ -87,8 +30,8 @@ proc halve {points size} {
 
 set scan_buffers 0
 proc scan_buffer {master x y region} {
-    global block db dbu scan_buffers
-    set name scan_enable_[incr scan_buffers]
+    global block db dbu scan_buffers scan_prefix
+    set name ${scan_prefix}_[incr scan_buffers]
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     [$inst findITerm Y] connect $output
@@ -140,20 +83,79 @@ proc buffer_level {points size master region} {
     return $level
 }
 
-# leaves and branches of each group, then the groups up to one root beside the pin
-set roots {}
-dict for {group points} $groups {
-    set region [$block findRegion $group]
-    set points [buffer_level $points $scan_enable_leaf_size $scan_enable_leaf_buffer $region]
-    while {[llength $points] > 1} {
-        set points [buffer_level $points $scan_enable_branches $scan_enable_buffer $region]
+# the tree's cells are named after the port: scan_enable_N for scan_en, scan_mode_tree_N for scan_mode
+foreach {scan_port scan_prefix} {scan_en scan_enable scan_mode scan_mode_tree} {
+    set scan_root [[$block findBTerm $scan_port] getNet]
+    set scan_buffers 0
+    # sinks behind the buffers of placement
+    set scan_sinks {}
+    set old_buffers {}
+    set queue [list $scan_root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set cell [expr {[$master isBlock] ? "" : [lindex [get_lib_cells */[$master getName]] 0]}]
+            if {$cell ne "" && [get_property $cell is_buffer]} {
+                lappend old_buffers $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend scan_sinks $iterm
+            }
+        }
     }
-    lappend roots {*}$points
+    foreach iterm $scan_sinks {
+        $iterm disconnect
+    }
+    foreach inst $old_buffers {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "$scan_port: [llength $old_buffers] buffers of placement removed, [llength $scan_sinks] sinks"
+
+    # groups by region, and by nearest column outside the regions
+    set column_x {}
+    for {set column 0} {$column < 8} {incr column} {
+        set box [[$block findInst u_port$column] getBBox]
+        lappend column_x [expr {[$box xCenter] / double($dbu)}]
+    }
+
+    set groups [dict create]
+    foreach iterm $scan_sinks {
+        lassign [iterm_xy $iterm] x y
+        set region [[$iterm getInst] getRegion]
+        if {$region ne "NULL"} {
+            set group [$region getName]
+        } else {
+            set distances [lmap column_centre $column_x {expr {abs($x - $column_centre)}}]
+            set group column[lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        }
+        dict lappend groups $group [list $x $y $iterm]
+    }
+
+    # leaves and branches of each group, then the groups up to one root beside the pin
+    set roots {}
+    dict for {group points} $groups {
+        set region [$block findRegion $group]
+        set points [buffer_level $points $scan_enable_leaf_size $scan_enable_leaf_buffer $region]
+        while {[llength $points] > 1} {
+            set points [buffer_level $points $scan_enable_branches $scan_enable_buffer $region]
+        }
+        lappend roots {*}$points
+    }
+    while {[llength $roots] > 1} {
+        set roots [buffer_level $roots $scan_enable_branches $scan_enable_repeater NULL]
+    }
+    [lindex $roots 0 2] connect $scan_root
+    puts "$scan_port: $scan_buffers buffers in [dict size $groups] groups"
 }
-while {[llength $roots] > 1} {
-    set roots [buffer_level $roots $scan_enable_branches $scan_enable_repeater NULL]
-}
-[lindex $roots 0 2] connect $scan_root
 global_connect
 detailed_placement
-puts "scan enable: $scan_buffers buffers in [dict size $groups] groups"

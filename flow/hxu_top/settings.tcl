@@ -98,6 +98,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 65
 set clock_leaf_reach 20.0
+# the fab clock mux, as in the partition (its settings give the reason)
+set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
 set partition_clock_buffer BUFx24_ASAP7_75t_R
 set clock_pad_step 20
@@ -110,6 +112,8 @@ set setup_margin 10
 set hold_margin 15
 # shift mode, repaired after the functional ECO on extracted wires
 set shift_hold_margin 10
+# rounds of delay cells at the short scan inputs in each shift-mode ECO round
+set shift_hold_rounds 4
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_delay_cell HB4xp67_ASAP7_75t_R
 # a hold cell whose loads lie further away than this (um) moves beside them
@@ -125,6 +129,11 @@ set route_setup_margin 0
 # against 481, and left 42 router violations (shorts on M2, M4 and M6), and one of 20 ps with the hold buffers
 # under it removed too took 2,640 buffers out and read -45.6 ps against -27.5 with none.
 set eco_setup_margin 0
+# hold margin of the ECO stage's removal of hold cells from setup misses and of its hold repair, which read the
+# extracted wires of the routed layout: with the 15 ps of the stages on estimated wires, 4 endpoints at 14.7 ps
+# took 1,015 delay cells and 448 resized cells, and their new wires left shorts in the channel under bank 0 (run
+# signoff_0950a58)
+set eco_hold_margin 10
 # the buffer that the ECO stage puts at the driver of a net over its slew or load limit
 set slew_buffer BUFx6f_ASAP7_75t_R
 
