@@ -68,3 +68,49 @@ What limits the outputs
 The worst output path after the last trial runs from the core reset synchronizer's second stage, clocked about 40 ps before the mean arrival at SS, through its clock to output (87 ps), one buffer, the OR of the two resets, the output gate and the port buffer, to a required time of 411 ps. The port registers' window about the mean arrival (5% of the period at ASAP7) allows no earlier clock, and the pad quantum of the ungated branch (about 25 ps) leaves it 1.4 ps outside that window at two pads. The remaining miss is about 20 ps. It needs the core clock tree's insertion delay itself to come down, since all registers of the domain share the window, or the reset gating of these outputs to move ahead of a register.
 
 Not checked here: the trials were read on the partition alone. Flat timing and the top were not run on them; the whole sign-off runs of both levels follow in run ``signoff_0950a58``.
+
+Faster core clock
+-----------------
+
+The next trials, each from synthesis to the routed partition at commit bda52f5 with one change at a time, went at the insertion delay that all clk_core registers share. First the paths at the global-route stage were read with single cells swapped in the database (the estimate there reads 11 to 15 ps worse than the routed partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap at global route
+     - ``in_error`` / ``in_ready`` / ``out_data[3]`` at SS
+   * - none
+     - -36.4 / -34.2 / -6.1 ps
+   * - scan clock mux from ``OA222x2`` to ``AO22x2`` (50.2 to 34.9 ps)
+     - -18.6 / -16.4 / +11.3 ps
+   * - and a low-threshold ``BUFx4f`` at the ``clk_core`` pin
+     - -8.9 / -6.7 / +21.0 ps
+   * - and the reset synchronizer's second stage in the low threshold (clock to output 90 to about 60 ps)
+     - -5.1 / -3.5 / +21.0 ps, now limited by ``error_register`` and ``in_ready_register``
+
+Taking the reset synchronizer's buffers off its output made it worse (-129.9 ps): the kit's only flop with an asynchronous reset then drove 14.7 fF in 193 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed trial
+     - clk_core WNS at SS, flow
+     - what the paths showed
+   * - tree-builder sink clusters of 64
+     - -27.8 ps
+     - internal latency 204.6 ps against 208.1, still four levels; not taken
+   * - clusters of 64, a diameter of 60 um and a slew aim of 0.8
+     - -32.3 ps
+     - the port tree took three levels, the internal tree four; not taken
+   * - the three swaps above in the clock tree stage
+     - +11.4 ps
+     - earliest port registers (the ungated branch) 49.9 ps before the mean arrival, outside the window
+   * - and the ungated branch padded by ``BUFx2`` cells at an offset of 60 ps
+     - -7.4 ps
+     - window 41.4 ps; sign-off: ``in_ready`` -8.4 ps and ``out_valid`` -4.1 ps from ``core_enable``, whose net's load at the ``in_ready`` gate had gone behind a reset-split buffer, because only the four worst paths to each output were read for the split
+   * - (``BUFx3`` pads at the same offset)
+     - 
+     - mean arrival of the branch 214.6 ps against a target of 219.3; not taken
+   * - the split reading the sixteen worst paths to each output
+     - +12.6 ps
+     - taken into the design (commit 20611f3). Sign-off's slack and clocks checks of this layout: setup +12.5 ps, hold +3.8 ps, no port register outside the window; the earliest stood 39.0 ps before the mean on the routed layout's extraction
