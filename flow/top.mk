@@ -18,6 +18,9 @@ RTL_TOP = \
 	rtl/hxu_top.sv
 
 TOP_SDC_FUNC = sdc/hxu_top.func.sdc
+# the stages from the clock tree on add constraints of their own, which need the routed partition (the file
+# gives the reason)
+TOP_SDC_FLOW = sdc/hxu_top.flow.sdc
 TOP_SDC_SHIFT = sdc/hxu_top.shift.sdc
 # Banks and links stay whole, so that the floorplan can give each of them a region by name.
 TOP_KEEP = hxu_clock_gate hxu_clock_mux hxu_bank hxu_link_in
@@ -111,9 +114,10 @@ $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.def &: $(STAMPS)/$(TOP_STAMP)/5_pl
 
 # clock tree, routing and finishing, repaired and timed at the slow and the fast corner
 # The trunk is balanced against the partition's own fab tree, which its final report gives.
-TOP_CORNERS = LIB_FAST_FILES="$(LIB_FF) $(PORT_LIB_FAST)" PARTITION_TREE=$(PORT)/final_tree.rpt
+TOP_CORNERS = LIB_FAST_FILES="$(LIB_FF) $(PORT_LIB_FAST)" PARTITION_TREE=$(PORT)/final_tree.rpt \
+	SDC_FILES="$(TOP_SDC_FUNC) $(TOP_SDC_FLOW)"
 
-TOP_ROUTE_READ = $(TOP_READ) $(PORT_LIB_FAST) scripts/utilization.tcl
+TOP_ROUTE_READ = $(TOP_READ) $(TOP_SDC_FLOW) $(PORT)/final_tree.rpt $(PORT_LIB_FAST) scripts/utilization.tcl
 TOP_ROUTE_ENV = $(FLOW_ENV) $(TOP_ENV) $(TOP_CORNERS)
 
 $(call stamp,$(TOP_STAMP)/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_CLOCK) $(PORT)/final_tree.rpt $(TOP_ROUTE_READ), \
