@@ -180,15 +180,17 @@ proc buffer_bare_ports {buffer} {
 # hold buffers on slow-corner setup misses
 # Each hold buffer on a setup miss is removed while the hold slack through it, less its own delay at the fast
 # corner, keeps the margin. Timing is updated after every removal, so buffers in series are judged in turn.
-proc remove_hold_on_setup_misses {margin} {
+# A guard (ps) counts paths with less setup slack than it as misses, and the pattern names the cells that hold
+# repair and the port delays made.
+proc remove_hold_on_setup_misses {margin {guard 0} {pattern {(^|/)hold[0-9]+$}}} {
     set removed 0
     for {set round 1} {$round <= 4} {incr round} {
         set candidates [dict create]
-        foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+        foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max $guard] {
             set slack [$end slack]
             foreach pin [[$end path] pins] {
                 set inst [get_cells -quiet -of_objects $pin]
-                if {![llength $inst] || ![regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]} {
+                if {![llength $inst] || ![regexp $pattern [get_full_name $inst]]} {
                     continue
                 }
                 set name [get_full_name $inst]

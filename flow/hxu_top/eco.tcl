@@ -50,7 +50,7 @@ puts [format "eco: %d pad buffers removed, branch means now %s against %.1f ps" 
 # Hold was repaired on estimated wires, against which the link registers' clock came later, measured from the
 # top's mean arrival, than it does once routed. Buffers of that repair now sit on slow-corner setup misses with
 # hold to spare at the fast corner.
-set removed [remove_hold_on_setup_misses $eco_hold_margin]
+set removed [remove_hold_on_setup_misses $eco_hold_margin $eco_hold_removal_guard $eco_hold_removal_cells]
 
 # one driver for each scan input's wire to its partition
 strengthen_port_chains $port_chain_buffer

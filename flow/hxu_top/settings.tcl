@@ -134,6 +134,12 @@ set eco_setup_margin 0
 # took 1,015 delay cells and 448 resized cells, and their new wires left shorts in the channel under bank 0 (run
 # signoff_0950a58)
 set eco_hold_margin 10
+# The removal counts paths under this setup slack (ps) as misses, and takes the link inputs' port delay cells
+# too. On the routed top of commit f4e53c7, west_in_data[0] read -10.3 ps of setup at SS on sign-off's
+# extraction behind two port delay cells and two hold cells (350 ps at SS), with +68.3 ps of hold at FF, and
+# the stage had left them in place.
+set eco_hold_removal_guard 20
+set eco_hold_removal_cells {(^|/)(hold|input_delay)[0-9]+$}
 # the buffer that the ECO stage puts at the driver of a net over its slew or load limit
 set slew_buffer BUFx6f_ASAP7_75t_R
 
