@@ -18,6 +18,11 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
+# The nets of ports under case analysis were buffered at placement, and no timing repair sees them after it.
+# On the routed partition of commit e9c53f2 one INVx4 of scan_en's tree drove 33 loads at 334 ps of slew at SS
+# (limit 320 ps), which the estimate on global routes read at 184 ps (144 ps in another build); an INVx8 there
+# read 228 ps.
+size_held_drivers $held_ports $held_slew_aim $held_buffer $held_inverter
 buffer_bare_ports $port_buffer
 detailed_placement
 check_placement

@@ -269,3 +269,47 @@ proc clock_mux_to_and_or {mux_name clock_a_net cell} {
     }
     return $name
 }
+
+# Buffers and inverters in the trees of the given ports under case analysis, whose loads' worst slew on the
+# current estimate lies above the aim (ps), take the given strong buffer or inverter where they are smaller.
+# The deepest drivers go first, so that each driver is judged with the inputs of its loads as they end.
+# Returns the count.
+proc size_held_drivers {ports slew_aim buffer inverter} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach port $ports {
+        set queue [list [list [[$block findBTerm $port] getNet] 0]]
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] net depth
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+                if {![get_property $cell is_inverter] && ![get_property $cell is_buffer]} {
+                    continue
+                }
+                lappend drivers [list [$inst getName] [get_property $cell is_inverter] [expr {$depth + 1}]]
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    set sized 0
+    foreach driver [lsort -integer -decreasing -index 2 $drivers] {
+        lassign $driver name inverts depth
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set strong [expr {$inverts ? $inverter : $buffer}]
+        set area [get_property [lindex [get_lib_cells */[get_property [get_cells $name] ref_name]] 0] area]
+        if {$worst > $slew_aim && $area < [get_property [lindex [get_lib_cells */$strong] 0] area]} {
+            replace_cell [get_cells $name] $strong
+            incr sized
+        }
+    }
+    puts "held nets: [llength $drivers] drivers, $sized sized up"
+    return $sized
+}

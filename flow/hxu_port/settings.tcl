@@ -82,12 +82,20 @@ set hold_rounds 8
 # the core data inputs take their hold delay ahead of the input register's load mux
 set hold_delay_inputs {in_data[*] in_tag[*]}
 # shift-mode hold at the core outputs, repaired at the clock tree stage, where the estimate read them 2.5 ps better
-# than the routed partition
-set shift_hold_margin 5
+# than the routed partition. Flat timing reads that hold up to 7 ps worse than the partition alone: at FF it read
+# -1.9 ps with a margin of 5 ps (top of commit e9c53f2), -0.3 ps with 9 and +0.6 ps with 13.
+set shift_hold_margin 13
 
 # global routing
 set route_adjustment 0.25
 set route_setup_margin 10
+# the trees of the ports under case analysis: a driver whose loads' slew on the global routes' estimate lies
+# above the aim (ps) takes the strong cells. The routed partition read such nets at up to 2.3 times their
+# estimate (334 ps against 144 ps).
+set held_ports {scan_en scan_mode}
+set held_slew_aim 120
+set held_buffer BUFx8_ASAP7_75t_R
+set held_inverter INVx8_ASAP7_75t_R
 
 # detailed routing
 set routed_setup_margin 20
