@@ -127,8 +127,11 @@ set route_setup_margin 0
 # setup margin of the ECO stage's repair. Its repair met 0 ps on its own reading, and the same layout read
 # 17 ps worse at sign-off once the changed nets were routed; but a margin of 10 ps had 747 nets routed anew,
 # against 481, and left 42 router violations (shorts on M2, M4 and M6), and one of 20 ps with the hold buffers
-# under it removed too took 2,640 buffers out and read -45.6 ps against -27.5 with none.
-set eco_setup_margin 0
+# under it removed too took 2,640 buffers out and read -45.6 ps against -27.5 with none. With the hold repair
+# and removal of commit e9c53f2 the routed ECO left no router violation, and sign-off read -16.6 ps on the link
+# ready paths where the stage read -9.4 ps, so the margin is 10 ps; a rebuild with it read 5 endpoints under 0 ps
+# (worst -4.4 ps) on the extracted wires as sign-off times them, against 196 (-16.6 ps).
+set eco_setup_margin 10
 # hold margin of the ECO stage's removal of hold cells from setup misses and of its hold repair, which read the
 # extracted wires of the routed layout: with the 15 ps of the stages on estimated wires, 4 endpoints at 14.7 ps
 # took 1,015 delay cells and 448 resized cells, and their new wires left shorts in the channel under bank 0 (run
