@@ -327,7 +327,7 @@ Hand-off views
 Open items and estimates
 ------------------------
 
-The block is not signed off. The final figures of this document are taken from the whole sign-off run of each level recorded in runs/, which has not yet been made on the design with the port strip and the registered links. These items are open:
+The block is not signed off. The figures of this section come from run signoff_e9c53f2 in runs/, whose top was built on the partition of commits 20611f3 to e9c53f2; commit 1573c5d changes the partition's held-net drivers and its shift-mode hold margin. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -335,27 +335,21 @@ The block is not signed off. The final figures of this document are taken from t
    * - item
      - state
      - source
-   * - partition setup at SS on the core outputs
-     - misses its 471 ps budget by about 21 ps on ``credit``, ``in_error``, ``in_ready`` and ``out_valid`` behind the core reset gating, and the ungated branch stands 1.4 ps outside the port registers' window
-     - run record Core ports of hxu_port under per-direction budgets
-   * - top setup at SS on the core ports
-     - misses on the core ports of every partition through the strip, and the link paths of the new layout are still to be read
-     - pending sign-off item of the top, figures to come from its next whole run
+   * - top setup at SS on the link paths
+     - the link ready inputs miss by up to 16.6 ps at SS into the load enables of their output buffers (196 ends); the link's 500 ps input budgets count from the mean clock arrival, with no credit for the clock path that the reference shares with the capture flops
+     - run signoff_e9c53f2
    * - flat timing
-     - functional setup at SS misses on the core outputs through the strip (-32.8 ps), and clk_fab insertion reached 608.7 ps at SS with the root buffer, over its 595 ps limit
-     - run record Top port strip
+     - functional setup at SS misses by 20.0 ps on the same link paths and on link data into the capture flops; clk_fab insertion is 629.0 ps at SS against its 595 ps limit
+     - run signoff_e9c53f2
    * - surviving mutants of the top
-     - the flush after a fab reset may take up to 20 clk_core cycles, and a link may accept one beat behind a configuration packet, both as the interface allows. Tightening either bound is a specification decision still to be made
-     - run ``top_signoff_shift_eco`` (27 of 30 mutants caught)
-   * - the top's sign-off record
-     - the top's figures are not yet in the sign-off table of runs/, and the next whole run records them
-     - run ``top_signoff_shift_eco``
+     - a regional gate held open by an inverted test enable, which changes no port, and ``u_east_skid.spare_packet_q`` stuck at 0, since the spare entry never holds a packet within the interface
+     - run signoff_e9c53f2
 
 These figures rest on estimates:
 
 - The SRAM has a typical-only timing view, derated by 10%, so every timing figure that involves an SRAM is an estimate.
 - The SRAM power is taken as 4 mW each in the IR drop analysis.
-- The idle power ratio (5.74% at TT, run ``top_shift_eco``) rests on activity from the RTL.
+- The idle power ratio (8.03% at TT, run signoff_e9c53f2) rests on activity from the RTL.
 - The partition's core-port budgets come from strip delays on the first placement of the top, which are about 11 ps tighter than the second placement's.
 - Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) is neither constrained nor simulated. Only shift is checked.
 

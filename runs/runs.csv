@@ -120,3 +120,9 @@ port_sized_data_outputs,80e0d8a,hxu_port,final,-25.1,-183.2,,,,,,"SDFHx4 only at
 signoff_0950a58,0950a58,both,sign-off,-21.0,,2.0,0,11 shorts,147742,,"make signoff in a clean clone: partition SIGNOFF OPEN (slack -21.0 ps output, -2.4 ps setup; clocks port_skew 49.6 ps against 45.5); flat clk_fab -14.1 ps, core ports -1.7 to -24.5 ps, clk_fab insertion 641.8 ps; top as in the record"
 ci_trial_12,0950a58,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 53 minutes at THREADS=3 beside the whole sign-off run"
 ci_trial_13,0c2f989,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 38 minutes at THREADS=8 beside the top's whole sign-off run"
+port_faster_core_clock,20611f3,hxu_port,sign-off,12.5,0,3.8,0,0,5727.5,,"AO22 scan clock mux, low-threshold clk_core pin buffer and reset synchronizer stage, BUFx2 pads on the ungated branch: whole partition run SIGNOFF FAIL, 26 pass, electrical fails on scan_en slew 334 ps at 10 pins; slack and clocks pass (layout byte-identical to e9c53f2)"
+top_e9c53f2,e9c53f2,hxu_top,sign-off,-16.6,-1289.5,,0,0,147742,,"whole top run stopped at 3 h 10 min without a verdict, DRC and LVS clean; scan_mode tree, pin delay cells in the shift ECO, ECO hold margin 10 ps with a 20 ps setup guard, AO22 fab clock mux, crossing bounds of the layout stages; sign-off reading, 196 endpoints on the link ready paths (run record signoff_e9c53f2)"
+flat_e9c53f2,e9c53f2,both,flat timing,-20.0,-1250.2,-1.9,,,,,"make check-flat: 10 misses (clk_fab setup on link paths, shift hold on the core chains, clk_fab insertion 629.0 ps); core ports and bounded paths meet; idle ratio 8.03%"
+port_held_nets,1573c5d,hxu_port,sign-off,17.6,0,5.4,0,0,5727.5,,"case-held tree drivers sized at global route, shift hold margin 13 ps: whole partition run SIGNOFF PASS, 27 checks; flat shift hold at FF +0.5 ps under the top of e9c53f2"
+top_eco_margin10,ec558ff,hxu_top,final,-4.4,-13.2,,0,0,,,"ECO setup margin 10 ps on the partition of 1573c5d; OpenSTA on the extracted SPEF as sign-off times it, 5 endpoints (4 link ready, scan_out[0]); no sign-off run"
+ci_trial_14,1573c5d,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 56 minutes at THREADS=3 beside the whole sign-off runs"

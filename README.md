@@ -6,50 +6,48 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 ![Routed top](runs/top_place.png)
 
-The picture is the routed top of run signoff_0950a58 at commit 0950a58 (945.1 x 156.3 um): the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of the same run is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
+The picture is the routed top of commit e9c53f2 (945.1 x 156.3 um), the layout of the top's whole sign-off run in run signoff_e9c53f2: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
-**The block is not signed off.** Release 1.0 (below) goes out from the routed databases of one clean `make signoff` run, whose misses are listed under State and in [signoff/pending](signoff/pending).
+**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The misses of today's layouts are listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Every figure comes from the whole `make signoff` run of commit 0950a58 in a clean clone (run signoff_0950a58, record [runs/signoff_0950a58.rst](runs/signoff_0950a58.rst)), unless another run is named. Release 1.0 (below) was made from the earlier run release_signoff. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+The figures come from run signoff_e9c53f2 (record [runs/signoff_e9c53f2.rst](runs/signoff_e9c53f2.rst)), which is not one clean `make signoff`: the partition's whole sign-off run was made on its layout of commits 20611f3 to e9c53f2 (byte-identical) and again at commit 1573c5d, the top's whole sign-off run and the project's checks on the top of commit e9c53f2, each in a build folder of its own. Rows that name another run take its figures. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and clocks open (reset-gated core outputs, earliest port register 49.6 ps before the mean against 45.5 ps) | signoff_0950a58 |
-| partition setup and hold, SS and FF, both modes | 0 ps or better | setup -21.0 ps at SS on the reset-gated core outputs (9 of 834 ends) and -2.4 ps on 3 core input paths; hold +2.0 ps | signoff_0950a58 |
-| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_0950a58 |
-| partition static IR drop | at most 1.0% (the partition's share) | passes, 10.14 mW | signoff_0950a58 |
-| top sign-off | SIGNOFF PASS | no verdict: the run had not ended after 2.5 hours; slack, electrical (`scan_mode` slew at 11 partition pins) and two stale pending rows fail, LVS open with 11 shorts; DRC, placement, power, grid, macros, equivalence, bench, gate-level simulation, mutants and coverage pass; routing, IR drop, clocks and the constraint audits were not reported | signoff_0950a58 |
-| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -33.8 ps at SS on clk_fab (794 ends, `west_out_ready` into the west output buffer), -20.3 ps on `scan_out[14]`; every hold item passes | signoff_0950a58 |
-| flat setup and hold, both modes | 0 ps or better | setup -14.1 ps on clk_fab at SS, -1.7 to -24.5 ps on the core ports, -40.7 ps on a reset path bound; shift hold -4.7 ps at FF on every partition's core chain | signoff_0950a58 (`make check-flat`) |
-| clk_fab insertion over the whole block | at most 595 ps | 641.8 ps at SS (miss), flat | signoff_0950a58 |
-| clk_fab skew over the whole block | at most 100 ps | 69.3 ps at SS, flat | signoff_0950a58 |
-| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 345.8 ps and 60.9 ps at SS, 199.0 ps and 41.0 ps at FF, flat | signoff_0950a58 |
-| idle power ratio | at most 15% | 8.04% at TT (10.11 mW idle), SRAMs excluded, estimate from RTL activity | signoff_0950a58 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** at commit 1573c5d, 27 checks; the layout of 20611f3 to e9c53f2 had failed electrical on `scan_en` slew (334 ps against 320 ps at 10 pins) | signoff_e9c53f2 |
+| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +17.6 ps, hold +5.4 ps at 1573c5d (+12.5 and +3.8 ps at e9c53f2) | signoff_e9c53f2 |
+| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_e9c53f2 |
+| partition static IR drop | at most 1.0% (the partition's share) | passes, 10.03 mW | signoff_e9c53f2 |
+| top sign-off | SIGNOFF PASS | no verdict: the run was stopped at 3 h 10 min. DRC, LVS (no short), power, grid, placement, macros, parasitics, corners, electrical, equivalence, RTL match, bench, gate-level simulation, mutants, coverage and crossings pass; slack fails on the link ready paths; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported | signoff_e9c53f2 |
+| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -16.6 ps at SS on clk_fab (196 of 13,424 ends, the link ready inputs into their output buffers); output setup and every hold item pass | signoff_e9c53f2 |
+| flat setup and hold, both modes | 0 ps or better | setup -20.0 ps on clk_fab at SS (link paths); core ports and bounded paths meet; shift hold at FF on the core chains -1.9 ps, +0.5 ps with the partition of 1573c5d | signoff_e9c53f2 (`make check-flat`) |
+| clk_fab insertion over the whole block | at most 595 ps | 629.0 ps at SS (miss), flat | signoff_e9c53f2 |
+| clk_fab skew over the whole block | at most 100 ps | 67.0 ps at SS, flat | signoff_e9c53f2 |
+| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 322.0 ps and 50.4 ps at SS, 187.1 ps and 36.5 ps at FF, flat | signoff_e9c53f2 |
+| idle power ratio | at most 15% | 8.03% at TT (10.17 mW idle), SRAMs excluded, estimate from RTL activity | signoff_e9c53f2 |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
-| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_0950a58 (`make check-targets`) |
+| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_e9c53f2 (`make check-targets`) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
-| SLVT share | at most 35% of cells | 2.9% partition, 11.9% top, routed | signoff_0950a58 (`make check-targets`) |
-| bank cycles per halo row | at most 66 | 65.16 | release_signoff (bench, test=workload) |
+| SLVT share | at most 35% of cells | 3.4% partition (3.2% at 1573c5d), 13.7% top, routed | signoff_e9c53f2 (`make check-targets`) |
+| bank cycles per halo row | at most 66 | 65.16 | signoff_e9c53f2 (bench, test=workload) |
 | link beat lands in its bank | within 4 clk_fab cycles | every beat, single and in 32-beat bursts into idle banks | bench, test=link |
-| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits | signoff_0950a58 (`make scan-shift-top`) |
+| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits in 3,445 cycles; the partition alone 2 chains of 2,513 and 2,545 bits; the four-state reset check passes (220 samples) | signoff_e9c53f2 (`make scan-shift-top scan-shift-port reset-x`) |
 | placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
 
 ## State
 
-RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of the earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7).
+RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). No RTL changed since.
 
-Closed since the last release of figures: the timer correlation (the flow's final reading now equals sign-off's, run record Timer correlation), the port strip with a buffer of the top at every port that meets a partition pin and a root buffer on `clk_fab`, the registered links, the synchronized fab reset on the core side, clock-pin slew at TT (worst 36.3 ps, run top_clock_slew), the signal slew misses (a `scan_en` buffer tree, the middle fence raised off the partition row), the exact flush bound and packet rule in the interface with the bench checking them, the build order of the top, stamps that see each recipe's options, `make signoff` and `make handoff`. CI (`make ci`) passed on a clean clone with an empty HOME at commit 0c2f989 in 38 minutes at 8 threads, beside the top's sign-off run (run ci_trial_13; 21 minutes alone at 0aafc83, run ci_trial_11); later commits change only the README and runs/.
+The partition is signed off: SIGNOFF PASS at commit 1573c5d with 27 checks. Closed in run signoff_e9c53f2, each by a change in the flow: the partition's core-port timing and its port-register window (an AO22 scan clock mux, a low-threshold buffer at the `clk_core` pin and reset synchronizer stage, `BUFx2` pads on the ungated branch: outputs from -21.0 to +12.5 ps, the earliest port register 39.0 ps before the mean against 49.6 ps), the partition's slew on `scan_en`'s tree (commit 1573c5d), the top's `scan_mode` slew (a buffer tree of its own), the top's LVS shorts and router markers (the ECO's hold repair at a 10 ps margin on extracted wires, no longer 1,015 cells for 4 endpoints), the top's `scan_out` output setup, the degradation of functional timing in the shift-mode ECO (delay cells at the short scan inputs alone, no resizing), and in flat timing the core ports, the bounded crossing into partition 7 (the layout stages now bound those crossings by the partition's own tree, which its timing view folds into the setup arcs) and, with the partition of 1573c5d, shift hold on the core chains. CI (`make ci`) passed on a clean clone with an empty HOME at commit 1573c5d in 56 minutes at 3 threads, beside the sign-off runs (run ci_trial_14); the later commits change the ECO stage's setup margin, which CI does not build, and the README, documents and runs/.
 
-Open, each with its figure in [signoff/pending](signoff/pending) and in the record of run signoff_0950a58:
+Open, each with its figure in [signoff/pending](signoff/pending) and in the record of run signoff_e9c53f2:
 
-- Core ports of the partition. The strip's outputs now take `BUFx6f` cells and the budgets are derived per direction (410 ps in, 471 ps out). The partition misses by 21.0 ps on the reset-gated `credit`, `in_error`, `in_ready` and `out_valid` and by 2.4 ps on three input paths, and the ungated branch that clocks the reset synchronizer early stands 4.1 ps outside the port registers' window (run record Core ports of hxu_port under per-direction budgets). Closing them needs a lower clk_core insertion delay for the whole domain or the output reset gating moved ahead of a register. Flat timing reads the core ports -1.7 to -24.5 ps (partition 7 worst) and a new shift-hold miss of 4.7 ps at FF on every core chain.
-- Link outputs and the top's clk_fab paths: -14.1 ps flat at SS (TNS -793 ps). The top's own final reading is -28.9 ps, worse than after its functional ECO (-14.5 ps), because the two shift-hold ECO rounds that follow moved it, which was not traced.
-- Routing at the link columns. The ECO stage's hold repair put 1,015 buffers in for 4 endpoints within 0.3 ps of its 15 ps margin, and the router left shorts in the channel under bank 0; sign-off counts 11 shorts (LVS), against 57 in the release run.
-- clk_fab insertion is 641.8 ps at SS against 595 ps in flat timing; the trunk was not rebalanced.
-- A reset bound in flat timing: `rst_fab_n` reaches `west_reset_n` through 24 buffers, 40.7 ps over its 909 ps bound.
+- Link paths. The link ready inputs into the load enables of their output buffers miss by up to 16.6 ps at SS at the top (196 ends) and 20.0 ps in flat timing, where `west_in_data` into its capture flops misses too (13.5 ps). Each input has 500 ps of budget counted from the mean clock arrival, which sign-off's reference takes with no credit for the clock path shared with the capture flops (about 80 ps at SS between the late reference and the early capture), and hold at FF needs delay cells that cost three times as much at SS. A rebuild with the ECO stage's setup margin at 10 ps (commit ec558ff, on the partition of 1573c5d) read 5 endpoints under 0 ps, worst -4.4 ps, on the extracted wires as sign-off times them (four on `west_out_ready`, and `scan_out[0]` at -3.9 ps in functional mode); no sign-off run was made on it, and HEAD builds that layout.
+- clk_fab insertion is 629.0 ps at SS against 595 ps in flat timing; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
+- The top has no verdict: its whole run at e9c53f2 was stopped before routing, IR drop, clocks, the constraint audits, levels, goals and record had reported. The routing check's tile reports held router markers, many on one line along a tile edge, while the router's own check and the DRC deck found none (signoff/pending, hxu_top:routing). The levels check needs a top built on the signed-off partition of 1573c5d.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
 - Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
