@@ -126,3 +126,6 @@ flat_e9c53f2,e9c53f2,both,flat timing,-20.0,-1250.2,-1.9,,,,,"make check-flat: 1
 port_held_nets,1573c5d,hxu_port,sign-off,17.6,0,5.4,0,0,5727.5,,"case-held tree drivers sized at global route, shift hold margin 13 ps: whole partition run SIGNOFF PASS, 27 checks; flat shift hold at FF +0.5 ps under the top of e9c53f2"
 top_eco_margin10,ec558ff,hxu_top,final,-4.4,-13.2,,0,0,,,"ECO setup margin 10 ps on the partition of 1573c5d; OpenSTA on the extracted SPEF as sign-off times it, 5 endpoints (4 link ready, scan_out[0]); no sign-off run"
 ci_trial_14,1573c5d,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 56 minutes at THREADS=3 beside the whole sign-off runs"
+top_f4e53c7,f4e53c7,hxu_top,final,-28.1,-2001.3,,0,0,,,"scan_mode tree, pin delay cells in the shift ECO, ECO hold margin 10 ps, AO22 fab clock mux: sign-off reading of the functional ECO layout 246 endpoints under 0 ps (west_in_data, west_out_ready, scan_out); the flow's final read -35.7/-4,791 ps; superseded by e9c53f2"
+port_held_fanout16,worktree,hxu_port,final,,,,0,0,,,"held-tree drivers of 16 loads or more sized to BUFx8/INVx8 (223 cells): their larger inputs took the upper scan_en nets to 425 ps of slew; not taken"
+port_held_repair_design,worktree,hxu_port,final,,,,0,0,,,"repair_design on the case ports at global route, and the routed repair's design step on them: no change, since neither read the held nets over a limit; not taken"

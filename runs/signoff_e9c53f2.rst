@@ -87,7 +87,7 @@ The shift-hold misses come from the partition's 5 ps margin at its core outputs,
 Partition at 1573c5d
 --------------------
 
-Commit 1573c5d sizes the drivers of the case-held trees at global route and raises the core outputs' shift-mode hold margin to 13 ps. Sign-off's electrical and slack checks of its partition passed before the whole run (``--only electrical,slack,clocks``; the clocks check was stopped before it ended). The whole run ``signoff run signoff/hxu_port.toml -j 4 --record``, in a build folder of its own, reported:
+Commit 1573c5d sizes the drivers of the case-held trees at global route and raises the core outputs' shift-mode hold margin to 13 ps. Three earlier tries at the held net did not serve: a repair of slew and load on the case-held ports at global route changed nothing, nor did the routed repair's own design step with them, since neither read those nets over a limit; sizing every driver of 16 loads or more in the held trees (223 cells) took the upper nets of ``scan_en`` to 425 ps, because the larger cells load them more. The commit sizes only drivers whose loads read over 120 ps on the estimate (one cell in this build). Sign-off's electrical and slack checks of its partition passed before the whole run (``--only electrical,slack,clocks``; the clocks check was stopped before it ended). The whole run ``signoff run signoff/hxu_port.toml -j 4 --record``, in a build folder of its own, reported:
 
 ::
 
