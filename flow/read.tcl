@@ -283,7 +283,7 @@ proc size_held_drivers {ports slew_aim buffer inverter} {
             lassign [lindex $queue 0] net depth
             set queue [lrange $queue 1 end]
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+                if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
                     continue
                 }
                 set inst [$iterm getInst]
@@ -312,4 +312,21 @@ proc size_held_drivers {ports slew_aim buffer inverter} {
     }
     puts "held nets: [llength $drivers] drivers, $sized sized up"
     return $sized
+}
+
+# One clock group of a clock tree report, as report_clock_groups writes it: {earliest latest mean} in ps for
+# each corner.
+proc tree_report_figures {file clock group} {
+    set figures [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp "^(\\S+)\\s+$clock\\s+$group\\s+earliest_ps\\s+(\\S+)\\s+latest_ps\\s+(\\S+)\\s+mean_ps\\s+(\\S+)" $line -> scene early late mean]} {
+            dict set figures $scene [list $early $late $mean]
+        }
+    }
+    close $channel
+    if {![dict exists $figures ss]} {
+        error "$file gives no slow-corner line for $clock $group"
+    }
+    return $figures
 }

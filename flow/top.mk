@@ -120,7 +120,7 @@ TOP_CORNERS = LIB_FAST_FILES="$(LIB_FF) $(PORT_LIB_FAST)" PARTITION_TREE=$(PORT)
 TOP_ROUTE_READ = $(TOP_READ) $(TOP_SDC_FLOW) $(PORT)/final_tree.rpt $(PORT_LIB_FAST) scripts/utilization.tcl
 TOP_ROUTE_ENV = $(FLOW_ENV) $(TOP_ENV) $(TOP_CORNERS)
 
-$(call stamp,$(TOP_STAMP)/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_CLOCK) $(PORT)/final_tree.rpt $(TOP_ROUTE_READ), \
+$(call stamp,$(TOP_STAMP)/6_cts,$(TOP_BUILD)/5_place.odb $(TOP_CLOCK) $(TOP_ROUTE_READ), \
 	$(TOP_ROUTE_ENV))
 $(TOP_BUILD)/6_cts.odb: $(STAMPS)/$(TOP_STAMP)/6_cts
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/cts.tcl)
@@ -168,7 +168,7 @@ $(eval $(call shift_eco,9_eco,9_shift1))
 $(eval $(call shift_eco,9_shift1,9_shift))
 
 $(call stamp,$(TOP_STAMP)/final,$(TOP_BUILD)/9_shift.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
-	$(PORT)/final_tree.rpt $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
+	$(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(STAMPS)/$(TOP_STAMP)/final
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)
 

@@ -32,18 +32,7 @@ proc branch {net} {
 
 # the partition's own fab tree, from its final report
 proc partition_tree {} {
-    set tree [dict create]
-    set file [open $::env(PARTITION_TREE)]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^(\S+) clk_fab\s+all\s+earliest_ps\s+(\S+) latest_ps\s+(\S+) mean_ps\s+(\S+)} $line -> scene early late mean]} {
-            dict set tree $scene [list $early $late $mean]
-        }
-    }
-    close $file
-    if {![dict exists $tree ss]} {
-        error "$::env(PARTITION_TREE) gives no clk_fab tree of the partition"
-    }
-    return $tree
+    tree_report_figures $::env(PARTITION_TREE) clk_fab all
 }
 
 # mean arrival of a branch's pins at the slow corner; a partition pin counts with the partition's own tree
