@@ -129,3 +129,5 @@ ci_trial_14,1573c5d,both,ci,,,,,,,,"make ci through .ci/run on a clean clone wit
 top_f4e53c7,f4e53c7,hxu_top,final,-28.1,-2001.3,,0,0,,,"scan_mode tree, pin delay cells in the shift ECO, ECO hold margin 10 ps, AO22 fab clock mux: sign-off reading of the functional ECO layout 246 endpoints under 0 ps (west_in_data, west_out_ready, scan_out); the flow's final read -35.7/-4,791 ps; superseded by e9c53f2"
 port_held_fanout16,worktree,hxu_port,final,,,,0,0,,,"held-tree drivers of 16 loads or more sized to BUFx8/INVx8 (223 cells): their larger inputs took the upper scan_en nets to 425 ps of slew; not taken"
 port_held_repair_design,worktree,hxu_port,final,,,,0,0,,,"repair_design on the case ports at global route, and the routed repair's design step on them: no change, since neither read the held nets over a limit; not taken"
+ci_trial_15,c016722,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 39 minutes at THREADS=8 beside a rebuild of both levels"
+rebuild_c016722,c016722,both,final,-4.4,-13.2,,0,0,,,"both levels from synthesis at 6 threads after the review mend: final DEFs byte-identical to the ec558ff layout"

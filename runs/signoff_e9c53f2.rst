@@ -133,3 +133,8 @@ ECO setup margin of 10 ps (ec558ff)
 -----------------------------------
 
 The e9c53f2 ECO stage read its own layout at -9.4 ps where sign-off read -16.6 ps. With the ECO's hold handling of e9c53f2 the routed ECO left no router marker, so its setup margin went from 0 to 10 ps. The rebuild, on the partition of 1573c5d, read at the functional ECO -2.1 ps (TNS -4.6) on its own extraction and 0 router markers after every stage; on the extracted SPEF as sign-off times it, the final layout had 5 endpoints under 0 ps at SS, worst -4.4 ps, TNS -13.2 ps: ``west_out_ready`` into ``u_west_skid.main_data_q[198]``, ``[212]``, ``[252]`` and ``spare_data_q[163]``, and ``scan_out[0]`` in functional mode (-3.9 ps). The finish stage's own reading of that layout was -19.2 ps (TNS -349); why its extraction reads this layout worse than the ECO stage's did was not traced. No sign-off run was made on this layout.
+
+Rebuild after the review of the change (c016722)
+------------------------------------------------
+
+Commit c016722 gives the clock tree report one reader for the trunk and the layout stages' crossing bounds and takes those bounds from the clk_core period. Both levels were rebuilt from synthesis at 6 threads at c016722 in the build folder of the ec558ff layout: the partition's and the top's final DEFs came out byte-identical to those of ec558ff.

@@ -41,7 +41,7 @@ The figures come from run signoff_e9c53f2 (record [runs/signoff_e9c53f2.rst](run
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). No RTL changed since.
 
-The partition is signed off: SIGNOFF PASS at commit 1573c5d with 27 checks. Closed in run signoff_e9c53f2, each by a change in the flow: the partition's core-port timing and its port-register window (an AO22 scan clock mux, a low-threshold buffer at the `clk_core` pin and reset synchronizer stage, `BUFx2` pads on the ungated branch: outputs from -21.0 to +12.5 ps, the earliest port register 39.0 ps before the mean against 49.6 ps), the partition's slew on `scan_en`'s tree (commit 1573c5d), the top's `scan_mode` slew (a buffer tree of its own), the top's LVS shorts and router markers (the ECO's hold repair at a 10 ps margin on extracted wires, no longer 1,015 cells for 4 endpoints), the top's `scan_out` output setup, the degradation of functional timing in the shift-mode ECO (delay cells at the short scan inputs alone, no resizing), and in flat timing the core ports, the bounded crossing into partition 7 (the layout stages now bound those crossings by the partition's own tree, which its timing view folds into the setup arcs) and, with the partition of 1573c5d, shift hold on the core chains. CI (`make ci`) passed on a clean clone with an empty HOME at commit 1573c5d in 56 minutes at 3 threads, beside the sign-off runs (run ci_trial_14); the later commits change the ECO stage's setup margin, which CI does not build, and the README, documents and runs/.
+The partition is signed off: SIGNOFF PASS at commit 1573c5d with 27 checks. Closed in run signoff_e9c53f2, each by a change in the flow: the partition's core-port timing and its port-register window (an AO22 scan clock mux, a low-threshold buffer at the `clk_core` pin and reset synchronizer stage, `BUFx2` pads on the ungated branch: outputs from -21.0 to +12.5 ps, the earliest port register 39.0 ps before the mean against 49.6 ps), the partition's slew on `scan_en`'s tree (commit 1573c5d), the top's `scan_mode` slew (a buffer tree of its own), the top's LVS shorts and router markers (the ECO's hold repair at a 10 ps margin on extracted wires, no longer 1,015 cells for 4 endpoints), the top's `scan_out` output setup, the degradation of functional timing in the shift-mode ECO (delay cells at the short scan inputs alone, no resizing), and in flat timing the core ports, the bounded crossing into partition 7 (the layout stages now bound those crossings by the partition's own tree, which its timing view folds into the setup arcs) and, with the partition of 1573c5d, shift hold on the core chains. CI (`make ci`) passed on a clean clone with an empty HOME at commit c016722 in 39 minutes at 8 threads (run ci_trial_15; at 1573c5d in 56 minutes at 3 threads, run ci_trial_14); the later commits change only the README and runs/. At c016722 both levels rebuild to final DEFs byte-identical with the layout of ec558ff that the link figures below name.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the record of run signoff_e9c53f2:
 
