@@ -145,13 +145,17 @@ $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef &: $$(STAMPS)/$(TOP_STAMP)
 		|| { tail -30 $$(TOP_BUILD)/$(1)_spef.log; false; }
 endef
 
-# ECO on the routed top, timed on the extraction of that layout
-$(eval $(call stage_spef,8_route))
-
-$(call stamp,$(TOP_STAMP)/9_eco,$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_ss.spef $(TOP_BUILD)/8_route_ff.spef \
-	$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl wires.tcl) $(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
-$(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.def &: $(STAMPS)/$(TOP_STAMP)/9_eco
-	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/eco.tcl)
+# ECO on the routed top, in two rounds, each timed on the extraction of the layout before it
+define eco_round
+$$(eval $$(call stage_spef,$(1)))
+ECO_ENV_$(2) = ECO_IN=$(1) ECO_OUT=$(2)
+$$(call stamp,$(TOP_STAMP)/$(2),$$(TOP_BUILD)/$(1).odb $$(TOP_BUILD)/$(1)_ss.spef $$(TOP_BUILD)/$(1)_ff.spef \
+	$$(addprefix flow/hxu_top/,eco.tcl ports.tcl refill.tcl wires.tcl) $$(TOP_ROUTE_READ),$$(TOP_ROUTE_ENV) $$(ECO_ENV_$(2)))
+$$(TOP_BUILD)/$(2).odb $$(TOP_BUILD)/$(2).def &: $$(STAMPS)/$(TOP_STAMP)/$(2)
+	$$(TOP_ENV) $$(TOP_CORNERS) $$(ECO_ENV_$(2)) $$(call pnr_stage,flow/hxu_top/eco.tcl)
+endef
+$(eval $(call eco_round,8_route,9_eco1))
+$(eval $(call eco_round,9_eco1,9_eco))
 
 # shift-mode hold, in two rounds, each on the extraction of the layout before it, under the shift mode's
 # constraints alone
@@ -167,7 +171,7 @@ endef
 $(eval $(call shift_eco,9_eco,9_shift1))
 $(eval $(call shift_eco,9_shift1,9_shift))
 
-$(call stamp,$(TOP_STAMP)/final,$(TOP_BUILD)/9_shift.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl \
+$(call stamp,$(TOP_STAMP)/final,$(TOP_BUILD)/9_shift.odb flow/hxu_top/finish.tcl flow/hxu_top/trunk.tcl flow/hxu_top/wires.tcl \
 	$(TOP_ROUTE_READ),$(TOP_ROUTE_ENV))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(STAMPS)/$(TOP_STAMP)/final
 	$(TOP_ENV) $(TOP_CORNERS) $(call pnr_stage,flow/hxu_top/finish.tcl)

@@ -1,13 +1,20 @@
+# Functional ECO on the routed top, on the extraction of the layout that it reads (ECO_IN to ECO_OUT). Its
+# repairs time their new wires by estimate, and routed they read otherwise: built from c016722, the first
+# round left one link ready path at -3.0 ps on OpenSTA with the extracted wires. So the stage runs twice, the
+# second time on the extraction of the first.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 set ::clock_tree_built 1
 source flow/read.tcl
 source flow/hxu_top/ports.tcl
 source flow/hxu_top/refill.tcl
 source flow/hxu_top/wires.tcl
-read_stage 8_route
+read_stage $eco_in
 set_propagated_clock [all_clocks]
-read_spef -corner ss $build/8_route_ss.spef
-read_spef -corner ff $build/8_route_ff.spef
-report_clock_slack $build/9_eco_before.rpt
+read_spef -corner ss $build/${eco_in}_ss.spef
+read_spef -corner ff $build/${eco_in}_ff.spef
+constraints_on_wires
+report_clock_slack $build/${eco_out}_before.rpt
 
 global_route -start_incremental
 set shapes_before [net_shapes]
@@ -58,10 +65,22 @@ strengthen_port_chains $port_chain_buffer
 # setup misses left after the removals
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
-# hold at both corners after the removals
+# hold at both corners after the removals, within the setup margin: with none, the repair put a buffer of 31 ps
+# at SS into the west link's ready path on the layout of c016722 (hold88263), which sign-off then read at
+# -4.4 ps of setup with +46.8 ps of hold at FF
 unset_dont_use [get_lib_cells $hold_cells]
-repair_hold_beside_loads $eco_hold_margin
+repair_hold_beside_loads $eco_hold_margin {} $eco_setup_margin
 set_dont_use $dont_use_cells
+
+# hold cells on setup misses once more, now that hold is repaired: built from c016722 with the steps above,
+# the west link's ready path kept hold63147, which the hold repair had sized to a slower cell, and OpenSTA on the
+# extracted wires read that path at -4.2 ps of setup at SS; on the layout of c016722 the same cell's paths had
+# 36 ps of hold or more at FF
+incr removed [remove_hold_on_setup_misses $eco_hold_margin $eco_hold_removal_guard $eco_hold_removal_cells]
+
+# the short way for each chain output's wire to its port, after the repairs, which would read the joined wire
+# by the extraction of one of its parts
+shorten_port_output_chains $eco_hold_margin
 
 # slew and load on the extracted wires: a partition output that drives 90 um of the top's wire to the middle
 # fence read 350 ps against the limit of 320. The router's own repair_design, which also buffers for the
@@ -75,5 +94,5 @@ check_placement
 # new wires for every net whose pins changed or moved
 set stale [destroy_stale_wires $shapes_before]
 puts "eco: $removed hold buffers removed, $stale nets routed anew"
-route_eco_stage 9_eco 9_eco_timing
+route_eco_stage $eco_out ${eco_out}_timing
 source scripts/utilization.tcl

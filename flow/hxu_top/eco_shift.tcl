@@ -16,6 +16,7 @@ read_stage $eco_in
 set_propagated_clock [all_clocks]
 read_spef -corner ss $build/${eco_in}_ss.spef
 read_spef -corner ff $build/${eco_in}_ff.spef
+constraints_on_wires
 report_clock_slack $build/${eco_out}_before.rpt
 
 # The repair keeps to the chain links. Hold into every other endpoint is set false for this session only, not

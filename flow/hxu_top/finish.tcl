@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/read.tcl
+source flow/hxu_top/wires.tcl
 read_stage 9_shift
 set_propagated_clock [all_clocks]
 source flow/hxu_top/trunk.tcl
@@ -29,6 +30,7 @@ write_verilog -remove_cells $fill_cells $build/final.v
 drt::check_drc -output_file $build/final_drc.rpt
 check_routed_wires
 extract_for_timer
+constraints_on_wires
 report_clock_slack $build/final_timing.rpt
 report_trunk $build/final_trunk.rpt
 source scripts/utilization.tcl

@@ -89,3 +89,59 @@ proc strengthen_port_chains {buffer} {
     }
     return $count
 }
+
+# The partitions' chain outputs leave on their north edge, and the top's pins lie on the south edge, in the
+# channels between partitions, where no row lies. The wire-length repair of placement left their buffers where
+# rows are, so that scan_out[0] ran from partition 0's pin west round the partition and back east along the
+# south strip, some 215 um through three buffers (123 ps at SS, 3.9 ps over its functional budget at sign-off
+# on the layout of c016722). For every output that one partition pin drives through three buffers or more, the
+# first buffer stays beside the partition's pin and the last one beside the port, and the buffers between them
+# go, so that the router takes the wire between the two the short way. A chain whose port would keep less than
+# the given hold margin without the delay between its first and its last buffer stays: the fab chains' outputs
+# count from the mean clock arrival, and shortened in the first round of the ECO they took hold cells again in
+# the second.
+proc shorten_port_output_chains {hold_margin} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set chain {}
+        set reaches 0
+        while {[llength [$net getITerms]] == 2 || ([llength [$net getITerms]] == 1 && ![llength $chain])} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set reaches 1
+                break
+            }
+            set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+            if {![get_property $cell is_buffer] || [$inst isDoNotTouch]} {
+                break
+            }
+            set chain [linsert $chain 0 [$inst getName]]
+            set net [[$inst findITerm A] getNet]
+        }
+        if {!$reaches || [llength $chain] < 3} {
+            continue
+        }
+        set first [get_pins [lindex $chain 0]/Y]
+        set last [get_pins [lindex $chain end]/A]
+        set saved [expr {[get_property $last arrival_min] - [get_property $first arrival_min]}]
+        set hold [get_property [get_ports [$bterm getName]] slack_min]
+        if {$hold - $saved < $hold_margin} {
+            puts [format "port output chain %s: kept, %.1f ps of hold against %.1f ps between its ends" \
+                [$bterm getName] $hold $saved]
+            continue
+        }
+        remove_buffers {*}[lrange $chain 1 end-1]
+        puts "port output chain [$bterm getName]: [expr {[llength $chain] - 2}] of [llength $chain] buffers removed"
+        incr count
+    }
+    return $count
+}

@@ -101,9 +101,9 @@ proc worst_hold_slack {} {
 # Hold repair, the hold cells moved beside their loads, and hold repair once more only where the moves took
 # away more than the margin; the repair pads narrow endpoints at every call, so it is not called without
 # need. The given command refreshes the parasitics after a move, where the stage estimates them; a stage on
-# extracted wires passes none.
-proc repair_hold_beside_loads {margin {estimate {}}} {
-    repair_timing -hold -hold_margin $margin
+# extracted wires passes none. The repair keeps the given setup margin where a path has it.
+proc repair_hold_beside_loads {margin {estimate {}} {setup_margin 0}} {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     for {set round 1} {$round <= 2} {incr round} {
         if {![hold_cells_to_loads $::hold_cells $::hold_cell_max_wire]} {
             break
@@ -116,7 +116,7 @@ proc repair_hold_beside_loads {margin {estimate {}}} {
         if {$round == 2 || $worst >= $margin} {
             break
         }
-        repair_timing -hold -hold_margin $margin
+        repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     }
 }
 

@@ -46,5 +46,17 @@ proc route_eco_stage {stage report} {
     write_db $build/$stage.odb
     write_def $build/$stage.def
     extract_for_timer
+    constraints_on_wires
     report_clock_slack $build/$report.rpt
+}
+
+# The constraints take the reference pin of each port budget at the mean clock arrival (at_mean_arrival) from
+# the wires known when they are read. A stage reads them with its database, before the extracted wires, and the
+# pin then lies off the mean on them: on the layout of c016722 the ECO stage's pin stood 10.8 ps after the mean
+# at SS and 7.8 ps after it at FF, so that it read the link inputs' setup 10.8 ps worse and their hold 7.8 ps
+# better than sign-off. Read again on the extracted wires, the stage read the link paths within 0.1 ps of
+# sign-off at SS. So a stage reads the constraints again whenever it has read or made an extraction.
+proc constraints_on_wires {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
 }

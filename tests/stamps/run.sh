@@ -91,7 +91,7 @@ expect_none() {
 
 top_layout="build/hxu_top/synth.v build/hxu_top/1_floorplan.odb build/hxu_top/2_pdn.odb build/hxu_top/3_scan.odb
   build/hxu_top/4_gpl.odb build/hxu_top/5_place.odb build/hxu_top/4_checks.rpt"
-top_route="build/hxu_top/6_cts.odb build/hxu_top/7_groute.odb build/hxu_top/8_route.odb build/hxu_top/9_eco.odb
+top_route="build/hxu_top/6_cts.odb build/hxu_top/7_groute.odb build/hxu_top/8_route.odb build/hxu_top/9_eco1.odb build/hxu_top/9_eco.odb
   build/hxu_top/9_shift1.odb build/hxu_top/9_shift.odb build/hxu_top/final.odb
   build/hxu_top/final.gds build/hxu_top/final_ss.spef build/flat/ss_func_slack.rpt build/flat/ss_shift_slack.rpt
   build/flat/ff_func_slack.rpt build/flat/ff_shift_slack.rpt build/power/power_tt.tsv build/power/power_ss.tsv"
@@ -148,7 +148,7 @@ echo "partition RTL, same outputs: $(tr '\n' ' ' < "$scratch/rerun")"
 # a script of the top's clock tree, global routing and ECO stages
 echo "# edited" >> "$tree/flow/hxu_top/refill.tcl"
 settle same
-expect_exactly "build/hxu_top/6_cts.odb build/hxu_top/7_groute.odb build/hxu_top/9_eco.odb build/hxu_top/9_shift1.odb
+expect_exactly "build/hxu_top/6_cts.odb build/hxu_top/7_groute.odb build/hxu_top/9_eco1.odb build/hxu_top/9_eco.odb build/hxu_top/9_shift1.odb
   build/hxu_top/9_shift.odb"
 echo "top script, same outputs: $(tr '\n' ' ' < "$scratch/rerun")"
 
