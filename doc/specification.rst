@@ -607,6 +607,15 @@ The fab ports of the partition take this first split of the clk_fab cycle (estim
      - 500 ps
      - tracker and its synchronizers
 
+Link budgets in the layout stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link budgets count from a register clock pin that stands at the mean clock arrival, which the constraints take when they are read (``at_mean_arrival``). Sign-off reads one corner in a session, on its own extraction. The top's ECO and finish stages read the slow and the fast corner together, and read the constraints again once the extracted wires are in, because a pin taken on the wires known before stood 10.8 ps after the mean at SS and 7.8 ps after it at FF on the extracted wires, which made the stage read the link inputs' setup 10.8 ps worse and their hold 7.8 ps better than sign-off (run record Top ECO: budgets on the extracted wires, two rounds, chain outputs the short way).
+
+Each link ready input fans out to some 550 load enables of its output buffer after a budget of 500 ps, and sign-off's reference pin earns no credit for the clock path that it shares with those registers, which is derated late for the reference and early for the capture (5% each way on some 550 ps at SS). The ECO stage therefore keeps its setup margin of 10 ps in its hold repair, takes out hold cells on setup-critical paths where hold keeps its margin without them, both before and after that repair, and runs a second time on the extraction of the first.
+
+The partitions' chain outputs leave on their north edge, and the top's pins lie on the south edge in the channels between partitions, where no row lies. After the repairs the ECO stage keeps only the first buffer of such a chain, beside the partition's pin, and the last, beside the port, so that the router takes the wire between them through the channel; ``scan_out[0]`` had run some 215 um round partition 0 and missed its functional budget by 3.9 ps.
+
 Targets
 -------
 

@@ -131,3 +131,9 @@ port_held_fanout16,worktree,hxu_port,final,,,,0,0,,,"held-tree drivers of 16 loa
 port_held_repair_design,worktree,hxu_port,final,,,,0,0,,,"repair_design on the case ports at global route, and the routed repair's design step on them: no change, since neither read the held nets over a limit; not taken"
 ci_trial_15,c016722,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME passed in 39 minutes at THREADS=8 beside a rebuild of both levels"
 rebuild_c016722,c016722,both,final,-4.4,-13.2,,0,0,,,"both levels from synthesis at 6 threads after the review mend: final DEFs byte-identical to the ec558ff layout"
+top_head_partial,c016722,hxu_top,signoff --only,-4.364,-9.222,,,,,,"signoff run --only (routing, timing, audits and others) on the layout of c016722, stopped after slack and corners had reported: setup/func/SS -4.364 ps on 4 ends (west_out_ready), output setup -3.86 ps (scan_out[0]); equal to OpenSTA on the extracted SPEF"
+eco_trial_A,worktree,hxu_top,9_eco,,,,,stopped,,,"ECO as in eco_trial_B with the chain outputs shortened before the setup repair: 3,265 buffers and 2,198 resized cells; detailed route of 5,458 nets swung between 5 and 29 violations for over 30 iterations; stopped"
+eco_trial_B,worktree,hxu_top,final,-4.2,,,0,0,,,"ECO with constraints on the extracted wires and hold repair within the setup margin, one round, no chain shortening; OpenSTA at SS: u_west_skid.spare_data_q[163] -4.2 ps (hold63147 kept), scan_out[0] -3.6 ps"
+eco_trial_C,worktree,hxu_top,9_eco,-5.3,-5.3,,0,0,,,"as B with the chain outputs shortened after the repairs; the stage's own reading after routing: clk_core +25.0 ps at SS, clk_fab -5.3 ps on one end"
+eco_trial_C2,worktree,hxu_top,9_eco,-3.0,,,0,0,,,"as C with hold cells removed again after the hold repair (22 of 26); OpenSTA on the ECO's layout: u_west_skid.spare_data_q[163] -3.0 ps, the only end under 0"
+eco_9fb8261,9fb8261,hxu_top,final,15.6,0,14.0,0,0,,,"two ECO rounds as committed, from the clock tree at 8 threads on the partition of 1573c5d; OpenSTA on the extracted SPEF, one corner a session: no end under +10 ps at SS (clk_fab +15.6, clk_core +24.9), hold +14.0 ps at FF functional, +10.0 ps at FF in shift, no slew or load violator; the stage's own reading +8.7 ps"
