@@ -137,3 +137,7 @@ eco_trial_B,worktree,hxu_top,final,-4.2,,,0,0,,,"ECO with constraints on the ext
 eco_trial_C,worktree,hxu_top,9_eco,-5.3,-5.3,,0,0,,,"as B with the chain outputs shortened after the repairs; the stage's own reading after routing: clk_core +25.0 ps at SS, clk_fab -5.3 ps on one end"
 eco_trial_C2,worktree,hxu_top,9_eco,-3.0,,,0,0,,,"as C with hold cells removed again after the hold repair (22 of 26); OpenSTA on the ECO's layout: u_west_skid.spare_data_q[163] -3.0 ps, the only end under 0"
 eco_9fb8261,9fb8261,hxu_top,final,15.6,0,14.0,0,0,,,"two ECO rounds as committed, from the clock tree at 8 threads on the partition of 1573c5d; OpenSTA on the extracted SPEF, one corner a session: no end under +10 ps at SS (clk_fab +15.6, clk_core +24.9), hold +14.0 ps at FF functional, +10.0 ps at FF in shift, no slew or load violator; the stage's own reading +8.7 ps"
+signoff_9fb8261,9fb8261,both,make signoff,,,,,,,,"clean make THREADS=8 signoff in a fresh clone from 09:33: partition SIGNOFF PASS (27 checks, setup +17.6 ps, hold +5.4 ps, recorded, figures unchanged); top DEF byte-identical to eco_9fb8261; the top's whole run failed slack only on the stale pending row of the link ready paths (every timing item passes) and had not reported routing, IR, clocks, audits, levels, goals and record when the record was written"
+top_eco_partial,9fb8261,hxu_top,signoff --only,,,,,,,,"signoff run --only without the function checks on the eco_9fb8261 layout, -j 6, from 09:33: slack 42 of 43 (the same stale row), electrical, parasitics, corners, macros, DRC, LVS, grid, placement, crossings, power, sdc, structure pass; routing, IR, clocks and audits not reported when the record was written"
+ci_trial_16,17bffd6,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4 beside signoff_9fb8261, 09:36 to 10:30; the log ends with the last target's output and no make error; the exit status was not captured"
+flat_9fb8261,9fb8261,both,flat,10.4,0,0.5,,,,,"make check-flat slack reports on the eco_9fb8261 layouts: setup and hold meet in both modes at SS and FF; clk_fab insertion 638.1 ps at SS (limit 595), skew 77.5 ps; clk_core 315.1 ps and 52.3 ps at SS"

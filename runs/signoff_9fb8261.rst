@@ -1,0 +1,68 @@
+Clean make signoff at 9fb8261
+=============================
+
+``make THREADS=8 signoff`` ran in a fresh clone of commit 9fb8261 with an empty build folder, started at 09:33. It rebuilt both levels from the RTL: the partition's final DEF came out byte-identical to that of commit 1573c5d, and the top's byte-identical to the build of run ``eco_9fb8261`` (run record Top ECO: budgets on the extracted wires, two rounds, chain outputs the short way). The partition's whole sign-off run went beside the top's layout, as the target does, and the top's whole run followed it.
+
+Partition
+---------
+
+SIGNOFF PASS in 3,162 s with ``--record``; its figures equal those of run ``signoff_e9c53f2`` in ``runs/signoff.csv``, so the file did not change::
+
+    figures: ... power_mw=10.03 period_ns=1 setup_slack_ns=0.017604 hold_slack_ns=0.005441 timed_endpoints=21916 exceptions=18 ...
+    SIGNOFF PASS hxu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top
+---
+
+The top's whole run had reported these checks when this record was written (the run goes on; its verdict is not in this record)::
+
+    PASS  lock, size, design, structure, equiv, rtl, coverage, bench, gatesim, placement, mutants, grid, lvs,
+          crossings, macros, power, parasitics, electrical, corners, drc
+    FAIL  slack        42 of 43 items passed, 6127 s
+            fail pending/setup/func/SS: nothing fails under the pending row hxu_top:slack:setup/func/SS: remove the row
+
+Every timing item of the slack check passes, at SS, TT and FF in both modes; the one failed item is the pending row of the link ready paths, which the run read from the commit it was started at and which nothing fails under any longer. The row was removed after the run. So the top cannot give SIGNOFF PASS from this run, whatever its last checks give: routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported.
+
+A second run of the same layout, ``signoff run signoff/hxu_top.toml --only ...`` without the function checks, in a build folder of its own from 09:33 (run ``top_eco_partial``), reported the same: slack 42 of 43 with the same stale row, electrical, parasitics, corners, macros, DRC (304 of 1,520 windows), LVS, grid, placement, crossings, power, sdc and structure pass.
+
+OpenSTA on the same layout's extracted SPEF, one corner a session, had read no setup endpoint under +10 ps at SS (clk_fab +15.6 ps), hold +14.0 ps at FF in functional mode and +10.0 ps in shift mode (run ``eco_9fb8261``).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 17bffd6 (which changes only the specification and runs/ after 9fb8261), with an empty HOME and THREADS=4, beside this run, from 09:36 to 10:30 (run ``ci_trial_16``). Its log ends with the last target's output and holds no make error; its exit status was not captured.
+
+Flat timing
+-----------
+
+``make check-flat`` on the byte-identical layouts of run ``eco_9fb8261`` (run ``flat_9fb8261``), slack reports of each corner and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e9c53f2
+     - 9fb8261
+   * - clk_fab setup at SS
+     - -20.0 ps (TNS -1,250)
+     - +10.4 ps
+   * - clk_core setup at SS
+     - met
+     - +24.9 ps
+   * - hold at FF, functional
+     - met
+     - +14.3 ps (clk_fab), +15.5 ps (clk_core)
+   * - hold at FF, shift
+     - -1.9 ps on the core chains
+     - +0.5 ps on the core chains, +10.0 ps on clk_scan
+   * - clk_fab insertion and skew at SS
+     - 629.0 ps (limit 595), 67.0 ps
+     - 638.1 ps (limit 595), 77.5 ps
+   * - clk_fab insertion and skew at FF
+     -
+     - 378.3 ps, 45.5 ps
+   * - clk_core insertion and skew at SS
+     - 322.0 ps, 50.4 ps
+     - 315.1 ps, 52.3 ps
+
+Flat timing now meets in both modes at both corners. The clk_fab insertion misses its limit by 43.1 ps; the latest sinks are the partitions' own fab registers behind the trunk's partition branches. The trunk was not rebuilt for it in this session, so this target has not had three attempts.

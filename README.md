@@ -6,48 +6,47 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 ![Routed top](runs/top_place.png)
 
-The picture is the routed top of commit e9c53f2 (945.1 x 156.3 um), the layout of the top's whole sign-off run in run signoff_e9c53f2: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
+The picture is the routed top of commit 9fb8261 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_9fb8261, drawn by `make picture-top` on the byte-identical build of run eco_9fb8261: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
-**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The misses of today's layouts are listed under State and in [signoff/pending](signoff/pending).
+**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The partition gives SIGNOFF PASS from a clean `make signoff` at commit 9fb8261; the top's run of that layout passes every timing item but had not ended when these figures were written. The misses are listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-The figures come from run signoff_e9c53f2 (record [runs/signoff_e9c53f2.rst](runs/signoff_e9c53f2.rst)), which is not one clean `make signoff`: the partition's whole sign-off run was made on its layout of commits 20611f3 to e9c53f2 (byte-identical) and again at commit 1573c5d, the top's whole sign-off run and the project's checks on the top of commit e9c53f2, each in a build folder of its own. Rows that name another run take its figures. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9fb8261, record [runs/signoff_9fb8261.rst](runs/signoff_9fb8261.rst)), whose top layout is byte-identical to run eco_9fb8261 ([runs/top_eco_rounds.rst](runs/top_eco_rounds.rst)), unless a row names another run. That run's top sign-off had not ended, and its project checks had not run, when the README was written. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** at commit 1573c5d, 27 checks; the layout of 20611f3 to e9c53f2 had failed electrical on `scan_en` slew (334 ps against 320 ps at 10 pins) | signoff_e9c53f2 |
-| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +17.6 ps, hold +5.4 ps at 1573c5d (+12.5 and +3.8 ps at e9c53f2) | signoff_e9c53f2 |
-| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_e9c53f2 |
-| partition static IR drop | at most 1.0% (the partition's share) | passes, 10.03 mW | signoff_e9c53f2 |
-| top sign-off | SIGNOFF PASS | no verdict: the run was stopped at 3 h 10 min. DRC, LVS (no short), power, grid, placement, macros, parasitics, corners, electrical, equivalence, RTL match, bench, gate-level simulation, mutants, coverage and crossings pass; slack fails on the link ready paths; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported | signoff_e9c53f2 |
-| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup -16.6 ps at SS on clk_fab (196 of 13,424 ends, the link ready inputs into their output buffers); output setup and every hold item pass | signoff_e9c53f2 |
-| flat setup and hold, both modes | 0 ps or better | setup -20.0 ps on clk_fab at SS (link paths); core ports and bounded paths meet; shift hold at FF on the core chains -1.9 ps, +0.5 ps with the partition of 1573c5d | signoff_e9c53f2 (`make check-flat`) |
-| clk_fab insertion over the whole block | at most 595 ps | 629.0 ps at SS (miss), flat | signoff_e9c53f2 |
-| clk_fab skew over the whole block | at most 100 ps | 67.0 ps at SS, flat | signoff_e9c53f2 |
-| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 322.0 ps and 50.4 ps at SS, 187.1 ps and 36.5 ps at FF, flat | signoff_e9c53f2 |
-| idle power ratio | at most 15% | 8.03% at TT (10.17 mW idle), SRAMs excluded, estimate from RTL activity | signoff_e9c53f2 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, recorded | signoff_9fb8261 |
+| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +17.6 ps, hold +5.4 ps | signoff_9fb8261 |
+| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_9fb8261 |
+| partition static IR drop | at most 1.0% (the partition's share) | passes, 10.03 mW | signoff_9fb8261 |
+| top sign-off | SIGNOFF PASS | no verdict yet, and not PASS: slack fails only on a stale pending row (every timing item passes); lock, size, design, structure, equivalence, RTL match, coverage, bench, gate-level simulation, placement, mutants, grid, LVS, crossings, macros, power, parasitics, electrical, corners and DRC pass; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported | signoff_9fb8261 |
+| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup: no endpoint under +10 ps at SS (clk_fab +15.6 ps); hold +14.0 ps at FF functional, +10.0 ps at FF in shift; sign-off's slack check passes every timing item | eco_9fb8261 (OpenSTA on the extracted SPEF), signoff_9fb8261 |
+| flat setup and hold, both modes | 0 ps or better | met: setup +10.4 ps on clk_fab and +24.9 ps on clk_core at SS; hold +14.3 ps at FF functional, +0.5 ps at FF in shift on the core chains | flat_9fb8261 (`make check-flat` slack reports) |
+| clk_fab insertion over the whole block | at most 595 ps | 638.1 ps at SS (miss), 378.3 ps at FF, flat | flat_9fb8261 |
+| clk_fab skew over the whole block | at most 100 ps | 77.5 ps at SS, 45.5 ps at FF, flat | flat_9fb8261 |
+| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 315.1 ps and 52.3 ps at SS, 183.7 ps and 37.7 ps at FF, flat | flat_9fb8261 |
+| idle power ratio | at most 15% | 8.03% at TT (10.17 mW idle), SRAMs excluded, estimate from RTL activity, at e9c53f2 | signoff_e9c53f2 |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
 | outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_e9c53f2 (`make check-targets`) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
-| SLVT share | at most 35% of cells | 3.4% partition (3.2% at 1573c5d), 13.7% top, routed | signoff_e9c53f2 (`make check-targets`) |
-| bank cycles per halo row | at most 66 | 65.16 | signoff_e9c53f2 (bench, test=workload) |
+| SLVT share | at most 35% of cells | 3.4% partition (3.2% at 1573c5d), 13.7% top, routed, at e9c53f2 | signoff_e9c53f2 (`make check-targets`) |
+| bank cycles per halo row | at most 66 | 65.16 | signoff_9fb8261 (bench, test=workload) |
 | link beat lands in its bank | within 4 clk_fab cycles | every beat, single and in 32-beat bursts into idle banks | bench, test=link |
-| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits in 3,445 cycles; the partition alone 2 chains of 2,513 and 2,545 bits; the four-state reset check passes (220 samples) | signoff_e9c53f2 (`make scan-shift-top scan-shift-port reset-x`) |
+| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits in 3,445 cycles; the partition alone 2 chains of 2,513 and 2,545 bits; the four-state reset check passes (220 samples), at e9c53f2 | signoff_e9c53f2 (`make scan-shift-top scan-shift-port reset-x`) |
 | placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
 
 ## State
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). No RTL changed since.
 
-The partition is signed off: SIGNOFF PASS at commit 1573c5d with 27 checks. Closed in run signoff_e9c53f2, each by a change in the flow: the partition's core-port timing and its port-register window (an AO22 scan clock mux, a low-threshold buffer at the `clk_core` pin and reset synchronizer stage, `BUFx2` pads on the ungated branch: outputs from -21.0 to +12.5 ps, the earliest port register 39.0 ps before the mean against 49.6 ps), the partition's slew on `scan_en`'s tree (commit 1573c5d), the top's `scan_mode` slew (a buffer tree of its own), the top's LVS shorts and router markers (the ECO's hold repair at a 10 ps margin on extracted wires, no longer 1,015 cells for 4 endpoints), the top's `scan_out` output setup, the degradation of functional timing in the shift-mode ECO (delay cells at the short scan inputs alone, no resizing), and in flat timing the core ports, the bounded crossing into partition 7 (the layout stages now bound those crossings by the partition's own tree, which its timing view folds into the setup arcs) and, with the partition of 1573c5d, shift hold on the core chains. CI (`make ci`) passed on a clean clone with an empty HOME at commit c016722 in 39 minutes at 8 threads (run ci_trial_15; at 1573c5d in 56 minutes at 3 threads, run ci_trial_14); the later commits change only the README and runs/. At c016722 both levels rebuild to final DEFs byte-identical with the layout of ec558ff that the link figures below name.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 9fb8261 (its layout is byte-identical to that of 1573c5d, which passed before). Closed at 9fb8261: the top's link ready paths and `scan_out[0]`, the last timing misses of the top's sign-off. The layout stages now read the constraints again once the extracted wires are in, since the link budgets' reference pin, taken before, stood 10.8 ps off the mean at SS and made the ECO read those paths 10.8 ps worse and their hold 7.8 ps better than sign-off; the ECO's hold repair keeps its setup margin, hold cells on setup-critical paths are taken out before and after it, the partitions' chain outputs lose the middle buffers that sent `scan_out[0]` round partition 0, and the ECO runs a second round on the extraction of the first. Sign-off's slack check of that layout passes every timing item (run signoff_9fb8261). Earlier closures are in the records of runs signoff_e9c53f2 and signoff_0950a58. CI (`make ci`) passed on a clean clone with an empty HOME at commit 17bffd6 in 54 minutes at 4 threads beside the clean run (run ci_trial_16; the log holds no make error, its exit status was not captured); the later commits change only documents, pending rows and runs/.
 
-Open, each with its figure in [signoff/pending](signoff/pending) and in the record of run signoff_e9c53f2:
+Open, each with its figure in [signoff/pending](signoff/pending) and in the records of runs signoff_9fb8261 and signoff_e9c53f2:
 
-- Link paths. The link ready inputs into the load enables of their output buffers miss by up to 16.6 ps at SS at the top (196 ends) and 20.0 ps in flat timing, where `west_in_data` into its capture flops misses too (13.5 ps). Each input has 500 ps of budget counted from the mean clock arrival, which sign-off's reference takes with no credit for the clock path shared with the capture flops (about 80 ps at SS between the late reference and the early capture), and hold at FF needs delay cells that cost three times as much at SS. A rebuild with the ECO stage's setup margin at 10 ps (commit ec558ff, on the partition of 1573c5d) read 5 endpoints under 0 ps, worst -4.4 ps, on the extracted wires as sign-off times them (four on `west_out_ready`, and `scan_out[0]` at -3.9 ps in functional mode); no sign-off run was made on it, and HEAD builds that layout.
-- clk_fab insertion is 629.0 ps at SS against 595 ps in flat timing; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
-- The top has no verdict: its whole run at e9c53f2 was stopped before routing, IR drop, clocks, the constraint audits, levels, goals and record had reported. The routing check's tile reports held router markers, many on one line along a tile edge, while the router's own check and the DRC deck found none (signoff/pending, hxu_top:routing). The levels check needs a top built on the signed-off partition of 1573c5d.
+- The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 fails slack on one item only: the pending row of the link ready paths, which that commit still held and which nothing fails under any longer (the row is now removed). Routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported when this README was written. The routing check's tile reports of the earlier run held router markers along a tile edge, and the stock router's check of the c016722 DEF found 118 markers in one strip where the flow's router found none on the same DEF; this was not traced (signoff/pending, hxu_top:routing).
+- clk_fab insertion is 638.1 ps at SS against 595 ps in flat timing (629.0 ps at e9c53f2); flat setup and hold now meet in both modes at SS and FF; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
 - Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
