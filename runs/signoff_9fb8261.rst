@@ -66,3 +66,8 @@ Flat timing
      - 315.1 ps, 52.3 ps
 
 Flat timing now meets in both modes at both corners. The clk_fab insertion misses its limit by 43.1 ps; the latest sinks are the partitions' own fab registers behind the trunk's partition branches. The trunk was not rebuilt for it in this session, so this target has not had three attempts.
+
+Own checks
+----------
+
+``make check-targets scan-shift-port scan-shift-top reset-x`` on the same layouts (run ``own_9fb8261``) passed: SLVT 3.2% of the partition's cells and 11.4% of the top's, outline 945.054 x 156.330 um at 6.05:1, the partition's 2 chains of 2,513 and 2,545 bits in 2,609 cycles, the top's 18 chains of 2,513 to 3,381 bits in 3,445 cycles, and the four-state reset check with 220 samples. The idle power ratio and the trunk report of this layout were still being made when this record was written.

@@ -29,12 +29,12 @@ The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9f
 | idle power ratio | at most 15% | 8.03% at TT (10.17 mW idle), SRAMs excluded, estimate from RTL activity, at e9c53f2 | signoff_e9c53f2 |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
-| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_e9c53f2 (`make check-targets`) |
+| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | own_9fb8261 (`make check-targets`) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
-| SLVT share | at most 35% of cells | 3.4% partition (3.2% at 1573c5d), 13.7% top, routed, at e9c53f2 | signoff_e9c53f2 (`make check-targets`) |
+| SLVT share | at most 35% of cells | 3.2% partition, 11.4% top, routed | own_9fb8261 (`make check-targets`) |
 | bank cycles per halo row | at most 66 | 65.16 | signoff_9fb8261 (bench, test=workload) |
 | link beat lands in its bank | within 4 clk_fab cycles | every beat, single and in 32-beat bursts into idle banks | bench, test=link |
-| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits in 3,445 cycles; the partition alone 2 chains of 2,513 and 2,545 bits; the four-state reset check passes (220 samples), at e9c53f2 | signoff_e9c53f2 (`make scan-shift-top scan-shift-port reset-x`) |
+| scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits in 3,445 cycles; the partition alone 2 chains of 2,513 and 2,545 bits in 2,609 cycles; the four-state reset check passes (220 samples) | own_9fb8261 (`make scan-shift-top scan-shift-port reset-x`) |
 | placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
 
 ## State
