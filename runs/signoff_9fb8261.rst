@@ -70,4 +70,9 @@ Flat timing now meets in both modes at both corners. The clk_fab insertion misse
 Own checks
 ----------
 
-``make check-targets scan-shift-port scan-shift-top reset-x`` on the same layouts (run ``own_9fb8261``) passed: SLVT 3.2% of the partition's cells and 11.4% of the top's, outline 945.054 x 156.330 um at 6.05:1, the partition's 2 chains of 2,513 and 2,545 bits in 2,609 cycles, the top's 18 chains of 2,513 to 3,381 bits in 3,445 cycles, and the four-state reset check with 220 samples. The idle power ratio and the trunk report of this layout were still being made when this record was written.
+``make check-targets scan-shift-port scan-shift-top reset-x`` on the same layouts (run ``own_9fb8261``) passed: SLVT 3.2% of the partition's cells and 11.4% of the top's, outline 945.054 x 156.330 um at 6.05:1, the partition's 2 chains of 2,513 and 2,545 bits in 2,609 cycles, the top's 18 chains of 2,513 to 3,381 bits in 3,445 cycles, and the four-state reset check with 220 samples. ``make check-flat`` then ended with ``FLAT CHECK FAIL: 0 faults, 1 misses`` (``MISS ss clk_fab_insertion block: 638.1 over 595``) and the idle power ratio 8.21% at TT (10.276 mW idle of 125.177 mW sustained, SRAMs excluded, an estimate from RTL activity).
+
+Routing check
+-------------
+
+The routing check's strip reports of run ``top_eco_partial`` held markers (50 and 28 in the two strips that had reported). The stock router's ``check_drc`` over one 217 um strip of the top's DEF reads 159 markers after detailed routing (stage 8_route, before any ECO), 160 after the first ECO round and 159 on the final layout: 95 end-of-line keep-out, 19 metal spacing, 17 corner spacing, 15 end-of-line spacing, 13 minimum width. The flow's router, and its own check on the same DEF, report none, and the DRC deck passes. Which of the two reads the LEF's rules right was not traced, and the item stays open.

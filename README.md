@@ -22,11 +22,11 @@ The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9f
 | partition static IR drop | at most 1.0% (the partition's share) | passes, 10.03 mW | signoff_9fb8261 |
 | top sign-off | SIGNOFF PASS | no verdict yet, and not PASS: slack fails only on a stale pending row (every timing item passes); lock, size, design, structure, equivalence, RTL match, coverage, bench, gate-level simulation, placement, mutants, grid, LVS, crossings, macros, power, parasitics, electrical, corners and DRC pass; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported | signoff_9fb8261 |
 | top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup: no endpoint under +10 ps at SS (clk_fab +15.6 ps); hold +14.0 ps at FF functional, +10.0 ps at FF in shift; sign-off's slack check passes every timing item | eco_9fb8261 (OpenSTA on the extracted SPEF), signoff_9fb8261 |
-| flat setup and hold, both modes | 0 ps or better | met: setup +10.4 ps on clk_fab and +24.9 ps on clk_core at SS; hold +14.3 ps at FF functional, +0.5 ps at FF in shift on the core chains | flat_9fb8261 (`make check-flat` slack reports) |
+| flat setup and hold, both modes | 0 ps or better | met: setup +10.4 ps on clk_fab and +24.9 ps on clk_core at SS; hold +14.3 ps at FF functional, +0.5 ps at FF in shift on the core chains | flat_9fb8261 (`make check-flat`: FLAT CHECK FAIL, 1 miss, the insertion) |
 | clk_fab insertion over the whole block | at most 595 ps | 638.1 ps at SS (miss), 378.3 ps at FF, flat | flat_9fb8261 |
 | clk_fab skew over the whole block | at most 100 ps | 77.5 ps at SS, 45.5 ps at FF, flat | flat_9fb8261 |
 | clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 315.1 ps and 52.3 ps at SS, 183.7 ps and 37.7 ps at FF, flat | flat_9fb8261 |
-| idle power ratio | at most 15% | 8.03% at TT (10.17 mW idle), SRAMs excluded, estimate from RTL activity, at e9c53f2 | signoff_e9c53f2 |
+| idle power ratio | at most 15% | 8.21% at TT (10.276 mW idle of 125.177 mW sustained), SRAMs excluded, estimate from RTL activity | flat_9fb8261 (`make check-flat`) |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
 | outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | own_9fb8261 (`make check-targets`) |
