@@ -45,7 +45,7 @@ The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make sign
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the records of runs signoff_9fb8261 and signoff_e9c53f2:
 
-- The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 fails slack on one item only: the pending row of the link ready paths, which that commit still held and which nothing fails under any longer (the row is now removed). Routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported when this README was written. The routing check's tile reports of the earlier run held router markers along a tile edge, and the stock router's check of the c016722 DEF found 118 markers in one strip where the flow's router found none on the same DEF; this was not traced (signoff/pending, hxu_top:routing).
+- The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 fails slack on one item only: the pending row of the link ready paths, which that commit still held and which nothing fails under any longer (the row is now removed). Routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported when this README was written. The routing check's strip reports hold markers, and the stock router's check reads such markers in the top's DEF already after detailed routing, before any ECO (159 in one 217 um strip), where the flow's router and its own check read none and the DRC deck passes; which reads the LEF's rules right was not traced (signoff/pending, hxu_top:routing).
 - clk_fab insertion is 638.1 ps at SS against 595 ps in flat timing (629.0 ps at e9c53f2); flat setup and hold now meet in both modes at SS and FF; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
 - Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
