@@ -53,7 +53,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) and in the reco
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It carries the routed databases that `make signoff` builds from a clean checkout, the hand-off views that `make handoff` builds from them (Muskoka-HXU integration notes, section Hand-off views), and this README, whose figures come from that run. The block is not signed off: the partition gives SIGNOFF FAIL and the top's run was stopped without a verdict, so `signoff run --release` was not made, and the items above stay open.
+Release 1.0 is the commit tagged `v1.0`. It carries the routed databases that `make signoff` builds from a clean checkout, the hand-off views that `make handoff` builds from them (Muskoka-HXU integration notes, section Hand-off views), and this README, whose figures come from that run. At the release the block was not signed off: the partition gave SIGNOFF FAIL and the top's run was stopped without a verdict, so `signoff run --release` was not made.
 
 ## Building and testing
 
