@@ -327,7 +327,7 @@ Hand-off views
 Open items and estimates
 ------------------------
 
-The block is not signed off. The figures of this section come from run signoff_e9c53f2 in runs/, whose top was built on the partition of commits 20611f3 to e9c53f2; commit 1573c5d changes the partition's held-net drivers and its shift-mode hold margin. These items are open:
+The block is not signed off. The figures of this section come from the clean ``make signoff`` at commit 9fb8261 (run signoff_9fb8261 in runs/), in which the partition gave SIGNOFF PASS. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +335,15 @@ The block is not signed off. The figures of this section come from run signoff_e
    * - item
      - state
      - source
-   * - top setup at SS on the link paths
-     - the link ready inputs miss by up to 16.6 ps at SS into the load enables of their output buffers (196 ends); the link's 500 ps input budgets count from the mean clock arrival, with no credit for the clock path that the reference shares with the capture flops
-     - run signoff_e9c53f2
-   * - flat timing
-     - functional setup at SS misses by 20.0 ps on the same link paths and on link data into the capture flops; clk_fab insertion is 629.0 ps at SS against its 595 ps limit
-     - run signoff_e9c53f2
+   * - top sign-off
+     - every timing item of the slack check passes at SS, TT and FF in both modes; the check failed on a pending row that the commit still held and that nothing failed under; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported when the session closed
+     - run signoff_9fb8261
+   * - routing check of the top
+     - the sign-off command's routing check reads markers (end-of-line and spacing rules of the LEF) that the layout's own router does not; not traced
+     - runs signoff_9fb8261, top_eco_partial
+   * - clk_fab insertion
+     - 638.1 ps at SS against its 595 ps limit in flat timing, set by the partitions' own fab trees behind the trunk; flat setup and hold meet in both modes at SS and FF
+     - run flat_9fb8261
    * - surviving mutants of the top
      - a regional gate held open by an inverted test enable, which changes no port, and ``u_east_skid.spare_packet_q`` stuck at 0, since the spare entry never holds a packet within the interface
      - run signoff_e9c53f2
@@ -349,7 +352,7 @@ These figures rest on estimates:
 
 - The SRAM has a typical-only timing view, derated by 10%, so every timing figure that involves an SRAM is an estimate.
 - The SRAM power is taken as 4 mW each in the IR drop analysis.
-- The idle power ratio (8.03% at TT, run signoff_e9c53f2) rests on activity from the RTL.
+- The idle power ratio (8.21% at TT, run flat_9fb8261) rests on activity from the RTL.
 - The partition's core-port budgets come from strip delays on the first placement of the top, which are about 11 ps tighter than the second placement's.
 - Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) is neither constrained nor simulated. Only shift is checked.
 
