@@ -336,11 +336,8 @@ The block is not signed off. The figures of this section come from the clean ``m
      - state
      - source
    * - top sign-off
-     - every timing item of the slack check passes at SS, TT and FF in both modes; the check failed on a pending row that the commit still held and that nothing failed under; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported when the session closed
+     - every timing item of the slack check passes at SS, TT and FF in both modes; the check failed on a pending row that the commit still held and that nothing failed under; the run was then killed by the out-of-memory killer; routing passed in a partial run of the same layout, and IR drop, clocks, the constraint audits, levels, goals and record were not judged
      - run signoff_9fb8261
-   * - routing check of the top
-     - the sign-off command's routing check reads markers (end-of-line and spacing rules of the LEF) that the layout's own router does not; not traced
-     - runs signoff_9fb8261, top_eco_partial
    * - clk_fab insertion
      - 638.1 ps at SS against its 595 ps limit in flat timing, set by the partitions' own fab trees behind the trunk; flat setup and hold meet in both modes at SS and FF
      - run flat_9fb8261

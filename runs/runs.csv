@@ -142,3 +142,4 @@ top_eco_partial,9fb8261,hxu_top,signoff --only,,,,,,,,"signoff run --only withou
 ci_trial_16,17bffd6,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4 beside signoff_9fb8261, 09:36 to 10:30; the log ends with the last target's output and no make error; the exit status was not captured"
 flat_9fb8261,9fb8261,both,flat,10.4,0,0.5,,,,,"make check-flat slack reports on the eco_9fb8261 layouts: setup and hold meet in both modes at SS and FF; clk_fab insertion 638.1 ps at SS (limit 595), skew 77.5 ps; clk_core 315.1 ps and 52.3 ps at SS"
 own_9fb8261,9fb8261,both,own checks,,,,,,,,"make check-targets scan-shift-port scan-shift-top reset-x on the eco_9fb8261 layouts (byte-identical to signoff_9fb8261's): SLVT 3.2% partition and 11.4% top, outline 945.054 x 156.330 um at 6.05:1, 2 partition chains in 2,609 cycles, 18 top chains of 2,513 to 3,381 bits in 3,445 cycles, four-state reset check 220 samples; all pass"
+ci_trial_17,451953c,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: CI EXIT 0"

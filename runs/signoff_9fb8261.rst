@@ -76,3 +76,12 @@ Routing check
 -------------
 
 The routing check's strip reports of run ``top_eco_partial`` held markers (50 and 28 in the two strips that had reported). The stock router's ``check_drc`` over one 217 um strip of the top's DEF reads 159 markers after detailed routing (stage 8_route, before any ECO), 160 after the first ECO round and 159 on the final layout: 95 end-of-line keep-out, 19 metal spacing, 17 corner spacing, 15 end-of-line spacing, 13 minimum width. The flow's router, and its own check on the same DEF, report none, and the DRC deck passes. Which of the two reads the LEF's rules right was not traced, and the item stays open.
+
+How the runs ended
+------------------
+
+The top's whole run in the clean ``make signoff`` was killed by the kernel's out-of-memory killer 8,090 s after it started (about 12:41), while two sign-off runs, CI, ``make check-flat`` and three full reads of the top's DEF by the stock router for the routing trace above ran side by side; so it has no verdict, wrote no top figures to ``runs/signoff.csv``, and ``make signoff`` ended with signoff-top FAIL, check-flat FAIL (the insertion), and trunk-report, idle-power, check-targets, both scan shifts and reset-x passing.
+
+Run ``top_eco_partial`` ended with SIGNOFF FAIL: routing 6 of 7 items passed, the one failed item being "nothing fails under the pending row hxu_top:routing: remove the row", so the routing check passes on this layout and the row was removed; slack failed on the stale row as above; the constraint audits and the clocks check stopped on time-outs of their functional SS session ("openroad had not finished after 60 minutes") under that load, so they were not judged; levels failed because the partition's run in that build folder was of another GDS file (a copy), and goals on a figure of the bench, which that run left out.
+
+CI passed at 451953c (``CI EXIT 0``, run ``ci_trial_17``), on a clean clone with an empty HOME at THREADS=4.

@@ -20,7 +20,7 @@ The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9f
 | partition setup and hold, SS and FF, both modes | 0 ps or better | setup +17.6 ps, hold +5.4 ps | signoff_9fb8261 |
 | partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_9fb8261 |
 | partition static IR drop | at most 1.0% (the partition's share) | passes, 10.03 mW | signoff_9fb8261 |
-| top sign-off | SIGNOFF PASS | no verdict yet, and not PASS: slack fails only on a stale pending row (every timing item passes); lock, size, design, structure, equivalence, RTL match, coverage, bench, gate-level simulation, placement, mutants, grid, LVS, crossings, macros, power, parasitics, electrical, corners and DRC pass; routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported | signoff_9fb8261 |
+| top sign-off | SIGNOFF PASS | no verdict: the run was killed by the out-of-memory killer; before that slack failed only on a stale pending row (every timing item passes); lock, size, design, structure, equivalence, RTL match, coverage, bench, gate-level simulation, placement, mutants, grid, LVS, crossings, macros, power, parasitics, electrical, corners and DRC pass; routing passes in run top_eco_partial; IR drop, clocks, the constraint audits, levels, goals and record were not judged | signoff_9fb8261, top_eco_partial |
 | top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup: no endpoint under +10 ps at SS (clk_fab +15.6 ps); hold +14.0 ps at FF functional, +10.0 ps at FF in shift; sign-off's slack check passes every timing item | eco_9fb8261 (OpenSTA on the extracted SPEF), signoff_9fb8261 |
 | flat setup and hold, both modes | 0 ps or better | met: setup +10.4 ps on clk_fab and +24.9 ps on clk_core at SS; hold +14.3 ps at FF functional, +0.5 ps at FF in shift on the core chains | flat_9fb8261 (`make check-flat`: FLAT CHECK FAIL, 1 miss, the insertion) |
 | clk_fab insertion over the whole block | at most 595 ps | 638.1 ps at SS (miss), 378.3 ps at FF, flat | flat_9fb8261 |
@@ -41,11 +41,11 @@ The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9f
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). No RTL changed since.
 
-The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 9fb8261 (its layout is byte-identical to that of 1573c5d, which passed before). Closed at 9fb8261: the top's link ready paths and `scan_out[0]`, the last timing misses of the top's sign-off. The layout stages now read the constraints again once the extracted wires are in, since the link budgets' reference pin, taken before, stood 10.8 ps off the mean at SS and made the ECO read those paths 10.8 ps worse and their hold 7.8 ps better than sign-off; the ECO's hold repair keeps its setup margin, hold cells on setup-critical paths are taken out before and after it, the partitions' chain outputs lose the middle buffers that sent `scan_out[0]` round partition 0, and the ECO runs a second round on the extraction of the first. Sign-off's slack check of that layout passes every timing item (run signoff_9fb8261). Earlier closures are in the records of runs signoff_e9c53f2 and signoff_0950a58. CI (`make ci`) passed on a clean clone with an empty HOME at commit 17bffd6 in 54 minutes at 4 threads beside the clean run (run ci_trial_16; the log holds no make error, its exit status was not captured); the later commits change only documents, pending rows and runs/.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 9fb8261 (its layout is byte-identical to that of 1573c5d, which passed before). Closed at 9fb8261: the top's link ready paths and `scan_out[0]`, the last timing misses of the top's sign-off. The layout stages now read the constraints again once the extracted wires are in, since the link budgets' reference pin, taken before, stood 10.8 ps off the mean at SS and made the ECO read those paths 10.8 ps worse and their hold 7.8 ps better than sign-off; the ECO's hold repair keeps its setup margin, hold cells on setup-critical paths are taken out before and after it, the partitions' chain outputs lose the middle buffers that sent `scan_out[0]` round partition 0, and the ECO runs a second round on the extraction of the first. Sign-off's slack check of that layout passes every timing item (run signoff_9fb8261). Earlier closures are in the records of runs signoff_e9c53f2 and signoff_0950a58. CI (`make ci`) passed on a clean clone with an empty HOME at commit 451953c at 4 threads (run ci_trial_17, exit 0; also at 17bffd6, run ci_trial_16); the later commits change only documents, pending rows and runs/.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and in the records of runs signoff_9fb8261 and signoff_e9c53f2:
 
-- The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 fails slack on one item only: the pending row of the link ready paths, which that commit still held and which nothing fails under any longer (the row is now removed). Routing, IR drop, clocks, the constraint audits, levels, goals and record had not reported when this README was written. The routing check's strip reports hold markers, and the stock router's check reads such markers in the top's DEF already after detailed routing, before any ECO (159 in one 217 um strip), where the flow's router and its own check read none and the DRC deck passes; which reads the LEF's rules right was not traced (signoff/pending, hxu_top:routing).
+- The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 was killed by the out-of-memory killer after 8,090 s (too many runs side by side), after every check but routing, IR drop, clocks, the constraint audits, levels, goals and record had passed, except slack, which failed only on a stale pending row (every timing item passes; the row is removed). The partial run of the same layout (top_eco_partial) passed routing (its pending row is removed) and could not judge clocks and the audits, whose sessions timed out under the same load. One whole top run, alone, is the next step.
 - clk_fab insertion is 638.1 ps at SS against 595 ps in flat timing (629.0 ps at e9c53f2); flat setup and hold now meet in both modes at SS and FF; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
 - Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
