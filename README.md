@@ -8,11 +8,11 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 The picture is the routed top of commit 9fb8261 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_9fb8261, drawn by `make picture-top` on the byte-identical build of run eco_9fb8261: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
-**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The partition gives SIGNOFF PASS from a clean `make signoff` at commit 9fb8261; the top's run of that layout passes every timing item but had not ended when these figures were written. The misses are listed under State and in [signoff/pending](signoff/pending).
+**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The partition gives SIGNOFF PASS from a clean `make signoff` at commit 9fb8261; the top's run of that layout passed every timing item but was killed by the out-of-memory killer before its verdict. The misses are listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9fb8261, record [runs/signoff_9fb8261.rst](runs/signoff_9fb8261.rst)), whose top layout is byte-identical to run eco_9fb8261 ([runs/top_eco_rounds.rst](runs/top_eco_rounds.rst)), unless a row names another run. That run's top sign-off had not ended, and its project checks had not run, when the README was written. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9fb8261, record [runs/signoff_9fb8261.rst](runs/signoff_9fb8261.rst)), whose top layout is byte-identical to run eco_9fb8261 ([runs/top_eco_rounds.rst](runs/top_eco_rounds.rst)), unless a row names another run. That run's top sign-off was killed before its verdict; its project checks then ran (check-flat failed on the insertion alone, the others passed), and the rows name the runs on the byte-identical layouts whose figures they quote. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
