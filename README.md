@@ -43,7 +43,7 @@ RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each w
 
 The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 9fb8261 (its layout is byte-identical to that of 1573c5d, which passed before). Closed at 9fb8261: the top's link ready paths and `scan_out[0]`, the last timing misses of the top's sign-off. The layout stages now read the constraints again once the extracted wires are in, since the link budgets' reference pin, taken before, stood 10.8 ps off the mean at SS and made the ECO read those paths 10.8 ps worse and their hold 7.8 ps better than sign-off; the ECO's hold repair keeps its setup margin, hold cells on setup-critical paths are taken out before and after it, the partitions' chain outputs lose the middle buffers that sent `scan_out[0]` round partition 0, and the ECO runs a second round on the extraction of the first. Sign-off's slack check of that layout passes every timing item (run signoff_9fb8261). Earlier closures are in the records of runs signoff_e9c53f2 and signoff_0950a58. CI (`make ci`) passed on a clean clone with an empty HOME at commit 451953c at 4 threads (run ci_trial_17, exit 0; also at 17bffd6, run ci_trial_16); the later commits change only documents, pending rows and runs/.
 
-Open, each with its figure in [signoff/pending](signoff/pending) and in the records of runs signoff_9fb8261 and signoff_e9c53f2:
+Open, with figures in the records of runs signoff_9fb8261 and signoff_e9c53f2, and each check that misses also in [signoff/pending](signoff/pending):
 
 - The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 was killed by the out-of-memory killer after 8,090 s (too many runs side by side), after every check but routing, IR drop, clocks, the constraint audits, levels, goals and record had passed, except slack, which failed only on a stale pending row (every timing item passes; the row is removed). The partial run of the same layout (top_eco_partial) passed routing (its pending row is removed) and could not judge clocks and the audits, whose sessions timed out under the same load. One whole top run, alone, is the next step.
 - clk_fab insertion is 638.1 ps at SS against 595 ps in flat timing (629.0 ps at e9c53f2); flat setup and hold now meet in both modes at SS and FF; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
