@@ -32,6 +32,7 @@ module hxu_bank
   output logic [3:0]            grant_gray,
   input  logic                  port_enable,
   input  logic                  port_reset,
+  input  logic                  port_hold,
 
   input  logic [1:0]            cfg_layers,
   input  logic [1:0]            cfg_halo_depth,
@@ -437,7 +438,7 @@ module hxu_bank
   // grant and read sequencing
   assign side_ready = rows_ready_q[next_layer_q];
   assign grant_due = ~reading_q & ~freed_q & (border[WEST] | side_ready[WEST]) & (border[EAST] | side_ready[EAST]);
-  assign start_set = grant_due & enable & ~applying;
+  assign start_set = grant_due & enable & ~applying & ~port_hold;
 
   assign read_beat = grant[READ] | fill_beat;
   assign read_row_done = read_beat & (read_beat_q == row_length_q);

@@ -34,6 +34,7 @@ module hxu_port
   output logic                  wake,
   output logic                  fab_busy,
   output logic                  core_reset,
+  output logic                  grant_hold,
 
   input  logic [1:0]            cfg_layers,
   input  logic [4:0]            cfg_row_length,
@@ -53,6 +54,7 @@ module hxu_port
   logic                  core_enable;
   logic [1:0]            core_hold;
   logic                  core_pending;
+  logic                  base_pending;
 
   logic                  fab_reset_n;
   logic                  core_own_reset_n;
@@ -100,6 +102,8 @@ module hxu_port
   logic                  flush_fresh;
   logic                  flush_ack;
   logic                  rewind_request;
+  logic                  flush_closing;
+  logic                  base_pending_seen;
   logic                  fab_hold;
   logic                  ingress_pending;
   logic                  ingress_drained;
@@ -145,7 +149,7 @@ module hxu_port
   assign core_reset_n = core_own_reset_n & core_fab_reset_n;
 
   // root gate enable
-  assign core_pending = in_valid || core_hold != 2'd0 || beat_valid || error_register || ingress_level != 4'd0 || egress_read_pending || !flush_idle;
+  assign core_pending = in_valid || core_hold != 2'd0 || beat_valid || error_register || ingress_level != 4'd0 || egress_read_pending || !flush_idle || base_pending;
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
@@ -171,6 +175,18 @@ module hxu_port
   end
 
   assign credit = credit_register & {4{core_reset_n}};
+
+  // credit base
+  // after every reset the root gate stays open until in_ready has been high at
+  // one edge, because the core takes its credit base at that edge even when it
+  // has nothing to send.
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      base_pending <= 1'b1;
+    end else if (in_ready) begin
+      base_pending <= 1'b0;
+    end
+  end
 
   // configuration
   // these registers sit on the ungated clock because a new configuration must
@@ -395,7 +411,10 @@ module hxu_port
   );
 
   assign fab_hold = flush_request_seen || flush_active;
+  assign flush_closing = flush_active && flush_ack && !flush_request_seen;
 
+  // the acknowledge falls one edge after the discard window closes, so that the
+  // grant count of the last discarded set crosses ahead of it.
   always_ff @(posedge clk_fab) begin
     if (!fab_reset_n) begin
       flush_active <= 1'b1;
@@ -403,34 +422,54 @@ module hxu_port
       flush_ack <= 1'b0;
     end else if (!flush_active) begin
       flush_active <= flush_request_seen;
-    end else if (flush_ack && !flush_request_seen) begin
+      flush_ack <= 1'b0;
+    end else if (flush_closing) begin
       flush_active <= 1'b0;
       flush_fresh <= 1'b0;
-      flush_ack <= 1'b0;
     end else if (flush_request_seen && rewind_request && ingress_drained && !egress_pending) begin
       flush_ack <= 1'b1;
     end
   end
 
   // the neighbour banks drop the partial row while core_reset is high, so it
-  // rises only after the last beat has left the ingress FIFO.
+  // rises only after the last beat has left the ingress FIFO. Bank i discards
+  // every set that it starts while it is high.
   always_ff @(posedge clk_fab) begin
     if (!fab_reset_n) begin
       rewind_request <= 1'b1;
-    end else if (!flush_active) begin
+    end else if (flush_closing) begin
       rewind_request <= 1'b0;
-    end else if (ingress_drained) begin
+    end else if (flush_active && ingress_drained) begin
       rewind_request <= 1'b1;
     end
   end
 
   assign core_reset = rewind_request;
 
+  // bank i starts no set from the end of the discard window until the core side
+  // has taken its base, so the credit at that edge counts exactly the discarded
+  // sets. A new flush ends the hold, because its own window discards.
+  hxu_sync u_base_sync (
+    .clock   (clk_fab),
+    .data_in (base_pending),
+    .data_out(base_pending_seen)
+  );
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_reset_n) begin
+      grant_hold <= 1'b0;
+    end else if (flush_closing) begin
+      grant_hold <= 1'b1;
+    end else if (!base_pending_seen || flush_request_seen) begin
+      grant_hold <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_fab) begin
     if (!fab_reset_n) begin
       fab_busy <= 1'b1;
     end else begin
-      fab_busy <= fab_hold || ingress_pending || egress_pending;
+      fab_busy <= fab_hold || ingress_pending || egress_pending || grant_hold;
     end
   end
 

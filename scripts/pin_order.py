@@ -37,7 +37,7 @@ def partition_north():
         + bus("cfg_layers", 2)
         + bus("cfg_row_length", 5)
         + ["cfg_west_border", "cfg_east_border", "cfg_load"]
-        + ["wake", "fab_busy", "core_reset", "rst_fab_n"]
+        + ["wake", "fab_busy", "core_reset", "grant_hold", "rst_fab_n"]
         + ["clk_scan", "scan_mode", "scan_en"]
         + bus("scan_in", 2)
         + bus("scan_out", 2)

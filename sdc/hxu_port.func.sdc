@@ -61,7 +61,7 @@ set_input_delay {*}$fab_clock -max 300 $register_inputs
 set_input_delay {*}$fab_clock -min 0 $register_inputs
 
 # top synchronizers and tracker
-set tracker_outputs [get_ports {wake fab_busy core_reset from_bank_freed[*]}]
+set tracker_outputs [get_ports {wake fab_busy core_reset grant_hold from_bank_freed[*]}]
 set_output_delay {*}$fab_clock -max 500 $tracker_outputs
 set_output_delay {*}$fab_clock -min 0 $tracker_outputs
 

@@ -46,7 +46,7 @@ set_output_delay {*}$scan_clock -min 0 $core_outputs
 set_output_delay {*}$scan_clock -min -5 [get_ports {in_ready out_data[*] out_tag[*] out_valid credit[*] in_error}]
 
 set fab_inputs [get_ports {to_west_ready to_east_ready from_bank_data[*] from_bank_tag[*] from_bank_valid from_bank_fill grant_gray[*] cfg_* scan_in[1]}]
-set fab_outputs [get_ports {to_west_data[*] to_west_tag[*] to_west_valid to_east_data[*] to_east_tag[*] to_east_valid from_bank_freed[*] wake fab_busy core_reset scan_out[1]}]
+set fab_outputs [get_ports {to_west_data[*] to_west_tag[*] to_west_valid to_east_data[*] to_east_tag[*] to_east_valid from_bank_freed[*] wake fab_busy core_reset grant_hold scan_out[1]}]
 set_input_delay {*}$scan_fab_clock -max 2000 $fab_inputs
 set_input_delay {*}$scan_fab_clock -min 0 $fab_inputs
 set_output_delay {*}$scan_fab_clock -max 2000 $fab_outputs

@@ -50,7 +50,7 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = ["wake", "fab_busy", "core_reset", "from_bank_freed*", "scan_in[1]", "scan_out[1]"]
+name = ["wake", "fab_busy", "core_reset", "grant_hold", "from_bank_freed*", "scan_in[1]", "scan_out[1]"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]

@@ -991,7 +991,7 @@ module hxu_tb;
       automatic int core = c;
       fork
         begin
-          check_first_access(core, 14, 12);
+          check_first_access(core, 15, 13);
           finished++;
         end
       join_none
@@ -1038,7 +1038,7 @@ module hxu_tb;
       automatic int core = c;
       fork
         begin
-          check_first_access(core, 14, 12);
+          check_first_access(core, 15, 13);
           finished++;
         end
       join_none
@@ -1933,7 +1933,7 @@ module hxu_tb;
       automatic int core = c;
       fork
         begin
-          check_first_access(core, 14, 12);
+          check_first_access(core, 15, 13);
           finished++;
         end
       join_none
