@@ -86,7 +86,6 @@ module hxu_bank
   logic [4:0]            row_beat_q [2];
   logic [1:0]            row_layer_q [2];
   logic [7:0]            write_address_q [2];
-  logic [1:0]            complete_q;
   logic [7:0]            complete_start [2];
   logic [7:0]            complete_end [2];
 
@@ -225,7 +224,7 @@ module hxu_bank
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_free[s] = ring_open_q[source_layer[s]][s] & ~complete_q[s];
+      slot_free[s] = ring_open_q[source_layer[s]][s];
       write_request[s] = source_valid[s] & source_enable[s] & ~source_rewind[s] & (~source_first[s] | slot_free[s]);
       current_layer[s] = source_first[s] ? source_layer[s] : row_layer_q[s];
       current_address[s] = source_first[s] ? write_slot_q[source_layer[s]][s] : write_address_q[s];
@@ -339,18 +338,16 @@ module hxu_bank
   );
 
   // row writes
-  // a finished row enters the ring tables one cycle later, from registers, which
-  // keeps the ring wrap out of the grant path. its side takes no first beat in
-  // that cycle.
+  // a finished row enters the ring tables at the edge that writes its last beat,
+  // so that its side can take the next row's first beat in the next cycle. The
+  // wrap reaches only the table registers, never the grant.
   always_ff @(posedge clock) begin
     if (!reset_n || applying) begin
       row_active_q <= 2'b00;
-      complete_q <= 2'b00;
       for (int s = 0; s < 2; s++) begin
         row_beat_q[s] <= 5'd0;
       end
     end else begin
-      complete_q <= row_done;
       for (int s = 0; s < 2; s++) begin
         if (source_rewind[s]) begin
           row_active_q[s] <= 1'b0;
@@ -393,15 +390,15 @@ module hxu_bank
     rings_empty = 1'b1;
     for (int n = 0; n < 4; n++) begin
       for (int s = 0; s < 2; s++) begin
-        held_up[n][s] = complete_q[s] & (row_layer_q[s] == 2'(n));
+        held_up[n][s] = row_done[s] & (current_layer[s] == 2'(n));
         held_down[n][s] = freed_q & (freed_layer_q == 2'(n)) & (freed_side_q == 1'(s));
         held_next[n][s] = held_q[n][s] + 4'(held_up[n][s]) - 4'(held_down[n][s]);
         rings_empty = rings_empty & (held_q[n][s] == 4'd0);
       end
     end
     for (int s = 0; s < 2; s++) begin
-      complete_start[s] = ring_base[{1'b0, row_layer_q[s], 1'(s)}];
-      complete_end[s] = ring_base[{1'b0, row_layer_q[s], 1'(s)} + 4'd1];
+      complete_start[s] = ring_base[{1'b0, current_layer[s], 1'(s)}];
+      complete_end[s] = ring_base[{1'b0, current_layer[s], 1'(s)} + 4'd1];
     end
   end
 
@@ -425,8 +422,8 @@ module hxu_bank
         end
       end
       for (int s = 0; s < 2; s++) begin
-        if (complete_q[s]) begin
-          write_slot_q[row_layer_q[s]][s] <= (write_address_q[s] == complete_end[s]) ? complete_start[s] : write_address_q[s];
+        if (row_done[s]) begin
+          write_slot_q[current_layer[s]][s] <= (next_address[s] == complete_end[s]) ? complete_start[s] : next_address[s];
         end
       end
       if (read_row_done & ~read_border) begin
@@ -548,8 +545,8 @@ module hxu_bank
   assign local_east_border = east_border_q;
 
   // gate and idle terms
-  assign gate_request = |(source_valid & (~source_first | slot_free)) | |(source_rewind & row_active_q) | |complete_q | freed_q | reading_q | grant_due | from_bank_valid_q | applying;
+  assign gate_request = |(source_valid & (~source_first | slot_free)) | |(source_rewind & row_active_q) | freed_q | reading_q | grant_due | from_bank_valid_q | applying;
   assign set_active = reading_q | grant_due;
-  assign idle = rings_empty & ~|row_active_q & ~|complete_q & ~freed_q & ~reading_q & ~from_bank_valid_q;
+  assign idle = rings_empty & ~|row_active_q & ~freed_q & ~reading_q & ~from_bank_valid_q;
 
 endmodule

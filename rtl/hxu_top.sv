@@ -1322,6 +1322,61 @@ module hxu_top
       else $error("configuration strobe met a closed bank gate");
   end
 
+  // link landing check
+  // a halo beat taken at a link port must be written into its bank at most four
+  // clk_fab edges after the edge that took it, unless another requester of the
+  // bank had a request, its ring had no free slot, a packet held the link or a
+  // configuration was applied while it waited.
+  // synthesis translate_off
+  typedef struct {
+    logic [DATA_WIDTH-1:0] data;
+    longint                taken;
+    bit                    excused;
+  } landing_t;
+
+  landing_t west_landing [$];
+  landing_t east_landing [$];
+  longint   fab_edges = 0;
+  bit       west_excused;
+  bit       east_excused;
+
+  assign west_excused = u_bank0.write_request[1] | u_bank0.read_request | u_bank0.applying | (west_beat_valid & west_beat_first & ~u_bank0.ring_open_q[west_beat_layer][0]) | u_link_west.packet_held | u_link_west.abort_request;
+  assign east_excused = u_bank7.write_request[0] | u_bank7.read_request | u_bank7.applying | (east_beat_valid & east_beat_first & ~u_bank7.ring_open_q[east_beat_layer][1]) | u_link_east.abort_request;
+
+  always @(posedge clk_root) begin
+    fab_edges <= fab_edges + 1;
+    if (!fab_reset_n) begin
+      west_landing.delete();
+      east_landing.delete();
+    end else begin
+      foreach (west_landing[k]) west_landing[k].excused |= west_excused;
+      foreach (east_landing[k]) east_landing[k].excused |= east_excused;
+      if (u_bank0.grant[0]) begin
+        while (west_landing.size() != 0 && west_landing[0].data != u_bank0.west_data) void'(west_landing.pop_front());
+        assert (west_landing.size() != 0)
+          else $error("bank 0 wrote a west link beat that the port did not take");
+        if (west_landing.size() != 0) begin
+          assert (west_landing[0].excused || fab_edges - west_landing[0].taken <= 4)
+            else $error("west link beat written %0d clk_fab edges after the edge that took it", fab_edges - west_landing[0].taken);
+          void'(west_landing.pop_front());
+        end
+      end
+      if (u_bank7.grant[1]) begin
+        while (east_landing.size() != 0 && east_landing[0].data != u_bank7.east_data) void'(east_landing.pop_front());
+        assert (east_landing.size() != 0)
+          else $error("bank 7 wrote an east link beat that the port did not take");
+        if (east_landing.size() != 0) begin
+          assert (east_landing[0].excused || fab_edges - east_landing[0].taken <= 4)
+            else $error("east link beat written %0d clk_fab edges after the edge that took it", fab_edges - east_landing[0].taken);
+          void'(east_landing.pop_front());
+        end
+      end
+      if (west_in_valid && west_in_ready) west_landing.push_back('{west_in_data, fab_edges, 1'b0});
+      if (east_in_valid && east_in_ready) east_landing.push_back('{east_in_data, fab_edges, 1'b0});
+    end
+  end
+  // synthesis translate_on
+
   // top chains are stitched in the layout
   assign scan_out[17:16] = 2'b00;
 
