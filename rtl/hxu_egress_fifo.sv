@@ -53,6 +53,7 @@ module hxu_egress_fifo
   logic [3:0] read_code_sync;
   logic [3:0] read_seen;
   logic [3:0] read_seen_next;
+  logic [3:0] freed_count;
 
   // write side
   assign write_accept = write_valid && !write_discard;
@@ -81,6 +82,8 @@ module hxu_egress_fifo
   // freed count
   // right after a fab reset the synchronizer can still hold a read pointer from
   // before it, so the seen pointer stays at its reset value until the flush ends.
+  // The count leaves combinationally from the synchronizer, which saves the bank
+  // a cycle of its credit loop. Discarded writes join it a cycle later.
   hxu_sync #(.WIDTH(4)) u_read_sync (
     .clock   (write_clock),
     .data_in (read_code),
@@ -89,13 +92,15 @@ module hxu_egress_fifo
 
   assign read_seen_next = write_fresh ? read_seen : pointer_decode(read_code_sync, DEPTH);
 
+  assign write_freed = freed_count + pointer_distance(read_seen, read_seen_next, DEPTH);
+
   always_ff @(posedge write_clock) begin
     if (!write_reset_n) begin
       read_seen <= 4'd0;
-      write_freed <= 4'd0;
+      freed_count <= 4'd0;
     end else begin
       read_seen <= read_seen_next;
-      write_freed <= write_freed + pointer_distance(read_seen, read_seen_next, DEPTH) + 4'(write_valid && write_discard);
+      freed_count <= write_freed + 4'(write_valid && write_discard);
     end
   end
 

@@ -66,6 +66,7 @@ module hxu_ingress_fifo
 
   logic [3:0] freed_index;
   logic [3:0] freed_index_next;
+  logic       freed_advance;
   logic [3:0] freed_code;
   logic [3:0] freed_code_next;
   logic [3:0] freed_code_sync;
@@ -185,8 +186,11 @@ module hxu_ingress_fifo
     end
   end
 
-  // an entry is freed once both sides have passed it
-  assign freed_index_next = (freed_index != west_index && freed_index != east_index) ? pointer_next(freed_index, DEPTH) : freed_index;
+  // an entry is freed at the edge at which the later side passes it. Each side
+  // steps at most once an edge, so the freed pointer does too, and the late
+  // ready inputs only select between two precomputed pointers.
+  assign freed_advance = (freed_index != west_index || west_step) && (freed_index != east_index || east_step);
+  assign freed_index_next = freed_advance ? pointer_next(freed_index, DEPTH) : freed_index;
   assign freed_code_next = pointer_encode(freed_index_next, DEPTH);
 
   always_ff @(posedge read_clock) begin
