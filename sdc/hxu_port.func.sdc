@@ -66,12 +66,14 @@ set_output_delay {*}$fab_clock -max 500 $tracker_outputs
 set_output_delay {*}$fab_clock -min 0 $tracker_outputs
 
 # crossings
-# clk_core to clk_fab carries the ingress gray pointers and fifo words, the egress read pointer and wake into two-flop synchronizers, so it is bounded to one clk_fab period instead of timed
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# clk_core to clk_fab carries the ingress write pointer and fifo words, the egress read pointer, wake and the base flag into two-flop synchronizers, so it is bounded instead of timed.
+# The bits of one gray code must all arrive within the clk_core period that launches them, less the 80 ps clk_core skew among the pointer flops, or two steps overlap and a code that was never written is sampled: 909 - 80 = 829 ps.
+set_max_delay 829 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # the hold check between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
-# clk_fab to clk_core carries the egress gray pointer and fifo words, the ingress read pointers, the grant count and the configuration strobe into two-flop synchronizers
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# clk_fab to clk_core carries the egress write pointer and fifo words, the ingress freed pointer, the grant count and the configuration strobe into two-flop synchronizers.
+# By the same rule the gray codes are bounded to the clk_fab period less the 100 ps clk_fab skew: 1000 - 100 = 900 ps.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # the hold check between asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 

@@ -7,10 +7,9 @@
 # and the top reads each such path earlier than it is by that tree. Flat timing reads the whole path, and
 # found the configuration strobe 40.7 ps over its bound into partition 7 (run signoff_0950a58). The layout
 # stages bound these crossings by the bound less the earliest clk_core arrival inside the partition at SS,
-# from the partition's clock tree report, so that the repairs work to the flat path. The bound is the clk_core
-# period, as in hxu_top.func.sdc. This is tighter than the sign-off constraint, never looser.
+# from the partition's clock tree report, so that the repairs work to the flat path. The bound is the 900 ps
+# of hxu_top.func.sdc. This is tighter than the sign-off constraint, never looser.
 set earliest [lindex [dict get [tree_report_figures $::env(PARTITION_TREE) clk_core all] ss] 0]
 for {set core 0} {$core < 8} {incr core} {
-    set bound [get_property [get_clocks clk_core$core] period]
-    set_max_delay [expr {$bound - $earliest}] -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core$core]
+    set_max_delay [expr {900 - $earliest}] -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core$core]
 }

@@ -69,12 +69,14 @@ set_output_delay {*}$fab_clock -min 0 $link_outputs
 
 # crossings
 for {set core 0} {$core < 8} {incr core} {
-    # clk_core to clk_fab carries the partition's wake flag into the tracker's two-flop synchronizer, so it is bounded to one clk_fab period instead of timed
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core$core] -to [get_clocks clk_fab]
+    # clk_core to clk_fab carries the partition's wake flag into the tracker's two-flop synchronizer, and in flat timing the partitions' gray pointers, so it is bounded instead of timed.
+    # The bits of one gray code must all arrive within the clk_core period that launches them, less the 80 ps clk_core skew among the pointer flops: 909 - 80 = 829 ps.
+    set_max_delay 829 -ignore_clock_latency -from [get_clocks clk_core$core] -to [get_clocks clk_fab]
     # the hold check between asynchronous clocks has no meaning
     set_false_path -hold -from [get_clocks clk_core$core] -to [get_clocks clk_fab]
-    # clk_fab to clk_core carries the grant count and the configuration strobe into the partition's two-flop synchronizers
-    set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core$core]
+    # clk_fab to clk_core carries the grant count and the configuration strobe into the partition's two-flop synchronizers.
+    # The grant count is a gray code launched by clk_fab, so it is bounded to the clk_fab period less the 100 ps clk_fab skew: 1000 - 100 = 900 ps.
+    set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core$core]
     # the hold check between asynchronous clocks has no meaning
     set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core$core]
 }
