@@ -13,7 +13,7 @@ Parameters and encodings
      - value
      - meaning
    * - ``FIFO_DEPTH``
-     - 6 (4 to 7 accepted)
+     - 7 (4 to 7 accepted)
      - entries of the ingress FIFO and of the egress FIFO, set in ``hxu_pkg``
    * - data width
      - 256
