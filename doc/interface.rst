@@ -263,7 +263,7 @@ Beats at ``core{i}_in`` are checked in order. A beat is dropped, and ``core{i}_i
 
 A dropped beat does not advance the beat count of the row. The next accepted beat continues the same row. The first beat of each row defines the row's tag.
 
-At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, when its tag (layer and row) differs from the row's first beat, or when it is a halo beat (kind 0 or 2) at a link whose end is configured as a border. A kind 2 beat whose layer is NL or above is dropped and reported, and a partial row continues. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
+At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, when its tag (layer and row) differs from the row's first beat, or when it is a halo beat (kind 0 or 2) at a link whose end is configured as a border. The layer check does not apply to a kind 1 beat at ``west_in``. A kind 2 beat whose layer is NL or above is dropped and reported, and a partial row continues. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
 
 Resets
 ------
