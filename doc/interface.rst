@@ -92,7 +92,7 @@ A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. Va
 
 Applying a valid packet returns every ring pointer to its ring start and every next-layer number to 0. Grant counts are kept.
 
-Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet in the third cycle after the edge that accepted it at ``west_in`` and discards the row that is partial in that cycle, so an east row whose first beat is written at one of the two edges after the accepting edge is discarded as well. A packet is accepted at ``west_in`` like any other beat and enters the link input buffer from the capture register at the next edge (see Cluster links). Once it is at the head of that buffer it is held there. ``west_in_ready`` is low from the cycle after the edge at which the packet enters the buffer until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy.
+Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet in the third cycle after the edge that accepted it at ``west_in`` and discards the row that is partial in that cycle, so an east row whose first beat is written at one of the two edges after the accepting edge is discarded as well. A packet is accepted at ``west_in`` like any other beat and enters the link input buffer from the capture register at the next edge (see Cluster links). Once it is at the head of that buffer it is held there. ``west_in_ready`` is low from the cycle after the edge at which the packet enters the buffer until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy. A packet that is not forwarded (hop count 0, or an east border) raises ``west_in_ready`` at the second clk_fab edge after the edge that applied or rejected it, which in an idle cluster is the seventh clk_fab edge after the accepting edge (the accepting edge counted as edge 0).
 
 If the packet is accepted at edge n, the beat behind it is therefore accepted at edge n+1 when ``west_in_valid`` and ``west_in_ready`` are both 1 in that cycle, and then waits in the buffer behind the packet. ``west_in_ready`` in that cycle follows the buffer rule of Cluster links, so it is 1 when the buffer held at most one beat after edge n. No beat is accepted at any later edge until ``west_in_ready`` rises again. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and neither link output buffer holds a beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
@@ -112,7 +112,7 @@ If the packet is accepted at edge n, the beat behind it is therefore accepted at
      - no
      - yes, with the count decremented by one
 
-A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. A broadcast carries the same border bits to every cluster, so the chain's end clusters are given their border bits by addressed packets after a broadcast, and the integrator ties ``east_out_ready`` of the chain's east end and ``west_out_ready`` of its west end to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe, which changes at the clk_fab edge after the one that applied the packet. The core side uses them for every beat accepted from the fourth clk_core cycle after that second edge. A core must not start its next batch earlier.
+A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. A broadcast carries the same border bits to every cluster, so the chain's end clusters are given their border bits by addressed packets after a broadcast, and the integrator ties ``east_out_ready`` of the chain's east end and ``west_out_ready`` of its west end to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe, which changes at the clk_fab edge after the one that applied the packet. The core side uses them for every beat accepted from the fourth clk_core cycle after that second edge. The rise of ``west_in_ready`` that ends the hold of a packet always comes after that edge, and it is the port event that shows the packet done. At that rise ``west_cfg_reject`` shows whether the packet was rejected. In a cluster that applied the packet, a core must not have the first beat of its next batch accepted before the fourth clk_core edge after that cluster's rise of ``west_in_ready``.
 
 Ring layout
 -----------
