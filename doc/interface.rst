@@ -312,7 +312,7 @@ A fab reset alone also discards a partial row that an adjacent cluster was sendi
 Clock gating, as seen at the ports
 ----------------------------------
 
-Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
+Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency. Every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop, so a core's ``in_ready`` at a closed root gate and a link beat into a closed bank take one cycle more than with the gate open. A partition whose fab gate is closed opens it only when ``wake``, which rises one clk_core cycle after the first ingress write, has crossed the tracker's two-flop synchronizer and set the enable flop. The ingress write-pointer synchronizer is behind that gate and starts only then, so the first beat of a core after an idle period reaches its banks, ``west_out`` or ``east_out`` one clk_core cycle and three clk_fab cycles later than with the gate open (three or four clk_fab cycles with clk_core at 1.1 GHz). No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
 
 Partition ports
 ---------------

@@ -154,7 +154,7 @@ The bank arbiter is combinational from registered requests to the SRAM pins. A l
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Link writes win over the other two requesters, but while another requester waits a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. A link alone on its bank is granted at every cycle, so an uncontended burst lands at the link's full rate. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees, and waking costs one cycle. The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
+Link writes win over the other two requesters, but while another requester waits a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. A link alone on its bank is granted at every cycle, so an uncontended burst lands at the link's full rate. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees. Waking costs one cycle at a root gate or a bank gate. A partition's fab gate opens only after ``wake`` has crossed the tracker's synchronizer and set the enable flop, and the ingress write-pointer synchronizer behind that gate starts only then, so a core's first beat after an idle period leaves its partition about one clk_core and three clk_fab cycles late (Muskoka-HXU interface, section Clock gating, as seen at the ports). The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
 
 Link ports
 ~~~~~~~~~~
