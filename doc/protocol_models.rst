@@ -150,7 +150,7 @@ The interface specification did not settle the points below. The models assume t
 6. No core of a cluster starts its next batch while a configuration packet is held at that cluster's ``west_in``, whatever the packet's hop count, or before its partition has loaded the new configuration.
 7. Adjacent clusters hold the same layer count, halo depth and row length whenever either of them sends a row.
 8. The grant count of a core is never more than two grants ahead of the credits that the core has used, so the 4-bit count cannot wrap onto a value that the core has not seen.
-9. While every core follows the credit rule, a ring holds at most 2H rows of one side and layer. With R of at least 2H the first beat of a row never waits for a free slot. With R below 2H, as with the reset values H = 2 and R = 2, it can.
+9. While every core follows the credit rule, the rows of one side held in a bank belong to at most three consecutive sets of the neighbour's stream (the set being read, the next set and the neighbour's group one grant ahead). A ring therefore holds at most 3H rows of one side and layer with NL = 1, 2H with NL = 2 and H with NL of 3 or 4. With R at least that bound the first beat of a row never waits for a free slot. Below it, as with the reset values NL = 2, H = 2 and R = 2, it can.
 10. The tracker grants from the complete-row counts as they stood before the clock edge, so a row completed at edge e can be granted at edge e+1 at the earliest. A slot freed by the read of its last beat at edge e can take the first beat of a new row at edge e+1. No bypass exists within one cycle.
 11. When the west link is held off by the two-in-three rule, the east write and the read share that cycle in round robin. A grant cancelled by a closed gate wastes the cycle and leaves the round-robin order unchanged.
 12. Every gate enable is computed from the requests registered before the edge. A gate can therefore close at the edge that brings it new work, and it opens again one cycle later.
