@@ -302,7 +302,8 @@ Core reset of partition i alone (``rst_core{i}_n``):
 - Every beat that ``core{i}_in_ready`` accepted before the assertion is written into partition i's ingress FIFO. Rows that core i completed drain from the FIFO to both neighbor banks (or the link) as in normal operation, because the core cannot tell which of its rows were already counted. A drain can wait for ring space in a neighbor bank like any other row.
 - The beats of the partial row that are still in the partition are discarded. A beat of it that waits in an output register of the partition is withdrawn. Beats that have entered a link output buffer are sent, so ``west_out_valid`` and ``east_out_valid`` never fall without a transfer except through ``rst_fab_n``.
 - Once the ingress FIFO is empty, banks i-1 and i+1 rewind the side that partition i feeds to the last whole row: the beats of the partial row that they already hold are discarded and never counted. Complete rows from core i stay counted.
-- Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset and the flush. ``core{i}_credit`` shows the current grant count from the release on, but the flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set. The core must therefore take the credit at the edge where ``core{i}_in_ready`` first rises as its base.
+- Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset and the flush.
+- ``core{i}_credit`` shows the current grant count from the second clk_core edge after the release of ``rst_core{i}_n`` (the third with a late synchronizer). The flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set. The core must therefore take the credit at the edge where ``core{i}_in_ready`` first rises as its base.
 - Nothing else in the cluster changes.
 
 In both cases ``core{i}_in_ready`` rises only after the flush is complete, and the first beat accepted after it is written as the first beat of a new row. An access in the first cycle after ``in_ready`` rises is accepted normally.
