@@ -218,7 +218,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
 Core ports in normal operation
 ------------------------------
 
-A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low; it opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late.
+A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low. It opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late. After every flush the gate stays open until ``in_ready`` has been high at a clk_core edge, so ``in_ready`` rises once after each reset whether or not a beat waits (see Resets).
 
 The tracker counts complete rows per bank, layer and side. Bank i keeps a next-layer number, which starts at 0. It grants core i the next halo set when both sides of the next layer hold at least H complete unread rows. A side that is a border counts as complete. A grant does the following, in this order:
 
@@ -306,7 +306,9 @@ Core reset of partition i alone (``rst_core{i}_n``):
 - ``core{i}_credit`` shows the current grant count from the second clk_core edge after the release of ``rst_core{i}_n`` (the third with a late synchronizer). The flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set. The core must therefore take the credit at the edge where ``core{i}_in_ready`` first rises as its base.
 - Nothing else in the cluster changes.
 
-In both cases ``core{i}_in_ready`` rises only after the flush is complete, and the first beat accepted after it is written as the first beat of a new row. An access in the first cycle after ``in_ready`` rises is accepted normally.
+After either reset ``core{i}_in_ready`` rises once the flush is complete, whether or not a beat waits at the port, and it is high at one clk_core edge at least before the root gate can close again.
+
+The first beat accepted after ``core{i}_in_ready`` rises is written as the first beat of a new row, and an access in the first cycle after the rise is accepted normally.
 
 A fab reset alone also discards a partial row that an adjacent cluster was sending over a link: the link input waits for the next kind 2 beat. A core reset of partition 0 or 7 discards the beats of its partial row that have not entered the link output buffer, and sends its completed rows. The adjacent cluster discards its partial row when the next kind 2 beat arrives.
 
