@@ -290,10 +290,10 @@ Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the conf
 
 1. The fab side leaves reset at the second clk_fab edge after the release and acknowledges the flush at the next clk_fab edge.
 2. The core side leaves reset at the second clk_core edge after the fab side, and lowers its flush request at the third clk_core edge after that.
-3. The fab side sees the request fall through its synchronizer and clears the acknowledge at the second clk_fab edge after the first one that samples it.
+3. The fab side sees the request fall through its synchronizer and ends the flush, after which bank i discards no further set for core i. The acknowledge falls at the next clk_fab edge.
 4. The core side sees the acknowledge fall through its synchronizer, and ``core{i}_in_ready`` rises at the third clk_core edge after the first one that samples it.
 
-The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release counts as the first), and a beat waiting at the port is taken at the next edge. The credit shows 0 from the release.
+The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release counts as the first), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
 
 A core reset that overlaps a fab reset is taken as the fab reset. The core side stays in reset until the later of the two releases, and ``core{i}_in_ready`` rises after the flush as above, counted from the fab side's release or from the core reset's release if that comes later.
 
@@ -303,10 +303,10 @@ Core reset of partition i alone (``rst_core{i}_n``):
 - The beats of the partial row that are still in the partition are discarded. A beat of it that waits in an output register of the partition is withdrawn. Beats that have entered a link output buffer are sent, so ``west_out_valid`` and ``east_out_valid`` never fall without a transfer except through ``rst_fab_n``.
 - Once the ingress FIFO is empty, banks i-1 and i+1 rewind the side that partition i feeds to the last whole row: the beats of the partial row that they already hold are discarded and never counted. Complete rows from core i stay counted.
 - Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset and the flush.
-- ``core{i}_credit`` shows the current grant count from the second clk_core edge after the release of ``rst_core{i}_n`` (the third with a late synchronizer). The flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set. The core must therefore take the credit at the edge where ``core{i}_in_ready`` first rises as its base.
+- ``core{i}_credit`` shows the current grant count from the second clk_core edge after the release of ``rst_core{i}_n`` (the third with a late synchronizer). The flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set.
 - Nothing else in the cluster changes.
 
-After either reset ``core{i}_in_ready`` rises once the flush is complete, whether or not a beat waits at the port, and it is high at one clk_core edge at least before the root gate can close again.
+After either reset ``core{i}_in_ready`` rises once the flush is complete, whether or not a beat waits at the port, and it is high at one clk_core edge at least before the root gate can close again. The credit shown at the edge where ``core{i}_in_ready`` first rises includes every set that was discarded (granted while partition i was in reset or flushing) and no set that is delivered, and the core must take it as its base. To keep that count exact, bank i grants core i no set from the end of the flush until partition i's core side has taken that edge and its fab side has seen it, a synchronizer later. A set granted after that is delivered whole and shows in the credit only after that edge.
 
 The first beat accepted after ``core{i}_in_ready`` rises is written as the first beat of a new row, and an access in the first cycle after the rise is accepted normally.
 
@@ -498,6 +498,8 @@ Cases where requests meet
      - the packet waits, ``west_in_ready`` low, until the cluster is idle
    * - a core reset while bank i sends core i's set
      - the whole set is read from the ring and discarded
+   * - a grant for core i is due between the end of partition i's flush and the rise of ``core{i}_in_ready``
+     - the grant waits until the core side has taken the edge at which ``in_ready`` rises and the fab side has seen it, and the set is then delivered whole
    * - a core reset in the middle of a row
      - the partial row is discarded at both neighbor banks and never counted
    * - ``rst_fab_n`` while a link row arrives
