@@ -308,6 +308,8 @@ Core reset of partition i alone (``rst_core{i}_n``):
 
 After either reset ``core{i}_in_ready`` rises once the flush is complete, whether or not a beat waits at the port, and it is high at one clk_core edge at least before the root gate can close again. The credit shown at the edge where ``core{i}_in_ready`` first rises includes every set that was discarded (granted while partition i was in reset or flushing) and no set that is delivered, and the core must take it as its base. To keep that count exact, bank i grants core i no set from the end of the flush until partition i's core side has taken that edge and its fab side has seen it, a synchronizer later. A set granted after that is delivered whole and shows in the credit only after that edge.
 
+For each set that the base counts and the core did not receive whole, the core must go on as though it had received it, and send the rows that the set releases without waiting for a further grant. Those rows carry no valid data, so the batch has to be run again, but every bank keeps granting as in normal operation. A core that waits for one more grant instead can stop the cluster (Muskoka-HXU protocol models, decision 5).
+
 The first beat accepted after ``core{i}_in_ready`` rises is written as the first beat of a new row, and an access in the first cycle after the rise is accepted normally.
 
 A fab reset alone also discards a partial row that an adjacent cluster was sending over a link: the link input waits for the next kind 2 beat. A core reset of partition 0 or 7 discards the beats of its partial row that have not entered the link output buffer, and sends its completed rows. The adjacent cluster discards its partial row when the next kind 2 beat arrives.
