@@ -293,9 +293,9 @@ Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the conf
 3. The fab side sees the request fall through its synchronizer and ends the flush, after which bank i discards no further set for core i. The acknowledge falls at the next clk_fab edge.
 4. The core side sees the acknowledge fall through its synchronizer, and ``core{i}_in_ready`` rises at the third clk_core edge after the first one that samples it.
 
-The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release counts as the first), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
+The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at one of the clk_core edges TBD to TBD after the release of ``rst_fab_n`` (the first edge after the release is edge 1), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
 
-A core reset that overlaps a fab reset is taken as the fab reset. The core side stays in reset until the later of the two releases, and ``core{i}_in_ready`` rises after the flush as above, counted from the fab side's release or from the core reset's release if that comes later.
+A core reset overlaps a fab reset when ``rst_core{i}_n`` is asserted before the core side has left the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at one of the clk_core edges TBD to TBD after the release of ``rst_core{i}_n``, at the same clock rates. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules below apply.
 
 Core reset of partition i alone (``rst_core{i}_n``):
 
