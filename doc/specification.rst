@@ -368,7 +368,7 @@ Each regional gate is an ``hxu_clock_gate`` on an ICG cell. Its enable flop belo
      - any of the three requesters of the bank has work
    * - core root gate (in the partition)
      - 8
-     - ``in_valid`` is high, the input register or the tag check holds a beat, the ingress FIFO is not empty as the core side sees it (which covers ``wake``), the egress FIFO holds a beat, or the core side is in reset or flushing. A credit or configuration change needs no term, because its synchronizers are on the ungated clock.
+     - ``in_valid`` is high, the input register or the tag check holds a beat, the ingress FIFO is not empty as the core side sees it (which covers ``wake``), the egress FIFO holds a beat, the core side is in reset or flushing, or ``in_ready`` has not yet been high at a clk_core edge since the last flush. A credit or configuration change needs no term, because its synchronizers are on the ungated clock.
 
 The root gate of each partition is enabled from a small ungated clk_core group that holds the port handshake qualifiers, the credit synchronizer, the egress pointer synchronizer and the ``cfg_load`` synchronizer. The configuration strobe must be in that group because the core side has to use a new configuration from the fourth clk_core cycle after it is applied, while its root gate may be closed.
 
