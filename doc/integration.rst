@@ -48,7 +48,7 @@ Resets
 
 ``rst_fab_n`` resets the fab domain of the whole block at once, and the link ports fall asynchronously. It reaches the core side of each partition through a two-flop synchronizer on that partition's clk_core, so the core ports fall on the second clk_core{i} edge after the assertion and never between two edges of a running core. A beat accepted at the first or second of those edges is discarded. The configuration returns to its reset value, so the packets under Border configuration must be sent again after every fab reset.
 
-The fab side is released at the second clk_fab edge after the release of ``rst_fab_n``, and the core side of each partition at the second clk_core edge after the fab side, never earlier. Each partition then flushes once, and ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release at 1.0 and 1.1 GHz. A core reset that overlaps a fab reset is taken as the fab reset.
+The fab side is released at the second clk_fab edge after the release of ``rst_fab_n``, and the core side of each partition at the second clk_core edge after the fab side, never earlier. Each partition then flushes once. A core reset that overlaps a fab reset is taken as the fab reset. After either reset ``core{i}_in_ready`` rises once, when the flush is complete, and the core takes the credit at that edge as its base and goes on as though it had received each set that the base counts and it did not receive whole.
 
 The chip must meet these conditions:
 
@@ -56,7 +56,7 @@ The chip must meet these conditions:
 - clk_fab and every ``clk_core{i}`` run while ``rst_fab_n`` is asserted and released.
 - The clock of a partition runs while its ``rst_core{i}_n`` is released.
 
-The exact edges, and the one edge that a late synchronizer can add, are given in Muskoka-HXU interface, section Resets.
+The exact edges of the release and of the rise of ``core{i}_in_ready``, and the one edge that a late synchronizer can add, are given in Muskoka-HXU interface, section Resets.
 
 Port budgets
 ------------

@@ -383,7 +383,7 @@ Resets
 
 A fab reset reaches the fab side at once and the core side two or three clk_core edges later. The fab pointers are reset at a clk_fab edge after the fab side's reset has asserted, so the core side's pointer synchronizers show them no earlier than its reset synchronizer shows the reset, and the core side never reads a fab pointer that jumped back to zero. A late synchronizer can reverse the two by one edge, and the port's reset mask then hides the register that loaded. The core side's pointers are reset by the fifth clk_core edge after the assertion at the latest, and ``rst_fab_n`` must last that long, so that they are reset before the fab side leaves reset. The fab side flushes after its own reset with its reads held (``flush_fresh``) until the core side has finished the handshake, so a stale core pointer in its synchronizers is never used. A core reset that overlaps a fab reset only keeps the core side in reset longer, because the pointers and the flush state follow the fab reset alone.
 
-The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept.
+The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept. Bank i grants core i no set from the end of a flush, after either reset, until the core side has raised ``in_ready`` and the fab side has seen that edge through a synchronizer, so the credit at that edge counts every discarded set and no delivered one.
 
 A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is asserted and released.
 
