@@ -37,7 +37,7 @@ Clocks
      - the fab clock mux and each partition's clock muxes
      - the shift clock, used only with ``scan_mode`` and ``scan_en`` at 1
 
-``clk_scan`` must be held low in functional mode and ``clk_fab`` in shift mode, because each clock mux is timed with one clock only. The insertion delay of clk_fab from its pin to every flop and SRAM clock pin, partitions included, is limited to 595 ps with a skew of 100 ps (Muskoka-HXU specification, section Clock budgets). The trunk report gives its value at SS and FF for balancing the spine. The spine's skew between the ``clk_fab`` pins of two neighbor clusters counts against the link budgets.
+A ``clk_core{i}`` may run at any period of 909 ps or longer, change its period at any cycle and stop, outside a reset, as given in Muskoka-HXU interface, section Top-level ports. ``clk_scan`` must be held low in functional mode and ``clk_fab`` in shift mode, because each clock mux is timed with one clock only. The insertion delay of clk_fab from its pin to every flop and SRAM clock pin, partitions included, is limited to 595 ps with a skew of 100 ps (Muskoka-HXU specification, section Clock budgets). The trunk report gives its value at SS and FF for balancing the spine. The spine's skew between the ``clk_fab`` pins of two neighbor clusters counts against the link budgets.
 
 Resets
 ------

@@ -196,7 +196,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
      - in
      - 1
      -
-     - clocks, 1.0 GHz, 1.1 GHz, 100 MHz
+     - clocks, 1.0 GHz, up to 1.1 GHz (see below), 100 MHz
    * - ``rst_fab_n``, ``rst_core{i}_n``
      - in
      - 1
@@ -214,6 +214,8 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
      - chains 2i and 2i+1 pass through partition i (core and fab domain), chains 16 and 17 are the top's own
 
 ``{i}`` runs from 0 to 7. The link ports carry the suffixes ``data``, ``tag``, ``valid`` and ``ready`` like the core ports.
+
+``clk_core{i}`` may have any period of 909 ps (1.1 GHz) or longer, with high and low phases of at least 454 ps each. Outside the assertion and release of a reset its period may change at any cycle, and the clock may stop for any time, because every crossing between clk_core and clk_fab is made through a two-flop synchronizer and a core side without clock edges only holds its state. While the clock is slow or stopped the cluster waits for core i's rows and its reads, and no beat is lost. Resets gives what a reset needs of the clock.
 
 Core ports in normal operation
 ------------------------------
@@ -317,7 +319,7 @@ A fab reset alone also discards a partial row that an adjacent cluster was sendi
 Clock gating, as seen at the ports
 ----------------------------------
 
-Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency. Every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop, so a core's ``in_ready`` at a closed root gate and a link beat into a closed bank take one cycle more than with the gate open. A partition whose fab gate is closed opens it only when ``wake``, which rises one clk_core cycle after the first ingress write, has crossed the tracker's two-flop synchronizer and set the enable flop. The ingress write-pointer synchronizer is behind that gate and starts only then, so the first beat of a core after an idle period reaches its banks, ``west_out`` or ``east_out`` one clk_core cycle and three clk_fab cycles later than with the gate open (three or four clk_fab cycles with clk_core at 1.1 GHz). No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
+Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency. Every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop, so a core's ``in_ready`` at a closed root gate and a link beat into a closed bank take one cycle more than with the gate open. A partition whose fab gate is closed opens it only when ``wake``, which rises one clk_core cycle after the first ingress write, has crossed the tracker's two-flop synchronizer and set the enable flop. The ingress write-pointer synchronizer is behind that gate and starts only then, so the first beat of a core after an idle period reaches its banks, ``west_out`` or ``east_out`` one clk_core cycle and three clk_fab cycles later than with the gate open (three or four clk_fab cycles with clk_core at 1.1 GHz). No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles with clk_core at 1.1 GHz.
 
 Partition ports
 ---------------
