@@ -641,8 +641,8 @@ Targets
      - a link beat lands in its bank within 4 clk_fab cycles without contention
      - testbench assertion
    * - bank throughput
-     - at most 66 clk_fab cycles per 32-beat row in and out on the busiest bank (``bank_cycles_per_row``)
-     - testbench workload run
+     - at most 66 clk_fab cycles per 32-beat row in and out (``bank_cycles_per_row``), the largest figure over the eight banks
+     - testbench workload run, in the reset configuration with every core at 1.1 GHz sending each layer's rows as soon as its credit changes and every ready held high, measured over the sets after the start-up in which the lag between neighbours builds up
    * - idle standard-cell power
      - at most 15% of the sustained-load figure, all ports idle
      - trunk report from flat timing
