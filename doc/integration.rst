@@ -258,7 +258,7 @@ Each partition has a regional gate on its ``clk_fab`` pin and a root gate on its
    * - core root gate
      - ``in_valid`` is high, the core side holds a beat or an unfreed ingress entry, the egress FIFO holds a beat, the core side is in reset or flushing, or ``in_ready`` has not yet been high at a clk_core edge since the last flush
 
-The wake rule is a level. ``wake`` is a clk_core register of the partition that stays high while the ingress FIFO holds a beat that the fab side has not freed, and the tracker takes it through a two-flop synchronizer. Every ready and arbiter grant that faces a gated region is ANDed with that region's enable flop, so no beat is lost at a closed gate. A core's first beat after an idle period is taken one clk_core cycle late at its closed root gate, and a link beat into a closed bank still lands within the 4 edges above. The partition's closed fab gate opens only once ``wake`` has crossed its synchronizer, so that beat leaves toward the banks and link outputs a few cycles later again, as given in Muskoka-HXU interface, section Clock gating, as seen at the ports. The enable flops reset to open, and the gates stay open during a reset and for two cycles after it. With every core idle, every gate closes within 20 clk_fab cycles. The rules are given in Muskoka-HXU specification, section Regional gates and enables.
+The wake rule is a level. ``wake`` is a clk_core register of the partition that stays high while the ingress FIFO holds a beat that the fab side has not freed, and the tracker takes it through a two-flop synchronizer. Every ready and arbiter grant that faces a gated region is ANDed with that region's enable flop, so no beat is lost at a closed gate. A core's first beat after an idle period is taken one clk_core cycle late at its closed root gate, and a link beat into a closed bank still lands within the 4 edges above. The partition's closed fab gate opens only once ``wake`` has crossed its synchronizer, so that beat leaves toward the banks and link outputs a few cycles later again, as given in Muskoka-HXU interface, section Clock gating, as seen at the ports. The enable flops reset to open, and the gates stay open during a reset and for two cycles after it. With every core idle, every gate closes within 20 clk_fab cycles with clk_core at 1.1 GHz. The rules are given in Muskoka-HXU specification, section Regional gates and enables.
 
 Hand-off views
 --------------
