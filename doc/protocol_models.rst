@@ -146,7 +146,7 @@ The interface specification did not settle the points below. The models assume t
 2. After a core reset, the core resends the row that the reset cut, from its first beat, and resends no row that it completed before the reset.
 3. On a core reset, partition i drops only the beats of the partial row. Beats of rows that core i completed before the reset are still written into both neighbour banks.
 4. Partition i raises ``core_reset`` toward the router only after those complete rows have left its ingress FIFO, and it keeps ``core_reset`` high and ``in_ready`` low until banks i-1 and i+1 have both rewound the partial row.
-5. A grant made while core i is in reset is absorbed into the base that the core takes after the release, and its set is discarded. For each set that the base counts and the core did not receive whole, the core goes on as though it had received it, and sends the rows that the set would have released without waiting for a further grant. Those rows carry no valid data and the batch has to be run again, but the row counts of every bank advance as in normal operation, so the cluster cannot stop. A core that waits for one more grant instead sends every later layer one grant late. Two neighbouring cores that each do so, or one core that does so twice, stop the cluster, because each then waits for a grant that needs rows it sends only after that grant. The message model resets core 1 only in mid-row and lets it wait for one more grant. A mid-row reset of a core that is already one grant late cannot absorb another grant, so the model never reaches a stopping case and does not check this decision.
+5. A grant made while core i is in reset is absorbed into the base that the core takes after the release, and its set is discarded. For each set that the base counts and the core did not receive whole, the core goes on as though it had received it, and sends the rows that the set would have released without waiting for a further grant. Those rows carry no valid data and the batch has to be run again, but the row counts of every bank advance as in normal operation, so no bank waits for rows of that core. A core that waits for one more grant instead sends every later layer one grant late. Two neighbouring cores that each do so, or one core that does so twice, stop the cluster, because each then waits for a grant that needs rows it sends only after that grant. The message model resets core 1 only in mid-row and lets it wait for one more grant. A mid-row reset of a core that is already one grant late cannot absorb another grant, so the model never reaches a stopping case and does not check this decision.
 6. No core of a cluster starts its next batch while a configuration packet is held at that cluster's ``west_in``, whatever the packet's hop count, or before its partition has loaded the new configuration.
 7. Adjacent clusters hold the same layer count, halo depth and row length whenever either of them sends a row.
 8. The grant count of a core is never more than two grants ahead of the credits that the core has used, so the 4-bit count cannot wrap onto a value that the core has not seen.
