@@ -37,7 +37,7 @@ Clocks
      - the fab clock mux and each partition's clock muxes
      - the shift clock, used only with ``scan_mode`` and ``scan_en`` at 1
 
-``clk_scan`` must be held low in functional mode and ``clk_fab`` in shift mode, because each clock mux is timed with one clock only. The insertion delay of clk_fab from its pin to every flop and SRAM clock pin, partitions included, is limited to 595 ps with a skew of 100 ps (Muskoka-HXU specification, section Clock budgets). The trunk report gives its value at SS and FF for balancing the spine. The spine's skew between the ``clk_fab`` pins of two neighbor clusters counts against the link budgets.
+A ``clk_core{i}`` may run at any period of 909 ps or longer, change its period at any cycle and stop, outside a reset, as given in Muskoka-HXU interface, section Top-level ports. ``clk_scan`` must be held low in functional mode and ``clk_fab`` in shift mode, because each clock mux is timed with one clock only. The insertion delay of clk_fab from its pin to every flop and SRAM clock pin, partitions included, is limited to 595 ps with a skew of 100 ps (Muskoka-HXU specification, section Clock budgets). The trunk report gives its value at SS and FF for balancing the spine. The spine's skew between the ``clk_fab`` pins of two neighbor clusters counts against the link budgets.
 
 Resets
 ------
@@ -48,7 +48,7 @@ Resets
 
 ``rst_fab_n`` resets the fab domain of the whole block at once, and the link ports fall asynchronously. It reaches the core side of each partition through a two-flop synchronizer on that partition's clk_core, so the core ports fall on the second clk_core{i} edge after the assertion and never between two edges of a running core. A beat accepted at the first or second of those edges is discarded. The configuration returns to its reset value, so the packets under Border configuration must be sent again after every fab reset.
 
-The fab side is released at the second clk_fab edge after the release of ``rst_fab_n``, and the core side of each partition at the second clk_core edge after the fab side, never earlier. Each partition then flushes once, and ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release at 1.0 and 1.1 GHz. A core reset that overlaps a fab reset is taken as the fab reset.
+The fab side is released at the second clk_fab edge after the release of ``rst_fab_n``, and the core side of each partition at the second clk_core edge after the fab side, never earlier. Each partition then flushes once. A core reset that overlaps a fab reset is taken as the fab reset. After either reset ``core{i}_in_ready`` rises once, when the flush is complete, and the core takes the credit at that edge as its base and goes on as though it had received each set that the base counts and it did not receive whole.
 
 The chip must meet these conditions:
 
@@ -56,7 +56,7 @@ The chip must meet these conditions:
 - clk_fab and every ``clk_core{i}`` run while ``rst_fab_n`` is asserted and released.
 - The clock of a partition runs while its ``rst_core{i}_n`` is released.
 
-The exact edges, and the one edge that a late synchronizer can add, are given in Muskoka-HXU interface, section Resets.
+The exact edges of the release and of the rise of ``core{i}_in_ready``, and the one edge that a late synchronizer can add, are given in Muskoka-HXU interface, section Resets.
 
 Port budgets
 ------------
@@ -256,9 +256,9 @@ Each partition has a regional gate on its ``clk_fab`` pin and a root gate on its
    * - bank gate
      - any of the three requesters of the bank has work
    * - core root gate
-     - ``in_valid`` is high, the core side holds a beat or an unfreed ingress entry, the egress FIFO holds a beat, or the core side is in reset or flushing
+     - ``in_valid`` is high, the core side holds a beat or an unfreed ingress entry, the egress FIFO holds a beat, the core side is in reset or flushing, or ``in_ready`` has not yet been high at a clk_core edge since the last flush
 
-The wake rule is a level. ``wake`` is a clk_core register of the partition that stays high while the ingress FIFO holds a beat that the fab side has not freed, and the tracker takes it through a two-flop synchronizer. Every ready and arbiter grant that faces a gated region is ANDed with that region's enable flop, so no beat is lost at a closed gate and waking costs one cycle. A core's first beat after an idle period is therefore taken one clk_core cycle late, and a link beat into a closed bank still lands within the 4 edges above. The enable flops reset to open, and the gates stay open during a reset and for two cycles after it. With every core idle, every gate closes within 20 clk_fab cycles. The rules are given in Muskoka-HXU specification, section Regional gates and enables.
+The wake rule is a level. ``wake`` is a clk_core register of the partition that stays high while the ingress FIFO holds a beat that the fab side has not freed, and the tracker takes it through a two-flop synchronizer. Every ready and arbiter grant that faces a gated region is ANDed with that region's enable flop, so no beat is lost at a closed gate. A core's first beat after an idle period is taken one clk_core cycle late at its closed root gate, and a link beat into a closed bank still lands within the 4 edges above. The partition's closed fab gate opens only once ``wake`` has crossed its synchronizer, so that beat leaves toward the banks and link outputs a few cycles later again, as given in Muskoka-HXU interface, section Clock gating, as seen at the ports. The enable flops reset to open, and the gates stay open during a reset and for two cycles after it. With every core idle, every gate closes within 20 clk_fab cycles with clk_core at 1.1 GHz. The rules are given in Muskoka-HXU specification, section Regional gates and enables.
 
 Hand-off views
 --------------

@@ -13,7 +13,7 @@ Parameters and encodings
      - value
      - meaning
    * - ``FIFO_DEPTH``
-     - 6 (4 to 7 accepted)
+     - 7 (4 to 7 accepted)
      - entries of the ingress FIFO and of the egress FIFO, set in ``hxu_pkg``
    * - data width
      - 256
@@ -92,7 +92,7 @@ A packet is valid when ``NL x 2 x R x L`` is at most 256 and R is at least H. Va
 
 Applying a valid packet returns every ring pointer to its ring start and every next-layer number to 0. Grant counts are kept.
 
-Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet in the third cycle after the edge that accepted it at ``west_in`` and discards the row that is partial in that cycle, so an east row whose first beat is written at one of the two edges after the accepting edge is discarded as well. A packet is accepted at ``west_in`` like any other beat and enters the link input buffer from the capture register at the next edge (see Cluster links). Once it is at the head of that buffer it is held there. ``west_in_ready`` is low from the cycle after the edge at which the packet enters the buffer until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy.
+Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet in the third cycle after the edge that accepted it at ``west_in`` and discards the row that is partial in that cycle, so an east row whose first beat is written at one of the two edges after the accepting edge is discarded as well. A packet is accepted at ``west_in`` like any other beat and enters the link input buffer from the capture register at the next edge (see Cluster links). Once it is at the head of that buffer it is held there. ``west_in_ready`` is low from the cycle after the edge at which the packet enters the buffer until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy. A packet that is not forwarded (hop count 0, or an east border) raises ``west_in_ready`` at the second clk_fab edge after the edge that applied or rejected it, which in an idle cluster is the seventh clk_fab edge after the accepting edge (the accepting edge counted as edge 0).
 
 If the packet is accepted at edge n, the beat behind it is therefore accepted at edge n+1 when ``west_in_valid`` and ``west_in_ready`` are both 1 in that cycle, and then waits in the buffer behind the packet. ``west_in_ready`` in that cycle follows the buffer rule of Cluster links, so it is 1 when the buffer held at most one beat after edge n. No beat is accepted at any later edge until ``west_in_ready`` rises again. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and neither link output buffer holds a beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
@@ -112,7 +112,7 @@ If the packet is accepted at edge n, the beat behind it is therefore accepted at
      - no
      - yes, with the count decremented by one
 
-A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. A broadcast carries the same border bits to every cluster, so the chain's end clusters are given their border bits by addressed packets after a broadcast, and the integrator ties ``east_out_ready`` of the chain's east end and ``west_out_ready`` of its west end to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe, which changes at the clk_fab edge after the one that applied the packet. The core side uses them for every beat accepted from the fourth clk_core cycle after that second edge. A core must not start its next batch earlier.
+A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. A broadcast carries the same border bits to every cluster, so the chain's end clusters are given their border bits by addressed packets after a broadcast, and the integrator ties ``east_out_ready`` of the chain's east end and ``west_out_ready`` of its west end to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe, which changes at the clk_fab edge after the one that applied the packet. The core side uses them for every beat accepted from the fourth clk_core cycle after that second edge. The rise of ``west_in_ready`` that ends the hold of a packet always comes after that edge, and it is the port event that shows the packet done. At that rise ``west_cfg_reject`` shows whether the packet was rejected. In a cluster that applied the packet, a core must not have the first beat of its next batch accepted before the fourth clk_core edge after that cluster's rise of ``west_in_ready``.
 
 Ring layout
 -----------
@@ -196,7 +196,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
      - in
      - 1
      -
-     - clocks, 1.0 GHz, 1.1 GHz, 100 MHz
+     - clocks, 1.0 GHz, up to 1.1 GHz (see below), 100 MHz
    * - ``rst_fab_n``, ``rst_core{i}_n``
      - in
      - 1
@@ -215,10 +215,12 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
 
 ``{i}`` runs from 0 to 7. The link ports carry the suffixes ``data``, ``tag``, ``valid`` and ``ready`` like the core ports.
 
+``clk_core{i}`` may have any period of 909 ps (1.1 GHz) or longer, with high and low phases of at least 454 ps each. Outside the assertion and release of a reset its period may change at any cycle, and the clock may stop for any time, because every crossing between clk_core and clk_fab is made through a two-flop synchronizer and a core side without clock edges only holds its state. While the clock is slow or stopped the cluster waits for core i's rows and its reads, and no beat is lost. Resets gives what a reset needs of the clock.
+
 Core ports in normal operation
 ------------------------------
 
-A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low; it opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late.
+A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low. It opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late. After every flush the gate stays open until ``in_ready`` has been high at a clk_core edge, so ``in_ready`` rises once after each reset whether or not a beat waits (see Resets).
 
 The tracker counts complete rows per bank, layer and side. Bank i keeps a next-layer number, which starts at 0. It grants core i the next halo set when both sides of the next layer hold at least H complete unread rows. A side that is a border counts as complete. A grant does the following, in this order:
 
@@ -263,7 +265,7 @@ Beats at ``core{i}_in`` are checked in order. A beat is dropped, and ``core{i}_i
 
 A dropped beat does not advance the beat count of the row. The next accepted beat continues the same row. The first beat of each row defines the row's tag.
 
-At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, when its tag (layer and row) differs from the row's first beat, or when it is a halo beat (kind 0 or 2) at a link whose end is configured as a border. A kind 2 beat whose layer is NL or above is dropped and reported, and a partial row continues. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
+At ``west_in`` and ``east_in`` a row starts with a kind 2 beat and continues with L-1 kind 0 beats. A link beat is dropped, with a one-cycle pulse on ``west_in_error`` or ``east_in_error``, when its kind is 3, when it is a kind 1 beat at ``east_in``, when its layer is NL or above, when it is a kind 0 beat with no row started, when its tag (layer and row) differs from the row's first beat, or when it is a halo beat (kind 0 or 2) at a link whose end is configured as a border. The layer check does not apply to a kind 1 beat at ``west_in``. A kind 2 beat whose layer is NL or above is dropped and reported, and a partial row continues. A kind 2 beat that arrives while a row is partly written discards the partial row, is reported as an error, and then starts a new row. After ``rst_fab_n`` no row is started, so the link discards halo beats until the next kind 2 beat.
 
 Resets
 ------
@@ -290,29 +292,34 @@ Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the conf
 
 1. The fab side leaves reset at the second clk_fab edge after the release and acknowledges the flush at the next clk_fab edge.
 2. The core side leaves reset at the second clk_core edge after the fab side, and lowers its flush request at the third clk_core edge after that.
-3. The fab side sees the request fall through its synchronizer and clears the acknowledge at the second clk_fab edge after the first one that samples it.
+3. The fab side sees the request fall through its synchronizer and ends the flush, after which bank i discards no further set for core i. The acknowledge falls at the next clk_fab edge.
 4. The core side sees the acknowledge fall through its synchronizer, and ``core{i}_in_ready`` rises at the third clk_core edge after the first one that samples it.
 
-The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 12th, 13th or 14th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release counts as the first), and a beat waiting at the port is taken at the next edge. The credit shows 0 from the release.
+The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at one of the clk_core edges TBD to TBD after the release of ``rst_fab_n`` (the first edge after the release is edge 1), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
 
-A core reset that overlaps a fab reset is taken as the fab reset. The core side stays in reset until the later of the two releases, and ``core{i}_in_ready`` rises after the flush as above, counted from the fab side's release or from the core reset's release if that comes later.
+A core reset overlaps a fab reset when ``rst_core{i}_n`` is low at any time from the assertion of ``rst_fab_n`` until the core side leaves the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at one of the clk_core edges TBD to TBD after the release of ``rst_core{i}_n``, at the same clock rates. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules of a core reset alone apply.
 
 Core reset of partition i alone (``rst_core{i}_n``):
 
 - Every beat that ``core{i}_in_ready`` accepted before the assertion is written into partition i's ingress FIFO. Rows that core i completed drain from the FIFO to both neighbor banks (or the link) as in normal operation, because the core cannot tell which of its rows were already counted. A drain can wait for ring space in a neighbor bank like any other row.
 - The beats of the partial row that are still in the partition are discarded. A beat of it that waits in an output register of the partition is withdrawn. Beats that have entered a link output buffer are sent, so ``west_out_valid`` and ``east_out_valid`` never fall without a transfer except through ``rst_fab_n``.
 - Once the ingress FIFO is empty, banks i-1 and i+1 rewind the side that partition i feeds to the last whole row: the beats of the partial row that they already hold are discarded and never counted. Complete rows from core i stay counted.
-- Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset and the flush. ``core{i}_credit`` shows the current grant count from the release on, but the flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set. The core must therefore take the credit at the edge where ``core{i}_in_ready`` first rises as its base.
+- Every beat in partition i's egress FIFO is discarded. A halo set that bank i is reading when the reset asserts, or that it grants while partition i is in reset or flushing, is discarded whole, including its beats read after the release: its rows are read and their slots freed, but none of its beats reaches the egress FIFO. It still counts in the grant count, and bank i keeps granting during the reset and the flush.
+- ``core{i}_credit`` shows the current grant count from the second clk_core edge after the release of ``rst_core{i}_n`` (the third with a late synchronizer). The flush can outlast the release while completed rows wait for ring space, and a grant in that time is for a discarded set.
 - Nothing else in the cluster changes.
 
-In both cases ``core{i}_in_ready`` rises only after the flush is complete, and the first beat accepted after it is written as the first beat of a new row. An access in the first cycle after ``in_ready`` rises is accepted normally.
+After either reset ``core{i}_in_ready`` rises once the flush is complete, whether or not a beat waits at the port, and it is high at one clk_core edge at least before the root gate can close again. The credit shown at the edge where ``core{i}_in_ready`` first rises includes every set that was discarded (granted while partition i was in reset or flushing) and no set that is delivered, and the core must take it as its base. To keep that count exact, bank i grants core i no set from the end of the flush until partition i's core side has taken that edge and its fab side has seen it, a synchronizer later. A set granted after that is delivered whole and shows in the credit only after that edge.
+
+For each set that the base counts and the core did not receive whole, the core must go on as though it had received it, and send the rows that the set releases without waiting for a further grant. Those rows carry no valid data, so the batch has to be run again, but every bank keeps granting as in normal operation. A core that waits for one more grant instead can stop the cluster (Muskoka-HXU protocol models, decision 5).
+
+The first beat accepted after ``core{i}_in_ready`` rises is written as the first beat of a new row, and an access in the first cycle after the rise is accepted normally.
 
 A fab reset alone also discards a partial row that an adjacent cluster was sending over a link: the link input waits for the next kind 2 beat. A core reset of partition 0 or 7 discards the beats of its partial row that have not entered the link output buffer, and sends its completed rows. The adjacent cluster discards its partial row when the next kind 2 beat arrives.
 
 Clock gating, as seen at the ports
 ----------------------------------
 
-Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency: a port whose logic is gated off answers its first transfer one cycle later than an ungated one, because every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop. No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles.
+Each partition has a root gate on its clk_core tree and a regional gate on its clk_fab pin, and each bank has a regional gate. Gating is not visible at the ports except through latency. Every ready and every arbiter grant that faces a gated region is ANDed with that region's enable flop, so a core's ``in_ready`` at a closed root gate and a link beat into a closed bank take one cycle more than with the gate open. A partition whose fab gate is closed opens it only when ``wake``, which rises one clk_core cycle after the first ingress write, has crossed the tracker's two-flop synchronizer and set the enable flop. The ingress write-pointer synchronizer is behind that gate and starts only then, so the first beat of a core after an idle period reaches its banks, ``west_out`` or ``east_out`` one clk_core cycle and three clk_fab cycles later than with the gate open (three or four clk_fab cycles with clk_core at 1.1 GHz). No beat is ever lost or duplicated by a gate. For the same reason a beat of partition 0 or 7 enters its link output buffer only at an edge that the partition's enable flop passes. The link output buffers and the link inputs are on the ungated clock. With every core idle (no ``in_valid``, no unread egress beat, no pending grant) every regional and root gate closes within 20 clk_fab cycles with clk_core at 1.1 GHz.
 
 Partition ports
 ---------------
@@ -495,6 +502,8 @@ Cases where requests meet
      - the packet waits, ``west_in_ready`` low, until the cluster is idle
    * - a core reset while bank i sends core i's set
      - the whole set is read from the ring and discarded
+   * - a grant for core i is due between the end of partition i's flush and the rise of ``core{i}_in_ready``
+     - the grant waits until the core side has taken the edge at which ``in_ready`` rises and the fab side has seen it, and the set is then delivered whole
    * - a core reset in the middle of a row
      - the partial row is discarded at both neighbor banks and never counted
    * - ``rst_fab_n`` while a link row arrives

@@ -154,7 +154,7 @@ The bank arbiter is combinational from registered requests to the SRAM pins. A l
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Link writes win over the other two requesters, but while another requester waits a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. A link alone on its bank is granted at every cycle, so an uncontended burst lands at the link's full rate. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees, and waking costs one cycle. The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
+Link writes win over the other two requesters, but while another requester waits a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. A link alone on its bank is granted at every cycle, so an uncontended burst lands at the link's full rate. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees. Waking costs one cycle at a root gate or a bank gate. A partition's fab gate opens only after ``wake`` has crossed the tracker's synchronizer and set the enable flop, and the ingress write-pointer synchronizer behind that gate starts only then, so a core's first beat after an idle period leaves its partition about one clk_core and three clk_fab cycles late (Muskoka-HXU interface, section Clock gating, as seen at the ports). The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
 
 Link ports
 ~~~~~~~~~~
@@ -368,7 +368,7 @@ Each regional gate is an ``hxu_clock_gate`` on an ICG cell. Its enable flop belo
      - any of the three requesters of the bank has work
    * - core root gate (in the partition)
      - 8
-     - ``in_valid`` is high, the input register or the tag check holds a beat, the ingress FIFO is not empty as the core side sees it (which covers ``wake``), the egress FIFO holds a beat, or the core side is in reset or flushing. A credit or configuration change needs no term, because its synchronizers are on the ungated clock.
+     - ``in_valid`` is high, the input register or the tag check holds a beat, the ingress FIFO is not empty as the core side sees it (which covers ``wake``), the egress FIFO holds a beat, the core side is in reset or flushing, or ``in_ready`` has not yet been high at a clk_core edge since the last flush. A credit or configuration change needs no term, because its synchronizers are on the ungated clock.
 
 The root gate of each partition is enabled from a small ungated clk_core group that holds the port handshake qualifiers, the credit synchronizer, the egress pointer synchronizer and the ``cfg_load`` synchronizer. The configuration strobe must be in that group because the core side has to use a new configuration from the fourth clk_core cycle after it is applied, while its root gate may be closed.
 
@@ -383,7 +383,7 @@ Resets
 
 A fab reset reaches the fab side at once and the core side two or three clk_core edges later. The fab pointers are reset at a clk_fab edge after the fab side's reset has asserted, so the core side's pointer synchronizers show them no earlier than its reset synchronizer shows the reset, and the core side never reads a fab pointer that jumped back to zero. A late synchronizer can reverse the two by one edge, and the port's reset mask then hides the register that loaded. The core side's pointers are reset by the fifth clk_core edge after the assertion at the latest, and ``rst_fab_n`` must last that long, so that they are reset before the fab side leaves reset. The fab side flushes after its own reset with its reads held (``flush_fresh``) until the core side has finished the handshake, so a stale core pointer in its synchronizers is never used. A core reset that overlaps a fab reset only keeps the core side in reset longer, because the pointers and the flush state follow the fab reset alone.
 
-The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept.
+The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept. Bank i grants core i no set from the end of a flush, after either reset, until the core side has raised ``in_ready`` and the fab side has seen that edge through a synchronizer, so the credit at that edge counts every discarded set and no delivered one.
 
 A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is asserted and released.
 
@@ -641,8 +641,8 @@ Targets
      - a link beat lands in its bank within 4 clk_fab cycles without contention
      - testbench assertion
    * - bank throughput
-     - at most 66 clk_fab cycles per 32-beat row in and out on the busiest bank (``bank_cycles_per_row``)
-     - testbench workload run
+     - at most 66 clk_fab cycles per 32-beat row in and out (``bank_cycles_per_row``), the largest figure over the eight banks
+     - testbench workload run, in the reset configuration with every core at 1.1 GHz sending each layer's rows as soon as its credit changes and every ready held high, measured over the sets after the start-up in which the lag between neighbours builds up
    * - idle standard-cell power
      - at most 15% of the sustained-load figure, all ports idle
      - trunk report from flat timing
