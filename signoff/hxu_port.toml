@@ -92,6 +92,12 @@ from = ["flush_request", "flush_ack"]
 reason = "flush request and acknowledge are levels, each held until the other side has answered"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["base_pending"]
+to = ["u_base_sync.first_stage"]
+reason = "the base flag is a clk_core level that falls once after each flush and rises only with the next reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress.entries"]
 reason = "ingress FIFO words, read only at entries that the synchronized write pointer shows written"
