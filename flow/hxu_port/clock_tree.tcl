@@ -136,4 +136,23 @@ pad_branch [branch_root $mux_net] $ungated_pins [expr {[mean_arrival $gated_pins
 detailed_placement
 estimate_parasitics -placement
 
+# The leaf buffers that clock the launch registers of the core outputs take the low threshold, which brings
+# those registers about 8 ps earlier. The output budgets leave the regular tree no margin: out_valid and
+# in_ready missed by 1.3 and 0.9 ps at sign-off, from registers on leaves 12 to 18 ps after their tree's mean.
+# The leaves of the input registers keep the regular threshold, since their budgets run the other way.
+set launch_leaves {}
+foreach path [find_timing_paths -path_delay max -to [get_ports $core_port_outputs] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $output_leaf_slack] {
+    set launch [$block findInst [get_full_name [get_property [get_property $path startpoint] instance]]]
+    set driver [[[[$launch findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[string match BUF*_R [[$driver getMaster] getName]]} {
+        dict set launch_leaves [$driver getName] [[$driver getMaster] getName]
+    }
+}
+dict for {name master} $launch_leaves {
+    replace_cell [get_cells $name] [regsub {_R$} $master _L]
+}
+estimate_parasitics -placement
+puts "core output launch leaves: [dict size $launch_leaves] to the low threshold"
+
 set clock_groups [dict create clk_core [dict create internal $gated_pins ports $gated_port_pins ungated $ungated_pins]]

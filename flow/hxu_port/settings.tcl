@@ -59,6 +59,8 @@ set port_offset 40
 # layout's extraction put them 39.0 ps before it.
 set ungated_offset 60
 set ungated_pad_buffer BUFx2_ASAP7_75t_R
+# core output paths whose slack after the clock tree lies below this (ps) have their launch leaves swapped
+set output_leaf_slack 30
 # the registers of the core data outputs take the strongest scan flop, because clock to output is the largest
 # share of their budget after the clock tree, and the larger setup time of that flop is left off the others
 set sized_output_ports {out_data[*] out_tag[*]}
