@@ -189,16 +189,21 @@ module hxu_tb;
     fab_cycle_count++;
   end
 
-  // 0.909 ns, each core at its own phase
+  // 0.909 ns, each core at its own phase; a test may change a period and delay the next rising edge
+  real core_high [8] = '{8{0.454}};
+  real core_low [8] = '{8{0.455}};
+  real core_shift [8] = '{8{0.0}};
+
   for (genvar c = 0; c < 8; c++) begin : core_clock
     initial begin
       #(0.071 + 0.113 * c);
       forever begin
         core_edge_count[c] += !clocks_stopped;
         clk_core[c] = !clocks_stopped;
-        #0.454;
+        #(core_high[c]);
         clk_core[c] = 1'b0;
-        #0.455;
+        #(core_low[c] + core_shift[c]);
+        core_shift[c] = 0.0;
       end
     end
   end
@@ -617,6 +622,12 @@ module hxu_tb;
       6: @(posedge clk_core[6]);
       default: @(posedge clk_core[7]);
     endcase
+  endtask
+
+  task automatic set_core_clock(int c, real period, real shift);
+    core_high[c] = $floor(period * 500.0) / 1000.0;
+    core_low[c] = period - core_high[c];
+    core_shift[c] = shift;
   endtask
 
   // test steps look at the scoreboard just after an edge, once every agent has handled that edge
