@@ -215,6 +215,10 @@ package hxu_tb_pkg;
     int resync_cycles [8];
     logic [3:0] last_credit [8];
     int last_count [8];
+    bit strict_base [8];
+    int base_count [8];
+    realtime base_time [8];
+    logic [255:0] discarded_beats [8][$];
 
     link_beat_t link_expect [2][$];
     realtime error_due [16][$];
@@ -574,6 +578,12 @@ package hxu_tb_pkg;
       logic [255:0] expected_data;
       logic [15:0] expected_tag;
       note_transfer();
+      foreach (discarded_beats[c][b]) begin
+        if (data === discarded_beats[c][b]) begin
+          fail($sformatf("core %0d: beat %s of a discarded set was delivered (base %0d taken at %0.3f ns)", c,
+                         data_text(data), base_count[c], base_time[c]));
+        end
+      end
       if (!set_open[c]) begin
         if (sets_available(c) == 0) begin
           fail($sformatf("core %0d: beat returned with no halo set due (%s, tag %s)", c, data_text(data),
@@ -629,6 +639,14 @@ package hxu_tb_pkg;
       if (!set_open[c]) begin
         start_set(c);
       end
+      foreach (set_rows[c][r]) begin
+        for (int b = 0; b < set_rows[c][r].length && !set_rows[c][r].zero; b++) begin
+          discarded_beats[c].push_back(set_rows[c][r].data[b]);
+        end
+      end
+      while (discarded_beats[c].size() > 512) begin
+        void'(discarded_beats[c].pop_front());
+      end
       $display("%0.3f ns: core %0d set %0d (layer %0d) discarded after %0d beats", $realtime, c, sets_started[c],
                set_layer[c], set_beat[c]);
       set_open[c] = 1'b0;
@@ -669,6 +687,7 @@ package hxu_tb_pkg;
       for (int c = 0; c < 8; c++) begin
         set_open[c] = 1'b0;
         set_rows[c].delete();
+        discarded_beats[c].delete();
         next_layer[c] = 0;
         sets_started[c] = 0;
         sets_done[c] = 0;
@@ -700,16 +719,21 @@ package hxu_tb_pkg;
       end
     endfunction
 
-    // sets granted while core c was in reset or flushing are discarded whole
+    // sets granted while core c was in reset or flushing are discarded whole. A strict core takes its base only
+    // where in_ready first rises; the others also take it after 40 cycles, for a reset with nothing to resend.
     function void credit_step(int c, logic [3:0] credit, logic in_ready);
       int granted;
       if (credit_resync[c]) begin
         resync_cycles[c]++;
-        if (in_ready === 1'b1 || resync_cycles[c] > 40) begin
+        if (in_ready === 1'b1 || (!strict_base[c] && resync_cycles[c] > 40)) begin
           granted = (gray_count(credit) - credit_count[c]) & 15;
+          if (strict_base[c] && granted > 0 && sets_started[c] > credit_count[c]) begin
+            fail($sformatf("core %0d: credit %h where in_ready first rose counts set %0d as discarded, but %s", c,
+                           credit, credit_count[c] + 1, "beats of it were delivered before that edge"));
+          end
           if (granted > sets_available(c)) begin
-            fail($sformatf("core %0d: credit %h after reset, expected %h or a grant that its rows allow", c,
-                           credit, gray(credit_count[c])));
+            fail($sformatf("core %0d: credit %h after reset, expected %h or a grant that its rows allow:%s", c,
+                           credit, gray(credit_count[c]), pending_text()));
           end
           repeat (granted) begin
             credit_count[c]++;
@@ -718,6 +742,9 @@ package hxu_tb_pkg;
           credit_resync[c] = 1'b0;
           last_credit[c] = credit;
           last_count[c] = credit_count[c];
+          base_count[c] = credit_count[c];
+          base_time[c] = $realtime;
+          credit_time[c] = $realtime;
         end
         return;
       end
