@@ -2581,6 +2581,99 @@ module hxu_tb;
     drain("reset after a complete row");
   endtask
 
+  // bound on the rise of in_ready after a core reset, in clk_core edges after the release. The interface gives
+  // no figure for a core reset alone, so it is built from the fab reset's: in_ready rises by the 14th edge after
+  // the release of rst_fab_n, the fab side's own release included. A core reset adds the core side's release
+  // (2 edges) and a round trip for the fab side's acknowledge, raised once the fab side has seen the request
+  // through its synchronizer (3 clk_fab cycles, 4 edges) and seen back through the core side's (3 edges), so
+  // 14 + 2 + 4 + 3 = 23 edges.
+  localparam int IDLE_RISE_EDGES = 23;
+
+  task automatic test_idle_reset();
+    int cores [4] = '{0, 2, 4, 7};
+    sb.push_steps(1);
+    drain("warm-up");
+    foreach (cores[i]) begin
+      idle_reset(cores[i], 0);
+      idle_reset(cores[i], 1);
+    end
+  endtask
+
+  // core k has sent every row and holds no beat; with grants 1 the other sources complete its next set while
+  // it is held in reset, so the set is discarded and must be counted at the first rise of in_ready
+  task automatic idle_reset(int k, int grants);
+    int layer;
+    int base;
+    int edges;
+    logic [3:0] shown;
+    layer = sb.common_layer();
+    base = sb.credit_count[k];
+    sb.strict_base[k] = 1'b1;
+    fab_cycles(60);
+    if (!sb.agents_idle() || core_in_valid[k] !== 1'b0 || sb.set_open[k]) begin
+      fail($sformatf("bench: core %0d was not idle before its reset", k));
+    end
+
+    core_edge(k);
+    #0.23;
+    $display("%0.3f ns: rst_core%0d_n asserted with nothing to send, %0d grants to come during the reset",
+             $realtime, k, grants);
+    rst_core_n[k] = 1'b0;
+    if (grants > 0) begin
+      for (int c = 0; c < 8; c++) begin
+        if (c != k) begin
+          sb.push_core_steps(c, 1, layer);
+        end
+      end
+      sb.push_link_steps(WEST, 1, layer);
+      sb.push_link_steps(EAST, 1, layer);
+      while (!sb.agents_idle()) begin
+        fab_tick();
+      end
+      fab_cycles(100);
+    end else begin
+      repeat (6) begin
+        core_edge(k);
+      end
+      #0.23;
+    end
+    rst_core_n[k] = 1'b1;
+
+    edges = 0;
+    forever begin
+      core_edge(k);
+      edges++;
+      if (core_in_ready[k] === 1'b1) begin
+        break;
+      end
+      if (core_in_valid[k] !== 1'b0) begin
+        fail($sformatf("bench: core %0d presented a beat before in_ready rose", k));
+      end
+      if (edges >= IDLE_RISE_EDGES) begin
+        fail($sformatf("core %0d: in_ready still low %0d clk_core edges after the release of a reset with %s",
+                       k, edges, "nothing to send, so the core cannot take its credit base"));
+      end
+    end
+    shown = core_credit[k];
+    if (shown !== gray(base + grants)) begin
+      fail($sformatf("core %0d: credit %h where in_ready first rose after the reset, expected %h: the base must %s",
+                     k, shown, gray(base + grants), $sformatf("count exactly the %0d sets discarded", grants)));
+    end
+    $display("%0.3f ns: core %0d in_ready rose at edge %0d after the release, credit %h", $realtime, k, edges, shown);
+
+    // the discarded set's neighbors still wait for core k's rows, then the next set is delivered
+    if (grants > 0) begin
+      sb.push_core_steps(k, 1, layer);
+      drain($sformatf("rows of core %0d after its reset", k));
+    end
+    sb.push_steps(1);
+    drain($sformatf("set after the reset of idle core %0d", k));
+    if (sb.sets_done[k] != base + grants + 1) begin
+      fail($sformatf("core %0d: %0d sets after its idle reset, expected %0d", k, sb.sets_done[k] - base,
+                     grants + 1));
+    end
+  endtask
+
   // run control
   initial begin
     string test;
@@ -2631,6 +2724,7 @@ module hxu_tb;
       "gates": test_gates();
       "protocol": test_protocol();
       "reset_timing": test_reset_timing();
+      "idle_reset": test_idle_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
