@@ -2674,6 +2674,171 @@ module hxu_tb;
     end
   endtask
 
+  // core k is reset while a completed row waits in its ingress FIFO for ring space in bank k+1, held back by
+  // core k+2; once core k+2 sends, the row drains and core k+1 completes core k's next set as the flush ends.
+  // Before that, a fab reset that core k outlasts in its own reset, released as its neighbors finish its set.
+  task automatic test_flush_end();
+    real periods [5] = '{0.909, 1.3, 1.8, 2.4, 3.0};
+    foreach (periods[p]) begin
+      for (int early = 0; early < 60; early += 6) begin
+        flush_end_fab(3, periods[p], 0.29 * (early / 6 % 3), early);
+      end
+    end
+    set_core_clock(3, 0.909, 0.0);
+
+    // a completed row fills the ingress FIFO but one entry, so the row behind it starts in the partition
+    packet_then_steps(0, make_config(1, 2, hxu_pkg::FIFO_DEPTH - 1, 2), 1);
+    foreach (periods[p]) begin
+      for (int k = 2; k < 4; k++) begin
+        for (int gap = 0; gap < 10; gap++) begin
+          flush_end_core(k, periods[p], 0.37 * (k - 2) * periods[p], gap);
+        end
+      end
+    end
+    set_core_clock(2, 0.909, 0.0);
+    set_core_clock(3, 0.909, 0.0);
+  endtask
+
+  task automatic push_step_after(int c, int layer, int credit);
+    for (int h = 0; h < sb.cfg.halo; h++) begin
+      sb.push_core_row(c, layer, h == 0 ? credit : -1);
+    end
+  endtask
+
+  task automatic flush_end_core(int k, real period, real shift, int gap);
+    int layer;
+    int held;
+    int base [8];
+    int earlier;
+    int length;
+    length = sb.cfg.row_length;
+    held = k + 2;
+    layer = sb.common_layer();
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    set_core_clock(k, period, shift);
+    sb.strict_base[k] = 1'b1;
+
+    // every source but core k+2 sends a step, and cores k-1 and k send the next one as their credit allows
+    earlier = sb.core_accepted[k];
+    for (int c = 0; c < 8; c++) begin
+      if (c != held) begin
+        sb.push_core_steps(c, c == k || c == k - 1 ? 2 : 1, layer);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    for (int cycle = 0; !(sb.core_accepted[k] >= earlier + 3 * length && sb.sets_done[k] == base[k] + 1 &&
+                          sb.core_queue[k - 1].size() == 0 && !sb.core_sending[k - 1]); cycle++) begin
+      fab_tick();
+      if (cycle > 5000) begin
+        fail($sformatf("bench: core %0d did not fill its ingress FIFO behind bank %0d:%s", k, k + 1,
+                       sb.pending_text()));
+      end
+    end
+    fab_cycles(30);
+    if (core_in_valid[k] !== 1'b1 || sb.core_accepted[k] >= earlier + 4 * length) begin
+      fail($sformatf("bench: core %0d had no row waiting behind its completed row", k));
+    end
+
+    core_edge(k);
+    #(0.23 * period);
+    $display("%0.3f ns: rst_core%0d_n asserted, clk_core %0.3f ns, core %0d sends %0d cycles after its credit",
+             $realtime, k, period, k + 1, gap);
+    rst_core_n[k] = 1'b0;
+    #(5.0 * period + 0.3);
+    sb.push_core_row(k, layer, -1);
+    rst_core_n[k] = 1'b1;
+
+    sb.push_core_steps(held, 1, layer);
+    push_step_after(held, layer, base[held] + 1);
+    fork
+      begin
+        while (sb.credit_count[k + 1] == base[k + 1]) begin
+          core_tick(k + 1);
+        end
+        repeat (gap) begin
+          core_edge(k + 1);
+        end
+        sb.push_core_steps(k + 1, 1, layer);
+      end
+    join_none
+    for (int c = 0; c < 8; c++) begin
+      if (c < k - 1 || c > held) begin
+        push_step_after(c, layer, base[c] + 1);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    check_base(k, $sformatf("core %0d reset at clk_core %0.3f ns, core %0d %0d cycles late", k, period, k + 1,
+                            gap));
+  endtask
+
+  task automatic flush_end_fab(int k, real period, real shift, int early);
+    int earlier [8];
+    int length;
+    set_core_clock(k, period, shift);
+    sb.strict_base[k] = 1'b1;
+    core_edge(k);
+    #(0.23 * period);
+    $display("%0.3f ns: rst_fab_n and rst_core%0d_n asserted, clk_core %0.3f ns, core released %0d beats early",
+             $realtime, k, period, early);
+    rst_fab_n = 1'b0;
+    rst_core_n[k] = 1'b0;
+    #(5.0 * period + 1.0);
+    rst_fab_n = 1'b1;
+
+    length = sb.cfg.row_length;
+    for (int c = 0; c < 8; c++) begin
+      earlier[c] = sb.core_accepted[c];
+      if (c != k) begin
+        sb.push_core_steps(c, 1, 0);
+      end
+    end
+    sb.push_link_steps(WEST, 1, 0);
+    sb.push_link_steps(EAST, 1, 0);
+    for (int cycle = 0; sb.core_accepted[k - 1] < earlier[k - 1] + sb.cfg.halo * length - early ||
+                        sb.core_accepted[k + 1] < earlier[k + 1] + sb.cfg.halo * length - early; cycle++) begin
+      fab_tick();
+      if (cycle > 2000) begin
+        fail($sformatf("bench: cores %0d and %0d did not send after the fab reset:%s", k - 1, k + 1,
+                       sb.pending_text()));
+      end
+    end
+    sb.push_core_steps(k, 1, 0);
+    rst_core_n[k] = 1'b1;
+    check_base(k, $sformatf("fab reset with core %0d at clk_core %0.3f ns released %0d beats early", k, period,
+                            early));
+  endtask
+
+  // the credit where in_ready first rises is the base; every set in it must stay discarded, which the
+  // scoreboard checks on each delivered beat, and every set counted after it must arrive
+  task automatic check_base(int k, string trial);
+    realtime released;
+    released = $realtime;
+    for (int cycle = 0; sb.credit_resync[k]; cycle++) begin
+      fab_tick();
+      if (cycle > 3000) begin
+        fail($sformatf("%s: core %0d in_ready did not rise within 3 us of the release:%s", trial, k,
+                       sb.pending_text()));
+      end
+    end
+    $display("%0.3f ns: core %0d base %0d taken %0.1f ns after the release", $realtime, k, sb.base_count[k],
+             sb.base_time[k] - released);
+    for (int cycle = 0; !sb.drained(); cycle++) begin
+      fab_tick();
+      if (sb.credit_count[k] > sb.sets_started[k] && !sb.set_open[k] && $realtime - sb.credit_time[k] > 500.0) begin
+        fail($sformatf("%s: core %0d set %0d, granted after the base of %0d, never arrived, so it was %s", trial, k,
+                       sb.credit_count[k], sb.base_count[k], "discarded and the base missed it"));
+      end
+      if (cycle > 20000) begin
+        fail($sformatf("%s: the cluster stopped:%s", trial, sb.pending_text()));
+      end
+    end
+    drain(trial);
+  endtask
+
   // run control
   initial begin
     string test;
@@ -2725,6 +2890,7 @@ module hxu_tb;
       "protocol": test_protocol();
       "reset_timing": test_reset_timing();
       "idle_reset": test_idle_reset();
+      "flush_end": test_flush_end();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
