@@ -2839,6 +2839,82 @@ module hxu_tb;
     drain(trial);
   endtask
 
+  // rows of one link streamed back to back into a ring with free slots, at one beat per clk_fab cycle across
+  // row boundaries; the first beats may lose two cycles to a closed bank gate
+  task automatic check_link_stream(int link, int beats, int length);
+    longint edge_of [$];
+    int counted;
+    counted = sb.link_accepted[link];
+    for (int cycle = 0; edge_of.size() < beats; cycle++) begin
+      fab_tick();
+      if (sb.link_accepted[link] != counted) begin
+        edge_of.push_back(fab_cycle_count);
+        counted = sb.link_accepted[link];
+      end
+      if (cycle > 20 * beats + 100) begin
+        fail($sformatf("%s link: %0d of %0d beats taken", link_name(link), edge_of.size(), beats));
+      end
+    end
+    if (edge_of.size() > 4 && edge_of[4] - edge_of[0] > 6) begin
+      fail($sformatf("%s_in: the first 5 beats of %0d-beat rows spread over %0d edges, more than the 7 that a %s",
+                     link_name(link), length, edge_of[4] - edge_of[0] + 1, "closed bank gate allows"));
+    end
+    for (int b = 5; b < beats; b++) begin
+      if (edge_of[b] != edge_of[b - 1] + 1) begin
+        fail($sformatf("%s_in: beat %0d of row %0d (%0d-beat rows, ring free) taken %0d edges after the previous %s",
+                       link_name(link), b % length, b / length, length, edge_of[b] - edge_of[b - 1],
+                       "beat, expected the next edge"));
+      end
+    end
+    $display("%0.3f ns: %s_in took %0d beats of %0d-beat rows in %0d edges", $realtime, link_name(link), beats,
+             length, edge_of[beats - 1] - edge_of[0] + 1);
+  endtask
+
+  task automatic test_link_stream();
+    int lengths [6] = '{1, 2, 3, 4, 8, 16};
+    foreach (lengths[i]) begin
+      send_packet(0, make_config(1, 1, lengths[i], 8));
+      fab_cycles(20);
+      link_patterns(lengths[i]);
+    end
+    packet_then_steps(0, default_config(), 1);
+  endtask
+
+  // each pattern fills the ring of both links' sides, then the cores send the other sides and take the sets
+  task automatic link_patterns(int length);
+    int ring;
+    ring = sb.cfg.ring;
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      fab_cycles(60);
+      // back to back, single beats, bursts of rows, and into closed bank gates
+      for (int link = 0; link < 2; link++) begin
+        for (int r = 0; r < ring; r++) begin
+          case (pattern)
+            0: sb.push_link_row(link, 0);
+            1: sb.push_link_row(link, 0, 2, 100);
+            2: sb.push_link_row(link, 0, r % 3 == 0 ? 40 : 0);
+            default: begin
+              sb.push_link_row(link, 0, 40);
+              if (length > 2) begin
+                sb.link_queue[link][sb.link_queue[link].size() - length / 2].gap = 40;
+              end
+            end
+          endcase
+        end
+      end
+      if (pattern == 0) begin
+        fork
+          check_link_stream(WEST, ring * length, length);
+          check_link_stream(EAST, ring * length, length);
+        join
+      end
+      for (int c = 0; c < 8; c++) begin
+        sb.push_core_steps(c, ring, 0);
+      end
+      drain($sformatf("link pattern %0d of %0d-beat rows", pattern, length));
+    end
+  endtask
+
   // run control
   initial begin
     string test;
@@ -2891,6 +2967,7 @@ module hxu_tb;
       "reset_timing": test_reset_timing();
       "idle_reset": test_idle_reset();
       "flush_end": test_flush_end();
+      "link_stream": test_link_stream();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
