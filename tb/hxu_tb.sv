@@ -664,20 +664,24 @@ module hxu_tb;
              sb.credit_count[6], sb.credit_count[7]);
   endtask
 
-  task automatic wait_grants(int base [8], int count, bit every, int limit = 20000);
+  function automatic bit grants_reached(int base [8], int count, bit every);
     bit reached;
+    reached = every;
+    for (int c = 0; c < 8; c++) begin
+      if (every && sb.credit_count[c] < base[c] + count) begin
+        reached = 1'b0;
+      end
+      if (!every && sb.credit_count[c] >= base[c] + count) begin
+        reached = 1'b1;
+      end
+    end
+    return reached;
+  endfunction
+
+  task automatic wait_grants(int base [8], int count, bit every, int limit = 20000);
     for (int cycle = 0; cycle < limit; cycle++) begin
       fab_tick();
-      reached = every;
-      for (int c = 0; c < 8; c++) begin
-        if (every && sb.credit_count[c] < base[c] + count) begin
-          reached = 1'b0;
-        end
-        if (!every && sb.credit_count[c] >= base[c] + count) begin
-          reached = 1'b1;
-        end
-      end
-      if (reached) begin
+      if (grants_reached(base, count, every)) begin
         return;
       end
     end
@@ -890,51 +894,92 @@ module hxu_tb;
     drain($sformatf("traffic after packet hop %0d", hop));
   endtask
 
-  // sustained load, then an idle window for power, then a wake burst
+  // sustained load, then an idle window for power, then a wake burst. Every core sends a layer's rows as soon as
+  // its credit changes and every reader takes each beat at once. A bank's figure is the slope of the start
+  // times of its core's sets, fitted over the sets after the first skip, while the lag between neighbors builds
+  // up, and divided by the 2H rows written and read per set. The slowest bank gives the figure.
+  localparam real ROW_CYCLES_TARGET = 66.0;
+
   task automatic test_workload();
     int steps;
+    int skip;
     int base [8];
-    realtime window_start;
-    realtime window_end;
-    longint start_in [8];
-    longint start_out [8];
-    real cycles;
-    real rows;
+    int seen [8];
+    realtime started [8][$];
+    realtime power_start;
+    realtime power_end;
+    real mean_index;
+    real mean_time;
+    real products;
+    real squares;
     real per_row;
-    real best;
+    real worst;
     int busiest;
     realtime idle_start;
     longint idle_transfers;
-    steps = 16;
+    bit done;
+    steps = 128;
+    skip = 32;
     for (int c = 0; c < 8; c++) begin
       base[c] = sb.credit_count[c];
+      seen[c] = sb.sets_started[c];
     end
     sb.push_steps(steps);
 
-    // steady-state window, from every core's second grant to the first core's grant of the last step
-    wait_grants(base, 2, 1'b1);
-    window_start = $realtime;
-    for (int b = 0; b < 8; b++) begin
-      start_in[b] = sb.bank_in[b];
-      start_out[b] = sb.bank_out[b];
+    // the power analysis rebuilds this window from the credit ports by the same grant counts
+    done = 1'b0;
+    power_start = 0.0;
+    power_end = 0.0;
+    for (int cycle = 0; !done; cycle++) begin
+      fab_tick();
+      if (power_start == 0.0 && grants_reached(base, 2, 1'b1)) begin
+        power_start = $realtime;
+      end
+      if (power_start > 0.0 && power_end == 0.0 && grants_reached(base, 15, 1'b0)) begin
+        power_end = $realtime;
+        $display("power window: every core's second grant to the first core's fifteenth, over %0.0f cycles",
+                 (power_end - power_start) / period_ns);
+      end
+      done = 1'b1;
+      for (int c = 0; c < 8; c++) begin
+        if (sb.sets_started[c] != seen[c]) begin
+          started[c].push_back(sb.set_time[c]);
+          seen[c] = sb.sets_started[c];
+        end
+        done &= started[c].size() >= steps;
+      end
+      if (cycle > 100 * steps * sb.cfg.row_length) begin
+        fail($sformatf("workload: sets did not start:%s", sb.pending_text()));
+      end
     end
-    wait_grants(base, steps - 1, 1'b0);
-    window_end = $realtime;
-    cycles = (window_end - window_start) / period_ns;
-    best = 1.0e9;
+
+    worst = 0.0;
     busiest = 0;
     for (int b = 0; b < 8; b++) begin
-      rows = real'(sb.bank_in[b] - start_in[b] + sb.bank_out[b] - start_out[b]) / (2.0 * sb.cfg.row_length);
-      per_row = rows > 0.0 ? cycles / rows : 1.0e9;
-      $display("bank %0d: %0d beats in, %0d out over %0.0f cycles, %0.2f cycles per row", b,
-               sb.bank_in[b] - start_in[b], sb.bank_out[b] - start_out[b], cycles, per_row);
-      if (per_row < best) begin
-        best = per_row;
+      mean_index = (skip + steps - 1) / 2.0;
+      mean_time = 0.0;
+      for (int s = skip; s < steps; s++) begin
+        mean_time += started[b][s] / (steps - skip);
+      end
+      products = 0.0;
+      squares = 0.0;
+      for (int s = skip; s < steps; s++) begin
+        products += (s - mean_index) * (started[b][s] - mean_time);
+        squares += (s - mean_index) * (s - mean_index);
+      end
+      per_row = products / squares / period_ns / (2.0 * sb.cfg.halo);
+      $display("bank %0d: sets %0d to %0d, %0.2f cycles per row", b, skip, steps - 1, per_row);
+      if (per_row > worst) begin
+        worst = per_row;
         busiest = b;
       end
     end
     $display("busiest bank %0d", busiest);
-    $display("FIGURE bank_cycles_per_row %0.2f", best);
+    $display("FIGURE bank_cycles_per_row %0.2f", worst);
+    if (worst > ROW_CYCLES_TARGET) begin
+      fail($sformatf("bank %0d: %0.2f clk_fab cycles per row in and out under sustained load, target %0.0f", busiest,
+                     worst, ROW_CYCLES_TARGET));
+    end
     drain("workload");
 
     // every gate closes within 20 cycles of the last transfer, and a closed root gate holds in_ready low
