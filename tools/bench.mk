@@ -10,24 +10,26 @@ BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
 BENCH_RUNS := tb/bench_runs.txt
 BENCH_PERIOD := 1.0
 BENCH_SEED := 1
+BENCH_JOBS ?= 0
 
 VERILATOR ?= verilator
 POPPY ?= poppy
 
 BENCH_BINARY := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
-  --Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) -j 0
+  --Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) -j $(BENCH_JOBS)
 BENCH_POPPY_FLAGS := --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_BUILD)/poppy
 
-# one log per line of the run list, named like its plusargs; a run passes when it exits cleanly, reports no
-# error and ends on BENCH PASS, not counting the simulator's own closing lines that start with '- '
+# one log per line of the run list $(3), in folder $(1), named like its plusargs; a run passes when it exits
+# cleanly, reports no error and ends on BENCH PASS, not counting the simulator's own closing lines that start
+# with '- '
 define bench_loop
-	mkdir -p $(BENCH_BUILD)/$(1); \
+	mkdir -p $(1); \
 	status=0; \
 	while read -r args; do \
 	  [ -z "$$args" ] && continue; \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	  log=$(BENCH_BUILD)/$(1)/$$name.log; \
+	  log=$(1)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  code=$$?; \
@@ -38,11 +40,11 @@ define bench_loop
 	    verdict=$$(grep -m 1 -E '^(ERROR|%Error|BENCH FAIL)' $$log | cut -c 1-160); \
 	  fi; \
 	  printf '%-24s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
-	done < $(BENCH_RUNS); \
+	done < $(3); \
 	exit $$status
 endef
 
-.PHONY: bench bench-build bench-sim bench-one bench-sim-one
+.PHONY: bench bench-build bench-sim bench-one bench-sim-one bench-depth bench-depth-one bench-depth-sim
 
 VERILATOR_PROGRAM := $(shell command -v $(VERILATOR))
 
@@ -59,10 +61,10 @@ $(BENCH_BUILD)/files.f: $(BENCH_SOURCES)
 bench-build: $(BENCH_BINARY)
 
 bench: $(BENCH_BINARY)
-	@$(call bench_loop,verilator,$(BENCH_BINARY))
+	@$(call bench_loop,$(BENCH_BUILD)/verilator,$(BENCH_BINARY),$(BENCH_RUNS))
 
 bench-sim: $(BENCH_BUILD)/files.f
-	@$(call bench_loop,poppy,$(POPPY) sim -f $(BENCH_BUILD)/files.f $(BENCH_POPPY_FLAGS))
+	@$(call bench_loop,$(BENCH_BUILD)/poppy,$(POPPY) sim -f $(BENCH_BUILD)/files.f $(BENCH_POPPY_FLAGS),$(BENCH_RUNS))
 
 # make bench-one ARGS="+test=stalls +seed=2"
 bench-one: $(BENCH_BINARY)
@@ -70,3 +72,39 @@ bench-one: $(BENCH_BINARY)
 
 bench-sim-one: $(BENCH_BUILD)/files.f
 	$(POPPY) sim -f $(BENCH_BUILD)/files.f $(BENCH_POPPY_FLAGS) $(ARGS) +period_ns=$(BENCH_PERIOD)
+
+# the bench at another FIFO depth, from a copy of the package with FIFO_DEPTH replaced, on a run list of its own:
+# make bench-depth BENCH_DEPTH=4, make bench-depth-one BENCH_DEPTH=4 ARGS="+test=idle_reset", and
+# make bench-depth-sim BENCH_DEPTH=4 in the simulator
+BENCH_DEPTH ?= 4
+BENCH_DEPTH_BUILD := build/bench_depth$(BENCH_DEPTH)
+BENCH_DEPTH_PACKAGE := $(BENCH_DEPTH_BUILD)/hxu_pkg.sv
+BENCH_DEPTH_RUNS := tb/bench_runs_depth.txt
+BENCH_DEPTH_SOURCES := $(BENCH_MODELS) $(BENCH_DEPTH_PACKAGE) $(filter-out $(BENCH_PACKAGES),$(BENCH_RTL)) $(BENCH_FILES)
+BENCH_DEPTH_BINARY := $(BENCH_DEPTH_BUILD)/verilator/$(BENCH_TOP)
+BENCH_DEPTH_FLAGS := $(subst $(BENCH_BUILD)/verilator,$(BENCH_DEPTH_BUILD)/verilator,$(BENCH_VERILATOR_FLAGS))
+
+$(BENCH_DEPTH_PACKAGE): $(BENCH_PACKAGES)
+	mkdir -p $(@D)
+	sed -E 's/(localparam int FIFO_DEPTH = )[0-9]+;/\1$(BENCH_DEPTH);/' $< > $@.tmp
+	grep -q 'localparam int FIFO_DEPTH = $(BENCH_DEPTH);' $@.tmp || (echo "no FIFO_DEPTH in $<"; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
+$(call stamp,bench_depth$(BENCH_DEPTH)/verilator,$(BENCH_DEPTH_SOURCES) $(BENCH_PACKAGES) $(VERILATOR_PROGRAM),\
+  $(VERILATOR) $(BENCH_DEPTH_FLAGS))
+$(BENCH_DEPTH_BINARY): $(STAMPS)/bench_depth$(BENCH_DEPTH)/verilator $(BENCH_DEPTH_PACKAGE)
+	mkdir -p $(BENCH_DEPTH_BUILD)/verilator
+	$(VERILATOR) $(BENCH_DEPTH_FLAGS) $(BENCH_DEPTH_SOURCES) > $(BENCH_DEPTH_BUILD)/verilator.log 2>&1 || \
+	  (tail -n 30 $(BENCH_DEPTH_BUILD)/verilator.log; exit 1)
+
+bench-depth: $(BENCH_DEPTH_BINARY)
+	@$(call bench_loop,$(BENCH_DEPTH_BUILD)/verilator,$(BENCH_DEPTH_BINARY),$(BENCH_DEPTH_RUNS))
+
+bench-depth-one: $(BENCH_DEPTH_BINARY)
+	$(BENCH_DEPTH_BINARY) $(ARGS) +period_ns=$(BENCH_PERIOD)
+
+$(BENCH_DEPTH_BUILD)/files.f: $(BENCH_DEPTH_SOURCES)
+	printf '%s\n' $(BENCH_DEPTH_SOURCES) > $@
+
+bench-depth-sim: $(BENCH_DEPTH_BUILD)/files.f
+	@$(call bench_loop,$(BENCH_DEPTH_BUILD)/poppy,$(POPPY) sim -f $< $(subst $(BENCH_BUILD)/poppy,$(BENCH_DEPTH_BUILD)/poppy,$(BENCH_POPPY_FLAGS)),$(BENCH_DEPTH_RUNS))
