@@ -189,16 +189,21 @@ module hxu_tb;
     fab_cycle_count++;
   end
 
-  // 0.909 ns, each core at its own phase
+  // 0.909 ns, each core at its own phase; a test may change a period and delay the next rising edge
+  real core_high [8] = '{8{0.454}};
+  real core_low [8] = '{8{0.455}};
+  real core_shift [8] = '{8{0.0}};
+
   for (genvar c = 0; c < 8; c++) begin : core_clock
     initial begin
       #(0.071 + 0.113 * c);
       forever begin
         core_edge_count[c] += !clocks_stopped;
         clk_core[c] = !clocks_stopped;
-        #0.454;
+        #(core_high[c]);
         clk_core[c] = 1'b0;
-        #0.455;
+        #(core_low[c] + core_shift[c]);
+        core_shift[c] = 0.0;
       end
     end
   end
@@ -619,6 +624,12 @@ module hxu_tb;
     endcase
   endtask
 
+  task automatic set_core_clock(int c, real period, real shift);
+    core_high[c] = $floor(period * 500.0) / 1000.0;
+    core_low[c] = period - core_high[c];
+    core_shift[c] = shift;
+  endtask
+
   // test steps look at the scoreboard just after an edge, once every agent has handled that edge
   task automatic fab_tick();
     @(posedge clk_fab);
@@ -653,20 +664,24 @@ module hxu_tb;
              sb.credit_count[6], sb.credit_count[7]);
   endtask
 
-  task automatic wait_grants(int base [8], int count, bit every, int limit = 20000);
+  function automatic bit grants_reached(int base [8], int count, bit every);
     bit reached;
+    reached = every;
+    for (int c = 0; c < 8; c++) begin
+      if (every && sb.credit_count[c] < base[c] + count) begin
+        reached = 1'b0;
+      end
+      if (!every && sb.credit_count[c] >= base[c] + count) begin
+        reached = 1'b1;
+      end
+    end
+    return reached;
+  endfunction
+
+  task automatic wait_grants(int base [8], int count, bit every, int limit = 20000);
     for (int cycle = 0; cycle < limit; cycle++) begin
       fab_tick();
-      reached = every;
-      for (int c = 0; c < 8; c++) begin
-        if (every && sb.credit_count[c] < base[c] + count) begin
-          reached = 1'b0;
-        end
-        if (!every && sb.credit_count[c] >= base[c] + count) begin
-          reached = 1'b1;
-        end
-      end
-      if (reached) begin
+      if (grants_reached(base, count, every)) begin
         return;
       end
     end
@@ -879,51 +894,92 @@ module hxu_tb;
     drain($sformatf("traffic after packet hop %0d", hop));
   endtask
 
-  // sustained load, then an idle window for power, then a wake burst
+  // sustained load, then an idle window for power, then a wake burst. Every core sends a layer's rows as soon as
+  // its credit changes and every reader takes each beat at once. A bank's figure is the slope of the start
+  // times of its core's sets, fitted over the sets after the first skip, while the lag between neighbors builds
+  // up, and divided by the 2H rows written and read per set. The slowest bank gives the figure.
+  localparam real ROW_CYCLES_TARGET = 66.0;
+
   task automatic test_workload();
     int steps;
+    int skip;
     int base [8];
-    realtime window_start;
-    realtime window_end;
-    longint start_in [8];
-    longint start_out [8];
-    real cycles;
-    real rows;
+    int seen [8];
+    realtime started [8][$];
+    realtime power_start;
+    realtime power_end;
+    real mean_index;
+    real mean_time;
+    real products;
+    real squares;
     real per_row;
-    real best;
+    real worst;
     int busiest;
     realtime idle_start;
     longint idle_transfers;
-    steps = 16;
+    bit done;
+    steps = 128;
+    skip = 32;
     for (int c = 0; c < 8; c++) begin
       base[c] = sb.credit_count[c];
+      seen[c] = sb.sets_started[c];
     end
     sb.push_steps(steps);
 
-    // steady-state window, from every core's second grant to the first core's grant of the last step
-    wait_grants(base, 2, 1'b1);
-    window_start = $realtime;
-    for (int b = 0; b < 8; b++) begin
-      start_in[b] = sb.bank_in[b];
-      start_out[b] = sb.bank_out[b];
+    // the power analysis rebuilds this window from the credit ports by the same grant counts
+    done = 1'b0;
+    power_start = 0.0;
+    power_end = 0.0;
+    for (int cycle = 0; !done; cycle++) begin
+      fab_tick();
+      if (power_start == 0.0 && grants_reached(base, 2, 1'b1)) begin
+        power_start = $realtime;
+      end
+      if (power_start > 0.0 && power_end == 0.0 && grants_reached(base, 15, 1'b0)) begin
+        power_end = $realtime;
+        $display("power window: every core's second grant to the first core's fifteenth, over %0.0f cycles",
+                 (power_end - power_start) / period_ns);
+      end
+      done = 1'b1;
+      for (int c = 0; c < 8; c++) begin
+        if (sb.sets_started[c] != seen[c]) begin
+          started[c].push_back(sb.set_time[c]);
+          seen[c] = sb.sets_started[c];
+        end
+        done &= started[c].size() >= steps;
+      end
+      if (cycle > 100 * steps * sb.cfg.row_length) begin
+        fail($sformatf("workload: sets did not start:%s", sb.pending_text()));
+      end
     end
-    wait_grants(base, steps - 1, 1'b0);
-    window_end = $realtime;
-    cycles = (window_end - window_start) / period_ns;
-    best = 1.0e9;
+
+    worst = 0.0;
     busiest = 0;
     for (int b = 0; b < 8; b++) begin
-      rows = real'(sb.bank_in[b] - start_in[b] + sb.bank_out[b] - start_out[b]) / (2.0 * sb.cfg.row_length);
-      per_row = rows > 0.0 ? cycles / rows : 1.0e9;
-      $display("bank %0d: %0d beats in, %0d out over %0.0f cycles, %0.2f cycles per row", b,
-               sb.bank_in[b] - start_in[b], sb.bank_out[b] - start_out[b], cycles, per_row);
-      if (per_row < best) begin
-        best = per_row;
+      mean_index = (skip + steps - 1) / 2.0;
+      mean_time = 0.0;
+      for (int s = skip; s < steps; s++) begin
+        mean_time += started[b][s] / (steps - skip);
+      end
+      products = 0.0;
+      squares = 0.0;
+      for (int s = skip; s < steps; s++) begin
+        products += (s - mean_index) * (started[b][s] - mean_time);
+        squares += (s - mean_index) * (s - mean_index);
+      end
+      per_row = products / squares / period_ns / (2.0 * sb.cfg.halo);
+      $display("bank %0d: sets %0d to %0d, %0.2f cycles per row", b, skip, steps - 1, per_row);
+      if (per_row > worst) begin
+        worst = per_row;
         busiest = b;
       end
     end
     $display("busiest bank %0d", busiest);
-    $display("FIGURE bank_cycles_per_row %0.2f", best);
+    $display("FIGURE bank_cycles_per_row %0.2f", worst);
+    if (worst > ROW_CYCLES_TARGET) begin
+      fail($sformatf("bank %0d: %0.2f clk_fab cycles per row in and out under sustained load, target %0.0f", busiest,
+                     worst, ROW_CYCLES_TARGET));
+    end
     drain("workload");
 
     // every gate closes within 20 cycles of the last transfer, and a closed root gate holds in_ready low
@@ -2570,6 +2626,340 @@ module hxu_tb;
     drain("reset after a complete row");
   endtask
 
+  // bound on the rise of in_ready after a core reset, in clk_core edges after the release. The interface gives
+  // no figure for a core reset alone, so it is built from the fab reset's: in_ready rises by the 14th edge after
+  // the release of rst_fab_n, the fab side's own release included. A core reset adds the core side's release
+  // (2 edges) and a round trip for the fab side's acknowledge, raised once the fab side has seen the request
+  // through its synchronizer (3 clk_fab cycles, 4 edges) and seen back through the core side's (3 edges), so
+  // 14 + 2 + 4 + 3 = 23 edges.
+  localparam int IDLE_RISE_EDGES = 23;
+
+  task automatic test_idle_reset();
+    int cores [4] = '{0, 2, 4, 7};
+    sb.push_steps(1);
+    drain("warm-up");
+    foreach (cores[i]) begin
+      idle_reset(cores[i], 0);
+      idle_reset(cores[i], 1);
+    end
+  endtask
+
+  // core k has sent every row and holds no beat; with grants 1 the other sources complete its next set while
+  // it is held in reset, so the set is discarded and must be counted at the first rise of in_ready
+  task automatic idle_reset(int k, int grants);
+    int layer;
+    int base;
+    int edges;
+    logic [3:0] shown;
+    layer = sb.common_layer();
+    base = sb.credit_count[k];
+    sb.strict_base[k] = 1'b1;
+    fab_cycles(60);
+    if (!sb.agents_idle() || core_in_valid[k] !== 1'b0 || sb.set_open[k]) begin
+      fail($sformatf("bench: core %0d was not idle before its reset", k));
+    end
+
+    core_edge(k);
+    #0.23;
+    $display("%0.3f ns: rst_core%0d_n asserted with nothing to send, %0d grants to come during the reset",
+             $realtime, k, grants);
+    rst_core_n[k] = 1'b0;
+    if (grants > 0) begin
+      for (int c = 0; c < 8; c++) begin
+        if (c != k) begin
+          sb.push_core_steps(c, 1, layer);
+        end
+      end
+      sb.push_link_steps(WEST, 1, layer);
+      sb.push_link_steps(EAST, 1, layer);
+      while (!sb.agents_idle()) begin
+        fab_tick();
+      end
+      fab_cycles(100);
+    end else begin
+      repeat (6) begin
+        core_edge(k);
+      end
+      #0.23;
+    end
+    rst_core_n[k] = 1'b1;
+
+    edges = 0;
+    forever begin
+      core_edge(k);
+      edges++;
+      if (core_in_ready[k] === 1'b1) begin
+        break;
+      end
+      if (core_in_valid[k] !== 1'b0) begin
+        fail($sformatf("bench: core %0d presented a beat before in_ready rose", k));
+      end
+      if (edges >= IDLE_RISE_EDGES) begin
+        fail($sformatf("core %0d: in_ready still low %0d clk_core edges after the release of a reset with %s",
+                       k, edges, "nothing to send, so the core cannot take its credit base"));
+      end
+    end
+    shown = core_credit[k];
+    if (shown !== gray(base + grants)) begin
+      fail($sformatf("core %0d: credit %h where in_ready first rose after the reset, expected %h: the base must %s",
+                     k, shown, gray(base + grants), $sformatf("count exactly the %0d sets discarded", grants)));
+    end
+    $display("%0.3f ns: core %0d in_ready rose at edge %0d after the release, credit %h", $realtime, k, edges, shown);
+
+    // the discarded set's neighbors still wait for core k's rows, then the next set is delivered
+    if (grants > 0) begin
+      sb.push_core_steps(k, 1, layer);
+      drain($sformatf("rows of core %0d after its reset", k));
+    end
+    sb.push_steps(1);
+    drain($sformatf("set after the reset of idle core %0d", k));
+    if (sb.sets_done[k] != base + grants + 1) begin
+      fail($sformatf("core %0d: %0d sets after its idle reset, expected %0d", k, sb.sets_done[k] - base,
+                     grants + 1));
+    end
+  endtask
+
+  // core k is reset while a completed row waits in its ingress FIFO for ring space in bank k+1, held back by
+  // core k+2; once core k+2 sends, the row drains and core k+1 completes core k's next set as the flush ends.
+  // Before that, a fab reset that core k outlasts in its own reset, released as its neighbors finish its set.
+  task automatic test_flush_end();
+    real periods [5] = '{0.909, 1.3, 1.8, 2.4, 3.0};
+    foreach (periods[p]) begin
+      for (int early = 0; early < 60; early += 6) begin
+        flush_end_fab(3, periods[p], 0.29 * (early / 6 % 3), early);
+      end
+    end
+    set_core_clock(3, 0.909, 0.0);
+
+    // a completed row fills the ingress FIFO but one entry, so the row behind it starts in the partition
+    packet_then_steps(0, make_config(1, 2, hxu_pkg::FIFO_DEPTH - 1, 2), 1);
+    foreach (periods[p]) begin
+      for (int k = 2; k < 4; k++) begin
+        for (int gap = 0; gap < 10; gap++) begin
+          flush_end_core(k, periods[p], 0.37 * (k - 2) * periods[p], gap);
+        end
+      end
+    end
+    set_core_clock(2, 0.909, 0.0);
+    set_core_clock(3, 0.909, 0.0);
+  endtask
+
+  task automatic push_step_after(int c, int layer, int credit);
+    for (int h = 0; h < sb.cfg.halo; h++) begin
+      sb.push_core_row(c, layer, h == 0 ? credit : -1);
+    end
+  endtask
+
+  task automatic flush_end_core(int k, real period, real shift, int gap);
+    int layer;
+    int held;
+    int base [8];
+    int earlier;
+    int length;
+    length = sb.cfg.row_length;
+    held = k + 2;
+    layer = sb.common_layer();
+    for (int c = 0; c < 8; c++) begin
+      base[c] = sb.credit_count[c];
+    end
+    set_core_clock(k, period, shift);
+    sb.strict_base[k] = 1'b1;
+
+    // every source but core k+2 sends a step, and cores k-1 and k send the next one as their credit allows
+    earlier = sb.core_accepted[k];
+    for (int c = 0; c < 8; c++) begin
+      if (c != held) begin
+        sb.push_core_steps(c, c == k || c == k - 1 ? 2 : 1, layer);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    for (int cycle = 0; !(sb.core_accepted[k] >= earlier + 3 * length && sb.sets_done[k] == base[k] + 1 &&
+                          sb.core_queue[k - 1].size() == 0 && !sb.core_sending[k - 1]); cycle++) begin
+      fab_tick();
+      if (cycle > 5000) begin
+        fail($sformatf("bench: core %0d did not fill its ingress FIFO behind bank %0d:%s", k, k + 1,
+                       sb.pending_text()));
+      end
+    end
+    fab_cycles(30);
+    if (core_in_valid[k] !== 1'b1 || sb.core_accepted[k] >= earlier + 4 * length) begin
+      fail($sformatf("bench: core %0d had no row waiting behind its completed row", k));
+    end
+
+    core_edge(k);
+    #(0.23 * period);
+    $display("%0.3f ns: rst_core%0d_n asserted, clk_core %0.3f ns, core %0d sends %0d cycles after its credit",
+             $realtime, k, period, k + 1, gap);
+    rst_core_n[k] = 1'b0;
+    #(5.0 * period + 0.3);
+    sb.push_core_row(k, layer, -1);
+    rst_core_n[k] = 1'b1;
+
+    sb.push_core_steps(held, 1, layer);
+    push_step_after(held, layer, base[held] + 1);
+    fork
+      begin
+        while (sb.credit_count[k + 1] == base[k + 1]) begin
+          core_tick(k + 1);
+        end
+        repeat (gap) begin
+          core_edge(k + 1);
+        end
+        sb.push_core_steps(k + 1, 1, layer);
+      end
+    join_none
+    for (int c = 0; c < 8; c++) begin
+      if (c < k - 1 || c > held) begin
+        push_step_after(c, layer, base[c] + 1);
+      end
+    end
+    sb.push_link_steps(WEST, 1, layer);
+    sb.push_link_steps(EAST, 1, layer);
+    check_base(k, $sformatf("core %0d reset at clk_core %0.3f ns, core %0d %0d cycles late", k, period, k + 1,
+                            gap));
+  endtask
+
+  task automatic flush_end_fab(int k, real period, real shift, int early);
+    int earlier [8];
+    int length;
+    set_core_clock(k, period, shift);
+    sb.strict_base[k] = 1'b1;
+    core_edge(k);
+    #(0.23 * period);
+    $display("%0.3f ns: rst_fab_n and rst_core%0d_n asserted, clk_core %0.3f ns, core released %0d beats early",
+             $realtime, k, period, early);
+    rst_fab_n = 1'b0;
+    rst_core_n[k] = 1'b0;
+    #(5.0 * period + 1.0);
+    rst_fab_n = 1'b1;
+
+    length = sb.cfg.row_length;
+    for (int c = 0; c < 8; c++) begin
+      earlier[c] = sb.core_accepted[c];
+      if (c != k) begin
+        sb.push_core_steps(c, 1, 0);
+      end
+    end
+    sb.push_link_steps(WEST, 1, 0);
+    sb.push_link_steps(EAST, 1, 0);
+    for (int cycle = 0; sb.core_accepted[k - 1] < earlier[k - 1] + sb.cfg.halo * length - early ||
+                        sb.core_accepted[k + 1] < earlier[k + 1] + sb.cfg.halo * length - early; cycle++) begin
+      fab_tick();
+      if (cycle > 2000) begin
+        fail($sformatf("bench: cores %0d and %0d did not send after the fab reset:%s", k - 1, k + 1,
+                       sb.pending_text()));
+      end
+    end
+    sb.push_core_steps(k, 1, 0);
+    rst_core_n[k] = 1'b1;
+    check_base(k, $sformatf("fab reset with core %0d at clk_core %0.3f ns released %0d beats early", k, period,
+                            early));
+  endtask
+
+  // the credit where in_ready first rises is the base; every set in it must stay discarded, which the
+  // scoreboard checks on each delivered beat, and every set counted after it must arrive
+  task automatic check_base(int k, string trial);
+    realtime released;
+    released = $realtime;
+    for (int cycle = 0; sb.credit_resync[k]; cycle++) begin
+      fab_tick();
+      if (cycle > 3000) begin
+        fail($sformatf("%s: core %0d in_ready did not rise within 3 us of the release:%s", trial, k,
+                       sb.pending_text()));
+      end
+    end
+    $display("%0.3f ns: core %0d base %0d taken %0.1f ns after the release", $realtime, k, sb.base_count[k],
+             sb.base_time[k] - released);
+    for (int cycle = 0; !sb.drained(); cycle++) begin
+      fab_tick();
+      if (sb.credit_count[k] > sb.sets_started[k] && !sb.set_open[k] && $realtime - sb.credit_time[k] > 500.0) begin
+        fail($sformatf("%s: core %0d set %0d, granted after the base of %0d, never arrived, so it was %s", trial, k,
+                       sb.credit_count[k], sb.base_count[k], "discarded and the base missed it"));
+      end
+      if (cycle > 20000) begin
+        fail($sformatf("%s: the cluster stopped:%s", trial, sb.pending_text()));
+      end
+    end
+    drain(trial);
+  endtask
+
+  // rows of one link streamed back to back into a ring with free slots, at one beat per clk_fab cycle across
+  // row boundaries; the first beats may lose two cycles to a closed bank gate
+  task automatic check_link_stream(int link, int beats, int length);
+    longint edge_of [$];
+    int counted;
+    counted = sb.link_accepted[link];
+    for (int cycle = 0; edge_of.size() < beats; cycle++) begin
+      fab_tick();
+      if (sb.link_accepted[link] != counted) begin
+        edge_of.push_back(fab_cycle_count);
+        counted = sb.link_accepted[link];
+      end
+      if (cycle > 20 * beats + 100) begin
+        fail($sformatf("%s link: %0d of %0d beats taken", link_name(link), edge_of.size(), beats));
+      end
+    end
+    if (edge_of.size() > 4 && edge_of[4] - edge_of[0] > 6) begin
+      fail($sformatf("%s_in: the first 5 beats of %0d-beat rows spread over %0d edges, more than the 7 that a %s",
+                     link_name(link), length, edge_of[4] - edge_of[0] + 1, "closed bank gate allows"));
+    end
+    for (int b = 5; b < beats; b++) begin
+      if (edge_of[b] != edge_of[b - 1] + 1) begin
+        fail($sformatf("%s_in: beat %0d of row %0d (%0d-beat rows, ring free) taken %0d edges after the previous %s",
+                       link_name(link), b % length, b / length, length, edge_of[b] - edge_of[b - 1],
+                       "beat, expected the next edge"));
+      end
+    end
+    $display("%0.3f ns: %s_in took %0d beats of %0d-beat rows in %0d edges", $realtime, link_name(link), beats,
+             length, edge_of[beats - 1] - edge_of[0] + 1);
+  endtask
+
+  task automatic test_link_stream();
+    int lengths [6] = '{1, 2, 3, 4, 8, 16};
+    foreach (lengths[i]) begin
+      send_packet(0, make_config(1, 1, lengths[i], 8));
+      fab_cycles(20);
+      link_patterns(lengths[i]);
+    end
+    packet_then_steps(0, default_config(), 1);
+  endtask
+
+  // each pattern fills the ring of both links' sides, then the cores send the other sides and take the sets
+  task automatic link_patterns(int length);
+    int ring;
+    ring = sb.cfg.ring;
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      fab_cycles(60);
+      // back to back, single beats, bursts of rows, and into closed bank gates
+      for (int link = 0; link < 2; link++) begin
+        for (int r = 0; r < ring; r++) begin
+          case (pattern)
+            0: sb.push_link_row(link, 0);
+            1: sb.push_link_row(link, 0, 2, 100);
+            2: sb.push_link_row(link, 0, r % 3 == 0 ? 40 : 0);
+            default: begin
+              sb.push_link_row(link, 0, 40);
+              if (length > 2) begin
+                sb.link_queue[link][sb.link_queue[link].size() - length / 2].gap = 40;
+              end
+            end
+          endcase
+        end
+      end
+      if (pattern == 0) begin
+        fork
+          check_link_stream(WEST, ring * length, length);
+          check_link_stream(EAST, ring * length, length);
+        join
+      end
+      for (int c = 0; c < 8; c++) begin
+        sb.push_core_steps(c, ring, 0);
+      end
+      drain($sformatf("link pattern %0d of %0d-beat rows", pattern, length));
+    end
+  endtask
+
   // run control
   initial begin
     string test;
@@ -2620,6 +3010,9 @@ module hxu_tb;
       "gates": test_gates();
       "protocol": test_protocol();
       "reset_timing": test_reset_timing();
+      "idle_reset": test_idle_reset();
+      "flush_end": test_flush_end();
+      "link_stream": test_link_stream();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
