@@ -57,7 +57,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 60,
   "instance": "dut.u_port0",
   "plusargs": [
    "+test=workload",
@@ -71,7 +71,10 @@
    "+test=stalls +seed=2",
    "+test=gates",
    "+test=protocol",
-   "+test=reset_timing"
+   "+test=reset_timing",
+   "+test=idle_reset",
+   "+test=flush_end",
+   "+test=link_stream"
   ],
   "timescale": "1ns/1ps"
  },

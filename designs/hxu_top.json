@@ -127,7 +127,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 60,
   "plusargs": [
    "+test=workload",
    "+test=fab_reset",
@@ -140,7 +140,10 @@
    "+test=stalls +seed=2",
    "+test=gates",
    "+test=protocol",
-   "+test=reset_timing"
+   "+test=reset_timing",
+   "+test=idle_reset",
+   "+test=flush_end",
+   "+test=link_stream"
   ],
   "timescale": "1ns/1ps"
  },
