@@ -19,8 +19,8 @@ Bench runs are named by their test plusarg (test=NAME).
      - A core sends a beat while its root gate is closed and ``in_ready`` still reads 1. The gated logic sees no edge for that beat, so the row arrives one beat short and no grant follows, and a link beat granted into a closed bank is lost the same way.
      - high
      - Each ready and arbiter grant that faces a gated region is ANDed with that region's ungated enable flop. The bank arbiter is combinational to the SRAM pins, so a link beat into a closed bank lands at the third edge.
-     - test=stalls (bursts into each closed gate), test=link (assertion that a link beat lands within 4 clk_fab cycles)
-     - covered: test=stalls and test=link pass in both simulators
+     - test=stalls (bursts into each closed gate); the top RTL's link landing assertion (a beat written at most 4 clk_fab edges after its accepting edge), in test=link and test=link_stream
+     - covered: test=stalls, test=link and test=link_stream pass in both simulators
    * - DR-2
      - A core only reads. Its bank spends the six egress credits, the partition's fab gate closes with the credit return inside it, and the bank never reads again.
      - high
@@ -210,8 +210,8 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - The two-in-three link limit applied without contention, so a back-to-back link burst into an idle bank landed its 7th beat 5 edges after capture and its 9th 6 edges after.
      - medium
      - The limit applies only while another requester of the bank waits; a link alone on its bank is granted at every edge.
-     - test=link (32-beat bursts into idle banks, every beat within 4 edges)
-     - covered: test=link passes
+     - the top RTL's link landing assertion in test=link (32-beat bursts into idle banks) and test=link_stream (rows of 1 to 16 beats back to back, single beats, bursts, closed bank gates, both links)
+     - covered: test=link and test=link_stream pass
    * - CR-8
      - The strip's port list counted 4,440 nets, not 4,432, and ``rst_fab_n``, ``clk_scan``, ``scan_en`` and ``scan_mode`` also meet partition pins without a buffer of the top.
      - low

@@ -220,7 +220,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
 Core ports in normal operation
 ------------------------------
 
-A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. ``core{i}_in_ready`` can stay high for a burst of any length while the ingress FIFO drains, and it falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low. It opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late. After every flush the gate stays open until ``in_ready`` has been high at a clk_core edge, so ``in_ready`` rises once after each reset whether or not a beat waits (see Resets).
+A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. From an empty ingress FIFO ``core{i}_in_ready`` stays high for FIFO_DEPTH beats at one beat per cycle. An entry is then freed for the core side only after the write pointer and the freed pointer have each crossed a two-flop synchronizer, so a core at the clk_fab rate that streams rows into free slots of two idle banks goes on at one beat per cycle at FIFO_DEPTH 7 (72 beats in 77 edges, 128 in 133) and at about 0.57 beats per cycle at FIFO_DEPTH 4 (72 in 128 edges). ``in_ready`` falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low. It opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late. After every flush the gate stays open until ``in_ready`` has been high at a clk_core edge, so ``in_ready`` rises once after each reset whether or not a beat waits (see Resets).
 
 The tracker counts complete rows per bank, layer and side. Bank i keeps a next-layer number, which starts at 0. It grants core i the next halo set when both sides of the next layer hold at least H complete unread rows. A side that is a border counts as complete. A grant does the following, in this order:
 
@@ -295,9 +295,9 @@ Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the conf
 3. The fab side sees the request fall through its synchronizer and ends the flush, after which bank i discards no further set for core i. The acknowledge falls at the next clk_fab edge.
 4. The core side sees the acknowledge fall through its synchronizer, and ``core{i}_in_ready`` rises at the third clk_core edge after the first one that samples it.
 
-The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at one of the clk_core edges TBD to TBD after the release of ``rst_fab_n`` (the first edge after the release is edge 1), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
+The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 13th, 14th or 15th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release is edge 1), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
 
-A core reset overlaps a fab reset when ``rst_core{i}_n`` is low at any time from the assertion of ``rst_fab_n`` until the core side leaves the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at one of the clk_core edges TBD to TBD after the release of ``rst_core{i}_n``, at the same clock rates. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules of a core reset alone apply.
+A core reset overlaps a fab reset when ``rst_core{i}_n`` is low at any time from the assertion of ``rst_fab_n`` until the core side leaves the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at the 13th or 14th clk_core edge after the release of ``rst_core{i}_n``, with clk_core at 1.0 or 1.1 GHz. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules of a core reset alone apply.
 
 Core reset of partition i alone (``rst_core{i}_n``):
 

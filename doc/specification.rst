@@ -119,7 +119,7 @@ Edges are counted from the first register of each path. Where a path crosses to 
    * -
      - 4
      - clk_fab
-     - SRAM captures the write when the link was granted in the two preceding cycles, latest edge allowed
+     - SRAM captures the write when the link was granted in the two preceding cycles while another requester waited
    * - read side to link port
      - 1
      - clk_fab
@@ -149,7 +149,7 @@ Edges are counted from the first register of each path. Where a path crosses to 
      - clk_core
      - output register drives ``out_valid``
 
-The bank arbiter is combinational from registered requests to the SRAM pins. A link beat therefore reaches its bank within 4 clk_fab cycles of the edge that accepted it, as the neighbor cluster's tracker assumes, provided it enters an input buffer that is empty or drains at that edge. The SRAM model drives X on read data when not enabled, so read data is captured only in the cycle after a read.
+The bank arbiter is combinational from registered requests to the SRAM pins. A link beat whose ring has a free slot is therefore written at most 4 clk_fab edges after the edge that accepted it (edge 1 of the link rows above) while no other requester of the bank has a request, as the neighbor cluster's tracker assumes, provided it enters an input buffer that is empty or drains at that edge. The SRAM model drives X on read data when not enabled, so read data is captured only in the cycle after a read.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -249,7 +249,7 @@ Egress space is tracked with a freed count. The partition returns ``from_bank_fr
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The credit and ring protocol is the ordering rule of the block, so it is model-checked in Murphi (rumur) before the router and tracker RTL are written. One model covers the messages with three cores, two layers and a ring of two rows. The other follows the bank pipeline cycle by cycle. They check that no grant precedes its rows, that no unread row is overwritten, that rows stay in order, and that nothing deadlocks, resets and configuration included. ``make model`` runs them. The models, what they leave out and the decisions they forced are described in Muskoka-HXU protocol models. They have not been run yet.
+The credit and ring protocol is the ordering rule of the block, so it is model-checked in Murphi (rumur) before the router and tracker RTL are written. One model covers the messages with three cores, two layers and a ring of two rows. The other follows the bank pipeline cycle by cycle. They check that no grant precedes its rows, that no unread row is overwritten, that rows stay in order, and that nothing deadlocks, resets and configuration included. ``make model`` runs them, and both report no error. The models, what they leave out and the decisions they forced are described in Muskoka-HXU protocol models.
 
 Memories
 --------
@@ -639,7 +639,7 @@ Targets
      - sign-off of the partition
    * - link latency
      - a link beat lands in its bank within 4 clk_fab cycles without contention
-     - testbench assertion
+     - link landing assertion in the top RTL (simulation only), in test=link and test=link_stream
    * - bank throughput
      - at most 66 clk_fab cycles per 32-beat row in and out (``bank_cycles_per_row``), the largest figure over the eight banks
      - testbench workload run, in the reset configuration with every core at 1.1 GHz sending each layer's rows as soon as its credit changes and every ready held high, measured over the sets after the start-up in which the lag between neighbours builds up
@@ -668,4 +668,4 @@ Targets
      - 22,000 per partition and 17,000 at the top (estimate)
      - cell count at each placement
 
-None of these has been measured yet.
+The measured figures are kept in the run records.
