@@ -140,10 +140,7 @@
    "+test=stalls +seed=2",
    "+test=gates",
    "+test=protocol",
-   "+test=reset_timing",
-   "+test=idle_reset",
-   "+test=flush_end",
-   "+test=link_stream"
+   "+test=reset_timing"
   ],
   "timescale": "1ns/1ps"
  },

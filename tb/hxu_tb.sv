@@ -3001,15 +3001,24 @@ module hxu_tb;
     case (test)
       "workload": test_workload();
       "fab_reset": test_fab_reset();
-      "core_reset": test_core_reset();
-      "link": test_link();
+      "core_reset": begin
+        test_core_reset();
+        test_idle_reset();
+      end
+      "link": begin
+        test_link();
+        test_link_stream();
+      end
       "config": test_config();
       "border": test_border();
       "tag_errors": test_tag_errors();
       "stalls": test_stalls();
       "gates": test_gates();
       "protocol": test_protocol();
-      "reset_timing": test_reset_timing();
+      "reset_timing": begin
+        test_reset_timing();
+        test_flush_end();
+      end
       "idle_reset": test_idle_reset();
       "flush_end": test_flush_end();
       "link_stream": test_link_stream();

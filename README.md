@@ -63,7 +63,7 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 |---|---|
 | `make ci` | the test command: every check that CI runs (see below) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make bench`, `make bench-sim` | the fifteen testbench runs in Verilator and in the simulator |
+| `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
 | `make bench-depth BENCH_DEPTH=4`, `make bench-depth-sim BENCH_DEPTH=4` | the workload and the two core reset runs of `tb/bench_runs_depth.txt` on a copy of the package with another FIFO depth (4 to 7) |
 | `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
 | `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stages (functional, then two rounds of shift-mode hold on the chain links) and GDS, always on the routed partition's views and final tree report |
