@@ -220,7 +220,7 @@ All data ports are on the south edge, ``core0`` at the west end, ``core7`` at th
 Core ports in normal operation
 ------------------------------
 
-A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. From an empty ingress FIFO ``core{i}_in_ready`` stays high for FIFO_DEPTH beats at one beat per cycle. An entry is then freed for the core side only after the write pointer and the freed pointer have each crossed a two-flop synchronizer, so a core at the clk_fab rate that streams rows into free slots of two idle banks goes on at one beat per cycle at FIFO_DEPTH 7 (72 beats in 77 edges, 128 in 133) and at about 0.57 beats per cycle at FIFO_DEPTH 4 (72 in 128 edges). ``in_ready`` falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low. It opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late. After every flush the gate stays open until ``in_ready`` has been high at a clk_core edge, so ``in_ready`` rises once after each reset whether or not a beat waits (see Resets).
+A core sends each halo row as L beats with one tag, kind 0, and a layer below NL. The row field is free to the core and is not checked beyond being equal within the row. Every accepted row is written into the banks of both neighbors: core i's rows go to bank i-1 (as its east side) and bank i+1 (as its west side). Core 0's rows toward the west and core 7's rows toward the east go out on ``west_out`` and ``east_out`` instead. An entry is freed for the core side only after the write pointer and the freed pointer have each crossed a two-flop synchronizer. A core at the clk_fab rate that streams rows into free slots of two idle banks therefore has its first FIFO_DEPTH beats taken at one beat per cycle from an empty FIFO, and then goes on at one beat per cycle at FIFO_DEPTH 7 (72 beats in 77 edges, 128 in 133) and at about 0.57 beats per cycle at FIFO_DEPTH 4 (72 in 128 edges). ``in_ready`` falls only when the FIFO cannot take a further beat or the partition's root gate is closed. A closed root gate holds ``in_ready`` low. It opens in the cycle after ``in_valid`` rises, so the first beat after an idle period is taken one cycle late. After every flush the gate stays open until ``in_ready`` has been high at a clk_core edge, so ``in_ready`` rises once after each reset whether or not a beat waits (see Resets).
 
 The tracker counts complete rows per bank, layer and side. Bank i keeps a next-layer number, which starts at 0. It grants core i the next halo set when both sides of the next layer hold at least H complete unread rows. A side that is a border counts as complete. A grant does the following, in this order:
 
