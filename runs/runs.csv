@@ -143,3 +143,12 @@ ci_trial_16,17bffd6,both,ci,,,,,,,,"make ci through .ci/run on a clean clone wit
 flat_9fb8261,9fb8261,both,flat,10.4,0,0.5,,,,,"make check-flat slack reports on the eco_9fb8261 layouts: setup and hold meet in both modes at SS and FF; clk_fab insertion 638.1 ps at SS (limit 595), skew 77.5 ps; clk_core 315.1 ps and 52.3 ps at SS"
 own_9fb8261,9fb8261,both,own checks,,,,,,,,"make check-targets scan-shift-port scan-shift-top reset-x on the eco_9fb8261 layouts (byte-identical to signoff_9fb8261's): SLVT 3.2% partition and 11.4% top, outline 945.054 x 156.330 um at 6.05:1, 2 partition chains in 2,609 cycles, 18 top chains of 2,513 to 3,381 bits in 3,445 cycles, four-state reset check 220 samples; all pass"
 ci_trial_17,451953c,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: CI EXIT 0"
+signoff_c2cb19e,c2cb19e,both,sign-off,-1.3,,,,,,,"clean make signoff with the RTL repairs, stopped after the partition's run: SIGNOFF FAIL on crossings (base_pending unlisted) and slack (out_valid -1.3 ps, in_ready -0.9 ps at SS); the top flow read clk_fab -1.6 ps at SS in its finish stage"
+port_leaves_A,worktree,partition,sign-off slack and clocks,10.0,,14.9,,,,,"whole port tree in low-threshold buffers and the reset synchronizers on a padded branch of their own: slack passes, clocks fails (a reset synchronizer 53.1 ps before the port registers' mean, at most 45.45)"
+port_leaves_B,worktree,partition,sign-off slack,-14.1,,,,,,,"as A with the branch padded to the ungated tree's mean: six pads put it at 252.9 ps; credit[2] -14.1 ps, in_data[183] -1.0 ps"
+port_leaves_C,worktree,partition,sign-off slack,-20.6,,,,,,,"whole port tree in low-threshold buffers, reset synchronizers on the ungated tree's earliest leaf (234.5 ps): in_ready -20.6 ps, in_data[20] -7.1 ps"
+port_leaves_D,c1197ba,partition,sign-off slack and clocks,8.6,0,14.9,,,,,"committed: the leaves that launch core outputs with under 30 ps of estimated slack take low-threshold buffers (11 leaves); slack, clocks, crossings and electrical pass"
+signoff_237c511,237c511,both,sign-off,,,,,,,,"clean make signoff stopped in the partition's run: CI's design check had found 15 bench runs against at most 12"
+signoff_c6b1aa9,c6b1aa9,partition,sign-off,8.6,0,14.9,,0,,18852,"clean make signoff: partition SIGNOFF PASS, 27 checks, recorded; bench_bank_cycles_per_row 64.48, power 11.372 mW"
+ci_c6b1aa9,c6b1aa9,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4, beside the partition's sign-off: CI EXIT 0"
+own_c6b1aa9,c6b1aa9,both,own checks,,,,,,,,"check_targets.py on signoff_c6b1aa9's final DEFs: SLVT 3.6% partition and 14.2% top, outline 945.054 x 156.330 um at 6.05:1; pass"

@@ -6,22 +6,22 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 ![Routed top](runs/top_place.png)
 
-The picture is the routed top of commit 9fb8261 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_9fb8261, drawn by `make picture-top` on the byte-identical build of run eco_9fb8261: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
+The picture is the routed top of commit c6b1aa9 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_c6b1aa9, drawn by the picture script of `make picture-top` on that run's final DEF: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
-**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The partition gives SIGNOFF PASS from a clean `make signoff` at commit 9fb8261; the top's run of that layout passed every timing item but was killed by the out-of-memory killer before its verdict. The misses are listed under State and in [signoff/pending](signoff/pending).
+**The block is not signed off.** Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The partition gives SIGNOFF PASS from the clean `make signoff` at commit c6b1aa9, the first layout with the RTL repairs described under State. The top's whole run of the same layout had passed lock, size, design, structure, equivalence, RTL match, bench, coverage, gate-level simulation, LVS, crossings, mutants, parasitics, electrical, slack (every timing item), corners, DRC and placement when this README was written, and its verdict is not in. The misses are listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9fb8261, record [runs/signoff_9fb8261.rst](runs/signoff_9fb8261.rst)), whose top layout is byte-identical to run eco_9fb8261 ([runs/top_eco_rounds.rst](runs/top_eco_rounds.rst)), unless a row names another run. That run's top sign-off was killed before its verdict; its project checks then ran (check-flat failed on the insertion alone, the others passed), and the rows name the runs on the byte-identical layouts whose figures they quote. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+The figures come from the clean `make signoff` at commit c6b1aa9 (run signoff_c6b1aa9, record [runs/signoff_c6b1aa9.rst](runs/signoff_c6b1aa9.rst)) unless a row names another run. Rows that name runs of 9fb8261 or earlier were measured on the layout before the RTL repairs and have not been measured on this one. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, recorded | signoff_9fb8261 |
-| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +17.6 ps, hold +5.4 ps | signoff_9fb8261 |
-| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_9fb8261 |
-| partition static IR drop | at most 1.0% (the partition's share) | passes, 10.03 mW | signoff_9fb8261 |
-| top sign-off | SIGNOFF PASS | no verdict: the run was killed by the out-of-memory killer; before that slack failed only on a stale pending row (every timing item passes); lock, size, design, structure, equivalence, RTL match, coverage, bench, gate-level simulation, placement, mutants, grid, LVS, crossings, macros, power, parasitics, electrical, corners and DRC pass; routing passes in run top_eco_partial; IR drop, clocks, the constraint audits, levels, goals and record were not judged | signoff_9fb8261, top_eco_partial |
-| top setup and hold, final layout, read as sign-off reads it | 0 ps or better | setup: no endpoint under +10 ps at SS (clk_fab +15.6 ps); hold +14.0 ps at FF functional, +10.0 ps at FF in shift; sign-off's slack check passes every timing item | eco_9fb8261 (OpenSTA on the extracted SPEF), signoff_9fb8261 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, recorded | signoff_c6b1aa9 |
+| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +8.6 ps, hold +14.9 ps | signoff_c6b1aa9 |
+| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_c6b1aa9 |
+| partition static IR drop | at most 1.0% (the partition's share) | passes, 11.37 mW | signoff_c6b1aa9 |
+| top sign-off | SIGNOFF PASS | verdict not in: lock, size, design, structure, equivalence, RTL match, bench, coverage, gate-level simulation, LVS, crossings, mutants, parasitics, electrical, slack, corners, DRC and placement pass; power, IR drop, routing, clocks, the constraint audits, macros, grid, levels, goals and record were still running | signoff_c6b1aa9 |
+| top setup and hold, SS and FF, both modes | 0 ps or better | sign-off's slack check passes all 42 items; worst setup +9.8 ps (functional, SS), worst hold +10.0 ps (shift, FF), +13.5 ps functional at FF, from the check's reports | signoff_c6b1aa9 |
 | flat setup and hold, both modes | 0 ps or better | met: setup +10.4 ps on clk_fab and +24.9 ps on clk_core at SS; hold +14.3 ps at FF functional, +0.5 ps at FF in shift on the core chains | flat_9fb8261 (`make check-flat`: FLAT CHECK FAIL, 1 miss, the insertion) |
 | clk_fab insertion over the whole block | at most 595 ps | 638.1 ps at SS (miss), 378.3 ps at FF, flat | flat_9fb8261 |
 | clk_fab skew over the whole block | at most 100 ps | 77.5 ps at SS, 45.5 ps at FF, flat | flat_9fb8261 |
@@ -29,26 +29,28 @@ The figures come from the clean `make signoff` at commit 9fb8261 (run signoff_9f
 | idle power ratio | at most 15% | 8.21% at TT (10.276 mW idle of 125.177 mW sustained), SRAMs excluded, estimate from RTL activity | flat_9fb8261 (`make check-flat`) |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
-| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | own_9fb8261 (`make check-targets`) |
+| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | own_c6b1aa9 (the script of `make check-targets` on the run's final DEFs) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
-| SLVT share | at most 35% of cells | 3.2% partition, 11.4% top, routed | own_9fb8261 (`make check-targets`) |
-| bank cycles per halo row | at most 66 | 65.16 | signoff_9fb8261 (bench, test=workload) |
-| link beat lands in its bank | within 4 clk_fab cycles | every beat, single and in 32-beat bursts into idle banks | bench, test=link |
+| SLVT share | at most 35% of cells | 3.6% partition (879 of 24,164 cells), 14.2% top (9,948 of 70,229), routed | own_c6b1aa9 (the script of `make check-targets`) |
+| bank cycles per halo row | at most 66, the largest figure over the banks | 64.48 at FIFO_DEPTH 7 (sign-off's goal); 75.30 at FIFO_DEPTH 4 (miss) | signoff_c6b1aa9 (bench, test=workload); `make bench-depth BENCH_DEPTH=4` |
+| link beat lands in its bank | within 4 clk_fab cycles | the top RTL's link landing assertion holds for every beat in test=link: 32-beat bursts, rows of 1 to 16 beats back to back, single beats and bursts into closed bank gates, on both links | signoff_c6b1aa9 (bench, test=link) |
 | scan chains | every chain shifts | 18 chains of 2,513 to 3,381 bits in 3,445 cycles; the partition alone 2 chains of 2,513 and 2,545 bits in 2,609 cycles; the four-state reset check passes (220 samples) | own_9fb8261 (`make scan-shift-top scan-shift-port reset-x`) |
 | placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
 
 ## State
 
-RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). No RTL changed since.
+RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). Four repairs came later and were laid out together once: `in_ready` rises after every flush and the credit at that edge counts exactly the discarded sets (bf50fc6), a completed row enters the ring tables at the edge of its last beat, so that a link streams across row boundaries (b666858), shorter FIFO credit loops (1649b8b), and Gray pointer crossings bounded by the launching clock's period less its skew (c2cb19e). Their failing cases, the tests that failed before and pass after, and the figures are in the run record RTL repairs: credit base after a flush, row boundaries, FIFO credit loops, pointer bounds ([runs/rtl_repairs_base_rows.rst](runs/rtl_repairs_base_rows.rst)).
 
-The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 9fb8261 (its layout is byte-identical to that of 1573c5d, which passed before). Closed at 9fb8261: the top's link ready paths and `scan_out[0]`, the last timing misses of the top's sign-off. The layout stages now read the constraints again once the extracted wires are in, since the link budgets' reference pin, taken before, stood 10.8 ps off the mean at SS and made the ECO read those paths 10.8 ps worse and their hold 7.8 ps better than sign-off; the ECO's hold repair keeps its setup margin, hold cells on setup-critical paths are taken out before and after it, the partitions' chain outputs lose the middle buffers that sent `scan_out[0]` round partition 0, and the ECO runs a second round on the extraction of the first. Sign-off's slack check of that layout passes every timing item (run signoff_9fb8261). Earlier closures are in the records of runs signoff_e9c53f2 and signoff_0950a58. CI (`make ci`) passed on a clean clone with an empty HOME at commit 451953c at 4 threads (run ci_trial_17, exit 0; also at 17bffd6, run ci_trial_16); the later commits change only documents, pending rows and runs/.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit c6b1aa9. The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree now gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). In the top's whole run of the same layout the slack check passes all 42 items, the first whole run in which it does. CI (`make ci`) passed on a clean clone of c6b1aa9 with an empty HOME at 4 threads (exit 0); the later commits change only documents, pending rows and runs/. No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it.
 
-Open, with figures in the records of runs signoff_9fb8261 and signoff_e9c53f2, and each check that misses also in [signoff/pending](signoff/pending):
+Open, each check that misses also in [signoff/pending](signoff/pending):
 
-- The top is not signed off. Its whole run in the clean `make signoff` at 9fb8261 was killed by the out-of-memory killer after 8,090 s (too many runs side by side), after every check but routing, IR drop, clocks, the constraint audits, levels, goals and record had passed, except slack, which failed only on a stale pending row (every timing item passes; the row is removed). The partial run of the same layout (top_eco_partial) passed routing (its pending row is removed) and could not judge clocks and the audits, whose sessions timed out under the same load. One whole top run, alone, is the next step.
-- clk_fab insertion is 638.1 ps at SS against 595 ps in flat timing (629.0 ps at e9c53f2); flat setup and hold now meet in both modes at SS and FF; the partitions' own fab trees (three levels, about 180 ps) behind the trunk set the latest branch, and the trunk was not rebalanced.
+- The top is not signed off: its whole run's verdict was not in when this README was written (see the targets table).
+- At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle; three further attempts were measured and not kept (run record of the RTL repairs).
+- clk_fab insertion was 638.1 ps at SS against 595 ps in flat timing of the layout of 9fb8261 (flat setup and hold met there in both modes at SS and FF), set by the partitions' own fab trees behind the trunk, which was not rebalanced. Flat timing of this layout has not been run yet.
+- The Murphi models were not run again for the repairs, and do not model the base flag or the grant hold.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
-- Two top mutants survive: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
+- Two top mutants survived in run signoff_e9c53f2: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface. This layout's run has not been read for its survivors.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
 
 ## Release 1.0
