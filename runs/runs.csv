@@ -149,6 +149,7 @@ port_leaves_B,worktree,partition,sign-off slack,-14.1,,,,,,,"as A with the branc
 port_leaves_C,worktree,partition,sign-off slack,-20.6,,,,,,,"whole port tree in low-threshold buffers, reset synchronizers on the ungated tree's earliest leaf (234.5 ps): in_ready -20.6 ps, in_data[20] -7.1 ps"
 port_leaves_D,c1197ba,partition,sign-off slack and clocks,8.6,0,14.9,,,,,"committed: the leaves that launch core outputs with under 30 ps of estimated slack take low-threshold buffers (11 leaves); slack, clocks, crossings and electrical pass"
 signoff_237c511,237c511,both,sign-off,,,,,,,,"clean make signoff stopped in the partition's run: CI's design check had found 15 bench runs against at most 12"
-signoff_c6b1aa9,c6b1aa9,partition,sign-off,8.6,0,14.9,,0,,18852,"clean make signoff: partition SIGNOFF PASS, 27 checks, recorded; bench_bank_cycles_per_row 64.48, power 11.372 mW"
+signoff_c6b1aa9,c6b1aa9,both,sign-off,9.8,0,10.0,,0,,29920,"clean make signoff: partition SIGNOFF PASS (27 checks, setup +8.6 ps, hold +14.9 ps) and top SIGNOFF PASS (29 checks, setup +9.8 ps, hold +10.0 ps), both recorded; bench_bank_cycles_per_row 64.48; the figures of the row are the top's"
 ci_c6b1aa9,c6b1aa9,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4, beside the partition's sign-off: CI EXIT 0"
 own_c6b1aa9,c6b1aa9,both,own checks,,,,,,,,"check_targets.py on signoff_c6b1aa9's final DEFs: SLVT 3.6% partition and 14.2% top, outline 945.054 x 156.330 um at 6.05:1; pass"
+flat_c6b1aa9,c6b1aa9,both,flat,8.9,0,10.0,,,,,"make check-flat in signoff_c6b1aa9: setup and hold meet in both modes at SS and FF; clk_fab insertion 617.3 ps at SS (limit 595), skew 59.2 ps; clk_core 308.0 ps and 52.0 ps; idle ratio 8.04%"

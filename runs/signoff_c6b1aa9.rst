@@ -43,23 +43,23 @@ The rise in the power figure was not traced. The workload run whose activity it 
 Top
 ---
 
-The top's whole run started after the partition's, with nothing heavy beside it. When this record was written these checks had passed, at the seconds shown:
+SIGNOFF PASS with 29 checks, recorded (runs/signoff.csv), the first whole top run to pass. It ran after the partition's, with nothing heavy beside it, and took 7,318 s.
 
 ::
 
-   PASS  size 60  structure 62  design 87  equiv 222  bench 258  coverage 302  rtl 478  lvs 694
-   PASS  gatesim 1294  crossings 1361  mutants 1981  parasitics 2445  electrical 2446
    PASS  slack        42 of 42 items passed, 2446 s
-   PASS  corners 2447  drc 2695  placement 4064
-
-Slack passes every item for the first time in a whole run. The worst slacks in the check's reports:
+   PASS  clocks       10 of 10 items passed, 5938 s
+   PASS  ir           2 of 2 items passed, 7124 s
+   figures: bench_bank_cycles_per_row=64.48 synth_cells=29920 die_area_um2=1.4774e+05 power_mw=225.49
+            period_ns=1 setup_slack_ns=0.009819 hold_slack_ns=0.010027 timed_endpoints=39172 exceptions=19
+   SIGNOFF PASS hxu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup
-     - hold
+     - worst setup
+     - worst hold
    * - functional, SS
      - +9.8 ps
      - +50.9 ps
@@ -73,4 +73,54 @@ Slack passes every item for the first time in a whole run. The worst slacks in t
      - +7,288.2 ps
      - +10.0 ps
 
-Power, IR drop, routing, clocks, the constraint audits, macros, grid, levels, goals and record had not ended. Flat timing, the trunk report, the idle power ratio, the scan shift checks and the four-state reset check follow the top's run in ``make signoff`` and had not run. The script of ``make check-targets`` was run on the final DEFs by hand: SLVT 3.6% in the partition and 14.2% at the top, outline 945.054 x 156.330 um (6.05:1), both pass.
+Project checks
+--------------
+
+``make signoff``'s table of verdicts:
+
+::
+
+   signoff-port     pass     2660
+   gds-top          ok       2660
+   signoff-top      pass     7318
+   check-flat       FAIL     447
+   trunk-report     pass     0
+   idle-power       pass     11
+   check-targets    pass     6
+   scan-shift-port  pass     3
+   scan-shift-top   pass     9
+   reset-x          pass     1
+
+Flat timing meets setup and hold in both modes at SS and FF. Its one miss is the clk_fab insertion:
+
+::
+
+   MISS ss clk_fab_insertion block: 617.3 over 595
+   FLAT CHECK FAIL: 0 faults, 1 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 9fb8261 (run flat_9fb8261)
+     - c6b1aa9
+   * - flat setup, SS (clk_fab, clk_core)
+     - +10.4 ps, +24.9 ps
+     - +8.9 ps, +21.1 ps
+   * - flat hold, FF functional and shift
+     - +14.3 ps, +0.5 ps
+     - +13.4 ps, +10.0 ps
+   * - clk_fab insertion and skew at SS
+     - 638.1 ps, 77.5 ps
+     - 617.3 ps, 59.2 ps
+   * - clk_core insertion and skew at SS, worst partition
+     - 315.1 ps, 52.3 ps
+     - 308.0 ps, 52.0 ps
+   * - idle power ratio at TT (estimate from RTL activity)
+     - 8.21%
+     - 8.04% (10.301 of 128.066 mW)
+   * - SLVT share, partition and top
+     - 3.2%, 11.4%
+     - 3.6%, 14.2%
+
+The scan shift checks pass with 2 partition chains of 2,516 to 2,546 bits in 2,610 cycles and 18 top chains of 2,516 to 3,373 bits in 3,437 cycles, and the four-state reset check with 220 samples. The insertion was not worked on in this run: the partitions' own fab trees behind the trunk's partition branches still set the latest arrival (partition pins at up to 384.7 ps at SS in the trunk report). The top's mutants check passed; its survivors were not read.
