@@ -1334,45 +1334,43 @@ module hxu_top
     bit                    excused;
   } landing_t;
 
-  landing_t west_landing [$];
-  landing_t east_landing [$];
-  longint   fab_edges = 0;
-  bit       west_excused;
-  bit       east_excused;
+  landing_t              landing [2][$];
+  longint                fab_edges = 0;
+  logic [1:0]            landing_excused;
+  logic [1:0]            landing_written;
+  logic [DATA_WIDTH-1:0] landing_data [2];
+  logic [1:0]            landing_taken;
+  logic [DATA_WIDTH-1:0] landing_input [2];
 
-  assign west_excused = u_bank0.write_request[1] | u_bank0.read_request | u_bank0.applying | (west_beat_valid & west_beat_first & ~u_bank0.ring_open_q[west_beat_layer][0]) | u_link_west.packet_held | u_link_west.abort_request;
-  assign east_excused = u_bank7.write_request[0] | u_bank7.read_request | u_bank7.applying | (east_beat_valid & east_beat_first & ~u_bank7.ring_open_q[east_beat_layer][1]) | u_link_east.abort_request;
+  // link 0 is west_in into bank 0, link 1 east_in into bank 7
+  assign landing_excused[0] = u_bank0.write_request[1] | u_bank0.read_request | u_bank0.applying | (west_beat_valid & west_beat_first & ~u_bank0.ring_open_q[west_beat_layer][0]) | u_link_west.packet_held | u_link_west.abort_request;
+  assign landing_excused[1] = u_bank7.write_request[0] | u_bank7.read_request | u_bank7.applying | (east_beat_valid & east_beat_first & ~u_bank7.ring_open_q[east_beat_layer][1]) | u_link_east.abort_request;
+  assign landing_written = {u_bank7.grant[1], u_bank0.grant[0]};
+  assign landing_data[0] = u_bank0.west_data;
+  assign landing_data[1] = u_bank7.east_data;
+  assign landing_taken = {east_in_valid & east_in_ready, west_in_valid & west_in_ready};
+  assign landing_input[0] = west_in_data;
+  assign landing_input[1] = east_in_data;
 
   always @(posedge clk_root) begin
     fab_edges <= fab_edges + 1;
-    if (!fab_reset_n) begin
-      west_landing.delete();
-      east_landing.delete();
-    end else begin
-      foreach (west_landing[k]) west_landing[k].excused |= west_excused;
-      foreach (east_landing[k]) east_landing[k].excused |= east_excused;
-      if (u_bank0.grant[0]) begin
-        while (west_landing.size() != 0 && west_landing[0].data != u_bank0.west_data) void'(west_landing.pop_front());
-        assert (west_landing.size() != 0)
-          else $error("bank 0 wrote a west link beat that the port did not take");
-        if (west_landing.size() != 0) begin
-          assert (west_landing[0].excused || fab_edges - west_landing[0].taken <= 4)
-            else $error("west link beat written %0d clk_fab edges after the edge that took it", fab_edges - west_landing[0].taken);
-          void'(west_landing.pop_front());
+    for (int link = 0; link < 2; link++) begin
+      if (!fab_reset_n) begin
+        landing[link].delete();
+      end else begin
+        foreach (landing[link][k]) landing[link][k].excused |= landing_excused[link];
+        if (landing_written[link]) begin
+          while (landing[link].size() != 0 && landing[link][0].data != landing_data[link]) void'(landing[link].pop_front());
+          assert (landing[link].size() != 0)
+            else $error("bank %0d wrote a %s link beat that the port did not take", 7 * link, link ? "east" : "west");
+          if (landing[link].size() != 0) begin
+            assert (landing[link][0].excused || fab_edges - landing[link][0].taken <= 4)
+              else $error("%s link beat written %0d clk_fab edges after the edge that took it", link ? "east" : "west", fab_edges - landing[link][0].taken);
+            void'(landing[link].pop_front());
+          end
         end
+        if (landing_taken[link]) landing[link].push_back('{landing_input[link], fab_edges, 1'b0});
       end
-      if (u_bank7.grant[1]) begin
-        while (east_landing.size() != 0 && east_landing[0].data != u_bank7.east_data) void'(east_landing.pop_front());
-        assert (east_landing.size() != 0)
-          else $error("bank 7 wrote an east link beat that the port did not take");
-        if (east_landing.size() != 0) begin
-          assert (east_landing[0].excused || fab_edges - east_landing[0].taken <= 4)
-            else $error("east link beat written %0d clk_fab edges after the edge that took it", fab_edges - east_landing[0].taken);
-          void'(east_landing.pop_front());
-        end
-      end
-      if (west_in_valid && west_in_ready) west_landing.push_back('{west_in_data, fab_edges, 1'b0});
-      if (east_in_valid && east_in_ready) east_landing.push_back('{east_in_data, fab_edges, 1'b0});
     end
   end
   // synthesis translate_on
