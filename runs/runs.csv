@@ -153,3 +153,4 @@ signoff_c6b1aa9,c6b1aa9,both,sign-off,9.8,0,10.0,,0,,29920,"clean make signoff: 
 ci_c6b1aa9,c6b1aa9,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4, beside the partition's sign-off: CI EXIT 0"
 own_c6b1aa9,c6b1aa9,both,own checks,,,,,,,,"check_targets.py on signoff_c6b1aa9's final DEFs: SLVT 3.6% partition and 14.2% top, outline 945.054 x 156.330 um at 6.05:1; pass"
 flat_c6b1aa9,c6b1aa9,both,flat,8.9,0,10.0,,,,,"make check-flat in signoff_c6b1aa9: setup and hold meet in both modes at SS and FF; clk_fab insertion 617.3 ps at SS (limit 595), skew 59.2 ps; clk_core 308.0 ps and 52.0 ps; idle ratio 8.04%"
+ci_b333f16,b333f16,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=8, after the landing assertion became one loop: CI EXIT 0"

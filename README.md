@@ -41,7 +41,7 @@ The figures come from the clean `make signoff` at commit c6b1aa9 (run signoff_c6
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). Four repairs came later and were laid out together once: `in_ready` rises after every flush and the credit at that edge counts exactly the discarded sets (bf50fc6), a completed row enters the ring tables at the edge of its last beat, so that a link streams across row boundaries (b666858), shorter FIFO credit loops (1649b8b), and Gray pointer crossings bounded by the launching clock's period less its skew (c2cb19e). Their failing cases, the tests that failed before and pass after, and the figures are in the run record RTL repairs: credit base after a flush, row boundaries, FIFO credit loops, pointer bounds ([runs/rtl_repairs_base_rows.rst](runs/rtl_repairs_base_rows.rst)).
 
-The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit c6b1aa9. The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree now gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, the first whole top run to pass, with every timing item of its slack check. CI (`make ci`) passed on a clean clone of c6b1aa9 with an empty HOME at 4 threads (exit 0); the later commits change only documents, pending rows, runs/ and, at the commit after 692ece4, the simulation-only link landing assertion, which synthesis skips (the layout was not rebuilt for it). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit c6b1aa9. The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree now gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, the first whole top run to pass, with every timing item of its slack check. CI (`make ci`) passed on a clean clone with an empty HOME at c6b1aa9 (4 threads) and at b333f16 (8 threads), exit 0 both times; the later commits change only documents, pending rows, runs/ and, at the commit after 692ece4, the simulation-only link landing assertion, which synthesis skips (the layout was not rebuilt for it). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it.
 
 Open, each check that misses also in [signoff/pending](signoff/pending):
 
