@@ -432,6 +432,25 @@ dict for {group info} $groups {
     puts [format "clock branch %s: %d pad buffers, mean arrival %.1f ps against %.1f ps" $group $count [dict get $means $group] $target]
 }
 estimate_parasitics -placement
+
+# link output launch leaves
+# The registers that launch the link outputs hang on late leaves of their column's always-on tree. A leaf that
+# launches a path under the slack limit takes the low-threshold twin of its buffer, so that they launch earlier.
+set launch_leaves {}
+foreach path [find_timing_paths -path_delay max -to [get_ports {west_out_* east_out_*}] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $link_leaf_slack] {
+    set launch [$block findInst [get_full_name [get_property [get_property $path startpoint] instance]]]
+    set driver [[[[$launch findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[string match BUF*_R [[$driver getMaster] getName]]} {
+        dict set launch_leaves [$driver getName] [[$driver getMaster] getName]
+    }
+}
+dict for {name master} $launch_leaves {
+    replace_cell [get_cells $name] [regsub {_R$} $master _L]
+}
+estimate_parasitics -placement
+puts "link output launch leaves: [dict size $launch_leaves] to the low threshold"
+
 foreach inst $fixed_cells {
     $inst setDoNotTouch 1
 }

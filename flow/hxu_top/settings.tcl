@@ -89,19 +89,25 @@ set scan_enable_step 100.0
 # trees. Clock wires are estimated on M5, where the leaf trees will be routed.
 set clock_wire_layer M5
 set trunk_layer M6
-set trunk_buffer BUFx16f_ASAP7_75t_R
-set trunk_root_buffer BUFx24_ASAP7_75t_R
+# Trunk buffers, column buffers and partition pin drivers are of the low threshold, because with the regular one
+# the partitions' registers stood 617 ps from the clk_fab pin at SS in flat timing, over the 595 ps limit.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_root_buffer BUFx24_ASAP7_75t_L
 set trunk_repeat_step 120.0
-set always_on_buffer BUFx12f_ASAP7_75t_R
+set always_on_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 65
 set clock_leaf_reach 20.0
+# Link output paths whose slack after the tree lies below this (ps) have their launch leaves swapped to the low
+# threshold. The placement estimate reads these long wires from the link fence to the south edge optimistic:
+# east_out_data[186] read 55 ps after the tree and -0.2 ps in flat timing of the routed layout.
+set link_leaf_slack 60
 # the fab clock mux, as in the partition (its settings give the reason)
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_pad_buffer BUFx4f_ASAP7_75t_R
-set partition_clock_buffer BUFx24_ASAP7_75t_R
+set partition_clock_buffer BUFx24_ASAP7_75t_L
 set clock_pad_step 20
 
 # timing repair
