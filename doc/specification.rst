@@ -349,6 +349,8 @@ The fab clock mux sits beside the ``clk_fab`` pin. From there the trunk is a buf
 
 The tapping points between equal buffered nodes are placed by exact zero-skew merging under the Elmore delay (Tsay, "An exact zero-skew clock routing algorithm", IEEE TCAD 12(2), 1993). That merge needs subtrees of zero skew and balances only wire, whose delay does not scale with the corner. It is therefore not used between unequal branches. Each column tap feeds two regional gates, one for the partition's ``clk_fab`` pin and one for the bank, and these two branches are matched by equal buffer stages. The bank's leaf tree is built to the partition's own insertion delay at SS and FF, taken from the partition timing view. The partition's ``clk_fab`` pin is driven that much early, so that its registers line up with the top's. The always-on fab logic (tracker, configuration decoder, link logic, gate enable flops) hangs on ungated branches. Trunk buffers are placed by script before clock tree synthesis, which then builds only the leaf trees below the gates.
 
+The trunk buffers, the column buffers of the always-on branches and the drivers of the partitions' ``clk_fab`` pins are LVT. With RVT cells there, flat timing put the partitions' registers 617.3 ps after the ``clk_fab`` pin at SS, over the 595 ps limit, because the partitions' own fab trees come after the trunk (run record Top: low-threshold clock trunk). The leaf buffers that launch link outputs with less than 60 ps of estimated slack after the tree are LVT as well, because those paths run about 150 um from the link fence down to their pins and read far worse routed than placed.
+
 Regional gates and enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
