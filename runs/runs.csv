@@ -154,3 +154,7 @@ ci_c6b1aa9,c6b1aa9,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with
 own_c6b1aa9,c6b1aa9,both,own checks,,,,,,,,"check_targets.py on signoff_c6b1aa9's final DEFs: SLVT 3.6% partition and 14.2% top, outline 945.054 x 156.330 um at 6.05:1; pass"
 flat_c6b1aa9,c6b1aa9,both,flat,8.9,0,10.0,,,,,"make check-flat in signoff_c6b1aa9: setup and hold meet in both modes at SS and FF; clk_fab insertion 617.3 ps at SS (limit 595), skew 59.2 ps; clk_core 308.0 ps and 52.0 ps; idle ratio 8.04%"
 ci_b333f16,b333f16,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=8, after the landing assertion became one loop: CI EXIT 0"
+bank_depth4_probes,probe copies of 0cf504d,top RTL,bench,,,,,,,,"make bench-depth-one BENCH_DEPTH=4 ARGS=+test=workload on nine probe copies of the bank and egress RTL: 66.71 to 75.40 clk_fab cycles per row against 66, best at depth 4 69.93; none kept (run record Bank throughput at FIFO_DEPTH 4)"
+trunk_lvt,worktree of 0cf504d,top,flat,-0.2,-0.2,,,,,,"LVT trunk, column and partition pin buffers, top rebuilt from its floorplan on the routed partition of c6b1aa9: flat clk_fab insertion 571.9 ps at SS, skew 72.5 ps; east_out_data[186] -0.2 ps; signoff --only timing passes parasitics, electrical, slack and corners"
+trunk_lvt_leaves,worktree with the files of 0058c35,top,flat,10.1,0,19.2,,,,,"as trunk_lvt plus 7 link output launch leaves at LVT: flat clk_fab insertion 569.9 ps at SS and 349.7 ps at FF, skew 71.6 ps, setup +10.1 ps at SS, hold +19.2 ps at FF; make check-flat FLAT CHECK PASS; top timing per mode and corner setup +17.4 ps, hold +10.0 ps"
+model_0058c35,0058c35,model,model,,,,,,,,"make model with rumur 2025.02.02: message model 8,042,592 states and bank pipeline model 2,658,720 states, no error in either (the models are unchanged and do not model the base flag or the grant hold)"

@@ -47,7 +47,7 @@ Open, each check that misses also in [signoff/pending](signoff/pending):
 
 - At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle; three further attempts were measured and not kept (run record of the RTL repairs).
 - clk_fab insertion is 617.3 ps at SS against 595 ps in flat timing (638.1 ps on the layout of 9fb8261), set by the partitions' own fab trees behind the trunk's partition branches; the trunk was not rebalanced for it. Flat setup and hold meet in both modes at SS and FF.
-- The Murphi models were not run again for the repairs, and do not model the base flag or the grant hold.
+- The Murphi models pass again at commit 0058c35 (run model_0058c35) but do not model the base flag or the grant hold.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
 - Two top mutants survived in run signoff_e9c53f2: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface. This layout's run has not been read for its survivors.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
