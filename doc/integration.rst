@@ -183,7 +183,7 @@ After ``rst_fab_n`` every cluster has both border bits at 0. Before the first ba
      - 1
      - the last cluster
 
-A broadcast sets the border bits of every cluster, so it must carry both at 0 and come first. Without it, each cluster needs its own packet (hop count k for cluster k). ``west_cfg_reject`` of each cluster shows whether the last packet applied there was rejected. Packets are sent only between batches, and the hop rule and the timing of the first batch after a packet are given in Muskoka-HXU interface, section Configuration.
+A broadcast sets the border bits of every cluster, so it must carry both at 0 and come first. Without it, each cluster needs its own packet (hop count k for cluster k). ``west_cfg_reject`` of each cluster shows whether the last packet applied there was rejected. Packets are sent only between batches, and the hop rule and the timing of the first batch after a packet are given in Muskoka-HXU interface, section Configuration. The first batch after ``rst_fab_n`` starts only once every core of the cluster has seen its ``core{i}_in_ready`` rise (Muskoka-HXU interface, section Resets).
 
 Supply and IR drop
 ------------------

@@ -297,6 +297,8 @@ Fab reset (``rst_fab_n``): every FIFO, ring, row count, grant count and the conf
 
 The only freedom is the phase of the release and of the two clocks at the three crossings. With clk_fab at 1.0 GHz and clk_core at 1.1 GHz, ``core{i}_in_ready`` rises at the 13th, 14th or 15th clk_core edge after the release of ``rst_fab_n`` (the first edge after the release is edge 1), and a beat waiting at the port is taken at the next edge. The grant count restarts at 0, so the credit shows 0 until bank i grants a set.
 
+A set that bank i grants before partition i's flush ends is discarded, as after a core reset. After ``rst_fab_n`` the chip must therefore start the first batch only once every core of the cluster has seen its ``core{i}_in_ready`` rise. Otherwise a core whose flush ends late (a slower clk_core or a late synchronizer) can find its layer-0 set granted during its flush, discarded and counted in its base.
+
 A core reset overlaps a fab reset when ``rst_core{i}_n`` is low at any time from the assertion of ``rst_fab_n`` until the core side leaves the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at the 13th or 14th clk_core edge after the release of ``rst_core{i}_n``, with clk_core at 1.0 or 1.1 GHz. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules of a core reset alone apply.
 
 Core reset of partition i alone (``rst_core{i}_n``):
