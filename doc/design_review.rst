@@ -92,7 +92,7 @@ Bench runs are named by their test plusarg (test=NAME).
      - medium
      - Exact zero-skew merging is used only between equal buffered nodes of the trunk. The two gate branches of a column get matched buffer stages, and the bank leaf tree is built to the partition pin's insertion delay at SS and FF.
      - flat-timing trunk report at SS and FF
-     - closed: the flat trunk report of the 0a2efc2 layouts gives 69.5 ps of skew at SS and 54.6 ps at FF over every flop and SRAM clock pin, partitions included, with 566.5 ps of insertion at SS (run record top_shift_eco; 71.9, 57.5 and 569.5 ps on the e7333b2 layouts in flat_timing)
+     - closed: the flat trunk report of the 0a2efc2 layouts gives 69.5 ps of skew at SS and 54.6 ps at FF over every flop and SRAM clock pin, partitions included, with 566.5 ps of insertion at SS (run record top_shift_eco; 71.9, 57.5 and 569.5 ps on the e7333b2 layouts in flat_timing). The layout of c6b1aa9 reached 617.3 ps of insertion; with the LVT trunk of 0058c35 flat timing gives 569.9 ps and 71.6 ps of skew at SS (run signoff_0058c35)
    * - DR-14
      - The locked cell settings (44,000 and 34,000) make the size check fail only above 66,000 and 51,000 synthesized cells, twice the planned sizes.
      - medium

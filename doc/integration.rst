@@ -327,7 +327,7 @@ Hand-off views
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit c6b1aa9 (run signoff_c6b1aa9 in runs/), whose figures this section gives unless a row names another run. The block is not done, because these items are open:
+Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit 0058c35 (run signoff_0058c35 in runs/), whose figures this section gives unless a row names another run, and flat timing meets every target there. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -338,19 +338,16 @@ Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit c6b1aa9 (r
    * - bank throughput at FIFO_DEPTH 4
      - 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7), set by the egress credit loop through its two synchronizers
      - ``make bench-depth BENCH_DEPTH=4``
-   * - clk_fab insertion
-     - 617.3 ps at SS against its 595 ps limit in flat timing, set by the partitions' own fab trees behind the trunk; flat setup and hold meet in both modes at SS and FF
-     - run signoff_c6b1aa9
    * - surviving mutants of the top
      - a regional gate held open by an inverted test enable, which changes no port, and ``u_east_skid.spare_packet_q`` stuck at 0, since the spare entry never holds a packet within the interface
-     - run signoff_e9c53f2
+     - run signoff_0058c35
 
 These figures rest on estimates:
 
 - The SRAM has a typical-only timing view, derated by 10%, so every timing figure that involves an SRAM is an estimate.
 - The SRAM power is taken as 4 mW each in the IR drop analysis.
-- The idle power ratio (8.04% at TT, run signoff_c6b1aa9) rests on activity from the RTL.
+- The idle power ratio (8.02% at TT, run signoff_0058c35) rests on activity from the RTL.
 - The partition's core-port budgets come from strip delays on the first placement of the top, which are about 11 ps tighter than the second placement's.
 - Scan capture (``scan_en`` at 0 with ``scan_mode`` at 1) is neither constrained nor simulated. Only shift is checked.
 
-The SRAMs are the kit's ``fakeram_256x128``, which has no layout. The top GDS holds each SRAM as an empty cell of that name, and a chip that uses real memories must replace it. The top's views come from the layout that signed off in run signoff_c6b1aa9.
+The SRAMs are the kit's ``fakeram_256x128``, which has no layout. The top GDS holds each SRAM as an empty cell of that name, and a chip that uses real memories must replace it. The top's views come from the layout that signed off in run signoff_0058c35.

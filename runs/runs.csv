@@ -158,3 +158,6 @@ bank_depth4_probes,probe copies of 0cf504d,top RTL,bench,,,,,,,,"make bench-dept
 trunk_lvt,worktree of 0cf504d,top,flat,-0.2,-0.2,,,,,,"LVT trunk, column and partition pin buffers, top rebuilt from its floorplan on the routed partition of c6b1aa9: flat clk_fab insertion 571.9 ps at SS, skew 72.5 ps; east_out_data[186] -0.2 ps; signoff --only timing passes parasitics, electrical, slack and corners"
 trunk_lvt_leaves,worktree with the files of 0058c35,top,flat,10.1,0,19.2,,,,,"as trunk_lvt plus 7 link output launch leaves at LVT: flat clk_fab insertion 569.9 ps at SS and 349.7 ps at FF, skew 71.6 ps, setup +10.1 ps at SS, hold +19.2 ps at FF; make check-flat FLAT CHECK PASS; top timing per mode and corner setup +17.4 ps, hold +10.0 ps"
 model_0058c35,0058c35,model,model,,,,,,,,"make model with rumur 2025.02.02: message model 8,042,592 states and bank pipeline model 2,658,720 states, no error in either (the models are unchanged and do not model the base flag or the grant hold)"
+signoff_0058c35,0058c35,both,sign-off,17.4,0,10.0,,0,,29920,"clean make signoff: partition SIGNOFF PASS (27 checks, setup +8.6 ps, hold +14.9 ps) and top SIGNOFF PASS (29 checks, setup +17.4 ps, hold +10.0 ps), both recorded; every project check passes; the figures of the row are the top's"
+flat_0058c35,0058c35,both,flat,10.1,0,10.0,,,,,"make check-flat in signoff_0058c35: FLAT CHECK PASS; clk_fab insertion 569.9 ps at SS and 349.7 ps at FF, skew 71.6 and 43.8 ps; clk_core 308.0 ps and 52.0 ps; setup +10.1 ps at SS; hold +19.2 ps at FF functional and +10.0 ps in shift; idle ratio 8.02%"
+own_0058c35,0058c35,both,own checks,,,,,,,,"check_targets.py on signoff_0058c35's final DEFs: SLVT 3.6% partition and 13.5% top, outline 945.054 x 156.330 um at 6.05:1; scan shift 2 and 18 chains; reset-x 220 samples; pass"

@@ -20,16 +20,16 @@ hxu_top,bench_bank_cycles_per_row,64.48
 hxu_top,bench_cycles,34107
 hxu_top,bench_idle_end_ns,33503.5
 hxu_top,bench_idle_start_ns,33203.5
-hxu_top,cell_area_um2,9025.85
+hxu_top,cell_area_um2,9123.45
 hxu_top,core_area_um2,146585
 hxu_top,die_area_um2,147740
 hxu_top,excepted_endpoints,7242
 hxu_top,exceptions,19
-hxu_top,hold_slack_ns,0.010027
+hxu_top,hold_slack_ns,0.010016
 hxu_top,max_delays_ns,12.638
 hxu_top,period_ns,1
-hxu_top,power_mw,225.489
-hxu_top,setup_slack_ns,0.009819
+hxu_top,power_mw,225.466
+hxu_top,setup_slack_ns,0.017403
 hxu_top,synth_cells,29920
 hxu_top,timed_endpoints,39172
-hxu_top,wire_length_um,1.61717e+06
+hxu_top,wire_length_um,1.58217e+06

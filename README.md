@@ -6,50 +6,49 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 ![Routed top](runs/top_place.png)
 
-The picture is the routed top of commit c6b1aa9 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_c6b1aa9, drawn by the picture script of `make picture-top` on that run's final DEF: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
+The picture is the routed top of commit 0058c35 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_0058c35, drawn by the picture script of `make picture-top` on that run's final DEF: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of commit 1573c5d is in [runs/hxu_port_route.png](runs/hxu_port_route.png).
 
-**Both levels give SIGNOFF PASS** in the clean `make signoff` at commit c6b1aa9, the first layout with the RTL repairs described under State, and its scan shift, four-state reset, trunk report, idle power and target checks pass. The block is not done: flat timing meets setup and hold in both modes at SS and FF but misses the clk_fab insertion target (617.3 ps at SS against 595 ps), and at FIFO_DEPTH 4 (not the design's depth of 7) the bank throughput target is missed. Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The misses are listed under State and in [signoff/pending](signoff/pending).
+**Both levels give SIGNOFF PASS** in the clean `make signoff` at commit 0058c35, and every project check of that run passes: flat timing (setup and hold in both modes at SS and FF, clk_fab insertion 569.9 ps at SS against 595 ps), the trunk report, idle power, the target checks, scan shift and the four-state reset check. So the design meets its targets at its FIFO_DEPTH of 7. One target is missed at another accepted depth: at FIFO_DEPTH 4 the bank throughput target is missed. Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The miss is listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-The figures come from the clean `make signoff` at commit c6b1aa9 (run signoff_c6b1aa9, record [runs/signoff_c6b1aa9.rst](runs/signoff_c6b1aa9.rst)) unless a row names another run. Rows that name earlier runs were measured on earlier layouts. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
+The figures come from the clean `make signoff` at commit 0058c35 (run signoff_0058c35, record [runs/signoff_0058c35.rst](runs/signoff_0058c35.rst)) unless a row names another run. Rows that name earlier runs were measured on earlier layouts. "Estimate" marks a figure that rests on the SRAM's typical-only timing view or on RTL activity.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, recorded | signoff_c6b1aa9 |
-| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +8.6 ps, hold +14.9 ps | signoff_c6b1aa9 |
-| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_c6b1aa9 |
-| partition static IR drop | at most 1.0% (the partition's share) | passes, 11.37 mW | signoff_c6b1aa9 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, recorded | signoff_c6b1aa9 |
-| top setup and hold, SS and FF, both modes | 0 ps or better | setup +9.8 ps, hold +10.0 ps (sign-off's figures); all 42 items of the slack check pass | signoff_c6b1aa9 |
-| flat setup and hold, both modes | 0 ps or better | met: setup +8.9 ps on clk_fab and +21.1 ps on clk_core at SS; hold +13.4 ps at FF functional, +10.0 ps at FF in shift | signoff_c6b1aa9 (`make check-flat`: FLAT CHECK FAIL, 1 miss, the insertion) |
-| clk_fab insertion over the whole block | at most 595 ps | 617.3 ps at SS (miss), 366.1 ps at FF, flat | signoff_c6b1aa9 |
-| clk_fab skew over the whole block | at most 100 ps | 59.2 ps at SS, 35.7 ps at FF, flat | signoff_c6b1aa9 |
-| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 308.0 ps and 52.0 ps at SS, 175.6 ps and 32.9 ps at FF, flat, worst partition | signoff_c6b1aa9 |
-| idle power ratio | at most 15% | 8.04% at TT (10.301 mW idle of 128.066 mW sustained), SRAMs excluded, estimate from RTL activity | signoff_c6b1aa9 (`make check-flat`) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, recorded | signoff_0058c35 |
+| partition setup and hold, SS and FF, both modes | 0 ps or better | setup +8.6 ps, hold +14.9 ps | signoff_0058c35 |
+| partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_0058c35 |
+| partition static IR drop | at most 1.0% (the partition's share) | passes, 11.37 mW | signoff_0058c35 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, recorded | signoff_0058c35 |
+| top setup and hold, SS and FF, both modes | 0 ps or better | setup +17.4 ps, hold +10.0 ps (sign-off's figures); all 42 items of the slack check pass | signoff_0058c35 |
+| flat setup and hold, both modes | 0 ps or better | met: setup +10.1 ps on clk_fab and +21.1 ps on clk_core at SS; hold +19.2 ps at FF functional, +10.0 ps at FF in shift | signoff_0058c35 (`make check-flat`: FLAT CHECK PASS) |
+| clk_fab insertion over the whole block | at most 595 ps | 569.9 ps at SS, 349.7 ps at FF, flat | signoff_0058c35 |
+| clk_fab skew over the whole block | at most 100 ps | 71.6 ps at SS, 43.8 ps at FF, flat | signoff_0058c35 |
+| clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 308.0 ps and 52.0 ps at SS, 175.6 ps and 32.9 ps at FF, flat, worst partition | signoff_0058c35 |
+| idle power ratio | at most 15% | 8.02% at TT (10.256 mW idle of 127.963 mW sustained), SRAMs excluded, estimate from RTL activity | signoff_0058c35 (`make check-flat`) |
 | partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
 | top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
-| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_c6b1aa9 (`make check-targets`) |
+| outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_0058c35 (`make check-targets`) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
-| SLVT share | at most 35% of cells | 3.6% partition (879 of 24,164 cells), 14.2% top (9,948 of 70,229), routed | signoff_c6b1aa9 (`make check-targets`) |
-| bank cycles per halo row | at most 66, the largest figure over the banks | 64.48 at FIFO_DEPTH 7 (sign-off's goal); 75.30 at FIFO_DEPTH 4 (miss) | signoff_c6b1aa9 (bench, test=workload); `make bench-depth BENCH_DEPTH=4` |
-| link beat lands in its bank | within 4 clk_fab cycles | the top RTL's link landing assertion holds for every beat in test=link: 32-beat bursts, rows of 1 to 16 beats back to back, single beats and bursts into closed bank gates, on both links | signoff_c6b1aa9 (bench, test=link) |
-| scan chains | every chain shifts | 18 chains of 2,516 to 3,373 bits in 3,437 cycles; the partition alone 2 chains of 2,516 to 2,546 bits in 2,610 cycles; the four-state reset check passes (220 samples) | signoff_c6b1aa9 (`make scan-shift-top scan-shift-port reset-x`) |
+| SLVT share | at most 35% of cells | 3.6% partition (879 of 24,164 cells), 13.5% top (9,545 of 70,747), routed | signoff_0058c35 (`make check-targets`) |
+| bank cycles per halo row | at most 66, the largest figure over the banks | 64.48 at FIFO_DEPTH 7 (sign-off's goal); 75.30 at FIFO_DEPTH 4 (miss) | signoff_0058c35 (bench, test=workload); `make bench-depth BENCH_DEPTH=4` |
+| link beat lands in its bank | within 4 clk_fab cycles | the top RTL's link landing assertion holds for every beat in test=link: 32-beat bursts, rows of 1 to 16 beats back to back, single beats and bursts into closed bank gates, on both links | signoff_0058c35 (bench, test=link) |
+| scan chains | every chain shifts | 18 chains of 2,516 to 3,373 bits in 3,437 cycles; the partition alone 2 chains of 2,516 to 2,546 bits in 2,610 cycles; the four-state reset check passes (220 samples) | signoff_0058c35 (`make scan-shift-top scan-shift-port reset-x`) |
 | placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
 
 ## State
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). Four repairs came later and were laid out together once: `in_ready` rises after every flush and the credit at that edge counts exactly the discarded sets (bf50fc6), a completed row enters the ring tables at the edge of its last beat, so that a link streams across row boundaries (b666858), shorter FIFO credit loops (1649b8b), and Gray pointer crossings bounded by the launching clock's period less its skew (c2cb19e). Their failing cases, the tests that failed before and pass after, and the figures are in the run record RTL repairs: credit base after a flush, row boundaries, FIFO credit loops, pointer bounds ([runs/rtl_repairs_base_rows.rst](runs/rtl_repairs_base_rows.rst)).
 
-The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit c6b1aa9. The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree now gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, the first whole top run to pass, with every timing item of its slack check. CI (`make ci`) passed on a clean clone with an empty HOME at c6b1aa9 (4 threads) and at b333f16 (8 threads), exit 0 both times; the later commits change only documents, pending rows, runs/ and, at the commit after 692ece4, the simulation-only link landing assertion, which synthesis skips (the layout was not rebuilt for it). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 0058c35, with the same figures as the layout of c6b1aa9 (its sources did not change). The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, with every timing item of its slack check. Its clock trunk, column buffers and partition pin drivers are now LVT, which brought the flat clk_fab insertion from 617.3 ps to 569.9 ps at SS, and the leaves that launch late link outputs are LVT too ([runs/top_trunk_lvt.rst](runs/top_trunk_lvt.rst)). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it. The commits after 0058c35 change only documents and runs/.
 
 Open, each check that misses also in [signoff/pending](signoff/pending):
 
-- At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle; three further attempts were measured and not kept (run record of the RTL repairs).
-- clk_fab insertion is 617.3 ps at SS against 595 ps in flat timing (638.1 ps on the layout of 9fb8261), set by the partitions' own fab trees behind the trunk's partition branches; the trunk was not rebalanced for it. Flat setup and hold meet in both modes at SS and FF.
+- At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle, and a bank loses cycles in the phases of a set in which only reads are left. Twelve probe attempts (arbiters, a credit check without the room register, an egress pointer ahead of its data) reached 69.93 at best and were not kept ([runs/bank_depth4_credit.rst](runs/bank_depth4_credit.rst) and the run record of the RTL repairs).
 - The Murphi models pass again at commit 0058c35 (run model_0058c35) but do not model the base flag or the grant hold.
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
-- Two top mutants survived in run signoff_e9c53f2: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface. This layout's run has not been read for its survivors.
+- Two top mutants survive in run signoff_0058c35 (96.7% caught), the same two as in earlier runs, and no test was added for them: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
 
 ## Release 1.0
