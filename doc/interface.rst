@@ -94,7 +94,7 @@ Applying a valid packet returns every ring pointer to its ring start and every n
 
 Packets are sent only between batches. When a packet reaches the head of the west link, a partly written link row on either link is discarded and reported on that link's error output, as a kind 2 beat would do, so that a row left incomplete by a reset in the adjacent cluster cannot hold the packet for ever. The west link discards the row that is partial in the cycle in which the packet reaches its head. The east link learns of the packet in the third cycle after the edge that accepted it at ``west_in`` and discards the row that is partial in that cycle, so an east row whose first beat is written at one of the two edges after the accepting edge is discarded as well. A packet is accepted at ``west_in`` like any other beat and enters the link input buffer from the capture register at the next edge (see Cluster links). Once it is at the head of that buffer it is held there. ``west_in_ready`` is low from the cycle after the edge at which the packet enters the buffer until its forwarded copy, if any, has left on ``east_out``. After a forwarded copy is taken, ``west_in_ready`` rises at the second clk_fab edge after the edge that transferred the copy. A packet that is not forwarded (hop count 0, or an east border) raises ``west_in_ready`` at the second clk_fab edge after the edge that applied or rejected it, which in an idle cluster is the seventh clk_fab edge after the accepting edge (the accepting edge counted as edge 0).
 
-If the packet is accepted at edge n, the beat behind it is therefore accepted at edge n+1 when ``west_in_valid`` and ``west_in_ready`` are both 1 in that cycle, and then waits in the buffer behind the packet. ``west_in_ready`` in that cycle follows the buffer rule of Cluster links, so it is 1 when the buffer held at most one beat after edge n. No beat is accepted at any later edge until ``west_in_ready`` rises again. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset or flush is in progress, and neither link output buffer holds a beat. Then, in one clk_fab cycle, the packet is applied and consumed:
+If the packet is accepted at edge n, the beat behind it is therefore accepted at edge n+1 when ``west_in_valid`` and ``west_in_ready`` are both 1 in that cycle, and then waits in the buffer behind the packet. ``west_in_ready`` in that cycle follows the buffer rule of Cluster links, so it is 1 when the buffer held at most one beat after edge n. No beat is accepted at any later edge until ``west_in_ready`` rises again. The packet is held until the cluster is idle. The cluster is idle when every ingress and egress FIFO is empty, every ring is empty (no complete and no partial row), no halo set is being read, no core or fab reset, flush, or hold of a bank's grants after a flush is in progress, and neither link output buffer holds a beat. Then, in one clk_fab cycle, the packet is applied and consumed:
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ The only freedom is the phase of the release and of the two clocks at the three 
 
 A set that bank i grants before partition i's flush ends is discarded, as after a core reset. After ``rst_fab_n`` the chip must therefore start the first batch only once every core of the cluster has seen its ``core{i}_in_ready`` rise. Otherwise a core whose flush ends late (a slower clk_core or a late synchronizer) can find its layer-0 set granted during its flush, discarded and counted in its base.
 
-A core reset overlaps a fab reset when ``rst_core{i}_n`` is low at any time from the assertion of ``rst_fab_n`` until the core side leaves the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at the 13th or 14th clk_core edge after the release of ``rst_core{i}_n``, with clk_core at 1.0 or 1.1 GHz. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules of a core reset alone apply.
+A core reset overlaps a fab reset when ``rst_core{i}_n`` is low at any time from the assertion of ``rst_fab_n`` until the core side leaves the fab reset, and it is then taken as the fab reset. The core side stays in reset until the later of the two releases and flushes once. When ``rst_core{i}_n`` is released after the core side would have left the fab reset, ``core{i}_in_ready`` rises at the 12th or 13th clk_core edge after the release of ``rst_core{i}_n``, with clk_core at 1.0 or 1.1 GHz. A core reset that is asserted later, while the flush after the fab reset still runs, does not overlap it and acts as a core reset alone. Its ports fall at the assertion, the flush runs on or is run once more, and the rules of a core reset alone apply.
 
 Core reset of partition i alone (``rst_core{i}_n``):
 
