@@ -30,7 +30,7 @@ Message model
 
 Each core sends its H rows of layer n beat by beat, waits until its credit changes and then sends layer n+1. Its port writes each beat into the ingress FIFO, which has two read sides and frees an entry only when both sides have taken it. The west side of core 0 leaves on ``west_out``, and the east side of core 2 retires each beat on arrival because it faces the border. A bank writes each beat into the ring of the row's layer and side, and the first beat of a row waits while that ring holds R rows. The tracker counts complete rows per bank, layer and side and grants a core its next halo set when both sides of its next layer hold H rows, with a border side counted as complete. A grant increments the grant count of the core. The bank then returns the H west rows and the H east rows, frees each slot after its row has been read and advances its next layer modulo NL. The west neighbour cluster sends like a core, and its core 7 gets one grant for every H rows of core 0 that leave on ``west_out``.
 
-Core 1 can be reset in mid-row, once at a time and any number of times. The reset passes through four steps: the core side stops, the fab side drops the partial row and drains the rest of its ingress FIFO, banks 0 and 2 rewind the partial row, and the core side is released. The grant count is kept, and after the release the core takes the current count as its base. A halo set that bank 1 is reading when the reset asserts, or that it grants during the reset, is read from the ring and discarded whole, so the first row that core 1 takes after the release must start a set. A configuration packet can be sent when every core and the west neighbour have sent the last rows of a batch. It sets L to 1 or 2, is held while the cluster is not idle, and is then applied. Each partition loads the new row length afterwards, and no core starts its next batch before the packet has been applied and its partition has loaded.
+Core 1 can be reset in mid-row, once at a time and any number of times. The reset passes through five steps: the core side stops, the fab side drops the partial row and drains the rest of its ingress FIFO, banks 0 and 2 rewind the partial row, the fab side ends the flush, and the core side takes the current grant count as its base and runs again. The grant count is kept. A halo set that bank 1 is reading when the reset asserts, or that it grants before the flush ends, is read from the ring and discarded whole, so the first row that core 1 takes after its base must start a set. A set granted after the flush would be delivered, so bank 1 grants none between the end of the flush and the base, which stands for the grant hold of the RTL. The two steps are separate rules, so any number of other steps can fall between them. A configuration packet can be sent when every core and the west neighbour have sent the last rows of a batch. It sets L to 1 or 2, is held while the cluster is not idle, and is then applied. Each partition loads the new row length afterwards, and no core starts its next batch before the packet has been applied and its partition has loaded.
 
 Every beat, row or grant that a state does not expect stops the check with an error. The checks are these:
 
@@ -51,6 +51,8 @@ Every beat, row or grant that a state does not expect stops the check with an er
      - a first beat while a row of that side is partly written, a beat out of order, a beat of another row and a beat beyond L are errors
    * - whole sets after a reset
      - the first row that core 1 takes after a release must be the first row of a set
+   * - the base counts exactly the discarded sets
+     - when core 1 takes its base, bank 1 must not be reading a set that is delivered, and no row of a delivered set may be returned before the base
    * - grant count
      - a grant count more than two ahead of the credits that the core has used is an error
    * - no deadlock
@@ -104,7 +106,7 @@ The sources may stop after any row, as a core does while it waits for a credit, 
 Results
 -------
 
-The figures were measured with rumur 2025.02.02 on 15 threads. Other jobs ran on the machine at the same time, at load averages of 20 to 40, so the check times are given as the range seen over the last runs.
+The figures were measured with rumur 2025.02.02 on 15 threads, while a sign-off run used 8 more threads of the machine (load average about 9 to 16).
 
 .. list-table::
    :header-rows: 1
@@ -116,19 +118,19 @@ The figures were measured with rumur 2025.02.02 on 15 threads. Other jobs ran on
      - check time
      - generation and compilation
    * - message model
-     - 8,042,592
-     - 49,264,180
+     - 8,228,556
+     - 50,316,968
      - 68 bytes
-     - 126 s to 173 s
-     - 82 s
+     - 51 s
+     - 41 s
    * - bank pipeline model
      - 2,658,720
      - 16,096,000
      - 33 bytes
-     - 48 s to 53 s
-     - 10 s
+     - 13 s
+     - 6 s
 
-Both models report no error. ``make model`` took 316 s in all at a load average of about 35, generation and compilation included. Every link beat whose ring has a free slot is written at most 2 edges after its acceptance, as the model passes with the limit set to 2 edges and fails with 1.
+Both models report no error. ``make model`` took 112 s in all, generation and compilation included. Every link beat whose ring has a free slot is written at most 2 edges after its acceptance, as the model passes with the limit set to 2 edges and fails with 1.
 
 Left out
 --------
@@ -191,6 +193,8 @@ Each counterexample below became a case that the testbench must reproduce. The f
 11. Burst into closed gates. Let partition 1 and the west link send into a closed bank gate and into a closed partition gate. No beat may be lost or written twice (copies ``p3b``, ``p4``, ``p7``).
 12. Link latency. Send one link beat into an empty input buffer with the bank gate closed, then a stream of link beats that meets the two-in-three limit. Every beat must be written within four clk_fab edges of its acceptance (copy ``p6``).
 13. Three requesters at once. Present a link write, an east write and a read to one bank in the same cycle, for several cycles. One access must be made per cycle, and the link must be granted no more than two cycles in three (copy ``p5``).
+
+14. Grant at the end of a flush. Let core i's next set become due within a few cycles of the end of its flush, at clk_core periods from 0.909 to 3 ns and at several phases. The credit at the first rise of ``core{i}_in_ready`` must count exactly the discarded sets, and every later set must arrive whole (copies ``m12``, ``m12b``; the testbench's run ``test=reset_timing``).
 
 Checks seen failing
 -------------------
@@ -256,6 +260,14 @@ Each property was seen to fail once on a deliberately broken copy of a model, ma
      - a set that bank 1 is reading when the reset asserts is not discarded
      - halo set returned to a partition in reset
      - 4,589
+   * - ``m12``
+     - bank 1 grants between the end of the flush and the base
+     - halo set returned before the core took its base
+     - 3,997
+   * - ``m12b``
+     - the same, and rows may be returned before the base
+     - set in the base is delivered
+     - 7,615
    * - ``p1``
      - no first-beat wait
      - unread row overwritten

@@ -70,7 +70,7 @@ type
     id: row_id_t;
   end;
 
-  reset_phase_t: enum { Running, InReset, Draining, Rewinding };
+  reset_phase_t: enum { Running, InReset, Draining, Rewinding, Holding };
 
   port_t: record
     ingress: array [ingress_index_t] of ingress_entry;
@@ -446,7 +446,7 @@ end;
 -- tracker and read engine
 ruleset b: core_t do
   rule "bank grants halo set"
-    !bank[b].reading &
+    !bank[b].reading & port[b].phase != Holding &
     forall s: side_t do
       IsBorder(b, s) | bank[b].ring[bank[b].next_layer][s].complete >= halo_depth
     endforall
@@ -473,7 +473,7 @@ ruleset b: core_t do
       core[b].credits := core[b].credits + 1;
 
       k.reading := true;
-      k.discarding := port[b].phase != Running;
+      k.discarding := port[b].phase != Running & port[b].phase != Holding;
       k.read_layer := k.next_layer;
       k.read_side := WEST;
       k.read_index := 0;
@@ -517,6 +517,9 @@ ruleset b: core_t do
       endif;
 
       if !k.discarding then
+        if port[b].phase = Holding then
+          error "halo set returned before the core took its base";
+        endif;
         if port[b].phase != Running then
           error "halo set returned to a partition in reset";
         endif;
@@ -615,13 +618,26 @@ ruleset s: side_t do
   end;
 endruleset;
 
-rule "middle core reset released"
+-- the fab side ends the flush, so a set granted from here on would be
+-- delivered. The core side raises in_ready and takes its base some cycles
+-- later, and the bank holds its grants until then.
+rule "middle core flush ends"
   port[RESET_CORE].phase = Rewinding &
   port[RESET_CORE].rewound[WEST] & port[RESET_CORE].rewound[EAST]
 ==>
 begin
-  port[RESET_CORE].phase := Running;
+  port[RESET_CORE].phase := Holding;
   undefine port[RESET_CORE].rewound;
+end;
+
+rule "middle core takes its base"
+  port[RESET_CORE].phase = Holding
+==>
+begin
+  if bank[RESET_CORE].reading & !bank[RESET_CORE].discarding then
+    error "set in the base is delivered";
+  endif;
+  port[RESET_CORE].phase := Running;
   core[RESET_CORE].credits := 0;
   core[RESET_CORE].expect_known := false;
   undefine core[RESET_CORE].expect;
