@@ -1,7 +1,7 @@
 Bank throughput at FIFO_DEPTH 4: arbiters and credit loops
 ==========================================================
 
-At FIFO_DEPTH 4 the workload gives 75.30 clk_fab cycles per row on the busiest bank (bank 6), against the 66 of the specification's targets. This record follows the three attempts of the run record of the RTL repairs with nine more, each in a probe copy of the RTL at commit 0cf504d. Every figure is the workload's own (test=workload, ``make bench-depth-one BENCH_DEPTH=4``, Verilator, the largest figure over the eight banks). None of the changes was kept, and the design's RTL is unchanged.
+At FIFO_DEPTH 4 the workload gives 75.30 clk_fab cycles per row on the busiest bank (bank 6), against the 66 of the specification's targets. This record follows the three attempts of the run record of the RTL repairs with twelve more, each in a probe copy of the RTL (nine at commit 0cf504d, three at 445ea50). Every figure is the workload's own (test=workload, ``make bench-depth-one BENCH_DEPTH=4``, Verilator, the largest figure over the eight banks). None of the changes was kept, and the design's RTL is unchanged.
 
 Where the cycles go
 -------------------
@@ -45,6 +45,14 @@ Attempts
      - 66.71
    * - no room register, and the egress write pointer stepped at the read grant, one edge ahead of the data (loop about 4.8 cycles)
      - 67.73
+   * - the next set granted while the set before it is still read (one grant ahead, counted in the credit at once), room register kept
+     - 72.63
+   * - one grant ahead, and no room register
+     - 71.82
+   * - one grant ahead, no room register, and the read first while at most one credit is out
+     - 72.73
+
+The last three rows were probed later, on the RTL of commit 445ea50, to test the other loop of the workload: a core sends its next rows only once its credit changes, and a bank grants only after the previous set's last beat is read, so slow reads also delay the neighbours' writes. Granting one set ahead brings every bank to the same figure (72.6) but gains less than 3 cycles a row. It would also change the credit rule after a reset and the grant bound of the protocol models, so it was measured only.
 
 Giving the read priority makes the bank's own reads faster but slows the writes of the neighbours' rows, which every other set waits for, so it loses overall. The room register's cycle is worth about 5 cycles a row, at the cost of a combinational path from the partition's synchronizer through the arbiter to the SRAM pins, which the layout has not been timed with. Even a fifth egress entry with the shorter check misses the target by 0.71, and a pointer that leads its data (which would need a bounded data path across the crossing, an unsafe practice that was tried only as a measure) misses by 1.73.
 
