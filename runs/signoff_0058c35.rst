@@ -76,6 +76,8 @@ The mutant check caught 29 of 30 mutants (96.7%) and 19 of 20 control mutants (9
      - FAIL (insertion)
      - PASS
 
+``runs/trunk_report.txt`` and ``runs/trunk_report.csv`` are copies of ``build/flat/trunk.txt`` and ``build/flat/trunk.csv`` from this run, written by ``scripts/trunk_report.py`` (``make trunk-report``).
+
 Flat timing meets every target of the specification, and both levels sign off, at the design's FIFO_DEPTH of 7. The throughput target at FIFO_DEPTH 4 stays open (run record Bank throughput at FIFO_DEPTH 4).
 
 Not run in this run: the hand-off views (``make handoff``) and ``signoff run --release``.

@@ -1,154 +1,154 @@
 corner,quantity,object,value,unit,sinks
-ss,arrival_early,u_gate_port0/u_cell/CLK,212.3,ps,1
-ss,arrival_late,u_gate_port0/u_cell/CLK,251.5,ps,1
-ss,arrival_early,u_gate_bank0/u_cell/CLK,259.8,ps,1
-ss,arrival_late,u_gate_bank0/u_cell/CLK,307.5,ps,1
-ss,arrival_early,u_port0/clk_fab,275.1,ps,1
-ss,arrival_late,u_port0/clk_fab,325.9,ps,1
-ss,arrival_early,u_gate_port1/u_cell/CLK,212.1,ps,1
-ss,arrival_late,u_gate_port1/u_cell/CLK,251.3,ps,1
-ss,arrival_early,u_gate_bank1/u_cell/CLK,259.8,ps,1
-ss,arrival_late,u_gate_bank1/u_cell/CLK,307.5,ps,1
-ss,arrival_early,u_port1/clk_fab,275.1,ps,1
-ss,arrival_late,u_port1/clk_fab,325.8,ps,1
-ss,arrival_early,u_gate_port2/u_cell/CLK,212.8,ps,1
-ss,arrival_late,u_gate_port2/u_cell/CLK,252.1,ps,1
-ss,arrival_early,u_gate_bank2/u_cell/CLK,240.7,ps,1
-ss,arrival_late,u_gate_bank2/u_cell/CLK,285.4,ps,1
-ss,arrival_early,u_port2/clk_fab,275.2,ps,1
-ss,arrival_late,u_port2/clk_fab,326.0,ps,1
-ss,arrival_early,u_gate_port3/u_cell/CLK,212.6,ps,1
-ss,arrival_late,u_gate_port3/u_cell/CLK,251.8,ps,1
-ss,arrival_early,u_gate_bank3/u_cell/CLK,240.5,ps,1
-ss,arrival_late,u_gate_bank3/u_cell/CLK,285.2,ps,1
-ss,arrival_early,u_port3/clk_fab,275.3,ps,1
-ss,arrival_late,u_port3/clk_fab,326.1,ps,1
-ss,arrival_early,u_gate_port4/u_cell/CLK,211.8,ps,1
-ss,arrival_late,u_gate_port4/u_cell/CLK,250.9,ps,1
-ss,arrival_early,u_gate_bank4/u_cell/CLK,239.7,ps,1
-ss,arrival_late,u_gate_bank4/u_cell/CLK,284.3,ps,1
-ss,arrival_early,u_port4/clk_fab,274.5,ps,1
-ss,arrival_late,u_port4/clk_fab,325.2,ps,1
-ss,arrival_early,u_gate_port5/u_cell/CLK,211.7,ps,1
-ss,arrival_late,u_gate_port5/u_cell/CLK,250.8,ps,1
-ss,arrival_early,u_gate_bank5/u_cell/CLK,259.3,ps,1
-ss,arrival_late,u_gate_bank5/u_cell/CLK,306.9,ps,1
-ss,arrival_early,u_port5/clk_fab,274.7,ps,1
-ss,arrival_late,u_port5/clk_fab,325.4,ps,1
-ss,arrival_early,u_gate_port6/u_cell/CLK,210.1,ps,1
-ss,arrival_late,u_gate_port6/u_cell/CLK,249.0,ps,1
-ss,arrival_early,u_gate_bank6/u_cell/CLK,277.2,ps,1
-ss,arrival_late,u_gate_bank6/u_cell/CLK,327.4,ps,1
-ss,arrival_early,u_port6/clk_fab,272.9,ps,1
-ss,arrival_late,u_port6/clk_fab,323.5,ps,1
-ss,arrival_early,u_gate_port7/u_cell/CLK,209.9,ps,1
-ss,arrival_late,u_gate_port7/u_cell/CLK,248.7,ps,1
-ss,arrival_early,u_gate_bank7/u_cell/CLK,237.8,ps,1
-ss,arrival_late,u_gate_bank7/u_cell/CLK,282.2,ps,1
-ss,arrival_early,u_port7/clk_fab,272.5,ps,1
-ss,arrival_late,u_port7/clk_fab,322.9,ps,1
-ss,clk_fab_insertion,block,566.5,ps,24714
-ss,clk_fab_earliest,block,416.4,ps,24714
-ss,clk_fab_skew,block,69.5,ps,24714
-ss,clk_core_insertion,u_port0,318.0,ps,2547
-ss,clk_core_earliest,u_port0,213.4,ps,2547
-ss,clk_core_skew,u_port0,51.0,ps,2547
-ss,clk_core_insertion,u_port1,318.0,ps,2547
-ss,clk_core_earliest,u_port1,213.4,ps,2547
-ss,clk_core_skew,u_port1,51.0,ps,2547
-ss,clk_core_insertion,u_port2,318.0,ps,2547
-ss,clk_core_earliest,u_port2,213.4,ps,2547
-ss,clk_core_skew,u_port2,51.0,ps,2547
-ss,clk_core_insertion,u_port3,318.2,ps,2547
-ss,clk_core_earliest,u_port3,213.6,ps,2547
-ss,clk_core_skew,u_port3,51.0,ps,2547
-ss,clk_core_insertion,u_port4,318.0,ps,2547
-ss,clk_core_earliest,u_port4,213.4,ps,2547
-ss,clk_core_skew,u_port4,51.0,ps,2547
-ss,clk_core_insertion,u_port5,318.0,ps,2547
-ss,clk_core_earliest,u_port5,213.4,ps,2547
-ss,clk_core_skew,u_port5,51.0,ps,2547
-ss,clk_core_insertion,u_port6,318.0,ps,2547
-ss,clk_core_earliest,u_port6,213.4,ps,2547
-ss,clk_core_skew,u_port6,51.0,ps,2547
-ss,clk_core_insertion,u_port7,318.3,ps,2547
-ss,clk_core_earliest,u_port7,213.6,ps,2547
-ss,clk_core_skew,u_port7,51.0,ps,2547
-ff,arrival_early,u_gate_port0/u_cell/CLK,127.0,ps,1
-ff,arrival_late,u_gate_port0/u_cell/CLK,150.8,ps,1
-ff,arrival_early,u_gate_bank0/u_cell/CLK,151.7,ps,1
-ff,arrival_late,u_gate_bank0/u_cell/CLK,179.7,ps,1
-ff,arrival_early,u_port0/clk_fab,159.3,ps,1
-ff,arrival_late,u_port0/clk_fab,188.5,ps,1
-ff,arrival_early,u_gate_port1/u_cell/CLK,126.8,ps,1
-ff,arrival_late,u_gate_port1/u_cell/CLK,150.6,ps,1
-ff,arrival_early,u_gate_bank1/u_cell/CLK,151.7,ps,1
-ff,arrival_late,u_gate_bank1/u_cell/CLK,179.7,ps,1
-ff,arrival_early,u_port1/clk_fab,159.1,ps,1
-ff,arrival_late,u_port1/clk_fab,188.4,ps,1
-ff,arrival_early,u_gate_port2/u_cell/CLK,127.6,ps,1
-ff,arrival_late,u_gate_port2/u_cell/CLK,151.5,ps,1
-ff,arrival_early,u_gate_bank2/u_cell/CLK,142.2,ps,1
-ff,arrival_late,u_gate_bank2/u_cell/CLK,168.8,ps,1
-ff,arrival_early,u_port2/clk_fab,159.7,ps,1
-ff,arrival_late,u_port2/clk_fab,189.0,ps,1
-ff,arrival_early,u_gate_port3/u_cell/CLK,127.4,ps,1
-ff,arrival_late,u_gate_port3/u_cell/CLK,151.2,ps,1
-ff,arrival_early,u_gate_bank3/u_cell/CLK,142.1,ps,1
-ff,arrival_late,u_gate_bank3/u_cell/CLK,168.7,ps,1
-ff,arrival_early,u_port3/clk_fab,159.6,ps,1
-ff,arrival_late,u_port3/clk_fab,188.9,ps,1
-ff,arrival_early,u_gate_port4/u_cell/CLK,126.9,ps,1
-ff,arrival_late,u_gate_port4/u_cell/CLK,150.7,ps,1
-ff,arrival_early,u_gate_bank4/u_cell/CLK,141.5,ps,1
-ff,arrival_late,u_gate_bank4/u_cell/CLK,168.0,ps,1
-ff,arrival_early,u_port4/clk_fab,159.1,ps,1
-ff,arrival_late,u_port4/clk_fab,188.3,ps,1
-ff,arrival_early,u_gate_port5/u_cell/CLK,126.8,ps,1
-ff,arrival_late,u_gate_port5/u_cell/CLK,150.6,ps,1
-ff,arrival_early,u_gate_bank5/u_cell/CLK,151.6,ps,1
-ff,arrival_late,u_gate_bank5/u_cell/CLK,179.5,ps,1
-ff,arrival_early,u_port5/clk_fab,159.1,ps,1
-ff,arrival_late,u_port5/clk_fab,188.3,ps,1
-ff,arrival_early,u_gate_port6/u_cell/CLK,125.1,ps,1
-ff,arrival_late,u_gate_port6/u_cell/CLK,148.7,ps,1
-ff,arrival_early,u_gate_bank6/u_cell/CLK,159.9,ps,1
-ff,arrival_late,u_gate_bank6/u_cell/CLK,189.0,ps,1
-ff,arrival_early,u_port6/clk_fab,157.5,ps,1
-ff,arrival_late,u_port6/clk_fab,186.5,ps,1
-ff,arrival_early,u_gate_port7/u_cell/CLK,124.9,ps,1
-ff,arrival_late,u_gate_port7/u_cell/CLK,148.4,ps,1
-ff,arrival_early,u_gate_bank7/u_cell/CLK,139.6,ps,1
-ff,arrival_late,u_gate_bank7/u_cell/CLK,165.9,ps,1
-ff,arrival_early,u_port7/clk_fab,157.1,ps,1
-ff,arrival_late,u_port7/clk_fab,186.0,ps,1
-ff,clk_fab_insertion,block,341.2,ps,24714
-ff,clk_fab_earliest,block,240.1,ps,24714
-ff,clk_fab_skew,block,54.6,ps,24714
-ff,clk_core_insertion,u_port0,182.5,ps,2547
-ff,clk_core_earliest,u_port0,119.3,ps,2547
-ff,clk_core_skew,u_port0,34.7,ps,2547
-ff,clk_core_insertion,u_port1,182.5,ps,2547
-ff,clk_core_earliest,u_port1,119.3,ps,2547
-ff,clk_core_skew,u_port1,34.7,ps,2547
-ff,clk_core_insertion,u_port2,182.5,ps,2547
-ff,clk_core_earliest,u_port2,119.3,ps,2547
-ff,clk_core_skew,u_port2,34.7,ps,2547
-ff,clk_core_insertion,u_port3,182.6,ps,2547
-ff,clk_core_earliest,u_port3,119.4,ps,2547
-ff,clk_core_skew,u_port3,34.7,ps,2547
-ff,clk_core_insertion,u_port4,182.5,ps,2547
-ff,clk_core_earliest,u_port4,119.3,ps,2547
-ff,clk_core_skew,u_port4,34.7,ps,2547
-ff,clk_core_insertion,u_port5,182.5,ps,2547
-ff,clk_core_earliest,u_port5,119.3,ps,2547
-ff,clk_core_skew,u_port5,34.7,ps,2547
-ff,clk_core_insertion,u_port6,182.5,ps,2547
-ff,clk_core_earliest,u_port6,119.3,ps,2547
-ff,clk_core_skew,u_port6,34.7,ps,2547
-ff,clk_core_insertion,u_port7,182.6,ps,2547
-ff,clk_core_earliest,u_port7,119.4,ps,2547
-ff,clk_core_skew,u_port7,34.7,ps,2547
-power,sustained_power,standard_cells,123.236,mW,45074
-power,idle_power,standard_cells,7.071,mW,45074
-power,idle_ratio,standard_cells,0.0574,share,45074
+ss,arrival_early,u_gate_port0/u_cell/CLK,221.6,ps,1
+ss,arrival_late,u_gate_port0/u_cell/CLK,254.8,ps,1
+ss,arrival_early,u_gate_bank0/u_cell/CLK,253.3,ps,1
+ss,arrival_late,u_gate_bank0/u_cell/CLK,292.1,ps,1
+ss,arrival_early,u_port0/clk_fab,281.1,ps,1
+ss,arrival_late,u_port0/clk_fab,324.8,ps,1
+ss,arrival_early,u_gate_port1/u_cell/CLK,222.6,ps,1
+ss,arrival_late,u_gate_port1/u_cell/CLK,255.9,ps,1
+ss,arrival_early,u_gate_bank1/u_cell/CLK,294.3,ps,1
+ss,arrival_late,u_gate_bank1/u_cell/CLK,339.0,ps,1
+ss,arrival_early,u_port1/clk_fab,283.3,ps,1
+ss,arrival_late,u_port1/clk_fab,327.0,ps,1
+ss,arrival_early,u_gate_port2/u_cell/CLK,220.5,ps,1
+ss,arrival_late,u_gate_port2/u_cell/CLK,253.7,ps,1
+ss,arrival_early,u_gate_bank2/u_cell/CLK,250.8,ps,1
+ss,arrival_late,u_gate_bank2/u_cell/CLK,289.6,ps,1
+ss,arrival_early,u_port2/clk_fab,279.5,ps,1
+ss,arrival_late,u_port2/clk_fab,323.3,ps,1
+ss,arrival_early,u_gate_port3/u_cell/CLK,220.1,ps,1
+ss,arrival_late,u_gate_port3/u_cell/CLK,253.2,ps,1
+ss,arrival_early,u_gate_bank3/u_cell/CLK,270.0,ps,1
+ss,arrival_late,u_gate_bank3/u_cell/CLK,311.6,ps,1
+ss,arrival_early,u_port3/clk_fab,278.4,ps,1
+ss,arrival_late,u_port3/clk_fab,321.9,ps,1
+ss,arrival_early,u_gate_port4/u_cell/CLK,216.1,ps,1
+ss,arrival_late,u_gate_port4/u_cell/CLK,248.7,ps,1
+ss,arrival_early,u_gate_bank4/u_cell/CLK,266.3,ps,1
+ss,arrival_late,u_gate_bank4/u_cell/CLK,307.6,ps,1
+ss,arrival_early,u_port4/clk_fab,274.6,ps,1
+ss,arrival_late,u_port4/clk_fab,317.9,ps,1
+ss,arrival_early,u_gate_port5/u_cell/CLK,215.4,ps,1
+ss,arrival_late,u_gate_port5/u_cell/CLK,248.0,ps,1
+ss,arrival_early,u_gate_bank5/u_cell/CLK,245.7,ps,1
+ss,arrival_late,u_gate_bank5/u_cell/CLK,283.9,ps,1
+ss,arrival_early,u_port5/clk_fab,274.3,ps,1
+ss,arrival_late,u_port5/clk_fab,317.5,ps,1
+ss,arrival_early,u_gate_port6/u_cell/CLK,217.6,ps,1
+ss,arrival_late,u_gate_port6/u_cell/CLK,250.4,ps,1
+ss,arrival_early,u_gate_bank6/u_cell/CLK,268.8,ps,1
+ss,arrival_late,u_gate_bank6/u_cell/CLK,310.2,ps,1
+ss,arrival_early,u_port6/clk_fab,277.1,ps,1
+ss,arrival_late,u_port6/clk_fab,320.3,ps,1
+ss,arrival_early,u_gate_port7/u_cell/CLK,216.4,ps,1
+ss,arrival_late,u_gate_port7/u_cell/CLK,249.0,ps,1
+ss,arrival_early,u_gate_bank7/u_cell/CLK,266.8,ps,1
+ss,arrival_late,u_gate_bank7/u_cell/CLK,308.1,ps,1
+ss,arrival_early,u_port7/clk_fab,275.6,ps,1
+ss,arrival_late,u_port7/clk_fab,318.8,ps,1
+ss,clk_fab_insertion,block,569.9,ps,26910
+ss,clk_fab_earliest,block,423.7,ps,26910
+ss,clk_fab_skew,block,71.6,ps,26910
+ss,clk_core_insertion,u_port0,307.8,ps,2548
+ss,clk_core_earliest,u_port0,210.2,ps,2548
+ss,clk_core_skew,u_port0,52.0,ps,2548
+ss,clk_core_insertion,u_port1,307.7,ps,2548
+ss,clk_core_earliest,u_port1,210.1,ps,2548
+ss,clk_core_skew,u_port1,52.0,ps,2548
+ss,clk_core_insertion,u_port2,308.0,ps,2548
+ss,clk_core_earliest,u_port2,210.4,ps,2548
+ss,clk_core_skew,u_port2,52.0,ps,2548
+ss,clk_core_insertion,u_port3,307.8,ps,2548
+ss,clk_core_earliest,u_port3,210.3,ps,2548
+ss,clk_core_skew,u_port3,52.0,ps,2548
+ss,clk_core_insertion,u_port4,307.7,ps,2548
+ss,clk_core_earliest,u_port4,210.1,ps,2548
+ss,clk_core_skew,u_port4,52.0,ps,2548
+ss,clk_core_insertion,u_port5,307.6,ps,2548
+ss,clk_core_earliest,u_port5,210.1,ps,2548
+ss,clk_core_skew,u_port5,52.0,ps,2548
+ss,clk_core_insertion,u_port6,307.9,ps,2548
+ss,clk_core_earliest,u_port6,210.3,ps,2548
+ss,clk_core_skew,u_port6,52.0,ps,2548
+ss,clk_core_insertion,u_port7,308.0,ps,2548
+ss,clk_core_earliest,u_port7,210.4,ps,2548
+ss,clk_core_skew,u_port7,52.0,ps,2548
+ff,arrival_early,u_gate_port0/u_cell/CLK,145.4,ps,1
+ff,arrival_late,u_gate_port0/u_cell/CLK,166.8,ps,1
+ff,arrival_early,u_gate_bank0/u_cell/CLK,162.3,ps,1
+ff,arrival_late,u_gate_bank0/u_cell/CLK,186.6,ps,1
+ff,arrival_early,u_port0/clk_fab,177.6,ps,1
+ff,arrival_late,u_port0/clk_fab,204.1,ps,1
+ff,arrival_early,u_gate_port1/u_cell/CLK,146.5,ps,1
+ff,arrival_late,u_gate_port1/u_cell/CLK,167.9,ps,1
+ff,arrival_early,u_gate_bank1/u_cell/CLK,184.1,ps,1
+ff,arrival_late,u_gate_bank1/u_cell/CLK,211.3,ps,1
+ff,arrival_early,u_port1/clk_fab,179.2,ps,1
+ff,arrival_late,u_port1/clk_fab,205.8,ps,1
+ff,arrival_early,u_gate_port2/u_cell/CLK,144.8,ps,1
+ff,arrival_late,u_gate_port2/u_cell/CLK,166.1,ps,1
+ff,arrival_early,u_gate_bank2/u_cell/CLK,161.1,ps,1
+ff,arrival_late,u_gate_bank2/u_cell/CLK,185.2,ps,1
+ff,arrival_early,u_port2/clk_fab,176.8,ps,1
+ff,arrival_late,u_port2/clk_fab,203.2,ps,1
+ff,arrival_early,u_gate_port3/u_cell/CLK,144.5,ps,1
+ff,arrival_late,u_gate_port3/u_cell/CLK,165.6,ps,1
+ff,arrival_early,u_gate_bank3/u_cell/CLK,170.8,ps,1
+ff,arrival_late,u_gate_bank3/u_cell/CLK,196.2,ps,1
+ff,arrival_early,u_port3/clk_fab,176.0,ps,1
+ff,arrival_late,u_port3/clk_fab,202.2,ps,1
+ff,arrival_early,u_gate_port4/u_cell/CLK,141.2,ps,1
+ff,arrival_late,u_gate_port4/u_cell/CLK,162.1,ps,1
+ff,arrival_early,u_gate_bank4/u_cell/CLK,167.8,ps,1
+ff,arrival_late,u_gate_bank4/u_cell/CLK,192.9,ps,1
+ff,arrival_early,u_port4/clk_fab,173.0,ps,1
+ff,arrival_late,u_port4/clk_fab,199.0,ps,1
+ff,arrival_early,u_gate_port5/u_cell/CLK,140.6,ps,1
+ff,arrival_late,u_gate_port5/u_cell/CLK,161.4,ps,1
+ff,arrival_early,u_gate_bank5/u_cell/CLK,156.9,ps,1
+ff,arrival_late,u_gate_bank5/u_cell/CLK,180.5,ps,1
+ff,arrival_early,u_port5/clk_fab,172.5,ps,1
+ff,arrival_late,u_port5/clk_fab,198.4,ps,1
+ff,arrival_early,u_gate_port6/u_cell/CLK,142.7,ps,1
+ff,arrival_late,u_gate_port6/u_cell/CLK,163.7,ps,1
+ff,arrival_early,u_gate_bank6/u_cell/CLK,169.7,ps,1
+ff,arrival_late,u_gate_bank6/u_cell/CLK,195.1,ps,1
+ff,arrival_early,u_port6/clk_fab,174.9,ps,1
+ff,arrival_late,u_port6/clk_fab,201.0,ps,1
+ff,arrival_early,u_gate_port7/u_cell/CLK,141.4,ps,1
+ff,arrival_late,u_gate_port7/u_cell/CLK,162.2,ps,1
+ff,arrival_early,u_gate_bank7/u_cell/CLK,168.1,ps,1
+ff,arrival_late,u_gate_bank7/u_cell/CLK,193.1,ps,1
+ff,arrival_early,u_port7/clk_fab,173.3,ps,1
+ff,arrival_late,u_port7/clk_fab,199.2,ps,1
+ff,clk_fab_insertion,block,349.7,ps,26910
+ff,clk_fab_earliest,block,262.0,ps,26910
+ff,clk_fab_skew,block,43.8,ps,26910
+ff,clk_core_insertion,u_port0,175.6,ps,2548
+ff,clk_core_earliest,u_port0,118.7,ps,2548
+ff,clk_core_skew,u_port0,32.9,ps,2548
+ff,clk_core_insertion,u_port1,175.5,ps,2548
+ff,clk_core_earliest,u_port1,118.7,ps,2548
+ff,clk_core_skew,u_port1,32.9,ps,2548
+ff,clk_core_insertion,u_port2,175.6,ps,2548
+ff,clk_core_earliest,u_port2,118.8,ps,2548
+ff,clk_core_skew,u_port2,32.9,ps,2548
+ff,clk_core_insertion,u_port3,175.6,ps,2548
+ff,clk_core_earliest,u_port3,118.7,ps,2548
+ff,clk_core_skew,u_port3,32.9,ps,2548
+ff,clk_core_insertion,u_port4,175.5,ps,2548
+ff,clk_core_earliest,u_port4,118.7,ps,2548
+ff,clk_core_skew,u_port4,32.9,ps,2548
+ff,clk_core_insertion,u_port5,175.5,ps,2548
+ff,clk_core_earliest,u_port5,118.7,ps,2548
+ff,clk_core_skew,u_port5,32.9,ps,2548
+ff,clk_core_insertion,u_port6,175.6,ps,2548
+ff,clk_core_earliest,u_port6,118.7,ps,2548
+ff,clk_core_skew,u_port6,32.9,ps,2548
+ff,clk_core_insertion,u_port7,175.6,ps,2548
+ff,clk_core_earliest,u_port7,118.8,ps,2548
+ff,clk_core_skew,u_port7,32.9,ps,2548
+power,sustained_power,standard_cells,127.963,mW,47278
+power,idle_power,standard_cells,10.256,mW,47278
+power,idle_ratio,standard_cells,0.0802,share,47278
