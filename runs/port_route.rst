@@ -88,6 +88,8 @@ The congestion report places these edges at x = 59 to 60 um in the top rows, at 
 
 The GDS merge found a layout for every cell and no orphan cell. The views are ``hxu_port.lef`` (``write_abstract_lef -bloat_occupied_layers``) and ``hxu_port_{ss,tt,ff}.lib``, each corner in a session of its own from the func SDC without the driving cells. The SS model gives 364 ps from ``clk_core`` to ``out_valid`` at the smallest table point, against 201 ps in the FF model.
 
+``make picture-port`` redraws the picture below from the latest routed partition, so it now shows the partition of run signoff_0058c35, not the layout of this record.
+
 .. image:: hxu_port_route.png
 
 Not checked
