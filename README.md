@@ -27,8 +27,8 @@ The figures come from the clean `make signoff` at commit 0058c35 (run signoff_00
 | clk_fab skew over the whole block | at most 100 ps | 71.6 ps at SS, 43.8 ps at FF, flat | signoff_0058c35 |
 | clk_core insertion and skew in a partition | at most 350 ps, 80 ps | 308.0 ps and 52.0 ps at SS, 175.6 ps and 32.9 ps at FF, flat, worst partition | signoff_0058c35 |
 | idle power ratio | at most 15% | 8.02% at TT (10.256 mW idle of 127.963 mW sustained), SRAMs excluded, estimate from RTL activity | signoff_0058c35 (`make check-flat`) |
-| partition utilization | 58% | 58.5% at placement, 63.8% routed | release_signoff |
-| top utilization | 52% | 52.5% at placement, 53.5% routed | release_signoff |
+| partition utilization | 58% | 58.9% at placement, 65.3% routed | signoff_0058c35 (the placement stage's utilization script; sign-off's `utilisation_pct` routed) |
+| top utilization | 52% | 52.5% at placement, 53.1% routed | signoff_0058c35 |
 | outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_0058c35 (`make check-targets`) |
 | channels between partitions | at most 12 um | 4.19 um | release_signoff |
 | SLVT share | at most 35% of cells | 3.6% partition (879 of 24,164 cells), 13.5% top (9,545 of 70,747), routed | signoff_0058c35 (`make check-targets`) |
