@@ -231,7 +231,7 @@ The tracker counts complete rows per bank, layer and side. Bank i keeps a next-l
 
 A border side is returned as H rows of L zero beats. The tag of every returned beat is ``{layer n, kind 0, row}`` with row = ``{side, 9'b0, index[1:0]}``, where side is 0 for the west neighbor's rows and 1 for the east neighbor's, and index counts the rows of that side within the set from 0 to H-1.
 
-A core may send the rows of its next layer as soon as its credit has changed. It must accept ``out_*`` beats for every set granted; the block does not reorder or drop them.
+A core may send the rows of its next layer as soon as its credit has changed. It must accept ``out_*`` beats for every set granted, and the block neither reorders nor drops them.
 
 Cluster links
 -------------
@@ -252,7 +252,7 @@ Bank arbitration
 
 Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its own core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted while another requester of the bank has a request in that cycle. A link alone on its bank is granted at every edge. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. A link beat that reaches the head of its input buffer at the edge after the one that accepted it at the port, and whose ring has a free slot, is written in its bank at most 4 clk_fab edges after the accepting edge while no other requester of the bank has a request, including the edge that opens a closed bank gate. Under contention the two-in-three limit can add one edge for a stream that keeps to that limit.
 
-The order in which two sources' beats reach the two sides of one bank is free; each side keeps its own order. Order between the west and east halves of a halo set is fixed by the grant rule above.
+The order in which two sources' beats reach the two sides of one bank is free, and each side keeps its own order. Order between the west and east halves of a halo set is fixed by the grant rule above.
 
 Tag checks and errors
 ---------------------

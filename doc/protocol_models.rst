@@ -194,7 +194,7 @@ Each counterexample below became a case that the testbench must reproduce. The f
 12. Link latency. Send one link beat into an empty input buffer with the bank gate closed, then a stream of link beats that meets the two-in-three limit. Every beat must be written within four clk_fab edges of its acceptance (copy ``p6``).
 13. Three requesters at once. Present a link write, an east write and a read to one bank in the same cycle, for several cycles. One access must be made per cycle, and the link must be granted no more than two cycles in three (copy ``p5``).
 
-14. Grant at the end of a flush. Let core i's next set become due within a few cycles of the end of its flush, at clk_core periods from 0.909 to 3 ns and at several phases. The credit at the first rise of ``core{i}_in_ready`` must count exactly the discarded sets, and every later set must arrive whole (copies ``m12``, ``m12b``; the testbench's run ``test=reset_timing``).
+14. Grant at the end of a flush. Let core i's next set become due within a few cycles of the end of its flush, at clk_core periods from 0.909 to 3 ns and at several phases. The credit at the first rise of ``core{i}_in_ready`` must count exactly the discarded sets, and every later set must arrive whole (copies ``m12`` and ``m12b``, and the testbench's run ``test=reset_timing``).
 
 Checks seen failing
 -------------------

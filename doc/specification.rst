@@ -575,7 +575,7 @@ The delays were measured by ``make strip-delays`` on the placed top (``BUFx6f`` 
 
 The strip's outputs first had ``BUFx2`` cells and reached 60.8 ps, and the budgets then took that latest output delay for the inputs as well (436 ps in, 492 ps out). A ``BUFx12f`` clock buffer was tried and came out slower (28.3 to 36.0 ps), because the port's ``BUFx2`` driver sees its larger input.
 
-Every clk_core register of the partition sits behind the buffer at the ``clk_core`` pin and the scan clock mux, and the outputs' budget leaves the tree about 280 ps of the 411 ps inside the partition. Synthesis maps the mux to an ``OA222``, through whose three-high stack the clock took 45 to 50 ps at SS; the clock tree stage replaces it with an ``AO22`` of the same function (its select and inverse stay as synthesis made them) and the pin's buffer with a ``BUFx4f`` of the low threshold, which took about 27 ps off every arrival. Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival where their tree allows. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 60 ps ahead by two ``BUFx2`` pad buffers, which puts its earliest registers 39.0 ps before the mean arrival at SS, inside the port registers' window of 5% of the period that sign-off's clocks check allows (two ``BUFx4f`` pads at 65 ps had put them 49.6 ps before it). The core reset synchronizer's second stage, the one flop with an asynchronous reset that the kit has, takes its low-threshold flavor, since its clock to output of 90 ps in the regular one was the largest part of those outputs' paths. Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer; the sixteen worst paths to each gated output name the nets on them, so that every register that gates an output counts. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need hold delay of several hundred ps at SS to meet hold at FF, and the hold repair on estimated wires left more than that on some paths, so the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials.
+Every clk_core register of the partition sits behind the buffer at the ``clk_core`` pin and the scan clock mux, and the outputs' budget leaves the tree about 280 ps of the 411 ps inside the partition. Synthesis maps the mux to an ``OA222``, through whose three-high stack the clock took 45 to 50 ps at SS, so the clock tree stage replaces it with an ``AO22`` of the same function (its select and inverse stay as synthesis made them) and the pin's buffer with a ``BUFx4f`` of the low threshold, which took about 27 ps off every arrival. Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival where their tree allows. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 60 ps ahead by two ``BUFx2`` pad buffers, which puts its earliest registers 39.0 ps before the mean arrival at SS, inside the port registers' window of 5% of the period that sign-off's clocks check allows (two ``BUFx4f`` pads at 65 ps had put them 49.6 ps before it). The core reset synchronizer's second stage, the one flop with an asynchronous reset that the kit has, takes its low-threshold flavor, since its clock to output of 90 ps in the regular one was the largest part of those outputs' paths. Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer. The sixteen worst paths to each gated output name the nets on them, so that every register that gates an output counts. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need hold delay of several hundred ps at SS to meet hold at FF, and the hold repair on estimated wires left more than that on some paths, so the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials.
 
 In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 13 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold up to 7 ps worse than the partition alone, where the clock reaches the partition through the top's buffers (-1.9 ps at FF with 5 ps in the partition, +0.6 ps with 13 ps). The partition repairs that hold at its clock tree stage. The trees of ``scan_en`` and ``scan_mode``, which are held by case analysis, are buffered at placement, and at global route every driver in them whose loads' slew on the estimate exceeds 120 ps takes an ``INVx8`` or ``BUFx8``: one such net read 334 ps on the routed partition against its estimate of 144 to 184 ps and the 320 ps limit, since no timing repair sees those nets.
 
