@@ -165,3 +165,5 @@ ci_8967818,8967818,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with
 model_5674cd4,5674cd4,model,model,,,,,,,,"make model with rumur 2025.02.02: message model 8,228,556 states (the end of the flush and the base as two steps, with the grant hold) and bank pipeline model 2,658,720 states, no error in either; copies m12 (no grant hold) and m12b fail after 3,997 and 7,615 states"
 bank_depth4_ahead,445ea50 (probe copies),hxu_top,bench,,,,,,,,"make bench-depth-one BENCH_DEPTH=4 ARGS=+test=workload on probe copies of the bank: one grant ahead 72.63, with no room register 71.82, and with the read first while at most one credit is out 72.73 (design 75.30); none kept (run record Bank throughput at FIFO_DEPTH 4)"
 ci_5dfe7f1,5dfe7f1,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4, beside the sign-off runs with the release bars: exit 0 in 2137 s"
+release_1_1_port,0058c35 (clone of 445ea50),hxu_port,sign-off,8.6,0,14.9,0,0,5727.5,24164,"signoff run --release on the layout of signoff_0058c35 at -j 8: SIGNOFF PASS, 28 checks, every figure as recorded, 2961 s"
+release_1_1_top,0058c35 (clone of 445ea50),hxu_top,sign-off,17.4,0,10.0,0,0,147740,70747,"signoff run --release on the layout of signoff_0058c35 at -j 8: SIGNOFF PASS, 30 checks, every figure as recorded, 7574 s; make handoff wrote the views from the same databases"

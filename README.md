@@ -8,7 +8,7 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 The picture is the routed top of commit 0058c35 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_0058c35, drawn by the picture script of `make picture-top` on that run's final DEF: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of the same run is in [runs/hxu_port_route.png](runs/hxu_port_route.png), drawn by `make picture-port`.
 
-**Both levels give SIGNOFF PASS** in the clean `make signoff` at commit 0058c35, and every project check of that run passes: flat timing (setup and hold in both modes at SS and FF, clk_fab insertion 569.9 ps at SS against 595 ps), the trunk report, idle power, the target checks, scan shift and the four-state reset check. So the design meets its targets at its FIFO_DEPTH of 7. One target is missed at another accepted depth: at FIFO_DEPTH 4 the bank throughput target is missed. Release 1.0 (below) went out from the routed databases of an earlier clean `make signoff` run. The miss is listed under State and in [signoff/pending](signoff/pending).
+**Both levels give SIGNOFF PASS** in the clean `make signoff` at commit 0058c35, and every project check of that run passes: flat timing (setup and hold in both modes at SS and FF, clk_fab insertion 569.9 ps at SS against 595 ps), the trunk report, idle power, the target checks, scan shift and the four-state reset check. So the design meets its targets at its FIFO_DEPTH of 7. One target is missed at another accepted depth: at FIFO_DEPTH 4 the bank throughput target is missed. Release 1.1 (below) hands off this layout, and `signoff run --release` passes on it at both levels. The miss is listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -50,9 +50,11 @@ Open, each check that misses also in [signoff/pending](signoff/pending):
 - Two top mutants survive in run signoff_0058c35 (96.7% caught), the same two as in earlier runs, and no test was added for them: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It carries the routed databases that `make signoff` builds from a clean checkout, the hand-off views that `make handoff` builds from them (Muskoka-HXU integration notes, section Hand-off views), and this README, whose figures come from that run. At the release the block was not signed off: the partition gave SIGNOFF FAIL and the top's run was stopped without a verdict, so `signoff run --release` was not made.
+Release 1.1 is the commit tagged `v1.1`, whose message begins "Release 1.1". It hands off the layout of run signoff_0058c35, which signs off at both levels, and the commits after 0058c35 up to the release change no input of the flow, so `make signoff` at the release rebuilds those layouts and `make handoff` builds the views from them (Muskoka-HXU integration notes, section Hand-off views). `signoff run --release` on that layout gives SIGNOFF PASS at both levels, 28 checks for the partition and 30 for the top, with every figure as recorded (run release_1_1, record [runs/release_1_1.rst](runs/release_1_1.rst)). The release bars do not judge the throughput target at FIFO_DEPTH 4, which stays open in signoff/pending.
+
+Release 1.0 is commit 5edbd7f, tagged `v1.0`. It handed off the routed databases of an earlier clean `make signoff` run and their views. At that release the block was not signed off: the partition gave SIGNOFF FAIL and the top's run was stopped without a verdict, so `signoff run --release` was not made.
 
 ## Building and testing
 
