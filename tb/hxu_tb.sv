@@ -1830,7 +1830,45 @@ module hxu_tb;
     drain("first beats after a pause");
 
     sets_into_closed_gates();
+    wake_latency();
     scan_capture();
+  endtask
+
+  // a beat into a partition whose fab gate has closed reaches its banks later than one into an open gate, by the
+  // wake through the tracker's synchronizer. Core 1's last beat of a step completes core 0's set in both runs,
+  // once after every gate has closed and once while core 1 leaves its own set unread, which keeps the gate open.
+  // The wake costs three or four clk_fab cycles; the check asks for two, since the credit's synchronizer at core 0
+  // can take up to a clk_core cycle of the difference.
+  task automatic wake_latency();
+    real closed_ns;
+    real open_ns;
+    last_beat_latency(1'b0, closed_ns);
+    last_beat_latency(1'b1, open_ns);
+    $display("core 1 last beat to core 0 credit: %0.3f ns after an idle period, %0.3f ns with the fab gate open",
+             closed_ns, open_ns);
+    if (closed_ns - open_ns < 2.0 * period_ns) begin
+      fail($sformatf("core 1: a beat after an idle period reached bank 0 only %0.3f ns later than one into an open fab gate",
+                     closed_ns - open_ns));
+    end
+  endtask
+
+  task automatic last_beat_latency(input bit hold_open, output real latency);
+    int base;
+    int last;
+    base = sb.credit_count[0];
+    sb.out_hold[1] = hold_open;
+    sb.push_steps(1);
+    last = sb.cfg.halo * sb.cfg.row_length - 1;
+    sb.core_queue[1][last].gap = 400;
+    for (int cycle = 0; sb.credit_count[0] == base; cycle++) begin
+      fab_tick();
+      if (cycle > 5000) begin
+        fail($sformatf("core 0: no grant after core 1's last beat:%s", sb.pending_text()));
+      end
+    end
+    latency = sb.credit_time[0] - sb.core_accept_time[1];
+    sb.out_hold[1] = 1'b0;
+    drain(hold_open ? "last beat into an open gate" : "last beat after an idle period");
   endtask
 
   // the even cores wait while the odd cores and both links send, so that each even core's set is returned into

@@ -233,6 +233,7 @@ package hxu_tb_pkg;
     beat_t core_queue [8][$];
     bit core_sending [8];
     int core_accepted [8];
+    realtime core_accept_time [8];
     int core_valid_cycles [8];
     int short_valid [8];
     int core_held [8];
@@ -388,6 +389,7 @@ package hxu_tb_pkg;
       int kind;
       link_beat_t out_beat;
       note_transfer();
+      core_accept_time[c] = $realtime;
       layer = int'(tag[15:14]);
       kind = int'(tag[13:12]);
       if (kind != KIND_HALO || layer >= cfg.layers || (row_open[c] && tag !== row_tag[c])) begin
