@@ -339,8 +339,8 @@ Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit 0058c35 (r
      - 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7), set by the egress credit loop through its two synchronizers
      - ``make bench-depth BENCH_DEPTH=4``
    * - surviving mutants of the top
-     - a regional gate held open by an inverted test enable, which changes no port, and ``u_east_skid.spare_packet_q`` stuck at 0, since the spare entry never holds a packet within the interface
-     - run signoff_0058c35
+     - ``u_east_skid.spare_packet_q`` stuck at 0, since the spare entry never holds a packet within the interface
+     - run mutants_6ca5c93
 
 These figures rest on estimates:
 

@@ -40,7 +40,7 @@ Top
             setup_slack_ns=0.017403 hold_slack_ns=0.010016 clock_latency_ns=0.507 clock_skew_ns=0.0386
    SIGNOFF PASS hxu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The mutant check caught 29 of 30 mutants (96.7%) and 19 of 20 control mutants (95%). The survivors are those of earlier runs: mutant 14, the test enable of a regional gate inverted at ``u_gate_port1``, which holds that gate open and changes no port, and mutant 97, ``u_east_skid.spare_packet_q`` stuck at 0, whose spare entry never holds a packet within the interface. No test was added for either.
+The mutant check caught 29 of 30 mutants (96.7%) and 19 of 20 control mutants (95%). The survivors are those of earlier runs: mutant 14, the test enable of a regional gate inverted at ``u_gate_port1``, which holds that gate open and changes no port, and mutant 97, ``u_east_skid.spare_packet_q`` stuck at 0, whose spare entry never holds a packet within the interface. No test was added for either in this run. Mutant 14 is now caught by test=gates (run mutants_6ca5c93).
 
 .. list-table::
    :header-rows: 1

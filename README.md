@@ -47,7 +47,7 @@ Open, each check that misses also in [signoff/pending](signoff/pending):
 
 - At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle, and a bank loses cycles in the phases of a set in which only reads are left. Fifteen probe attempts (arbiters, a credit check without the room register, an egress pointer ahead of its data, a grant one set ahead) reached 69.93 at best and were not kept ([runs/bank_depth4_credit.rst](runs/bank_depth4_credit.rst) and the run record of the RTL repairs).
 - Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
-- Two top mutants survive in run signoff_0058c35 (96.7% caught), the same two as in earlier runs, and no test was added for them: a regional gate held open by an inverted test enable, which changes no port, and `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface.
+- One top mutant survives in run mutants_6ca5c93 (30 of 30 drawn mutants and 19 of 20 control mutants caught): `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface, and no test reaches it. The other survivor of every earlier draw, the inverted test enable of partition 1's regional gate, is now caught by test=gates, which compares a beat's way into a closed and an open partition gate.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
 
 ## Releases
