@@ -1,7 +1,7 @@
 Sign-off of 0058c35: the low-threshold clock trunk
 ==================================================
 
-A clean ``make THREADS=8 signoff`` in a fresh clone of commit 0058c35, with a ``build`` link to an empty folder. Against c6b1aa9 (run signoff_c6b1aa9) the commit changes only the top's clock tree stage and settings: LVT trunk, column and partition pin buffers, and LVT leaves for the registers that launch late link outputs (run record Top: low-threshold clock trunk). The partition's sources are those of c6b1aa9, and its layout and figures came out the same. The commits after 0058c35 change only documents, the message model and runs/.
+A clean ``make THREADS=8 signoff`` in a fresh clone of commit 0058c35, with a ``build`` link to an empty folder. Against c6b1aa9 (run signoff_c6b1aa9) the commit changes only the top's clock tree stage and settings: LVT trunk, column and partition pin buffers, and LVT leaves for the registers that launch late link outputs (run record Top: low-threshold clock trunk). The partition's sources are those of c6b1aa9, and its layout and figures came out the same. The commits after 0058c35 change only documents, the message model, the testbench (test=gates) and runs/, none of which is an input of the layout.
 
 The run took about three hours: the partition's layout, then its sign-off beside the top's layout (2,569 s), then the top's sign-off (7,237 s), then the project's checks.
 
