@@ -52,7 +52,7 @@ Open, each check that misses also in [signoff/pending](signoff/pending):
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`, whose message begins "Release 1.1". It hands off the layout of run signoff_0058c35, which signs off at both levels, and the commits after 0058c35 up to the release change no input of the flow, so `make signoff` at the release rebuilds those layouts and `make handoff` builds the views from them (Muskoka-HXU integration notes, section Hand-off views). `signoff run --release` on that layout gives SIGNOFF PASS at both levels, 28 checks for the partition and 30 for the top, with every figure as recorded (run release_1_1, record [runs/release_1_1.rst](runs/release_1_1.rst)). The release bars do not judge the throughput target at FIFO_DEPTH 4, which stays open in signoff/pending.
+Release 1.1 is the commit tagged `v1.1`, whose message begins "Release 1.1". It hands off the layout of run signoff_0058c35, which signs off at both levels, and the commits after 0058c35 up to the release change no input of the flow, so every stage stamp at the release equals that run's and `make handoff` builds the views from its databases (Muskoka-HXU integration notes, section Hand-off views). `signoff run --release` on that layout gives SIGNOFF PASS at both levels, 28 checks for the partition and 30 for the top, with every figure as recorded (runs release_1_1_port and release_1_1_top, record [runs/release_1_1.rst](runs/release_1_1.rst)). The release bars do not judge the throughput target at FIFO_DEPTH 4, which stays open in signoff/pending.
 
 Release 1.0 is commit 5edbd7f, tagged `v1.0`. It handed off the routed databases of an earlier clean `make signoff` run and their views. At that release the block was not signed off: the partition gave SIGNOFF FAIL and the top's run was stopped without a verdict, so `signoff run --release` was not made.
 
