@@ -1852,20 +1852,18 @@ module hxu_tb;
     end
   endtask
 
+  // only core 0's grant counts, so the other cores' bases lie out of reach
   task automatic last_beat_latency(input bit hold_open, output real latency);
-    int base;
+    int base [8];
     int last;
-    base = sb.credit_count[0];
+    for (int c = 0; c < 8; c++) begin
+      base[c] = c == 0 ? sb.credit_count[0] : 1 << 20;
+    end
     sb.out_hold[1] = hold_open;
     sb.push_steps(1);
     last = sb.cfg.halo * sb.cfg.row_length - 1;
     sb.core_queue[1][last].gap = 400;
-    for (int cycle = 0; sb.credit_count[0] == base; cycle++) begin
-      fab_tick();
-      if (cycle > 5000) begin
-        fail($sformatf("core 0: no grant after core 1's last beat:%s", sb.pending_text()));
-      end
-    end
+    wait_grants(base, 1, 1'b0, 5000);
     latency = sb.credit_time[0] - sb.core_accept_time[1];
     sb.out_hold[1] = 1'b0;
     drain(hold_open ? "last beat into an open gate" : "last beat after an idle period");
