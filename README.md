@@ -19,8 +19,10 @@ The figures come from the clean `make signoff` at commit 0058c35 (run signoff_00
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, recorded | signoff_0058c35 |
 | partition setup and hold, SS and FF, both modes | 0 ps or better | setup +8.6 ps, hold +14.9 ps | signoff_0058c35 |
 | partition mutants and coverage | 85% mutants, 90% lines and branches | pass | signoff_0058c35 |
+| top mutants and coverage | 85% mutants, 90% lines and branches | pass: 29 of 30 mutants; 30 of 30 with the gate latency check of test=gates (run mutants_6ca5c93, [runs/top_mutant_gate.rst](runs/top_mutant_gate.rst)), one control survivor | signoff_0058c35, mutants_6ca5c93 |
 | partition static IR drop | at most 1.0% (the partition's share) | passes, 11.37 mW | signoff_0058c35 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, recorded | signoff_0058c35 |
+| release bars, both levels | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 28 checks (partition) and 30 (top), every figure as recorded | release_1_1_port, release_1_1_top ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | top setup and hold, SS and FF, both modes | 0 ps or better | setup +17.4 ps, hold +10.0 ps (sign-off's figures); all 42 items of the slack check pass | signoff_0058c35 |
 | flat setup and hold, both modes | 0 ps or better | met: setup +10.1 ps on clk_fab and +21.1 ps on clk_core at SS; hold +19.2 ps at FF functional, +10.0 ps at FF in shift | signoff_0058c35 (`make check-flat`: FLAT CHECK PASS) |
 | clk_fab insertion over the whole block | at most 595 ps | 569.9 ps at SS, 349.7 ps at FF, flat | signoff_0058c35 |
