@@ -19,7 +19,7 @@ Bench runs are named by their test plusarg (test=NAME).
      - A core sends a beat while its root gate is closed and ``in_ready`` still reads 1. The gated logic sees no edge for that beat, so the row arrives one beat short and no grant follows, and a link beat granted into a closed bank is lost the same way.
      - high
      - Each ready and arbiter grant that faces a gated region is ANDed with that region's ungated enable flop. The bank arbiter is combinational to the SRAM pins, so a link beat into a closed bank lands at the third edge.
-     - test=stalls (bursts into each closed gate); the top RTL's link landing assertion (a beat written at most 4 clk_fab edges after its accepting edge), in test=link and test=link_stream
+     - test=stalls (bursts into each closed gate), and the top RTL's link landing assertion (a beat written at most 4 clk_fab edges after its accepting edge), in test=link and test=link_stream
      - covered: test=stalls, test=link and test=link_stream pass in both simulators
    * - DR-2
      - A core only reads. Its bank spends the six egress credits, the partition's fab gate closes with the credit return inside it, and the bank never reads again.
@@ -50,13 +50,13 @@ Bench runs are named by their test plusarg (test=NAME).
      - high
      - The partition's core-port budgets count from its ``clk_core`` pin, its port registers sit on the earliest branch of its core tree, and the hold buffering is added and counted inside the partition.
      - sign-off timing of the top (input hold at SS and FF), flat timing
-     - closed: the top's hold meets at SS, TT and FF in both modes in the top's whole sign-off run (top_signoff_shift_eco; earlier in functional mode in top_signoff_final), and flat timing gives +55.8 ps at SS and +20.1 ps at FF on the core clocks (top_shift_eco, as in flat_timing)
+     - closed: the top's hold meets at SS, TT and FF in both modes in its sign-off run (+10.0 ps at worst), and flat hold gives +69.9 ps at SS and +24.4 ps at FF on the core clocks (run signoff_0058c35)
    * - DR-7
      - A gate enable flop that resets to closed gives its domain one unknown edge and then no clock. Synchronously reset pointers and valids stay unknown, and ``west_out_valid`` is X after reset.
      - high
      - Gate enable flops reset to open, gates stay open for two cycles after their domain's reset is released, and the tracker closes idle gates only after that.
      - four-state simulation after reset, gate-level bench runs from random starts
-     - closed: the four-state reset check passes, and the gate-level runs of both levels pass from three random starts and from all ones (sign-off gatesim, port_signoff_rerun, port_signoff_dr19, top_signoff_shift_eco and top_signoff_final); the FIFO pointer assertions now arm once their side has seen its reset
+     - closed: the four-state reset check passes, and the gate-level runs of both levels pass from three random starts and from all ones (sign-off gatesim, last in run signoff_0058c35). The FIFO pointer assertions arm once their side has seen its reset
    * - DR-8
      - With ``rst_fab_n`` alone the core side learned of the reset through a two-flop flag and accepted two or three beats that were then flushed. A core reset after 17 of 32 beats left the 17 beats counted in both neighbor banks, and the next row completed a row of stale and new beats that was granted.
      - high
@@ -86,19 +86,19 @@ Bench runs are named by their test plusarg (test=NAME).
      - medium
      - Utilization is placed cells plus macro footprints (SRAMs and partitions) over the core at each level, and the outline is derived on that measure.
      - utilization script, compared with sign-off's ``utilisation_pct``
-     - open: the project's script gives 58.1% on the placed partition; the comparison with sign-off's utilisation_pct on one database is not recorded
+     - closed: on the routed databases of run signoff_0058c35 the utilization script gives 65.31% for the partition and 53.11% for the top, and sign-off's ``utilisation_pct`` gives the same figures
    * - DR-13
      - Zero-skew merging needs subtrees of zero skew, but the bank subtree carries an early SRAM tap. Wire that cancels a 20 ps mismatch at SS (about 61 um per column) leaves about 18 ps of skew at FF, because wire delay does not scale with the corner.
      - medium
      - Exact zero-skew merging is used only between equal buffered nodes of the trunk. The two gate branches of a column get matched buffer stages, and the bank leaf tree is built to the partition pin's insertion delay at SS and FF.
      - flat-timing trunk report at SS and FF
-     - closed: the flat trunk report of the 0a2efc2 layouts gives 69.5 ps of skew at SS and 54.6 ps at FF over every flop and SRAM clock pin, partitions included, with 566.5 ps of insertion at SS (run record top_shift_eco; 71.9, 57.5 and 569.5 ps on the e7333b2 layouts in flat_timing). The layout of c6b1aa9 reached 617.3 ps of insertion; with the LVT trunk of 0058c35 flat timing gives 569.9 ps and 71.6 ps of skew at SS (run signoff_0058c35)
+     - closed: the flat trunk report of run signoff_0058c35 gives 71.6 ps of skew at SS and 43.8 ps at FF over every flop and SRAM clock pin, partitions included, with 569.9 ps of insertion at SS. The trunk's buffers are LVT since the layout of c6b1aa9 reached 617.3 ps of insertion (run record Top: low-threshold clock trunk)
    * - DR-14
      - The locked cell settings (44,000 and 34,000) make the size check fail only above 66,000 and 51,000 synthesized cells, twice the planned sizes.
      - medium
      - None to the limits. They are ceilings, because synthesis settings alone move the count by half. The planned sizes are held by the project's cell count at each placement and corrected through ``FIFO_DEPTH`` and the specification, not by padding.
      - cell count in the runs table and the README targets table
-     - covered: cell counts in runs/runs.csv and the specification (partition 21,308 placed, top about 58,000)
+     - covered: cell counts in runs/runs.csv and the specification (run signoff_0058c35: partition 21,474 cells placed and 24,895 routed, top 79,230 placed and 85,840 routed, taps included)
    * - DR-15
      - A core sends the last beat of a row as a single-cycle ``in_valid`` after its partition's fab gate has closed. The wake pulse opens the gate too briefly for the write pointer to cross, the gate closes with the beat still in the FIFO, the row never completes and the cores hang.
      - high
@@ -151,15 +151,15 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - high
      - A row strip along the south edge holds a buffer of the top for every port that meets a partition pin, placed in pin order, and ``clk_fab`` passes a root buffer. The partition's core-port budgets are derived anew from the top's, less the strip.
      - sign-off electrical check of the top (port rule), flat timing of the core ports
-     - covered for the port rule: sign-off's electrical check passes on the top (13 of 13, run release_signoff); the core-port timing through the strip is open (CR-1)
+     - closed: sign-off's electrical check passes on the top, and flat timing through the strip meets every clk_core endpoint, the core ports included, with +21.1 ps of setup at SS and +24.4 ps of hold at FF (run signoff_0058c35)
    * - RV-3
      - ``east_out_ready`` (500 ps input budget) reaches partition 7's ``to_east_ready`` (600 ps budget) through top logic, and link data pass logic before the link head registers: 27 setup misses at SS and a flat miss.
      - high
      - Registered link boundaries: inputs captured in a flop at the port, outputs from flops through a two-entry output buffer whose upstream ready is a flop, and the bank gate woken from the capture stage, so the 4-edge landing bound still holds.
      - test=link, sign-off slack at SS, flat timing
-     - open: test=link passes and the link inputs no longer bind, but the west output buffer's inputs from partition 0 miss setup at SS by 35.7 ps, and the ECO stage's buffers crowd the channels under banks 0 and 7, where the routed top has shorts (run release_signoff)
+     - closed: test=link passes, the top's slack check passes with +17.4 ps of setup at SS, flat setup on clk_fab is +10.1 ps at SS, and the routed top has no router or DRC violation (run signoff_0058c35)
    * - DR-20
-     - Second review, case 5. Both FIFO pointers of a partition rest at a non-zero value, every gate is closed and the ports are idle; ``rst_core{i}_n`` is asserted for five clk_core cycles and then one beat is sent.
+     - Second review, case 5. Both FIFO pointers of a partition rest at a non-zero value, every gate is closed and the ports are idle. ``rst_core{i}_n`` is asserted for five clk_core cycles and then one beat is sent.
      - medium
      - None needed: the beat is taken once as the first beat of a new row and leaves once on each neighbour bus, and credit keeps its count. The case is a directed test.
      - test=reset_timing (core reset at rest with both pointers off zero)
@@ -175,13 +175,13 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - medium
      - The output budget takes the latest clock buffer delay: 400 + 61 + 31 = 492 ps.
      - flat setup at SS on every core output
-     - open: the partition misses that budget by up to 67.5 ps at SS (run release_signoff)
+     - closed: the partition meets the budget, and flat setup at SS is +21.1 ps at worst over every clk_core endpoint, the core outputs included (run signoff_0058c35)
    * - CR-2
      - A hold budget of 0 ps on the partition's core inputs is optimistic, because the strip's clock buffer delays the capture clock, by up to 7.75 ps with example delays.
      - medium
      - The input hold budget is the earliest data buffer delay less the latest clock buffer delay, -6 ps.
      - flat hold at SS and FF on every core input
-     - covered in the partition: hold meets at SS and FF under the -6 ps minimum (+12.9 ps at FF, run release_signoff)
+     - closed: hold meets in the partition under the -6 ps minimum, and flat hold is +24.4 ps at FF and +69.9 ps at SS at worst over every clk_core endpoint, the core inputs included (run signoff_0058c35)
    * - CR-3
      - The fab side enters a fab reset at once and the core side two or three clk_core edges later. In the gap a running core completes transfers that are dropped, and a grant count that jumps from 5 to 0 can be sampled half-way and shown on ``credit`` as a false grant.
      - high
@@ -205,11 +205,11 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - medium
      - The capture registers and output buffers join their link's fence, whose 80 um height holds them, and only the reset gating stands in the strip.
      - global routing and the floorplan check of the integrated layout
-     - open: the top's first detailed routing had no violation once each link region reached the trunk spine, but the ECO stage's repair buffers crowded the channel under the first and last bank (169 router violations, run release_signoff)
+     - closed: the routed top has no router violation after its ECO stages, and sign-off's routing and DRC checks pass with no violation (run signoff_0058c35)
    * - CR-7
      - The two-in-three link limit applied without contention, so a back-to-back link burst into an idle bank landed its 7th beat 5 edges after capture and its 9th 6 edges after.
      - medium
-     - The limit applies only while another requester of the bank waits; a link alone on its bank is granted at every edge.
+     - The limit applies only while another requester of the bank waits, so a link alone on its bank is granted at every edge.
      - the top RTL's link landing assertion in test=link (32-beat bursts into idle banks) and test=link_stream (rows of 1 to 16 beats back to back, single beats, bursts, closed bank gates, both links)
      - covered: test=link and test=link_stream pass
    * - CR-8
@@ -217,6 +217,6 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - low
      - The strip finds its ports by net query (4,440, 555 a partition, ``in_error`` included). Of the other four, ``rst_fab_n`` and ``scan_en`` meet a buffer of the top first. ``scan_mode`` meets the partitions' pins directly but is held constant in both modes, and ``clk_scan`` meets the fab clock mux, which passes clk_fab in the functional mode. The sign-off port rule judges whether either needs a buffer.
      - sign-off port rule on the integrated top
-     - covered: the port rule passes, so none of the four needs a buffer of its own (run release_signoff)
+     - covered: the port rule passes, so none of the four needs a buffer of its own (run signoff_0058c35)
 
 A finding is covered once the run or test named for it has passed and is recorded in runs/ or in the bench results. Open findings stand in the sign-off pending list where a check measures them.

@@ -19,12 +19,12 @@ Levels and units
    * - partition
      - ``hxu_port``
      - ``u_port0`` to ``u_port7``
-     - 22,000 each planned, 21,308 placed at depth 7
+     - 22,000 each planned, at depth 7 21,474 placed and 24,895 routed (run signoff_0058c35)
      - core-side stream registers, tag checks, ingress FIFO with one write side and two read sides, egress FIFO with zero fill, credit synchronizer, core clock mux, core root gate and its ungated group
    * - top
      - ``hxu_top``
      - 1
-     - 17,000 planned, about 19,200 synthesized and 58,000 placed
+     - 17,000 planned, 29,920 synthesized, 79,230 placed and 85,840 routed (run signoff_0058c35)
      - halo router and bank arbiters, eight ring banks, dependency tracker, configuration decoder, west and east link logic, fab clock mux, 16 regional gates, clock trunk
 
 The units of the top are these:
@@ -441,7 +441,7 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
 
 The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-With the registered link stages and the synchronized core-side reset the top synthesizes to 29,884 cells (6,766 flops). The final layout of the whole sign-off run (run release_signoff) holds these placed cells by purpose, beside the plan's 17,000 and the 29,884 synthesized. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
+With the registered link stages and the synchronized core-side reset the top synthesizes to 29,920 cells (6,750 registers, sign-off's size check in run signoff_0058c35). The routed layout of that run holds these placed cells by purpose, beside the plan's 17,000. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
 
 .. list-table::
    :header-rows: 1
@@ -450,29 +450,29 @@ With the registered link stages and the synchronized core-side reset the top syn
      - cells
      - um2
    * - logic
-     - 59,450
-     - 7,301.1
+     - 54,492
+     - 7,454.8
    * - repeaters on the sideways bank buses
-     - 11,474
-     - 995.1
+     - 6,532
+     - 598.5
    * - hold cells
-     - 9,357
-     - 783.1
+     - 4,051
+     - 360.5
    * - clock tree (buffers, gates, fab clock mux)
-     - 492
-     - 121.9
+     - 459
+     - 117.4
    * - port buffers (port strip and clk_fab root)
      - 4,458
-     - 328.5
+     - 491.1
    * - scan_en tree buffers
-     - 753
-     - 100.8
+     - 755
+     - 101.2
    * - taps
      - 15,093
      - 440.1
    * - total
-     - 101,077
-     - 10,070.6
+     - 85,840
+     - 9,563.6
 
 
 The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge, above the port strip, with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced from 12 um above the south edge up to the trunk spine, so that its wires to the bank cross over the SRAM along its whole height, and the fence holds the link's capture registers and output buffers too, whose flops face the pins. The reset gating of the ready and error outputs is not in the fence and stands beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um in the free column between banks 3 and 4, 8 um above the partition row. That fence lies over the east pins of partition 3 and the west pins of partition 4, and the strip below it holds the cells at those pins. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.

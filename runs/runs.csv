@@ -170,3 +170,4 @@ release_1_1_top,0058c35 (clone of 445ea50),hxu_top,sign-off,17.4,0,10.0,0,0,1477
 mutants_6ca5c93,6ca5c93,hxu_top,bench,,,,,,,,"signoff run --only lock,design,bench,mutants at -j 4 with the gate latency check of test=gates: bench 24 of 24, mutants 100% (30 of 30) and control 95% (19 of 20); mutant 14 (test enable of u_gate_port1 inverted) caught by test=gates, survivor 97 (u_east_skid.spare_packet_q stuck at 0) left"
 ci_4da1e15,4da1e15,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2163 s; the top mutants left one survivor (97, u_east_skid.spare_packet_q stuck at 0)"
 ci_226f0fb,226f0fb,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2217 s, with the gate latency check through wait_grants; the top mutants left one survivor (97)"
+cells_0058c35,0058c35,both,own checks,,,,,,,85840,"utilization script on the routed databases of signoff_0058c35: partition 65.31% with 24,895 cells and top 53.11% with 85,840 cells, equal to sign-off's utilisation_pct; at placement 58.88% (21,474 cells) and 52.49% (79,230); cell_purpose.py on the routed top DEF gives the specification's table; partitions 4.194 um apart"

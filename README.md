@@ -32,12 +32,12 @@ The figures come from the clean `make signoff` at commit 0058c35 (run signoff_00
 | partition utilization | 58% | 58.9% at placement, 65.3% routed | signoff_0058c35 (the placement stage's utilization script; sign-off's `utilisation_pct` routed) |
 | top utilization | 52% | 52.5% at placement, 53.1% routed | signoff_0058c35 |
 | outline | about 6:1, long side south, 142,300 to 148,000 um2 | 945.054 x 156.330 um, 147,742 um2, 6.05:1 | signoff_0058c35 (`make check-targets`) |
-| channels between partitions | at most 12 um | 4.19 um | release_signoff |
+| channels between partitions | at most 12 um | 4.194 um (partition pitch of 104.256 um in the routed top, less the 100.062 um width); the floorplan check passes | signoff_0058c35 |
 | SLVT share | at most 35% of cells | 3.6% partition (879 of 24,164 cells), 13.5% top (9,545 of 70,747), routed | signoff_0058c35 (`make check-targets`) |
 | bank cycles per halo row | at most 66, the largest figure over the banks | 64.48 at FIFO_DEPTH 7 (sign-off's goal); 75.30 at FIFO_DEPTH 4 (miss) | signoff_0058c35 (bench, test=workload); `make bench-depth BENCH_DEPTH=4` |
 | link beat lands in its bank | within 4 clk_fab cycles | the top RTL's link landing assertion holds for every beat in test=link: 32-beat bursts, rows of 1 to 16 beats back to back, single beats and bursts into closed bank gates, on both links | signoff_0058c35 (bench, test=link) |
 | scan chains | every chain shifts | 18 chains of 2,516 to 3,373 bits in 3,437 cycles; the partition alone 2 chains of 2,516 to 2,546 bits in 2,610 cycles; the four-state reset check passes (220 samples) | signoff_0058c35 (`make scan-shift-top scan-shift-port reset-x`) |
-| placed cells | 22,000 a partition, 17,000 top planned | 23,416 a partition; 101,077 at the top, by purpose in the specification | release_signoff |
+| placed cells | 22,000 a partition, 17,000 top planned | partition 21,474 at placement, 24,895 routed; top 79,230 at placement, 85,840 routed, by purpose in the specification (taps included, fill and decap left out) | signoff_0058c35 |
 
 ## State
 
