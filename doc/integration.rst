@@ -8,7 +8,7 @@ Pins and pin order
 
 The core ports run west to east in core order, each directly under the partition pin that it feeds. Within a core port the pins run as the ``in`` stream, the ``out`` stream, ``credit`` and ``in_error``, followed by ``clk_core{i}`` and ``rst_core{i}_n``. Each stream runs in ascending bit order as data, then tag, then valid and ready. The west and east link ports sit at the two ends of the south edge in the same stream order, the input stream first. ``rst_fab_n``, ``scan_mode``, ``scan_en`` and the scan chain ports enter through the channels between partitions.
 
-The cores abut the south edge, so their pins must follow the pin-order file. ``scripts/pin_order.py`` writes it from the rule above, one pin a line, and the floorplan of the top places the core ports from the same file. ``make handoff`` writes the file as ``hxu_top.pin_order`` and checks the routed top's pins against it (``make check-pin-order``, report in ``pin_order.rpt``).
+The cores abut the south edge, so their pins must follow the pin-order file. ``scripts/pin_order.py`` writes it from the rule above, one pin per line, and the floorplan of the top places the core ports from the same file. ``make handoff`` writes the file as ``hxu_top.pin_order`` and checks the routed top's pins against it (``make check-pin-order``, report in ``pin_order.rpt``).
 
 Clocks
 ------
@@ -48,7 +48,7 @@ Resets
 
 ``rst_fab_n`` resets the fab domain of the whole block at once, and the link ports fall asynchronously. It reaches the core side of each partition through a two-flop synchronizer on that partition's clk_core, so the core ports fall on the second clk_core{i} edge after the assertion and never between two edges of a running core. A beat accepted at the first or second of those edges is discarded. The configuration returns to its reset value, so the packets under Border configuration must be sent again after every fab reset.
 
-The fab side is released at the second clk_fab edge after the release of ``rst_fab_n``, and the core side of each partition at the second clk_core edge after the fab side, never earlier. Each partition then flushes once. A core reset that overlaps a fab reset is taken as the fab reset. After either reset ``core{i}_in_ready`` rises once, when the flush is complete, and the core takes the credit at that edge as its base and goes on as though it had received each set that the base counts and it did not receive whole.
+The fab side is released at the second clk_fab edge after the release of ``rst_fab_n``, and the core side of each partition at the second clk_core edge after the fab side, never earlier. Each partition then flushes once. A core reset that overlaps a fab reset is taken as the fab reset. After either reset ``core{i}_in_ready`` rises once, when the flush is complete. The core takes the credit at that edge as its base and goes on as though it had received each set that the base counts and it did not receive whole.
 
 The chip must meet these conditions:
 
@@ -89,7 +89,7 @@ The block is signed off against these budgets at its pins, and the chip must mee
 
 An input must arrive no later than the budget after the reference edge. At an output, the chip's part of the path (the wire, the receiver's logic and its setup) must take no more than the budget. Sign-off assumes ``BUFx2_ASAP7_75t_R`` driving each input, and output loads of 4 fF at core ports and 15 fF at link ports. The link path between two clusters is checked in chip-level timing from the netlists and SPEF, with the spine skew included.
 
-The core-port registers stand inside the partitions, behind the port strip. The strip delays each core signal by its buffer and wire and the partition's ``clk_core`` pin by its clock buffer, so the partition's own budgets follow from the top's. They were derived from the strip delays measured at SS and FF on the placed top of run ``top_port_strip_place`` (Muskoka-HXU specification, section Port budgets):
+The core-port registers stand inside the partitions, behind the port strip. The strip delays each core signal by its buffer and wire and the partition's ``clk_core`` pin by its clock buffer, so the budgets of the partition follow from those of the top. They were derived from the strip delays measured at SS and FF on the placed top of run ``top_port_strip_place`` (Muskoka-HXU specification, section Port budgets):
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The fab-side ports of the partition face the top alone and are not seen by the c
 Port strip
 ----------
 
-The top holds a buffer at every port that meets a partition pin, in a strip of four rows (0.54 to 1.62 um above the die edge) along the core below the partition row. There are 4,440 such ports, 555 for each partition (Muskoka-HXU specification, section Floorplan). Every core input and reset port passes a ``BUFx2``, every core output a ``BUFx6f``, and every ``clk_core{i}`` a ``BUFx4f``. Each buffer stands fixed under its own pin, and its two wires run straight up on the layer of the pin. A core input pin therefore loads one buffer input and a short wire, and a core output pin is driven by a buffer of the top. The partition keeps a buffer of its own behind each of its pins. ``clk_fab`` meets a ``BUFx4f`` root buffer beside its pin in the same way, ahead of the fab clock mux.
+The top holds a buffer at every port that meets a partition pin, in a strip of four rows (0.54 to 1.62 um above the die edge) along the core below the partition row. There are 4,440 such ports, 555 for each partition (Muskoka-HXU specification, section Floorplan). Every core input and reset port passes a ``BUFx2``, every core output a ``BUFx6f``, and every ``clk_core{i}`` a ``BUFx4f``. Each buffer is placed and fixed under its pin, and its two wires run straight up on the layer of the pin. A core input pin therefore loads one buffer input and a short wire, and a core output pin is driven by a buffer of the top. The partition has a further buffer behind each of its pins. ``clk_fab`` meets a ``BUFx4f`` root buffer beside its pin in the same way, ahead of the fab clock mux.
 
 Cluster links
 -------------
@@ -152,7 +152,7 @@ Every link port is registered beside its pins, and the neighbor can rely on the 
 - ``out_data``, ``out_tag`` and ``out_valid`` come from a two-entry output buffer, ``out_valid`` ANDed only with the link's reset term. ``out_ready`` drives nothing but that buffer's load enables. A waiting beat is never withdrawn or changed, except by ``rst_fab_n``.
 - A link beat whose ring has a free slot is written into its bank at most 4 clk_fab edges after the edge that accepted it, while no other requester of that bank has a request. Contention can add one edge for a stream that keeps to two beats in three cycles. The tracker of the sending cluster assumes this bound.
 
-The neighbor in turn must hold ``valid``, data and tag stable until the beat is transferred, and must meet the link budgets above at its own pins. A link input streams one beat per clk_fab cycle while no other requester of its bank has a request, and two beats in three cycles otherwise.
+The neighbor in turn must hold ``valid``, data and tag stable until the beat is transferred, and must meet the link budgets above at its pins. A link input streams one beat per clk_fab cycle while no other requester of its bank has a request, and two beats in three cycles otherwise.
 
 Border configuration
 --------------------
@@ -183,7 +183,7 @@ After ``rst_fab_n`` every cluster has both border bits at 0. Before the first ba
      - 1
      - the last cluster
 
-A broadcast sets the border bits of every cluster, so it must carry both at 0 and come first. Without it, each cluster needs its own packet (hop count k for cluster k). ``west_cfg_reject`` of each cluster shows whether the last packet applied there was rejected. Packets are sent only between batches, and the hop rule and the timing of the first batch after a packet are given in Muskoka-HXU interface, section Configuration. The first batch after ``rst_fab_n`` starts only once every core of the cluster has seen its ``core{i}_in_ready`` rise (Muskoka-HXU interface, section Resets).
+A broadcast sets the border bits of every cluster, so it must carry both at 0 and come first. Without it, each cluster needs a separate packet (hop count k for cluster k). ``west_cfg_reject`` of each cluster shows whether the last packet applied there was rejected. Packets are sent only between batches. The hop rule and the timing of the first batch after a packet are given in Muskoka-HXU interface, section Configuration. The first batch after ``rst_fab_n`` starts only once every core of the cluster has seen its ``core{i}_in_ready`` rise (Muskoka-HXU interface, section Resets).
 
 Supply and IR drop
 ------------------
@@ -210,12 +210,12 @@ The block has one supply, VDD and VSS, without power switching. Its supply pins 
      - the chip's supply
      - the M7 supply pins
 
-The two levels take the whole 2.5%, so the chip's own drop down to the M7 pins must be budgeted by the chip outside it. The analysis counts 4 mW for each of the 16 SRAMs, 64 mW in all. The standard-cell power and both drops are taken from the whole sign-off run of each level recorded in runs/. The last such runs, on layouts before the port strip, gave 0.34% in the partition at 10.0 mW (run ``port_signoff_rerun``) and 0.86% in the top grid at 206.1 mW (run ``top_signoff_shift_eco``).
+The two levels take the whole 2.5%, so the drop in the chip down to the M7 pins must be budgeted by the chip outside it. The analysis counts 4 mW for each of the 16 SRAMs, 64 mW in all. The standard-cell power and both drops are taken from the whole sign-off run of each level recorded in runs/. The last such runs, on layouts before the port strip, gave 0.34% in the partition at 10.0 mW (run ``port_signoff_rerun``) and 0.86% in the top grid at 206.1 mW (run ``top_signoff_shift_eco``).
 
 Scan
 ----
 
-The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. A chain never mixes clock domains:
+The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. No chain mixes clock domains:
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,7 @@ The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. A chai
      - clk_scan through the fab clock mux and the partition's regional gate
      - 2,504
    * - 16, 17
-     - the top's own, west and east half
+     - the top's flops, west and east half
      - clk_scan through the fab clock mux
      - 1,928 each
 
@@ -258,7 +258,7 @@ Each partition has a regional gate on its ``clk_fab`` pin and a root gate on its
    * - core root gate
      - ``in_valid`` is high, the core side holds a beat or an unfreed ingress entry, the egress FIFO holds a beat, the core side is in reset or flushing, or ``in_ready`` has not yet been high at a clk_core edge since the last flush
 
-The wake rule is a level. ``wake`` is a clk_core register of the partition that stays high while the ingress FIFO holds a beat that the fab side has not freed, and the tracker takes it through a two-flop synchronizer. Every ready and arbiter grant that faces a gated region is ANDed with that region's enable flop, so no beat is lost at a closed gate. A core's first beat after an idle period is taken one clk_core cycle late at its closed root gate, and a link beat into a closed bank still lands within the 4 edges above. The partition's closed fab gate opens only once ``wake`` has crossed its synchronizer, so that beat leaves toward the banks and link outputs a few cycles later again, as given in Muskoka-HXU interface, section Clock gating, as seen at the ports. The enable flops reset to open, and the gates stay open during a reset and for two cycles after it. With every core idle, every gate closes within 20 clk_fab cycles with clk_core at 1.1 GHz. The rules are given in Muskoka-HXU specification, section Regional gates and enables.
+``wake`` is a level, not a pulse. It is a clk_core register of the partition that stays high while the ingress FIFO holds a beat that the fab side has not freed, and the tracker takes it through a two-flop synchronizer. Every ready and arbiter grant that faces a gated region is ANDed with that region's enable flop, so no beat is lost at a closed gate. A core's first beat after an idle period is taken one clk_core cycle late at its closed root gate, and a link beat into a closed bank still lands within the 4 edges above. The partition's closed fab gate opens only once ``wake`` has crossed its synchronizer, so that beat leaves toward the banks and link outputs a few cycles later still, as given in Muskoka-HXU interface, section Clock gating, as seen at the ports. The enable flops reset to open, and the gates stay open during a reset and for two cycles after it. With every core idle, every gate closes within 20 clk_fab cycles with clk_core at 1.1 GHz. The rules are given in Muskoka-HXU specification, section Regional gates and enables.
 
 Hand-off views
 --------------
@@ -296,7 +296,7 @@ Hand-off views
    * - SPEF
      - ``hxu_top_ss.spef``, ``hxu_top_ff.spef``, ``hxu_port_ss.spef``, ``hxu_port_ff.spef``
      - SS, FF
-     - the extraction of each level's final database; the kit has one extraction model, so both corners' files hold the same wires, and the partition's is read once for each instance in flat timing
+     - the extraction of each level's final database. The kit has one extraction model, so both corners' files hold the same wires. The partition's files are read once for each instance in flat timing
      - ``make spef-top``, ``make spef-port``
    * - SDC
      - ``hxu_top.func.sdc``, ``hxu_top.shift.sdc``, ``hxu_port.func.sdc``, ``hxu_port.shift.sdc``
@@ -316,7 +316,7 @@ Hand-off views
    * - pin-order file
      - ``hxu_top.pin_order``
      -
-     - the pin-order generator, from the rule under Pins and pin order; ``pin_order.rpt`` beside it is the check that the routed top's pins follow it
+     - the pin-order generator, from the rule under Pins and pin order. ``pin_order.rpt`` beside it is the check that the routed top's pins follow it
      - ``make handoff``, ``make check-pin-order``
    * - trunk report
      - ``build/flat/trunk.csv``, ``build/flat/trunk.txt``
@@ -327,7 +327,7 @@ Hand-off views
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit 0058c35 (run signoff_0058c35 in runs/), whose figures this section gives unless a row names another run, and flat timing meets every target there. These items are open:
+Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit 0058c35 (run signoff_0058c35 in runs/), and flat timing meets every target there. The figures in this section come from that run unless a row names another run. These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Both levels give SIGNOFF PASS in the clean ``make signoff`` at commit 0058c35 (r
      - 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7), set by the egress credit loop through its two synchronizers
      - ``make bench-depth BENCH_DEPTH=4``
    * - surviving mutants of the top
-     - ``u_east_skid.spare_packet_q`` stuck at 0, since the spare entry never holds a packet within the interface
+     - ``u_east_skid.spare_packet_q`` stuck at 0, because the spare entry never holds a packet within the interface
      - run mutants_6ca5c93
 
 These figures rest on estimates:
