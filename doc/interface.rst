@@ -519,4 +519,4 @@ Cases where requests meet
    * - ``rst_fab_n`` while a link row arrives
      - the link discards beats until the next kind 2 beat
    * - credit and data of one set
-     - the credit change may reach the core before or after the first ``out`` beat of the set
+     - the credit change may reach the core before or after the first ``out`` beat of the set, and the order is free
