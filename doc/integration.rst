@@ -183,7 +183,7 @@ After ``rst_fab_n`` every cluster has both border bits at 0. Before the first ba
      - 1
      - the last cluster
 
-A broadcast sets the border bits of every cluster, so it must carry both at 0 and come first. Without it, each cluster needs a separate packet (hop count k for cluster k). ``west_cfg_reject`` of each cluster shows whether the last packet applied there was rejected. Packets are sent only between batches. The hop rule and the timing of the first batch after a packet are given in Muskoka-HXU interface, section Configuration. The first batch after ``rst_fab_n`` starts only once every core of the cluster has seen its ``core{i}_in_ready`` rise (Muskoka-HXU interface, section Resets).
+A broadcast sets the border bits of every cluster, so it must carry both at 0 and come first. Without it, each cluster needs a separate packet (hop count k for cluster k). ``west_cfg_reject`` of each cluster is 1 when the last packet for that cluster (hop count 0 or 31) was rejected. Packets are sent only between batches. The hop rule and the timing of the first batch after a packet are given in Muskoka-HXU interface, section Configuration. The first batch after ``rst_fab_n`` starts only once every core of the cluster has seen its ``core{i}_in_ready`` rise (Muskoka-HXU interface, section Resets).
 
 Supply and IR drop
 ------------------
@@ -210,7 +210,7 @@ The block has one supply, VDD and VSS, without power switching. Its supply pins 
      - the chip's supply
      - the M7 supply pins
 
-The two levels take the whole 2.5%, so the drop in the chip down to the M7 pins must be budgeted by the chip outside it. The analysis counts 4 mW for each of the 16 SRAMs, 64 mW in all. The standard-cell power and both drops are taken from the whole sign-off run of each level recorded in runs/. The last such runs, on layouts before the port strip, gave 0.34% in the partition at 10.0 mW (run ``port_signoff_rerun``) and 0.86% in the top grid at 206.1 mW (run ``top_signoff_shift_eco``).
+The two levels take the whole 2.5%, so the drop in the chip down to the M7 pins must be budgeted by the chip outside it. The analysis counts 4 mW for each of the 16 SRAMs, 64 mW in all. The standard-cell power and both drops are taken from the whole sign-off run of each level recorded in runs/. The clean ``make signoff`` at commit 0058c35 gave 0.47% in the partition at 11.4 mW and 0.75% in the top grid at 225.5 mW (run ``signoff_0058c35``).
 
 Scan
 ----
@@ -223,21 +223,21 @@ The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. No cha
    * - chains
      - flops
      - shift clock
-     - length (run ``scan_shift``)
+     - length (run ``signoff_0058c35``)
    * - 2i (0 to 14)
      - core side of partition i
      - clk_scan through the partition's core clock mux
-     - 2,539
+     - 2,546
    * - 2i+1 (1 to 15)
      - fab side of partition i
      - clk_scan through the fab clock mux and the partition's regional gate
-     - 2,504
+     - 2,516
    * - 16, 17
      - the top's flops, west and east half
      - clk_scan through the fab clock mux
-     - 1,928 each
+     - 3,373 each
 
-The lengths were recorded on layouts before the registered links. The scan shift check (``make scan-shift-top``) traces every chain of the final netlist with ``scripts/scan_chains.py`` and writes its length and its parity to its chain file, which is the reference for the tester. Every scan flop has an inverted output, and a chain's ``scan_out`` shows the bit shifted in L cycles before, inverted when the chain's parity is 1.
+The lengths are those of the final netlists of run signoff_0058c35. The scan shift check (``make scan-shift-top``) traces every chain of the final netlist with ``scripts/scan_chains.py`` and writes its length and its parity to its chain file, which is the reference for the tester. Every scan flop has an inverted output, and a chain's ``scan_out`` shows the bit shifted in as many cycles before as the chain has flops, inverted when the chain's parity is 1.
 
 To shift, ``scan_mode`` and ``scan_en`` are both set to 1 and held for the whole shift, ``clk_fab`` is held low, and ``clk_scan`` runs at up to 100 MHz. Each clock mux then selects ``clk_scan`` and every regional and root gate is held open through its test enable. In functional mode both controls must be 0 and ``clk_scan`` held low. ``scan_en`` is held by case analysis in both modes and reaches the top's flops through a buffer tree, so it must be static within each mode.
 
