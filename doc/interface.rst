@@ -43,7 +43,7 @@ Tag kinds:
      - reserved
      - never valid
 
-All streams use valid/ready handshakes. A beat is transferred at a rising edge of its clock at which both valid and ready are 1. Valid, once raised, stays high with stable data and tag until the beat is transferred, except through a reset. Every ready output of the block is driven from a flop (ANDed with the reset and gate-enable terms described below), so a source may use it in the same cycle.
+All streams use valid/ready handshakes. A beat is transferred at a rising edge of its clock at which both valid and ready are 1. Valid, once raised, stays high with stable data and tag until the beat is transferred, except through a reset. Every ready output of the block is driven from a flop (ANDed with the reset term and, where it faces a gated region, the gate-enable term described below), so a source may use it in the same cycle.
 
 Configuration
 -------------
@@ -258,9 +258,9 @@ A row from a source is written into its ring slot beat by beat. The first beat o
 Bank arbitration
 ----------------
 
-Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle following two cycles in which that link was granted while another requester of the bank has a request in that cycle. A link alone on its bank is granted at every edge. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. A link beat that reaches the head of its input buffer at the edge after the one that accepted it at the port, and whose ring has a free slot, is written into its bank at most 4 clk_fab edges after the accepting edge while no other requester of the bank has a request, including the edge that opens a closed bank gate. Under contention the two-in-three limit can add one edge for a stream that keeps to that limit.
+Each bank makes at most one SRAM access per clk_fab cycle. Its requesters are the west write, the east write and the read for its core. Link writes (bank 0 west, bank 7 east) win over the other two, but a link write is not granted in a cycle that follows two cycles in which that link was granted, if another requester of the bank has a request in that cycle. A link alone on its bank is granted at every edge. Otherwise the three requesters are served round robin, the one served last having the lowest priority. A link grant does not change the round-robin order. After reset the order is west write, east write, read. Zero rows for a border side take no SRAM access. A link beat that reaches the head of its input buffer at the edge after the one that accepted it at the port, and whose ring has a free slot, is written into its bank at most 4 clk_fab edges after the accepting edge while no other requester of the bank has a request, including the edge that opens a closed bank gate. Under contention the two-in-three limit can add one edge for a stream that keeps to that limit.
 
-The order in which two sources' beats reach the two sides of one bank is free, and the beats of each side keep their order. The order between the west and east halves of a halo set is fixed by the grant rule above.
+The order in which two sources' beats reach the two sides of one bank is free, and the beats of each side keep their order. The order between the west and east halves of a halo set is fixed by step 2 of Core ports in normal operation.
 
 Tag checks and errors
 ---------------------
