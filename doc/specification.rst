@@ -27,7 +27,7 @@ Levels and units
      - 17,000 planned, 29,920 synthesized, 79,230 placed and 85,840 routed (run signoff_0058c35)
      - halo router and bank arbiters, eight ring banks, dependency tracker, configuration decoder, west and east link logic, fab clock mux, 16 regional gates, clock trunk
 
-The units of the top are these:
+The top contains these units:
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +59,16 @@ The units of the top are these:
 
 SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit behind the wrappers ``hxu_sram_256x128``, ``hxu_clock_gate``, ``hxu_clock_mux``, ``hxu_sync`` and ``hxu_reset_sync``. The RTL has one module per file.
 
-The dual-clock FIFOs count their pointers modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code taken from the middle of the 4-bit reflected code. A FIFO of depth d uses codes 8-d to 7+d (codes 2 to 13 at depth 6). These two end codes differ only in the top bit, so each step changes one bit, the wrap included, at every depth from 4 to 7.
+The dual-clock FIFOs count their pointers modulo 2 x ``FIFO_DEPTH`` in a cyclic Gray code taken from the middle of the 4-bit reflected code. A FIFO of depth d uses codes 8-d to 7+d (codes 2 to 13 at depth 6). Because these two end codes differ only in the top bit, each step changes one bit, the wrap included, at every depth from 4 to 7.
 
-``FIFO_DEPTH`` is the sizing parameter (7, with 4 to 7 accepted). Each entry of depth adds about 2,500 synthesized cells per partition (16,280 at depth 6 and 18,760 at depth 7, with 5,049 flops at depth 7). The depth was set to 7 because it comes nearest the planned 22,000 placed cells per partition. No logic is added to reach a size. RVT is the base flavour for flops, the clock tree and the constraints' driving cell. LVT and SLVT are used where timing needs them.
+``FIFO_DEPTH`` is the sizing parameter (7, with 4 to 7 accepted). Each entry of depth adds about 2,500 synthesized cells per partition (16,280 at depth 6 and 18,760 at depth 7, with 5,049 flops at depth 7). The depth was set to 7 because it comes nearest the planned 22,000 placed cells per partition. No logic is added to reach a size. RVT is the base flavor for flops, the clock tree and the constraints' driving cell. LVT and SLVT are used where timing needs them.
 
 Data flow
 ---------
 
 Core i sends rows of L beats (32 at reset) at up to one beat per clk_core cycle. The beat is registered at the port, checked, and written into the ingress FIFO. On the clk_fab side the FIFO has two read sides, one toward bank i-1 (west) and one toward bank i+1 (east), and an entry is freed when both have read it. Each read side drives a registered 272-bit bus of data and tag to the top. The west read side of partition 0 feeds ``west_out`` and the east read side of partition 7 feeds ``east_out``, each through a link output buffer. A read side whose neighbor is configured as a border retires each beat on arrival and does not drive its bus, so the FIFO cannot fill behind a link without a receiver.
 
-Each bank has three requesters: a write from its west source (partition i-1, or ``west_in`` for bank 0), a write from its east source (partition i+1, or ``east_in`` for bank 7), and a read for its own core. The bank makes one access per clk_fab cycle. A loaded bank therefore spends 32 cycles writing and 32 reading for each 32-beat row, which sets the throughput at 64 bank cycles per row. Read data, with a tag regenerated from the ring state, goes to the egress FIFO of partition i, which returns it on the out stream at up to one beat per clk_core cycle. For a core at the outer border of the cluster the egress path writes zero beats in place of the missing neighbor's rows, without an SRAM access.
+Each bank has three requesters: a write from its west source (partition i-1, or ``west_in`` for bank 0), a write from its east source (partition i+1, or ``east_in`` for bank 7), and a read for core i. The bank makes one access per clk_fab cycle. A loaded bank therefore spends 32 cycles writing and 32 reading for each 32-beat row, which sets the throughput at 64 bank cycles per row. Read data, with a tag regenerated from the ring state, goes to the egress FIFO of partition i, which returns it on the out stream at up to one beat per clk_core cycle. For a core at the outer border of the cluster the egress path writes zero beats in place of the missing neighbor's rows, without an SRAM access.
 
 Ready signals at the ports come from flops, so each receiving side keeps room for the beats already in flight. The bank read side holds credits for egress FIFO space, because the SRAM answers a cycle after the request.
 
@@ -154,16 +154,18 @@ The bank arbiter is combinational from registered requests to the SRAM pins. A l
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Link writes win over the other two requesters, but while another requester waits a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. A link alone on its bank is granted at every cycle, so an uncontended burst lands at the link's full rate. Otherwise the three requesters are served round robin, the last one served having the lowest priority. Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees. Waking costs one cycle at a root gate or a bank gate. A partition's fab gate opens only after ``wake`` has crossed the tracker's synchronizer and set the enable flop, and the ingress write-pointer synchronizer behind that gate starts only then, so a core's first beat after an idle period leaves its partition about one clk_core and three clk_fab cycles late (Muskoka-HXU interface, section Clock gating, as seen at the ports). The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
+Link writes win over the other two requesters, but while another requester waits a link is not granted in a cycle that follows two cycles in which it was granted, so it holds at most two cycles in three and the other requesters are not starved. A link alone on its bank is granted in every cycle, so an uncontended burst lands at the link's full rate. Otherwise the three requesters are served round robin, and the last one served has the lowest priority.
+
+Each ready and each arbiter grant that faces a gated region is ANDed with a copy of that region's gate enable flop, which is on an ungated clock. The enable flop itself stands beside its gate, and the copy, which takes the same next value, is placed among the logic that faces the gate. A transfer thus completes only on an edge that the receiver sees. Waking costs one cycle at a root gate or a bank gate. A partition's fab gate opens only after ``wake`` has crossed the tracker's synchronizer and set the enable flop, and the ingress write-pointer synchronizer behind that gate starts only then, so a core's first beat after an idle period leaves its partition about one clk_core and three clk_fab cycles late (Muskoka-HXU interface, section Clock gating, as seen at the ports). The outcome of each case where requests meet is listed in Muskoka-HXU interface, section Cases where requests meet.
 
 Link ports
 ~~~~~~~~~~
 
-Every link port is registered beside its pins, so that the 500 ps budget of a link input or output ends at a flop and never reaches the fenced link logic, a partition pin or a bank.
+Each link port is registered beside its pins, so that the 500 ps budget of a link input or output ends at a flop and does not reach the fenced link logic, a partition pin or a bank.
 
-Each link input takes ``in_data``, ``in_tag`` and ``in_valid`` into a capture register with no logic in front of it. The capture register also samples the port's own ``in_ready``, so it holds a beat only when the edge that took it saw ready high. The beat enters the link input buffer at the next edge. ``in_ready`` is registered from the buffer count after each edge, so a beat can be in the capture register and one more can be accepted before a falling ready is seen. The buffer therefore holds three beats (the head and two behind it), and ready is high while it holds at most one beat after the edge. A bank that takes a beat at every edge keeps the count at one, so the capture stage costs no throughput. The capture valid also wakes the gate of bank 0 or 7, in parallel with the move to the head, which keeps the link within the 4 edges of the pipeline table.
+Each link input takes ``in_data``, ``in_tag`` and ``in_valid`` into a capture register with no logic in front of it. The capture register also samples the port's ``in_ready``, so it holds a beat only when the edge that took it saw ready high. The beat enters the link input buffer at the next edge. ``in_ready`` is registered from the buffer count after each edge, so a beat can be in the capture register and one more can be accepted before a falling ready is seen. The buffer therefore holds three beats (the head and two behind it), and ready is high while it holds at most one beat after the edge. A bank that takes a beat at every edge keeps the count at one, so the capture stage costs no throughput. The capture valid also wakes the gate of bank 0 or 7, in parallel with the move to the head, which keeps the link within the 4 edges of the pipeline table.
 
-Each link output leaves from a two-entry output buffer (skid buffer). Its valid, data and the ready that it gives upstream are flops, and ``out_ready`` reaches only its load enables and that ready flop. The upstream ready is high while the second entry is empty, so an output passes one beat per cycle while ``out_ready`` stays high. Toward partition 0 or 7 the ready is ANDed with the partition's gate enable copy and the link's reset copy, and the partition's valid with its gate enable copy. ``west_out_valid`` and ``east_out_valid`` are ANDed with the link's reset copy. The forwarded packet and partition 7's east read side share the east buffer, the packet taking precedence.
+Each link output leaves from a two-entry output buffer (skid buffer). Its valid, data and the ready that it gives upstream are flops, and ``out_ready`` reaches only its load enables and that ready flop. The upstream ready is high while the second entry is empty, so an output passes one beat per cycle while ``out_ready`` stays high. Toward partition 0 or 7 the ready is ANDed with the partition's gate enable copy and the link's reset copy, and the partition's valid with its gate enable copy. ``west_out_valid`` and ``east_out_valid`` are ANDed with the link's reset copy. The forwarded packet and partition 7's east read side share the east buffer, and the packet takes precedence.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +186,7 @@ Each link output leaves from a two-entry output buffer (skid buffer). Its valid,
 Rows and tags
 ~~~~~~~~~~~~~
 
-Tags are ``{layer[1:0], kind[1:0], row[11:0]}``. A core sends each row with kind 0. The partition marks the first beat of each row as kind 2 when it leaves on a bus, and the link outputs carry the buses unchanged, so every halo row on the partition buses and the cluster links starts with a kind 2 beat. A link receiver that sees a kind 2 beat while a row is partly written discards the partial row, reports an error and starts a new row. After ``rst_fab_n`` it discards halo beats until a kind 2 beat arrives. A reset in one cluster can therefore never leave a partial row in its neighbor that later beats complete. The checks at each port and the error reporting are given in Muskoka-HXU interface, section Tag checks and errors.
+Tags are ``{layer[1:0], kind[1:0], row[11:0]}``. A core sends each row with kind 0. The partition marks the first beat of each row as kind 2 when it leaves on a bus, and the link outputs carry the buses unchanged, so every halo row on the partition buses and the cluster links starts with a kind 2 beat. A link receiver that sees a kind 2 beat while a row is partly written discards the partial row, reports an error and starts a new row. After ``rst_fab_n`` it discards halo beats until a kind 2 beat arrives. A reset in one cluster therefore cannot leave a partial row in its neighbor that later beats complete. The checks at each port and the error reporting are given in Muskoka-HXU interface, section Tag checks and errors.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -218,7 +220,7 @@ The configuration registers stand beside the west link, which reads them, and th
 
    * - stage
      - place
-     - edge (the apply's own is 1)
+     - edge (the apply edge is 1)
      - feeds
    * - configuration registers
      - west link region
@@ -235,7 +237,7 @@ The configuration registers stand beside the west link, which reads them, and th
 
 A bank reloads its ring tables in the two cycles after it takes the strobe. Banks 0 to 3 are therefore busy applying when the first beat behind the packet reaches the head of the west link, and the east half applies one cycle later, while the cluster is still idle. The tracker opens the bank gates one cycle after the first idle cycle of a waiting packet, which is before the strobe reaches any bank.
 
-A forwarded packet is copied at the west link, passes a middle register and waits in a relay register at the east end, from which it enters the east link output buffer. The west link and the apply see the relay and the packet in that buffer through a register in the middle, so ``west_in_ready`` rises two cycles after the forwarded packet leaves on ``east_out``. The east link sees a packet from the cycle after ``west_in`` accepted it, through a middle register and one at the east end. A packet is applied only while both link output buffers are empty. The output gating of each link uses its own copy of the synchronized fab reset, which is cleared by ``rst_fab_n`` and released one cycle after the synchronizer.
+A forwarded packet is copied at the west link, passes a middle register and waits in a relay register at the east end, from which it enters the east link output buffer. The west link and the apply see the relay and the packet in that buffer through a register in the middle, so ``west_in_ready`` rises two cycles after the forwarded packet leaves on ``east_out``. The east link sees a packet from the cycle after ``west_in`` accepted it, through a middle register and one at the east end. A packet is applied only while both link output buffers are empty. The output gating of each link uses a separate copy of the synchronized fab reset, which is cleared by ``rst_fab_n`` and released one cycle after the synchronizer.
 
 Ring banks and tracker
 ----------------------
@@ -249,7 +251,7 @@ Egress space is tracked with a freed count. The partition returns ``from_bank_fr
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The credit and ring protocol is the ordering rule of the block, so it is model-checked in Murphi (rumur) before the router and tracker RTL are written. One model covers the messages with three cores, two layers and a ring of two rows. The other follows the bank pipeline cycle by cycle. They check that no grant precedes its rows, that no unread row is overwritten, that rows stay in order, and that nothing deadlocks, resets and configuration included. ``make model`` runs them, and both report no error. The models, what they leave out and the decisions they forced are described in Muskoka-HXU protocol models.
+Because the credit and ring protocol is the ordering rule of the block, it is model-checked in Murphi (rumur) before the router and tracker RTL are written. One model covers the messages with three cores, two layers and a ring of two rows. The other follows the bank pipeline cycle by cycle. They check that no grant precedes its rows, that no unread row is overwritten, that rows stay in order, and that nothing deadlocks, resets and configuration included. ``make model`` runs them, and both report no error. The models, what they leave out and the decisions they forced are described in Muskoka-HXU protocol models.
 
 Memories
 --------
@@ -270,7 +272,7 @@ Memories
 
 The typical-only view is derated by 10% in timing, and every figure that rests on it is an estimate.
 
-The SRAMs stand upright (R0, MY, MX or R180) and are never turned by 90 degrees, because the fins and gates of a FinFET process run one way across the die. The two SRAMs of a bank face each other with their pin edges: the west one is placed MY and the east one R0, and the bank and router logic sits between them. The M4 pins then escape sideways, in the routing direction of M4, into that strip.
+The SRAMs stand upright (R0, MY, MX or R180) and are not turned by 90 degrees, because the fins and gates of a FinFET process run one way across the die. The two SRAMs of a bank face each other with their pin edges: the west one is placed MY and the east one R0, and the bank and router logic sits between them. The M4 pins then escape sideways, in the routing direction of M4, into that strip.
 
 Clocks and modes
 ----------------
@@ -340,16 +342,16 @@ The slew at a register clock pin is limited to 60 ps at TT. The tree is built an
      - 54 ps / 0.83
      - 65 ps
 
-Every leaf buffer stands in the region of its sinks, and each SRAM clock pin has a buffer of its own beside it.
+Every leaf buffer stands in the region of its sinks, and each SRAM clock pin has a dedicated buffer beside it.
 
 Trunk
 ~~~~~
 
-The fab clock mux sits beside the ``clk_fab`` pin. From there the trunk is a buffered binary tree whose three levels split the strip of partition columns in halves, quarters and eighths. With a column pitch of 104.3 um the root reaches the centre of each half after 208.5 um, of each quarter after a further 104.3 um, and of each column after a further 52.1 um, so every column tap lies about 365 um of horizontal wire from the root (from the floorplan below). The spine runs along the band between the SRAMs and the north edge, and drops into each column to its two regional gates.
+The fab clock mux sits beside the ``clk_fab`` pin. From there the trunk is a buffered binary tree whose three levels split the strip of partition columns in halves, quarters and eighths. With a column pitch of 104.3 um the root reaches the center of each half after 208.5 um, of each quarter after a further 104.3 um, and of each column after a further 52.1 um, so every column tap lies about 365 um of horizontal wire from the root (from the floorplan below). The spine runs along the band between the SRAMs and the north edge, and drops into each column to its two regional gates.
 
-The tapping points between equal buffered nodes are placed by exact zero-skew merging under the Elmore delay (Tsay, "An exact zero-skew clock routing algorithm", IEEE TCAD 12(2), 1993). That merge needs subtrees of zero skew and balances only wire, whose delay does not scale with the corner. It is therefore not used between unequal branches. Each column tap feeds two regional gates, one for the partition's ``clk_fab`` pin and one for the bank, and these two branches are matched by equal buffer stages. The bank's leaf tree is built to the partition's own insertion delay at SS and FF, taken from the partition timing view. The partition's ``clk_fab`` pin is driven that much early, so that its registers line up with the top's. The always-on fab logic (tracker, configuration decoder, link logic, gate enable flops) hangs on ungated branches. Trunk buffers are placed by script before clock tree synthesis, which then builds only the leaf trees below the gates.
+The tapping points between equal buffered nodes are placed by exact zero-skew merging under the Elmore delay (Tsay, "An exact zero-skew clock routing algorithm", IEEE TCAD 12(2), 1993). That merge needs subtrees of zero skew and balances only wire, whose delay does not scale with the corner. It is therefore not used between unequal branches. Each column tap feeds two regional gates, one for the partition's ``clk_fab`` pin and one for the bank, and these two branches are matched by equal buffer stages. The bank's leaf tree is built to the insertion delay of the partition at SS and FF, taken from the partition timing view. The partition's ``clk_fab`` pin is driven that much early, so that its registers line up with the top's. The always-on fab logic (tracker, configuration decoder, link logic, gate enable flops) hangs on ungated branches. Trunk buffers are placed by script before clock tree synthesis, which then builds only the leaf trees below the gates.
 
-The trunk buffers, the column buffers of the always-on branches and the drivers of the partitions' ``clk_fab`` pins are LVT. With RVT cells there, flat timing put the partitions' registers 617.3 ps after the ``clk_fab`` pin at SS, over the 595 ps limit, because the partitions' own fab trees come after the trunk (run record Top: low-threshold clock trunk). The leaf buffers that launch link outputs with less than 60 ps of estimated slack after the tree are LVT as well, because those paths run about 150 um from the link fence down to their pins and read far worse routed than placed.
+The trunk buffers, the column buffers of the always-on branches and the drivers of the partitions' ``clk_fab`` pins are LVT. With RVT cells there, flat timing put the partitions' registers 617.3 ps after the ``clk_fab`` pin at SS, over the 595 ps limit, because the fab trees of the partitions come after the trunk (run record Top: low-threshold clock trunk). The leaf buffers that launch link outputs with less than 60 ps of estimated slack after the tree are LVT as well, because those paths run about 150 um from the link fence down to their pins and read far worse routed than placed.
 
 Regional gates and enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,13 +383,13 @@ Each gate enable flop resets to open. A gated domain thus sees clock edges durin
 Resets
 ------
 
-``rst_fab_n`` resets the fab domain of the whole block and the core side of each partition. ``rst_core0_n`` to ``rst_core7_n`` reset the core side of one partition each. The fab domain and a core side reset by its own ``rst_core{i}_n`` assert asynchronously and release through ``hxu_reset_sync``. The core side takes the fab reset from the partition's synchronized fab reset through an ``hxu_sync`` on clk_core, so both its assertion and its release fall on clk_core edges, and the release comes at least two clk_core edges after the fab side's. The core side's reset is the AND of the two. Its control flops and the masks on ``in_ready``, ``out_valid``, ``credit`` and ``in_error`` use that one signal, so the ports fall on the edge at which the logic behind them enters reset, and no port accepts a transfer while that logic is in reset. A running core whose own reset is not asserted therefore never sees a port output change between its clock edges. What each reset does at the ports is given in Muskoka-HXU interface, section Resets.
+``rst_fab_n`` resets the fab domain of the whole block and the core side of each partition. ``rst_core0_n`` to ``rst_core7_n`` reset the core side of one partition each. The fab domain and a core side reset by its own ``rst_core{i}_n`` assert asynchronously and release through ``hxu_reset_sync``. The core side takes the fab reset from the partition's synchronized fab reset through an ``hxu_sync`` on clk_core, so both its assertion and its release fall on clk_core edges, and the release comes at least two clk_core edges after the fab side's. The core side's reset is the AND of the two. Its control flops and the masks on ``in_ready``, ``out_valid``, ``credit`` and ``in_error`` use that one signal, so the ports fall on the edge at which the logic behind them enters reset, and no port accepts a transfer while that logic is in reset. A running core whose ``rst_core{i}_n`` is not asserted therefore never sees a port output change between its clock edges. What each reset does at the ports is given in Muskoka-HXU interface, section Resets.
 
-A fab reset reaches the fab side at once and the core side two or three clk_core edges later. The fab pointers are reset at a clk_fab edge after the fab side's reset has asserted, so the core side's pointer synchronizers show them no earlier than its reset synchronizer shows the reset, and the core side never reads a fab pointer that jumped back to zero. A late synchronizer can reverse the two by one edge, and the port's reset mask then hides the register that loaded. The core side's pointers are reset by the fifth clk_core edge after the assertion at the latest, and ``rst_fab_n`` must last that long, so that they are reset before the fab side leaves reset. The fab side flushes after its own reset with its reads held (``flush_fresh``) until the core side has finished the handshake, so a stale core pointer in its synchronizers is never used. A core reset that overlaps a fab reset only keeps the core side in reset longer, because the pointers and the flush state follow the fab reset alone.
+A fab reset reaches the fab side at once and the core side two or three clk_core edges later. The fab pointers are reset at a clk_fab edge after the fab side's reset has asserted, so the core side's pointer synchronizers show them no earlier than its reset synchronizer shows the reset, and the core side does not read a fab pointer that jumped back to zero. A late synchronizer can reverse the two by one edge, and the port's reset mask then hides the register that loaded. The core side's pointers are reset by the fifth clk_core edge after the assertion at the latest, and ``rst_fab_n`` must last that long, so that they are reset before the fab side leaves reset. The fab side flushes after its reset with its reads held (``flush_fresh``) until the core side has finished the handshake, so a stale core pointer in its synchronizers is never used. A core reset that overlaps a fab reset only keeps the core side in reset longer, because the pointers and the flush state follow the fab reset alone.
 
-The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbour banks. The beats of the open row are dropped: the core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept. Bank i grants core i no set from the end of a flush, after either reset, until the core side has raised ``in_ready`` and the fab side has seen that edge through a synchronizer, so the credit at that edge counts every discarded set and no delivered one.
+The fab side of a partition learns of a core reset through a synchronizer and flushes synchronously, so its buses to the running top change only at clock edges. A core reset of partition i alone discards its egress FIFO. Its ingress FIFO keeps the rows that core i completed, because the core cannot tell which of them were counted, and they drain to both neighbor banks. The beats of the open row are dropped. The core side counts them (``partial_beats``, up to the FIFO depth plus one) and holds the count still from its last write, and the fab side retires that many entries from the end of the FIFO unread and withdraws such a beat from an output register. Only then does the partition raise ``core_reset``, on which banks i-1 and i+1 rewind the ring write pointers of that source to the last whole row, so no row of mixed old and new beats is counted. The grant count of core i is kept. Bank i grants core i no set from the end of a flush, after either reset, until the core side has raised ``in_ready`` and the fab side has seen that edge through a synchronizer, so the credit at that edge counts every discarded set and no delivered one.
 
-A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry, and no one-domain reset loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is asserted and released.
+A flush drains a FIFO one entry per cycle. The reading side steps its pointer until it meets the synchronized write pointer, delivering or dropping each entry. No reset of one domain alone loads a pointer that crosses to the other domain, because a jump would change several Gray bits at once and the other side could sample a code that was never written. ``rst_fab_n`` resets the pointers of both sides together, so clk_core must run in each partition while it is asserted and released.
 
 Storage flops have no reset. Control flops have a synchronous reset from the synchronizer of their domain, so the scan flops need no asynchronous reset.
 
@@ -439,9 +441,9 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
      - (928.06 - 829.9) / 2
      - 49.1 um
 
-The plan's first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308, so ``FIFO_DEPTH`` is 7, the depth that comes nearest the planned 22,000 placed cells. The top synthesizes to about 19,200 cells against a plan of 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
+The first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308. The top synthesizes to about 19,200 cells against the planned 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
-With the registered link stages and the synchronized core-side reset the top synthesizes to 29,920 cells (6,750 registers, sign-off's size check in run signoff_0058c35). The routed layout of that run holds these placed cells by purpose, beside the plan's 17,000. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
+With the registered link stages and the synchronized core-side reset the top synthesizes to 29,920 cells (6,750 registers, sign-off's size check in run signoff_0058c35). The routed layout of that run holds these placed cells by purpose, beside the planned 17,000. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
 
 .. list-table::
    :header-rows: 1
@@ -474,10 +476,9 @@ With the registered link stages and the synchronized core-side reset the top syn
      - 85,840
      - 9,563.6
 
-
 The eight partitions (all R0, so that the pin order repeats) stand in a row along the south edge, above the port strip, with channels of about 4 um, and a link region at each end holds the link pins and link logic. The link logic is fenced from 12 um above the south edge up to the trunk spine, so that its wires to the bank cross over the SRAM along its whole height, and the fence holds the link's capture registers and output buffers too, whose flops face the pins. The reset gating of the ready and error outputs is not in the fence and stands beside the pins. The middle stages of the configuration, of a forwarded packet and of the packet flag for the east link are fenced in 24 x 40 um in the free column between banks 3 and 4, 8 um above the partition row. That fence lies over the east pins of partition 3 and the west pins of partition 4, and the strip below it holds the cells at those pins. Above each partition stands its bank: the west SRAM in MY and the east SRAM in R0, 84 um high, with the router and bank logic between them. The two SRAMs stand 20 um apart over the middle of their partition, and the 104.3 um column pitch leaves room beside the pair. A trial of one bank (run record Bank floorplan trial) routed without violations with gaps of 12 and 20 um. Each SRAM origin lies on a multiple of 0.048 um in y, because the SRAM pins lie on the M4 track grid only at such an offset. The trunk root is at the middle of the north edge, and the spine runs in the band between the SRAMs and the north edge.
 
-The port strip holds a buffer of the top for each core port, so that every port that meets a partition pin has a buffer at the top. It is four rows high (0.54 to 1.62 um above the die edge) and runs the length of the core, and the partitions stand on it, clear of it by their 1.0 um halo. Each input runs from its pin through a ``BUFx2`` (the constraints' driving cell) to its partition pin, and each output from its partition pin through a ``BUFx6f`` to its port, since the strip's output delay is taken from the partition's output budget. Each ``clk_core{i}`` passes a ``BUFx4f`` clock buffer, and ``rst_core{i}_n`` a ``BUFx2``. The floorplan script finds the ports by their nets, as those that join a top port to a pin on a partition's south edge (4,440 ports, 555 per partition). It places the buffers in pin order from west to east, each under its own pin and taking the four rows in turn, clear of the taps, and fixes them. The buffers and both of their nets are kept from repair. A buffer then stands within 0.2 um of its pin, and its two wires run straight up on the layer of the pin. The 555 buffers of a partition take about 230 um of the 400 um of strip rows below it. A placement blockage over the strip below the partition row keeps all other cells out, because logic placed between the buffers routed along the strip and overflowed it. Every partition column carries about 555 vertical nets per 100 um through the strip on M3 and M5. Global routing of the top found no congestion in the strip (run record Top port strip). ``clk_fab`` reaches the fab clock mux through a ``BUFx4f`` root buffer, which stands fixed in the top row beside the pin, east of the mux cells.
+The port strip holds a buffer of the top for each core port, so that every port that meets a partition pin has a buffer at the top. It is four rows high (0.54 to 1.62 um above the die edge) and runs the length of the core, and the partitions stand on it, clear of it by their 1.0 um halo. Each input runs from its pin through a ``BUFx2`` (the constraints' driving cell) to its partition pin, and each output from its partition pin through a ``BUFx6f`` to its port, since the strip's output delay is taken from the partition's output budget. Each ``clk_core{i}`` passes a ``BUFx4f`` clock buffer, and ``rst_core{i}_n`` a ``BUFx2``. The floorplan script finds the ports by their nets, as those that join a top port to a pin on a partition's south edge (4,440 ports, 555 per partition). It places the buffers in pin order from west to east, each under its pin and taking the four rows in turn, clear of the taps, and fixes them. The buffers and both of their nets are excluded from repair. A buffer then stands within 0.2 um of its pin, and its two wires run straight up on the layer of the pin. The 555 buffers of a partition take about 230 um of the 400 um of strip rows below it. A placement blockage over the strip below the partition row keeps all other cells out, because logic placed between the buffers routed along the strip and overflowed it. Every partition column carries about 555 vertical nets per 100 um through the strip on M3 and M5. Global routing of the top found no congestion in the strip (run record Top port strip). ``clk_fab`` reaches the fab clock mux through a ``BUFx4f`` root buffer, which stands fixed in the top row beside the pin, east of the mux cells.
 
 The sideways write buses run on M6 and M7 above the SRAMs. Each column boundary is crossed by two 274-bit buses (one toward each neighbor bank), 548 wires against about 1,300 M6 tracks over the 84 um SRAM height (estimate, before power straps). The top crosses the partitions only on M7.
 
@@ -577,7 +578,7 @@ The strip's outputs first had ``BUFx2`` cells and reached 60.8 ps, and the budge
 
 Every clk_core register of the partition sits behind the buffer at the ``clk_core`` pin and the scan clock mux, and the outputs' budget leaves the tree about 280 ps of the 411 ps inside the partition. Synthesis maps the mux to an ``OA222``, through whose three-high stack the clock took 45 to 50 ps at SS, so the clock tree stage replaces it with an ``AO22`` of the same function (its select and inverse stay as synthesis made them) and the pin's buffer with a ``BUFx4f`` of the low threshold, which took about 27 ps off every arrival. Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival where their tree allows. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 60 ps ahead by two ``BUFx2`` pad buffers, which puts its earliest registers 39.0 ps before the mean arrival at SS, inside the port registers' window of 5% of the period that sign-off's clocks check allows (two ``BUFx4f`` pads at 65 ps had put them 49.6 ps before it). The core reset synchronizer's second stage, the one flop with an asynchronous reset that the kit has, takes its low-threshold flavor, since its clock to output of 90 ps in the regular one was the largest part of those outputs' paths. Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer. The sixteen worst paths to each gated output name the nets on them, so that every register that gates an output counts. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need hold delay of several hundred ps at SS to meet hold at FF, and the hold repair on estimated wires left more than that on some paths, so the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials.
 
-In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 13 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold up to 7 ps worse than the partition alone, where the clock reaches the partition through the top's buffers (-1.9 ps at FF with 5 ps in the partition, +0.6 ps with 13 ps). The partition repairs that hold at its clock tree stage. The trees of ``scan_en`` and ``scan_mode``, which are held by case analysis, are buffered at placement, and at global route every driver in them whose loads' slew on the estimate exceeds 120 ps takes an ``INVx8`` or ``BUFx8``: one such net read 334 ps on the routed partition against its estimate of 144 to 184 ps and the 320 ps limit, since no timing repair sees those nets.
+In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 13 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold up to 7 ps worse than the partition alone, where the clock reaches the partition through the top's buffers (-1.9 ps at FF with 5 ps in the partition, +0.6 ps with 13 ps). The partition repairs that hold at its clock tree stage. The trees of ``scan_en`` and ``scan_mode``, which are held by case analysis, are buffered at placement, and at global route every driver in them whose loads' slew on the estimate exceeds 120 ps takes an ``INVx8`` or ``BUFx8``, since no timing repair sees those nets. One such net read 334 ps on the routed partition against its estimate of 144 to 184 ps and the 320 ps limit.
 
 The fab ports of the partition take this first split of the clk_fab cycle (estimate, to be checked against the placed top):
 
@@ -616,7 +617,7 @@ The link budgets count from a register clock pin that stands at the mean clock a
 
 Each link ready input fans out to some 550 load enables of its output buffer after a budget of 500 ps, and sign-off's reference pin earns no credit for the clock path that it shares with those registers, which is derated late for the reference and early for the capture (5% each way on some 550 ps at SS). The ECO stage therefore keeps its setup margin of 10 ps in its hold repair, takes out hold cells on setup-critical paths where hold keeps its margin without them, both before and after that repair, and runs a second time on the extraction of the first.
 
-The partitions' chain outputs leave on their north edge, and the top's pins lie on the south edge in the channels between partitions, where no row lies. After the repairs the ECO stage keeps only the first buffer of such a chain, beside the partition's pin, and the last, beside the port, so that the router takes the wire between them through the channel; ``scan_out[0]`` had run some 215 um round partition 0 and missed its functional budget by 3.9 ps.
+The partitions' chain outputs leave on their north edge, and the top's pins lie on the south edge in the channels between partitions, where no row lies. After the repairs the ECO stage keeps only the first buffer of such a chain, beside the partition's pin, and the last, beside the port, so that the router takes the wire between them through the channel. ``scan_out[0]`` had run some 215 um around partition 0 and missed its functional budget by 3.9 ps.
 
 Targets
 -------
@@ -644,7 +645,7 @@ Targets
      - link landing assertion in the top RTL (simulation only), in test=link and test=link_stream
    * - bank throughput
      - at most 66 clk_fab cycles per 32-beat row in and out (``bank_cycles_per_row``), the largest figure over the eight banks
-     - testbench workload run, in the reset configuration with every core at 1.1 GHz sending each layer's rows as soon as its credit changes and every ready held high, measured over the sets after the start-up in which the lag between neighbours builds up
+     - testbench workload run, in the reset configuration with every core at 1.1 GHz sending each layer's rows as soon as its credit changes and every ready held high, measured over the sets after the start-up in which the lag between neighbors builds up
    * - idle standard-cell power
      - at most 15% of the sustained-load figure, all ports idle
      - trunk report from flat timing
