@@ -137,7 +137,7 @@ Left out
 
 The message model leaves out halo depth 2. With H = 2 the model did not finish in five minutes (more than 19 million states), and even with L x H at most 2 it took 17.9 million states and 276 s, too close to the limit to keep. The first-beat wait that H = 2 would reach is checked in the pipeline model. Only core 1 is reset, because resets of all three cores exceeded five minutes (more than 37 million states). The resets of the end partitions differ only in a side that has nothing to rewind. ``rst_fab_n``, the egress FIFO and its credits are left out. A running core takes each returned row as the bank reads it, which the rule that a core accepts every returned beat allows, and a later take would only delay the next read of the bank, which the model already allows. A separate take step multiplied the states by eight. The egress FIFO, its credits and the one-cycle read latency are checked in the pipeline model. Link rows are written one row at a time, so the discard of a partial link row when a packet reaches the head of the west link is not modeled. Tag checks, kind 2 beats, dropped beats, hop counts, forwarding on ``east_out``, rejected packets, the clock crossings and the Gray codes are not modeled. Rumur's liveness check did not finish in five minutes on this model, so the model relies on the deadlock check. Every core waits on its neighbours' rows within one layer, so a part that stops soon stops the whole model, and the deadlock check sees it.
 
-The pipeline model leaves out the middle banks (two partition writers and round robin only), border fill, resets and configuration. Its sources are free-running and are not held by credits, which is what lets the first-beat wait occur at H = 1. The partitions are reduced to the output register of partition 1 and the egress FIFO and credit return of partition 0. The tracker's gate policy is reduced to closing at any edge at which a region has no work.
+The pipeline model leaves out the middle banks (two partition writers and round robin only), border fill, resets and configuration. It also leaves out the capture register in front of the link input, so a beat is accepted in the model at the edge at which it enters the link input buffer, one edge after the design's port takes it, and that buffer holds two beats where the design's holds three (Muskoka-HXU specification, section Link ports). The bound of 2 edges in the model is therefore 3 edges from the port, within the 4 of the specification. Its sources are free-running and are not held by credits, which is what lets the first-beat wait occur at H = 1. The partitions are reduced to the output register of partition 1 and the egress FIFO and credit return of partition 0. The tracker's gate policy is reduced to closing at any edge at which a region has no work.
 
 Decisions for the specification
 -------------------------------
@@ -178,7 +178,7 @@ The core cannot know which of its completed rows reached the banks, so it cannot
 Testbench cases
 ---------------
 
-Each counterexample below became a case that the testbench must reproduce. The first four come from the protocol as written or from a rule that the specification lacked. The others come from deliberately broken copies of the models and show what the testbench must be able to catch.
+Each counterexample below became a case that the testbench must reproduce. The first four come from the protocol as first written or from a rule that the specification lacked, and the copies named in them show that fault again. The others come from deliberately broken copies of the models and show what the testbench must be able to catch.
 
 1. Reset after a complete row (fault above). Let cores 0 and 2 send their layer n rows so that core 1's credit changes before it finishes its own layer n row. Core 1 then streams its layer n row and, without a gap, the first beats of its layer n+1 row, while banks 0 and 2 are kept busy so that the last beats of the layer n row are still in core 1's ingress FIFO. Assert ``rst_core1_n``. Banks 0 and 2 must count core 1's layer n row, no row of mixed beats may be counted, and every core must finish the batch.
 2. First beat after the release. Reset core 1 after the first beat of a row has reached bank 0 but before bank 2 has taken it, and send a new row in the first cycle in which ``in_ready`` is high again. The row returned from bank 0 must be the new row only (copy ``m2``). Repeat with the cut row in neither bank while both hold an unread row of core 1, which must be returned intact (copy ``m3d``).

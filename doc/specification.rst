@@ -3,7 +3,7 @@ Muskoka-HXU specification
 
 The Muskoka-HXU halo-exchange unit sits beside the core row of one NPU cluster. The accelerator has 16 clusters of eight cores. Each core owns a horizontal strip of a feature map, streams rows through a chain of up to four fused layers, and after each layer sends its new edge rows to the unit. The unit writes each row into the ring banks of both neighbor cores, counts rows per core and layer, and grants a core the credit for layer n+1 once both neighbors' layer-n rows are in its bank. The core then reads its halo rows back through its port. The two end cores also exchange rows with the adjacent clusters over 256-bit west and east cluster links, and configuration packets arrive in-band on the west link.
 
-The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as eight copies of one hardened port partition under a top level. Ports, encodings, the configuration fields and the visible effect of each register are specified in Muskoka-HXU interface. Figures marked (estimate) rest on a structural count or on the typical-only SRAM model. The first synthesis and placement will replace them.
+The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as eight copies of one hardened port partition under a top level. Ports, encodings, the configuration fields and the visible effect of each register are specified in Muskoka-HXU interface. Figures marked (estimate) rest on a structural count, on RTL activity or on the typical-only SRAM model.
 
 Levels and units
 ----------------
@@ -441,6 +441,8 @@ The sizes follow from the synthesized and placed partition, the SRAM height and 
      - (928.06 - 829.9) / 2
      - 49.1 um
 
+The floorplan script derives the top's outline in the same way from each synthesis, and caps the die at 147,800 um2, inside the outline goal, by narrowing the link regions. In run signoff_0058c35 the top's 4,201 um2 of synthesized cells, grown by 2.1 to 8,821 um2, and 68,292 um2 of macros asked for a core of 148,295 um2 at 52%. The cap then gives a die of 945.054 x 156.330 um (6.05:1), a core of 944.190 x 155.250 um, link regions of 57.168 um and channels of 4.194 um.
+
 The first estimate (about 11,000 placed cells and 2,300 um2 per partition, an outline of about 810 x 135 um) was low, because every ASAP7 flop has only an inverted output and synthesis adds an inverter to each of the 5,049 flops to keep their polarity. Depth 6 placed 18,597 cells and depth 7 placed 21,308. The top synthesizes to about 19,200 cells against the planned 17,000, and timing repair on the 272-bit buses that cross a column in one cycle brings it to about 58,000 placed cells.
 
 With the registered link stages and the synchronized core-side reset the top synthesizes to 29,920 cells (6,750 registers, sign-off's size check in run signoff_0058c35). The routed layout of that run holds these placed cells by purpose, beside the planned 17,000. ``scripts/cell_purpose.py`` writes the table from the routed DEF, and fill, decap and macros are left out.
@@ -576,11 +578,11 @@ The delays were measured by ``make strip-delays`` on the placed top (``BUFx6f`` 
 
 The strip's outputs first had ``BUFx2`` cells and reached 60.8 ps, and the budgets then took that latest output delay for the inputs as well (436 ps in, 492 ps out). A ``BUFx12f`` clock buffer was tried and came out slower (28.3 to 36.0 ps), because the port's ``BUFx2`` driver sees its larger input.
 
-Every clk_core register of the partition sits behind the buffer at the ``clk_core`` pin and the scan clock mux, and the outputs' budget leaves the tree about 280 ps of the 411 ps inside the partition. Synthesis maps the mux to an ``OA222``, through whose three-high stack the clock took 45 to 50 ps at SS, so the clock tree stage replaces it with an ``AO22`` of the same function (its select and inverse stay as synthesis made them) and the pin's buffer with a ``BUFx4f`` of the low threshold, which took about 27 ps off every arrival. Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival where their tree allows. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 60 ps ahead by two ``BUFx2`` pad buffers, which puts its earliest registers 39.0 ps before the mean arrival at SS, inside the port registers' window of 5% of the period that sign-off's clocks check allows (two ``BUFx4f`` pads at 65 ps had put them 49.6 ps before it). The core reset synchronizer's second stage, the one flop with an asynchronous reset that the kit has, takes its low-threshold flavor, since its clock to output of 90 ps in the regular one was the largest part of those outputs' paths. Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer. The sixteen worst paths to each gated output name the nets on them, so that every register that gates an output counts. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need hold delay of several hundred ps at SS to meet hold at FF, and the hold repair on estimated wires left more than that on some paths, so the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials.
+Every clk_core register of the partition sits behind the buffer at the ``clk_core`` pin and the scan clock mux, and the outputs' budget leaves the tree about 280 ps of the 411 ps inside the partition (909 ps less the 471 ps budget and 27 ps of uncertainty). Synthesis maps the mux to an ``OA222``, through whose three-high stack the clock took 45 to 50 ps at SS, so the clock tree stage replaces it with an ``AO22`` of the same function (its select and inverse stay as synthesis made them) and the pin's buffer with a ``BUFx4f`` of the low threshold, which took about 27 ps off every arrival. Inside the partition the core-port registers sit on two early branches of the core tree. The gated port registers take a copy of the root gate with a tree of their own, held 40 ps ahead of the internal registers' mean arrival where their tree allows. The ungated branch holds the two reset synchronizers whose second stage gates ``credit``, ``in_error``, ``in_ready`` and ``out_valid``, and it is held 60 ps ahead by two ``BUFx2`` pad buffers, which puts its earliest registers 39.0 ps before the mean arrival at SS, inside the port registers' window of 5% of the period that sign-off's clocks check allows (two ``BUFx4f`` pads at 65 ps had put them 49.6 ps before it). The core reset synchronizer's second stage, the one flop with an asynchronous reset that the kit has, takes its low-threshold flavor, since its clock to output of 90 ps in the regular one was the largest part of those outputs' paths. Both synchronizers stand at the south edge, midway between the outermost gated pins, and the gates at those outputs take the reset from its driver, with every other load of the reset nets behind a buffer. The sixteen worst paths to each gated output name the nets on them, so that every register that gates an output counts. The ``out_data`` and ``out_tag`` registers are ``SDFHx4`` cells, whose clock to output is about 20 ps shorter than an ``SDFHx1``'s at these loads. The core inputs need hold delay of several hundred ps at SS to meet hold at FF, and the hold repair on estimated wires left more than that on some paths, so the global-route stage removes hold buffers that sit on setup misses with hold to spare. Run record Core ports of hxu_port under per-direction budgets gives the trials.
 
 In shift mode the core ports keep their 2 ns budgets from the mean clock arrival, which the strip does not change. The partition's core outputs hold 13 ps past that arrival. Their registers take the earliest branch of the core tree, and flat timing of the block read that hold up to 7 ps worse than the partition alone, where the clock reaches the partition through the top's buffers (-1.9 ps at FF with 5 ps in the partition, +0.6 ps with 13 ps). The partition repairs that hold at its clock tree stage. The trees of ``scan_en`` and ``scan_mode``, which are held by case analysis, are buffered at placement, and at global route every driver in them whose loads' slew on the estimate exceeds 120 ps takes an ``INVx8`` or ``BUFx8``, since no timing repair sees those nets. One such net read 334 ps on the routed partition against its estimate of 144 to 184 ps and the 320 ps limit.
 
-The fab ports of the partition take this first split of the clk_fab cycle (estimate, to be checked against the placed top):
+The fab ports of the partition take this split of the clk_fab cycle. It began as an estimate, and flat timing of both levels meets it (run signoff_0058c35).
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +607,7 @@ The fab ports of the partition take this first split of the clk_fab cycle (estim
      - in
      - 300 ps
      - top registers
-   * - ``wake``, ``fab_busy``, ``core_reset``, ``from_bank_freed``
+   * - ``wake``, ``fab_busy``, ``core_reset``, ``grant_hold``, ``from_bank_freed``
      - out
      - 500 ps
      - tracker and its synchronizers
