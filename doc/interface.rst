@@ -120,7 +120,7 @@ Then, in one clk_fab cycle, the packet is applied and consumed:
      - no
      - yes, with the count decremented by one
 
-A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. Because a broadcast carries the same border bits to every cluster, the end clusters of the chain are given their border bits by addressed packets after a broadcast. ``east_out_ready`` of the east end of the chain and ``west_out_ready`` of its west end are tied to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe, which changes at the clk_fab edge after the one that applied the packet. The core side uses them for every beat accepted from the fourth clk_core cycle after that second edge. The rise of ``west_in_ready`` that ends the hold of a packet always comes after that edge, and it is the port event that shows that the packet is done. At that rise ``west_cfg_reject`` shows whether the packet was rejected. In a cluster that applied the packet, a core must not have the first beat of its next batch accepted before the fourth clk_core edge after that cluster's rise of ``west_in_ready``.
+A packet is not forwarded when this cluster's east border bit, after the packet has been applied, is 1, because the east end has no receiver. For a packet that is rejected or only forwarded, the border bit already configured decides. Because a broadcast carries the same border bits to every cluster, the end clusters of the chain are given their border bits by addressed packets after a broadcast. ``east_out_ready`` of the east end of the chain and ``west_out_ready`` of its west end are tied to 1. A forwarded packet is driven on ``east_out`` with the same data (hop count changed as above) and tag, and holds until ``east_out_ready``. The west link accepts no further beat until the forwarded packet has left. Partitions load the new layer count and row length on a synchronized strobe, which changes at the clk_fab edge after the one that applied the packet. The core side uses them for every beat accepted from the fourth clk_core cycle after the edge at which the strobe changes. The rise of ``west_in_ready`` that ends the hold of a packet always comes after that edge, and it is the port event that shows that the packet is done. At that rise ``west_cfg_reject`` shows whether the packet was rejected. In a cluster that applied the packet, a core must not have the first beat of its next batch accepted before the fourth clk_core edge after that cluster's rise of ``west_in_ready``.
 
 Ring layout
 -----------
