@@ -17,6 +17,9 @@ package hxu_tb_pkg;
   // an odd stride, so that consecutive rows of one source toggle every bit of the row field
   localparam int ROW_STRIDE = 677;
 
+  // set by the late synchronizer model, which stands in for rtl/hxu_sync.sv in make bench-late
+  int sync_late_percent = 0;
+
   typedef struct {
     int layers;
     int halo;
