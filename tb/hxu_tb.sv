@@ -208,9 +208,13 @@ module hxu_tb;
     end
   end
 
+  function automatic bit core_quiet(int c);
+    return core_in_ready[c] === 1'b0 && core_out_valid[c] === 1'b0 && core_credit[c] === 4'h0 &&
+           core_in_error[c] === 1'b0;
+  endfunction
+
   function automatic void core_quiet_check(int c, string when);
-    if (core_in_ready[c] !== 1'b0 || core_out_valid[c] !== 1'b0 || core_credit[c] !== 4'h0 ||
-        core_in_error[c] !== 1'b0) begin
+    if (!core_quiet(c)) begin
       fail($sformatf("core %0d %s: in_ready %b out_valid %b credit %h in_error %b, all must be 0", c, when,
                      core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]));
     end
@@ -364,6 +368,9 @@ module hxu_tb;
           if (core_out_valid[c] === 1'b1 && core_out_ready[c] === 1'b1 && rst_fab_n === 1'b1) begin
             sb.out_taken[c]++;
             sb.core_deliver(c, core_out_data[c], core_out_tag[c]);
+          end else if (core_out_valid[c] === 1'b1 && rst_fab_n !== 1'b1) begin
+            sb.gap_beat(c, core_out_data[c], core_out_tag[c], core_out_ready[c] === 1'b1,
+                        core_edge_count[c] - fab_assert_edge[c]);
           end
         end else begin
           held = 1'b0;
@@ -413,10 +420,8 @@ module hxu_tb;
           if (rst_fab_n === 1'b1) begin
             sb.credit_step(c, core_credit[c], core_in_ready[c]);
             sb.error_step(c, core_in_error[c]);
-          end else if (core_credit[c] !== 4'h0 && core_credit[c] !== sb.last_credit[c] &&
-                       core_credit[c] !== gray(sb.last_count[c] + 1)) begin
-            fail($sformatf("core %0d: credit %h in the edges before the fab reset reached the port, %s %h", c,
-                           core_credit[c], "expected 0 or the old code", sb.last_credit[c]));
+          end else begin
+            sb.gap_credit(c, core_credit[c], core_edge_count[c] - fab_assert_edge[c]);
           end
         end
       end
@@ -528,6 +533,7 @@ module hxu_tb;
   // link and configuration checks
   always @(negedge rst_fab_n) begin
     if (checks_on) begin
+      sb.note_gap_beats();
       sb.fab_reset_scoreboard();
       #0.001;
       link_quiet_check("at reset assertion");

@@ -48,6 +48,11 @@ package hxu_tb_pkg;
     bit optional;
   } link_beat_t;
 
+  typedef struct {
+    logic [255:0] data;
+    logic [15:0] tag;
+  } out_beat_t;
+
   function automatic config_t make_config(int layers, int halo, int row_length, int ring,
                                           bit west_border = 0, bit east_border = 0);
     config_t cfg;
@@ -222,6 +227,12 @@ package hxu_tb_pkg;
     int base_count [8];
     realtime base_time [8];
     logic [255:0] discarded_beats [8][$];
+
+    // between rst_fab_n and the core side's entry into it
+    out_beat_t gap_beats [8][$];
+    bit gap_grant_due [8];
+    bit gap_credit_zero [8];
+    int gap_taken [8];
 
     link_beat_t link_expect [2][$];
     realtime error_due [16][$];
@@ -676,6 +687,69 @@ package hxu_tb_pkg;
       end
       while (sets_started[c] < credit_count[c]) begin
         discard_set(c);
+      end
+    endfunction
+
+    // beats that bank c may have read for its core and that can still be offered before the core side enters
+    // the fab reset: the rest of the open set and the sets that the rows already sent can form, in order. A core
+    // in its own reset or flush is offered none.
+    function void note_gap_beats();
+      int side;
+      int index;
+      out_beat_t beat;
+      for (int c = 0; c < 8; c++) begin
+        gap_beats[c].delete();
+        gap_credit_zero[c] = 1'b0;
+        gap_grant_due[c] = !credit_resync[c] && credit_count[c] < sets_started[c] + sets_available(c);
+        if (credit_resync[c]) begin
+          continue;
+        end
+        for (int sets = 0; sets < 3 && (set_open[c] || sets_available(c) > 0); sets++) begin
+          if (!set_open[c]) begin
+            start_set(c);
+          end
+          for (int b = set_beat[c]; b < 2 * cfg.halo * cfg.row_length; b++) begin
+            side = b / cfg.row_length / cfg.halo;
+            index = b / cfg.row_length % cfg.halo;
+            beat.tag = make_tag(set_layer[c], KIND_HALO, side * 2048 + index);
+            beat.data = set_rows[c][b / cfg.row_length].zero ? '0 :
+                        set_rows[c][b / cfg.row_length].data[b % cfg.row_length];
+            gap_beats[c].push_back(beat);
+          end
+          set_open[c] = 1'b0;
+        end
+      end
+    endfunction
+
+    // a beat offered in that gap must be the next one that the bank read for core c
+    function void gap_beat(int c, logic [255:0] data, logic [15:0] tag, bit taken, int edge_number);
+      if (gap_beats[c].size() == 0) begin
+        fail($sformatf("core %0d: out_valid with %s tag %s at clk_core edge %0d after rst_fab_n asserted, %s", c,
+                       data_text(data), tag_text(tag), edge_number, "but bank read no beat for it"));
+      end
+      if (data !== gap_beats[c][0].data || tag !== gap_beats[c][0].tag) begin
+        fail($sformatf("core %0d: out_valid with %s tag %s at clk_core edge %0d after rst_fab_n asserted, %s %s tag %s",
+                       c, data_text(data), tag_text(tag), edge_number, "expected the next beat read by the bank,",
+                       data_text(gap_beats[c][0].data), tag_text(gap_beats[c][0].tag)));
+      end
+      if (taken) begin
+        void'(gap_beats[c].pop_front());
+        gap_taken[c]++;
+      end
+    endfunction
+
+    // the credit keeps its old code, or the next one if a grant was due, until it falls to 0 and stays there. A
+    // grant count sampled during its jump to 0 shows any other code.
+    function void gap_credit(int c, logic [3:0] credit, int edge_number);
+      if (credit === 4'h0) begin
+        gap_credit_zero[c] = 1'b1;
+        return;
+      end
+      if (gap_credit_zero[c] || (credit !== last_credit[c] &&
+                                 !(gap_grant_due[c] && credit === gray(last_count[c] + 1)))) begin
+        fail($sformatf("core %0d: credit %h at clk_core edge %0d after rst_fab_n asserted, %s %h%s", c, credit,
+                       edge_number, "expected 0 or the old code", last_credit[c],
+                       gap_grant_due[c] ? $sformatf(" or %h", gray(last_count[c] + 1)) : ""));
       end
     endfunction
 
