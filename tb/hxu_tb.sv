@@ -2055,6 +2055,92 @@ module hxu_tb;
     drain($sformatf("fab reset %0.3f ns after a clk_core%0d edge", phase, k));
   endtask
 
+  // rst_fab_n at 24 phases of a clk_core period while every reader stalls at random, so that each egress FIFO
+  // holds beats and is being read when the fab side's pointers and grant counts return to 0. Core k is in
+  // mid-burst, and its grant count of 2 to 4 has a code that differs from 0 in one or two bits.
+  task automatic test_reset_gap();
+    int taken;
+    for (int p = 0; p < 24; p++) begin
+      fab_reset_in_set(p % 8, 2 + p % 3, 0.02 + 0.909 * (p * 7 % 24) / 24.0);
+    end
+    taken = 0;
+    for (int c = 0; c < 8; c++) begin
+      taken += sb.gap_taken[c];
+    end
+    $display("FIGURE gap_beats_taken %0d", taken);
+  endtask
+
+  task automatic fab_reset_in_set(int k, int steps, real phase);
+    int taken [8];
+    int finished;
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = 50;
+      taken[c] = sb.gap_taken[c];
+    end
+    sb.push_steps(steps + 1);
+    for (int cycle = 0; !(sb.credit_count[k] >= steps && sb.set_open[k] && sb.set_beat[k] >= 8); cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("bench: core %0d set %0d did not start:%s", k, steps, sb.pending_text()));
+      end
+    end
+    for (int tries = 0; ; tries++) begin
+      core_edge(k);
+      #(phase);
+      if (core_in_valid[k] === 1'b1 && core_in_ready[k] === 1'b1) begin
+        break;
+      end
+      if (tries > 200) begin
+        fail($sformatf("bench: core %0d was never in mid-burst for the fab reset", k));
+      end
+    end
+
+    // an assertion at a clk_fab edge would race the link checks, which sample at that edge
+    if ($realtime / period_ns - $floor($realtime / period_ns) - 0.5 < 0.01 &&
+        $realtime / period_ns - $floor($realtime / period_ns) - 0.5 > -0.01) begin
+      #0.02;
+    end
+    $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge at beat %0d of set %0d, %s",
+             $realtime, phase, k, sb.set_beat[k], sb.sets_started[k],
+             $sformatf("credits %h %h %h %h %h %h %h %h", core_credit[0], core_credit[1], core_credit[2],
+                       core_credit[3], core_credit[4], core_credit[5], core_credit[6], core_credit[7]));
+    rst_fab_n = 1'b0;
+    #4.2;
+    sb.push_steps(2);
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = 0;
+    end
+    #1.0;
+    rst_fab_n = 1'b1;
+    finished = 0;
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          check_first_access(core, 15, 13);
+          finished++;
+        end
+      join_none
+    end
+    for (int l = 0; l < 2; l++) begin
+      automatic int link = l;
+      fork
+        begin
+          check_first_link_access(link, 60);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 10) begin
+      fab_tick();
+    end
+    $display("beats taken between the assertion and the core side's reset: %0d %0d %0d %0d %0d %0d %0d %0d",
+             sb.gap_taken[0] - taken[0], sb.gap_taken[1] - taken[1], sb.gap_taken[2] - taken[2],
+             sb.gap_taken[3] - taken[3], sb.gap_taken[4] - taken[4], sb.gap_taken[5] - taken[5],
+             sb.gap_taken[6] - taken[6], sb.gap_taken[7] - taken[7]);
+    drain($sformatf("fab reset %0.3f ns after a clk_core%0d edge in set %0d", phase, k, steps));
+  endtask
+
   task automatic core_reset_at_rest(int k);
     int base [8];
     int layer;
@@ -3062,6 +3148,7 @@ module hxu_tb;
         test_flush_end();
       end
       "idle_reset": test_idle_reset();
+      "reset_gap": test_reset_gap();
       "flush_end": test_flush_end();
       "link_stream": test_link_stream();
       default: fail($sformatf("unknown test %s", test));
