@@ -230,10 +230,11 @@ module hxu_tb;
   for (genvar c = 0; c < 8; c++) begin : core_model
 
     // rst_fab_n reaches the core port at the second clk_core edge after its assertion, and the agents treat the
-    // port as live until just after that edge
+    // port as live until just after that edge. Under the late synchronizer model the port may stay live for one
+    // edge more, as the interface allows for a synchronizer that resolves late.
     always @(negedge rst_fab_n) begin
       fab_assert_edge[c] = core_edge_count[c];
-      while (rst_fab_n === 1'b0 && core_edge_count[c] < fab_assert_edge[c] + 2) begin
+      while (rst_fab_n === 1'b0 && core_edge_count[c] < fab_assert_edge[c] + 2 + (sync_late_percent > 0)) begin
         @(posedge clk_core[c] or posedge rst_fab_n);
       end
       #0.001;
@@ -357,8 +358,10 @@ module hxu_tb;
       forever begin
         @(posedge clk_core[c]);
         if (checks_on && core_live[c] === 1'b1 && resets_handled == resets_seen) begin
+          // the edge that the late model adds finds the port quiet if the fab reset came at the usual edge
           if (held && (core_out_valid[c] !== 1'b1 || core_out_data[c] !== held_data ||
-                       core_out_tag[c] !== held_tag)) begin
+                       core_out_tag[c] !== held_tag) &&
+              !(rst_fab_n !== 1'b1 && core_edge_count[c] - fab_assert_edge[c] > 2 && core_quiet(c))) begin
             fail($sformatf("core %0d: out beat withdrawn or changed before it was taken", c));
           end
           held = core_out_valid[c] === 1'b1 && core_out_ready[c] !== 1'b1;
@@ -699,6 +702,11 @@ module hxu_tb;
   task automatic check_first_access(int c, int limit, int lowest = 0);
     int earlier;
     int cycles;
+    // the late model can add an edge at each of the release's three crossings, and the crossing into clk_fab a
+    // clk_fab cycle, which can span two clk_core edges
+    if (lowest > 0 && sync_late_percent > 0) begin
+      limit += 4;
+    end
     earlier = sb.core_accepted[c];
     cycles = 0;
     forever begin
