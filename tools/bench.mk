@@ -108,3 +108,45 @@ $(BENCH_DEPTH_BUILD)/files.f: $(BENCH_DEPTH_SOURCES)
 
 bench-depth-sim: $(BENCH_DEPTH_BUILD)/files.f
 	@$(call bench_loop,$(BENCH_DEPTH_BUILD)/poppy,$(POPPY) sim -f $< $(subst $(BENCH_BUILD)/poppy,$(BENCH_DEPTH_BUILD)/poppy,$(BENCH_POPPY_FLAGS)),$(BENCH_DEPTH_RUNS))
+
+# the bench with the late synchronizer model in place of rtl/hxu_sync.sv, on a run list of its own, with logs in
+# a folder for each percentage: make bench-late BENCH_LATE_PERCENT=50, make bench-late-one ARGS="+test=fab_reset",
+# and make bench-late-sim in the simulator. The model reads the bench package, which therefore comes first.
+BENCH_LATE_PERCENT ?= 50
+BENCH_LATE_BUILD := build/bench_late
+BENCH_LATE_MODEL := tb/models/hxu_sync_late.sv
+BENCH_LATE_RUNS := tb/bench_runs_late.txt
+BENCH_LATE_SOURCES := $(BENCH_PACKAGES) tb/hxu_tb_pkg.sv $(BENCH_MODELS) $(BENCH_LATE_MODEL) \
+  $(filter-out $(BENCH_PACKAGES) rtl/hxu_sync.sv,$(BENCH_RTL)) tb/hxu_tb.sv
+BENCH_LATE_BINARY := $(BENCH_LATE_BUILD)/verilator/$(BENCH_TOP)
+BENCH_LATE_FLAGS := $(subst $(BENCH_BUILD)/verilator,$(BENCH_LATE_BUILD)/verilator,$(BENCH_VERILATOR_FLAGS))
+BENCH_LATE_POPPY_FLAGS := $(subst $(BENCH_BUILD)/poppy,$(BENCH_LATE_BUILD)/poppy,$(BENCH_POPPY_FLAGS))
+
+.PHONY: bench-late bench-late-build bench-late-one bench-late-sim bench-late-sim-one
+
+$(call stamp,bench_late/verilator,$(BENCH_LATE_SOURCES) $(VERILATOR_PROGRAM),$(VERILATOR) $(BENCH_LATE_FLAGS))
+$(BENCH_LATE_BINARY): $(STAMPS)/bench_late/verilator
+	mkdir -p $(BENCH_LATE_BUILD)/verilator
+	$(VERILATOR) $(BENCH_LATE_FLAGS) $(BENCH_LATE_SOURCES) > $(BENCH_LATE_BUILD)/verilator.log 2>&1 || \
+	  (tail -n 30 $(BENCH_LATE_BUILD)/verilator.log; exit 1)
+
+$(BENCH_LATE_BUILD)/files.f: $(BENCH_LATE_SOURCES)
+	mkdir -p $(BENCH_LATE_BUILD)
+	printf '%s\n' $(BENCH_LATE_SOURCES) > $@
+
+bench-late-build: $(BENCH_LATE_BINARY)
+
+bench-late: $(BENCH_LATE_BINARY)
+	@$(call bench_loop,$(BENCH_LATE_BUILD)/verilator_$(BENCH_LATE_PERCENT),\
+	  $(BENCH_LATE_BINARY) +late_percent=$(BENCH_LATE_PERCENT),$(BENCH_LATE_RUNS))
+
+bench-late-one: $(BENCH_LATE_BINARY)
+	$(BENCH_LATE_BINARY) +late_percent=$(BENCH_LATE_PERCENT) $(ARGS) +period_ns=$(BENCH_PERIOD)
+
+bench-late-sim: $(BENCH_LATE_BUILD)/files.f
+	@$(call bench_loop,$(BENCH_LATE_BUILD)/poppy_$(BENCH_LATE_PERCENT),$(POPPY) sim -f $< $(BENCH_LATE_POPPY_FLAGS) \
+	  +late_percent=$(BENCH_LATE_PERCENT),$(BENCH_LATE_RUNS))
+
+bench-late-sim-one: $(BENCH_LATE_BUILD)/files.f
+	$(POPPY) sim -f $< $(BENCH_LATE_POPPY_FLAGS) +late_percent=$(BENCH_LATE_PERCENT) $(ARGS) +period_ns=$(BENCH_PERIOD)
+
