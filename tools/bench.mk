@@ -150,3 +150,31 @@ bench-late-sim: $(BENCH_LATE_BUILD)/files.f
 bench-late-sim-one: $(BENCH_LATE_BUILD)/files.f
 	$(POPPY) sim -f $< $(BENCH_LATE_POPPY_FLAGS) +late_percent=$(BENCH_LATE_PERCENT) $(ARGS) +period_ns=$(BENCH_PERIOD)
 
+# the late bench on a copy of one RTL file with a sed edit, to show that the bench fails a faulty design; the
+# copy stays in the build folder: make bench-late-edit BENCH_EDIT_FILE=hxu_port.sv BENCH_EDIT='s/a/b/'
+# ARGS="+test=reset_gap"
+BENCH_EDIT_FILE ?= hxu_port.sv
+BENCH_EDIT ?=
+BENCH_EDIT_BUILD := build/bench_late_edit
+BENCH_EDIT_COPY := $(BENCH_EDIT_BUILD)/$(BENCH_EDIT_FILE)
+BENCH_EDIT_SOURCES := $(subst rtl/$(BENCH_EDIT_FILE),$(BENCH_EDIT_COPY),$(BENCH_LATE_SOURCES))
+BENCH_EDIT_BINARY := $(BENCH_EDIT_BUILD)/verilator/$(BENCH_TOP)
+BENCH_EDIT_FLAGS := $(subst $(BENCH_BUILD)/verilator,$(BENCH_EDIT_BUILD)/verilator,$(BENCH_VERILATOR_FLAGS))
+
+.PHONY: bench-late-edit
+
+$(call stamp,bench_late_edit/copy,rtl/$(BENCH_EDIT_FILE),$(BENCH_EDIT))
+$(BENCH_EDIT_COPY): $(STAMPS)/bench_late_edit/copy
+	mkdir -p $(@D)
+	sed -E '$(BENCH_EDIT)' rtl/$(BENCH_EDIT_FILE) > $@.tmp
+	! cmp -s rtl/$(BENCH_EDIT_FILE) $@.tmp || (echo "the edit leaves rtl/$(BENCH_EDIT_FILE) as it is"; rm $@.tmp; exit 1)
+	mv $@.tmp $@
+
+$(call stamp,bench_late_edit/verilator,$(BENCH_EDIT_SOURCES) $(VERILATOR_PROGRAM),$(VERILATOR) $(BENCH_EDIT_FLAGS))
+$(BENCH_EDIT_BINARY): $(STAMPS)/bench_late_edit/verilator
+	mkdir -p $(BENCH_EDIT_BUILD)/verilator
+	$(VERILATOR) $(BENCH_EDIT_FLAGS) $(BENCH_EDIT_SOURCES) > $(BENCH_EDIT_BUILD)/verilator.log 2>&1 || \
+	  (tail -n 30 $(BENCH_EDIT_BUILD)/verilator.log; exit 1)
+
+bench-late-edit: $(BENCH_EDIT_BINARY)
+	$(BENCH_EDIT_BINARY) +late_percent=$(BENCH_LATE_PERCENT) $(ARGS) +period_ns=$(BENCH_PERIOD)
