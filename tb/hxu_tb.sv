@@ -654,6 +654,16 @@ module hxu_tb;
     repeat (count) fab_tick();
   endtask
 
+  // rst_fab_n asserted at a clk_fab edge would race the link checks, which sample at that edge; a late model
+  // moves the traffic enough for a reset placed by a clk_core edge to land there
+  task automatic off_fab_edge();
+    real offset;
+    offset = $realtime / period_ns - $floor($realtime / period_ns) - 0.5;
+    if (offset < 0.0005 && offset > -0.0005) begin
+      #0.02;
+    end
+  endtask
+
   task automatic drain(string phase);
     sb.last_progress = $realtime;
     while (!sb.drained()) begin
@@ -2027,6 +2037,7 @@ module hxu_tb;
         fail($sformatf("bench: core %0d was never in mid-burst for the fab reset", k));
       end
     end
+    off_fab_edge();
     $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge, for %0.2f ns", $realtime, phase, k,
              width);
     rst_fab_n = 1'b0;
@@ -2103,11 +2114,7 @@ module hxu_tb;
       end
     end
 
-    // an assertion at a clk_fab edge would race the link checks, which sample at that edge
-    if ($realtime / period_ns - $floor($realtime / period_ns) - 0.5 < 0.01 &&
-        $realtime / period_ns - $floor($realtime / period_ns) - 0.5 > -0.01) begin
-      #0.02;
-    end
+    off_fab_edge();
     $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge at beat %0d of set %0d, %s",
              $realtime, phase, k, sb.set_beat[k], sb.sets_started[k],
              $sformatf("credits %h %h %h %h %h %h %h %h", core_credit[0], core_credit[1], core_credit[2],
@@ -2963,6 +2970,7 @@ module hxu_tb;
     sb.strict_base[k] = 1'b1;
     core_edge(k);
     #(0.23 * period);
+    off_fab_edge();
     $display("%0.3f ns: rst_fab_n and rst_core%0d_n asserted, clk_core %0.3f ns, core released %0d beats early",
              $realtime, k, period, early);
     rst_fab_n = 1'b0;
