@@ -193,7 +193,9 @@ module hxu_tb;
   real core_high [8] = '{8{0.454}};
   real core_low [8] = '{8{0.455}};
   real core_shift [8] = '{8{0.0}};
+  realtime core_rise [8];
 
+  // core_rise holds the time of the next rising edge from each falling edge on
   for (genvar c = 0; c < 8; c++) begin : core_clock
     initial begin
       #(0.071 + 0.113 * c);
@@ -202,6 +204,7 @@ module hxu_tb;
         clk_core[c] = !clocks_stopped;
         #(core_high[c]);
         clk_core[c] = 1'b0;
+        core_rise[c] = $realtime + core_low[c] + core_shift[c];
         #(core_low[c] + core_shift[c]);
         core_shift[c] = 0.0;
       end
@@ -654,14 +657,31 @@ module hxu_tb;
     repeat (count) fab_tick();
   endtask
 
-  // rst_fab_n asserted at a clk_fab edge would race the link checks, which sample at that edge; a late model
-  // moves the traffic enough for a reset placed by a clk_core edge to land there
-  task automatic off_fab_edge();
+  // rst_fab_n asserted in the same time step as a clock edge, or as a sample of the link port checks, races
+  // the checks that sample then. A reset placed by one clk_core edge can meet such a time once the late model
+  // has moved the traffic, so it is delayed by 50 ps until it meets none.
+  real fab_marks [4] = '{0.5, 0.52, 0.02, 0.46};
+
+  function automatic bit near(real a, real b);
+    return a - b < 0.0005 && b - a < 0.0005;
+  endfunction
+
+  task automatic off_clock_edges();
     real offset;
-    offset = $realtime / period_ns - $floor($realtime / period_ns) - 0.5;
-    if (offset < 0.0005 && offset > -0.0005) begin
-      #0.02;
-    end
+    bit clear;
+    do begin
+      offset = $realtime / period_ns - $floor($realtime / period_ns);
+      clear = 1'b1;
+      foreach (fab_marks[m]) begin
+        clear &= !near(offset, fab_marks[m]);
+      end
+      for (int c = 0; c < 8; c++) begin
+        clear &= !near($realtime, core_rise[c]);
+      end
+      if (!clear) begin
+        #0.05;
+      end
+    end while (!clear);
   endtask
 
   task automatic drain(string phase);
@@ -2037,7 +2057,7 @@ module hxu_tb;
         fail($sformatf("bench: core %0d was never in mid-burst for the fab reset", k));
       end
     end
-    off_fab_edge();
+    off_clock_edges();
     $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge, for %0.2f ns", $realtime, phase, k,
              width);
     rst_fab_n = 1'b0;
@@ -2114,7 +2134,7 @@ module hxu_tb;
       end
     end
 
-    off_fab_edge();
+    off_clock_edges();
     $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge at beat %0d of set %0d, %s",
              $realtime, phase, k, sb.set_beat[k], sb.sets_started[k],
              $sformatf("credits %h %h %h %h %h %h %h %h", core_credit[0], core_credit[1], core_credit[2],
@@ -2970,7 +2990,7 @@ module hxu_tb;
     sb.strict_base[k] = 1'b1;
     core_edge(k);
     #(0.23 * period);
-    off_fab_edge();
+    off_clock_edges();
     $display("%0.3f ns: rst_fab_n and rst_core%0d_n asserted, clk_core %0.3f ns, core released %0d beats early",
              $realtime, k, period, early);
     rst_fab_n = 1'b0;
