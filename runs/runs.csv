@@ -170,3 +170,4 @@ release_1_1_top,0058c35 (clone of 445ea50),hxu_top,sign-off,17.4,0,10.0,0,0,1477
 mutants_6ca5c93,6ca5c93,hxu_top,bench,,,,,,,,"signoff run --only lock,design,bench,mutants at -j 4 with the gate latency check of test=gates: bench 24 of 24, mutants 100% (30 of 30) and control 95% (19 of 20); mutant 14 (test enable of u_gate_port1 inverted) caught by test=gates, survivor 97 (u_east_skid.spare_packet_q stuck at 0) left"
 ci_4da1e15,4da1e15,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2163 s; the top mutants left one survivor (97, u_east_skid.spare_packet_q stuck at 0)"
 ci_226f0fb,226f0fb,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2217 s, with the gate latency check through wait_grants; the top mutants left one survivor (97)"
+late_sync_038ff17,038ff17,hxu_top,bench,,,,,,,,"make bench-late at BENCH_LATE_PERCENT 0, 25, 50 and 100 (12 runs each, Verilator and the simulator) with tb/models/hxu_sync_late.sv: 12, 7, 4 and 12 pass in Verilator, 12, 5, 5 and 12 in the simulator; every failure is the ingress assertion at the third clk_core edge after rst_fab_n (tb/pending late_sync_ingress_full), and no port check fails; make bench 12 of 12 in both with the gap checks (run record Late-resolving synchronizers in a fab reset)"
