@@ -193,7 +193,9 @@ module hxu_tb;
   real core_high [8] = '{8{0.454}};
   real core_low [8] = '{8{0.455}};
   real core_shift [8] = '{8{0.0}};
+  realtime core_rise [8];
 
+  // core_rise holds the time of the next rising edge from each falling edge on
   for (genvar c = 0; c < 8; c++) begin : core_clock
     initial begin
       #(0.071 + 0.113 * c);
@@ -202,15 +204,20 @@ module hxu_tb;
         clk_core[c] = !clocks_stopped;
         #(core_high[c]);
         clk_core[c] = 1'b0;
+        core_rise[c] = $realtime + core_low[c] + core_shift[c];
         #(core_low[c] + core_shift[c]);
         core_shift[c] = 0.0;
       end
     end
   end
 
+  function automatic bit core_quiet(int c);
+    return core_in_ready[c] === 1'b0 && core_out_valid[c] === 1'b0 && core_credit[c] === 4'h0 &&
+           core_in_error[c] === 1'b0;
+  endfunction
+
   function automatic void core_quiet_check(int c, string when);
-    if (core_in_ready[c] !== 1'b0 || core_out_valid[c] !== 1'b0 || core_credit[c] !== 4'h0 ||
-        core_in_error[c] !== 1'b0) begin
+    if (!core_quiet(c)) begin
       fail($sformatf("core %0d %s: in_ready %b out_valid %b credit %h in_error %b, all must be 0", c, when,
                      core_in_ready[c], core_out_valid[c], core_credit[c], core_in_error[c]));
     end
@@ -226,10 +233,11 @@ module hxu_tb;
   for (genvar c = 0; c < 8; c++) begin : core_model
 
     // rst_fab_n reaches the core port at the second clk_core edge after its assertion, and the agents treat the
-    // port as live until just after that edge
+    // port as live until just after that edge. Under the late synchronizer model the port may stay live for one
+    // edge more, as the interface allows for a synchronizer that resolves late.
     always @(negedge rst_fab_n) begin
       fab_assert_edge[c] = core_edge_count[c];
-      while (rst_fab_n === 1'b0 && core_edge_count[c] < fab_assert_edge[c] + 2) begin
+      while (rst_fab_n === 1'b0 && core_edge_count[c] < fab_assert_edge[c] + 2 + (sync_late_percent > 0)) begin
         @(posedge clk_core[c] or posedge rst_fab_n);
       end
       #0.001;
@@ -353,8 +361,10 @@ module hxu_tb;
       forever begin
         @(posedge clk_core[c]);
         if (checks_on && core_live[c] === 1'b1 && resets_handled == resets_seen) begin
+          // the edge that the late model adds finds the port quiet if the fab reset came at the usual edge
           if (held && (core_out_valid[c] !== 1'b1 || core_out_data[c] !== held_data ||
-                       core_out_tag[c] !== held_tag)) begin
+                       core_out_tag[c] !== held_tag) &&
+              !(rst_fab_n !== 1'b1 && core_edge_count[c] - fab_assert_edge[c] > 2 && core_quiet(c))) begin
             fail($sformatf("core %0d: out beat withdrawn or changed before it was taken", c));
           end
           held = core_out_valid[c] === 1'b1 && core_out_ready[c] !== 1'b1;
@@ -364,6 +374,9 @@ module hxu_tb;
           if (core_out_valid[c] === 1'b1 && core_out_ready[c] === 1'b1 && rst_fab_n === 1'b1) begin
             sb.out_taken[c]++;
             sb.core_deliver(c, core_out_data[c], core_out_tag[c]);
+          end else if (core_out_valid[c] === 1'b1 && rst_fab_n !== 1'b1) begin
+            sb.gap_beat(c, core_out_data[c], core_out_tag[c], core_out_ready[c] === 1'b1,
+                        core_edge_count[c] - fab_assert_edge[c]);
           end
         end else begin
           held = 1'b0;
@@ -413,10 +426,8 @@ module hxu_tb;
           if (rst_fab_n === 1'b1) begin
             sb.credit_step(c, core_credit[c], core_in_ready[c]);
             sb.error_step(c, core_in_error[c]);
-          end else if (core_credit[c] !== 4'h0 && core_credit[c] !== sb.last_credit[c] &&
-                       core_credit[c] !== gray(sb.last_count[c] + 1)) begin
-            fail($sformatf("core %0d: credit %h in the edges before the fab reset reached the port, %s %h", c,
-                           core_credit[c], "expected 0 or the old code", sb.last_credit[c]));
+          end else begin
+            sb.gap_credit(c, core_credit[c], core_edge_count[c] - fab_assert_edge[c]);
           end
         end
       end
@@ -528,6 +539,7 @@ module hxu_tb;
   // link and configuration checks
   always @(negedge rst_fab_n) begin
     if (checks_on) begin
+      sb.note_gap_beats();
       sb.fab_reset_scoreboard();
       #0.001;
       link_quiet_check("at reset assertion");
@@ -645,6 +657,33 @@ module hxu_tb;
     repeat (count) fab_tick();
   endtask
 
+  // rst_fab_n asserted in the same time step as a clock edge, or as a sample of the link port checks, races
+  // the checks that sample then. A reset placed by one clk_core edge can meet such a time once the late model
+  // has moved the traffic, so it is delayed by 50 ps until it meets none.
+  real fab_marks [4] = '{0.5, 0.52, 0.02, 0.46};
+
+  function automatic bit near(real a, real b);
+    return a - b < 0.0005 && b - a < 0.0005;
+  endfunction
+
+  task automatic off_clock_edges();
+    real offset;
+    bit clear;
+    do begin
+      offset = $realtime / period_ns - $floor($realtime / period_ns);
+      clear = 1'b1;
+      foreach (fab_marks[m]) begin
+        clear &= !near(offset, fab_marks[m]);
+      end
+      for (int c = 0; c < 8; c++) begin
+        clear &= !near($realtime, core_rise[c]);
+      end
+      if (!clear) begin
+        #0.05;
+      end
+    end while (!clear);
+  endtask
+
   task automatic drain(string phase);
     sb.last_progress = $realtime;
     while (!sb.drained()) begin
@@ -693,6 +732,11 @@ module hxu_tb;
   task automatic check_first_access(int c, int limit, int lowest = 0);
     int earlier;
     int cycles;
+    // the late model can add an edge at each of the release's three crossings, and the crossing into clk_fab a
+    // clk_fab cycle, which can span two clk_core edges
+    if (lowest > 0 && sync_late_percent > 0) begin
+      limit += 4;
+    end
     earlier = sb.core_accepted[c];
     cycles = 0;
     forever begin
@@ -2013,6 +2057,7 @@ module hxu_tb;
         fail($sformatf("bench: core %0d was never in mid-burst for the fab reset", k));
       end
     end
+    off_clock_edges();
     $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge, for %0.2f ns", $realtime, phase, k,
              width);
     rst_fab_n = 1'b0;
@@ -2047,6 +2092,88 @@ module hxu_tb;
              sb.fab_reset_taken[3] - taken[3], sb.fab_reset_taken[4] - taken[4], sb.fab_reset_taken[5] - taken[5],
              sb.fab_reset_taken[6] - taken[6], sb.fab_reset_taken[7] - taken[7]);
     drain($sformatf("fab reset %0.3f ns after a clk_core%0d edge", phase, k));
+  endtask
+
+  // rst_fab_n at 24 phases of a clk_core period while every reader stalls at random, so that each egress FIFO
+  // holds beats and is being read when the fab side's pointers and grant counts return to 0. Core k is in
+  // mid-burst, and its grant count of 2 to 4 has a code that differs from 0 in one or two bits.
+  task automatic test_reset_gap();
+    int taken;
+    for (int p = 0; p < 24; p++) begin
+      fab_reset_in_set(p % 8, 2 + p % 3, 0.02 + 0.909 * (p * 7 % 24) / 24.0);
+    end
+    taken = 0;
+    for (int c = 0; c < 8; c++) begin
+      taken += sb.gap_taken[c];
+    end
+    $display("FIGURE gap_beats_taken %0d", taken);
+  endtask
+
+  task automatic fab_reset_in_set(int k, int steps, real phase);
+    int taken [8];
+    int finished;
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = 50;
+      taken[c] = sb.gap_taken[c];
+    end
+    sb.push_steps(steps + 1);
+    for (int cycle = 0; !(sb.credit_count[k] >= steps && sb.set_open[k] && sb.set_beat[k] >= 8); cycle++) begin
+      fab_tick();
+      if (cycle > 20000) begin
+        fail($sformatf("bench: core %0d set %0d did not start:%s", k, steps, sb.pending_text()));
+      end
+    end
+    for (int tries = 0; ; tries++) begin
+      core_edge(k);
+      #(phase);
+      if (core_in_valid[k] === 1'b1 && core_in_ready[k] === 1'b1) begin
+        break;
+      end
+      if (tries > 200) begin
+        fail($sformatf("bench: core %0d was never in mid-burst for the fab reset", k));
+      end
+    end
+
+    off_clock_edges();
+    $display("%0.3f ns: rst_fab_n asserted %0.3f ns after a clk_core%0d edge at beat %0d of set %0d, %s",
+             $realtime, phase, k, sb.set_beat[k], sb.sets_started[k],
+             $sformatf("credits %h %h %h %h %h %h %h %h", core_credit[0], core_credit[1], core_credit[2],
+                       core_credit[3], core_credit[4], core_credit[5], core_credit[6], core_credit[7]));
+    rst_fab_n = 1'b0;
+    #4.2;
+    sb.push_steps(2);
+    for (int c = 0; c < 8; c++) begin
+      sb.out_stall_percent[c] = 0;
+    end
+    #1.0;
+    rst_fab_n = 1'b1;
+    finished = 0;
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          check_first_access(core, 15, 13);
+          finished++;
+        end
+      join_none
+    end
+    for (int l = 0; l < 2; l++) begin
+      automatic int link = l;
+      fork
+        begin
+          check_first_link_access(link, 60);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 10) begin
+      fab_tick();
+    end
+    $display("beats taken between the assertion and the core side's reset: %0d %0d %0d %0d %0d %0d %0d %0d",
+             sb.gap_taken[0] - taken[0], sb.gap_taken[1] - taken[1], sb.gap_taken[2] - taken[2],
+             sb.gap_taken[3] - taken[3], sb.gap_taken[4] - taken[4], sb.gap_taken[5] - taken[5],
+             sb.gap_taken[6] - taken[6], sb.gap_taken[7] - taken[7]);
+    drain($sformatf("fab reset %0.3f ns after a clk_core%0d edge in set %0d", phase, k, steps));
   endtask
 
   task automatic core_reset_at_rest(int k);
@@ -2863,6 +2990,7 @@ module hxu_tb;
     sb.strict_base[k] = 1'b1;
     core_edge(k);
     #(0.23 * period);
+    off_clock_edges();
     $display("%0.3f ns: rst_fab_n and rst_core%0d_n asserted, clk_core %0.3f ns, core released %0d beats early",
              $realtime, k, period, early);
     rst_fab_n = 1'b0;
@@ -3056,6 +3184,7 @@ module hxu_tb;
         test_flush_end();
       end
       "idle_reset": test_idle_reset();
+      "reset_gap": test_reset_gap();
       "flush_end": test_flush_end();
       "link_stream": test_link_stream();
       default: fail($sformatf("unknown test %s", test));
