@@ -71,7 +71,8 @@
    "+test=stalls +seed=2",
    "+test=gates",
    "+test=protocol",
-   "+test=reset_timing"
+   "+test=reset_timing",
+   "+test=reset_gap"
   ],
   "timescale": "1ns/1ps"
  },
