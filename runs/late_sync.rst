@@ -112,7 +112,7 @@ That is core 4 at 9510.481 ns, the third clk_core4 edge after the assertion. The
    ERROR: rtl/hxu_ingress_fifo.sv:223: ingress FIFO written while full
    PROBE 6493.510 ns: hxu_tb.dut.u_port4.u_ingress.u_ingress_probe store at level 8, freed code 0001 seen as 0001, write index 8
 
-No port showed the fault. The beat stored at that edge is one that ``in_ready`` accepted at the second edge, which the interface discards, and after the release the fab side flushes without reading the ingress FIFO. The design was not changed, and the case stands in ``tb/pending`` as ``late_sync_ingress_full``.
+No port showed the fault. The beat stored at that edge is one that ``in_ready`` accepted at the second edge, which the interface discards, and after the release the fab side flushes without reading the ingress FIFO. The design was not changed, and the case stands in ``signoff/pending`` as ``late_sync_ingress_full``.
 
 Faulty copies
 -------------
