@@ -43,12 +43,13 @@ The figures come from the clean `make signoff` at commit 0058c35 (run signoff_00
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). Four repairs came later and were laid out together once: `in_ready` rises after every flush and the credit at that edge counts exactly the discarded sets (bf50fc6), a completed row enters the ring tables at the edge of its last beat, so that a link streams across row boundaries (b666858), shorter FIFO credit loops (1649b8b), and Gray pointer crossings bounded by the launching clock's period less its skew (c2cb19e). Their failing cases, the tests that failed before and pass after, and the figures are in the run record RTL repairs: credit base after a flush, row boundaries, FIFO credit loops, pointer bounds ([runs/rtl_repairs_base_rows.rst](runs/rtl_repairs_base_rows.rst)).
 
-The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 0058c35, with the same figures as the layout of c6b1aa9 (its sources did not change). The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, with every timing item of its slack check. Its clock trunk, column buffers and partition pin drivers are now LVT, which brought the flat clk_fab insertion from 617.3 ps to 569.9 ps at SS, and the leaves that launch late link outputs are LVT too ([runs/top_trunk_lvt.rst](runs/top_trunk_lvt.rst)). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it. The protocol models (`make model`) report no error at commit 5674cd4 (run model_5674cd4). The message model now takes the end of a core reset's flush and the core's base as two steps with the grant hold between them, and it still leaves out `rst_fab_n` (Muskoka-HXU protocol models, Left out). CI (`make ci`) passed on a clean clone of 226f0fb with an empty HOME at 4 threads, exit 0 (run ci_226f0fb). The commits after 0058c35 change only documents, the message model, the testbench (test=gates) and runs/, none of which is an input of the layout.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 0058c35, with the same figures as the layout of c6b1aa9 (its sources did not change). The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, with every timing item of its slack check. Its clock trunk, column buffers and partition pin drivers are now LVT, which brought the flat clk_fab insertion from 617.3 ps to 569.9 ps at SS, and the leaves that launch late link outputs are LVT too ([runs/top_trunk_lvt.rst](runs/top_trunk_lvt.rst)). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it. The protocol models (`make model`) report no error at commit 5674cd4 (run model_5674cd4). The message model now takes the end of a core reset's flush and the core's base as two steps with the grant hold between them, and it still leaves out `rst_fab_n` (Muskoka-HXU protocol models, Left out). CI (`make ci`) passed on a clean clone of 226f0fb with an empty HOME at 4 threads, exit 0 (run ci_226f0fb). The commits after 0058c35 change only documents, the message model, the testbench (test=gates, test=reset_gap and the late synchronizer model), the sign-off bench list and runs/, none of which is an input of the layout.
 
 Open, each check that misses also in [signoff/pending](signoff/pending):
 
 - At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle, and a bank loses cycles in the phases of a set in which only reads are left. Fifteen probe attempts (arbiters, a credit check without the room register, an egress pointer ahead of its data, a grant one set ahead) reached 69.93 at best and were not kept ([runs/bank_depth4_credit.rst](runs/bank_depth4_credit.rst) and the run record of the RTL repairs).
-- Review findings CR-3 (a late-resolving synchronizer can still pulse `out_valid` at a fab reset) and CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period), in Muskoka-HXU design review.
+- With a testbench model of the synchronizer that resolves one clk_core edge late (`make bench-late`), the RTL's assertion "ingress FIFO written while full" fires at the third clk_core edge after `rst_fab_n` asserts when the core side's reset synchronizer is late and the freed pointer's is not: 5 of 12 runs fail at 25 percent and 8 at 50 in Verilator. No port check fails, and the beat stored there is one that the interface discards ([runs/late_sync.rst](runs/late_sync.rst), run late_sync_038ff17). Review finding CR-3 is covered at the ports by the same runs.
+- Review finding CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period) is not fixed. The interface requires the pulse to last 5 cycles of every clk_core.
 - One top mutant survives in run mutants_6ca5c93 (30 of 30 drawn mutants and 19 of 20 control mutants caught): `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface, and no test reaches it. The other survivor of every earlier draw, the inverted test enable of partition 1's regional gate, is now caught by test=gates, which compares a beat's way into a closed and an open partition gate.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
 
@@ -66,7 +67,9 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 |---|---|
 | `make ci` | the test command: every check that CI runs (see below) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make bench`, `make bench-sim` | the twelve testbench runs in Verilator and in the simulator |
+| `make bench`, `make bench-sim` | the thirteen testbench runs of `tb/bench_runs.txt` in Verilator and in the simulator |
+| `make bench-late BENCH_LATE_PERCENT=50`, `make bench-late-sim`, `make bench-late-one ARGS=...` | the fab reset runs of `tb/bench_runs_late.txt` with a model of the synchronizer whose first stage resolves one edge late at the given chance |
+| `make bench-late-edit BENCH_EDIT_FILE=F BENCH_EDIT=SED ARGS=...` | the late bench on a copy of one RTL file with a sed edit, in the build folder, to see a check fail on a faulty design |
 | `make bench-depth BENCH_DEPTH=4`, `make bench-depth-sim BENCH_DEPTH=4` | the workload and the two core reset runs of `tb/bench_runs_depth.txt` on a copy of the package with another FIFO depth (4 to 7) |
 | `make place-port`, `make route-port`, `make gds-port`, `make handoff-port` | the partition through placement, routing, GDS and its views |
 | `make place-top`, `make route-top`, `make eco-top`, `make gds-top` | the top through placement, routing, the ECO stages (functional, then two rounds of shift-mode hold on the chain links) and GDS, always on the routed partition's views and final tree report |
