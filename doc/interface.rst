@@ -292,7 +292,7 @@ While a reset acts on a port's logic, the port accepts nothing and presents noth
    * - ``west_in_ready``, ``east_in_ready``, ``west_out_valid``, ``east_out_valid``, ``west_in_error``, ``east_in_error``
      - asynchronously from the assertion of ``rst_fab_n``
 
-A beat that ``core{i}_in_ready`` accepts at the first or second clk_core edge after ``rst_fab_n`` asserts is discarded with the rest of the cluster's state. A silicon synchronizer that resolves late can add one clk_core edge to the assertion and to each crossing of the release below.
+A beat that ``core{i}_in_ready`` accepts at the first or second clk_core edge after ``rst_fab_n`` asserts is discarded with the rest of the cluster's state. A silicon synchronizer that resolves late can add one edge of its own clock to the assertion and to each crossing of the release below. The beat taken at the third clk_core edge is then discarded too, and ``core{i}_in_ready`` can rise as late as the 19th clk_core edge after the release instead of the 15th, because the crossing into clk_fab adds a clk_fab cycle.
 
 ``rst_fab_n`` must be held low for at least 5 cycles of every clk_core{i}, and every clk_core{i} must run during the assertion and the release. The core side's FIFO pointers are reset on a gated clk_core edge that can come as late as the fifth clk_core edge after the assertion (two synchronizer edges, an edge that opens a closed root gate and one edge for a late synchronizer), and they must be reset before the fab side is released. The fab side's own synchronizer holds it in reset for at least one clk_fab cycle after the release, so no minimum in clk_fab cycles applies beyond that. The pointers of both sides are then at their reset value before either side runs. A shorter pulse is outside this interface.
 
