@@ -71,8 +71,7 @@
    "+test=stalls +seed=2",
    "+test=gates",
    "+test=protocol",
-   "+test=reset_timing",
-   "+test=reset_gap"
+   "+test=reset_timing"
   ],
   "timescale": "1ns/1ps"
  },

@@ -186,7 +186,7 @@ A read of the landed layouts, constraints and sign-off reports after the first f
      - The fab side enters a fab reset at once and the core side two or three clk_core edges later. In the gap a running core completes transfers that are dropped, and a grant count that jumps from 5 to 0 can be sampled half-way and shown on ``credit`` as a false grant.
      - high
      - The partition's fab pointers and its copy of the grant count are reset on a clk_fab edge, and ``credit`` passes one more register stage, so a code sampled during the jump is masked by the same core-side reset. The interface states that beats accepted before the core side closes are discarded. An ``out_valid`` pulse remains possible when a synchronizer resolves late.
-     - test=reset_timing and test=reset_gap (credit shows only its old code, the next one when a grant was due, or 0, and ``out_valid`` offers only the next beat that the bank read, until the reset reaches the port), and the same runs with a synchronizer model that resolves one clk_core edge late (``make bench-late``)
+     - test=reset_timing and test=fab_reset, which runs the reset gap cases of test=reset_gap first (credit shows only its old code, the next one when a grant was due, or 0, and ``out_valid`` offers only the next beat that the bank read, until the reset reaches the port), and the same runs with a synchronizer model that resolves one clk_core edge late (``make bench-late``)
      - covered at the ports: with the late model no port check fails in 238 fab resets a pass at 0, 25, 50 and 100 percent. Open: the ingress FIFO's assertion "written while full" fires at the late edge on a beat that the interface discards (run record Late-resolving synchronizers in a fab reset, sign-off pending list)
    * - CR-4
      - The core side could leave a fab reset before the fab side and accept a beat while the fab side was still in reset.

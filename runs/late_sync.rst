@@ -151,3 +151,14 @@ Not checked
 -----------
 
 The reset synchronizers ``hxu_reset_sync`` were not replaced, so a late release of the fab side's own reset was not modelled, and no synchronizer was made late by more than one edge. Every instance has the same chance. A change made at a capture edge is never late, but one made by a source on the same clock while the capture clock was gated (``u_core_run_sync`` behind a closed root gate) can be, where silicon would not resolve late. Only the late run list ran under the model. The workload, link, configuration, stall and gate runs keep their exact latencies and were not run with it. A core reset overlapping the fab reset was covered only by ``test=reset_timing``. The gate-level netlist was not simulated.
+
+In the sign-off bench
+---------------------
+
+Sign-off takes at most twelve bench runs, and a thirteenth run failed its design check in CI (``fail bench/runs: 13 runs (at most 12)``). ``test=fab_reset`` therefore runs the 24 resets of ``test=reset_gap`` first and then its own resets, and ``test=reset_gap`` stays as a run of its own for the late list. Run in that order, ``test=fab_reset`` at seed 1 fails the egress write pointer copy above with the design's synchronizers (``make bench-late-edit BENCH_EDIT_FILE=hxu_egress_fifo.sv BENCH_EDIT='64s/posedge write_clock\)/posedge write_clock or negedge write_reset_n)/' BENCH_LATE_PERCENT=0 ARGS="+test=fab_reset"``):
+
+::
+
+   BENCH FAIL core 6: out_valid with source 7 layer 0 row 2671 beat 14 serial 1372 tag {layer 0 kind 0 row 2049} at clk_core edge 2 after rst_fab_n asserted, expected the next beat read by the bank, source 7 layer 0 row 2671 beat 12 ...
+
+With the resets of ``test=fab_reset`` first, seed 1 passed that copy, and seeds 2 and 4 failed it. ``make bench`` passes its twelve runs in Verilator, and ``test=fab_reset`` passes in the simulator.

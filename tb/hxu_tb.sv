@@ -2106,7 +2106,7 @@ module hxu_tb;
     for (int c = 0; c < 8; c++) begin
       taken += sb.gap_taken[c];
     end
-    $display("FIGURE gap_beats_taken %0d", taken);
+    $display("beats taken in the reset gaps: %0d", taken);
   endtask
 
   task automatic fab_reset_in_set(int k, int steps, real phase);
@@ -3164,7 +3164,11 @@ module hxu_tb;
 
     case (test)
       "workload": test_workload();
-      "fab_reset": test_fab_reset();
+      // the reset gap runs inside fab_reset, since sign-off takes at most twelve runs
+      "fab_reset": begin
+        test_reset_gap();
+        test_fab_reset();
+      end
       "core_reset": begin
         test_core_reset();
         test_idle_reset();

@@ -67,7 +67,7 @@ The project needs the `signoff` command (the project's sign-off), the synthesis,
 |---|---|
 | `make ci` | the test command: every check that CI runs (see below) |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make bench`, `make bench-sim` | the thirteen testbench runs of `tb/bench_runs.txt` in Verilator and in the simulator |
+| `make bench`, `make bench-sim` | the twelve testbench runs of `tb/bench_runs.txt` in Verilator and in the simulator |
 | `make bench-late BENCH_LATE_PERCENT=50`, `make bench-late-sim`, `make bench-late-one ARGS=...` | the fab reset runs of `tb/bench_runs_late.txt` with a model of the synchronizer whose first stage resolves one edge late at the given chance |
 | `make bench-late-edit BENCH_EDIT_FILE=F BENCH_EDIT=SED ARGS=...` | the late bench on a copy of one RTL file with a sed edit, in the build folder, to see a check fail on a faulty design |
 | `make bench-depth BENCH_DEPTH=4`, `make bench-depth-sim BENCH_DEPTH=4` | the workload and the two core reset runs of `tb/bench_runs_depth.txt` on a copy of the package with another FIFO depth (4 to 7) |
