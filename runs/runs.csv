@@ -172,3 +172,6 @@ ci_4da1e15,4da1e15,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with
 ci_226f0fb,226f0fb,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2217 s, with the gate latency check through wait_grants; the top mutants left one survivor (97)"
 cells_0058c35,0058c35,both,own checks,,,,,,,85840,"utilization script on the routed databases of signoff_0058c35: partition 65.31% with 24,895 cells and top 53.11% with 85,840 cells, equal to sign-off's utilisation_pct; at placement 58.88% (21,474 cells) and 52.49% (79,230); cell_purpose.py on the routed top DEF gives the specification's table; partitions 4.194 um apart"
 late_sync_038ff17,038ff17,hxu_top,bench,,,,,,,,"make bench-late at BENCH_LATE_PERCENT 0, 25, 50 and 100 (12 runs each, Verilator and the simulator) with tb/models/hxu_sync_late.sv: 12, 7, 4 and 12 pass in Verilator, 12, 5, 5 and 12 in the simulator; every failure is the ingress assertion at the third clk_core edge after rst_fab_n (signoff/pending, late_sync_ingress_full), and no port check fails; make bench 12 of 12 in both with the gap checks (run record Late-resolving synchronizers in a fab reset)"
+ci_31bae63_fail,e3295e1,hxu_port,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4 with test=reset_gap as a thirteenth bench run: the partition's design check failed (bench/runs: 13 runs, at most 12), exit 2 after 852 s; the reset gap cases then moved into test=fab_reset"
+gatesim_e3295e1,e3295e1 on the layout of 0058c35,both,bench,,,,,,,,"signoff run --only bench,gatesim at both levels on the netlists of signoff_0058c35 with test=reset_gap as a run of its own: top bench 25 of 25 and gatesim 26 of 26 (1121 s), partition bench 18 of 18 and gatesim 26 of 26 (4314 s)"
+ci_31bae63,31bae63,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2357 s, with the reset gap cases inside test=fab_reset; the top mutants left one survivor (97)"
