@@ -729,6 +729,33 @@ module hxu_tb;
 
   // the beat presented before in_ready rises must be taken at the first edge that has in_ready high. After a
   // fab reset in_ready rises at edge lowest to limit counted from the release, and the credit shows 0 until then.
+  // first access at every core and link after the release of rst_fab_n
+  task automatic check_fab_release();
+    int finished;
+    finished = 0;
+    for (int c = 0; c < 8; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          check_first_access(core, 15, 13);
+          finished++;
+        end
+      join_none
+    end
+    for (int l = 0; l < 2; l++) begin
+      automatic int link = l;
+      fork
+        begin
+          check_first_link_access(link, 60);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 10) begin
+      fab_tick();
+    end
+  endtask
+
   task automatic check_first_access(int c, int limit, int lowest = 0);
     int earlier;
     int cycles;
@@ -1056,7 +1083,6 @@ module hxu_tb;
   // fab reset in mid-traffic, then every port's first access after in_ready rises
   task automatic test_fab_reset();
     int base [8];
-    int finished;
     int open_rows;
     int open_sets;
     for (int c = 0; c < 8; c++) begin
@@ -1086,28 +1112,7 @@ module hxu_tb;
     rst_fab_n = 1'b1;
 
     // in_ready rises at the 12th to 14th clk_core edge after the release
-    finished = 0;
-    for (int c = 0; c < 8; c++) begin
-      automatic int core = c;
-      fork
-        begin
-          check_first_access(core, 15, 13);
-          finished++;
-        end
-      join_none
-    end
-    for (int l = 0; l < 2; l++) begin
-      automatic int link = l;
-      fork
-        begin
-          check_first_link_access(link, 60);
-          finished++;
-        end
-      join_none
-    end
-    while (finished < 10) begin
-      fab_tick();
-    end
+    check_fab_release();
     drain("traffic after fab reset");
 
     // the shortest pulses allowed, five clk_core cycles and a little more, at several phases of the clocks
@@ -1118,7 +1123,6 @@ module hxu_tb;
 
   task automatic short_fab_reset(real width, int after, bit traffic);
     int base [8];
-    int finished;
     for (int c = 0; c < 8; c++) begin
       base[c] = sb.credit_count[c];
     end
@@ -1133,28 +1137,7 @@ module hxu_tb;
     #(width);
     rst_fab_n = 1'b1;
     sb.push_steps(2);
-    finished = 0;
-    for (int c = 0; c < 8; c++) begin
-      automatic int core = c;
-      fork
-        begin
-          check_first_access(core, 15, 13);
-          finished++;
-        end
-      join_none
-    end
-    for (int l = 0; l < 2; l++) begin
-      automatic int link = l;
-      fork
-        begin
-          check_first_link_access(link, 60);
-          finished++;
-        end
-      join_none
-    end
-    while (finished < 10) begin
-      fab_tick();
-    end
+    check_fab_release();
     drain($sformatf("traffic after a %0.2f ns fab reset", width));
   endtask
 
@@ -2038,7 +2021,6 @@ module hxu_tb;
   task automatic fab_reset_at_phase(int k, real phase, real width);
     int earlier;
     int taken [8];
-    int finished;
     sb.push_steps(2);
     earlier = sb.core_accepted[k];
     while (sb.core_accepted[k] < earlier + sb.cfg.halo * sb.cfg.row_length + 10 || sb.credit_count[k] == 0) begin
@@ -2065,28 +2047,7 @@ module hxu_tb;
     sb.push_steps(2);
     #1.0;
     rst_fab_n = 1'b1;
-    finished = 0;
-    for (int c = 0; c < 8; c++) begin
-      automatic int core = c;
-      fork
-        begin
-          check_first_access(core, 15, 13);
-          finished++;
-        end
-      join_none
-    end
-    for (int l = 0; l < 2; l++) begin
-      automatic int link = l;
-      fork
-        begin
-          check_first_link_access(link, 60);
-          finished++;
-        end
-      join_none
-    end
-    while (finished < 10) begin
-      fab_tick();
-    end
+    check_fab_release();
     $display("beats taken in the two edges after the assertion and discarded: %0d %0d %0d %0d %0d %0d %0d %0d",
              sb.fab_reset_taken[0] - taken[0], sb.fab_reset_taken[1] - taken[1], sb.fab_reset_taken[2] - taken[2],
              sb.fab_reset_taken[3] - taken[3], sb.fab_reset_taken[4] - taken[4], sb.fab_reset_taken[5] - taken[5],
@@ -2111,7 +2072,6 @@ module hxu_tb;
 
   task automatic fab_reset_in_set(int k, int steps, real phase);
     int taken [8];
-    int finished;
     for (int c = 0; c < 8; c++) begin
       sb.out_stall_percent[c] = 50;
       taken[c] = sb.gap_taken[c];
@@ -2147,28 +2107,7 @@ module hxu_tb;
     end
     #1.0;
     rst_fab_n = 1'b1;
-    finished = 0;
-    for (int c = 0; c < 8; c++) begin
-      automatic int core = c;
-      fork
-        begin
-          check_first_access(core, 15, 13);
-          finished++;
-        end
-      join_none
-    end
-    for (int l = 0; l < 2; l++) begin
-      automatic int link = l;
-      fork
-        begin
-          check_first_link_access(link, 60);
-          finished++;
-        end
-      join_none
-    end
-    while (finished < 10) begin
-      fab_tick();
-    end
+    check_fab_release();
     $display("beats taken between the assertion and the core side's reset: %0d %0d %0d %0d %0d %0d %0d %0d",
              sb.gap_taken[0] - taken[0], sb.gap_taken[1] - taken[1], sb.gap_taken[2] - taken[2],
              sb.gap_taken[3] - taken[3], sb.gap_taken[4] - taken[4], sb.gap_taken[5] - taken[5],
