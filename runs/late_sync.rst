@@ -162,3 +162,26 @@ Sign-off takes at most twelve bench runs, and a thirteenth run failed its design
    BENCH FAIL core 6: out_valid with source 7 layer 0 row 2671 beat 14 serial 1372 tag {layer 0 kind 0 row 2049} at clk_core edge 2 after rst_fab_n asserted, expected the next beat read by the bank, source 7 layer 0 row 2671 beat 12 ...
 
 With the resets of ``test=fab_reset`` first, seed 1 passed that copy, and seeds 2 and 4 failed it. ``make bench`` passes its twelve runs in Verilator, and ``test=fab_reset`` passes in the simulator.
+
+With the reset gap cases first, ``test=fab_reset`` at seed 4 and 100 percent met a third race of the testbench: a short ``rst_fab_n`` pulse fell in the same time step as a clk_core7 edge, so the gap check read the edge count of the previous reset (``at clk_core edge 986 after rst_fab_n asserted``). The short pulses and the first reset of ``test=fab_reset`` now step off clock edges as the other resets do. The late list then gives, in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - late percent
+     - runs passed of 12
+     - failures
+   * - 0
+     - 12
+     - none
+   * - 25
+     - 5
+     - 7, every one the ingress assertion
+   * - 50
+     - 2
+     - 10, every one the ingress assertion
+   * - 100
+     - 12
+     - none
+
+``make bench`` passes its twelve runs, and ``test=fab_reset`` passes in the simulator. On the netlists of run signoff_0058c35 the top's sign-off bench and gate-level runs passed with this list before the last change of order (24 of 24 and 24 of 24 items, run gatesim_31bae63). The partition's gate-level run of that list was stopped unfinished.

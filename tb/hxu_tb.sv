@@ -1092,6 +1092,7 @@ module hxu_tb;
     wait_grants(base, 2, 1'b0);
     fab_cycles(23);
     #(0.37 * period_ns);
+    off_clock_edges();
     open_rows = 0;
     open_sets = 0;
     for (int p = 0; p < 10; p++) begin
@@ -1132,6 +1133,7 @@ module hxu_tb;
     end
     fab_cycles(after);
     #(0.37 * period_ns);
+    off_clock_edges();
     $display("%0.3f ns: rst_fab_n pulsed for %0.2f ns", $realtime, width);
     rst_fab_n = 1'b0;
     #(width);

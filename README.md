@@ -48,7 +48,7 @@ The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make sign
 Open, each check that misses also in [signoff/pending](signoff/pending):
 
 - At FIFO_DEPTH 4 the bank throughput target is missed: 75.30 clk_fab cycles per row against 66 (64.48 at the design's depth of 7). The egress credit loop through its two synchronizers takes about 6.8 clk_fab cycles, so four credits allow about 0.59 reads a cycle, and a bank loses cycles in the phases of a set in which only reads are left. Fifteen probe attempts (arbiters, a credit check without the room register, an egress pointer ahead of its data, a grant one set ahead) reached 69.93 at best and were not kept ([runs/bank_depth4_credit.rst](runs/bank_depth4_credit.rst) and the run record of the RTL repairs).
-- With a testbench model of the synchronizer that resolves one clk_core edge late (`make bench-late`), the RTL's assertion "ingress FIFO written while full" fires at the third clk_core edge after `rst_fab_n` asserts when the core side's reset synchronizer is late and the freed pointer's is not: 5 of 12 runs fail at 25 percent and 8 at 50 in Verilator. No port check fails, and the beat stored there is one that the interface discards ([runs/late_sync.rst](runs/late_sync.rst), run late_sync_038ff17). Review finding CR-3 is covered at the ports by the same runs.
+- With a testbench model of the synchronizer that resolves one clk_core edge late (`make bench-late`), the RTL's assertion "ingress FIFO written while full" fires at the third clk_core edge after `rst_fab_n` asserts when the core side's reset synchronizer is late and the freed pointer's is not: 7 of 12 runs fail at 25 percent and 10 at 50 in Verilator. No port check fails, and the beat stored there is one that the interface discards ([runs/late_sync.rst](runs/late_sync.rst), run late_sync_038ff17). Review finding CR-3 is covered at the ports by the same runs.
 - Review finding CR-5 (a `rst_fab_n` pulse shorter than the slowest clk_core period) is not fixed. The interface requires the pulse to last 5 cycles of every clk_core.
 - One top mutant survives in run mutants_6ca5c93 (30 of 30 drawn mutants and 19 of 20 control mutants caught): `u_east_skid.spare_packet_q` stuck at 0, since the spare entry never holds a packet within the interface, and no test reaches it. The other survivor of every earlier draw, the inverted test enable of partition 1's regional gate, is now caught by test=gates, which compares a beat's way into a closed and an open partition gate.
 - Not done: one shared clock-tree, global-route and finish script for both levels, and a full read of every file against the team's style.
