@@ -184,4 +184,4 @@ With the reset gap cases first, ``test=fab_reset`` at seed 4 and 100 percent met
      - 12
      - none
 
-``make bench`` passes its twelve runs, and ``test=fab_reset`` passes in the simulator. On the netlists of run signoff_0058c35 the top's sign-off bench and gate-level runs passed with this list before the last change of order (24 of 24 and 24 of 24 items, run gatesim_31bae63). The partition's gate-level run of that list was stopped unfinished.
+``make bench`` passes its twelve runs, and ``test=fab_reset`` passes in the simulator. On the netlists of run signoff_0058c35 the top's sign-off bench and gate-level runs passed with the list of commit 31bae63, before the resets stepped off clock edges (24 of 24 and 24 of 24 items, run gatesim_31bae63). The partition's gate-level run of that list was stopped unfinished.
