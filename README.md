@@ -8,7 +8,7 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight copies of on
 
 The picture is the routed top of commit 0058c35 (945.1 x 156.3 um), the layout of the clean `make signoff` in run signoff_0058c35, drawn by the picture script of `make picture-top` on that run's final DEF: the eight partitions on the port strip along the south edge, the sixteen upright SRAMs above them, two to a bank, and the link regions at both ends. The routed partition of the same run is in [runs/hxu_port_route.png](runs/hxu_port_route.png), drawn by `make picture-port`.
 
-**Both levels give SIGNOFF PASS** in the clean `make signoff` at commit 0058c35, and every project check of that run passes: flat timing (setup and hold in both modes at SS and FF, clk_fab insertion 569.9 ps at SS against 595 ps), the trunk report, idle power, the target checks, scan shift and the four-state reset check. So the design meets its targets at its FIFO_DEPTH of 7. One target is missed at another accepted depth: at FIFO_DEPTH 4 the bank throughput target is missed. Release 1.1 (below) hands off this layout, and `signoff run --release` passes on it at both levels. The miss is listed under State and in [signoff/pending](signoff/pending).
+**Both levels give SIGNOFF PASS** in the clean `make signoff` at commit 0058c35, and every project check of that run passes: flat timing (setup and hold in both modes at SS and FF, clk_fab insertion 569.9 ps at SS against 595 ps), the trunk report, idle power, the target checks, scan shift and the four-state reset check. So the design meets its targets at its FIFO_DEPTH of 7. One target is missed at another accepted depth: at FIFO_DEPTH 4 the bank throughput target is missed. Release 1.1 (below) hands off this layout, and `signoff run --release` passes on it at both levels. A later testbench run with a model of a synchronizer that resolves late (`make bench-late`, outside sign-off and CI) trips an assertion inside the RTL's ingress FIFO at a fab reset, with no fault at the ports. Both misses are listed under State and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
