@@ -177,3 +177,4 @@ gatesim_e3295e1,e3295e1 on the layout of 0058c35,both,bench,,,,,,,,"signoff run 
 ci_31bae63,31bae63,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=4: exit 0 in 2357 s, with the reset gap cases inside test=fab_reset; the top mutants left one survivor (97)"
 gatesim_31bae63,31bae63 on the layout of 0058c35,hxu_top,bench,,,,,,,,"signoff run --only bench,gatesim on the top's netlists of signoff_0058c35 with the reset gap cases inside test=fab_reset (gap cases first): bench 24 of 24, gatesim 24 of 24 in 1255 s; the partition's run was stopped unfinished"
 late_sync_final,working tree after 31bae63,hxu_top,bench,,,,,,,,"make bench-late at 0, 25, 50 and 100 percent with the gap cases first in test=fab_reset and every fab reset stepped off clock edges: 12, 5, 2 and 12 of 12 pass in Verilator; every failure is the ingress assertion (signoff/pending late_sync_ingress_full); make bench 12 of 12"
+ci_0ecd8d0,0ecd8d0,both,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME at THREADS=6: exit 0 in 1749 s, with the gap cases first in test=fab_reset and every fab reset stepped off clock edges"
