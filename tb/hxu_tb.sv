@@ -727,8 +727,6 @@ module hxu_tb;
     fail($sformatf("grant %0d did not arrive within %0d cycles:%s", count, limit, sb.pending_text()));
   endtask
 
-  // the beat presented before in_ready rises must be taken at the first edge that has in_ready high. After a
-  // fab reset in_ready rises at edge lowest to limit counted from the release, and the credit shows 0 until then.
   // first access at every core and link after the release of rst_fab_n
   task automatic check_fab_release();
     int finished;
@@ -756,6 +754,8 @@ module hxu_tb;
     end
   endtask
 
+  // the beat presented before in_ready rises must be taken at the first edge that has in_ready high. After a
+  // fab reset in_ready rises at edge lowest to limit counted from the release, and the credit shows 0 until then.
   task automatic check_first_access(int c, int limit, int lowest = 0);
     int earlier;
     int cycles;
