@@ -43,7 +43,7 @@ The figures come from the clean `make signoff` at commit 0058c35 (run signoff_00
 
 RTL freeze was declared at commit 38b4ec0. Three RTL changes followed it, each with its reason in its commit: registered cluster-link boundaries (the 27 link-input setup misses of an earlier whole run, review RV-3), a bank arbiter that applies the two-in-three link limit only under contention (review CR-7), and the core side's synchronized entry into a fab reset (review RV-7). Four repairs came later and were laid out together once: `in_ready` rises after every flush and the credit at that edge counts exactly the discarded sets (bf50fc6), a completed row enters the ring tables at the edge of its last beat, so that a link streams across row boundaries (b666858), shorter FIFO credit loops (1649b8b), and Gray pointer crossings bounded by the launching clock's period less its skew (c2cb19e). Their failing cases, the tests that failed before and pass after, and the figures are in the run record RTL repairs: credit base after a flush, row boundaries, FIFO credit loops, pointer bounds ([runs/rtl_repairs_base_rows.rst](runs/rtl_repairs_base_rows.rst)).
 
-The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 0058c35, with the same figures as the layout of c6b1aa9 (its sources did not change). The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, with every timing item of its slack check. Its clock trunk, column buffers and partition pin drivers are now LVT, which brought the flat clk_fab insertion from 617.3 ps to 569.9 ps at SS, and the leaves that launch late link outputs are LVT too ([runs/top_trunk_lvt.rst](runs/top_trunk_lvt.rst)). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it. The protocol models (`make model`) report no error at commit 5674cd4 (run model_5674cd4). The message model now takes the end of a core reset's flush and the core's base as two steps with the grant hold between them, and it still leaves out `rst_fab_n` (Muskoka-HXU protocol models, Left out). CI (`make ci`) passed on a clean clone of 0ecd8d0 with an empty HOME at 6 threads, exit 0 (run ci_0ecd8d0). The commits after it change only the README and runs/. The sign-off bench and gate-level runs, with the reset gap cases of the late synchronizer record as a run of their own, pass at both levels on the netlists of run signoff_0058c35 (run gatesim_e3295e1). The commits after 0058c35 change only documents, the message model, the testbench (test=gates, test=reset_gap and the late synchronizer model), the sign-off bench list and runs/, none of which is an input of the layout.
+The partition is signed off: SIGNOFF PASS with 27 checks in the clean `make signoff` at commit 0058c35, with the same figures as the layout of c6b1aa9 (its sources did not change). The first layout with the repairs missed two core output budgets by 1.3 and 0.9 ps, so the partition's clock tree gives the leaves that launch the core outputs low-threshold buffers ([runs/port_launch_leaves.rst](runs/port_launch_leaves.rst)). The top is signed off in the same run: SIGNOFF PASS with 29 checks, with every timing item of its slack check. Its clock trunk, column buffers and partition pin drivers are now LVT, which brought the flat clk_fab insertion from 617.3 ps to 569.9 ps at SS, and the leaves that launch late link outputs are LVT too ([runs/top_trunk_lvt.rst](runs/top_trunk_lvt.rst)). No ECO patch or metal change was made for this layout, and every ECO stage of the flow still runs in it. The protocol models (`make model`) report no error at commit 5674cd4 (run model_5674cd4). The message model now takes the end of a core reset's flush and the core's base as two steps with the grant hold between them, and it still leaves out `rst_fab_n` (Muskoka-HXU protocol models, Left out). CI (`make ci`) passed on a clean clone of 0ecd8d0 with an empty HOME at 6 threads, exit 0 (run ci_0ecd8d0). The commits after it change only the README, runs/ and one comment of the testbench. The sign-off bench and gate-level runs, with the reset gap cases of the late synchronizer record as a run of their own, pass at both levels on the netlists of run signoff_0058c35 (run gatesim_e3295e1). The commits after 0058c35 change only documents, the message model, the testbench (test=gates, test=reset_gap and the late synchronizer model), the sign-off bench list and runs/, none of which is an input of the layout.
 
 Open, each check that misses also in [signoff/pending](signoff/pending):
 
